@@ -1,0 +1,613 @@
+=========================
+Autonoe-HJE specification
+=========================
+
+Autonoe-HJE is one of the eight hash join engines of the database accelerator.
+A host programs it over a register ring and streams 64-bit rows into it over a 512-bit AXI4-Stream port.
+The engine either partitions the rows by a radix field of their hash and writes them to memory as chains of 4 KB pages over a 512-bit AXI4 write port, or builds a hash table from them, or probes that table and returns the matches over a 256-bit AXI4-Stream port.
+It is built in ASAP7 for 1.1 GHz and hardened as three levels.
+
+This document is the plan of the design, with its floorplan and clocking.
+Everything seen at the ports and registers is defined in *Autonoe-HJE interface*, and the chip-level view is in *Autonoe-HJE integration notes*.
+The multi-pass partitioning, the page chaining and the spill handling follow the scheme of *LINQits: Big Data on Little Clients* (section 6.1, Partitioning Mode, and section 6.2, Hash Table Mode for GroupBy and Join).
+
+
+Function
+========
+
+A row is 64 bits, a 32-bit key in bits 31:0 and a 32-bit payload in bits 63:32, so a rows beat carries eight rows.
+Every unit hashes a key with CRC-32C of its four bytes.
+The host writes a job command while the engine is idle, streams the job's rows, and the job ends after the beat with ``rows_tlast`` has been processed and every write and result has left.
+There are three kinds of job.
+
+Partition pass
+   Each row goes to one of ``PARTS`` partitions, chosen by the radix field of pass *p* (hash bits 6p+5 to 6p with 64 partitions).
+   The rows of every partition are written to memory as a chain of pages.
+   A second and a third pass over each chain split it further, so three passes give up to 64\ :sup:`3` partitions.
+
+Build
+   Each row carries a key and a 28-bit row ID.
+   The join unit inserts it into a table of 2,048 buckets of two entries.
+   A row whose bucket already holds two live entries of this build is spilled, and the spilled rows are written to memory as one chain.
+
+Probe
+   Each row is looked up in the table of the last build.
+   Every live entry with an equal key gives one 64-bit result (probe payload, build row ID and entry index), and the results leave in probe-row order.
+
+A typical join partitions both relations until each partition of the build side fits the table, then builds and probes partition by partition, and re-joins the spill chain of each build in a later step.
+Clearing the table between builds costs nothing, because every entry carries a 4-bit epoch and only entries of the current epoch are live.
+
+
+Levels and units
+================
+
+The design is hardened as three levels.
+The partitions are instantiated in ``hje_top`` with no parameter override.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Instances
+     - Cells (plan's estimate)
+     - Macros
+     - Contents
+   * - ``hje_lane``
+     - ``u_lane0`` to ``u_lane3``
+     - 20,000 each
+     - 8 x fakeregfile_128x64
+     - hash, fill-count loop, page buffers, histogram counters
+   * - ``hje_join``
+     - ``u_join``
+     - 20,000
+     - 8 x fakeram_256x128
+     - hash, issue window, crossbars, bank slices, reorder buffer
+   * - ``hje_top``
+     - top level
+     - 11,000 of its own
+     - fakeram7_256x34, fakeram7_256x32
+     - input steering, page writer, spill packer, result output, registers, ring node
+
+The lane parameter ``PARTS`` is 64 in this plan. A value of 32 is accepted, and it changes only the radix width and the number of used buffer addresses.
+Pass 3 does not exist, and a command that asks for it is refused.
+
+
+Data path and pipelines
+=======================
+
+Input steering
+--------------
+
+The top registers every accepted rows beat in its input register at the pins.
+In a partition pass the steering register sends rows 2j and 2j+1 to lane j, with their keep bits and the beat's ``rows_tlast``.
+Every lane gets every beat, so a lane can receive an entry with no rows, which still carries the last marker.
+In a build or probe the steering register sends rows 0 to 3 and then rows 4 to 7 to the join unit over one 256-bit bus, two cycles per beat.
+A half with no rows may be skipped, but the last marker is always delivered.
+
+The top accepts a beat only when every partition that the job uses has an input credit (see the section on boundary credits below), so the slowest lane paces the rows port.
+
+Scatter lane
+------------
+
+The lane takes up to two rows a cycle from its input FIFO, strictly in order, and hashes both keys in one register stage.
+It then looks up and updates the fill counts of both rows' partitions in a single cycle.
+This fill-count loop is the tightest loop of the design, and the second row forwards from the first when both go to one partition.
+
+A fill count is ``{half, slot}``, where the slot runs from 0 to 7.
+Slot *k* of a page half lives in macro *k* at address ``{partition, half}`` (7 bits, of which 64 addresses are used with 32 partitions).
+A row is therefore one 64-bit write into one macro, and a full half is one 512-bit read across the eight read ports in a single cycle.
+The macro is a register file with one write port and one read port, so row writes and page reads never compete.
+
+A half is full when its slot 7 is written.
+It is then queued for reading, read into the page read register, and sent through a two-entry output buffer to the page writer as one beat of eight rows.
+Row *k* of the beat is slot *k*.
+
+A row waits in three cases.
+Two rows of one cycle that need the same macro (different partitions with equal slots) cannot both be written, so the second waits and is paired with the next row of the FIFO.
+A row whose partition needs the other half while that half has not yet been read out waits until it has.
+In this revision, when the first row of a cycle fills its half and the second row goes to the same partition, the second waits one cycle (the first planned change below removes that wait).
+Because the lane takes rows in order, these waits change only timing.
+The rows of chain ``{lane j, partition q}`` are the rows that went to lane j with radix q, in input order, eight to a beat.
+
+Each partition has a 32-bit row counter for the host's histogram, which the lane increments by one or two a cycle and clears at the start of a partition pass.
+
+After the last row of the job, the lane flushes.
+Every partition that received rows in the job sends exactly one beat marked last.
+If the partition's current half holds rows, that half is the last beat.
+If its final half has already left as a full beat, the last beat carries no rows, and the page writer then only records the chain's tail.
+The lane then pulses ``flush_done``.
+
+Join unit
+---------
+
+The join unit takes one half beat of four rows a cycle, hashes the keys, and holds the rows in an issue window of eight rows.
+A row's bucket is the hash's bank field (bits 23:21) and row field (bits 31:24).
+Each cycle up to four rows of the window issue, to four different banks, and rows of one bank issue in input order.
+The request crossbar carries a key, a 32-bit payload and a tag to each bank, about 74 bits.
+
+Each bank has a slice beside its macro.
+The macro takes the bank address as its input register, and the slice compares the request's key and the current epoch with both entries of the bucket.
+For a build the slice inserts the new entry into entry 0 if it is not live, else into entry 1 if it is not live, and writes the bucket back.
+A later build row that reads a bucket whose write is still in the slice takes the bucket from that write, so rows of one build to one bucket are inserted in input order and the set of spilled rows is fixed by the input.
+The response crossbar returns two match flags, two row IDs and the tag, about 62 bits, and a reorder buffer puts the results back in probe-row order.
+
+A build row that finds both entries live leaves the join unit as a spill row.
+The top's spill packer gathers spill rows into beats of eight and sends them to the page writer as chain 0.
+
+The table is scrubbed (all buckets written with epoch 0 entries) when the join unit leaves reset and when the epoch wraps from 15 to 1.
+A scrub writes all eight banks in parallel for 256 cycles, and the join unit signals ``ready`` when it has finished.
+The top starts build and probe rows only while ``ready`` is high.
+
+Page writer
+-----------
+
+The page writer takes one beat a cycle from five streams, the four lanes and the spill packer, in round-robin order.
+For each beat it reads the chain's tail from the single-port tail macro, computes the beat's slot in the page from its sequence number (modulo 63), and issues one single-beat write.
+When a chain needs a new page, the writer takes the next page number from the host's range and writes the link beat of the previous page.
+It writes the tail only when a chain starts, a page fills or a chain ends, and the head only at a chain's first beat.
+The write data of every beat is presented no later than its address, and up to 255 writes may be outstanding.
+
+Ring node
+---------
+
+The ring node runs on ``ring_clk`` and forwards the ring's packets with a fixed delay of two ``ring_clk`` cycles.
+It takes requests addressed to this engine off the ring and reaches the registers of the ``clk`` domain by a toggle handshake.
+The request data is held stable while a request toggle crosses through a synchronizer, and the answer data is held while an acknowledge toggle crosses back, so only the two toggles pass through synchronizers.
+The ``clk`` side acts only on a new edge of the synchronized request, and its edge register resets to the value it sees, so a reset of either domain neither repeats nor invents a register access.
+
+
+Throughput and latency
+======================
+
+The figures of this section are derived from the plan's structure on uniform random keys.
+The testbench measures the partition rate in its workload run and the probe latency in its latency run, and prints them as ``FIGURE partition_rows_per_kcycle`` (at least 7,000) and ``FIGURE probe_latency`` (at most 12).
+
+Lane throughput
+---------------
+
+A partition pass must sustain 7 rows per cycle, so each of the four lanes needs 7 / 4 = 1.75 rows per cycle.
+A lane takes two rows a cycle unless they need the same macro.
+On uniform keys the slots of two different partitions are independent and uniform over 0 to 7, so they are equal in one cycle of eight.
+The lane then takes one row, which gives 2 x 7/8 + 1 x 1/8 = 1.875, or 1.87 rows per cycle, 7% above the need.
+The other waits cost little.
+Two rows of one cycle fall into one partition with probability 1/64 (with 64 partitions), and only one case in eight of those loses a cycle, so the base revision loses about 1 cycle in 512.
+A half waits for its other half only if a partition receives eight more rows before its previous half is read, and the read takes one cycle.
+
+Join issue rate
+---------------
+
+Four probe rows of one half go to four different banks with probability 8 x 7 x 6 x 5 / 8\ :sup:`4` = 0.41, so issuing half by half would give only about 2.4 rows per cycle.
+The eight-row window instead picks four different banks from eight rows.
+Eight uniform rows cover fewer than four banks with probability 0.020 (the number of ways to spread eight rows over at most three of eight banks, 331,696, over 8\ :sup:`8`), so a full window issues four rows in 98% of cycles.
+With the window refilled one half at a time, the plan's estimate is about 3.9 rows per cycle, against the 4 rows per cycle that the 256-bit input bus delivers.
+A build or probe therefore takes a rows beat about every 2.05 cycles.
+
+Spill rows leave the join unit one at a time, so a build in which most rows spill is paced at one row per cycle.
+
+Write channel load
+------------------
+
+At 7 rows per cycle the lanes send 7 / 8 = 0.875 data beats per cycle.
+Every 63 data beats fill a page and cost one link beat, so the write channel carries 0.875 x 64 / 63 = 0.889 beats per cycle.
+The writer issues at most one write per cycle, which leaves 1 - 0.889 = 11% spare.
+The tail macro sees one read per data beat and one write per filled page, 0.875 x (1 + 1/63) = 0.889 accesses per cycle, and ring reads of heads and tails use the spare cycles.
+
+Outstanding writes
+------------------
+
+At 0.889 beats per cycle the writer issues 255 writes in 255 / 0.889 = 287 cycles.
+Taking a few cycles off for the writer's own port registers, a write response latency of up to about 280 cycles at full rate never stops the writer.
+The NoC router is assumed to answer within 200 cycles, which leaves 80 cycles of margin, and the workload run uses 100.
+With the 32 outstanding writes of the first plan the writer stalled beyond 32 / 0.889 = 36 cycles of latency.
+
+Probe latency
+-------------
+
+The probe latency of a beat is counted in ``clk`` edges.
+Edge 0 is the edge at which the beat is accepted on the rows port, and the latency is the first edge at which the beat's last result is on the results port with ``res_tvalid`` high.
+It is counted without contention, which means that the four rows of each half go to four different banks, ``res_tready`` is high, and each half gives at most four results.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register loaded (first half)
+   * - 0
+     - top input register at the pins
+   * - 1
+     - steering register
+   * - 2
+     - join input register
+   * - 3
+     - hash register
+   * - 4
+     - bank address (the macro's own input register)
+   * - 5
+     - bank slice response register
+   * - 6
+     - reorder register
+   * - 7
+     - join result register
+   * - 8
+     - results output register at the pins
+
+The join unit sits under the results pins, so no other register is needed between its result register and the output register.
+The first half's results are on the port from edge 8 and are first sampled at edge 9.
+The second half enters one cycle later, so the beat's last result is first sampled at edge 10.
+The bound is 12, which leaves two edges for repeaters or a retimed stage.
+The aggregator sizes its skid buffer to this bound.
+
+Boundary credits
+----------------
+
+Every signal that crosses a partition boundary leaves a flop on the sending side and is captured by a flop on the receiving side.
+Flow control is by credits.
+The sender starts with C credits after reset and spends one per transfer, and the receiver pulses its credit output for one cycle for each entry it frees.
+The receiver's buffer, including its boundary register when that holds an entry, has C entries.
+
+A credit spent at edge t comes back for use at edge t + 4:
+
+#. edge t, the sender's valid register is set,
+#. edge t + 1, the receiver's boundary register holds the transfer,
+#. edge t + 2, the receiver frees the entry at the earliest and sets its credit register,
+#. edge t + 3, the sender's credit input register captures the pulse,
+#. edge t + 4, the sender may use the credit again.
+
+So C credits sustain C / 4 transfers per cycle, and four credits sustain one transfer per cycle.
+The sender must be able to use a credit in the cycle after its credit register captures it, otherwise the round trip grows to five cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Boundary
+     - Entry
+     - C
+     - Needed (transfers per cycle)
+     - Sustained (C / 4, at most 1)
+   * - top to lane (``LANE_IN_CREDITS``)
+     - two rows
+     - 8
+     - 1 (one entry per rows beat)
+     - 1
+   * - lane to top (``LANE_OUT_CREDITS``)
+     - one 512-bit beat
+     - 2
+     - 0.234 (1.875 / 8)
+     - 0.5
+   * - top to join (``JOIN_IN_CREDITS``)
+     - four rows
+     - 4
+     - 1
+     - 1
+   * - join to top, results (``JOIN_RES_CREDITS``)
+     - one result beat
+     - 4
+     - 1
+     - 1
+   * - join to top, spills (``JOIN_SPILL_CREDITS``)
+     - one row
+     - 4
+     - 1
+     - 1
+
+The lane's input needs four credits for the round trip.
+The other four entries (eight rows) absorb the lanes' differing waits, because the top accepts a rows beat only when all four lanes have a credit and a lane that has just lost a cycle to a macro conflict must not stop the other three.
+The lane's output needs only 0.234 beats per cycle against 0.5 sustained, so two entries suffice, and the flush at the end of a job, at most 64 beats per lane, runs at the sustained rate.
+
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Domain
+   * - ``clk``
+     - 1.1 GHz (0.909 ns)
+     - every level, all logic but the ring node's ring side
+   * - ``ring_clk``
+     - 200 MHz (5 ns), asynchronous to ``clk``
+     - ``hje_top`` only, the ring side of the ring node
+
+There are two modes, named func and shift in every constraint file and configuration.
+In shift mode ``scan_en`` is held at 1 and every clock runs at 100 MHz (10 ns).
+Timing is signed off at the SS corner (0.63 V, 100 C), TT and FF, with 27 ps of setup uncertainty and 8 ps of hold uncertainty on every clock.
+There are no clock gates in this revision.
+
+The only crossings between the two clocks are the ring node's request and acknowledge toggles and the reset status of the ``clk`` domain, each through a two-flop synchronizer, plus the held request and answer data, which are stable whenever the toggle that guards them is sampled.
+
+Each level has its own ``clk`` tree.
+The partitions are built to a common insertion delay, and the top's tree delivers the partitions' clock pins early by that delay, so that the registers on both sides of every boundary see the same mean clock arrival.
+The first clock tree of each partition gives the insertion delay, and the lanes and the join unit are then built to one common value.
+The SRAM clock pins hang on the register tree rather than on a separate tree.
+
+
+Resets
+======
+
+Each clock domain has its own reset.
+``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ``ring_clk`` domain.
+Both are asynchronous, active-low inputs of ``hje_top``, and each goes through a reset synchronizer in its own domain that asserts at once and deasserts synchronously.
+All other flops use a synchronous reset, because the kit's scan flops have no reset pin.
+The partitions get a registered copy of the synchronized ``clk`` reset from the top, so their reset input is an ordinary synchronous input that reaches them one cycle after the top's own logic.
+No transfer crosses a boundary in that cycle, because a job needs a command from the ring, which takes several cycles to arrive.
+
+No port accepts a transfer while the logic behind it is in reset.
+
+Reset of the ``clk`` domain alone
+   The synchronized reset is stretched to at least 16 ``clk`` cycles.
+   16 x 0.909 ns = 14.5 ns is 2.9 ``ring_clk`` periods, so the ring side always sees the reset, however short the pulse on ``rst_n``.
+   The whole domain resets at once except the write port.
+   ``rows_tready`` and ``res_tvalid`` are 0 from the first cycle of reset.
+   The write port first drains: it completes every write of which the address or the data has been accepted, keeps ``wr_bready`` at 1 until every outstanding write has its response, and only then takes the reset.
+   Without the drain, stale responses would upset the outstanding count after reset, and a data beat would pair with an address accepted before the reset.
+   The registers and the histogram counters return to 0, and the join unit scrubs its table before it accepts rows again.
+   The head and tail macros are not cleared.
+   The ring node keeps running and answers every request with an error until the domain, including the write port's drain, has left reset.
+
+Reset of the ``ring_clk`` domain alone
+   The ring node drops every packet it holds and sends nothing while in reset.
+   The ``clk`` domain keeps running, and a job in progress is not disturbed.
+   A register access that the ``clk`` side has already started completes, but its answer is dropped.
+   The node counts as busy until the acknowledge of that access has returned.
+
+The full behaviour seen at the ports, including accesses in the first cycle after a reset ends, is given in *Autonoe-HJE interface*, section Resets.
+
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Level
+     - Use
+   * - fakeregfile_128x64
+     - 32
+     - 8.36 x 33.6
+     - 8 per lane
+     - page halves, address ``{partition, half}``, slot k in macro k
+   * - fakeram_256x128
+     - 8
+     - 16.72 x 84.0
+     - join unit
+     - table banks, bank = hash bits 23:21, word = hash bits 31:24, two entries per word
+   * - fakeram7_256x34
+     - 1
+     - 8.93 x 42.0
+     - top
+     - tails, one word per chain
+   * - fakeram7_256x32
+     - 1
+     - 8.36 x 42.0
+     - top
+     - heads, one word per chain
+
+Every macro is reached through a wrapper (``hje_sram_rf128x64``, ``hje_sram_256x128``, ``hje_sram_256x34``, ``hje_sram_256x32``).
+The kit ships no usable model of fakeregfile_128x64, so the project writes its behavioural model from the macro's Liberty and LEF pins.
+The kit's memory timing views are typical only.
+Timing through the macros is therefore derated by 10%, so the 218 ps clock-to-output becomes 240 ps, and every figure that rests on these views is an estimate.
+The macro setup time is 50 ps.
+
+
+Timing budgets
+==============
+
+A cycle is 909 ps, of which 882 ps remain after the setup uncertainty.
+At SS that holds about 20 gate levels of the usual mix.
+
+Partition boundaries
+--------------------
+
+Every boundary signal has a register on both sides, and both registers see the same mean clock arrival.
+The plan's estimate splits each boundary path as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the path
+     - Budget
+   * - sending partition, clock arrival to output pin
+     - 200 ps
+   * - top, between the two partition pins or between a partition pin and a top register
+     - 482 ps
+   * - receiving partition, input pin to register, with setup
+     - 200 ps
+   * - setup uncertainty
+     - 27 ps
+
+The partitions' constraints therefore set 709 ps (909 - 200) of outside delay on every boundary input and output.
+The only exception is the null-key enable that the second planned change adds to the join unit, which has no register on the join side and is timed as an ordinary one-cycle path.
+Flat timing across the hierarchy is checked by a script of the project.
+
+Top-level ports
+---------------
+
+Every top-level input is registered at the pins, and every output leaves a flop.
+An AXI ready input may drive the hold enable of its own channel's output register.
+Port budgets count from the mean clock arrival at the port registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Outside delay
+     - Left inside (909 or 5,000 ps, less outside delay and 27 ps)
+   * - rows and write channels (abutting NoC router)
+     - 364 ps
+     - 518 ps
+   * - results (aggregator, across a channel)
+     - 455 ps
+     - 427 ps
+   * - register ring (``ring_clk``)
+     - 2,500 ps
+     - 2,473 ps
+
+Macro paths
+-----------
+
+A macro read leaves 882 - 240 = 642 ps for the logic behind it, before its capturing register's setup.
+This covers the lane's gather of eight read ports into the page read register and the bank slice's compare of two 32-bit keys and two epochs.
+A path into a macro must arrive 50 ps before the clock at the macro.
+
+Fill-count loop
+---------------
+
+The lane's fill-count lookup and update, with forwarding between the cycle's two rows, stays one cycle.
+It must keep at least 100 ps of setup slack at SS after placement, because the first planned change adds about two gate levels (about 100 ps at SS) to it after the clock tree is frozen.
+A script of the project reports the loop's worst slack in every lane run and in the change's run.
+
+
+Floorplan
+=========
+
+The die is a rectangle of aspect ratio 1.5:1.
+The partitions stand in one row under a top strip along the north edge.
+Lanes 0 to 3 sit from west to east under the NoC router interface, so that lane j's input rows drop straight down from byte lanes 16j to 16j + 15.
+The join unit sits at the east end under the results.
+The strip holds the input registers, the steering, the page writer's per-byte-lane merge and output registers, the spill packer and the results output registers.
+The tail and head macros sit in the strip near the merge, and the ring node with its synchronizers sits in the north-west corner.
+
+Partitions route on M1 to M5, and their pins sit on their north edge on M3 and M5.
+The top routes signals on M6 and M7 above the partitions, and M8 and M9 carry its power grid.
+Channels between partitions are at most 12 um wide and hold the top's repeaters.
+
+Partition sizes
+---------------
+
+Utilization is standard-cell area, taps included and fill excluded, over the core area less the macros, measured on the floorplan with scan flops in.
+The cell areas below are the plan's estimates.
+The first synthesis replaces them, and the core areas and the outline are then derived again with the same arithmetic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Lane
+     - Join unit
+   * - standard cells (estimate)
+     - 3,250 um\ :sup:`2`
+     - 2,700 um\ :sup:`2`
+   * - macros
+     - 8 x 8.36 x 33.6 = 2,250 um\ :sup:`2`
+     - 8 x 16.72 x 84.0 = 11,240 um\ :sup:`2`
+   * - starting utilization
+     - 46%
+     - 48%
+   * - core (cells / utilization + macros)
+     - 3,250 / 0.46 + 2,250 = 9,300 um\ :sup:`2`
+     - 2,700 / 0.48 + 11,240 = 16,870 um\ :sup:`2`
+
+The join unit carries its eight banks as four mirrored pairs in two rows of two.
+Each pair's pins face a channel that holds the pair's two bank slices, and the crossbars sit in a band along the north edge, which the lower pairs reach through their channels and over the upper macros on M5.
+Two rows of 84 um macros and the crossbar band make it about 87 um wide and 195 um tall (estimate).
+A lane of the same height is 9,300 / 195 = 47.7 um wide.
+Eight register files side by side would need 8 x 8.36 = 66.9 um, so a lane carries them in two rows of four (33.4 um wide and 67.2 um tall) along its south part, with the write multiplexers and the page read register between the rows.
+Macros stand at a partition's edges with their pins facing the logic that uses them.
+
+Outline
+-------
+
+The top macros are 42 um tall, so the strip is 45 um.
+The die is 45 + 195 = 240 um plus about 3 um of edge clearance, 243 um tall, and 1.5 x 243 = 365 um wide (estimates).
+The row of partitions needs 4 x 47.7 + 87 = 278 um, plus at most 6 x 12 = 72 um of channels (one at each end and four between partitions), 350 um in all.
+That leaves about 15 um of the width for the first synthesis to use.
+
+Wires across the die
+--------------------
+
+Each lane's 512-bit output and the spill packer's beats must reach every byte lane of the write channel, and the join unit's input comes from the whole router interface.
+The wires that cross the middle of the router interface (between byte lanes 31 and 32) are counted below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Source
+     - Wires across the middle
+   * - lanes 0 and 1, bytes 32 to 63 of their beats, eastward
+     - 2 x 256 = 512
+   * - lanes 2 and 3, bytes 0 to 31 of their beats, westward
+     - 2 x 256 = 512
+   * - spill packer beats, bytes 0 to 31, westward
+     - 256
+   * - join unit input bus, eastward
+     - 256
+   * - masks, valids, sequence and chain fields (estimate)
+     - about 24
+   * - total
+     - about 1,560
+
+They run east and west on M6 over the lanes.
+A 195 um lane height holds 195 / 0.064 = 3,047 M6 tracks, so these wires take about half of them, and they are buffered in the channels.
+
+The north edge carries 1,516 pins over 365 um, one pin per 0.24 um, which is one in five tracks of M5 (48 nm pitch).
+Pin density is therefore not the limit. The fan-out from the pins to five partitions, and the five-way merge beside it, are what fill the strip and the M6 tracks.
+
+
+Power plan
+==========
+
+Partitions have M1 and M2 followpins and M5 straps, which cross the macros and form the partitions' supply pins.
+The top adds M8 and M9 straps with via stacks down to the partitions' M5 straps and to its own rails.
+
+Static IR drop may be 3% of the supply on each rail.
+The drops of the levels add, so the limit is shared out as 1.5% inside each partition and 1.5% in the top.
+The drop analysis takes 1.0 mW per fakeregfile_128x64, 2.2 mW per fakeram_256x128 and 0.8 mW per top macro.
+The macros then draw 8 mW in each lane, 8 x 2.2 = 17.6 mW in the join unit and 1.6 mW in the top, 4 x 8 + 17.6 + 1.6 = 51.2 mW in all.
+The standard-cell power comes from the workload run's activity.
+
+
+Scan and cell mix
+=================
+
+Scan chains are stitched by location after the first global placement, one clock domain per chain.
+No chain ends on the first stage of a synchronizer.
+Each partition has its own chains and scan ports in its RTL, four per partition, and the top chains them out to 25 top-level chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top-level chains
+     - Flops
+   * - 0 to 15
+     - lane j, its chain k, at top-level chain 4j + k
+   * - 16 to 19
+     - join unit
+   * - 20 to 23
+     - top, ``clk`` domain
+   * - 24
+     - top, ``ring_clk`` domain
+
+Chain 24 holds only the ring node's flops, so it is much shorter than the others.
+The first placement gives the flop count and length of each chain.
+
+SLVT cells may be at most 32% of each level's cells.
+
+
+Planned changes
+===============
+
+Both late changes are planned from the start.
+They are made after netlist freeze as changes to the frozen database.
+The clock tree, the macros, the pins (except the one new join input), and the outlines stay frozen, and at most 400 cells may be added or moved per partition.
+
+Page-half change in the lane
+   When the first row of a cycle fills its half and the second goes to the same partition, the second row is written to slot 0 of the other half if that half has been read out, instead of waiting.
+   The change is about 40 gates in the fill-count loop, so the loop's 100 ps slack reserve is kept for it.
+   Spare multiplexer and AO cells sit next to the fill-count logic.
+
+Null-key drop in the join unit
+   An all-ones key is dropped at build (neither inserted nor spilled) and never matches at probe, while a new register bit in the top enables it.
+   The bit reaches the join unit on one new input, the one boundary signal without a register on the join side.
+   The change is about 110 gates and one flop.
+   The join unit keeps a free pin position near its build and probe compare logic for that input.
+   The new flop goes into a register block of the top whose clock leaf and scan chain (one of chains 20 to 23) can take one more flop.
+   The all-ones key hashes to 0xFFFFFFFF, which is bank 7, word 255, so without the change the null keys of a build all fall into one bucket and all but two of them spill.
+
+Each level carries spare gates, placed after global placement.
+The plan's estimate is about twice each change's gate count near its logic: 80 spare cells near each lane's fill-count loop and 220 near the join unit's compare logic, well inside the 400-cell limit.
