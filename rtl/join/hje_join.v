@@ -1,0 +1,294 @@
+// Join unit. Build rows are inserted into a table of eight single-port banks,
+// two entries per bucket, and probe rows look up their bucket and return one
+// result per live entry with an equal key, in probe order. Half beats pass an
+// input buffer and an issue window that sends up to four rows a cycle to
+// different banks, and a reorder buffer restores input order before results
+// are packed four to a beat and spilled build rows leave one at a time.
+module hje_join (
+  input clk,
+  input rst_n,
+
+  input scan_en,
+  input [3:0] scan_in,
+  output [3:0] scan_out,
+
+  input job_start,
+  input job_build,
+
+  input in_valid,
+  input [3:0] in_keep,
+  input [255:0] in_rows,
+  input in_last,
+  output in_credit,
+
+  output res_valid,
+  output [255:0] res_data,
+  output [3:0] res_keep,
+  output res_last,
+  input res_credit,
+
+  output spill_valid,
+  output [63:0] spill_row,
+  input spill_credit,
+
+  output job_done,
+  output ready
+);
+
+  // Control
+  wire start;
+  wire build;
+  wire [3:0] epoch;
+  wire epoch_valid;
+  wire scrub_active;
+  wire [7:0] scrub_address;
+  wire last_retired;
+  wire final_request;
+  wire final_sent;
+
+  // Input buffer
+  wire head_valid;
+  wire [3:0] head_keep;
+  wire [255:0] head_rows;
+  wire head_last;
+  wire head_take;
+
+  // Hash
+  wire [11:0] head_bank;
+  wire [31:0] head_address;
+
+  // Issue lanes
+  wire [3:0] lane_valid;
+  wire [11:0] lane_bank;
+  wire [31:0] lane_address;
+  wire [127:0] lane_key;
+  wire [111:0] lane_row_id;
+  wire [11:0] lane_tag;
+
+  // Bank requests and responses
+  wire [7:0] request_valid;
+  wire [63:0] request_address;
+  wire [255:0] request_key;
+  wire [223:0] request_row_id;
+  wire [23:0] request_tag;
+  wire [15:0] request_lane;
+  wire [7:0] bank_busy;
+  wire [7:0] response_valid;
+  wire [15:0] response_lane;
+  wire [23:0] response_tag;
+  wire [15:0] response_match;
+  wire [7:0] response_spill;
+  wire [223:0] response_row_id_0;
+  wire [223:0] response_row_id_1;
+
+  // Responses per lane
+  wire [3:0] answer_valid;
+  wire [11:0] answer_tag;
+  wire [7:0] answer_match;
+  wire [3:0] answer_spill;
+  wire [111:0] answer_row_id_0;
+  wire [111:0] answer_row_id_1;
+
+  // Reorder buffer
+  wire [2:0] allocate_tag;
+  wire reorder_space;
+  wire [3:0] retire;
+  wire [11:0] retire_base;
+  wire [127:0] retire_payload;
+  wire [111:0] retire_row_id_0;
+  wire [111:0] retire_row_id_1;
+  wire [7:0] retire_match;
+  wire result_ready;
+  wire spill_ready;
+  wire spill_take;
+  wire [63:0] spill_take_row;
+
+  genvar b;
+  genvar k;
+
+  // Scan chains are stitched after placement
+  assign scan_out = 4'd0;
+
+  hje_join_control u_control (
+    .clk(clk),
+    .rst_n(rst_n),
+    .job_start(job_start),
+    .job_build(job_build),
+    .start(start),
+    .build(build),
+    .epoch(epoch),
+    .epoch_valid(epoch_valid),
+    .scrub_active(scrub_active),
+    .scrub_address(scrub_address),
+    .ready(ready),
+    .last_retired(last_retired),
+    .final_sent(final_sent),
+    .final_request(final_request),
+    .job_done(job_done)
+  );
+
+  hje_join_input u_input (
+    .clk(clk),
+    .rst_n(rst_n),
+    .in_valid(in_valid),
+    .in_keep(in_keep),
+    .in_rows(in_rows),
+    .in_last(in_last),
+    .in_credit(in_credit),
+    .head_valid(head_valid),
+    .head_keep(head_keep),
+    .head_rows(head_rows),
+    .head_last(head_last),
+    .head_take(head_take)
+  );
+
+  generate
+    for (k = 0; k < 4; k = k + 1) begin : gen_hash
+      hje_join_hash u_hash (
+        .key(head_rows[64 * k + 31:64 * k]),
+        .bank(head_bank[3 * k + 2:3 * k]),
+        .address(head_address[8 * k + 7:8 * k])
+      );
+    end
+  endgenerate
+
+  // Rows wait during a scrub, which may start one cycle after job_start
+  hje_join_window u_window (
+    .clk(clk),
+    .rst_n(rst_n),
+    .load_enable(!scrub_active & !start & reorder_space),
+    .source_valid(head_valid),
+    .source_keep(head_keep),
+    .source_rows(head_rows),
+    .source_bank(head_bank),
+    .source_address(head_address),
+    .source_tag(allocate_tag),
+    .load(head_take),
+    .bank_busy(bank_busy),
+    .lane_valid(lane_valid),
+    .lane_bank(lane_bank),
+    .lane_address(lane_address),
+    .lane_key(lane_key),
+    .lane_row_id(lane_row_id),
+    .lane_tag(lane_tag)
+  );
+
+  hje_join_request_crossbar u_request_crossbar (
+    .lane_valid(lane_valid),
+    .lane_bank(lane_bank),
+    .lane_address(lane_address),
+    .lane_key(lane_key),
+    .lane_row_id(lane_row_id),
+    .lane_tag(lane_tag),
+    .bank_valid(request_valid),
+    .bank_address(request_address),
+    .bank_key(request_key),
+    .bank_row_id(request_row_id),
+    .bank_tag(request_tag),
+    .bank_lane(request_lane)
+  );
+
+  generate
+    for (b = 0; b < 8; b = b + 1) begin : gen_bank
+      hje_join_bank u_bank (
+        .clk(clk),
+        .rst_n(rst_n),
+        .build(build),
+        .epoch(epoch),
+        .epoch_valid(epoch_valid),
+        .scrub_active(scrub_active),
+        .scrub_address(scrub_address),
+        .request_valid(request_valid[b]),
+        .request_address(request_address[8 * b + 7:8 * b]),
+        .request_key(request_key[32 * b + 31:32 * b]),
+        .request_row_id(request_row_id[28 * b + 27:28 * b]),
+        .request_tag(request_tag[3 * b + 2:3 * b]),
+        .request_lane(request_lane[2 * b + 1:2 * b]),
+        .busy(bank_busy[b]),
+        .response_valid(response_valid[b]),
+        .response_lane(response_lane[2 * b + 1:2 * b]),
+        .response_tag(response_tag[3 * b + 2:3 * b]),
+        .response_match(response_match[2 * b + 1:2 * b]),
+        .response_spill(response_spill[b]),
+        .response_row_id_0(response_row_id_0[28 * b + 27:28 * b]),
+        .response_row_id_1(response_row_id_1[28 * b + 27:28 * b])
+      );
+    end
+  endgenerate
+
+  hje_join_response_crossbar u_response_crossbar (
+    .bank_valid(response_valid),
+    .bank_lane(response_lane),
+    .bank_tag(response_tag),
+    .bank_match(response_match),
+    .bank_spill(response_spill),
+    .bank_row_id_0(response_row_id_0),
+    .bank_row_id_1(response_row_id_1),
+    .lane_valid(answer_valid),
+    .lane_tag(answer_tag),
+    .lane_match(answer_match),
+    .lane_spill(answer_spill),
+    .lane_row_id_0(answer_row_id_0),
+    .lane_row_id_1(answer_row_id_1)
+  );
+
+  hje_join_reorder u_reorder (
+    .clk(clk),
+    .rst_n(rst_n),
+    .build(build),
+    .allocate(head_take),
+    .allocate_keep(head_keep),
+    .allocate_rows(head_rows),
+    .allocate_last(head_last),
+    .allocate_tag(allocate_tag),
+    .space(reorder_space),
+    .response_valid(answer_valid),
+    .response_tag(answer_tag),
+    .response_match(answer_match),
+    .response_spill(answer_spill),
+    .response_row_id_0(answer_row_id_0),
+    .response_row_id_1(answer_row_id_1),
+    .result_ready(result_ready),
+    .spill_ready(spill_ready),
+    .retire(retire),
+    .retire_base(retire_base),
+    .retire_payload(retire_payload),
+    .retire_row_id_0(retire_row_id_0),
+    .retire_row_id_1(retire_row_id_1),
+    .retire_match(retire_match),
+    .spill_take(spill_take),
+    .spill_row(spill_take_row),
+    .last_retired(last_retired)
+  );
+
+  hje_join_packer u_packer (
+    .clk(clk),
+    .rst_n(rst_n),
+    .retire(retire),
+    .retire_base(retire_base),
+    .retire_payload(retire_payload),
+    .retire_row_id_0(retire_row_id_0),
+    .retire_row_id_1(retire_row_id_1),
+    .retire_match(retire_match),
+    .final_request(final_request),
+    .result_ready(result_ready),
+    .final_sent(final_sent),
+    .res_valid(res_valid),
+    .res_data(res_data),
+    .res_keep(res_keep),
+    .res_last(res_last),
+    .res_credit(res_credit)
+  );
+
+  hje_join_spill u_spill (
+    .clk(clk),
+    .rst_n(rst_n),
+    .spill_take(spill_take),
+    .spill_take_row(spill_take_row),
+    .spill_ready(spill_ready),
+    .spill_valid(spill_valid),
+    .spill_row(spill_row),
+    .spill_credit(spill_credit)
+  );
+
+endmodule

@@ -1,0 +1,149 @@
+// One table bank: its macro and the slice beside it. A probe compares key and
+// epoch with both entries of the bucket. A build puts its entry into the first
+// entry that is not live and writes the bucket back one cycle after the read
+// data returns, holding the bank's port for that cycle.
+module hje_join_bank (
+  input clk,
+  input rst_n,
+
+  input build,
+  input [3:0] epoch,
+  input epoch_valid,
+  input scrub_active,
+  input [7:0] scrub_address,
+
+  input request_valid,
+  input [7:0] request_address,
+  input [31:0] request_key,
+  input [27:0] request_row_id,
+  input [2:0] request_tag,
+  input [1:0] request_lane,
+  output busy,
+
+  output reg response_valid,
+  output reg [1:0] response_lane,
+  output reg [2:0] response_tag,
+  output reg [1:0] response_match,
+  output reg response_spill,
+  output reg [27:0] response_row_id_0,
+  output reg [27:0] response_row_id_1
+);
+
+  reg read_valid;
+  reg [7:0] read_address;
+  reg [31:0] read_key;
+  reg [27:0] read_row_id;
+  reg [2:0] read_tag;
+  reg [1:0] read_lane;
+  reg forward;
+
+  reg write_valid;
+  reg [7:0] write_address;
+  reg [127:0] write_word;
+
+  wire request_accept;
+  wire macro_enable;
+  wire macro_write;
+  wire [7:0] macro_address;
+  wire [127:0] macro_write_data;
+  wire [127:0] macro_read_data;
+
+  wire [127:0] bucket;
+  wire live_0;
+  wire live_1;
+  wire match_0;
+  wire match_1;
+  wire full;
+  wire [63:0] new_entry;
+  wire [127:0] new_word;
+
+  // Bank port, scrub first, then the write-back
+  assign busy = write_valid;
+  assign request_accept = request_valid & !write_valid & !scrub_active;
+  assign macro_enable = scrub_active | write_valid | request_valid;
+  assign macro_write = scrub_active | write_valid;
+  assign macro_address = scrub_active ? scrub_address : (write_valid ? write_address : request_address);
+  assign macro_write_data = scrub_active ? 128'd0 : write_word;
+
+  hje_sram_256x128 u_sram (
+    .clk(clk),
+    .ce_in(macro_enable),
+    .we_in(macro_write),
+    .addr_in(macro_address),
+    .wd_in(macro_write_data),
+    .rd_out(macro_read_data)
+  );
+
+  // Read stage
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+      forward <= 1'b0;
+    end else begin
+      read_valid <= request_accept;
+      forward <= request_accept & build & read_valid & (read_address == request_address);
+    end
+  end
+
+  always @(posedge clk) begin
+    if (request_accept) begin
+      read_address <= request_address;
+      read_key <= request_key;
+      read_row_id <= request_row_id;
+      read_tag <= request_tag;
+      read_lane <= request_lane;
+    end
+  end
+
+  // A build that reads the bucket of the build just before it gets the old
+  // word from the macro, because that write lands at the next edge. We take
+  // the bucket from the write-back register instead.
+  assign bucket = forward ? write_word : macro_read_data;
+
+  // Compare and insert
+  assign live_0 = epoch_valid & (bucket[63:60] == epoch);
+  assign live_1 = epoch_valid & (bucket[127:124] == epoch);
+  assign match_0 = live_0 & (bucket[31:0] == read_key);
+  assign match_1 = live_1 & (bucket[95:64] == read_key);
+  assign full = live_0 & live_1;
+  assign new_entry = {epoch, read_row_id, read_key};
+  assign new_word[63:0] = live_0 ? bucket[63:0] : new_entry;
+  assign new_word[127:64] = (live_0 & !live_1) ? new_entry : bucket[127:64];
+
+  // Write-back register
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= read_valid & build & !full;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (read_valid) begin
+      write_address <= read_address;
+      write_word <= new_word;
+    end
+  end
+
+  // Response register
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      response_valid <= 1'b0;
+    end else begin
+      response_valid <= read_valid;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (read_valid) begin
+      response_lane <= read_lane;
+      response_tag <= read_tag;
+      response_match <= build ? 2'b00 : {match_1, match_0};
+      response_spill <= build & full;
+      response_row_id_0 <= bucket[59:32];
+      response_row_id_1 <= bucket[123:96];
+    end
+  end
+
+endmodule

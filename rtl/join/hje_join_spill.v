@@ -1,0 +1,38 @@
+// Spill row boundary register
+module hje_join_spill (
+  input clk,
+  input rst_n,
+
+  input spill_take,
+  input [63:0] spill_take_row,
+  output spill_ready,
+
+  output reg spill_valid,
+  output reg [63:0] spill_row,
+  input spill_credit
+);
+
+  reg credit_return;
+  reg [2:0] credits;
+
+  assign spill_ready = (credits != 3'd0);
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      credit_return <= 1'b0;
+      credits <= 3'd4;
+      spill_valid <= 1'b0;
+    end else begin
+      credit_return <= spill_credit;
+      credits <= credits - {2'b00, spill_take} + {2'b00, credit_return};
+      spill_valid <= spill_take;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (spill_take) begin
+      spill_row <= spill_take_row;
+    end
+  end
+
+endmodule

@@ -1,0 +1,20 @@
+// Wrapper of one 256x128 table bank macro
+module hje_sram_256x128 (
+  input clk,
+  input ce_in,
+  input we_in,
+  input [7:0] addr_in,
+  input [127:0] wd_in,
+  output [127:0] rd_out
+);
+
+  fakeram_256x128 u_macro (
+    .rd_out(rd_out),
+    .addr_in(addr_in),
+    .we_in(we_in),
+    .wd_in(wd_in),
+    .clk(clk),
+    .ce_in(ce_in)
+  );
+
+endmodule
