@@ -50,7 +50,7 @@ Testbench runs are named by their plusargs.
    * - R7
      - The page-half change adds about two gate levels, about 100 ps at SS, to the one-cycle fill-count loop after the clock tree is frozen, and the plan kept no slack for it.
      - medium
-     - The base loop keeps at least 100 ps of setup slack at SS, with spare multiplexer and AO cells beside it. The null-key enable is timed as an ordinary one-cycle path.
+     - The base loop keeps at least 100 ps of setup slack at SS, with spare AO cells, which serve as selects, beside it. The null-key enable is timed as an ordinary one-cycle path.
      - the fill-count loop slack report, in every lane run and in the change's run
    * - R8
      - Issuing probe rows half beat by half beat reaches four different banks in only 41% of halves, which gives about 2.4 rows per cycle.

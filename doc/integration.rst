@@ -192,7 +192,7 @@ In functional mode ``scan_en`` must be 0.
      - ring node
 
 Each chain holds flops of one clock domain only, so ``scan_in[24]`` and ``scan_out[24]`` are timed to ``ring_clk`` and the others to ``clk``.
-The chain lengths come from the first placement and are given in the hand-off notes of each release.
+The first placement gives the chain lengths, and this section will then list them.
 
 
 What the chip provides

@@ -7,7 +7,8 @@ All data ports are synchronous to ``clk``, and the ring ports to ``ring_clk``.
 This document defines everything seen at those ports and in the registers, and it is the reference for the testbench and the model.
 The structure behind it is described in *Autonoe-HJE specification*.
 
-The AXI4 and AXI4-Stream handshake rules apply unchanged: a transfer takes place on a rising edge of ``clk`` at which valid and ready are both 1, and a source holds its valid and payload until the transfer.
+The AXI4 and AXI4-Stream handshake rules apply unchanged.
+A transfer takes place on a rising edge of ``clk`` at which valid and ready are both 1, and a source holds its valid and payload until the transfer.
 
 
 Ports
@@ -296,13 +297,13 @@ A job may consist of a single beat with ``rows_tlast`` = 1 and no present rows.
 Rows
 ====
 
-A row is 64 bits: key = row bits 31:0, payload = row bits 63:32.
+A row is 64 bits, with the key in bits 31:0 and the payload in bits 63:32.
 Row i of a beat (i = 0 to 7) is ``rows_tdata[64i+63:64i]``, and it is present when ``rows_tkeep[8i]`` is 1.
 The other seven keep bits of a row are ignored, and so is the data of a row that is not present.
 Present rows need not be contiguous, and a beat may carry no present rows.
 The rows of a job are taken in beat order and, within a beat, in order of i.
 
-In a build the row ID of a row is row bits 59:32 (payload bits 27:0), and row bits 63:60 are not stored.
+In a build the row ID of a row is row bits 59:32 (payload bits 27:0), and row bits 63:60 are not stored in the table.
 In a probe the whole 32-bit payload is carried into the results.
 
 
@@ -321,7 +322,7 @@ Table
 -----
 
 The table has 2,048 buckets, each with entry 0 and entry 1.
-Every build starts with an empty table: it fills the table from its own rows only, and the previous build's entries are no longer found by any later probe.
+Every build starts with an empty table. It fills the table from its own rows only, and the previous build's entries are no longer found by any later probe.
 A build row is inserted into its bucket's entry 0 if that entry holds no row of this build, else into entry 1 if that holds no row of this build, else the row spills.
 Rows of one build that go to one bucket are inserted in input order, so which rows spill is fixed by the input.
 Duplicate keys are stored like any other key.
@@ -385,7 +386,7 @@ Each response counts for one write, whatever its ``wr_bid``.
 A response with ``wr_bresp`` other than OKAY sets STATUS.write_error, and the job continues.
 
 The order of the writes is free, except that the W beats follow the order of the addresses.
-Each byte of memory is written at most once per job, except the tails and heads, which are not in memory.
+Within a job no byte of memory is written twice.
 
 Memory layout
 -------------
@@ -407,7 +408,7 @@ A page holds 63 row beats in slots 0 to 62 and, in slot 63, the link beat with t
      - 0
 
 The beats of a chain are numbered by a sequence number *s* from 0 (the number of rows of the chain before the beat, divided by 8).
-Beat *s* goes to page number s / 63 of the chain (integer division), slot s mod 63.
+Beat *s* goes to slot s mod 63 of the chain's page s / 63 (integer division, with the chain's pages counted from 0).
 
 A row beat holds row k of the beat (k = 0 to 7) in ``wr_wdata[64k+63:64k]``, so at bytes 8k to 8k + 7 of the slot, least significant byte first.
 ``wr_wstrb[8k+7:8k]`` is 0xFF when row k is valid, else 0x00.
@@ -415,7 +416,7 @@ Every beat but a chain's last holds eight rows.
 A chain of n rows has ceil(n / 8) row beats, and its last row beat holds the remaining n - 8 x (ceil(n / 8) - 1) rows in positions 0 upward.
 
 A link beat has ``wr_wdata[39:0]`` = byte address of the next page, ``wr_wdata[511:40]`` = 0 and ``wr_wstrb`` = 0x00000000000000FF.
-It is written when the chain takes its next page, which happens at the first row beat whose slot is 0 after the first page.
+It is written when the chain takes its next page, which happens at the first row beat of that page (sequence number 63, 126 and so on).
 A chain's last page has no link beat, so a chain that ends exactly at slot 62 of a page takes no further page.
 
 Pages are taken from PAGE_NEXT, which then increments.
@@ -490,7 +491,7 @@ The output repeats the input stream two ``ring_clk`` cycles later, except where 
      - 0 read, 1 write, 2 read data, 3 write acknowledge
    * - 45:43
      - hops
-     - requests: nodes still to pass; answers: nodes passed since the source
+     - nodes still to pass (request) or nodes passed since the source (answer)
    * - 42
      - error
      - set in an answer that reports an error
@@ -696,6 +697,8 @@ Reset of the ``clk`` domain (``rst_n`` low)
    The write port drains first.
    It completes every write of which the address or the data has been accepted, presenting whichever half is still owed, and keeps ``wr_bready`` at 1 until every outstanding write has its response.
    It starts no new write, and after the drain ``wr_awvalid``, ``wr_wvalid`` and ``wr_bready`` are 0 until the reset ends.
+   The drain ends at the latest 2,047 cycles after the 16-cycle minimum, even if responses are still missing, so that a power-up with a random port state, whose responses never come, still leaves reset.
+   A response that arrives after that bound is not expected by the engine, so the write channel must answer well within it.
    The domain stays in reset for at least 16 ``clk`` cycles, however short the pulse on ``rst_n``.
    A job in progress is abandoned, every register returns to 0 (busy and done included), and the table is emptied again, so the first build after the reset uses epoch 1 and a probe before it finds nothing.
    Heads and tails keep their contents.

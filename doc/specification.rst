@@ -341,8 +341,9 @@ Reset of the ``clk`` domain alone
    16 x 0.909 ns = 14.5 ns is 2.9 ``ring_clk`` periods, so the ring side always sees the reset, however short the pulse on ``rst_n``.
    The whole domain resets at once except the write port.
    ``rows_tready`` and ``res_tvalid`` are 0 from the first cycle of reset.
-   The write port first drains: it completes every write of which the address or the data has been accepted, keeps ``wr_bready`` at 1 until every outstanding write has its response, and only then takes the reset.
+   The write port first drains. It completes every write of which the address or the data has been accepted, keeps ``wr_bready`` at 1 until every outstanding write has its response, and only then takes the reset.
    Without the drain, stale responses would upset the outstanding count after reset, and a data beat would pair with an address accepted before the reset.
+   The drain has a time bound, so that a power-up with a random port state, whose responses never come, still leaves reset.
    The registers and the histogram counters return to 0, and the join unit scrubs its table before it accepts rows again.
    The head and tail macros are not cleared.
    The ring node keeps running and answers every request with an error until the domain, including the write port's drain, has left reset.
@@ -405,7 +406,8 @@ Partition boundaries
 --------------------
 
 Every boundary signal has a register on both sides, and both registers see the same mean clock arrival.
-The plan's estimate splits each boundary path as follows.
+The longest boundary wire of the top is about 350 um on M6 and M7, which takes about 200 ps at SS with a repeater every 80 um (estimate).
+The two partitions at its ends share the rest of the cycle equally.
 
 .. list-table::
    :header-rows: 1
@@ -413,15 +415,16 @@ The plan's estimate splits each boundary path as follows.
    * - Part of the path
      - Budget
    * - sending partition, clock arrival to output pin
+     - (909 - 27 - 200) / 2 = 341 ps
+   * - top, repeated wire between the pins
      - 200 ps
-   * - top, between the two partition pins or between a partition pin and a top register
-     - 482 ps
    * - receiving partition, input pin to register, with setup
-     - 200 ps
+     - 341 ps
    * - setup uncertainty
      - 27 ps
 
-The partitions' constraints therefore set 709 ps (909 - 200) of outside delay on every boundary input and output.
+A partition's constraints therefore count the wire and the far side's share, 200 + 341 = 541 ps, as outside delay on every boundary input and output, from the mean clock arrival.
+A boundary register of the top sits next to the partition's pins, so its side of the path is short.
 The only exception is the null-key enable that the second planned change adds to the join unit, which has no register on the join side and is timed as an ordinary one-cycle path.
 Flat timing across the hierarchy is checked by a script of the project.
 
@@ -507,7 +510,8 @@ The join unit carries its eight banks as four mirrored pairs in two rows of two.
 Each pair's pins face a channel that holds the pair's two bank slices, and the crossbars sit in a band along the north edge, which the lower pairs reach through their channels and over the upper macros on M5.
 Two rows of 84 um macros and the crossbar band make it about 87 um wide and 195 um tall (estimate).
 A lane of the same height is 9,300 / 195 = 47.7 um wide.
-Eight register files side by side would need 8 x 8.36 = 66.9 um, so a lane carries them in two rows of four (33.4 um wide and 67.2 um tall) along its south part, with the write multiplexers and the page read register between the rows.
+Eight register files side by side would need 8 x 8.36 = 66.9 um, so a lane carries them in two rows of four along its south part, 2 x 33.6 = 67.2 um of its height.
+In each row the macros form two mirrored pairs, back to back, and each pair's pins face a vertical channel of (47.7 - 4 x 8.36) / 2 = 7.1 um that holds the write multiplexers and the page read register bits of both macros.
 Macros stand at a partition's edges with their pins facing the logic that uses them.
 
 Outline
@@ -599,7 +603,7 @@ The clock tree, the macros, the pins (except the one new join input), and the ou
 Page-half change in the lane
    When the first row of a cycle fills its half and the second goes to the same partition, the second row is written to slot 0 of the other half if that half has been read out, instead of waiting.
    The change is about 40 gates in the fill-count loop, so the loop's 100 ps slack reserve is kept for it.
-   Spare multiplexer and AO cells sit next to the fill-count logic.
+   Spare AO, NAND, NOR and inverter cells sit next to the fill-count logic.
 
 Null-key drop in the join unit
    An all-ones key is dropped at build (neither inserted nor spilled) and never matches at probe, while a new register bit in the top enables it.
@@ -609,5 +613,16 @@ Null-key drop in the join unit
    The new flop goes into a register block of the top whose clock leaf and scan chain (one of chains 20 to 23) can take one more flop.
    The all-ones key hashes to 0xFFFFFFFF, which is bank 7, word 255, so without the change the null keys of a build all fall into one bucket and all but two of them spill.
 
-Each level carries spare gates, placed after global placement.
-The plan's estimate is about twice each change's gate count near its logic: 80 spare cells near each lane's fill-count loop and 220 near the join unit's compare logic, well inside the 400-cell limit.
+Each level carries spare gates, placed after global placement, as a cluster next to the logic of its change and as a grid of single cells across the level.
+The kit has no multiplexer cell, so AO22 and AO222 cells serve as spare selects.
+Each cluster holds at least as many cells as its change's estimated gate count, about 40 in a lane and about 110 in the join unit, and both changes stay far inside the 400-cell limit.
+
+
+Estimates and their replacement
+===============================
+
+The figures above are the plan's, made before the first synthesis.
+The cell counts, cell areas, core areas, partition widths and outline are estimates, and the first synthesis replaces them.
+The wire count across the die, the boundary wire delay, the chain lengths and the common insertion delay are estimates until the first placement and clock tree give them.
+The join issue rate is an estimate until the probe rate run measures it, and every timing figure through a macro stays an estimate because the macro views are typical only.
+Each section will then give the measured figure beside the planned one, and the run records will hold the reports they come from.
