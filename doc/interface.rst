@@ -313,6 +313,7 @@ Partition pass output
 A partition pass writes the rows of lane j (rows 2j and 2j + 1 of every beat) that go to partition q into chain ``{j[1:0], q[5:0]}`` (chain number 64j + q).
 The rows of a chain are in input order.
 Each lane's histogram counter ``{j, q}`` counts the rows of that chain, so the host can compute every chain's length and the total size of every partition (the sum over the four lanes).
+The counters are cleared at the start of every partition pass, and builds and probes leave them unchanged.
 
 
 Build and probe
@@ -333,7 +334,7 @@ A partition pass leaves the table unchanged.
 
 Internally the table is emptied by a 4-bit epoch rather than by writing it.
 The epoch advances at the start of every build (1 to 15, then 15 back to 1), and when it wraps, and also when the ``clk`` domain leaves reset, all buckets are rewritten in 256 cycles.
-STATUS.join_ready is 0 during those 256 cycles, and the rows port takes no build or probe rows.
+STATUS.join_ready is 0 meanwhile, and the rows port takes no build or probe rows.
 
 Spill chain
 -----------
@@ -653,6 +654,8 @@ Where it says the order is free, a checker must accept every outcome listed.
      - Both are appended in order (row 2j first). Only the timing changes, and in the base revision the second row waits one cycle when the first fills a page half.
    * - two rows of one beat for one lane that need the same buffer macro
      - The second row waits a cycle. The chain contents and order do not change.
+   * - two rows of one half beat for one bank of the table, in a build or a probe
+     - They are handled in input order in different cycles. Only the timing changes, and the probe latency bound of the specification does not apply to such a beat.
    * - two build rows of one build to one bucket, in one beat or in beats close together
      - They are inserted in input order, the first into entry 0, the second into entry 1, and any further row spills.
    * - a build after a build, rows to one bucket

@@ -204,7 +204,7 @@ Probe latency
 -------------
 
 The probe latency of a beat is counted in ``clk`` edges.
-Edge 0 is the edge at which the beat is accepted on the rows port, and the latency is the first edge at which the beat's last result is on the results port with ``res_tvalid`` high.
+Edge 0 is the edge at which the beat is accepted on the rows port, and the latency is the number of the first edge that samples the beat's last result on the results port with ``res_tvalid`` high.
 It is counted without contention, which means that the four rows of each half go to four different banks, ``res_tready`` is high, and each half gives at most four results.
 
 .. list-table::
@@ -232,7 +232,7 @@ It is counted without contention, which means that the four rows of each half go
      - results output register at the pins
 
 The join unit sits under the results pins, so no other register is needed between its result register and the output register.
-The first half's results are on the port from edge 8 and are first sampled at edge 9.
+The first half's results leave the output register after edge 8 and are first sampled at edge 9.
 The second half enters one cycle later, so the beat's last result is first sampled at edge 10.
 The bound is 12, which leaves two edges for repeaters or a retimed stage.
 The aggregator sizes its skid buffer to this bound.
