@@ -1,0 +1,83 @@
+# hje_join, scan shift mode (times in ps, loads in fF)
+
+# clk
+set period 10000
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Scan shift
+# We hold scan_en at 1, so every register shifts and the clock runs at the tester's 100 MHz.
+set_case_analysis 1 [get_ports scan_en]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Table banks
+# The kit ships only a typical view of the bank macro, so its delays get 10% either way.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+
+# Top-level repeaters at the pins
+# Each pin faces a repeater of the top: a BUFx4 drives it, and it sees one BUFx4 input with
+# about 20 um of M4 to M6 wire (0.7 fF plus 3.4 fF).
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# Boundary budget
+# Every boundary signal leaves a register on one side and enters a register on the other, with
+# the top's repeated wire between them: up to 350 um on M6 and M7, about 200 ps at SS with a
+# repeater every 80 um. The two sides share what is left of the period after setup uncertainty
+# equally (341 ps each at 909 ps), so a port counts the wire and the far side's share as outside
+# delay.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set wire 200
+set share [expr {($period - 27 - $wire) / 2}]
+set boundary [expr {$wire + $share}]
+
+# Job control and reset
+set inputs [get_ports {rst_n job_start job_build}]
+set_input_delay {*}$outside -max $boundary $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set outputs [get_ports {job_done ready}]
+set_output_delay {*}$outside -max $boundary $outputs
+set_output_delay {*}$outside -min 0 $outputs
+
+# Rows in
+set inputs [get_ports {in_valid in_keep* in_rows* in_last}]
+set_input_delay {*}$outside -max $boundary $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set outputs [get_ports in_credit]
+set_output_delay {*}$outside -max $boundary $outputs
+set_output_delay {*}$outside -min 0 $outputs
+
+# Results out
+set outputs [get_ports {res_valid res_data* res_keep* res_last}]
+set_output_delay {*}$outside -max $boundary $outputs
+set_output_delay {*}$outside -min 0 $outputs
+set inputs [get_ports res_credit]
+set_input_delay {*}$outside -max $boundary $inputs
+set_input_delay {*}$outside -min 0 $inputs
+
+# Spilled rows out
+set outputs [get_ports {spill_valid spill_row*}]
+set_output_delay {*}$outside -max $boundary $outputs
+set_output_delay {*}$outside -min 0 $outputs
+set inputs [get_ports spill_credit]
+set_input_delay {*}$outside -max $boundary $inputs
+set_input_delay {*}$outside -min 0 $inputs
+
+# Scan chains
+set inputs [get_ports scan_in*]
+set_input_delay {*}$outside -max $boundary $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set outputs [get_ports scan_out*]
+set_output_delay {*}$outside -max $boundary $outputs
+set_output_delay {*}$outside -min 0 $outputs
