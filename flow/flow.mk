@@ -1,0 +1,119 @@
+# Layout stages of every level, included by the top Makefile and run from the repository root.
+# The router's command, PNR_CMD, and the tool hooks folder, FLOW_HOOKS, come from the tools include;
+# FLOW_HOME is the kit's flow folder from the environment.
+
+FLOW_LEVELS := hje_lane hje_join hje_top
+FLOW_PARTITIONS := hje_lane hje_join
+FLOW_BUILD ?= build
+FLOW_THREADS ?= 4
+OPENROAD_CMD ?= openroad -exit -no_init
+FLOW_KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
+
+# Inputs of a level: the synthesized netlist and the functional constraints, unless overridden
+$(foreach level,$(FLOW_LEVELS),$(eval $(level)_NETLIST ?= $(FLOW_BUILD)/$(level)/synth.v))
+$(foreach level,$(FLOW_LEVELS),$(eval $(level)_SDC ?= constraints/$(level).func.sdc))
+
+hje_lane_MACRO_LEFS := $(FLOW_KIT_LEF)/fakeregfile_128x64.lef
+hje_join_MACRO_LEFS := $(FLOW_KIT_LEF)/fakeram_256x128.lef
+hje_top_MACRO_LEFS := $(FLOW_KIT_LEF)/fakeram7_256x34.lef $(FLOW_KIT_LEF)/fakeram7_256x32.lef \
+  $(foreach partition,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(partition)/$(partition).lef)
+hje_top_VIEWS := $(foreach partition,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(partition)/$(partition).lef \
+  $(FLOW_BUILD)/$(partition)/$(partition).ss.lib)
+
+FLOW_COMMON := flow/lib/setup.tcl flow/lib/plan.tcl flow/lib/reports.tcl
+flow_level_files = $(wildcard flow/$(1)/setup.tcl flow/$(1)/reports.tcl)
+
+.PHONY: flow-force
+flow-force:
+
+# A stage reruns when the content of its inputs changes, not their dates: each stage keeps
+# the hashes of its inputs and rewrites them only when they differ.
+define flow_stamp
+$(FLOW_BUILD)/$(1)/.$(2).sha256: flow-force
+	@mkdir -p $(FLOW_BUILD)/$(1)/logs
+	@sha256sum $(3) > $$@.new || { rm -f $$@.new; echo "flow: an input of $(1) $(2) is missing"; exit 1; }
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+flow_run = FLOW_LEVEL=$(1) FLOW_BUILD=$(FLOW_BUILD)/$(1) FLOW_THREADS=$(FLOW_THREADS) \
+  FLOW_NETLIST=$($(1)_NETLIST) FLOW_SDC=$($(1)_SDC) FLOW_HOOKS=$(FLOW_HOOKS) \
+  $(PNR_CMD) flow/lib/$(2).tcl > $(FLOW_BUILD)/$(1)/logs/$(2).log 2>&1 \
+  || { tail -20 $(FLOW_BUILD)/$(1)/logs/$(2).log; exit 1; }
+
+flow_need_router = $(if $(PNR_CMD),,$(error PNR_CMD is not set: include the tools make file))
+
+define flow_level
+$(call flow_stamp,$(1),floorplan,$($(1)_NETLIST) $($(1)_SDC) $(FLOW_COMMON) flow/lib/floorplan.tcl \
+  flow/lib/scan.tcl flow/$(1)/floorplan.tcl $(call flow_level_files,$(1)) $($(1)_VIEWS))
+$(call flow_stamp,$(1),pdn,$(FLOW_COMMON) flow/lib/pdn.tcl $(call flow_level_files,$(1)))
+$(call flow_stamp,$(1),place,$($(1)_SDC) $(FLOW_COMMON) flow/lib/place.tcl flow/lib/scan.tcl \
+  flow/lib/spares.tcl $(call flow_level_files,$(1)))
+
+$(FLOW_BUILD)/$(1)/1_floorplan.odb: $(FLOW_BUILD)/$(1)/.floorplan.sha256
+	$$(call flow_need_router)
+	$$(call flow_run,$(1),floorplan)
+
+$(FLOW_BUILD)/$(1)/2_pdn.odb: $(FLOW_BUILD)/$(1)/1_floorplan.odb $(FLOW_BUILD)/$(1)/.pdn.sha256
+	$$(call flow_run,$(1),pdn)
+
+$(FLOW_BUILD)/$(1)/3_place.odb: $(FLOW_BUILD)/$(1)/2_pdn.odb $(FLOW_BUILD)/$(1)/.place.sha256
+	$$(call flow_run,$(1),place)
+
+$(FLOW_BUILD)/$(1)/3_place.def: $(FLOW_BUILD)/$(1)/3_place.odb
+
+$(FLOW_BUILD)/$(1)/3_place.png: $(FLOW_BUILD)/$(1)/3_place.def flow/lib/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$$< PICTURE_FILE=$$@ PICTURE_LEFS="$($(1)_MACRO_LEFS)" \
+	  $(OPENROAD_CMD) flow/lib/picture.tcl > $(FLOW_BUILD)/$(1)/logs/picture.log 2>&1
+
+$(FLOW_BUILD)/$(1)/reports/3_place.congestion.rpt: $(FLOW_BUILD)/$(1)/3_place.odb flow/lib/congestion.tcl
+	$$(call flow_run,$(1),congestion)
+
+.PHONY: floorplan-$(1) pdn-$(1) place-$(1) picture-$(1) congestion-$(1) check-floorplan-$(1)
+floorplan-$(1): $(FLOW_BUILD)/$(1)/1_floorplan.odb
+pdn-$(1): $(FLOW_BUILD)/$(1)/2_pdn.odb
+place-$(1): $(FLOW_BUILD)/$(1)/3_place.odb
+picture-$(1): $(FLOW_BUILD)/$(1)/3_place.png
+congestion-$(1): $(FLOW_BUILD)/$(1)/reports/3_place.congestion.rpt
+
+check-floorplan-$(1): $(FLOW_BUILD)/$(1)/3_place.def scripts/check_floorplan.tcl
+	CHECK_LEVEL=$(1) CHECK_BUILD=$(FLOW_BUILD)/$(1) CHECK_SETTINGS=flow/$(1)/setup.tcl \
+	  CHECK_MACRO_LEFS="$($(1)_MACRO_LEFS)" $(OPENROAD_CMD) scripts/check_floorplan.tcl
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
+
+# Partition views for the top: abstract and slow-corner timing model
+define flow_partition_views
+$(call flow_stamp,$(1),views,flow/lib/views.tcl $(FLOW_COMMON))
+$(FLOW_BUILD)/$(1)/$(1).lef $(FLOW_BUILD)/$(1)/$(1).ss.lib &: $(FLOW_BUILD)/$(1)/3_place.odb $(FLOW_BUILD)/$(1)/.views.sha256
+	$$(call flow_run,$(1),views)
+.PHONY: views-$(1)
+views-$(1): $(FLOW_BUILD)/$(1)/$(1).lef
+endef
+
+$(foreach partition,$(FLOW_PARTITIONS),$(eval $(call flow_partition_views,$(partition))))
+
+# Each check must fail on a bad input: the floorplan check on a bad copy of the lane settings,
+# with every failure that the copy was made to cause, and the SLVT count on an SLVT-heavy netlist.
+.PHONY: test-check-floorplan
+test-check-floorplan: $(FLOW_BUILD)/hje_lane/3_place.def
+	@log=$(FLOW_BUILD)/hje_lane/logs/check_bad_settings.log; \
+	if CHECK_LEVEL=hje_lane CHECK_BUILD=$(FLOW_BUILD)/hje_lane \
+	    CHECK_SETTINGS=tests/check_floorplan/bad_setup.tcl CHECK_MACRO_LEFS="$(hje_lane_MACRO_LEFS)" \
+	    $(OPENROAD_CMD) scripts/check_floorplan.tcl > $$log 2>&1; then \
+	  echo "test-check-floorplan: the check passed a bad settings file"; exit 1; \
+	fi; \
+	for item in $$(cat tests/check_floorplan/expected_failures.txt); do \
+	  grep -q "^FAIL $$item:" $$log || { echo "test-check-floorplan: no failure of $$item"; exit 1; }; \
+	done; \
+	grep "^FAIL" $$log; \
+	echo "test-check-floorplan: the bad settings failed as expected"
+	@if python3 scripts/slvt_share.py tests/check_floorplan/slvt_heavy.v > $(FLOW_BUILD)/hje_lane/logs/slvt_bad.log 2>&1; then \
+	  echo "test-check-floorplan: the SLVT count passed an SLVT-heavy netlist"; exit 1; \
+	fi; \
+	cat $(FLOW_BUILD)/hje_lane/logs/slvt_bad.log; \
+	echo "test-check-floorplan: the SLVT-heavy netlist failed as expected"
+
+# SLVT share of each level's placed cells
+$(foreach level,$(FLOW_LEVELS),$(eval .PHONY: slvt-share-$(level)))
+$(foreach level,$(FLOW_LEVELS),$(eval slvt-share-$(level): $(FLOW_BUILD)/$(level)/3_place.def ; python3 scripts/slvt_share.py $$<))

@@ -1,0 +1,32 @@
+# Placement stage: timing-driven global placement, scan stitching, spares, repair, legal placement
+
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_root/flow/lib/scan.tcl
+source $flow_root/flow/lib/spares.tcl
+load_stage 2_pdn
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+run_hook place_start
+
+# Global placement
+global_placement -timing_driven -density $place_density
+save_stage 3_1_global
+
+# Scan chains by location, then spares
+stitch_scan_chains $scan_chains $scan_band
+place_spare_cells $spare_cells $spare_near $spare_grid
+supply_connections
+
+# Repair and legal placement
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+check_placement
+run_hook place_end
+
+estimate_parasitics -placement
+report_stage 3_place
+save_stage 3_place 1

@@ -1,0 +1,261 @@
+# Scan flops and chains, by odb
+
+# The kit's scan twin of a plain flop, or "" for none
+proc scan_master_for {name} {
+  if {[regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} $name -> drive vt]} {
+    return SDFHx${drive}_ASAP7_75t_$vt
+  }
+  return ""
+}
+
+proc name_matches_any {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc port_net {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "port $name is missing"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# Swap every plain flop for its scan twin, enable on scan_en, scan input open until stitching
+proc swap_scan_flops {} {
+  global scan_exclude
+  set db [ord::get_db]
+  set enable [port_net scan_en]
+  set swapped 0
+  set kept {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set twin [scan_master_for [[$inst getMaster] getName]]
+    if {$twin eq ""} {
+      continue
+    }
+    if {[name_matches_any [$inst getName] $scan_exclude]} {
+      lappend kept [$inst getName]
+      continue
+    }
+    set inst [replace_master $inst [$db findMaster $twin]]
+    [$inst findITerm SE] connect $enable
+    incr swapped
+  }
+  puts "flow: $swapped flops swapped for scan flops, [llength $kept] kept plain"
+  foreach name $kept {
+    puts "flow: kept plain $name"
+  }
+}
+
+# The scan twin has more pins, which swapMaster refuses: make the flop anew under its name.
+proc replace_master {inst master} {
+  set block [ord::get_db_block]
+  set name [$inst getName]
+  set connections {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+      lappend connections [[$iterm getMTerm] getName] $net
+    }
+  }
+  set placed [$inst isPlaced]
+  lassign [$inst getLocation] x y
+  set orientation [$inst getOrient]
+  odb::dbInst_destroy $inst
+  set new [odb::dbInst_create $block $master $name]
+  foreach {pin net} $connections {
+    set iterm [$new findITerm $pin]
+    if {$iterm eq "NULL"} {
+      error "scan twin [$master getName] has no pin $pin"
+    }
+    $iterm connect $net
+  }
+  if {$placed} {
+    $new setOrient $orientation
+    $new setLocation $x $y
+    $new setPlacementStatus PLACED
+  }
+  return $new
+}
+
+proc scan_flops {} {
+  set flops {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lappend flops $inst
+    }
+  }
+  return $flops
+}
+
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Clock of a flop, from the clock net's source port through buffers
+proc flop_clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set input ""
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input $iterm
+      }
+    }
+    if {$input eq ""} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Order flops in bands from north to south, alternating direction, so neighbours stay close
+proc snake_order {flops band} {
+  set keyed {}
+  foreach inst $flops {
+    lassign [inst_center $inst] x y
+    set row [expr {-int(floor($y / $band))}]
+    set along [expr {($row % 2) ? -$x : $x}]
+    lappend keyed [list $row $along $inst]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+    lappend ordered [lindex $item 2]
+  }
+  return $ordered
+}
+
+# Cut a domain's flops into vertical strips of equal count, one chain each
+proc split_by_columns {flops count} {
+  set keyed {}
+  foreach inst $flops {
+    lappend keyed [list [lindex [inst_center $inst] 0] $inst]
+  }
+  set sorted [lsort -integer -index 0 $keyed]
+  set total [llength $sorted]
+  set groups {}
+  for {set i 0} {$i < $count} {incr i} {
+    set first [expr {($total * $i) / $count}]
+    set last [expr {($total * ($i + 1)) / $count - 1}]
+    set group {}
+    foreach item [lrange $sorted $first $last] {
+      lappend group [lindex $item 1]
+    }
+    lappend groups $group
+  }
+  return $groups
+}
+
+# Drive a scan output port from the chain's last flop, dropping the tie and port buffer behind it
+proc drive_scan_out {port source_net} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  set old_net [$bterm getNet]
+  if {$old_net ne "NULL"} {
+    $bterm disconnect
+    remove_dead_drivers $old_net
+  }
+  $bterm connect $source_net
+}
+
+proc remove_dead_drivers {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  set loads 0
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads > 0} {
+    return
+  }
+  odb::dbNet_destroy $net
+  foreach inst $drivers {
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach input $inputs {
+      remove_dead_drivers $input
+    }
+  }
+}
+
+# Stitch chains by location. chains: {clock_port {index ...} ...}
+proc stitch_scan_chains {chains band} {
+  global scan_not_last
+  set by_clock [dict create]
+  foreach inst [scan_flops] {
+    dict lappend by_clock [flop_clock_port $inst] $inst
+  }
+  foreach clock [dict keys $by_clock] {
+    if {![dict exists $chains $clock]} {
+      error "scan flops on clock '$clock' have no chain: [llength [dict get $by_clock $clock]] flops"
+    }
+  }
+  set report {}
+  dict for {clock indexes} $chains {
+    if {![dict exists $by_clock $clock]} {
+      error "no scan flops on clock $clock for chains $indexes"
+    }
+    set groups [split_by_columns [dict get $by_clock $clock] [llength $indexes]]
+    foreach index $indexes group $groups {
+      set order [snake_order $group $band]
+      # A synchronizer's first stage never ends a chain: move it one place up.
+      set last [expr {[llength $order] - 1}]
+      if {$last > 0 && [name_matches_any [[lindex $order end] getName] $scan_not_last]} {
+        set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
+      }
+      set previous [port_net "scan_in\[$index\]"]
+      foreach inst $order {
+        [$inst findITerm SI] connect $previous
+        set previous [[$inst findITerm QN] getNet]
+        if {$previous eq "NULL"} {
+          set previous [odb::dbNet_create [ord::get_db_block] "scan_[$inst getName]"]
+          [$inst findITerm QN] connect $previous
+        }
+      }
+      drive_scan_out "scan_out\[$index\]" $previous
+      lappend report [list $index $clock [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName]]
+    }
+  }
+  foreach line $report {
+    puts [format "flow: scan chain %2d clock %-8s %5d flops, first %s, last %s" {*}$line]
+  }
+  return $report
+}

@@ -1,0 +1,159 @@
+# Shared set-up of every layout stage
+
+set flow_root [file normalize [file join [file dirname [info script]] .. ..]]
+set level $::env(FLOW_LEVEL)
+set build_dir [file normalize $::env(FLOW_BUILD)]
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
+
+source $flow_root/flow/lib/plan.tcl
+source $flow_root/flow/lib/reports.tcl
+source $flow_root/flow/$level/setup.tcl
+if {[file exists $flow_root/flow/$level/reports.tcl]} {
+  source $flow_root/flow/$level/reports.tcl
+}
+
+set_thread_count $threads
+
+# Kit views
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set vt_tags {R L SL}
+set vt_names {RVT LVT SLVT}
+
+proc kit_cell_lefs {} {
+  global platform_dir vt_tags
+  set files {}
+  foreach tag $vt_tags {
+    lappend files $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+  }
+  return $files
+}
+
+proc kit_liberty_files {corner} {
+  global platform_dir vt_names
+  set lib_dir $platform_dir/lib/NLDM
+  set files {}
+  foreach vt $vt_names {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      set found [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*]
+      # The kit carries a second, newer fast view of SIMPLE RVT; we keep the set of 2021.
+      lappend files [lindex [lsort $found] 0]
+    }
+  }
+  return $files
+}
+
+# Design views: kit cells, macros, and hardened partitions of this level
+proc read_views {} {
+  global tech_lef platform_dir macro_masters partitions build_root
+  read_lef $tech_lef
+  foreach lef [kit_cell_lefs] {
+    read_lef $lef
+  }
+  foreach master $macro_masters {
+    read_lef $platform_dir/lef/$master.lef
+  }
+  foreach partition $partitions {
+    read_lef [partition_view $partition lef]
+  }
+  foreach lib [kit_liberty_files SS] {
+    read_liberty $lib
+  }
+  foreach master $macro_masters {
+    read_liberty $platform_dir/lib/NLDM/$master.lib
+  }
+  foreach partition $partitions {
+    read_liberty [partition_view $partition ss.lib]
+  }
+}
+
+proc partition_view {partition kind} {
+  global build_root
+  set file $build_root/$partition/$partition.$kind
+  if {![file exists $file]} {
+    error "partition view $file is missing; build the partition first"
+  }
+  return $file
+}
+
+proc constraint_file {} {
+  global flow_root level
+  if {[info exists ::env(FLOW_SDC)]} {
+    set file $::env(FLOW_SDC)
+  } else {
+    set file $flow_root/constraints/$level.func.sdc
+  }
+  if {![file exists $file]} {
+    error "constraints $file are missing"
+  }
+  return $file
+}
+
+proc read_timing_setup {} {
+  global platform_dir dont_use_cells
+  read_sdc [constraint_file]
+  source $platform_dir/setRC.tcl
+  set_dont_use $dont_use_cells
+}
+
+# Stage databases
+proc load_stage {name} {
+  global build_dir
+  read_views_for_db
+  read_db $build_dir/$name.odb
+  read_timing_setup
+}
+
+proc read_views_for_db {} {
+  global platform_dir macro_masters partitions
+  foreach lib [kit_liberty_files SS] {
+    read_liberty $lib
+  }
+  foreach master $macro_masters {
+    read_liberty $platform_dir/lib/NLDM/$master.lib
+  }
+  foreach partition $partitions {
+    read_liberty [partition_view $partition ss.lib]
+  }
+}
+
+proc save_stage {name {def 0}} {
+  global build_dir
+  write_db $build_dir/$name.odb
+  if {$def} {
+    write_def $build_dir/$name.def
+  }
+}
+
+# Tool-specific lines of a stage live in the tool folder; the make include names it.
+proc run_hook {stage} {
+  global flow_root
+  if {![info exists ::env(FLOW_HOOKS)] || $::env(FLOW_HOOKS) eq ""} {
+    return
+  }
+  set file [file join $flow_root $::env(FLOW_HOOKS) $stage.tcl]
+  if {[file exists $file]} {
+    puts "flow: hook $file"
+    uplevel #0 [list source $file]
+  }
+}
+
+set build_root [file dirname $build_dir]
+file mkdir $build_dir $build_dir/reports
+
+# Netlist of this level, from synthesis
+if {[info exists ::env(FLOW_NETLIST)]} {
+  set netlist $::env(FLOW_NETLIST)
+} else {
+  set netlist $build_dir/synth.v
+}
+
+proc microns {dbu_value} {
+  return [expr {double($dbu_value) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+}
+
+proc supply_connections {} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  global_connect
+}

@@ -1,0 +1,59 @@
+# Lane settings with five values that break the floorplan targets
+
+# Design
+set macro_masters {fakeregfile_128x64}
+set partitions {}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* SDFL* DHL* DLL* ICG*}
+
+# Floorplan
+set core_utilization 60.0 ;# bad: the target is 46
+set die_height $partition_die_height
+set core_margins $partition_core_margins
+set macro_halo {0.2 0.0} ;# bad: no keep-out
+set macro_row_gap 2.16
+set pin_edge top
+set pin_layers {M3 M4} ;# bad: M4 runs along the north edge
+
+# Taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M6 ;# bad: partitions end at M5
+
+# Power grid
+set pdn_rail_layers {M1 M2}
+set pdn_strap_layer M5
+set pdn_strap_width 0.12
+set pdn_strap_spacing 0.24
+set pdn_strap_pitch 3.84
+set pdn_strap_offset 1.2
+
+# Scan
+set scan_exclude {}
+set scan_not_last {}
+set scan_chains {clk {0 1 2}} ;# bad: the lane has four chains
+set scan_band 5.4
+
+# Spare cells: master count, and the instances they stay near
+# The kit has no multiplexer cell: AO22 and AO222 serve as 2- and 3-input selects.
+set spare_cells {
+  AO22x1_ASAP7_75t_R 8
+  AO222x2_ASAP7_75t_R 4
+  AO21x1_ASAP7_75t_R 8
+  NAND2x1_ASAP7_75t_R 8
+  NOR2x1_ASAP7_75t_R 8
+  INVx2_ASAP7_75t_R 8
+}
+set spare_near {*fill*}
+set spare_grid {2 4}
+
+# Placement
+set place_density 0.62
+set setup_margin 0.0
+set hold_margin 0.0
+
+# Reports
+set loop_registers {fill*}
+set loop_slack_target 100.0
