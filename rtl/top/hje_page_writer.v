@@ -1,0 +1,421 @@
+// Page writer. Beats from the four lanes and the spill packer wait in per-stream
+// entries and are taken one a cycle, round robin. Stage 0 reads the chain's tail
+// page from the tail macro, stage 1 computes the slot (sequence mod 63) and
+// selects the beat's data, and stage 2 allocates a page when the slot is 0,
+// pushes the link beat of the old page and the data beat to the write port, and
+// stage 3 writes the head and tail. Tail writes of the two beats ahead of a read
+// may not be visible to it yet, so stage 2 takes the page from those beats when
+// the chain matches.
+module hje_page_writer (
+  input clk,
+  input rst_n,
+
+  input [3:0] lane_out_valid,
+  input [2047:0] lane_out_data,
+  input [31:0] lane_out_mask,
+  input [23:0] lane_out_part,
+  input [111:0] lane_out_seq,
+  input [3:0] lane_out_last,
+  output [3:0] lane_out_credit,
+
+  input spill_valid,
+  input [511:0] spill_data,
+  input [7:0] spill_mask,
+  input [27:0] spill_seq,
+  input spill_last,
+  output spill_release,
+
+  input [3:0] job_tag,
+  input page_next_load,
+  input page_limit_load,
+  input [27:0] page_value,
+  output reg [27:0] page_next,
+  output reg [27:0] page_limit,
+  output range_wait,
+
+  output push,
+  output [33:0] push_address,
+  output [511:0] push_data,
+  output [63:0] push_strobe,
+  input push_ready,
+
+  output tail_ce,
+  output tail_we,
+  output [7:0] tail_address,
+  output [33:0] tail_write_data,
+  input [33:0] tail_read_data,
+  output head_ce,
+  output head_we,
+  output [7:0] head_address,
+  output [31:0] head_write_data,
+
+  input ring_tail_request,
+  input [7:0] ring_tail_address,
+  output ring_tail_grant,
+  input ring_head_request,
+  input [7:0] ring_head_address,
+  output ring_head_grant,
+
+  output idle
+);
+
+  localparam HEADER = 43;
+
+  // Stage registers
+  reg s1_valid;
+  reg s1_fresh;
+  reg [2:0] s1_stream;
+  reg [7:0] s1_chain;
+  reg [27:0] s1_seq;
+  reg [7:0] s1_mask;
+  reg s1_last;
+  reg [27:0] s1_tail_hold;
+
+  reg s2_valid;
+  reg [7:0] s2_chain;
+  reg [5:0] s2_slot;
+  reg s2_slot_zero;
+  reg s2_seq_zero;
+  reg [7:0] s2_mask;
+  reg s2_last;
+  reg [27:0] s2_tail_page;
+  reg [511:0] s2_data;
+  reg s2_link_done;
+  reg [27:0] s2_new_page;
+
+  reg s3_tail_we;
+  reg [7:0] s3_tail_address;
+  reg [33:0] s3_tail_data;
+  reg s3_head_we;
+  reg [7:0] s3_head_address;
+  reg [31:0] s3_head_data;
+
+  reg fwd1_valid;
+  reg [7:0] fwd1_chain;
+  reg [27:0] fwd1_page;
+  reg fwd2_valid;
+  reg [7:0] fwd2_chain;
+  reg [27:0] fwd2_page;
+
+  reg page_available;
+  reg ring_tail_turn;
+  reg spill_issued;
+  reg [2:0] last_grant;
+
+  wire s2_hold;
+  wire s1_move = s1_valid & !s2_hold;
+  wire s1_hold = s1_valid & s2_hold;
+  wire s0_issue;
+  wire [4:0] grant;
+
+  // Lane entries
+  wire [3:0] lane_request;
+  wire [3:0] lane_pending;
+  wire [4*HEADER-1:0] lane_issue_header;
+  wire [2047:0] lane_head_data;
+
+  genvar lane;
+  generate
+    for (lane = 0; lane < 4; lane = lane + 1) begin : g_entry
+      reg [511:0] data0;
+      reg [511:0] data1;
+      reg [HEADER-1:0] header0;
+      reg [HEADER-1:0] header1;
+      reg [1:0] write_pointer;
+      reg [1:0] issue_pointer;
+      reg [1:0] read_pointer;
+      reg credit;
+
+      wire [HEADER-1:0] header_in = {lane_out_last[lane], lane_out_mask[8*lane+7:8*lane],
+                                     lane_out_seq[28*lane+27:28*lane], lane_out_part[6*lane+5:6*lane]};
+      wire release_entry = s1_move & (s1_stream == lane);
+
+      always @(posedge clk) begin
+        if (lane_out_valid[lane] & !write_pointer[0]) begin
+          data0 <= lane_out_data[512*lane+511:512*lane];
+          header0 <= header_in;
+        end
+        if (lane_out_valid[lane] & write_pointer[0]) begin
+          data1 <= lane_out_data[512*lane+511:512*lane];
+          header1 <= header_in;
+        end
+      end
+
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          write_pointer <= 2'd0;
+          issue_pointer <= 2'd0;
+          read_pointer <= 2'd0;
+          credit <= 1'b0;
+        end else begin
+          if (lane_out_valid[lane]) begin
+            write_pointer <= write_pointer + 2'd1;
+          end
+          if (s0_issue & grant[lane]) begin
+            issue_pointer <= issue_pointer + 2'd1;
+          end
+          if (release_entry) begin
+            read_pointer <= read_pointer + 2'd1;
+          end
+          credit <= release_entry;
+        end
+      end
+
+      assign lane_out_credit[lane] = credit;
+      assign lane_request[lane] = (issue_pointer != write_pointer);
+      assign lane_pending[lane] = (read_pointer != write_pointer);
+      assign lane_issue_header[HEADER*lane+HEADER-1:HEADER*lane] = issue_pointer[0] ? header1 : header0;
+      assign lane_head_data[512*lane+511:512*lane] = read_pointer[0] ? data1 : data0;
+    end
+  endgenerate
+
+  // Round robin
+  wire [4:0] request = {spill_valid & !spill_issued, lane_request};
+  reg [4:0] grant_rotated;
+  reg [2:0] grant_index;
+  reg [3:0] candidate;
+  integer offset;
+
+  always @(*) begin
+    grant_index = 3'd0;
+    grant_rotated = 5'd0;
+    for (offset = 5; offset >= 1; offset = offset - 1) begin
+      candidate = {1'b0, last_grant} + offset[3:0];
+      if (candidate >= 4'd5) begin
+        candidate = candidate - 4'd5;
+      end
+      if (request[candidate[2:0]]) begin
+        grant_index = candidate[2:0];
+      end
+    end
+    grant_rotated[grant_index] = 1'b1;
+  end
+
+  assign grant = grant_rotated & request;
+
+  // Stage 0, tail read
+  wire [HEADER-1:0] spill_header = {spill_last, spill_mask, spill_seq, 6'd0};
+  reg [HEADER-1:0] s0_header;
+  integer k;
+
+  always @(*) begin
+    s0_header = {HEADER{1'b0}};
+    for (k = 0; k < 4; k = k + 1) begin
+      s0_header = s0_header | ({HEADER{grant[k]}} & lane_issue_header[HEADER*k +: HEADER]);
+    end
+    s0_header = s0_header | ({HEADER{grant[4]}} & spill_header);
+  end
+
+  wire [7:0] s0_chain = grant[4] ? 8'd0 : {grant_index[1:0], s0_header[5:0]};
+  wire ring_tail_first = ring_tail_request & ring_tail_turn;
+
+  assign s0_issue = rst_n & (|request) & !s1_hold & !s3_tail_we & !ring_tail_first;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      last_grant <= 3'd4;
+      spill_issued <= 1'b0;
+      ring_tail_turn <= 1'b0;
+    end else begin
+      if (s0_issue) begin
+        last_grant <= grant_index;
+      end
+      if (s0_issue & grant[4]) begin
+        spill_issued <= 1'b1;
+      end else if (spill_release) begin
+        spill_issued <= 1'b0;
+      end
+      ring_tail_turn <= ring_tail_request & !ring_tail_grant;
+    end
+  end
+
+  // Tail macro port: stage 3 write, then a waiting ring read, then stage 0
+  assign ring_tail_grant = rst_n & ring_tail_request & !s3_tail_we & (ring_tail_turn | !s0_issue);
+  assign tail_ce = s3_tail_we | s0_issue | ring_tail_grant;
+  assign tail_we = s3_tail_we;
+  assign tail_address = s3_tail_we ? s3_tail_address : (s0_issue ? s0_chain : ring_tail_address);
+  assign tail_write_data = s3_tail_data;
+
+  // Head macro port: stage 3 write, then ring read
+  assign ring_head_grant = rst_n & ring_head_request & !s3_head_we;
+  assign head_ce = s3_head_we | ring_head_grant;
+  assign head_we = s3_head_we;
+  assign head_address = s3_head_we ? s3_head_address : ring_head_address;
+  assign head_write_data = s3_head_data;
+
+  // Stage 1, slot and data select
+  wire [27:0] s1_tail_page = s1_fresh ? tail_read_data[27:0] : s1_tail_hold;
+
+  // 64 is 1 mod 63, so the sequence mod 63 is the sum of its 6-bit digits mod 63
+  wire [8:0] digit_sum = {3'd0, s1_seq[5:0]} + {3'd0, s1_seq[11:6]} + {3'd0, s1_seq[17:12]}
+                       + {3'd0, s1_seq[23:18]} + {5'd0, s1_seq[27:24]};
+  wire [6:0] digit_fold = {1'b0, digit_sum[5:0]} + {4'd0, digit_sum[8:6]};
+  wire [6:0] slot_wide = (digit_fold >= 7'd63) ? digit_fold - 7'd63 : digit_fold;
+  wire [5:0] s1_slot = slot_wide[5:0];
+
+  reg [511:0] s1_data;
+  integer m;
+
+  always @(*) begin
+    s1_data = 512'd0;
+    for (m = 0; m < 4; m = m + 1) begin
+      s1_data = s1_data | ({512{s1_stream == m[2:0]}} & lane_head_data[512*m +: 512]);
+    end
+    s1_data = s1_data | ({512{s1_stream == 3'd4}} & spill_data);
+  end
+
+  assign spill_release = s1_move & (s1_stream == 3'd4);
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      s1_valid <= 1'b0;
+      s1_fresh <= 1'b0;
+    end else begin
+      if (s0_issue) begin
+        s1_valid <= 1'b1;
+      end else if (s1_move) begin
+        s1_valid <= 1'b0;
+      end
+      s1_fresh <= s0_issue;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (s0_issue) begin
+      s1_stream <= grant_index;
+      s1_chain <= s0_chain;
+      s1_seq <= s0_header[33:6];
+      s1_mask <= s0_header[41:34];
+      s1_last <= s0_header[42];
+    end
+    s1_tail_hold <= s1_tail_page;
+  end
+
+  // Stage 2, page and pushes
+  wire s2_mask_any = |s2_mask;
+  wire hit1 = fwd1_valid & (fwd1_chain == s2_chain);
+  wire hit2 = fwd2_valid & (fwd2_chain == s2_chain);
+  wire [27:0] page_current = hit1 ? fwd1_page : (hit2 ? fwd2_page : s2_tail_page);
+  wire need_page = s2_slot_zero & s2_mask_any;
+  wire link = need_page & !s2_seq_zero;
+  wire allocate = s2_valid & need_page & !s2_link_done;
+  wire go = push_ready & (!allocate | page_available);
+  wire push_link = s2_valid & link & !s2_link_done & go;
+  wire push_beat = s2_valid & s2_mask_any & (!link | s2_link_done) & go;
+  wire s2_complete = s2_valid & (!s2_mask_any | push_beat);
+  wire [27:0] page_new = s2_link_done ? s2_new_page : page_next;
+  wire [27:0] page_final = need_page ? page_new : page_current;
+
+  assign s2_hold = s2_valid & !s2_complete;
+  assign range_wait = allocate & push_ready & !page_available;
+
+  // Data strobes from the row mask
+  wire [63:0] beat_strobe;
+  genvar row;
+  generate
+    for (row = 0; row < 8; row = row + 1) begin : g_strobe
+      assign beat_strobe[8*row+7:8*row] = {8{s2_mask[row]}};
+    end
+  endgenerate
+
+  assign push = push_link | push_beat;
+  assign push_address = push_link ? {page_current, 6'd63} : {page_final, s2_slot};
+  assign push_data = push_link ? {472'd0, page_next, 12'd0} : s2_data;
+  assign push_strobe = push_link ? 64'h00000000000000ff : beat_strobe;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      s2_valid <= 1'b0;
+      s2_link_done <= 1'b0;
+    end else begin
+      if (s1_move) begin
+        s2_valid <= 1'b1;
+      end else if (s2_complete) begin
+        s2_valid <= 1'b0;
+      end
+      if (push_link) begin
+        s2_link_done <= 1'b1;
+      end else if (s2_complete) begin
+        s2_link_done <= 1'b0;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (s1_move) begin
+      s2_chain <= s1_chain;
+      s2_slot <= s1_slot;
+      s2_slot_zero <= (s1_slot == 6'd0);
+      s2_seq_zero <= (s1_seq == 28'd0);
+      s2_mask <= s1_mask;
+      s2_last <= s1_last;
+      s2_tail_page <= s1_tail_page;
+      s2_data <= s1_data;
+    end
+    if (push_link) begin
+      s2_new_page <= page_next;
+    end
+  end
+
+  // Page range
+  wire allocate_fire = allocate & go;
+  wire [27:0] page_next_d = page_next_load ? page_value : (allocate_fire ? page_next + 28'd1 : page_next);
+  wire [27:0] page_limit_d = page_limit_load ? page_value : page_limit;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      page_next <= 28'd0;
+      page_limit <= 28'd0;
+      page_available <= 1'b0;
+    end else begin
+      page_next <= page_next_d;
+      page_limit <= page_limit_d;
+      page_available <= (page_next_d != page_limit_d);
+    end
+  end
+
+  // Forwarding of the last two completed beats
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      fwd1_valid <= 1'b0;
+      fwd2_valid <= 1'b0;
+    end else if (s2_complete) begin
+      fwd1_valid <= 1'b1;
+      fwd2_valid <= fwd1_valid;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (s2_complete) begin
+      fwd1_chain <= s2_chain;
+      fwd1_page <= page_final;
+      fwd2_chain <= fwd1_chain;
+      fwd2_page <= fwd1_page;
+    end
+  end
+
+  // Stage 3, head and tail writes
+  wire [5:0] count_last = s2_mask_any ? s2_slot + 6'd1 : (s2_slot_zero ? 6'd63 : s2_slot);
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      s3_tail_we <= 1'b0;
+      s3_head_we <= 1'b0;
+    end else begin
+      s3_tail_we <= s2_complete & (need_page | (s2_last & !s2_seq_zero));
+      s3_head_we <= s2_complete & need_page & s2_seq_zero;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (s2_complete) begin
+      s3_tail_address <= s2_chain;
+      s3_tail_data <= need_page ? {6'd1, page_final} : {count_last, page_final};
+      s3_head_address <= s2_chain;
+      s3_head_data <= {job_tag, page_final};
+    end
+  end
+
+  assign idle = !(|lane_pending) & !spill_valid & !s1_valid & !s2_valid & !s3_tail_we & !s3_head_we;
+
+endmodule

@@ -1,0 +1,114 @@
+// Input steering. The pin register takes a beat whenever rows_tready is high,
+// and rows_tready is a register computed from credits: one entry in every lane
+// for a partition pass, two half beats of the join unit for a build or probe.
+// A lane reads its two rows straight from the pin register. The join unit gets
+// rows 0 to 3 and then rows 4 to 7 from the steering register, so in a join
+// job rows_tready is never high in the cycle after a beat is taken.
+module hje_steering (
+  input clk,
+  input rst_n,
+
+  input [511:0] rows_tdata,
+  input [63:0] rows_tkeep,
+  input rows_tlast,
+  input rows_tvalid,
+  output reg rows_tready,
+
+  input job_start,
+  input job_join,
+  input join_ready,
+  output reg rows_done,
+
+  output reg [3:0] lane_in_valid,
+  output reg [7:0] lane_in_keep,
+  output reg [511:0] lane_in_rows,
+  output reg [3:0] lane_in_last,
+  input [3:0] lane_in_credit,
+
+  output reg join_in_valid,
+  output reg [3:0] join_in_keep,
+  output reg [255:0] join_in_rows,
+  output reg join_in_last,
+  input join_in_credit
+);
+
+  reg rows_open;
+  reg first_half;
+  reg second_half;
+  reg [3:0] lane_credit_return;
+  reg join_credit_return;
+  reg [3:0] lane_credits [0:3];
+  reg [2:0] join_credits;
+
+  wire accept = rows_tvalid & rows_tready;
+
+  // Pin register
+  integer row;
+
+  always @(posedge clk) begin
+    if (rows_tready) begin
+      lane_in_rows <= rows_tdata;
+      lane_in_last <= {4{rows_tlast}};
+      for (row = 0; row < 8; row = row + 1) begin
+        lane_in_keep[row] <= rows_tkeep[8*row];
+      end
+    end
+  end
+
+  // Join half beats
+  always @(posedge clk) begin
+    join_in_rows <= second_half ? lane_in_rows[511:256] : lane_in_rows[255:0];
+    join_in_keep <= second_half ? lane_in_keep[7:4] : lane_in_keep[3:0];
+    join_in_last <= second_half & lane_in_last[0];
+  end
+
+  // Credits
+  integer lane;
+  reg [3:0] lane_two;
+  reg [3:0] lane_one;
+
+  always @(*) begin
+    for (lane = 0; lane < 4; lane = lane + 1) begin
+      lane_two[lane] = (lane_credits[lane] + {3'd0, lane_credit_return[lane]}) >= 4'd2;
+      lane_one[lane] = (lane_credits[lane] != 4'd0) | lane_credit_return[lane];
+    end
+  end
+
+  wire join_two = ({1'b0, join_credits} + {3'd0, join_credit_return}) >= 4'd2;
+  wire lanes_ready = (&lane_two) | (!accept & (&lane_one));
+  wire joins_ready = !accept & join_two & join_ready;
+  wire open_next = job_start | (rows_open & !(accept & rows_tlast));
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      rows_tready <= 1'b0;
+      rows_open <= 1'b0;
+      rows_done <= 1'b0;
+      first_half <= 1'b0;
+      second_half <= 1'b0;
+      lane_in_valid <= 4'd0;
+      join_in_valid <= 1'b0;
+      lane_credit_return <= 4'd0;
+      join_credit_return <= 1'b0;
+      join_credits <= 3'd4;
+      for (lane = 0; lane < 4; lane = lane + 1) begin
+        lane_credits[lane] <= 4'd8;
+      end
+    end else begin
+      rows_open <= open_next;
+      rows_tready <= open_next & !job_start & (job_join ? joins_ready : lanes_ready);
+      rows_done <= accept & rows_tlast;
+      lane_in_valid <= {4{accept & !job_join}};
+      first_half <= accept & job_join;
+      second_half <= first_half;
+      join_in_valid <= first_half | second_half;
+      lane_credit_return <= lane_in_credit;
+      join_credit_return <= join_in_credit;
+      for (lane = 0; lane < 4; lane = lane + 1) begin
+        lane_credits[lane] <= lane_credits[lane] - {3'd0, accept & !job_join} + {3'd0, lane_credit_return[lane]};
+      end
+      join_credits <= join_credits - {1'b0, accept & job_join, 1'b0} + {2'd0, join_credit_return};
+    end
+  end
+
+endmodule

@@ -1,0 +1,169 @@
+// AXI write channels of the page writer. A pushed beat goes to the W output
+// register or its skid register, and its address to a small queue that feeds
+// the AW output register only after the beat's W has been presented, so W is
+// never later than AW. The port keeps running through a core reset until every
+// queued write is sent and answered, and only then takes its own reset.
+module hje_write_port (
+  input clk,
+  input port_rst_n,
+
+  input push,
+  input [33:0] push_address,
+  input [511:0] push_data,
+  input [63:0] push_strobe,
+  output reg push_ready,
+  output idle,
+  output reg error_response,
+
+  input [3:0] write_id,
+
+  output reg [3:0] wr_awid,
+  output [39:0] wr_awaddr,
+  output [7:0] wr_awlen,
+  output [2:0] wr_awsize,
+  output [1:0] wr_awburst,
+  output reg wr_awvalid,
+  input wr_awready,
+  output reg [511:0] wr_wdata,
+  output reg [63:0] wr_wstrb,
+  output wr_wlast,
+  output reg wr_wvalid,
+  input wr_wready,
+  input [3:0] wr_bid,
+  input [1:0] wr_bresp,
+  input wr_bvalid,
+  output reg wr_bready
+);
+
+  // Single-beat INCR bursts of 64 bytes
+  assign wr_awlen = 8'd0;
+  assign wr_awsize = 3'd6;
+  assign wr_awburst = 2'b01;
+  assign wr_wlast = 1'b1;
+
+  reg [33:0] awaddr_page_slot;
+  assign wr_awaddr = {awaddr_page_slot, 6'd0};
+
+  // W output and skid registers
+  reg skid_valid;
+  reg [511:0] skid_data;
+  reg [63:0] skid_strobe;
+
+  wire w_free = !wr_wvalid | wr_wready;
+  wire w_load = w_free & (skid_valid | push);
+
+  always @(posedge clk) begin
+    if (push) begin
+      skid_data <= push_data;
+      skid_strobe <= push_strobe;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (w_free) begin
+      wr_wdata <= skid_valid ? skid_data : push_data;
+      wr_wstrb <= skid_valid ? skid_strobe : push_strobe;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!port_rst_n) begin
+      wr_wvalid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else begin
+      if (w_free) begin
+        wr_wvalid <= skid_valid | push;
+        skid_valid <= skid_valid & push;
+      end else begin
+        skid_valid <= skid_valid | push;
+      end
+    end
+  end
+
+  // Address queue
+  reg [33:0] address_queue [0:3];
+  reg [2:0] queue_write;
+  reg [2:0] queue_read;
+  reg [2:0] w_presented;
+  reg [2:0] aw_presented;
+
+  wire [2:0] queue_count = queue_write - queue_read;
+  wire aw_free = !wr_awvalid | wr_awready;
+  wire aw_load = aw_free & (queue_count != 3'd0) & (aw_presented != w_presented);
+
+  always @(posedge clk) begin
+    if (push) begin
+      address_queue[queue_write[1:0]] <= push_address;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (aw_load) begin
+      awaddr_page_slot <= address_queue[queue_read[1:0]];
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!port_rst_n) begin
+      queue_write <= 3'd0;
+      queue_read <= 3'd0;
+      w_presented <= 3'd0;
+      aw_presented <= 3'd0;
+      wr_awvalid <= 1'b0;
+    end else begin
+      if (push) begin
+        queue_write <= queue_write + 3'd1;
+      end
+      if (aw_load) begin
+        queue_read <= queue_read + 3'd1;
+        aw_presented <= aw_presented + 3'd1;
+      end
+      if (w_load) begin
+        w_presented <= w_presented + 3'd1;
+      end
+      if (aw_free) begin
+        wr_awvalid <= aw_load;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    wr_awid <= write_id;
+  end
+
+  // Responses
+  reg bvalid_in;
+  reg [1:0] bresp_in;
+  reg [7:0] issued;
+
+  always @(posedge clk) begin
+    if (!port_rst_n) begin
+      wr_bready <= 1'b0;
+      bvalid_in <= 1'b0;
+      error_response <= 1'b0;
+    end else begin
+      wr_bready <= 1'b1;
+      bvalid_in <= wr_bvalid & wr_bready;
+      error_response <= bvalid_in & (bresp_in != 2'b00);
+    end
+    bresp_in <= wr_bresp;
+  end
+
+  // Writes pushed and not yet answered, at most 255
+  wire [7:0] issued_next = issued + {7'd0, push} - {7'd0, bvalid_in};
+  wire [1:0] w_count_next = {1'b0, wr_wvalid} + {1'b0, skid_valid} + {1'b0, push} - {1'b0, wr_wvalid & wr_wready};
+  wire [2:0] queue_count_next = queue_count + {2'd0, push} - {2'd0, aw_load};
+
+  always @(posedge clk) begin
+    if (!port_rst_n) begin
+      issued <= 8'd0;
+      push_ready <= 1'b0;
+    end else begin
+      issued <= issued_next;
+      push_ready <= (w_count_next != 2'd2) & (queue_count_next != 3'd4) & (issued_next != 8'd255);
+    end
+  end
+
+  assign idle = (issued == 8'd0) & !wr_wvalid & !skid_valid & !wr_awvalid & (queue_count == 3'd0);
+
+endmodule
