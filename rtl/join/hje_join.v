@@ -59,7 +59,7 @@ module hje_join (
 
   // Issue lanes
   wire [3:0] lane_valid;
-  wire [11:0] lane_bank;
+  wire [31:0] lane_bank;
   wire [31:0] lane_address;
   wire [127:0] lane_key;
   wire [111:0] lane_row_id;
@@ -238,7 +238,7 @@ module hje_join (
     .build(build),
     .allocate(head_take),
     .allocate_keep(head_keep),
-    .allocate_rows(head_rows),
+    .allocate_payload({head_rows[255:224], head_rows[191:160], head_rows[127:96], head_rows[63:32]}),
     .allocate_last(head_last),
     .allocate_tag(allocate_tag),
     .space(reorder_space),

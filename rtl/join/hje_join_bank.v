@@ -1,7 +1,8 @@
 // One table bank: its macro and the slice beside it. A probe compares key and
 // epoch with both entries of the bucket. A build puts its entry into the first
 // entry that is not live and writes the bucket back one cycle after the read
-// data returns, holding the bank's port for that cycle.
+// data returns, holding the bank's port for that cycle. A build's response
+// carries its key back in the row ID fields for a possible spill.
 module hje_join_bank (
   input clk,
   input rst_n,
@@ -63,7 +64,11 @@ module hje_join_bank (
   assign macro_enable = scrub_active | write_valid | request_valid;
   assign macro_write = scrub_active | write_valid;
   assign macro_address = scrub_active ? scrub_address : (write_valid ? write_address : request_address);
-  assign macro_write_data = scrub_active ? 128'd0 : write_word;
+  // A scrub clears only the two epoch fields, which is enough to kill both entries
+  assign macro_write_data[59:0] = write_word[59:0];
+  assign macro_write_data[63:60] = scrub_active ? 4'd0 : write_word[63:60];
+  assign macro_write_data[123:64] = write_word[123:64];
+  assign macro_write_data[127:124] = scrub_active ? 4'd0 : write_word[127:124];
 
   hje_sram_256x128 u_sram (
     .clk(clk),
@@ -85,14 +90,13 @@ module hje_join_bank (
     end
   end
 
+  // Pipeline data is loaded every cycle and qualified by its valid bit
   always @(posedge clk) begin
-    if (request_accept) begin
-      read_address <= request_address;
-      read_key <= request_key;
-      read_row_id <= request_row_id;
-      read_tag <= request_tag;
-      read_lane <= request_lane;
-    end
+    read_address <= request_address;
+    read_key <= request_key;
+    read_row_id <= request_row_id;
+    read_tag <= request_tag;
+    read_lane <= request_lane;
   end
 
   // A build that reads the bucket of the build just before it gets the old
@@ -120,10 +124,8 @@ module hje_join_bank (
   end
 
   always @(posedge clk) begin
-    if (read_valid) begin
-      write_address <= read_address;
-      write_word <= new_word;
-    end
+    write_address <= read_address;
+    write_word <= new_word;
   end
 
   // Response register
@@ -136,14 +138,12 @@ module hje_join_bank (
   end
 
   always @(posedge clk) begin
-    if (read_valid) begin
-      response_lane <= read_lane;
-      response_tag <= read_tag;
-      response_match <= build ? 2'b00 : {match_1, match_0};
-      response_spill <= build & full;
-      response_row_id_0 <= bucket[59:32];
-      response_row_id_1 <= bucket[123:96];
-    end
+    response_lane <= read_lane;
+    response_tag <= read_tag;
+    response_match <= build ? 2'b00 : {match_1, match_0};
+    response_spill <= build & full;
+    response_row_id_0 <= build ? read_key[27:0] : bucket[59:32];
+    response_row_id_1 <= build ? {24'd0, read_key[31:28]} : bucket[123:96];
   end
 
 endmodule

@@ -1,4 +1,4 @@
-// Join input register and its four-entry half-beat buffer
+// Join input buffer of four half beats, written straight from the boundary
 module hje_join_input (
   input clk,
   input rst_n,
@@ -16,75 +16,43 @@ module hje_join_input (
   input head_take
 );
 
-  reg input_valid;
-  reg [3:0] input_keep;
-  reg [255:0] input_rows;
-  reg input_last;
-
   reg [3:0] buffer_keep [0:3];
   reg [255:0] buffer_rows [0:3];
   reg buffer_last [0:3];
-  reg [1:0] read_pointer;
+  reg [3:0] read_select;
   reg [1:0] write_pointer;
   reg [2:0] count;
 
-  wire buffer_empty;
-  wire bypass;
-  wire push;
-  wire pop;
-
-  // Boundary register
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      input_valid <= 1'b0;
-    end else begin
-      input_valid <= in_valid;
-    end
-  end
-
+  // The entries are the boundary register, so the credits cover all four
   always @(posedge clk) begin
     if (in_valid) begin
-      input_keep <= in_keep;
-      input_rows <= in_rows;
-      input_last <= in_last;
-    end
-  end
-
-  // The boundary register feeds the window directly when the buffer is empty
-  assign buffer_empty = (count == 3'd0);
-  assign bypass = buffer_empty & head_take;
-  assign push = input_valid & !bypass;
-  assign pop = !buffer_empty & head_take;
-
-  assign head_valid = input_valid | !buffer_empty;
-  assign head_keep = buffer_empty ? input_keep : buffer_keep[read_pointer];
-  assign head_rows = buffer_empty ? input_rows : buffer_rows[read_pointer];
-  assign head_last = buffer_empty ? input_last : buffer_last[read_pointer];
-
-  // Buffer
-  always @(posedge clk) begin
-    if (push) begin
-      buffer_keep[write_pointer] <= input_keep;
-      buffer_rows[write_pointer] <= input_rows;
-      buffer_last[write_pointer] <= input_last;
+      buffer_keep[write_pointer] <= in_keep;
+      buffer_rows[write_pointer] <= in_rows;
+      buffer_last[write_pointer] <= in_last;
     end
   end
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      read_pointer <= 2'd0;
+      read_select <= 4'b0001;
       write_pointer <= 2'd0;
       count <= 3'd0;
     end else begin
-      if (push) begin
+      if (in_valid) begin
         write_pointer <= write_pointer + 2'd1;
       end
-      if (pop) begin
-        read_pointer <= read_pointer + 2'd1;
+      if (head_take) begin
+        read_select <= {read_select[2:0], read_select[3]};
       end
-      count <= count + {2'b00, push} - {2'b00, pop};
+      count <= count + {2'b00, in_valid} - {2'b00, head_take};
     end
   end
+
+  assign head_valid = (count != 3'd0);
+  // Head read through a one-hot pointer
+  assign head_keep = ({4{read_select[0]}} & buffer_keep[0]) | ({4{read_select[1]}} & buffer_keep[1]) | ({4{read_select[2]}} & buffer_keep[2]) | ({4{read_select[3]}} & buffer_keep[3]);
+  assign head_rows = ({256{read_select[0]}} & buffer_rows[0]) | ({256{read_select[1]}} & buffer_rows[1]) | ({256{read_select[2]}} & buffer_rows[2]) | ({256{read_select[3]}} & buffer_rows[3]);
+  assign head_last = (read_select[0] & buffer_last[0]) | (read_select[1] & buffer_last[1]) | (read_select[2] & buffer_last[2]) | (read_select[3] & buffer_last[3]);
 
   // One credit per half beat that leaves
   always @(posedge clk) begin

@@ -59,10 +59,9 @@ module hje_join_packer (
 
       assign slot_valid[j] = |{first_select, second_select};
 
+      // Data is don't-care in cycles without a beat
       always @(posedge clk) begin
-        if (send) begin
-          res_data[64 * j + 63:64 * j] <= term[4];
-        end
+        res_data[64 * j + 63:64 * j] <= term[4];
       end
     end
   endgenerate

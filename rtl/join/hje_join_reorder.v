@@ -1,4 +1,4 @@
-// Reorder buffer of eight half beats. A half is allocated in input order when
+// Reorder buffer of HALVES half beats. A half is allocated in input order when
 // it enters the issue window, its rows are filled in by the bank responses in
 // any order, and rows retire in order from the oldest half. A cycle retires
 // rows of the oldest half while their results fit one result beat and at most
@@ -11,7 +11,7 @@ module hje_join_reorder (
 
   input allocate,
   input [3:0] allocate_keep,
-  input [255:0] allocate_rows,
+  input [127:0] allocate_payload,
   input allocate_last,
   output [2:0] allocate_tag,
   output space,
@@ -36,18 +36,30 @@ module hje_join_reorder (
   output last_retired
 );
 
+  localparam HALVES = 7;
+
   // Row i is row i%4 of half i/4
-  reg [31:0] payload [0:31];
-  reg [55:0] detail [0:31];
-  reg [1:0] match [0:31];
-  reg [31:0] spill;
-  reg [31:0] done;
-  reg [31:0] present;
-  reg [7:0] half_last;
+  reg [31:0] payload [0:4 * HALVES - 1];
+  reg [55:0] detail [0:4 * HALVES - 1];
+  reg [1:0] match [0:4 * HALVES - 1];
+  reg [4 * HALVES - 1:0] spill;
+  reg [4 * HALVES - 1:0] done;
+  reg [4 * HALVES - 1:0] present;
+  reg [HALVES - 1:0] half_last;
+
+  reg allocate_write;
+  reg [2:0] allocate_half;
+  reg [3:0] allocate_present;
+  reg [127:0] allocate_data;
+  reg allocate_end;
+  reg [2:0] written;
+  reg written_lap;
 
   reg [2:0] head;
+  reg [HALVES - 1:0] head_select;
   reg [2:0] tail;
-  reg [3:0] used;
+  reg head_lap;
+  reg tail_lap;
   reg [3:0] retired;
 
   wire head_valid;
@@ -64,16 +76,41 @@ module hje_join_reorder (
   genvar i;
   genvar r;
 
+  // The laps tell a full buffer from an empty one
   assign allocate_tag = tail;
-  assign space = (used != 4'd8);
+  assign space = !((head == tail) & (head_lap != tail_lap));
+
+  // The allocation is written one cycle after the window load to keep it off
+  // the issue path. Tail moves at once, and the head only sees halves that are
+  // written. A response can't come before this write.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      allocate_write <= 1'b0;
+      written <= 3'd0;
+      written_lap <= 1'b0;
+    end else begin
+      allocate_write <= allocate;
+      if (allocate_write) begin
+        written <= (written == HALVES - 1) ? 3'd0 : (written + 3'd1);
+        written_lap <= written_lap ^ (written == HALVES - 1);
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    allocate_half <= tail;
+    allocate_present <= allocate_keep;
+    allocate_data <= allocate_payload;
+    allocate_end <= allocate_last;
+  end
 
   // Allocation and responses
   generate
-    for (i = 0; i < 32; i = i + 1) begin : gen_entry
+    for (i = 0; i < 4 * HALVES; i = i + 1) begin : gen_entry
       wire allocate_here;
       wire respond_here;
 
-      assign allocate_here = allocate & (tail == i[4:2]);
+      assign allocate_here = allocate_write & (allocate_half == i[4:2]);
       assign respond_here = response_valid[i % 4] & (response_tag[3 * (i % 4) + 2:3 * (i % 4)] == i[4:2]);
 
       always @(posedge clk) begin
@@ -82,18 +119,21 @@ module hje_join_reorder (
           present[i] <= 1'b0;
         end else if (allocate_here) begin
           done[i] <= 1'b0;
-          present[i] <= allocate_keep[i % 4];
+          present[i] <= allocate_present[i % 4];
         end else if (respond_here) begin
           done[i] <= 1'b1;
         end
       end
 
-      // A build keeps its key in the detail field, a probe gets both row IDs there
       always @(posedge clk) begin
         if (allocate_here) begin
-          payload[i] <= allocate_rows[64 * (i % 4) + 63:64 * (i % 4) + 32];
-          detail[i] <= {24'd0, allocate_rows[64 * (i % 4) + 31:64 * (i % 4)]};
-        end else if (respond_here & !build) begin
+          payload[i] <= allocate_data[32 * (i % 4) + 31:32 * (i % 4)];
+        end
+      end
+
+      // Both row IDs of a probe, or the key of a build
+      always @(posedge clk) begin
+        if (respond_here) begin
           detail[i] <= {response_row_id_1[28 * (i % 4) + 27:28 * (i % 4)], response_row_id_0[28 * (i % 4) + 27:28 * (i % 4)]};
         end
       end
@@ -108,13 +148,13 @@ module hje_join_reorder (
   endgenerate
 
   always @(posedge clk) begin
-    if (allocate) begin
-      half_last[tail] <= allocate_last;
+    if (allocate_write) begin
+      half_last[allocate_half] <= allocate_end;
     end
   end
 
   // Retire from the oldest half
-  assign head_valid = (used != 4'd0);
+  assign head_valid = !((head == written) & (head_lap == written_lap));
   assign base[0] = 3'd0;
   assign go[0] = 1'b1;
   assign spilled[0] = 1'b0;
@@ -122,26 +162,58 @@ module hje_join_reorder (
 
   generate
     for (r = 0; r < 4; r = r + 1) begin : gen_retire
-      wire [4:0] row;
+      wire [HALVES - 1:0] row_present;
+      wire [HALVES - 1:0] row_done;
+      wire [HALVES - 1:0] row_spill_flag;
+      wire [31:0] row_payload [0:HALVES];
+      wire [55:0] row_detail [0:HALVES];
+      wire [1:0] row_match [0:HALVES];
+      wire head_present;
+      wire head_done;
+      wire head_spill;
+      wire [31:0] head_payload;
+      wire [55:0] head_detail;
+      wire [1:0] head_match;
       wire fits;
+      genvar h;
 
-      assign row = {head, r[1:0]};
-      assign active[r] = head_valid & present[row] & !retired[r];
-      assign count[r] = build ? 3'd0 : ({2'b00, match[row][0]} + {2'b00, match[row][1]});
-      assign row_spill[r] = build & spill[row];
+      // Head half read through the one-hot head select
+      assign row_payload[0] = 32'd0;
+      assign row_detail[0] = 56'd0;
+      assign row_match[0] = 2'd0;
+
+      for (h = 0; h < HALVES; h = h + 1) begin : gen_half
+        assign row_present[h] = head_select[h] & present[4 * h + r];
+        assign row_done[h] = head_select[h] & done[4 * h + r];
+        assign row_spill_flag[h] = head_select[h] & spill[4 * h + r];
+        assign row_payload[h + 1] = row_payload[h] | ({32{head_select[h]}} & payload[4 * h + r]);
+        assign row_detail[h + 1] = row_detail[h] | ({56{head_select[h]}} & detail[4 * h + r]);
+        assign row_match[h + 1] = row_match[h] | ({2{head_select[h]}} & match[4 * h + r]);
+      end
+
+      assign head_present = |row_present;
+      assign head_done = |row_done;
+      assign head_spill = |row_spill_flag;
+      assign head_payload = row_payload[HALVES];
+      assign head_detail = row_detail[HALVES];
+      assign head_match = row_match[HALVES];
+
+      assign active[r] = head_valid & head_present & !retired[r];
+      assign count[r] = build ? 3'd0 : ({2'b00, head_match[0]} + {2'b00, head_match[1]});
+      assign row_spill[r] = build & head_spill;
       assign fits = (base[r] + count[r] <= 3'd4) & ((count[r] == 3'd0) | result_ready) & (!row_spill[r] | (spill_ready & !spilled[r]));
-      assign take[r] = go[r] & active[r] & done[row] & fits;
+      assign take[r] = go[r] & active[r] & head_done & fits;
 
       assign go[r + 1] = go[r] & (!active[r] | take[r]);
       assign base[r + 1] = take[r] ? (base[r] + count[r]) : base[r];
       assign spilled[r + 1] = spilled[r] | (take[r] & row_spill[r]);
-      assign spill_term[r + 1] = spill_term[r] | ({64{take[r] & row_spill[r]}} & {payload[row], detail[row][31:0]});
+      assign spill_term[r + 1] = spill_term[r] | ({64{take[r] & row_spill[r]}} & {head_payload, head_detail[31:0]});
 
       assign retire_base[3 * r + 2:3 * r] = base[r];
-      assign retire_payload[32 * r + 31:32 * r] = payload[row];
-      assign retire_row_id_0[28 * r + 27:28 * r] = detail[row][27:0];
-      assign retire_row_id_1[28 * r + 27:28 * r] = detail[row][55:28];
-      assign retire_match[2 * r + 1:2 * r] = match[row];
+      assign retire_payload[32 * r + 31:32 * r] = head_payload;
+      assign retire_row_id_0[28 * r + 27:28 * r] = head_detail[27:0];
+      assign retire_row_id_1[28 * r + 27:28 * r] = head_detail[55:28];
+      assign retire_match[2 * r + 1:2 * r] = head_match;
     end
   endgenerate
 
@@ -149,26 +221,30 @@ module hje_join_reorder (
   assign free_half = head_valid & go[4];
   assign spill_take = spilled[4];
   assign spill_row = spill_term[4];
-  assign last_retired = free_half & half_last[head];
+  assign last_retired = free_half & |(head_select & half_last);
 
   // Pointers
   always @(posedge clk) begin
     if (!rst_n) begin
       head <= 3'd0;
+      head_select <= {{(HALVES - 1){1'b0}}, 1'b1};
+      head_lap <= 1'b0;
       tail <= 3'd0;
-      used <= 4'd0;
+      tail_lap <= 1'b0;
       retired <= 4'd0;
     end else begin
       if (allocate) begin
-        tail <= tail + 3'd1;
+        tail <= (tail == HALVES - 1) ? 3'd0 : (tail + 3'd1);
+        tail_lap <= tail_lap ^ (tail == HALVES - 1);
       end
       if (free_half) begin
-        head <= head + 3'd1;
+        head <= (head == HALVES - 1) ? 3'd0 : (head + 3'd1);
+        head_select <= {head_select[HALVES - 2:0], head_select[HALVES - 1]};
+        head_lap <= head_lap ^ (head == HALVES - 1);
         retired <= 4'd0;
       end else begin
         retired <= retired | take;
       end
-      used <= used + {3'b000, allocate} - {3'b000, free_half};
     end
   end
 

@@ -1,7 +1,7 @@
 // Request crossbar from the four issue lanes to the eight banks
 module hje_join_request_crossbar (
   input [3:0] lane_valid,
-  input [11:0] lane_bank,
+  input [31:0] lane_bank,
   input [31:0] lane_address,
   input [127:0] lane_key,
   input [111:0] lane_row_id,
@@ -28,7 +28,7 @@ module hje_join_request_crossbar (
       wire [2:0] tag_term [0:3];
 
       for (k = 0; k < 4; k = k + 1) begin : gen_lane
-        assign select[k] = lane_valid[k] & (lane_bank[3 * k + 2:3 * k] == b);
+        assign select[k] = lane_valid[k] & lane_bank[8 * k + b];
         assign address_term[k] = {8{select[k]}} & lane_address[8 * k + 7:8 * k];
         assign key_term[k] = {32{select[k]}} & lane_key[32 * k + 31:32 * k];
         assign row_id_term[k] = {28{select[k]}} & lane_row_id[28 * k + 27:28 * k];
