@@ -1,9 +1,9 @@
 // Page writer. Beats from the four lanes and the spill packer wait in per-stream
 // entries and are taken one a cycle, round robin. Stage 0 reads the chain's tail
-// page from the tail macro, stage 1 computes the slot (sequence mod 63) and
-// selects the beat's data, and stage 2 allocates a page when the slot is 0,
-// pushes the link beat of the old page and the data beat to the write port, and
-// stage 3 writes the head and tail. Tail writes of the two beats ahead of a read
+// page from the tail macro, stage 1 computes the slot (sequence mod 63), and
+// stage 2 allocates a page when the slot is 0, pushes the link beat of the old
+// page and then the data beat, merged straight from its entry, to the write
+// port, and frees the entry. Stage 3 writes the head and tail. Tail writes of the two beats ahead of a read
 // may not be visible to it yet, so stage 2 takes the page from those beats when
 // the chain matches.
 module hje_page_writer (
@@ -36,7 +36,7 @@ module hje_page_writer (
   output push,
   output [33:0] push_address,
   output [511:0] push_data,
-  output [63:0] push_strobe,
+  output [7:0] push_mask,
   input push_ready,
 
   output tail_ce,
@@ -73,13 +73,12 @@ module hje_page_writer (
 
   reg s2_valid;
   reg [7:0] s2_chain;
-  reg [5:0] s2_slot;
-  reg s2_slot_zero;
+  reg [6:0] s2_fold;
   reg s2_seq_zero;
   reg [7:0] s2_mask;
   reg s2_last;
   reg [27:0] s2_tail_page;
-  reg [511:0] s2_data;
+  reg [2:0] s2_stream;
   reg s2_link_done;
   reg [27:0] s2_new_page;
 
@@ -103,6 +102,7 @@ module hje_page_writer (
   reg [2:0] last_grant;
 
   wire s2_hold;
+  wire s2_complete;
   wire s1_move = s1_valid & !s2_hold;
   wire s1_hold = s1_valid & s2_hold;
   wire s0_issue;
@@ -128,7 +128,7 @@ module hje_page_writer (
 
       wire [HEADER-1:0] header_in = {lane_out_last[lane], lane_out_mask[8*lane+7:8*lane],
                                      lane_out_seq[28*lane+27:28*lane], lane_out_part[6*lane+5:6*lane]};
-      wire release_entry = s1_move & (s1_stream == lane);
+      wire release_entry = s2_complete & (s2_stream == lane);
 
       always @(posedge clk) begin
         if (lane_out_valid[lane] & !write_pointer[0]) begin
@@ -246,25 +246,13 @@ module hje_page_writer (
   // Stage 1, slot and data select
   wire [27:0] s1_tail_page = s1_fresh ? tail_read_data[27:0] : s1_tail_hold;
 
-  // 64 is 1 mod 63, so the sequence mod 63 is the sum of its 6-bit digits mod 63
+  // 64 is 1 mod 63, so the sequence mod 63 is the sum of its 6-bit digits mod
+  // 63. Stage 1 folds the sum to at most 70 and stage 2 takes off the last 63.
   wire [8:0] digit_sum = {3'd0, s1_seq[5:0]} + {3'd0, s1_seq[11:6]} + {3'd0, s1_seq[17:12]}
                        + {3'd0, s1_seq[23:18]} + {5'd0, s1_seq[27:24]};
-  wire [6:0] digit_fold = {1'b0, digit_sum[5:0]} + {4'd0, digit_sum[8:6]};
-  wire [6:0] slot_wide = (digit_fold >= 7'd63) ? digit_fold - 7'd63 : digit_fold;
-  wire [5:0] s1_slot = slot_wide[5:0];
+  wire [6:0] s1_fold = {1'b0, digit_sum[5:0]} + {4'd0, digit_sum[8:6]};
 
-  reg [511:0] s1_data;
-  integer m;
-
-  always @(*) begin
-    s1_data = 512'd0;
-    for (m = 0; m < 4; m = m + 1) begin
-      s1_data = s1_data | ({512{s1_stream == m[2:0]}} & lane_head_data[512*m +: 512]);
-    end
-    s1_data = s1_data | ({512{s1_stream == 3'd4}} & spill_data);
-  end
-
-  assign spill_release = s1_move & (s1_stream == 3'd4);
+  assign spill_release = s2_complete & (s2_stream == 3'd4);
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -292,6 +280,9 @@ module hje_page_writer (
   end
 
   // Stage 2, page and pushes
+  wire [6:0] slot_wide = (s2_fold >= 7'd63) ? s2_fold - 7'd63 : s2_fold;
+  wire [5:0] s2_slot = slot_wide[5:0];
+  wire s2_slot_zero = (s2_fold == 7'd0) | (s2_fold == 7'd63);
   wire s2_mask_any = |s2_mask;
   wire hit1 = fwd1_valid & (fwd1_chain == s2_chain);
   wire hit2 = fwd2_valid & (fwd2_chain == s2_chain);
@@ -302,26 +293,29 @@ module hje_page_writer (
   wire go = push_ready & (!allocate | page_available);
   wire push_link = s2_valid & link & !s2_link_done & go;
   wire push_beat = s2_valid & s2_mask_any & (!link | s2_link_done) & go;
-  wire s2_complete = s2_valid & (!s2_mask_any | push_beat);
+  assign s2_complete = s2_valid & (!s2_mask_any | push_beat);
   wire [27:0] page_new = s2_link_done ? s2_new_page : page_next;
   wire [27:0] page_final = need_page ? page_new : page_current;
 
   assign s2_hold = s2_valid & !s2_complete;
   assign range_wait = allocate & push_ready & !page_available;
 
-  // Data strobes from the row mask
-  wire [63:0] beat_strobe;
-  genvar row;
-  generate
-    for (row = 0; row < 8; row = row + 1) begin : g_strobe
-      assign beat_strobe[8*row+7:8*row] = {8{s2_mask[row]}};
+  // Merge of the entry's data
+  reg [511:0] s2_data;
+  integer m;
+
+  always @(*) begin
+    s2_data = 512'd0;
+    for (m = 0; m < 4; m = m + 1) begin
+      s2_data = s2_data | ({512{s2_stream == m[2:0]}} & lane_head_data[512*m +: 512]);
     end
-  endgenerate
+    s2_data = s2_data | ({512{s2_stream == 3'd4}} & spill_data);
+  end
 
   assign push = push_link | push_beat;
   assign push_address = push_link ? {page_current, 6'd63} : {page_final, s2_slot};
   assign push_data = push_link ? {472'd0, page_next, 12'd0} : s2_data;
-  assign push_strobe = push_link ? 64'h00000000000000ff : beat_strobe;
+  assign push_mask = push_link ? 8'h01 : s2_mask;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -344,13 +338,12 @@ module hje_page_writer (
   always @(posedge clk) begin
     if (s1_move) begin
       s2_chain <= s1_chain;
-      s2_slot <= s1_slot;
-      s2_slot_zero <= (s1_slot == 6'd0);
+      s2_fold <= s1_fold;
       s2_seq_zero <= (s1_seq == 28'd0);
       s2_mask <= s1_mask;
       s2_last <= s1_last;
       s2_tail_page <= s1_tail_page;
-      s2_data <= s1_data;
+      s2_stream <= s1_stream;
     end
     if (push_link) begin
       s2_new_page <= page_next;

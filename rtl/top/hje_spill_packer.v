@@ -1,7 +1,8 @@
-// Spill packer. Spilled build rows arrive one at a time from the join unit into
-// a four-row buffer and are packed eight to a beat of chain 0. At the end of a
-// build that spilled, one beat with last set follows, holding the rows left
-// over or none.
+// Spill packer. Spilled build rows arrive one at a time from the join unit and
+// are written straight into an eight-row beat of chain 0. A full beat waits for
+// the page writer, so we hold back the join unit's credits whenever the free
+// rows of the beat would not cover them. At the end of a build that spilled,
+// one beat with last set follows, holding the rows left over or none.
 module hje_spill_packer (
   input clk,
   input rst_n,
@@ -24,43 +25,38 @@ module hje_spill_packer (
   output reg done
 );
 
-  // Row buffer, written from the boundary
-  reg [63:0] rows [0:3];
-  reg [2:0] write_pointer;
-  reg [2:0] read_pointer;
-  wire rows_empty = (write_pointer == read_pointer);
+  localparam CREDITS = 3'd4;
 
-  always @(posedge clk) begin
-    if (spill_valid) begin
-      rows[write_pointer[1:0]] <= spill_row;
-    end
-  end
-
-  // Packing
   reg [3:0] fill;
+  reg [2:0] held;
   reg end_pending;
-  wire take = !rows_empty & !entry_valid;
-  wire finish = end_pending & rows_empty & !entry_valid;
+
+  wire [3:0] fill_next = entry_release ? 4'd0 : fill + {3'd0, spill_valid};
+  wire [2:0] held_next = held + {2'd0, spill_valid};
+  wire [3:0] free_next = 4'd8 - fill_next;
+  wire [3:0] outstanding = {1'b0, CREDITS - held_next};
+  wire give = (held_next != 3'd0) & (free_next > outstanding);
+  wire finish = end_pending & !entry_valid;
   wire [7:0] fill_mask = (8'd1 << fill[2:0]) - 8'd1;
 
   assign entry_mask = entry_last ? fill_mask : 8'hff;
 
+  // Rows written from the boundary
   integer slot;
 
   always @(posedge clk) begin
     for (slot = 0; slot < 8; slot = slot + 1) begin
-      if (take & (fill[2:0] == slot[2:0])) begin
-        entry_data[64*slot +: 64] <= rows[read_pointer[1:0]];
+      if (spill_valid & (fill[2:0] == slot[2:0])) begin
+        entry_data[64*slot +: 64] <= spill_row;
       end
     end
   end
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer <= 3'd0;
-      read_pointer <= 3'd0;
       spill_credit <= 1'b0;
       fill <= 4'd0;
+      held <= 3'd0;
       end_pending <= 1'b0;
       entry_valid <= 1'b0;
       entry_last <= 1'b0;
@@ -68,16 +64,11 @@ module hje_spill_packer (
       spill_count <= 32'd0;
       done <= 1'b0;
     end else begin
-      if (spill_valid) begin
-        write_pointer <= write_pointer + 3'd1;
-      end
-      if (take) begin
-        read_pointer <= read_pointer + 3'd1;
-      end
-      spill_credit <= take;
+      spill_credit <= give;
+      held <= held_next - {2'd0, give};
+      fill <= fill_next;
 
       if (build_start) begin
-        fill <= 4'd0;
         entry_seq <= 28'd0;
         entry_last <= 1'b0;
         spill_count <= 32'd0;
@@ -87,9 +78,8 @@ module hje_spill_packer (
         if (spill_valid) begin
           spill_count <= spill_count + 32'd1;
         end
-        if (take) begin
-          fill <= fill + 4'd1;
-          entry_valid <= (fill == 4'd7);
+        if (spill_valid & (fill == 4'd7)) begin
+          entry_valid <= 1'b1;
         end
         if (build_end) begin
           end_pending <= 1'b1;
@@ -107,7 +97,6 @@ module hje_spill_packer (
           entry_valid <= 1'b0;
           entry_last <= 1'b0;
           entry_seq <= entry_seq + 28'd1;
-          fill <= 4'd0;
           if (entry_last) begin
             done <= 1'b1;
           end

@@ -319,7 +319,7 @@ module hje_top (
   wire push;
   wire [33:0] push_address;
   wire [511:0] push_data;
-  wire [63:0] push_strobe;
+  wire [7:0] push_mask;
   wire push_ready;
   wire tail_ce;
   wire tail_we;
@@ -365,7 +365,7 @@ module hje_top (
     .push(push),
     .push_address(push_address),
     .push_data(push_data),
-    .push_strobe(push_strobe),
+    .push_mask(push_mask),
     .push_ready(push_ready),
     .tail_ce(tail_ce),
     .tail_we(tail_we),
@@ -412,7 +412,7 @@ module hje_top (
     .push(push),
     .push_address(push_address),
     .push_data(push_data),
-    .push_strobe(push_strobe),
+    .push_mask(push_mask),
     .push_ready(push_ready),
     .idle(port_idle),
     .error_response(write_error_response),

@@ -10,7 +10,7 @@ module hje_write_port (
   input push,
   input [33:0] push_address,
   input [511:0] push_data,
-  input [63:0] push_strobe,
+  input [7:0] push_mask,
   output reg push_ready,
   output idle,
   output reg error_response,
@@ -25,7 +25,7 @@ module hje_write_port (
   output reg wr_awvalid,
   input wr_awready,
   output reg [511:0] wr_wdata,
-  output reg [63:0] wr_wstrb,
+  output [63:0] wr_wstrb,
   output wr_wlast,
   output reg wr_wvalid,
   input wr_wready,
@@ -47,7 +47,8 @@ module hje_write_port (
   // W output and skid registers
   reg skid_valid;
   reg [511:0] skid_data;
-  reg [63:0] skid_strobe;
+  reg [7:0] skid_mask;
+  reg [7:0] out_mask;
 
   wire w_free = !wr_wvalid | wr_wready;
   wire w_load = w_free & (skid_valid | push);
@@ -55,14 +56,14 @@ module hje_write_port (
   always @(posedge clk) begin
     if (push) begin
       skid_data <= push_data;
-      skid_strobe <= push_strobe;
+      skid_mask <= push_mask;
     end
   end
 
   always @(posedge clk) begin
     if (w_free) begin
       wr_wdata <= skid_valid ? skid_data : push_data;
-      wr_wstrb <= skid_valid ? skid_strobe : push_strobe;
+      out_mask <= skid_valid ? skid_mask : push_mask;
     end
   end
 
@@ -79,6 +80,14 @@ module hje_write_port (
       end
     end
   end
+
+  // Strobes cover whole rows
+  genvar row;
+  generate
+    for (row = 0; row < 8; row = row + 1) begin : g_strobe
+      assign wr_wstrb[8*row+7:8*row] = {8{out_mask[row]}};
+    end
+  endgenerate
 
   // Address queue
   reg [33:0] address_queue [0:3];
@@ -98,7 +107,7 @@ module hje_write_port (
   end
 
   always @(posedge clk) begin
-    if (aw_load) begin
+    if (aw_free) begin
       awaddr_page_slot <= address_queue[queue_read[1:0]];
     end
   end
@@ -152,7 +161,9 @@ module hje_write_port (
   // Writes pushed and not yet answered, at most 255
   wire [7:0] issued_next = issued + {7'd0, push} - {7'd0, bvalid_in};
   wire [1:0] w_count_next = {1'b0, wr_wvalid} + {1'b0, skid_valid} + {1'b0, push} - {1'b0, wr_wvalid & wr_wready};
-  wire [2:0] queue_count_next = queue_count + {2'd0, push} - {2'd0, aw_load};
+  // The address queue's bound leaves out this cycle's AW handshake, so that
+  // wr_awready stays off the push path. The queue is deep enough not to stall.
+  wire [2:0] queue_count_bound = queue_count + {2'd0, push};
 
   always @(posedge clk) begin
     if (!port_rst_n) begin
@@ -160,7 +171,7 @@ module hje_write_port (
       push_ready <= 1'b0;
     end else begin
       issued <= issued_next;
-      push_ready <= (w_count_next != 2'd2) & (queue_count_next != 3'd4) & (issued_next != 8'd255);
+      push_ready <= (w_count_next != 2'd2) & (queue_count_bound != 3'd4) & (issued_next != 8'd255);
     end
   end
 
