@@ -47,7 +47,9 @@ set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
 
 # Registers as written
 # Sign-off follows the RTL's registers by name, so none may be merged, dropped or inverted.
-set_design_rules -same_polarity
+# A choice whose arms agree keeps that value under an unknown select where the gates would lose
+# it, so that a four-state simulation of the netlist knows what the RTL knows after reset.
+set_design_rules -same_polarity -needed_arms
 set_register_policy keep
 set_keep_registers
 
