@@ -99,7 +99,7 @@ module hje_page_writer (
   reg page_available;
   reg ring_tail_turn;
   reg spill_issued;
-  reg [2:0] last_grant;
+  reg [4:0] priority_mask;
 
   wire s2_hold;
   wire s2_complete;
@@ -170,28 +170,13 @@ module hje_page_writer (
   endgenerate
 
   // Round robin
+  // We keep the streams after the last grant as a registered mask, so the
+  // grant is a lowest-bit pick among two request vectors.
   wire [4:0] request = {spill_valid & !spill_issued, lane_request};
-  reg [4:0] grant_rotated;
-  reg [2:0] grant_index;
-  reg [3:0] candidate;
-  integer offset;
-
-  always @(*) begin
-    grant_index = 3'd0;
-    grant_rotated = 5'd0;
-    for (offset = 5; offset >= 1; offset = offset - 1) begin
-      candidate = {1'b0, last_grant} + offset[3:0];
-      if (candidate >= 4'd5) begin
-        candidate = candidate - 4'd5;
-      end
-      if (request[candidate[2:0]]) begin
-        grant_index = candidate[2:0];
-      end
-    end
-    grant_rotated[grant_index] = 1'b1;
-  end
-
-  assign grant = grant_rotated & request;
+  wire [4:0] request_after = request & priority_mask;
+  wire [4:0] pick_from = (|request_after) ? request_after : request;
+  assign grant = pick_from & ~(pick_from - 5'd1);
+  wire [2:0] grant_index = {grant[4], grant[3] | grant[2], grant[3] | grant[1]};
 
   // Stage 0, tail read
   wire [HEADER-1:0] spill_header = {spill_last, spill_mask, spill_seq, 6'd0};
@@ -206,19 +191,19 @@ module hje_page_writer (
     s0_header = s0_header | ({HEADER{grant[4]}} & spill_header);
   end
 
-  wire [7:0] s0_chain = grant[4] ? 8'd0 : {grant_index[1:0], s0_header[5:0]};
+  wire [7:0] s0_chain = {grant_index[1:0], s0_header[5:0]};
   wire ring_tail_first = ring_tail_request & ring_tail_turn;
 
   assign s0_issue = rst_n & (|request) & !s1_hold & !s3_tail_we & !ring_tail_first;
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      last_grant <= 3'd4;
+      priority_mask <= 5'b11111;
       spill_issued <= 1'b0;
       ring_tail_turn <= 1'b0;
     end else begin
       if (s0_issue) begin
-        last_grant <= grant_index;
+        priority_mask <= ~((grant << 1) - 5'd1);
       end
       if (s0_issue & grant[4]) begin
         spill_issued <= 1'b1;
@@ -229,11 +214,12 @@ module hje_page_writer (
     end
   end
 
-  // Tail macro port: stage 3 write, then a waiting ring read, then stage 0
-  assign ring_tail_grant = rst_n & ring_tail_request & !s3_tail_we & (ring_tail_turn | !s0_issue);
+  // Tail macro port: stage 3 write, then a ring read that has waited a cycle,
+  // then stage 0
+  assign ring_tail_grant = rst_n & ring_tail_first & !s3_tail_we;
   assign tail_ce = s3_tail_we | s0_issue | ring_tail_grant;
   assign tail_we = s3_tail_we;
-  assign tail_address = s3_tail_we ? s3_tail_address : (s0_issue ? s0_chain : ring_tail_address);
+  assign tail_address = s3_tail_we ? s3_tail_address : (ring_tail_turn ? ring_tail_address : s0_chain);
   assign tail_write_data = s3_tail_data;
 
   // Head macro port: stage 3 write, then ring read
