@@ -60,7 +60,6 @@ module hje_join (
   // Issue lanes
   wire [3:0] lane_valid;
   wire [31:0] lane_bank;
-  wire [31:0] lane_address;
   wire [127:0] lane_key;
   wire [111:0] lane_row_id;
   wire [11:0] lane_tag;
@@ -165,9 +164,10 @@ module hje_join (
     .source_tag(allocate_tag),
     .load(head_take),
     .bank_busy(bank_busy),
+    .bank_valid(request_valid),
+    .bank_address(request_address),
     .lane_valid(lane_valid),
     .lane_bank(lane_bank),
-    .lane_address(lane_address),
     .lane_key(lane_key),
     .lane_row_id(lane_row_id),
     .lane_tag(lane_tag)
@@ -176,12 +176,9 @@ module hje_join (
   hje_join_request_crossbar u_request_crossbar (
     .lane_valid(lane_valid),
     .lane_bank(lane_bank),
-    .lane_address(lane_address),
     .lane_key(lane_key),
     .lane_row_id(lane_row_id),
     .lane_tag(lane_tag),
-    .bank_valid(request_valid),
-    .bank_address(request_address),
     .bank_key(request_key),
     .bank_row_id(request_row_id),
     .bank_tag(request_tag),

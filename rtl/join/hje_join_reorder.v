@@ -1,4 +1,4 @@
-// Reorder buffer of HALVES half beats. A half is allocated in input order when
+// Reorder buffer of seven half beats. A half is allocated in input order when
 // it enters the issue window, its rows are filled in by the bank responses in
 // any order, and rows retire in order from the oldest half. A cycle retires
 // rows of the oldest half while their results fit one result beat and at most
@@ -62,6 +62,18 @@ module hje_join_reorder (
   reg tail_lap;
   reg [3:0] retired;
 
+  wire [4 * HALVES - 1:0] present_next;
+  wire [4 * HALVES - 1:0] done_next;
+  wire [8 * HALVES - 1:0] match_next;
+  wire [4 * HALVES - 1:0] spill_next;
+  wire [HALVES - 1:0] head_select_next;
+
+  // Flags of the oldest half, read ahead so that retiring starts from registers
+  reg [3:0] head_present;
+  reg [3:0] head_done;
+  reg [7:0] head_match;
+  reg [3:0] head_spill;
+
   wire head_valid;
   wire free_half;
   wire [3:0] active;
@@ -107,21 +119,25 @@ module hje_join_reorder (
   // Allocation and responses
   generate
     for (i = 0; i < 4 * HALVES; i = i + 1) begin : gen_entry
+      localparam integer HALF = i / 4;
       wire allocate_here;
       wire respond_here;
 
-      assign allocate_here = allocate_write & (allocate_half == i[4:2]);
-      assign respond_here = response_valid[i % 4] & (response_tag[3 * (i % 4) + 2:3 * (i % 4)] == i[4:2]);
+      assign allocate_here = allocate_write & (allocate_half == HALF[2:0]);
+      assign respond_here = response_valid[i % 4] & (response_tag[3 * (i % 4) + 2:3 * (i % 4)] == HALF[2:0]);
+
+      assign present_next[i] = allocate_here ? allocate_present[i % 4] : present[i];
+      assign done_next[i] = !allocate_here & (respond_here | done[i]);
+      assign match_next[2 * i + 1:2 * i] = respond_here ? response_match[2 * (i % 4) + 1:2 * (i % 4)] : match[i];
+      assign spill_next[i] = respond_here ? response_spill[i % 4] : spill[i];
 
       always @(posedge clk) begin
         if (!rst_n) begin
           done[i] <= 1'b0;
           present[i] <= 1'b0;
-        end else if (allocate_here) begin
-          done[i] <= 1'b0;
-          present[i] <= allocate_present[i % 4];
-        end else if (respond_here) begin
-          done[i] <= 1'b1;
+        end else begin
+          done[i] <= done_next[i];
+          present[i] <= present_next[i];
         end
       end
 
@@ -139,10 +155,8 @@ module hje_join_reorder (
       end
 
       always @(posedge clk) begin
-        if (respond_here) begin
-          match[i] <= response_match[2 * (i % 4) + 1:2 * (i % 4)];
-          spill[i] <= response_spill[i % 4];
-        end
+        match[i] <= match_next[2 * i + 1:2 * i];
+        spill[i] <= spill_next[i];
       end
     end
   endgenerate
@@ -162,47 +176,68 @@ module hje_join_reorder (
 
   generate
     for (r = 0; r < 4; r = r + 1) begin : gen_retire
-      wire [HALVES - 1:0] row_present;
-      wire [HALVES - 1:0] row_done;
-      wire [HALVES - 1:0] row_spill_flag;
+      wire [HALVES - 1:0] stay_present;
+      wire [HALVES - 1:0] stay_done;
+      wire [HALVES - 1:0] stay_spill;
+      wire [HALVES - 1:0] advance_present;
+      wire [HALVES - 1:0] advance_done;
+      wire [HALVES - 1:0] advance_spill;
+      wire [1:0] stay_match [0:HALVES];
+      wire [1:0] advance_match [0:HALVES];
       wire [31:0] row_payload [0:HALVES];
       wire [55:0] row_detail [0:HALVES];
-      wire [1:0] row_match [0:HALVES];
-      wire head_present;
-      wire head_done;
-      wire head_spill;
       wire [31:0] head_payload;
       wire [55:0] head_detail;
-      wire [1:0] head_match;
       wire fits;
       genvar h;
 
-      // Head half read through the one-hot head select
+      // Head half data through the one-hot head select
       assign row_payload[0] = 32'd0;
       assign row_detail[0] = 56'd0;
-      assign row_match[0] = 2'd0;
+      assign stay_match[0] = 2'd0;
+      assign advance_match[0] = 2'd0;
 
       for (h = 0; h < HALVES; h = h + 1) begin : gen_half
-        assign row_present[h] = head_select[h] & present[4 * h + r];
-        assign row_done[h] = head_select[h] & done[4 * h + r];
-        assign row_spill_flag[h] = head_select[h] & spill[4 * h + r];
         assign row_payload[h + 1] = row_payload[h] | ({32{head_select[h]}} & payload[4 * h + r]);
         assign row_detail[h + 1] = row_detail[h] | ({56{head_select[h]}} & detail[4 * h + r]);
-        assign row_match[h + 1] = row_match[h] | ({2{head_select[h]}} & match[4 * h + r]);
+        assign stay_present[h] = head_select[h] & present_next[4 * h + r];
+        assign stay_done[h] = head_select[h] & done_next[4 * h + r];
+        assign stay_spill[h] = head_select[h] & spill_next[4 * h + r];
+        assign stay_match[h + 1] = stay_match[h] | ({2{head_select[h]}} & match_next[8 * h + 2 * r + 1:8 * h + 2 * r]);
+        assign advance_present[h] = head_select_next[h] & present_next[4 * h + r];
+        assign advance_done[h] = head_select_next[h] & done_next[4 * h + r];
+        assign advance_spill[h] = head_select_next[h] & spill_next[4 * h + r];
+        assign advance_match[h + 1] = advance_match[h] | ({2{head_select_next[h]}} & match_next[8 * h + 2 * r + 1:8 * h + 2 * r]);
       end
 
-      assign head_present = |row_present;
-      assign head_done = |row_done;
-      assign head_spill = |row_spill_flag;
       assign head_payload = row_payload[HALVES];
       assign head_detail = row_detail[HALVES];
-      assign head_match = row_match[HALVES];
 
-      assign active[r] = head_valid & head_present & !retired[r];
-      assign count[r] = build ? 3'd0 : ({2'b00, head_match[0]} + {2'b00, head_match[1]});
-      assign row_spill[r] = build & head_spill;
+      // Flags of the half that is oldest after this cycle
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          head_present[r] <= 1'b0;
+          head_done[r] <= 1'b0;
+          head_spill[r] <= 1'b0;
+          head_match[2 * r + 1:2 * r] <= 2'd0;
+        end else if (free_half) begin
+          head_present[r] <= |advance_present;
+          head_done[r] <= |advance_done;
+          head_spill[r] <= |advance_spill;
+          head_match[2 * r + 1:2 * r] <= advance_match[HALVES];
+        end else begin
+          head_present[r] <= |stay_present;
+          head_done[r] <= |stay_done;
+          head_spill[r] <= |stay_spill;
+          head_match[2 * r + 1:2 * r] <= stay_match[HALVES];
+        end
+      end
+
+      assign active[r] = head_valid & head_present[r] & !retired[r];
+      assign count[r] = build ? 3'd0 : ({2'b00, head_match[2 * r]} + {2'b00, head_match[2 * r + 1]});
+      assign row_spill[r] = build & head_spill[r];
       assign fits = (base[r] + count[r] <= 3'd4) & ((count[r] == 3'd0) | result_ready) & (!row_spill[r] | (spill_ready & !spilled[r]));
-      assign take[r] = go[r] & active[r] & head_done & fits;
+      assign take[r] = go[r] & active[r] & head_done[r] & fits;
 
       assign go[r + 1] = go[r] & (!active[r] | take[r]);
       assign base[r + 1] = take[r] ? (base[r] + count[r]) : base[r];
@@ -213,10 +248,11 @@ module hje_join_reorder (
       assign retire_payload[32 * r + 31:32 * r] = head_payload;
       assign retire_row_id_0[28 * r + 27:28 * r] = head_detail[27:0];
       assign retire_row_id_1[28 * r + 27:28 * r] = head_detail[55:28];
-      assign retire_match[2 * r + 1:2 * r] = head_match;
+      assign retire_match[2 * r + 1:2 * r] = head_match[2 * r + 1:2 * r];
     end
   endgenerate
 
+  assign head_select_next = {head_select[HALVES - 2:0], head_select[HALVES - 1]};
   assign retire = take;
   assign free_half = head_valid & go[4];
   assign spill_take = spilled[4];
@@ -239,7 +275,7 @@ module hje_join_reorder (
       end
       if (free_half) begin
         head <= (head == HALVES - 1) ? 3'd0 : (head + 3'd1);
-        head_select <= {head_select[HALVES - 2:0], head_select[HALVES - 1]};
+        head_select <= head_select_next;
         head_lap <= head_lap ^ (head == HALVES - 1);
         retired <= 4'd0;
       end else begin

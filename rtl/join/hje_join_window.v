@@ -17,9 +17,11 @@ module hje_join_window (
 
   input [7:0] bank_busy,
 
+  output [7:0] bank_valid,
+  output [63:0] bank_address,
+
   output [3:0] lane_valid,
   output [31:0] lane_bank,
-  output [31:0] lane_address,
   output [127:0] lane_key,
   output [111:0] lane_row_id,
   output [11:0] lane_tag
@@ -77,10 +79,28 @@ module hje_join_window (
 
       assign lane_valid[k] = |pick;
       assign lane_bank[8 * k + 7:8 * k] = ({8{pick[0]}} & row_bank[k]) | ({8{pick[1]}} & row_bank[4 + k]) | ({8{pick[2]}} & row_bank[8 + k]);
-      assign lane_address[8 * k + 7:8 * k] = ({8{pick[0]}} & row_address[k]) | ({8{pick[1]}} & row_address[4 + k]) | ({8{pick[2]}} & row_address[8 + k]);
       assign lane_key[32 * k + 31:32 * k] = ({32{pick[0]}} & row_key[k]) | ({32{pick[1]}} & row_key[4 + k]) | ({32{pick[2]}} & row_key[8 + k]);
       assign lane_row_id[28 * k + 27:28 * k] = ({28{pick[0]}} & row_id[k]) | ({28{pick[1]}} & row_id[4 + k]) | ({28{pick[2]}} & row_id[8 + k]);
       assign lane_tag[3 * k + 2:3 * k] = ({3{pick[0]}} & slot_tag[0]) | ({3{pick[1]}} & slot_tag[1]) | ({3{pick[2]}} & slot_tag[2]);
+    end
+  endgenerate
+
+  // Bank address straight from the rows, since the macro pins are the latest
+  // endpoints; the other fields pass through the lanes
+  generate
+    for (k = 0; k < 8; k = k + 1) begin : gen_bank
+      wire [11:0] select;
+      wire [7:0] address_term [0:12];
+
+      assign address_term[0] = 8'd0;
+
+      for (i = 0; i < 12; i = i + 1) begin : gen_row
+        assign select[i] = issued[i] & row_bank[i][k];
+        assign address_term[i + 1] = address_term[i] | ({8{select[i]}} & row_address[i]);
+      end
+
+      assign bank_valid[k] = |select;
+      assign bank_address[8 * k + 7:8 * k] = address_term[12];
     end
   endgenerate
 
