@@ -5,7 +5,7 @@
 module hje_reset_control (
   input clk,
   input rst_n,
-  input port_idle,
+  input port_drained,
   output reg core_rst_n,
   output port_rst_n,
   output reg [4:0] partition_rst_n,
@@ -48,7 +48,7 @@ module hje_reset_control (
   end
 
   always @(posedge clk) begin
-    drain_over <= !core_rst_n & (drain_over | port_idle | drain_timeout);
+    drain_over <= !core_rst_n & (drain_over | port_drained | drain_timeout);
   end
 
   // Core and port reset

@@ -54,11 +54,12 @@ module hje_top (
   wire [4:0] partition_rst_n;
   wire clk_in_reset;
   wire port_idle;
+  wire port_drained;
 
   hje_reset_control u_reset (
     .clk(clk),
     .rst_n(rst_n),
-    .port_idle(port_idle),
+    .port_drained(port_drained),
     .core_rst_n(core_rst_n),
     .port_rst_n(port_rst_n),
     .partition_rst_n(partition_rst_n),
@@ -409,12 +410,14 @@ module hje_top (
   hje_write_port u_write_port (
     .clk(clk),
     .port_rst_n(port_rst_n),
+    .drain(!core_rst_n),
     .push(push),
     .push_address(push_address),
     .push_data(push_data),
     .push_mask(push_mask),
     .push_ready(push_ready),
     .idle(port_idle),
+    .drained(port_drained),
     .error_response(write_error_response),
     .write_id(write_id),
     .wr_awid(wr_awid),

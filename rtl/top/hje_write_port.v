@@ -1,11 +1,13 @@
 // AXI write channels of the page writer. A pushed beat goes to the W output
 // register or its skid register, and its address to a small queue that feeds
 // the AW output register only after the beat's W has been presented, so W is
-// never later than AW. The port keeps running through a core reset until every
-// queued write is sent and answered, and only then takes its own reset.
+// never later than AW. In a core reset the port drains: it presents no new W,
+// finishes the addresses owed to W beats already presented, waits for every
+// response, and only then takes its own reset.
 module hje_write_port (
   input clk,
   input port_rst_n,
+  input drain,
 
   input push,
   input [33:0] push_address,
@@ -13,6 +15,7 @@ module hje_write_port (
   input [7:0] push_mask,
   output reg push_ready,
   output idle,
+  output drained,
   output reg error_response,
 
   input [3:0] write_id,
@@ -51,7 +54,8 @@ module hje_write_port (
   reg [7:0] out_mask;
 
   wire w_free = !wr_wvalid | wr_wready;
-  wire w_load = w_free & (skid_valid | push);
+  wire w_new = (skid_valid | push) & !drain;
+  wire w_load = w_free & w_new;
 
   always @(posedge clk) begin
     if (push) begin
@@ -72,11 +76,15 @@ module hje_write_port (
       wr_wvalid <= 1'b0;
       skid_valid <= 1'b0;
     end else begin
-      if (w_free) begin
-        wr_wvalid <= skid_valid | push;
+      if (drain) begin
+        skid_valid <= 1'b0;
+      end else if (w_free) begin
         skid_valid <= skid_valid & push;
       end else begin
         skid_valid <= skid_valid | push;
+      end
+      if (w_free) begin
+        wr_wvalid <= w_new;
       end
     end
   end
@@ -144,6 +152,7 @@ module hje_write_port (
   reg bvalid_in;
   reg [1:0] bresp_in;
   reg [7:0] issued;
+  reg [7:0] aw_outstanding;
 
   always @(posedge clk) begin
     if (!port_rst_n) begin
@@ -168,13 +177,19 @@ module hje_write_port (
   always @(posedge clk) begin
     if (!port_rst_n) begin
       issued <= 8'd0;
+      aw_outstanding <= 8'd0;
       push_ready <= 1'b0;
     end else begin
       issued <= issued_next;
+      aw_outstanding <= aw_outstanding + {7'd0, wr_awvalid & wr_awready} - {7'd0, bvalid_in};
       push_ready <= (w_count_next != 2'd2) & (queue_count_bound != 3'd4) & (issued_next != 8'd255);
     end
   end
 
   assign idle = (issued == 8'd0) & !wr_wvalid & !skid_valid & !wr_awvalid & (queue_count == 3'd0);
+
+  // A write whose W was never presented is dropped by the drain, so its
+  // address may stay in the queue until the port's reset.
+  assign drained = (aw_outstanding == 8'd0) & !wr_wvalid & !wr_awvalid & (aw_presented == w_presented);
 
 endmodule
