@@ -133,6 +133,24 @@ puts $summary "worst_slack_ps [worst_slack -max]"
 puts $summary "total_negative_slack_ps [total_negative_slack -max]"
 close $summary
 
+# Worst setup slack by unit, over register and macro inputs and output ports
+set worst [dict create]
+foreach pin [concat [all_registers -data_pins] [get_pins -of_objects [get_cells * -filter "is_macro == true"] -filter "direction == input"] [all_outputs]] {
+    set slack [get_property $pin slack_max]
+    if {$slack >= 1e29} continue
+    set name [get_full_name $pin]
+    set unit [expr {[regexp {^(u_[A-Za-z0-9_]+|gen_[A-Za-z0-9_]+\[[0-9]+\]\.u_[A-Za-z0-9_]+)\.} $name -> found] ? $found : "(top)"}]
+    if {![dict exists $worst $unit] || $slack < [lindex [dict get $worst $unit] 0]} {
+        dict set worst $unit [list $slack $name]
+    }
+}
+set units [open $out_dir/synth_units.txt w]
+foreach unit [lsort [dict keys $worst]] {
+    lassign [dict get $worst $unit] slack name
+    puts $units [format "%-32s %9.1f  %s" $unit $slack $name]
+}
+close $units
+
 # Netlist and its constraints, last, so that make sees no netlist of a run that failed
 file copy -force constraints/$level.func.sdc $out_dir/synth.sdc
 write_netlist $out_dir/synth.v
