@@ -31,8 +31,8 @@ flow-force:
 define flow_stamp
 $(FLOW_BUILD)/$(1)/.$(2).sha256: flow-force
 	@mkdir -p $(FLOW_BUILD)/$(1)/logs
-	@sha256sum $(3) > $$@.new || { rm -f $$@.new; echo "flow: an input of $(1) $(2) is missing"; exit 1; }
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.$$$$$$$$; sha256sum $(3) > $$$$new || { rm -f $$$$new; echo "flow: an input of $(1) $(2) is missing"; exit 1; }; \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
 flow_run = FLOW_LEVEL=$(1) FLOW_BUILD=$(FLOW_BUILD)/$(1) FLOW_THREADS=$(FLOW_THREADS) \

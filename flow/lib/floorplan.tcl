@@ -84,6 +84,9 @@ puts "flow: die {$die_area} core {$core_area}"
 # Macros, keep-outs and pins
 floorplan_macros
 floorplan_keepouts
+if {[llength [info procs floorplan_regions]]} {
+  floorplan_regions
+}
 floorplan_pins
 
 # Taps

@@ -9,11 +9,15 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 run_hook place_start
 
 # Global placement
-global_placement -timing_driven -density $place_density
+if {$place_routability} {
+  global_placement -timing_driven -routability_driven -density $place_density
+} else {
+  global_placement -timing_driven -density $place_density
+}
 save_stage 3_1_global
 
 # Scan chains by location, then spares
-stitch_scan_chains $scan_chains $scan_band
+stitch_scan_chains $scan_chains $scan_column
 place_spare_cells $spare_cells $spare_near $spare_grid
 supply_connections
 

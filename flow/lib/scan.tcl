@@ -136,14 +136,15 @@ proc flop_clock_port {inst} {
   return ""
 }
 
-# Order flops in bands from north to south, alternating direction, so neighbours stay close
-proc snake_order {flops band} {
+# Order flops in columns from west to east, up one column and down the next. Hops within a
+# column run north and south, where M5 crosses the macros; a hop east or west never spans a macro.
+proc snake_order {flops column_width} {
   set keyed {}
   foreach inst $flops {
     lassign [inst_center $inst] x y
-    set row [expr {-int(floor($y / $band))}]
-    set along [expr {($row % 2) ? -$x : $x}]
-    lappend keyed [list $row $along $inst]
+    set column [expr {int(floor($x / $column_width))}]
+    set along [expr {($column % 2) ? -$y : $y}]
+    lappend keyed [list $column $along $inst]
   }
   set ordered {}
   foreach item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
@@ -152,25 +153,14 @@ proc snake_order {flops band} {
   return $ordered
 }
 
-# Cut a domain's flops into vertical strips of equal count, one chain each
-proc split_by_columns {flops count} {
-  set keyed {}
-  foreach inst $flops {
-    lappend keyed [list [lindex [inst_center $inst] 0] $inst]
-  }
-  set sorted [lsort -integer -index 0 $keyed]
-  set total [llength $sorted]
-  set groups {}
+# Cut an ordered list into pieces of equal count
+proc split_evenly {items count} {
+  set total [llength $items]
+  set pieces {}
   for {set i 0} {$i < $count} {incr i} {
-    set first [expr {($total * $i) / $count}]
-    set last [expr {($total * ($i + 1)) / $count - 1}]
-    set group {}
-    foreach item [lrange $sorted $first $last] {
-      lappend group [lindex $item 1]
-    }
-    lappend groups $group
+    lappend pieces [lrange $items [expr {($total * $i) / $count}] [expr {($total * ($i + 1)) / $count - 1}]]
   }
-  return $groups
+  return $pieces
 }
 
 # Drive a scan output port from the chain's last flop, dropping the tie and port buffer behind it
@@ -216,8 +206,8 @@ proc remove_dead_drivers {net} {
   }
 }
 
-# Stitch chains by location. chains: {clock_port {index ...} ...}
-proc stitch_scan_chains {chains band} {
+# Stitch chains by location; chains is a dict of clock port to chain indexes
+proc stitch_scan_chains {chains column_width} {
   global scan_not_last
   set by_clock [dict create]
   foreach inst [scan_flops] {
@@ -233,9 +223,9 @@ proc stitch_scan_chains {chains band} {
     if {![dict exists $by_clock $clock]} {
       error "no scan flops on clock $clock for chains $indexes"
     }
-    set groups [split_by_columns [dict get $by_clock $clock] [llength $indexes]]
-    foreach index $indexes group $groups {
-      set order [snake_order $group $band]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set ordered [snake_order [dict get $by_clock $clock] [expr {$column_width * $dbu}]]
+    foreach index $indexes order [split_evenly $ordered [llength $indexes]] {
       # A synchronizer's first stage never ends a chain: move it one place up.
       set last [expr {[llength $order] - 1}]
       if {$last > 0 && [name_matches_any [[lindex $order end] getName] $scan_not_last]} {

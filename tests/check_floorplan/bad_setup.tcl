@@ -26,7 +26,6 @@ set max_routing_layer M6 ;# bad: partitions end at M5
 set pdn_rail_layers {M1 M2}
 set pdn_strap_layer M5
 set pdn_strap_width 0.12
-set pdn_strap_spacing 0.24
 set pdn_strap_pitch 3.84
 set pdn_strap_offset 1.2
 
@@ -34,7 +33,7 @@ set pdn_strap_offset 1.2
 set scan_exclude {}
 set scan_not_last {}
 set scan_chains {clk {0 1 2}} ;# bad: the lane has four chains
-set scan_band 5.4
+set scan_column 5.4
 
 # Spare cells: master count, and the instances they stay near
 # The kit has no multiplexer cell: AO22 and AO222 serve as 2- and 3-input selects.
