@@ -5,7 +5,7 @@ lassign $argv level netlist work_dir file_list threads
 if {$threads eq ""} { set threads 4 }
 set gatesyn [expr {[info exists ::env(GATESYN)] ? $::env(GATESYN) : "gatesyn"}]
 set eqcheck [expr {[info exists ::env(EQCHECK)] ? $::env(EQCHECK) : "eqcheck"}]
-set budget [expr {[info exists ::env(EQUIV_BUDGET_S)] ? $::env(EQUIV_BUDGET_S) : 1800}]
+set budget [expr {[info exists ::env(EQUIV_BUDGET_S)] ? $::env(EQUIV_BUDGET_S) : 600}]
 set platform $::env(FLOW_HOME)/platforms/asap7
 
 set levels {
