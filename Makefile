@@ -1,0 +1,70 @@
+# Autonoe-HJE build: synthesis, layout stages, sign-off runs and the checks CI runs.
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+LEVELS := hje_lane hje_join hje_top
+SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 4
+
+include tools/tools.mk
+include flow/flow.mk
+
+.PHONY: help
+help:
+	@echo "make ci                  what CI runs (the README's test command)"
+	@echo "make bench               the testbench on the RTL, through the sign-off command"
+	@echo "make synth               synthesis of every level"
+	@echo "make place-LEVEL         floorplan, power grid and placement of a level"
+	@echo "make early               constraints and taps of every level before routing"
+	@echo "make mutants             mutant runs of every level"
+	@echo "make designs             rewrite designs/*.json from the source folders"
+
+# Design files for the sign-off command
+.PHONY: designs check-designs
+designs:
+	python3 scripts/gen_designs.py
+
+check-designs:
+	python3 scripts/gen_designs.py --check
+
+# Sign-off runs
+# Each run gets a folder of its own, since a run empties its folder first.
+signoff_only = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_CORES) --only $(2) --out build/signoff/$(1).$(3)
+
+.PHONY: bench $(addprefix bench-,$(LEVELS))
+bench: $(addprefix bench-,$(LEVELS))
+$(addprefix bench-,$(LEVELS)): bench-%: check-designs
+	$(call signoff_only,$*,lock$(,)design$(,)bench,bench)
+
+.PHONY: mutants $(addprefix mutants-,$(LEVELS))
+mutants: $(addprefix mutants-,$(LEVELS))
+$(addprefix mutants-,$(LEVELS)): mutants-%: check-designs
+	$(call signoff_only,$*,mutants,mutants)
+
+.PHONY: coverage $(addprefix coverage-,$(LEVELS))
+coverage: $(addprefix coverage-,$(LEVELS))
+$(addprefix coverage-,$(LEVELS)): coverage-%: check-designs
+	$(call signoff_only,$*,coverage,coverage)
+
+# Early sign-off: the lane on its placed layout, the others on their netlists
+.PHONY: early early-hje_lane early-hje_join early-hje_top
+early: early-hje_lane early-hje_join early-hje_top
+early-hje_lane: build/hje_lane/3_place.def
+	$(SIGNOFF) run signoff/hje_lane.toml -j $(SIGNOFF_CORES) --early $< --out build/signoff/hje_lane.early
+early-hje_join: build/hje_join/synth.v
+	$(SIGNOFF) run signoff/hje_join.toml -j $(SIGNOFF_CORES) --early $< --out build/signoff/hje_join.early
+early-hje_top: build/hje_top/synth.v
+	$(SIGNOFF) run signoff/hje_top.toml -j $(SIGNOFF_CORES) --early $< --out build/signoff/hje_top.early
+
+# Equivalence of the placed lane with its RTL
+.PHONY: equiv-placed-hje_lane
+equiv-placed-hje_lane: build/hje_lane/3_place.v
+	$(MAKE) equiv-hje_lane EQUIV_NETLIST=build/hje_lane/3_place.v EQUIV_DIR=build/hje_lane/equiv_placed
+
+# What CI runs
+.PHONY: ci
+ci: check-designs bench place-hje_lane check-floorplan-hje_lane test-check-floorplan \
+    equiv-placed-hje_lane test-equiv early
+	@echo "ci: every step passed"
+
+, := ,
