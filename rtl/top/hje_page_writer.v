@@ -73,7 +73,7 @@ module hje_page_writer (
 
   reg s2_valid;
   reg [7:0] s2_chain;
-  reg [6:0] s2_fold;
+  reg [8:0] s2_digit_sum;
   reg s2_seq_zero;
   reg [7:0] s2_mask;
   reg s2_last;
@@ -233,10 +233,9 @@ module hje_page_writer (
   wire [27:0] s1_tail_page = s1_fresh ? tail_read_data[27:0] : s1_tail_hold;
 
   // 64 is 1 mod 63, so the sequence mod 63 is the sum of its 6-bit digits mod
-  // 63. Stage 1 folds the sum to at most 70 and stage 2 takes off the last 63.
-  wire [8:0] digit_sum = {3'd0, s1_seq[5:0]} + {3'd0, s1_seq[11:6]} + {3'd0, s1_seq[17:12]}
-                       + {3'd0, s1_seq[23:18]} + {5'd0, s1_seq[27:24]};
-  wire [6:0] s1_fold = {1'b0, digit_sum[5:0]} + {4'd0, digit_sum[8:6]};
+  // 63. Stage 1 adds the digits and stage 2 folds the sum.
+  wire [8:0] s1_digit_sum = {3'd0, s1_seq[5:0]} + {3'd0, s1_seq[11:6]} + {3'd0, s1_seq[17:12]}
+                          + {3'd0, s1_seq[23:18]} + {5'd0, s1_seq[27:24]};
 
   assign spill_release = s2_complete & (s2_stream == 3'd4);
 
@@ -266,9 +265,12 @@ module hje_page_writer (
   end
 
   // Stage 2, page and pushes
+  // The digit sum is at most 267, and it is a multiple of 63 exactly at these five values
+  wire [6:0] s2_fold = {1'b0, s2_digit_sum[5:0]} + {4'd0, s2_digit_sum[8:6]};
   wire [6:0] slot_wide = (s2_fold >= 7'd63) ? s2_fold - 7'd63 : s2_fold;
   wire [5:0] s2_slot = slot_wide[5:0];
-  wire s2_slot_zero = (s2_fold == 7'd0) | (s2_fold == 7'd63);
+  wire s2_slot_zero = (s2_digit_sum == 9'd0) | (s2_digit_sum == 9'd63) | (s2_digit_sum == 9'd126)
+                    | (s2_digit_sum == 9'd189) | (s2_digit_sum == 9'd252);
   wire s2_mask_any = |s2_mask;
   wire hit1 = fwd1_valid & (fwd1_chain == s2_chain);
   wire hit2 = fwd2_valid & (fwd2_chain == s2_chain);
@@ -324,7 +326,7 @@ module hje_page_writer (
   always @(posedge clk) begin
     if (s1_move) begin
       s2_chain <= s1_chain;
-      s2_fold <= s1_fold;
+      s2_digit_sum <= s1_digit_sum;
       s2_seq_zero <= (s1_seq == 28'd0);
       s2_mask <= s1_mask;
       s2_last <= s1_last;
