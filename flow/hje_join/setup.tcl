@@ -59,3 +59,6 @@ set place_density 0.62
 set place_routability 1
 set setup_margin 0.0
 set hold_margin 0.0
+
+# Setup aims of placement and repair alone, as register pattern and setup uncertainty (ps)
+set setup_aims {}

@@ -54,6 +54,11 @@ set place_routability 0
 set setup_margin 0.0
 set hold_margin 0.0
 
+# Setup aims of placement and repair alone, as register pattern and setup uncertainty (ps).
+# The fill-count loop keeps 100 ps of setup slack at SS for the later page-half change, so it
+# is placed and repaired against the clock's 27 ps plus 100 ps.
+set setup_aims {u_fill.* 127}
+
 # Reports
 set loop_registers {u_fill.*}
 set loop_slack_target 100.0
