@@ -39,6 +39,12 @@ module hje_spill_packer (
   wire finish = end_pending & !entry_valid;
   wire [7:0] fill_mask = (8'd1 << fill[2:0]) - 8'd1;
 
+  // Sequence increment in two halves with a registered carry, so no carry
+  // runs through all 28 bits
+  reg seq_low_full;
+  wire [13:0] seq_low_next = entry_seq[13:0] + 14'd1;
+  wire [13:0] seq_high_next = seq_low_full ? entry_seq[27:14] + 14'd1 : entry_seq[27:14];
+
   assign entry_mask = entry_last ? fill_mask : 8'hff;
 
   // Rows written from the boundary
@@ -61,6 +67,7 @@ module hje_spill_packer (
       entry_valid <= 1'b0;
       entry_last <= 1'b0;
       entry_seq <= 28'd0;
+      seq_low_full <= 1'b0;
       spill_count <= 32'd0;
       done <= 1'b0;
     end else begin
@@ -70,6 +77,7 @@ module hje_spill_packer (
 
       if (build_start) begin
         entry_seq <= 28'd0;
+        seq_low_full <= 1'b0;
         entry_last <= 1'b0;
         spill_count <= 32'd0;
         done <= 1'b0;
@@ -96,7 +104,8 @@ module hje_spill_packer (
         if (entry_release) begin
           entry_valid <= 1'b0;
           entry_last <= 1'b0;
-          entry_seq <= entry_seq + 28'd1;
+          entry_seq <= {seq_high_next, seq_low_next};
+          seq_low_full <= (seq_low_next == 14'h3fff);
           if (entry_last) begin
             done <= 1'b1;
           end

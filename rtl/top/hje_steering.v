@@ -63,18 +63,23 @@ module hje_steering (
   end
 
   // Credits
+  // A beat spends its credits one cycle after it is taken, from the registered
+  // valid, so the pins reach only the rows_tready register.
   integer lane;
   reg [3:0] lane_two;
   reg [3:0] lane_one;
+  reg [4:0] lane_available;
 
   always @(*) begin
     for (lane = 0; lane < 4; lane = lane + 1) begin
-      lane_two[lane] = (lane_credits[lane] + {3'd0, lane_credit_return[lane]}) >= 4'd2;
-      lane_one[lane] = (lane_credits[lane] != 4'd0) | lane_credit_return[lane];
+      lane_available = {1'b0, lane_credits[lane]} + {4'd0, lane_credit_return[lane]} - {4'd0, lane_in_valid[lane]};
+      lane_two[lane] = (lane_available >= 5'd2);
+      lane_one[lane] = (lane_available != 5'd0);
     end
   end
 
-  wire join_two = ({1'b0, join_credits} + {3'd0, join_credit_return}) >= 4'd2;
+  wire [3:0] join_available = {1'b0, join_credits} + {3'd0, join_credit_return} - {2'd0, first_half, 1'b0};
+  wire join_two = (join_available >= 4'd2);
   wire lanes_ready = (&lane_two) | (!accept & (&lane_one));
   wire joins_ready = !accept & join_two & join_ready;
   wire open_next = job_start | (rows_open & !(accept & rows_tlast));
@@ -105,9 +110,9 @@ module hje_steering (
       lane_credit_return <= lane_in_credit;
       join_credit_return <= join_in_credit;
       for (lane = 0; lane < 4; lane = lane + 1) begin
-        lane_credits[lane] <= lane_credits[lane] - {3'd0, accept & !job_join} + {3'd0, lane_credit_return[lane]};
+        lane_credits[lane] <= lane_credits[lane] - {3'd0, lane_in_valid[lane]} + {3'd0, lane_credit_return[lane]};
       end
-      join_credits <= join_credits - {1'b0, accept & job_join, 1'b0} + {2'd0, join_credit_return};
+      join_credits <= join_credits - {1'b0, first_half, 1'b0} + {2'd0, join_credit_return};
     end
   end
 

@@ -153,6 +153,7 @@ module hje_write_port (
   reg [1:0] bresp_in;
   reg [7:0] issued;
   reg [7:0] aw_outstanding;
+  reg aw_accepted;
 
   always @(posedge clk) begin
     if (!port_rst_n) begin
@@ -178,10 +179,12 @@ module hje_write_port (
     if (!port_rst_n) begin
       issued <= 8'd0;
       aw_outstanding <= 8'd0;
+      aw_accepted <= 1'b0;
       push_ready <= 1'b0;
     end else begin
       issued <= issued_next;
-      aw_outstanding <= aw_outstanding + {7'd0, wr_awvalid & wr_awready} - {7'd0, bvalid_in};
+      aw_accepted <= wr_awvalid & wr_awready;
+      aw_outstanding <= aw_outstanding + {7'd0, aw_accepted} - {7'd0, bvalid_in};
       push_ready <= (w_count_next != 2'd2) & (queue_count_bound != 3'd4) & (issued_next != 8'd255);
     end
   end
@@ -190,6 +193,6 @@ module hje_write_port (
 
   // A write whose W was never presented is dropped by the drain, so its
   // address may stay in the queue until the port's reset.
-  assign drained = (aw_outstanding == 8'd0) & !wr_wvalid & !wr_awvalid & (aw_presented == w_presented);
+  assign drained = (aw_outstanding == 8'd0) & !aw_accepted & !wr_wvalid & !wr_awvalid & (aw_presented == w_presented);
 
 endmodule
