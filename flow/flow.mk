@@ -49,7 +49,7 @@ $(call flow_stamp,$(1),pdn,$(FLOW_COMMON) flow/lib/pdn.tcl $(call flow_level_fil
 $(call flow_stamp,$(1),place,$($(1)_SDC) $(FLOW_COMMON) flow/lib/place.tcl flow/lib/scan.tcl \
   flow/lib/spares.tcl $(call flow_level_files,$(1)))
 
-$(FLOW_BUILD)/$(1)/1_floorplan.odb: $(FLOW_BUILD)/$(1)/.floorplan.sha256
+$(FLOW_BUILD)/$(1)/1_floorplan.odb: $(FLOW_BUILD)/$(1)/.floorplan.sha256 $($(1)_VIEWS)
 	$$(call flow_need_router)
 	$$(call flow_run,$(1),floorplan)
 

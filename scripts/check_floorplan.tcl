@@ -30,7 +30,7 @@ set targets {
   }
   hje_top {
     macros {fakeram7_256x34 1 fakeram7_256x32 1 hje_lane 4 hje_join 1} macro_orientations {R0 MY MX R180}
-    min_signal_layer M6 max_signal_layer M7 max_supply_layer M9 pin_edges {top left} pin_layers {M5 M6 M7}
+    max_signal_layer M7 max_supply_layer M9 pin_edges {top left} pin_layers {M6 M7}
     chains {clk {20 21 22 23} ring_clk {24}} aspect 1.5 channel_max 12.0
   }
 }
@@ -83,6 +83,86 @@ foreach lef $::env(CHECK_MACRO_LEFS) {
     exit 1
   }
   read_lef $lef
+}
+
+# The top's edges in the router's, the aggregator's and the ring's order (integration notes)
+proc bits {name low high} {
+  set list {}
+  for {set i $low} {$i <= $high} {incr i} {
+    lappend list "$name\[$i\]"
+  }
+  return $list
+}
+
+proc expected_north_order {} {
+  set order {}
+  for {set i 0} {$i < 64} {incr i} {
+    if {$i == 32} {
+      lappend order rows_tvalid rows_tready rows_tlast wr_wvalid wr_wready wr_wlast wr_awvalid wr_awready
+      lappend order {*}[bits wr_awid 0 3] {*}[bits wr_awaddr 0 39] {*}[bits wr_awlen 0 7]
+      lappend order {*}[bits wr_awsize 0 2] {*}[bits wr_awburst 0 1] wr_bvalid wr_bready
+      lappend order {*}[bits wr_bid 0 3] {*}[bits wr_bresp 0 1]
+    }
+    lappend order {*}[bits rows_tdata [expr {8 * $i}] [expr {8 * $i + 7}]] "rows_tkeep\[$i\]"
+    lappend order {*}[bits wr_wdata [expr {8 * $i}] [expr {8 * $i + 7}]] "wr_wstrb\[$i\]"
+  }
+  for {set i 0} {$i < 32} {incr i} {
+    if {$i == 16} {
+      lappend order res_tvalid res_tready res_tlast
+    }
+    lappend order {*}[bits res_tdata [expr {8 * $i}] [expr {8 * $i + 7}]] "res_tkeep\[$i\]"
+  }
+  return $order
+}
+
+proc top_pin_order {side_of} {
+  set north {}
+  set west {}
+  dict for {name place} $side_of {
+    lassign $place side x y layer
+    if {$side eq "top"} {
+      lappend north [list $x $name]
+    } elseif {$side eq "left"} {
+      lappend west [list $y $name]
+    }
+  }
+  set placed {}
+  foreach item [lsort -integer -index 0 $north] {
+    lappend placed [lindex $item 1]
+  }
+  set expected [expected_north_order]
+  set first_difference -1
+  for {set i 0} {$i < max([llength $placed], [llength $expected])} {incr i} {
+    if {[lindex $placed $i] ne [lindex $expected $i]} {
+      set first_difference $i
+      break
+    }
+  }
+  result [expr {$first_difference < 0}] north_pin_order \
+    "[llength $placed] north pins, [llength $expected] in the router's and aggregator's order, first difference at [expr {$first_difference < 0 ? "none" : "$first_difference: [lindex $placed $first_difference] for [lindex $expected $first_difference]"}]"
+  set ring_pins [concat ring_in_valid [bits ring_in_data 0 47] ring_out_valid [bits ring_out_data 0 47] ring_clk ring_rst_n]
+  set ring_low 1e12
+  set others_high -1e12
+  foreach item $west {
+    lassign $item y name
+    if {$name in $ring_pins} {
+      set ring_low [expr {min($ring_low, $y)}]
+    } else {
+      set others_high [expr {max($others_high, $y)}]
+    }
+  }
+  set west_names {}
+  foreach item $west {
+    lappend west_names [lindex $item 1]
+  }
+  set ring_on_west 1
+  foreach pin $ring_pins {
+    if {$pin ni $west_names} {
+      set ring_on_west 0
+    }
+  }
+  result [expr {$ring_on_west && $ring_low > $others_high}] west_ring \
+    "ring pins on the west edge north of clocks, resets and scan"
 }
 
 # Settings against targets
@@ -265,11 +345,8 @@ result [expr {[llength $wrong_side] == 0}] pin_sides \
   "[llength $wrong_side] pins off the [dict get $target pin_edges] edges [lrange $wrong_side 0 4]"
 result [expr {[llength $wrong_layer] == 0}] pin_layers \
   "[llength $wrong_layer] pins off layers [dict get $target pin_layers] [lrange $wrong_layer 0 4]"
-if {[llength [info procs level_pin_checks]] == 0 && [file exists [file join [file dirname [info script]] check_pin_order.tcl]]} {
-  source [file join [file dirname [info script]] check_pin_order.tcl]
-}
-if {[llength [info procs level_pin_checks]]} {
-  level_pin_checks $level $side_of
+if {$level eq "hje_top"} {
+  top_pin_order $side_of
 }
 
 # Routing layers of the supply grid

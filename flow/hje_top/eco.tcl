@@ -1,0 +1,1 @@
+# Holds this level's later functional change, applied to the frozen database
