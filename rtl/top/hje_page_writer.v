@@ -253,8 +253,10 @@ module hje_page_writer (
     end
   end
 
+  // The header registers load whenever stage 1 moves on, which keeps the
+  // arbiter's issue decision off their enables
   always @(posedge clk) begin
-    if (s0_issue) begin
+    if (!s1_hold) begin
       s1_stream <= grant_index;
       s1_chain <= s0_chain;
       s1_seq <= s0_header[33:6];

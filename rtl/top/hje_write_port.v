@@ -103,10 +103,10 @@ module hje_write_port (
   reg [2:0] queue_read;
   reg [2:0] w_presented;
   reg [2:0] aw_presented;
+  reg w_loaded;
 
   wire [2:0] queue_count = queue_write - queue_read;
-  wire aw_free = !wr_awvalid | wr_awready;
-  wire aw_load = aw_free & (queue_count != 3'd0) & (aw_presented != w_presented);
+  wire [33:0] queue_head = address_queue[queue_read[1:0]];
 
   always @(posedge clk) begin
     if (push) begin
@@ -114,9 +114,27 @@ module hje_write_port (
     end
   end
 
+  // AW output and skid registers
+  // The queue feeds them from registered state alone, counting W beats a cycle
+  // after they load, and wr_awready only holds the output register, as
+  // wr_wready does on the W side.
+  reg aw_skid_valid;
+  reg [33:0] aw_skid_address;
+  reg aw_stage_ready;
+
+  wire aw_free = !wr_awvalid | wr_awready;
+  wire aw_push = aw_stage_ready & (queue_count != 3'd0) & (aw_presented != w_presented);
+  wire [1:0] aw_count_next = {1'b0, wr_awvalid} + {1'b0, aw_skid_valid} + {1'b0, aw_push} - {1'b0, wr_awvalid & wr_awready};
+
+  always @(posedge clk) begin
+    if (aw_push) begin
+      aw_skid_address <= queue_head;
+    end
+  end
+
   always @(posedge clk) begin
     if (aw_free) begin
-      awaddr_page_slot <= address_queue[queue_read[1:0]];
+      awaddr_page_slot <= aw_skid_valid ? aw_skid_address : queue_head;
     end
   end
 
@@ -125,22 +143,30 @@ module hje_write_port (
       queue_write <= 3'd0;
       queue_read <= 3'd0;
       w_presented <= 3'd0;
+      w_loaded <= 1'b0;
       aw_presented <= 3'd0;
       wr_awvalid <= 1'b0;
+      aw_skid_valid <= 1'b0;
+      aw_stage_ready <= 1'b0;
     end else begin
       if (push) begin
         queue_write <= queue_write + 3'd1;
       end
-      if (aw_load) begin
+      if (aw_push) begin
         queue_read <= queue_read + 3'd1;
         aw_presented <= aw_presented + 3'd1;
       end
-      if (w_load) begin
+      w_loaded <= w_load;
+      if (w_loaded) begin
         w_presented <= w_presented + 3'd1;
       end
       if (aw_free) begin
-        wr_awvalid <= aw_load;
+        wr_awvalid <= aw_skid_valid | aw_push;
+        aw_skid_valid <= aw_skid_valid & aw_push;
+      end else begin
+        aw_skid_valid <= aw_skid_valid | aw_push;
       end
+      aw_stage_ready <= (aw_count_next != 2'd2);
     end
   end
 
@@ -189,10 +215,11 @@ module hje_write_port (
     end
   end
 
-  assign idle = (issued == 8'd0) & !wr_wvalid & !skid_valid & !wr_awvalid & (queue_count == 3'd0);
+  assign idle = (issued == 8'd0) & !wr_wvalid & !skid_valid & !wr_awvalid & !aw_skid_valid & (queue_count == 3'd0);
 
   // A write whose W was never presented is dropped by the drain, so its
   // address may stay in the queue until the port's reset.
-  assign drained = (aw_outstanding == 8'd0) & !aw_accepted & !wr_wvalid & !wr_awvalid & (aw_presented == w_presented);
+  assign drained = (aw_outstanding == 8'd0) & !aw_accepted & !w_loaded & !wr_wvalid & !wr_awvalid & !aw_skid_valid
+                 & (aw_presented == w_presented);
 
 endmodule
