@@ -48,6 +48,7 @@ $(call flow_stamp,$(1),floorplan,$($(1)_NETLIST) $($(1)_SDC) $(FLOW_COMMON) flow
 $(call flow_stamp,$(1),pdn,$(FLOW_COMMON) flow/lib/pdn.tcl $(call flow_level_files,$(1)))
 $(call flow_stamp,$(1),place,$($(1)_SDC) $(FLOW_COMMON) flow/lib/place.tcl flow/lib/scan.tcl \
   flow/lib/spares.tcl $(call flow_level_files,$(1)))
+$(call flow_stamp,$(1),cts,$($(1)_SDC) $(FLOW_COMMON) flow/lib/cts.tcl flow/lib/scan.tcl flow/$(1)/clock.tcl $(call flow_level_files,$(1)))
 
 $(FLOW_BUILD)/$(1)/1_floorplan.odb: $(FLOW_BUILD)/$(1)/.floorplan.sha256 $($(1)_VIEWS)
 	$$(call flow_need_router)
@@ -61,6 +62,9 @@ $(FLOW_BUILD)/$(1)/3_place.odb: $(FLOW_BUILD)/$(1)/2_pdn.odb $(FLOW_BUILD)/$(1)/
 
 $(FLOW_BUILD)/$(1)/3_place.def: $(FLOW_BUILD)/$(1)/3_place.odb
 
+$(FLOW_BUILD)/$(1)/4_cts.odb: $(FLOW_BUILD)/$(1)/3_place.odb $(FLOW_BUILD)/$(1)/.cts.sha256
+	$$(call flow_run,$(1),cts)
+
 $(FLOW_BUILD)/$(1)/3_place.png: $(FLOW_BUILD)/$(1)/3_place.def flow/lib/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$$< PICTURE_FILE=$$@ PICTURE_LEFS="$($(1)_MACRO_LEFS)" \
 	  $(OPENROAD_CMD) flow/lib/picture.tcl > $(FLOW_BUILD)/$(1)/logs/picture.log 2>&1
@@ -68,10 +72,11 @@ $(FLOW_BUILD)/$(1)/3_place.png: $(FLOW_BUILD)/$(1)/3_place.def flow/lib/picture.
 $(FLOW_BUILD)/$(1)/reports/3_place.congestion.rpt: $(FLOW_BUILD)/$(1)/3_place.odb flow/lib/congestion.tcl
 	$$(call flow_run,$(1),congestion)
 
-.PHONY: floorplan-$(1) pdn-$(1) place-$(1) picture-$(1) congestion-$(1) check-floorplan-$(1)
+.PHONY: floorplan-$(1) pdn-$(1) place-$(1) cts-$(1) picture-$(1) congestion-$(1) check-floorplan-$(1)
 floorplan-$(1): $(FLOW_BUILD)/$(1)/1_floorplan.odb
 pdn-$(1): $(FLOW_BUILD)/$(1)/2_pdn.odb
 place-$(1): $(FLOW_BUILD)/$(1)/3_place.odb
+cts-$(1): $(FLOW_BUILD)/$(1)/4_cts.odb
 picture-$(1): $(FLOW_BUILD)/$(1)/3_place.png
 congestion-$(1): $(FLOW_BUILD)/$(1)/reports/3_place.congestion.rpt
 

@@ -25,16 +25,12 @@ proc insts_matching {patterns} {
   return $found
 }
 
-# One cluster of spares around a point, inputs tied low by a cluster's own tie cell
+# One cluster of spares around a point, each with a tie cell of its own holding its inputs low
 proc place_spare_cluster {tag x y cells} {
   set db [ord::get_db]
   set block [ord::get_db_block]
-  set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_R] spare_${tag}_tie]
-  set tie_net [odb::dbNet_create $block spare_${tag}_low]
-  [$tie findITerm L] connect $tie_net
-  $tie setLocation $x $y
-  $tie setPlacementStatus PLACED
-  set names [list [$tie getName]]
+  set tie_master [$db findMaster TIELOx1_ASAP7_75t_R]
+  set names {}
   set index 0
   foreach {master_name count} $cells {
     set master [$db findMaster $master_name]
@@ -43,15 +39,21 @@ proc place_spare_cluster {tag x y cells} {
     }
     for {set i 0} {$i < $count} {incr i} {
       set inst [odb::dbInst_create $block $master spare_${tag}_$index]
+      set tie [odb::dbInst_create $block $tie_master spare_${tag}_${index}_tie]
+      set low [odb::dbNet_create $block spare_${tag}_${index}_low]
+      [$tie findITerm L] connect $low
       foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal]} {
-          $iterm connect $tie_net
+          $iterm connect $low
         }
       }
-      set step [expr {2 * $index}]
-      $inst setLocation [expr {$x + ($step % 20) * 100}] [expr {$y + ($step / 20) * 270}]
-      $inst setPlacementStatus PLACED
-      lappend names [$inst getName]
+      set column [expr {$index % 10}]
+      set row [expr {$index / 10}]
+      foreach cell [list $inst $tie] offset {0 1000} {
+        $cell setLocation [expr {$x + $column * 2000 + $offset}] [expr {$y + $row * 270}]
+        $cell setPlacementStatus PLACED
+        lappend names [$cell getName]
+      }
       incr index
     }
   }

@@ -1,0 +1,16 @@
+# hje_lane clock tree
+
+# One tree on clk. The register files' clock pins are taken off before the tree is built and
+# hung on the nearest leaf of the register tree after it, so they see the registers' arrival
+# rather than a separate macro tree's.
+set clock_nets {clk}
+set clock_macro_pins {fakeregfile_128x64 {wclk rclk}}
+
+# Tree cells, and the layer whose values the estimate takes for clock wires: the platform's
+# clock wire estimate has 2.7 times M5's resistance, and the tree is routed on M5.
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_wire_layer M5
+set clock_sink_cluster_size 20
+set clock_sink_cluster_diameter 30
+set clock_max_skew 25
