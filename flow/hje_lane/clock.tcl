@@ -13,4 +13,3 @@ set clock_root_buffer BUFx12f_ASAP7_75t_R
 set clock_wire_layer M5
 set clock_sink_cluster_size 20
 set clock_sink_cluster_diameter 30
-set clock_max_skew 25

@@ -5,6 +5,9 @@ source $flow_root/flow/lib/scan.tcl
 source $flow_root/flow/$level/clock.tcl
 load_stage 3_place
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+# The tool hook may add options of the router's own to the tree command.
+set clock_tree_options {}
 run_hook cts_start
 
 # Memory clock pins off the clock nets while the trees are built
@@ -31,7 +34,7 @@ foreach iterm [memory_clock_pins] {
 set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_sink_cluster_size -sink_clustering_max_diameter $clock_sink_cluster_diameter \
-  -max_skew $clock_max_skew
+  {*}$clock_tree_options
 
 # Each memory clock pin joins the leaf net whose driver stands nearest to it
 proc leaf_nets {clock_net_name} {

@@ -9,7 +9,7 @@ proc report_to_file {file script} {
 }
 
 proc capture_output {script} {
-  set temporary [file join [file dirname $::build_dir] .capture.[pid]]
+  set temporary [file join $::build_dir reports .capture.[pid]]
   sta::redirect_file_begin $temporary
   set failed [catch {uplevel 1 $script} message]
   sta::redirect_file_end

@@ -93,6 +93,10 @@ proc read_timing_setup {} {
   global platform_dir dont_use_cells
   read_sdc [constraint_file]
   source $platform_dir/setRC.tcl
+  # The platform gives M8 and M9 no resistance, which stops the drop analysis of a grid that
+  # uses them; we take the extraction rules' values.
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
   set_dont_use $dont_use_cells
 }
 
