@@ -1,0 +1,1930 @@
+`timescale 1ns/1ps
+
+// Self-checking top-level testbench of the hash join engine
+module hje_tb;
+
+  import hje_model_pkg::*;
+
+  // Register map
+  localparam logic [9:0] ADDR_HIST = 10'h000;
+  localparam logic [9:0] ADDR_HEAD = 10'h100;
+  localparam logic [9:0] ADDR_TAIL = 10'h200;
+  localparam logic [9:0] ADDR_CMD = 10'h300;
+  localparam logic [9:0] ADDR_STATUS = 10'h301;
+  localparam logic [9:0] ADDR_PAGE_NEXT = 10'h302;
+  localparam logic [9:0] ADDR_PAGE_LIMIT = 10'h303;
+  localparam logic [9:0] ADDR_WRITE_ID = 10'h304;
+  localparam logic [9:0] ADDR_SPILL_COUNT = 10'h305;
+  localparam logic [9:0] ADDR_TAIL_SLOT = 10'h306;
+
+  localparam int KIND_READ = 0;
+  localparam int KIND_WRITE = 1;
+  localparam int KIND_READ_DATA = 2;
+  localparam int KIND_WRITE_ACK = 3;
+
+  localparam int JOB_PARTITION = 0;
+  localparam int JOB_BUILD = 1;
+  localparam int JOB_PROBE = 2;
+
+  localparam int STATUS_BUSY = 0;
+  localparam int STATUS_DONE = 1;
+  localparam int STATUS_REFUSED = 2;
+  localparam int STATUS_RANGE_WAIT = 3;
+  localparam int STATUS_RANGE_EXHAUSTED = 4;
+  localparam int STATUS_WRITE_ERROR = 5;
+  localparam int STATUS_JOIN_READY = 6;
+
+  localparam real RING_PERIOD_NS = 5.0;
+
+  // Ports of the design
+  logic clk;
+  logic rst_n;
+  logic ring_clk;
+  logic ring_rst_n;
+  logic [511:0] rows_tdata;
+  logic [63:0] rows_tkeep;
+  logic rows_tlast;
+  logic rows_tvalid;
+  wire rows_tready;
+  wire [3:0] wr_awid;
+  wire [39:0] wr_awaddr;
+  wire [7:0] wr_awlen;
+  wire [2:0] wr_awsize;
+  wire [1:0] wr_awburst;
+  wire wr_awvalid;
+  logic wr_awready;
+  wire [511:0] wr_wdata;
+  wire [63:0] wr_wstrb;
+  wire wr_wlast;
+  wire wr_wvalid;
+  logic wr_wready;
+  logic [3:0] wr_bid;
+  logic [1:0] wr_bresp;
+  logic wr_bvalid;
+  wire wr_bready;
+  wire [255:0] res_tdata;
+  wire [31:0] res_tkeep;
+  wire res_tlast;
+  wire res_tvalid;
+  logic res_tready;
+  logic ring_in_valid;
+  logic [47:0] ring_in_data;
+  wire ring_out_valid;
+  wire [47:0] ring_out_data;
+  logic scan_en;
+  logic [24:0] scan_in;
+  wire [24:0] scan_out;
+
+  hje_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .rows_tdata(rows_tdata),
+    .rows_tkeep(rows_tkeep),
+    .rows_tlast(rows_tlast),
+    .rows_tvalid(rows_tvalid),
+    .rows_tready(rows_tready),
+    .wr_awid(wr_awid),
+    .wr_awaddr(wr_awaddr),
+    .wr_awlen(wr_awlen),
+    .wr_awsize(wr_awsize),
+    .wr_awburst(wr_awburst),
+    .wr_awvalid(wr_awvalid),
+    .wr_awready(wr_awready),
+    .wr_wdata(wr_wdata),
+    .wr_wstrb(wr_wstrb),
+    .wr_wlast(wr_wlast),
+    .wr_wvalid(wr_wvalid),
+    .wr_wready(wr_wready),
+    .wr_bid(wr_bid),
+    .wr_bresp(wr_bresp),
+    .wr_bvalid(wr_bvalid),
+    .wr_bready(wr_bready),
+    .res_tdata(res_tdata),
+    .res_tkeep(res_tkeep),
+    .res_tlast(res_tlast),
+    .res_tvalid(res_tvalid),
+    .res_tready(res_tready),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Run control and failures
+
+  string test_name;
+  int unsigned seed;
+  real period_ns;
+  int errors = 0;
+  bit finished = 0;
+
+  task automatic fail(input string message);
+      errors++;
+    $display("BENCH FAIL at %0t ns: %s", $time, message);
+    if (errors >= 4) begin
+      $display("BENCH FAIL: %0d errors, stopping", errors);
+      $finish;
+    end
+  endtask
+
+  // Clocks
+  initial begin
+    clk = 0;
+    period_ns = 0.909;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    ring_clk = 0;
+    #1.7;
+    forever begin
+      #(RING_PERIOD_NS / 2.0);
+      ring_clk = ~ring_clk;
+    end
+  end
+
+  // Watchdog
+  initial begin
+    #(3_000_000);
+    $display("BENCH FAIL: watchdog expired in run %s", test_name);
+    $finish;
+  end
+
+  // Cycle count and reset state
+
+  int cycle = 0;
+  bit reset_acted = 0;
+  bit in_clk_reset = 1;
+  int reset_fall_cycle = 0;
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // Outputs are judged from the second edge of a reset on, because the synchronizer needs one
+  function automatic bit reset_holds();
+    return in_clk_reset && cycle >= reset_fall_cycle + 2;
+  endfunction
+
+  // ---------------------------------------------------------------------------------------------
+  // Row stream driver
+
+  typedef struct {
+    logic [511:0] data;
+    logic [63:0] keep;
+    bit last;
+  } beat_t;
+
+  beat_t rows_queue [$];
+  int rows_gap_percent = 0;
+  bit rows_allowed = 0;
+  int rows_accepted = 0;
+  int beats_accepted = 0;
+  int first_accept_cycle = -1;
+  int last_accept_cycle = -1;
+  int accept_cycle [$];
+
+  always @(posedge clk) begin
+    if (rows_tvalid && rows_tready && reset_acted) begin
+      if (!rows_allowed)
+        fail("rows_tready accepted a beat with no job running or after tlast");
+      if (rows_queue.size() == 0)
+        fail("beat accepted with nothing presented");
+      else begin
+        /*verilator unroll_disable*/
+        for (int i = 0; i < 8; i++)
+          if (rows_queue[0].keep[8 * i])
+            rows_accepted++;
+        if (first_accept_cycle < 0)
+          first_accept_cycle = cycle;
+        last_accept_cycle = cycle;
+        accept_cycle.push_back(cycle);
+        beats_accepted++;
+        if (rows_queue[0].last)
+          rows_allowed = 0;
+        void'(rows_queue.pop_front());
+      end
+    end
+    if (reset_acted && rows_tready === 1'b1 && (reset_holds() || !rows_allowed))
+      fail("rows_tready high in reset, while idle or after tlast");
+    if (reset_acted && rows_tready !== 1'b0 && rows_tready !== 1'b1)
+      fail("rows_tready unknown");
+
+    // Present the next beat, holding it until accepted
+    if (rows_queue.size() > 0 && (rows_tvalid && !(rows_tready && reset_acted) || $urandom_range(99) >= rows_gap_percent)) begin
+      rows_tvalid <= 1;
+      rows_tdata <= rows_queue[0].data;
+      rows_tkeep <= rows_queue[0].keep;
+      rows_tlast <= rows_queue[0].last;
+    end
+    else begin
+      rows_tvalid <= 0;
+      rows_tdata <= {16{$urandom}};
+      rows_tkeep <= {2{$urandom}};
+      rows_tlast <= $urandom_range(1);
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // Write slave: memory, response latency, back pressure
+
+  logic [511:0] mem_data [logic [33:0]];
+  logic [63:0] mem_strobe [logic [33:0]];
+  bit mem_checked [logic [33:0]];
+  logic [33:0] job_writes [$];
+
+  logic [39:0] aw_queue [$];
+  logic [3:0] aw_id_queue [$];
+  int aw_count = 0;
+  int w_count = 0;
+  int b_count = 0;
+  int b_latency_min = 100;
+  int b_latency_max = 100;
+  int awready_percent = 100;
+  int wready_percent = 100;
+  bit awready_hold_low = 0;
+  bit wready_hold_low = 0;
+  logic [3:0] expected_write_id = 0;
+  logic [27:0] page_low = 0;
+  logic [27:0] page_limit_now = 0;
+  bit check_write_id = 0;
+  bit error_response = 0;
+
+  typedef struct {
+    int due;
+    logic [3:0] id;
+  } response_t;
+
+  response_t b_queue [$];
+  logic [511:0] w_data_queue [$];
+  logic [63:0] w_strobe_queue [$];
+  int max_outstanding = 0;
+
+  logic [39:0] awaddr_hold;
+  logic [3:0] awid_hold;
+  logic aw_stalled = 0;
+  logic [511:0] wdata_hold;
+  logic [63:0] wstrb_hold;
+  logic w_stalled = 0;
+  int new_page_last = -1;
+  bit drain_pending = 0;
+  real drain_done_time = 0;
+
+  function automatic bit strobe_legal(input logic [63:0] strobe);
+    logic [7:0] mask;
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 8; k++) begin
+      if (strobe[8 * k +: 8] != 8'h00 && strobe[8 * k +: 8] != 8'hFF)
+        return 0;
+      mask[k] = strobe[8 * k];
+    end
+    return mask != 0 && (mask & (mask + 8'h1)) == 0;
+  endfunction
+
+  task automatic commit_write(input logic [39:0] address, input logic [511:0] data, input logic [63:0] strobe);
+      logic [33:0] beat_address;
+    beat_address = address[39:6];
+    if (!strobe_legal(strobe))
+      fail($sformatf("wstrb %h at %h is not a run of whole rows from row 0", strobe, address));
+    if (mem_data.exists(beat_address))
+      fail($sformatf("address %h written twice", address));
+    mem_data[beat_address] = data;
+    mem_strobe[beat_address] = strobe;
+    job_writes.push_back(beat_address);
+  endtask
+
+  always @(posedge clk) begin
+    if (reset_acted) begin
+
+      // Constant outputs
+      if (wr_awlen !== 8'd0 || wr_awsize !== 3'd6 || wr_awburst !== 2'b01)
+        fail($sformatf("awlen %h awsize %h awburst %h not the constants 0, 6, INCR", wr_awlen, wr_awsize, wr_awburst));
+      if (wr_awvalid !== 1'b0 && wr_awvalid !== 1'b1 || wr_wvalid !== 1'b0 && wr_wvalid !== 1'b1 || wr_bready !== 1'b0 && wr_bready !== 1'b1)
+        fail("write channel handshake unknown");
+
+      // Held while stalled
+      if (aw_stalled && (wr_awvalid !== 1'b1 || wr_awaddr !== awaddr_hold || wr_awid !== awid_hold))
+        fail("AW changed or dropped while stalled");
+      if (w_stalled && (wr_wvalid !== 1'b1 || wr_wdata !== wdata_hold || wr_wstrb !== wstrb_hold))
+        fail("W changed or dropped while stalled");
+
+      // Address channel
+      if (wr_awvalid) begin
+        if (wr_awaddr[5:0] != 0)
+          fail($sformatf("awaddr %h not beat aligned", wr_awaddr));
+        if (check_write_id && wr_awid !== expected_write_id)
+          fail($sformatf("awid %h, expected WRITE_ID %h", wr_awid, expected_write_id));
+        if (!(w_count > aw_count || wr_wvalid))
+          fail("AW presented before its W");
+        if (check_write_id && (wr_awaddr[39:12] < page_low || wr_awaddr[39:12] >= page_limit_now))
+          fail($sformatf("awaddr %h outside the page range %h to %h", wr_awaddr, page_low, page_limit_now));
+      end
+      if (wr_wvalid && wr_wlast !== 1'b1)
+        fail("wlast low on a W beat");
+
+      // Handshakes
+      if (wr_awvalid && wr_awready) begin
+        aw_queue.push_back(wr_awaddr);
+        aw_id_queue.push_back(wr_awid);
+        aw_count++;
+        if (check_write_id && !mem_data.exists({wr_awaddr[39:12], 6'd0}) && wr_awaddr[11:6] == 0) begin
+          if (int'(wr_awaddr[39:12]) <= new_page_last)
+            fail($sformatf("page %h opened after page %h", wr_awaddr[39:12], new_page_last));
+          new_page_last = wr_awaddr[39:12];
+        end
+      end
+      if (wr_wvalid && wr_wready) begin
+        w_data_queue.push_back(wr_wdata);
+        w_strobe_queue.push_back(wr_wstrb);
+        w_count++;
+      end
+      while (aw_queue.size() > 0 && w_data_queue.size() > 0) begin
+        commit_write(aw_queue[0], w_data_queue[0], w_strobe_queue[0]);
+        b_queue.push_back('{cycle + $urandom_range(b_latency_max, b_latency_min), aw_id_queue[0]});
+        void'(aw_queue.pop_front());
+        void'(aw_id_queue.pop_front());
+        void'(w_data_queue.pop_front());
+        void'(w_strobe_queue.pop_front());
+      end
+      if (wr_bvalid && wr_bready) begin
+        b_count++;
+        void'(b_queue.pop_front());
+      end
+      if (aw_count - b_count > 255)
+        fail($sformatf("%0d writes outstanding", aw_count - b_count));
+      if (aw_count - b_count > max_outstanding)
+        max_outstanding = aw_count - b_count;
+      if (aw_count > w_count + 1)
+        fail("two addresses ahead of their data");
+
+      // Drain in a clk reset: owed halves only, responses taken
+      if (drain_pending && cycle >= reset_fall_cycle + 2) begin
+        if (wr_awvalid && !aw_stalled && w_count <= aw_count)
+          fail("new address presented while draining for reset");
+        if (wr_wvalid && !w_stalled && aw_count <= w_count)
+          fail("new data presented while draining for reset");
+        if (aw_count != b_count && wr_bready !== 1'b1)
+          fail("wr_bready low while draining for reset");
+        if (aw_count == b_count && aw_count == w_count && !wr_awvalid && !wr_wvalid) begin
+          drain_pending = 0;
+          drain_done_time = $realtime;
+        end
+      end
+
+      aw_stalled <= wr_awvalid && !wr_awready;
+      awaddr_hold <= wr_awaddr;
+      awid_hold <= wr_awid;
+      w_stalled <= wr_wvalid && !wr_wready;
+      wdata_hold <= wr_wdata;
+      wstrb_hold <= wr_wstrb;
+    end
+
+    // Responses in order, held until taken
+    if (b_queue.size() > 0 && b_queue[0].due <= cycle) begin
+      wr_bvalid <= 1;
+      wr_bid <= b_queue[0].id;
+      wr_bresp <= error_response ? 2'b10 : 2'b00;
+    end
+    else begin
+      wr_bvalid <= 0;
+      wr_bid <= $urandom;
+      wr_bresp <= $urandom;
+    end
+    if (wr_bvalid && !wr_bready && b_queue.size() > 0)
+      wr_bvalid <= 1;
+
+    // Ready
+    wr_awready <= !awready_hold_low && $urandom_range(99) < awready_percent;
+    wr_wready <= !wready_hold_low && $urandom_range(99) < wready_percent;
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // Result stream monitor
+
+  int result_beat [$];
+  int res_tready_percent = 100;
+  bit res_hold_low = 0;
+  bit probe_active = 0;
+  bit result_last_seen = 0;
+  int results_seen = 0;
+  int latency_max = 0;
+  bit latency_measure = 0;
+  int beat_last_result [int];
+  logic [255:0] res_data_hold;
+  logic [31:0] res_keep_hold;
+  logic res_last_hold;
+  logic res_stalled = 0;
+  bit res_presented = 0;
+  int res_present_cycle = 0;
+
+  always @(posedge clk) begin
+    if (reset_acted) begin
+      if (res_tvalid !== 1'b0 && res_tvalid !== 1'b1)
+        fail("res_tvalid unknown");
+      if (res_tvalid === 1'b1 && reset_holds())
+        fail("res_tvalid high in reset");
+      if (res_stalled && (res_tvalid !== 1'b1 || res_tdata !== res_data_hold || res_tkeep !== res_keep_hold || res_tlast !== res_last_hold))
+        fail("result beat changed or dropped while stalled");
+      if (res_tvalid === 1'b1) begin
+        if (!res_presented)
+          res_present_cycle = cycle;
+        res_presented = 1;
+        if (!probe_active)
+          fail("result beat with no probe job running");
+      end
+      if (res_tvalid === 1'b1 && res_tready) begin
+        int count;
+        count = 0;
+        /*verilator unroll_disable*/
+        for (int i = 0; i < 4; i++) begin
+          if (res_tkeep[8 * i +: 8] != 8'h00 && res_tkeep[8 * i +: 8] != 8'hFF)
+            fail($sformatf("res_tkeep %h splits a result", res_tkeep));
+          if (res_tkeep[8 * i]) begin
+            if (count != i)
+              fail($sformatf("res_tkeep %h not packed from position 0", res_tkeep));
+            count++;
+          end
+        end
+        if (res_tlast) begin
+          if (res_tkeep != 0)
+            fail($sformatf("tlast beat carries res_tkeep %h", res_tkeep));
+          if (expected_results.size() != 0)
+            fail($sformatf("tlast with %0d results still expected", expected_results.size()));
+          if (result_last_seen)
+            fail("second tlast beat");
+          result_last_seen = 1;
+          probe_active = 0;
+        end
+        else if (count == 0)
+          fail("result beat with no results and no tlast");
+        /*verilator unroll_disable*/
+        for (int i = 0; i < count; i++) begin
+          if (expected_results.size() == 0)
+            fail($sformatf("unexpected result %h", res_tdata[64 * i +: 64]));
+          else begin
+            if (res_tdata[64 * i +: 64] !== expected_results[0])
+              fail($sformatf("result %0d is %h, expected %h", results_seen, res_tdata[64 * i +: 64], expected_results[0]));
+            if (latency_measure && beat_last_result.exists(result_beat[0]) && beat_last_result[result_beat[0]] == results_seen) begin
+              int latency;
+              latency = res_present_cycle - accept_cycle[result_beat[0]];
+              if (latency > latency_max)
+                latency_max = latency;
+            end
+            void'(expected_results.pop_front());
+            void'(result_beat.pop_front());
+          end
+          results_seen++;
+        end
+        res_presented = 0;
+      end
+      res_stalled <= res_tvalid === 1'b1 && !res_tready;
+      res_data_hold <= res_tdata;
+      res_keep_hold <= res_tkeep;
+      res_last_hold <= res_tlast;
+    end
+    res_tready <= !res_hold_low && $urandom_range(99) < res_tready_percent;
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // Ring: driver, forwarding checker and answers of the design
+
+  typedef struct {
+    logic [47:0] packet;
+    int id;
+  } ring_request_t;
+
+  typedef struct {
+    logic [47:0] packet;
+    int slot;
+  } ring_answer_t;
+
+  int ring_slot = 0;
+  int ring_latency = 0;
+  bit ring_checking = 0;
+  bit ring_in_reset = 1;
+  int ring_release_slot = 0;
+  int ring_fall_slot = 0;
+  int ring_background_percent = 0;
+  ring_request_t ring_tx_queue [$];
+  int ring_next_id = 0;
+  int ring_sent_slot [int];
+  real ring_sent_time [int];
+  logic [47:0] ring_history [256];
+  bit ring_history_valid [256];
+  bit ring_history_maybe [256];
+  logic [47:0] own_outcome [256];
+  bit own_outcome_valid [256];
+  ring_answer_t ring_answers [$];
+  int ring_first_out_slot = -1;
+
+  function automatic logic [47:0] make_packet(input int kind, input int hops, input bit error, input logic [9:0] addr, input logic [31:0] data);
+    return {2'(kind), 3'(hops), error, addr, data};
+  endfunction
+
+  function automatic logic [47:0] forwarded(input logic [47:0] packet);
+    logic [47:0] out;
+    out = packet;
+    if (packet[47])
+      out[45:43] = packet[45:43] == 7 ? 3'd7 : packet[45:43] + 3'd1;
+    else
+      out[45:43] = packet[45:43] - 3'd1;
+    return out;
+  endfunction
+
+  function automatic logic [47:0] random_foreign();
+    logic [47:0] packet;
+    packet = {$urandom, $urandom};
+    if (packet[47] == 0 && packet[45:43] == 0)
+      packet[45:43] = 3'($urandom_range(7, 1));
+    return packet;
+  endfunction
+
+  always @(posedge ring_clk) begin
+    int index;
+    logic [47:0] input_packet;
+    bit input_valid;
+    ring_slot = ring_slot + 1;
+
+    // Check what leaves against what entered ring_latency slots before
+    if (ring_checking && ring_latency > 0) begin
+      index = (ring_slot - ring_latency) & 255;
+      input_valid = ring_history_valid[index];
+      input_packet = ring_history[index];
+      if (ring_out_valid !== 1'b0 && ring_out_valid !== 1'b1)
+        fail("ring_out_valid unknown");
+      else if (ring_in_reset) begin
+        if (ring_slot >= ring_fall_slot + 2 && ring_out_valid)
+          fail("ring_out_valid high in ring reset");
+      end
+      else if (input_valid && (input_packet[47] || input_packet[45:43] != 0)) begin
+        // Packets that entered in or just after a ring reset may have been dropped
+        if ((!ring_out_valid && !ring_history_maybe[index]) || (ring_out_valid && ring_out_data !== forwarded(input_packet)))
+          fail($sformatf("ring forwarded %b %h for %h, expected %h", ring_out_valid, ring_out_data, input_packet, forwarded(input_packet)));
+      end
+      else begin
+        own_outcome_valid[index] = 0;
+        if (ring_out_valid) begin
+          if (ring_out_data[47] !== 1'b1 || ring_out_data[45:43] !== 3'd0)
+            fail($sformatf("ring packet %h from the node is not an answer with hops 0", ring_out_data));
+          if (input_valid) begin
+            own_outcome_valid[index] = 1;
+            own_outcome[index] = ring_out_data;
+          end
+          else
+            ring_answers.push_back('{ring_out_data, ring_slot});
+        end
+      end
+    end
+    else if (!ring_checking && ring_out_valid === 1'b1 && ring_first_out_slot < 0)
+      ring_first_out_slot = ring_slot;
+
+    // Next slot
+    index = (ring_slot + 1) & 255;
+    ring_history_maybe[index] = ring_in_reset || ring_slot + 1 <= ring_release_slot + 4;
+    if (ring_tx_queue.size() > 0) begin
+      ring_in_valid <= 1;
+      ring_in_data <= ring_tx_queue[0].packet;
+      ring_history_valid[index] = 1;
+      ring_history[index] = ring_tx_queue[0].packet;
+      ring_sent_slot[ring_tx_queue[0].id] = ring_slot + 1;
+      ring_sent_time[ring_tx_queue[0].id] = $realtime + RING_PERIOD_NS;
+      void'(ring_tx_queue.pop_front());
+    end
+    else if (ring_background_percent > 0 && $urandom_range(99) < ring_background_percent) begin
+      logic [47:0] packet;
+      packet = random_foreign();
+      ring_in_valid <= 1;
+      ring_in_data <= packet;
+      ring_history_valid[index] = 1;
+      ring_history[index] = packet;
+    end
+    else begin
+      ring_in_valid <= 0;
+      ring_in_data <= {$urandom, $urandom};
+      ring_history_valid[index] = 0;
+    end
+  end
+
+  // Queue a packet and return its id
+  function automatic int ring_send(input logic [47:0] packet);
+    int id;
+    id = ring_next_id;
+    ring_next_id++;
+    ring_tx_queue.push_back('{packet, id});
+    return id;
+  endfunction
+
+  task automatic wait_ring_slot(input int slot);
+      while (ring_slot < slot)
+      @(posedge ring_clk);
+  endtask
+
+  // Wait until a queued packet has entered and its own slot has left the node
+  task automatic ring_own_outcome(input int id, output bit refused, output logic [47:0] answer);
+      while (!ring_sent_slot.exists(id))
+      @(posedge ring_clk);
+    wait_ring_slot(ring_sent_slot[id] + ring_latency);
+    #0.01;
+    refused = own_outcome_valid[ring_sent_slot[id] & 255];
+    answer = own_outcome[ring_sent_slot[id] & 255];
+  endtask
+
+  // Wait for the next answer that the node places in an empty slot
+  task automatic ring_wait_answer(input int timeout_ns, output bit got, output logic [47:0] answer);
+      int waited;
+    waited = 0;
+    got = 0;
+    while (ring_answers.size() == 0 && waited < timeout_ns) begin
+      @(posedge ring_clk);
+      #0.01;
+      waited += 5;
+    end
+    if (ring_answers.size() > 0) begin
+      got = 1;
+      answer = ring_answers[0].packet;
+      void'(ring_answers.pop_front());
+    end
+  endtask
+
+  // One access to the node; refused means answered at once in its own slot
+  task automatic ring_access_body(input int kind, input logic [9:0] addr, input logic [31:0] data, output bit error, output logic [31:0] read_data, output bit refused);
+      int id;
+    bit got;
+    logic [47:0] answer;
+    if (ring_answers.size() != 0)
+      fail($sformatf("stray ring answer %h", ring_answers[0].packet));
+    ring_answers.delete();
+    id = ring_send(make_packet(kind, 0, 0, addr, data));
+    ring_own_outcome(id, refused, answer);
+    if (!refused)
+      ring_wait_answer(20000, got, answer);
+    else
+      got = 1;
+    if (!got) begin
+      fail($sformatf("no ring answer to kind %0d address %h", kind, addr));
+      error = 1;
+      read_data = 0;
+      return;
+    end
+    if (answer[47:46] !== 2'(kind + 2) || answer[41:32] !== addr || answer[45:43] !== 0)
+      fail($sformatf("ring answer %h does not match request kind %0d address %h", answer, kind, addr));
+    if (refused && (answer[42] !== 1'b1 || answer[31:0] !== 0))
+      fail($sformatf("answer %h in the request's own slot is not an error answer", answer));
+    error = answer[42];
+    read_data = answer[31:0];
+    if (kind == KIND_WRITE && !error && read_data !== data)
+      fail($sformatf("write acknowledge data %h, written %h", read_data, data));
+  endtask
+
+  // Every access runs in one server process, which keeps the simulator's task inlining small
+  int call_kind;
+  logic [9:0] call_addr;
+  logic [31:0] call_data;
+  bit call_error;
+  logic [31:0] call_read;
+  bit call_refused;
+  bit call_pending = 0;
+
+  initial begin
+    forever begin
+      wait (call_pending);
+      ring_access_body(call_kind, call_addr, call_data, call_error, call_read, call_refused);
+      call_pending = 0;
+    end
+  end
+
+  task automatic ring_access(input int kind, input logic [9:0] addr, input logic [31:0] data, output bit error, output logic [31:0] read_data, output bit refused);
+    call_kind = kind;
+    call_addr = addr;
+    call_data = data;
+    call_pending = 1;
+    wait (!call_pending);
+    error = call_error;
+    read_data = call_read;
+    refused = call_refused;
+  endtask
+
+  task automatic ring_read(input logic [9:0] addr, output logic [31:0] value);
+      bit error;
+    bit refused;
+    ring_access(KIND_READ, addr, 0, error, value, refused);
+    if (error)
+      fail($sformatf("read of %h answered with error", addr));
+  endtask
+
+  task automatic ring_write(input logic [9:0] addr, input logic [31:0] value);
+      bit error;
+    bit refused;
+    logic [31:0] answer;
+    ring_access(KIND_WRITE, addr, value, error, answer, refused);
+    if (error)
+      fail($sformatf("write of %h to %h answered with error", value, addr));
+  endtask
+
+  task automatic ring_expect(input logic [9:0] addr, input logic [31:0] expected, input logic [31:0] mask, input string what);
+      logic [31:0] value;
+    ring_read(addr, value);
+    if ((value & mask) !== (expected & mask))
+      fail($sformatf("%s reads %h, expected %h (mask %h)", what, value, expected, mask));
+  endtask
+
+  // Learn the node's fixed latency from one forwarded packet
+  task automatic ring_calibrate();
+      int id;
+    int sent;
+    ring_checking = 0;
+    ring_first_out_slot = -1;
+    id = ring_send(make_packet(KIND_READ, 3, 0, 10'h155, 32'h5A5A1234));
+    while (!ring_sent_slot.exists(id))
+      @(posedge ring_clk);
+    sent = ring_sent_slot[id];
+    while (ring_first_out_slot < 0 && ring_slot < sent + 12)
+      @(posedge ring_clk);
+    if (ring_first_out_slot < 0) begin
+      fail("ring does not forward a request");
+      ring_latency = 2;
+    end
+    else begin
+      if (ring_latency != 0 && ring_latency != ring_first_out_slot - sent)
+        fail($sformatf("ring latency changed from %0d to %0d", ring_latency, ring_first_out_slot - sent));
+      ring_latency = ring_first_out_slot - sent;
+      if (ring_out_data !== forwarded(make_packet(KIND_READ, 3, 0, 10'h155, 32'h5A5A1234)))
+        fail($sformatf("calibration packet forwarded as %h", ring_out_data));
+    end
+    repeat (2)
+      @(posedge ring_clk);
+    ring_answers.delete();
+    ring_checking = 1;
+  endtask
+
+  // Send one request in eight consecutive slots until the node takes one, so that some request
+  // meets the first cycle after a reset; the node is busy with the taken one and refuses the rest.
+  task automatic ring_burst_first(input int kind, input logic [9:0] addr, input logic [31:0] data, output logic [31:0] read_data, output real taken_time);
+      int ids [8];
+    bit refused;
+    bit got;
+    logic [47:0] answer;
+    int taken;
+    read_data = 0;
+    taken_time = 0;
+    ring_answers.delete();
+    repeat (100) begin
+      /*verilator unroll_disable*/
+      for (int i = 0; i < 8; i++)
+        ids[i] = ring_send(make_packet(kind, 0, 0, addr, data));
+      taken = -1;
+      /*verilator unroll_disable*/
+      for (int i = 0; i < 8; i++) begin
+        ring_own_outcome(ids[i], refused, answer);
+        if (refused) begin
+          if (answer[47:46] !== 2'(kind + 2) || answer[42] !== 1'b1 || answer[41:32] !== addr || answer[31:0] !== 0)
+            fail($sformatf("refused request to %h answered with %h", addr, answer));
+        end
+        else begin
+          if (taken >= 0)
+            fail($sformatf("node took requests %0d and %0d of one burst", taken, i));
+          taken = i;
+        end
+      end
+      if (taken >= 0) begin
+        ring_wait_answer(20000, got, answer);
+        if (!got) begin
+          fail($sformatf("no answer to the request taken from a burst to %h", addr));
+          return;
+        end
+        if (answer[47:46] !== 2'(kind + 2) || answer[41:32] !== addr || answer[42] !== 1'b0)
+          fail($sformatf("answer %h to the request taken from a burst to %h", answer, addr));
+        if (kind == KIND_WRITE && answer[31:0] !== data)
+          fail($sformatf("write acknowledge data %h, written %h", answer[31:0], data));
+        read_data = answer[31:0];
+        taken_time = ring_sent_time[ids[taken]];
+        return;
+      end
+    end
+    fail($sformatf("node never took a request to %h", addr));
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Resets
+
+  task automatic clk_reset_assert();
+      @(posedge clk);
+    rst_n <= 0;
+    in_clk_reset = 1;
+    reset_fall_cycle = cycle + 1;
+    drain_pending = reset_acted;
+    rows_allowed = 0;
+    rows_queue.delete();
+  endtask
+
+  task automatic clk_reset_release();
+      @(posedge clk);
+    rst_n <= 1;
+  endtask
+
+  task automatic ring_reset_pulse(input int cycles);
+      @(posedge ring_clk);
+    ring_rst_n <= 0;
+    ring_in_reset = 1;
+    ring_fall_slot = ring_slot + 1;
+    repeat (cycles)
+      @(posedge ring_clk);
+    ring_rst_n <= 1;
+    ring_in_reset = 0;
+    ring_release_slot = ring_slot + 1;
+    ring_answers.delete();
+  endtask
+
+  // Wait until the clk side serves the ring and the join has scrubbed
+  task automatic wait_engine_ready();
+      logic [31:0] status;
+    real taken_time;
+    int polls;
+    ring_burst_first(KIND_READ, ADDR_STATUS, 0, status, taken_time);
+    in_clk_reset = 0;
+    polls = 0;
+    while (!status[STATUS_JOIN_READY] && polls < 100) begin
+      repeat (40)
+        @(posedge clk);
+      ring_read(ADDR_STATUS, status);
+      polls++;
+    end
+    if (!status[STATUS_JOIN_READY])
+      fail("join_ready never rose");
+  endtask
+
+  task automatic power_up();
+      rst_n = 0;
+    ring_rst_n = 0;
+    scan_en = 0;
+    scan_in = 0;
+    rows_tvalid = 0;
+    rows_tdata = 0;
+    rows_tkeep = 0;
+    rows_tlast = 0;
+    wr_awready = 1;
+    wr_wready = 1;
+    wr_bvalid = 0;
+    wr_bid = 0;
+    wr_bresp = 0;
+    res_tready = 1;
+    ring_in_valid = 0;
+    ring_in_data = 0;
+    in_clk_reset = 1;
+    reset_fall_cycle = 0;
+    repeat (40)
+      @(posedge clk);
+    @(posedge ring_clk);
+    ring_rst_n <= 1;
+    ring_in_reset = 0;
+    ring_release_slot = ring_slot + 1;
+    @(posedge clk);
+    rst_n <= 1;
+    repeat (4)
+      @(posedge clk);
+
+    // The write slave keeps nothing from before reset
+    aw_queue.delete();
+    aw_id_queue.delete();
+    w_data_queue.delete();
+    w_strobe_queue.delete();
+    b_queue.delete();
+    aw_count = 0;
+    w_count = 0;
+    b_count = 0;
+    reset_acted = 1;
+    repeat (4)
+      @(posedge ring_clk);
+    ring_calibrate();
+    wait_engine_ready();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Jobs
+
+  int next_page = 28'h0100;
+  int job_tag = 0;
+  int job_kind = 0;
+  int job_page_start = 0;
+
+  function automatic logic [63:0] random_row();
+    return {$urandom, $urandom};
+  endfunction
+
+  function automatic beat_t make_beat(input logic [63:0] rows [8], input logic [7:0] present, input bit last);
+    beat_t beat;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 8; i++) begin
+      beat.data[64 * i +: 64] = rows[i];
+      beat.keep[8 * i +: 8] = present[i] ? 8'hFF : 8'h00;
+    end
+    beat.last = last;
+    return beat;
+  endfunction
+
+  // Program the page range and write ID, then write the command
+  task automatic job_setup(input int pages, input int limit_pages);
+      logic [3:0] write_id;
+    write_id = $urandom;
+    job_page_start = next_page;
+    page_low = job_page_start;
+    page_limit_now = job_page_start + limit_pages;
+    ring_write(ADDR_PAGE_NEXT, job_page_start);
+    ring_write(ADDR_PAGE_LIMIT, job_page_start + limit_pages);
+    ring_write(ADDR_WRITE_ID, write_id);
+    expected_write_id = write_id;
+    check_write_id = 1;
+    next_page = next_page + pages + 64;
+  endtask
+
+  task automatic job_command(input int kind, input int pass);
+      bit error;
+    bit refused;
+    logic [31:0] answer;
+    job_tag = $urandom_range(15);
+    job_kind = kind;
+    job_writes.delete();
+    new_page_last = -1;
+    rows_allowed = 1;
+    result_last_seen = 0;
+    results_seen = 0;
+    probe_active = kind == JOB_PROBE;
+    ring_access(KIND_WRITE, ADDR_CMD, {job_tag[3:0], pass[1:0], kind[1:0]}, error, answer, refused);
+    if (error)
+      fail($sformatf("job command kind %0d refused", kind));
+  endtask
+
+  task automatic wait_rows_sent();
+      int waited;
+    waited = 0;
+    while (rows_queue.size() > 0 && waited < 400000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (rows_queue.size() > 0)
+      fail($sformatf("%0d beats never accepted", rows_queue.size()));
+  endtask
+
+  // Poll STATUS until the job ends, then check done, errors and the write count
+  task automatic wait_job_done();
+      logic [31:0] status;
+    int polls;
+    polls = 0;
+    wait_rows_sent();
+    do begin
+      repeat (20)
+        @(posedge clk);
+      ring_read(ADDR_STATUS, status);
+      polls++;
+    end while (status[STATUS_BUSY] && polls < 2000);
+    if (status[STATUS_BUSY])
+      fail("job never ended");
+    if (!status[STATUS_DONE])
+      fail("done not set at the end of the job");
+    if (status[STATUS_WRITE_ERROR] || status[STATUS_REFUSED] || status[STATUS_RANGE_WAIT])
+      fail($sformatf("status %h at the end of the job", status));
+    if (aw_count != b_count || aw_count != w_count)
+      fail($sformatf("job ended with %0d addresses, %0d data beats and %0d responses", aw_count, w_count, b_count));
+    if (job_kind == JOB_PROBE && !result_last_seen)
+      fail("probe job ended with no tlast result beat");
+    if (expected_results.size() != 0)
+      fail($sformatf("%0d results missing", expected_results.size()));
+  endtask
+
+  // Walk one chain from its head and compare rows, strobes, links and tail
+  task automatic check_chain(input int chain, input logic [63:0] rows [$], input bit any_order, inout int pages_used);
+      logic [31:0] head;
+    logic [31:0] tail;
+    logic [31:0] slot_count;
+    logic [27:0] page;
+    logic [33:0] address;
+    logic [63:0] found [$];
+    logic [63:0] wanted [$];
+    int beats;
+    int row;
+    beats = row_beats(rows.size());
+    ring_read(ADDR_HEAD + chain, head);
+    ring_read(ADDR_TAIL + chain, tail);
+    ring_read(ADDR_TAIL_SLOT, slot_count);
+    if (head[31:28] !== job_tag[3:0])
+      fail($sformatf("chain %0d head tag %h, expected %h", chain, head[31:28], job_tag[3:0]));
+    page = head[27:0];
+    pages_used++;
+    row = 0;
+    /*verilator unroll_disable*/
+    for (int beat = 0; beat < beats; beat++) begin
+      if (beat > 0 && beat % PAGE_BEATS == 0) begin
+        address = {page, 6'd63};
+        if (!mem_data.exists(address)) begin
+          fail($sformatf("chain %0d page %h has no link beat", chain, page));
+          return;
+        end
+        mem_checked[address] = 1;
+        if (mem_strobe[address] !== 64'hFF || mem_data[address][63:40] !== 0 || mem_data[address][11:0] !== 0)
+          fail($sformatf("chain %0d link beat %h strobe %h", chain, mem_data[address][63:0], mem_strobe[address]));
+        page = mem_data[address][39:12];
+        pages_used++;
+      end
+      address = {page, 6'(beat % PAGE_BEATS)};
+      if (!mem_data.exists(address)) begin
+        fail($sformatf("chain %0d beat %0d (rows %0d) not written at page %h", chain, beat, rows.size(), page));
+        return;
+      end
+      if (mem_checked.exists(address))
+        fail($sformatf("chain %0d beat %0d at %h belongs to another chain", chain, beat, address));
+      mem_checked[address] = 1;
+      if (mem_strobe[address] !== mask_strobe(beat_mask(rows.size(), beat)))
+        fail($sformatf("chain %0d beat %0d strobe %h, expected %h", chain, beat, mem_strobe[address], mask_strobe(beat_mask(rows.size(), beat))));
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 8 && row < rows.size(); k++) begin
+        if (any_order)
+          found.push_back(mem_data[address][64 * k +: 64]);
+        else if (mem_data[address][64 * k +: 64] !== rows[row])
+          fail($sformatf("chain %0d row %0d is %h, expected %h", chain, row, mem_data[address][64 * k +: 64], rows[row]));
+        row++;
+      end
+    end
+    if (mem_data.exists({page, 6'd63}))
+      fail($sformatf("chain %0d last page %h has a link beat", chain, page));
+    if (tail[27:0] !== page || tail[31:28] !== 0)
+      fail($sformatf("chain %0d tail %h, expected page %h", chain, tail, page));
+    if (slot_count[5:0] !== 6'(tail_slot(rows.size())))
+      fail($sformatf("chain %0d tail slot %0d, expected %0d", chain, slot_count[5:0], tail_slot(rows.size())));
+    if (any_order) begin
+      wanted = rows;
+      found.sort();
+      wanted.sort();
+      if (found != wanted)
+        fail($sformatf("chain %0d holds other rows than expected", chain));
+    end
+  endtask
+
+  // Every write of the job was reached from some chain, and PAGE_NEXT counts the pages
+  task automatic check_job_writes(input int pages_used);
+      int stray;
+    stray = 0;
+    /*verilator unroll_disable*/
+    foreach (job_writes[i])
+      if (!mem_checked.exists(job_writes[i]))
+        stray++;
+    if (stray != 0)
+      fail($sformatf("%0d written beats belong to no chain", stray));
+    ring_expect(ADDR_PAGE_NEXT, job_page_start + pages_used, 32'h0FFFFFFF, "PAGE_NEXT");
+  endtask
+
+  task automatic check_partition(input bit all_histograms);
+      int pages_used;
+    pages_used = 0;
+    /*verilator unroll_disable*/
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      if (all_histograms || histogram[chain] != 0)
+        ring_expect(ADDR_HIST + chain, histogram[chain], 32'hFFFFFFFF, $sformatf("histogram %0d", chain));
+      if (chain_rows[chain].size() != 0)
+        check_chain(chain, chain_rows[chain], 0, pages_used);
+    end
+    check_job_writes(pages_used);
+  endtask
+
+  task automatic run_partition(input int pass, input beat_t beats [$], input int limit_pages, input bit all_histograms);
+      int total;
+    int pages;
+    partition_reset();
+    /*verilator unroll_disable*/
+    foreach (beats[i])
+      partition_beat(beats[i].data, beats[i].keep, pass);
+    pages = 0;
+    /*verilator unroll_disable*/
+    for (int chain = 0; chain < CHAINS; chain++)
+      pages += chain_pages(chain_rows[chain].size());
+    job_setup(pages, limit_pages < 0 ? pages + 8 : limit_pages);
+    /*verilator unroll_disable*/
+    foreach (beats[i])
+      rows_queue.push_back(beats[i]);
+    first_accept_cycle = -1;
+    rows_accepted = 0;
+    job_command(JOB_PARTITION, pass);
+  endtask
+
+  task automatic finish_partition(input bit all_histograms);
+      wait_job_done();
+    check_partition(all_histograms);
+  endtask
+
+  task automatic check_build();
+      int pages_used;
+    pages_used = 0;
+    ring_expect(ADDR_SPILL_COUNT, spill_rows.size(), 32'hFFFFFFFF, "SPILL_COUNT");
+    if (spill_rows.size() != 0) begin
+      check_chain(0, spill_rows, 1, pages_used);
+      check_job_writes(pages_used);
+    end
+    else if (job_writes.size() != 0)
+      fail($sformatf("build with no spills wrote %0d beats", job_writes.size()));
+  endtask
+
+  task automatic run_build(input beat_t beats [$]);
+      build_start();
+    /*verilator unroll_disable*/
+    foreach (beats[i])
+      build_beat(beats[i].data, beats[i].keep);
+    job_setup(chain_pages(spill_rows.size()), chain_pages(spill_rows.size()) + 8);
+    /*verilator unroll_disable*/
+    foreach (beats[i])
+      rows_queue.push_back(beats[i]);
+    job_command(JOB_BUILD, 0);
+    wait_job_done();
+    check_build();
+  endtask
+
+  task automatic queue_probe(input beat_t beats [$]);
+      int base;
+    int found;
+    base = beats_accepted + rows_queue.size();
+    /*verilator unroll_disable*/
+    foreach (beats[i]) begin
+      found = probe_beat(beats[i].data, beats[i].keep);
+      /*verilator unroll_disable*/
+      for (int n = 0; n < found; n++)
+        result_beat.push_back(base + i);
+      if (found > 0)
+        beat_last_result[base + i] = results_seen + expected_results.size() - 1;
+      rows_queue.push_back(beats[i]);
+    end
+  endtask
+
+  task automatic run_probe(input beat_t beats [$]);
+      expected_results.delete();
+    result_beat.delete();
+    beat_last_result.delete();
+    job_tag = 0;
+    job_writes.delete();
+    first_accept_cycle = -1;
+    rows_accepted = 0;
+    job_command(JOB_PROBE, 0);
+    queue_probe(beats);
+    wait_job_done();
+    if (job_writes.size() != 0)
+      fail("probe job wrote memory");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Inputs
+
+  int row_serial = 0;
+
+  // Distinct payloads make every row of a pass unique
+  function automatic logic [63:0] partition_row(input logic [31:0] key);
+    row_serial++;
+    return {row_serial[15:0], 16'($urandom), key};
+  endfunction
+
+  function automatic beat_t uniform_partition_beat(input bit last);
+    logic [63:0] rows [8];
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 8; i++)
+      rows[i] = partition_row($urandom);
+    return make_beat(rows, 8'hFF, last);
+  endfunction
+
+  function automatic logic [63:0] build_row_for(input logic [31:0] key);
+    row_serial++;
+    return {4'h0, 28'(row_serial), key};
+  endfunction
+
+  // Key whose bucket is b, other hash bits random
+  function automatic logic [31:0] key_in_bucket(input int b);
+    return key_for_hash({11'(b), 21'($urandom)});
+  endfunction
+
+  // Rows packed eight to a beat, the last beat partly filled
+  function automatic void pack_rows(input logic [63:0] rows [$], ref beat_t beats [$]);
+    logic [63:0] beat_rows [8];
+    logic [7:0] present;
+    int n;
+    n = 0;
+    while (n < rows.size()) begin
+      present = 0;
+      /*verilator unroll_disable*/
+      for (int i = 0; i < 8; i++) begin
+        beat_rows[i] = random_row();
+        if (n < rows.size()) begin
+          beat_rows[i] = rows[n];
+          present[i] = 1;
+          n++;
+        end
+      end
+      beats.push_back(make_beat(beat_rows, present, n >= rows.size()));
+    end
+    if (rows.size() == 0) begin
+      /*verilator unroll_disable*/
+      for (int i = 0; i < 8; i++)
+        beat_rows[i] = random_row();
+      beats.push_back(make_beat(beat_rows, 8'h00, 1));
+    end
+  endfunction
+
+  // Rows of each lane placed at beat rows 2j and 2j+1, gaps left empty
+  function automatic void pack_lanes(input logic [63:0] lane_rows [4][$], ref beat_t beats [$]);
+    logic [63:0] beat_rows [8];
+    logic [7:0] present;
+    int longest;
+    longest = 0;
+    /*verilator unroll_disable*/
+    for (int j = 0; j < 4; j++)
+      if (lane_rows[j].size() > longest)
+        longest = lane_rows[j].size();
+    /*verilator unroll_disable*/
+    for (int b = 0; 2 * b < longest; b++) begin
+      present = 0;
+      /*verilator unroll_disable*/
+      for (int i = 0; i < 8; i++) begin
+        beat_rows[i] = random_row();
+        if (2 * b + i % 2 < lane_rows[i / 2].size()) begin
+          beat_rows[i] = lane_rows[i / 2][2 * b + i % 2];
+          present[i] = 1;
+        end
+      end
+      beats.push_back(make_beat(beat_rows, present, 2 * b + 2 >= longest));
+    end
+  endfunction
+
+  function automatic void shuffle_rows(ref logic [63:0] rows [$]);
+    logic [63:0] swap;
+    int j;
+    /*verilator unroll_disable*/
+    for (int i = rows.size() - 1; i > 0; i--) begin
+      j = $urandom_range(i);
+      swap = rows[i];
+      rows[i] = rows[j];
+      rows[j] = swap;
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------------------------
+  // Runs
+
+  // Sustained partition pass on uniform keys with 100 cycles of response latency
+  task automatic test_workload();
+      beat_t beats [$];
+    int rate;
+    b_latency_min = 100;
+    b_latency_max = 100;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 1600; i++)
+      beats.push_back(uniform_partition_beat(i == 1599));
+    run_partition(0, beats, -1, 1);
+    wait_rows_sent();
+    rate = longint'(rows_accepted) * 1000 / (last_accept_cycle - first_accept_cycle + 1);
+    $display("FIGURE partition_rows_per_kcycle %0d", rate);
+    $display("writes outstanding at most %0d", max_outstanding);
+    if (rate < 7000)
+      fail($sformatf("partition pass took %0d rows per thousand cycles, below 7000", rate));
+    finish_partition(1);
+  endtask
+
+  // Probe beats whose eight rows hit eight banks, one beat at a time
+  task automatic test_latency();
+      logic [63:0] build [$];
+    logic [63:0] probe [8];
+    logic [31:0] keys [64];
+    beat_t beats [$];
+    beat_t one [$];
+    int waited;
+    /*verilator unroll_disable*/
+    for (int g = 0; g < 8; g++)
+      for (int bank = 0; bank < 8; bank++) begin
+        keys[8 * g + bank] = key_for_hash({8'(17 * g + 3), 3'(bank), 21'($urandom)});
+        build.push_back(build_row_for(keys[8 * g + bank]));
+      end
+    shuffle_rows(build);
+    pack_rows(build, beats);
+    run_build(beats);
+
+    expected_results.delete();
+    result_beat.delete();
+    beat_last_result.delete();
+    job_writes.delete();
+    latency_measure = 1;
+    job_command(JOB_PROBE, 0);
+    /*verilator unroll_disable*/
+    for (int g = 0; g < 8; g++) begin
+      /*verilator unroll_disable*/
+      for (int i = 0; i < 8; i++)
+        probe[i] = {$urandom, keys[8 * g + (i + g) % 8]};
+      one.delete();
+      one.push_back(make_beat(probe, 8'hFF, g == 7));
+      queue_probe(one);
+      waited = 0;
+      while ((rows_queue.size() > 0 || expected_results.size() > 0) && waited < 2000) begin
+        @(posedge clk);
+        waited++;
+      end
+      repeat (6)
+        @(posedge clk);
+    end
+    wait_job_done();
+    latency_measure = 0;
+    $display("FIGURE probe_latency %0d", latency_max);
+    if (latency_max == 0 || latency_max > 12)
+      fail($sformatf("probe latency %0d edges, limit 12", latency_max));
+  endtask
+
+  // Builds that spill 13, 16 and 24 rows, then probes of every key
+  task automatic test_spill();
+      int spills [3] = '{13, 16, 24};
+    int used [int];
+    logic [63:0] build [$];
+    logic [63:0] probe [$];
+    beat_t beats [$];
+    int b;
+    /*verilator unroll_disable*/
+    for (int t = 0; t < 3; t++) begin
+      build.delete();
+      used.delete();
+
+      // Full buckets of 2 + 8 rows, or one of 2 + 13
+      /*verilator unroll_disable*/
+      for (int n = 0; n < (spills[t] == 13 ? 1 : spills[t] / 8); n++) begin
+        do b = $urandom_range(BUCKETS - 1); while (used.exists(b));
+        used[b] = 1;
+        /*verilator unroll_disable*/
+        for (int r = 0; r < (spills[t] == 13 ? 15 : 10); r++)
+          build.push_back(build_row_for(key_in_bucket(b)));
+      end
+
+      // Lone rows and equal-key pairs elsewhere
+      /*verilator unroll_disable*/
+      for (int n = 0; n < 48; n++) begin
+        logic [31:0] key;
+        do b = $urandom_range(BUCKETS - 1); while (used.exists(b));
+        used[b] = 1;
+        key = key_in_bucket(b);
+        build.push_back(build_row_for(key));
+        if (n % 8 == 0)
+          build.push_back(build_row_for(key));
+      end
+      shuffle_rows(build);
+      beats.delete();
+      pack_rows(build, beats);
+      run_build(beats);
+      if (spill_rows.size() != spills[t])
+        fail($sformatf("bench built %0d spills, meant %0d", spill_rows.size(), spills[t]));
+
+      probe.delete();
+      /*verilator unroll_disable*/
+      foreach (build[i])
+        probe.push_back({$urandom, build[i][31:0]});
+      /*verilator unroll_disable*/
+      for (int n = 0; n < 16; n++)
+        probe.push_back(random_row());
+      shuffle_rows(probe);
+      beats.delete();
+      pack_rows(probe, beats);
+      run_probe(beats);
+    end
+  endtask
+
+  // Uniform probe stream, rate and order
+  task automatic test_probe_rate();
+      logic [63:0] build [$];
+    logic [63:0] probe [$];
+    beat_t beats [$];
+    int rate;
+    /*verilator unroll_disable*/
+    for (int n = 0; n < 1024; n++)
+      build.push_back(build_row_for($urandom));
+    pack_rows(build, beats);
+    run_build(beats);
+    /*verilator unroll_disable*/
+    for (int n = 0; n < 4096; n++)
+      probe.push_back(n % 2 ? random_row() : {$urandom, build[$urandom_range(build.size() - 1)][31:0]});
+    beats.delete();
+    pack_rows(probe, beats);
+    run_probe(beats);
+    rate = longint'(rows_accepted) * 1000 / (last_accept_cycle - first_accept_cycle + 1);
+    $display("probe_rows_per_kcycle %0d (results %0d)", rate, results_seen);
+    if (rate < 3500)
+      fail($sformatf("probe took %0d rows per thousand cycles, below 3500", rate));
+  endtask
+
+  // Pass 0 then pass 1 of one partition, every chain a multiple of eight rows
+  task automatic test_multipass();
+      logic [63:0] lane_rows [4][$];
+    logic [63:0] next_rows [4][$];
+    logic [63:0] group [$];
+    beat_t beats [$];
+    int count;
+    logic [5:0] second;
+    /*verilator unroll_disable*/
+    for (int j = 0; j < 4; j++) begin
+      /*verilator unroll_disable*/
+      for (int q = 0; q < PARTS; q++) begin
+        count = 8 * $urandom_range(2);
+        if (q == 7)
+          count = 8 * $urandom_range(8, 4);
+        if (j == 0 && q == 5)
+          count = 8 * PAGE_BEATS;
+        if (j == 1 && q == 9)
+          count = 8 * PAGE_BEATS + 8;
+        /*verilator unroll_disable*/
+        for (int n = 0; n < count; n++) begin
+          if (n % 8 == 0)
+            second = $urandom;
+          lane_rows[j].push_back(partition_row(key_for_hash({20'($urandom), second, 6'(q)})));
+        end
+      end
+      shuffle_rows(lane_rows[j]);
+    end
+    pack_lanes(lane_rows, beats);
+    run_partition(0, beats, -1, 0);
+    finish_partition(0);
+
+    // Pass 1 input: partition 7, rows of one second radix value kept in one lane
+    /*verilator unroll_disable*/
+    for (int r = 0; r < PARTS; r++) begin
+      group.delete();
+      /*verilator unroll_disable*/
+      for (int j = 0; j < 4; j++)
+        foreach (chain_rows[j * PARTS + 7][n])
+          if (radix(chain_rows[j * PARTS + 7][n][31:0], 1) == r)
+            group.push_back(chain_rows[j * PARTS + 7][n]);
+      /*verilator unroll_disable*/
+      foreach (group[n])
+        next_rows[r % 4].push_back(group[n]);
+    end
+    /*verilator unroll_disable*/
+    for (int j = 0; j < 4; j++)
+      shuffle_rows(next_rows[j]);
+    beats.delete();
+    pack_lanes(next_rows, beats);
+    run_partition(1, beats, -1, 1);
+    finish_partition(1);
+  endtask
+
+  // Long stalls on the write and result ports, refused commands while busy
+  bit stall_writes = 0;
+  bit stall_results = 0;
+
+  always @(posedge clk) begin
+    if (stall_writes && cycle % 600 == 0) begin
+      awready_hold_low <= $urandom_range(1);
+      wready_hold_low <= $urandom_range(1);
+    end
+    if (stall_writes && cycle % 600 == 250) begin
+      awready_hold_low <= 0;
+      wready_hold_low <= 0;
+    end
+    if (stall_results && cycle % 500 == 0)
+      res_hold_low <= 1;
+    if (stall_results && cycle % 500 == 300)
+      res_hold_low <= 0;
+  end
+
+  task automatic test_backpressure();
+      beat_t beats [$];
+    logic [63:0] build [$];
+    logic [63:0] probe [$];
+    logic [31:0] status;
+    bit error;
+    bit refused;
+    logic [31:0] answer;
+    b_latency_min = 1;
+    b_latency_max = 150;
+    awready_percent = 70;
+    wready_percent = 60;
+    rows_gap_percent = 20;
+    stall_writes = 1;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 500; i++)
+      beats.push_back(uniform_partition_beat(i == 499));
+    run_partition(2, beats, -1, 0);
+    repeat (300)
+      @(posedge clk);
+
+    // A command or page range write while busy is refused
+    ring_access(KIND_WRITE, ADDR_CMD, 32'h0000_0001, error, answer, refused);
+    if (!error)
+      fail("command while busy not refused");
+    ring_access(KIND_WRITE, ADDR_PAGE_NEXT, 32'h0000_0777, error, answer, refused);
+    if (!error)
+      fail("PAGE_NEXT write while busy not refused");
+    ring_access(KIND_WRITE, ADDR_WRITE_ID, 32'h0000_000F ^ expected_write_id, error, answer, refused);
+    if (!error)
+      fail("WRITE_ID write while busy not refused");
+    ring_read(ADDR_STATUS, status);
+    if (!status[STATUS_BUSY] || !status[STATUS_REFUSED] || status[STATUS_DONE])
+      fail($sformatf("status %h after a refused command while busy", status));
+    ring_write(ADDR_STATUS, 32'h0000_0004);
+    ring_expect(ADDR_STATUS, 0, 32'h0000_0004, "cmd_refused after clearing");
+    finish_partition(0);
+    stall_writes = 0;
+    awready_hold_low = 0;
+    wready_hold_low = 0;
+
+    /*verilator unroll_disable*/
+    for (int n = 0; n < 768; n++)
+      build.push_back(build_row_for($urandom));
+    beats.delete();
+    pack_rows(build, beats);
+    run_build(beats);
+    res_tready_percent = 50;
+    stall_results = 1;
+    /*verilator unroll_disable*/
+    for (int n = 0; n < 1536; n++)
+      probe.push_back({$urandom, build[$urandom_range(build.size() - 1)][31:0]});
+    beats.delete();
+    pack_rows(probe, beats);
+    run_probe(beats);
+    stall_results = 0;
+    res_hold_low = 0;
+    res_tready_percent = 100;
+    rows_gap_percent = 0;
+  endtask
+
+  // The writer stops at PAGE_LIMIT and resumes when the host raises it
+  task automatic test_range();
+      beat_t beats [$];
+    logic [31:0] status;
+    int snapshot;
+    int polls;
+    int limit;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 256; i++)
+      beats.push_back(uniform_partition_beat(i == 255));
+    run_partition(0, beats, 20, 0);
+    limit = job_page_start + 20;
+    polls = 0;
+    do begin
+      repeat (40)
+        @(posedge clk);
+      ring_read(ADDR_STATUS, status);
+      if (status[STATUS_RANGE_WAIT]) begin
+        if (!status[STATUS_RANGE_EXHAUSTED] || !status[STATUS_BUSY])
+          fail($sformatf("status %h while waiting for pages", status));
+        ring_expect(ADDR_PAGE_NEXT, limit, 32'h0FFFFFFF, "PAGE_NEXT at the limit");
+        repeat (30)
+          @(posedge clk);
+        snapshot = aw_count;
+        repeat (300)
+          @(posedge clk);
+        if (aw_count != snapshot)
+          fail($sformatf("%0d writes while waiting for pages", aw_count - snapshot));
+        limit = limit + 40 + 200 * int'(polls > 20);
+        page_limit_now = limit;
+        ring_write(ADDR_PAGE_LIMIT, limit);
+      end
+      polls++;
+    end while (status[STATUS_BUSY] && polls < 400);
+    wait_job_done();
+    check_partition(0);
+    ring_read(ADDR_STATUS, status);
+    if (!status[STATUS_RANGE_EXHAUSTED] || status[STATUS_RANGE_WAIT])
+      fail($sformatf("status %h after the range ran out once", status));
+    ring_write(ADDR_STATUS, 32'h0000_0012);
+    ring_expect(ADDR_STATUS, 0, 32'h0000_0012, "range_exhausted and done after clearing");
+  endtask
+
+  // Probe before any build, reset in mid-build and rerun, fifteen builds and the epoch wrap
+  task automatic test_epoch();
+      logic [63:0] table_rows [$];
+    logic [63:0] probe [$];
+    logic [63:0] other [$];
+    logic [63:0] rows [$];
+    beat_t beats [$];
+    int order [$];
+    /*verilator unroll_disable*/
+    for (int n = 0; n < 16; n++)
+      probe.push_back(random_row());
+    pack_rows(probe, beats);
+    run_probe(beats);
+
+    // One row per bucket, so the build spills nothing
+    /*verilator unroll_disable*/
+    for (int b = 0; b < BUCKETS; b++)
+      order.push_back(b);
+    order.shuffle();
+    /*verilator unroll_disable*/
+    for (int n = 0; n < 384; n++)
+      table_rows.push_back(build_row_for(key_in_bucket(order[n])));
+    beats.delete();
+    pack_rows(table_rows, beats);
+    build_start();
+    /*verilator unroll_disable*/
+    foreach (beats[i])
+      build_beat(beats[i].data, beats[i].keep);
+    job_setup(0, 8);
+    /*verilator unroll_disable*/
+    foreach (beats[i])
+      rows_queue.push_back(beats[i]);
+    beats_accepted = 0;
+    job_command(JOB_BUILD, 0);
+    while (beats_accepted < 24)
+      @(posedge clk);
+    clk_reset_assert();
+    repeat (3)
+      @(posedge clk);
+    clk_reset_release();
+    join_reset();
+    wait_engine_ready();
+
+    // Rerun at the same epoch
+    run_build(beats);
+    probe.delete();
+    /*verilator unroll_disable*/
+    foreach (table_rows[i])
+      probe.push_back({$urandom, table_rows[i][31:0]});
+    beats.delete();
+    pack_rows(probe, beats);
+    run_probe(beats);
+
+    // Builds 2 to 15, one row each
+    /*verilator unroll_disable*/
+    for (int n = 2; n <= 15; n++) begin
+      rows.delete();
+      rows.push_back(build_row_for(key_in_bucket(order[400 + n])));
+      beats.delete();
+      pack_rows(rows, beats);
+      run_build(beats);
+      if (n == 2) begin
+        beats.delete();
+        pack_rows(probe, beats);
+        run_probe(beats);
+      end
+    end
+
+    // Build 16 takes epoch 1 again, two new keys in buckets of the first build
+    /*verilator unroll_disable*/
+    for (int n = 0; n < 128; n++) begin
+      other.push_back(build_row_for(key_in_bucket(order[n])));
+      other.push_back(build_row_for(key_in_bucket(order[n])));
+    end
+    beats.delete();
+    pack_rows(other, beats);
+    run_build(beats);
+    /*verilator unroll_disable*/
+    foreach (other[i])
+      probe.push_back({$urandom, other[i][31:0]});
+    shuffle_rows(probe);
+    beats.delete();
+    pack_rows(probe, beats);
+    run_probe(beats);
+  endtask
+
+  // Reset with the write data channel stalled and many writes outstanding, then a job at once
+  task automatic test_reset_write();
+      beat_t beats [$];
+    beat_t next [$];
+    logic [31:0] value;
+    real taken_time;
+    int owed;
+    b_latency_min = 150;
+    b_latency_max = 150;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 600; i++)
+      beats.push_back(uniform_partition_beat(i == 599));
+    run_partition(0, beats, -1, 0);
+    while (beats_accepted < 300)
+      @(posedge clk);
+    wready_hold_low = 1;
+    repeat (30)
+      @(posedge clk);
+    owed = aw_count - b_count;
+    if (owed < 32)
+      fail($sformatf("only %0d writes outstanding at reset", owed));
+    clk_reset_assert();
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 128; i++)
+      next.push_back(uniform_partition_beat(i == 127));
+    /*verilator unroll_disable*/
+    foreach (next[i])
+      rows_queue.push_back(next[i]);
+    repeat (3)
+      @(posedge clk);
+    clk_reset_release();
+    repeat (60)
+      @(posedge clk);
+    wready_hold_low = 0;
+
+    // First access the clk side serves after its reset
+    partition_reset();
+    /*verilator unroll_disable*/
+    foreach (next[i])
+      partition_beat(next[i].data, next[i].keep, 0);
+    job_page_start = next_page;
+    page_low = job_page_start;
+    page_limit_now = job_page_start + 2000;
+    ring_burst_first(KIND_WRITE, ADDR_PAGE_NEXT, job_page_start, value, taken_time);
+    in_clk_reset = 0;
+    if (drain_pending || taken_time < drain_done_time)
+      fail($sformatf("ring write served at %0t before the write port drained at %0t", taken_time, drain_done_time));
+    ring_write(ADDR_PAGE_LIMIT, job_page_start + 2000);
+    ring_write(ADDR_WRITE_ID, 5);
+    expected_write_id = 5;
+    next_page = next_page + 2100;
+    job_command(JOB_PARTITION, 0);
+    finish_partition(1);
+  endtask
+
+  // Clk reset pulses of 1 and 4 cycles at offsets across a ring command write
+  task automatic test_reset_ring_command();
+      logic [63:0] rows [8];
+    beat_t beat;
+    int id;
+    bit refused;
+    bit got;
+    logic [47:0] answer;
+    int accepted_before;
+    int accepted_after;
+    bit last_before;
+    logic [31:0] status;
+    /*verilator unroll_disable*/
+    for (int trial = 0; trial < 20; trial++) begin
+      int width;
+      int offset;
+      width = trial % 2 ? 4 : 1;
+      offset = 2 * (trial / 2);
+      /*verilator unroll_disable*/
+      for (int i = 0; i < 8; i++)
+        rows[i] = random_row();
+      beat = make_beat(rows, 8'hFF, 1);
+      expected_results.delete();
+      result_last_seen = 0;
+      probe_active = 1;
+      rows_allowed = 1;
+      rows_queue.push_back(beat);
+      beats_accepted = 0;
+      ring_answers.delete();
+      id = ring_send(make_packet(KIND_WRITE, 0, 0, ADDR_CMD, {24'h0, 4'(trial), 2'b00, 2'(JOB_PROBE)}));
+      while (!ring_sent_slot.exists(id))
+        @(posedge ring_clk);
+      repeat (offset)
+        @(posedge clk);
+      clk_reset_assert();
+      accepted_before = beats_accepted;
+      last_before = result_last_seen;
+      rows_queue.push_back(beat);
+      rows_allowed = 1;
+      probe_active = 1;
+      result_last_seen = 0;
+      beats_accepted = 0;
+      repeat (width - 1)
+        @(posedge clk);
+      clk_reset_release();
+      ring_own_outcome(id, refused, answer);
+      if (!refused)
+        ring_wait_answer(20000, got, answer);
+      else
+        got = 1;
+      if (!got)
+        fail($sformatf("trial %0d: command write never answered", trial));
+      repeat (700)
+        @(posedge clk);
+      wait_engine_ready();
+      repeat (100)
+        @(posedge clk);
+      accepted_after = beats_accepted;
+      if (accepted_after > 1)
+        fail($sformatf("trial %0d: %0d beats taken after reset", trial, accepted_after));
+      if (accepted_before > 0 && accepted_after > 0)
+        fail($sformatf("trial %0d: command done before the reset and again after it", trial));
+      if (accepted_before == 0 && got && answer[42] === 1'b1 && accepted_after > 0)
+        fail($sformatf("trial %0d: command answered with error but done after reset", trial));
+      if (accepted_before == 0 && got && answer[42] === 1'b0 && accepted_after == 0)
+        fail($sformatf("trial %0d: command acknowledged but never done", trial));
+      if (accepted_after > 0 && !result_last_seen)
+        fail($sformatf("trial %0d: probe after reset gave no tlast beat", trial));
+      ring_read(ADDR_STATUS, status);
+      if (status[STATUS_BUSY])
+        fail($sformatf("trial %0d: busy long after the reset", trial));
+      rows_queue.delete();
+      rows_allowed = 0;
+      probe_active = 0;
+    end
+  endtask
+
+  // Forwarding, busy node and a ring reset while the clk side runs
+  task automatic test_ring();
+      beat_t beats [$];
+    logic [31:0] value;
+    logic [31:0] limit;
+    bit error;
+    bit refused;
+    bit got;
+    logic [47:0] answer;
+    int first;
+    int second;
+    int burst [6];
+    logic [9:0] burst_address [6] = '{ADDR_PAGE_LIMIT, ADDR_WRITE_ID, ADDR_PAGE_LIMIT, ADDR_WRITE_ID, ADDR_PAGE_LIMIT, ADDR_WRITE_ID};
+    int taken;
+    ring_background_percent = 40;
+
+    // Plain accesses among other nodes' packets
+    limit = 28'h0AB_CDEF;
+    ring_write(ADDR_PAGE_LIMIT, limit);
+    ring_expect(ADDR_PAGE_LIMIT, limit, 32'h0FFFFFFF, "PAGE_LIMIT");
+    ring_write(ADDR_WRITE_ID, 9);
+    ring_expect(ADDR_WRITE_ID, 9, 32'h0000000F, "WRITE_ID");
+    ring_expect(ADDR_HIST + 77, 0, 32'hFFFFFFFF, "histogram after reset");
+    ring_access(KIND_READ, 10'h3F0, 0, error, value, refused);
+    if (!error)
+      fail("read of an unmapped address not answered with error");
+
+    // A request to the busy node is refused in its own slot
+    ring_answers.delete();
+    first = ring_send(make_packet(KIND_READ, 0, 0, ADDR_PAGE_LIMIT, 0));
+    second = ring_send(make_packet(KIND_READ, 0, 0, ADDR_WRITE_ID, 0));
+    ring_own_outcome(first, refused, answer);
+    if (refused)
+      fail("idle node refused a request");
+    ring_own_outcome(second, refused, answer);
+    if (!refused || answer !== make_packet(KIND_READ_DATA, 0, 1, ADDR_WRITE_ID, 0))
+      fail($sformatf("busy node answered %b %h", refused, answer));
+    ring_wait_answer(20000, got, answer);
+    if (!got || answer !== make_packet(KIND_READ_DATA, 0, 0, ADDR_PAGE_LIMIT, limit))
+      fail($sformatf("answer %h to the request before the refused one", answer));
+
+    // Ring reset in mid-access while a partition pass runs
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 300; i++)
+      beats.push_back(uniform_partition_beat(i == 299));
+    run_partition(1, beats, -1, 0);
+    repeat (200)
+      @(posedge clk);
+    limit = job_page_start + 800;
+    page_limit_now = limit;
+    ring_write(ADDR_PAGE_LIMIT, limit);
+    first = ring_send(make_packet(KIND_READ, 0, 0, ADDR_PAGE_LIMIT, 0));
+    while (!ring_sent_slot.exists(first))
+      @(posedge ring_clk);
+    @(posedge ring_clk);
+    ring_reset_pulse(3);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 6; i++)
+      burst[i] = ring_send(make_packet(KIND_READ, 0, 0, burst_address[i], 0));
+    taken = -1;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 6; i++) begin
+      ring_own_outcome(burst[i], refused, answer);
+      if (refused && taken < 0)
+        fail($sformatf("request %0d after ring reset refused with none taken", i));
+      if (!refused && taken >= 0)
+        fail($sformatf("requests %0d and %0d after ring reset both taken", taken, i));
+      if (refused && answer !== make_packet(KIND_READ_DATA, 0, 1, burst_address[i], 0))
+        fail($sformatf("refused request %0d answered %h", i, answer));
+      if (!refused && i > 2 && taken < 0)
+        fail($sformatf("first request taken after ring reset is number %0d", i));
+      if (!refused && taken < 0)
+        taken = i;
+    end
+    ring_wait_answer(20000, got, answer);
+    if (!got)
+      fail("no answer after ring reset");
+    else if (taken >= 0 && answer !== make_packet(KIND_READ_DATA, 0, 0, burst_address[taken], burst_address[taken] == ADDR_PAGE_LIMIT ? limit : expected_write_id))
+      fail($sformatf("answer %h after ring reset, request %0d taken", answer, taken));
+    ring_answers.delete();
+    finish_partition(0);
+    ring_background_percent = 0;
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Main
+
+  initial begin
+    test_name = "workload";
+    seed = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    power_up();
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "spill": test_spill();
+      "probe_rate": test_probe_rate();
+      "multipass": test_multipass();
+      "backpressure": test_backpressure();
+      "range": test_range();
+      "epoch": test_epoch();
+      "reset_write": test_reset_write();
+      "reset_ring_command": test_reset_ring_command();
+      "ring": test_ring();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    repeat (20)
+      @(posedge clk);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  end
+
+endmodule
