@@ -195,27 +195,32 @@ module hje_write_port (
   end
 
   // Writes pushed and not yet answered, at most 255
-  wire [7:0] issued_next = issued + {7'd0, push} - {7'd0, bvalid_in};
-  wire [1:0] w_count_next = {1'b0, wr_wvalid} + {1'b0, skid_valid} + {1'b0, push} - {1'b0, wr_wvalid & wr_wready};
-  // The address queue's bound leaves out this cycle's AW handshake, so that
-  // wr_awready stays off the push path. The queue is deep enough not to stall.
-  wire [2:0] queue_count_bound = queue_count + {2'd0, push};
+  // We count a push a cycle late and take this cycle's push only in the last
+  // select of each bound, to keep the push decision short.
+  reg push_counted;
+  wire [7:0] issued_next = issued + {7'd0, push_counted} - {7'd0, bvalid_in};
+  wire [1:0] w_count_kept = {1'b0, wr_wvalid} + {1'b0, skid_valid} - {1'b0, wr_wvalid & wr_wready};
+  wire w_room = push ? (w_count_kept == 2'd0) : (w_count_kept != 2'd2);
+  wire queue_room = push ? (queue_count < 3'd3) : (queue_count != 3'd4);
+  wire issue_room = push ? (issued_next < 8'd254) : (issued_next != 8'd255);
 
   always @(posedge clk) begin
     if (!port_rst_n) begin
       issued <= 8'd0;
+      push_counted <= 1'b0;
       aw_outstanding <= 8'd0;
       aw_accepted <= 1'b0;
       push_ready <= 1'b0;
     end else begin
       issued <= issued_next;
+      push_counted <= push;
       aw_accepted <= wr_awvalid & wr_awready;
       aw_outstanding <= aw_outstanding + {7'd0, aw_accepted} - {7'd0, bvalid_in};
-      push_ready <= (w_count_next != 2'd2) & (queue_count_bound != 3'd4) & (issued_next != 8'd255);
+      push_ready <= w_room & queue_room & issue_room;
     end
   end
 
-  assign idle = (issued == 8'd0) & !wr_wvalid & !skid_valid & !wr_awvalid & !aw_skid_valid & (queue_count == 3'd0);
+  assign idle = (issued == 8'd0) & !push_counted & !wr_wvalid & !skid_valid & !wr_awvalid & !aw_skid_valid & (queue_count == 3'd0);
 
   // A write whose W was never presented is dropped by the drain, so its
   // address may stay in the queue until the port's reset.
