@@ -90,11 +90,13 @@ foreach {iterm old_name} $held {
 set ::clock_tree_built 1
 read_sdc [constraint_file]
 set_propagated_clock [all_clocks]
+apply_setup_aims
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
+remove_setup_aims
 run_hook cts_end
 
 estimate_parasitics -placement

@@ -8,18 +8,8 @@ load_stage 2_pdn
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 run_hook place_start
 
-# Tighter setup aims for chosen registers, for placement and repair only
-proc setup_aim_pins {} {
-  global setup_aims
-  set pins {}
-  foreach {pattern uncertainty} $setup_aims {
-    lappend pins [get_pins -of_objects [get_cells $pattern] -filter "name == CLK"] $uncertainty
-  }
-  return $pins
-}
-foreach {pins uncertainty} [setup_aim_pins] {
-  set_clock_uncertainty -setup $uncertainty $pins
-}
+# Tighter setup aims for chosen registers
+apply_setup_aims
 
 # Global placement
 if {$place_routability} {
@@ -42,9 +32,7 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement
-foreach {pins uncertainty} [setup_aim_pins] {
-  unset_clock_uncertainty -setup $pins
-}
+remove_setup_aims
 run_hook place_end
 
 estimate_parasitics -placement

@@ -161,3 +161,25 @@ proc supply_connections {} {
   add_global_connection -net VSS -pin_pattern {^VSS$} -ground
   global_connect
 }
+
+# Tighter setup aims for chosen registers, for placement and repair only
+proc setup_aim_pins {} {
+  global setup_aims
+  set pins {}
+  foreach {pattern uncertainty} $setup_aims {
+    lappend pins [get_pins -of_objects [get_cells $pattern] -filter "name == CLK"] $uncertainty
+  }
+  return $pins
+}
+
+proc apply_setup_aims {} {
+  foreach {pins uncertainty} [setup_aim_pins] {
+    set_clock_uncertainty -setup $uncertainty $pins
+  }
+}
+
+proc remove_setup_aims {} {
+  foreach {pins uncertainty} [setup_aim_pins] {
+    unset_clock_uncertainty -setup $pins
+  }
+}
