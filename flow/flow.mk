@@ -90,7 +90,7 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 # Partition views for the top: abstract and slow-corner timing model
 define flow_partition_views
 $(call flow_stamp,$(1),views,flow/lib/views.tcl $(FLOW_COMMON))
-$(FLOW_BUILD)/$(1)/$(1).lef $(FLOW_BUILD)/$(1)/$(1).ss.lib &: $(FLOW_BUILD)/$(1)/3_place.odb $(FLOW_BUILD)/$(1)/.views.sha256
+$(FLOW_BUILD)/$(1)/$(1).lef $(FLOW_BUILD)/$(1)/$(1).ss.lib &: $(FLOW_BUILD)/$(1)/4_cts.odb $(FLOW_BUILD)/$(1)/.views.sha256
 	$$(call flow_run,$(1),views)
 .PHONY: views-$(1)
 views-$(1): $(FLOW_BUILD)/$(1)/$(1).lef
