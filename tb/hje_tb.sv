@@ -125,7 +125,7 @@ module hje_tb;
 
   task automatic fail(input string message);
       errors++;
-    $display("BENCH FAIL at %0t ns: %s", $time, message);
+    $display("BENCH FAIL at %0t: %s", $time, message);
     if (errors >= 4) begin
       $display("BENCH FAIL: %0d errors, stopping", errors);
       $finish;
@@ -190,9 +190,12 @@ module hje_tb;
   int beats_accepted = 0;
   int first_accept_cycle = -1;
   int last_accept_cycle = -1;
+  bit tlast_taken = 0;
   int accept_cycle [$];
 
   always @(posedge clk) begin
+    if (reset_acted && rows_tready === 1'b1 && (reset_holds() || !rows_allowed))
+      fail($sformatf("rows_tready high in reset, while idle or after tlast (cycle %0d, tlast taken at %0d, reset from %0d)", cycle, last_accept_cycle, reset_fall_cycle));
     if (rows_tvalid && rows_tready && reset_acted) begin
       if (!rows_allowed)
         fail("rows_tready accepted a beat with no job running or after tlast");
@@ -208,13 +211,12 @@ module hje_tb;
         last_accept_cycle = cycle;
         accept_cycle.push_back(cycle);
         beats_accepted++;
+        tlast_taken = rows_queue[0].last;
         if (rows_queue[0].last)
           rows_allowed = 0;
         void'(rows_queue.pop_front());
       end
     end
-    if (reset_acted && rows_tready === 1'b1 && (reset_holds() || !rows_allowed))
-      fail("rows_tready high in reset, while idle or after tlast");
     if (reset_acted && rows_tready !== 1'b0 && rows_tready !== 1'b1)
       fail("rows_tready unknown");
 
@@ -524,6 +526,7 @@ module hje_tb;
   bit own_outcome_valid [256];
   ring_answer_t ring_answers [$];
   int ring_first_out_slot = -1;
+  logic [47:0] ring_first_out_data;
 
   function automatic logic [47:0] make_packet(input int kind, input int hops, input bit error, input logic [9:0] addr, input logic [31:0] data);
     return {2'(kind), 3'(hops), error, addr, data};
@@ -583,8 +586,10 @@ module hje_tb;
         end
       end
     end
-    else if (!ring_checking && ring_out_valid === 1'b1 && ring_first_out_slot < 0)
+    else if (!ring_checking && ring_out_valid === 1'b1 && ring_first_out_slot < 0) begin
       ring_first_out_slot = ring_slot;
+      ring_first_out_data = ring_out_data;
+    end
 
     // Next slot
     index = (ring_slot + 1) & 255;
@@ -756,8 +761,8 @@ module hje_tb;
       if (ring_latency != 0 && ring_latency != ring_first_out_slot - sent)
         fail($sformatf("ring latency changed from %0d to %0d", ring_latency, ring_first_out_slot - sent));
       ring_latency = ring_first_out_slot - sent;
-      if (ring_out_data !== forwarded(make_packet(KIND_READ, 3, 0, 10'h155, 32'h5A5A1234)))
-        fail($sformatf("calibration packet forwarded as %h", ring_out_data));
+      if (ring_first_out_data !== forwarded(make_packet(KIND_READ, 3, 0, 10'h155, 32'h5A5A1234)))
+        fail($sformatf("calibration packet forwarded as %h", ring_first_out_data));
     end
     repeat (2)
       @(posedge ring_clk);
@@ -1898,6 +1903,7 @@ module hje_tb;
   // Main
 
   initial begin
+    $timeformat(-9, 1, " ns", 12);
     test_name = "workload";
     seed = 1;
     void'($value$plusargs("test=%s", test_name));

@@ -1,0 +1,2 @@
+model/hje_model_pkg.sv
+tb/hje_tb.sv
