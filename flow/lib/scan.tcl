@@ -226,11 +226,17 @@ proc stitch_scan_chains {chains column_width} {
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set ordered [snake_order [dict get $by_clock $clock] [expr {$column_width * $dbu}]]
     foreach index $indexes order [split_evenly $ordered [llength $indexes]] {
-      # A synchronizer's first stage never ends a chain: move it one place up.
-      set last [expr {[llength $order] - 1}]
-      if {$last > 0 && [name_matches_any [[lindex $order end] getName] $scan_not_last]} {
-        set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
+      # A synchronizer's first stage never ends a chain: the last flop that may end it moves
+      # to the end. Synchronizers often stand side by side, so several may close the order.
+      for {set k [expr {[llength $order] - 1}]} {$k >= 0} {incr k -1} {
+        if {![name_matches_any [[lindex $order $k] getName] $scan_not_last]} {
+          break
+        }
       }
+      if {$k < 0} {
+        error "chain $index holds only flops that may not end a chain"
+      }
+      set order [concat [lreplace $order $k $k] [list [lindex $order $k]]]
       set previous [port_net "scan_in\[$index\]"]
       foreach inst $order {
         [$inst findITerm SI] connect $previous
