@@ -12,9 +12,10 @@ set core_margins $partition_core_margins
 set macro_halo {1.08 0.54}
 # The gap between the two macro rows is a second logic band. Only M5, which runs north and
 # south, crosses a macro, so logic that joins the west and east channels needs a band to sit
-# in: with a 2.16 um gap the placed design's global route overflowed 13,800 edges over the
-# lower macros, with 8.64 um 6,700, and with 17.28 um one.
-set macro_row_gap 17.28
+# in. The placed design's global route overflowed 13,800 edges over the lower macros with a
+# 2.16 um gap and 6,700 with 8.64 um; with 17.28 um it overflowed 1 to 418 as the netlist
+# changed, and with 19.44 um 4.
+set macro_row_gap 19.44
 # Free north-edge place above the west channel for the null-key enable input of a later change
 set reserved_pin_width 1.0
 set pin_edge top
