@@ -1,6 +1,6 @@
 # Layout stages of every level, included by the top Makefile and run from the repository root.
-# The router's command, PNR_CMD, and the tool hooks folder, FLOW_HOOKS, come from the tools include;
-# FLOW_HOME is the kit's flow folder from the environment.
+# The router's command, PNR_CMD, and the tool hooks folder, FLOW_HOOKS, come from the tools include,
+# which is included first; FLOW_HOME is the kit's flow folder from the environment.
 
 FLOW_LEVELS := hje_lane hje_join hje_top
 FLOW_PARTITIONS := hje_lane hje_join
@@ -20,7 +20,8 @@ hje_top_MACRO_LEFS := $(FLOW_KIT_LEF)/fakeram7_256x34.lef $(FLOW_KIT_LEF)/fakera
 hje_top_VIEWS := $(foreach partition,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(partition)/$(partition).lef \
   $(FLOW_BUILD)/$(partition)/$(partition).ss.lib)
 
-FLOW_COMMON := flow/lib/setup.tcl flow/lib/plan.tcl flow/lib/reports.tcl
+FLOW_COMMON := flow/lib/setup.tcl flow/lib/plan.tcl flow/lib/reports.tcl \
+  $(if $(FLOW_HOOKS),$(sort $(wildcard $(FLOW_HOOKS)/*.tcl)))
 flow_level_files = $(wildcard flow/$(1)/setup.tcl flow/$(1)/reports.tcl)
 
 .PHONY: flow-force
