@@ -1,0 +1,83 @@
+// Row counters of the scatter lane. The low four bits of a partition's count are its fill
+// count, kept by the fill-count loop; here we keep the upper 28 bits, which step one cycle
+// after the fill count wraps, and mark the partitions that received rows. A read takes the
+// upper bits as they leave the step, so it always gives the exact count.
+module hje_lane_histogram #(
+  parameter PARTS = 64
+) (
+  input clk,
+  input rst_n,
+  input clear,
+  input [PARTS*4-1:0] fill_counts,
+  input first_valid,
+  input [5:0] first_part,
+  input second_valid,
+  input [5:0] second_part,
+  input wrap_valid,
+  input [5:0] wrap_part,
+  input [5:0] read_address,
+  output reg [31:0] read_data,
+  output [PARTS*28-1:0] upper_counts,
+  output reg [PARTS-1:0] touched
+);
+
+  // Upper counts
+  reg [PARTS*28-1:0] upper;
+  reg [PARTS*28-1:0] upper_next;
+  integer p;
+
+  always @(*) begin
+    for (p = 0; p < PARTS; p = p + 1) begin
+      if (wrap_valid && wrap_part == p[5:0])
+        upper_next[28*p+:28] = upper[28*p+:28] + 28'd1;
+      else
+        upper_next[28*p+:28] = upper[28*p+:28];
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n || clear)
+      upper <= {PARTS*28{1'b0}};
+    else
+      upper <= upper_next;
+  end
+
+  assign upper_counts = upper;
+
+  // Partitions with rows
+  integer q;
+
+  always @(posedge clk) begin
+    for (q = 0; q < PARTS; q = q + 1) begin
+      if (!rst_n || clear)
+        touched[q] <= 1'b0;
+      else if ((first_valid && first_part == q[5:0]) || (second_valid && second_part == q[5:0]))
+        touched[q] <= 1'b1;
+    end
+  end
+
+  // Read port
+  // We read the counts as they will be after this edge, so a step still in the write stage is
+  // already in the value.
+  reg [PARTS-1:0] address_select;
+  reg [31:0] count_read;
+  integer r;
+  integer s;
+
+  always @(*) begin
+    count_read = 32'd0;
+    for (r = 0; r < PARTS; r = r + 1)
+      count_read = count_read | ({32{address_select[r]}} & {upper_next[28*r+:28], fill_counts[4*r+:4]});
+  end
+
+  always @(posedge clk) begin
+    for (s = 0; s < PARTS; s = s + 1) begin
+      if (!rst_n)
+        address_select[s] <= 1'b0;
+      else
+        address_select[s] <= read_address == s[5:0];
+    end
+    read_data <= count_read;
+  end
+
+endmodule
