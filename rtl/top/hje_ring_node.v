@@ -47,15 +47,14 @@ module hje_ring_node (
   );
 
   // Input register
+  // We leave the valid bit out of the reset, because the node acts on it only
+  // out of reset, so a packet that arrives in the synchronizer's last reset
+  // cycle is served in the first cycle after it.
   reg in_valid;
   reg [47:0] in_data;
 
   always @(posedge ring_clk) begin
-    if (!rst_n) begin
-      in_valid <= 1'b0;
-    end else begin
-      in_valid <= ring_in_valid;
-    end
+    in_valid <= ring_in_valid;
     in_data <= ring_in_data;
   end
 
