@@ -37,7 +37,33 @@ module hje_lane_hash #(
     end
   endfunction
 
-  wire [31:0] hash = crc32c(key);
+  // The CRC is affine in the key, so each hash bit is the parity of a fixed set of key bits
+  // plus the bit of the CRC of zero. We write it that way to get balanced parity trees.
+  function [31:0] key_mask;
+    input integer bit_index;
+    integer j;
+    reg [31:0] zero_hash;
+    reg [31:0] column;
+    begin
+      zero_hash = crc32c(32'd0);
+      for (j = 0; j < 32; j = j + 1) begin
+        column = crc32c(32'd1 << j) ^ zero_hash;
+        key_mask[j] = column[bit_index];
+      end
+    end
+  endfunction
+
+  localparam [31:0] ZERO_HASH = crc32c(32'd0);
+
+  wire [31:0] hash;
+  genvar b;
+
+  generate
+    for (b = 0; b < 32; b = b + 1) begin : g_bit
+      localparam [31:0] MASK = key_mask(b);
+      assign hash[b] = ^(key & MASK) ^ ZERO_HASH[b];
+    end
+  endgenerate
 
   // Radix field
   always @(*) begin
