@@ -3,7 +3,7 @@
 // one row per 128x64 register file. A full half is read across the eight macros as one
 // 512-bit beat, and at the end of a job every partition that received rows gets a last beat.
 module hje_lane #(
-  parameter PARTS = 64
+  parameter PARTS = 32
 ) (
   input clk,
   input rst_n,

@@ -4,7 +4,7 @@
 // both go to one partition. The rows sit in registers with one-hot partition selects, so
 // the lookup is a single AND-OR tree.
 module hje_lane_fill #(
-  parameter PARTS = 64
+  parameter PARTS = 32
 ) (
   input clk,
   input rst_n,

@@ -3,7 +3,7 @@
 // one that received rows a last beat with the rows of its current half, which may be none.
 // flush_done follows when the last of these beats has left.
 module hje_lane_flush #(
-  parameter PARTS = 64
+  parameter PARTS = 32
 ) (
   input clk,
   input rst_n,

@@ -1,6 +1,6 @@
 // CRC-32C of a row key and the radix field of the pass
 module hje_lane_hash #(
-  parameter PARTS = 64
+  parameter PARTS = 32
 ) (
   input [31:0] key,
   input [1:0] pass,

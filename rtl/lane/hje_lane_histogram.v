@@ -3,7 +3,7 @@
 // after the fill count wraps, and mark the partitions that received rows. A read takes the
 // upper bits as they leave the step, so it always gives the exact count.
 module hje_lane_histogram #(
-  parameter PARTS = 64
+  parameter PARTS = 32
 ) (
   input clk,
   input rst_n,

@@ -4,7 +4,7 @@
 // reserved for every entry the sender may still send and return a credit once two more
 // slots are free.
 module hje_lane_input_fifo #(
-  parameter PARTS = 64
+  parameter PARTS = 32
 ) (
   input clk,
   input rst_n,

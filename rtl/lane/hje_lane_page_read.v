@@ -4,7 +4,7 @@
 // writer has given a credit. A read is issued only when a buffer entry is free for it, so
 // the page read register never holds.
 module hje_lane_page_read #(
-  parameter PARTS = 64
+  parameter PARTS = 32
 ) (
   input clk,
   input rst_n,
