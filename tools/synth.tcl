@@ -82,6 +82,13 @@ set_reset_inputs [dict get $resets $level]
 # Functional constraints
 read_sdc -read_dir /opt/signoff constraints/$level.func.sdc
 
+# Fill-count loop
+# The lane's fill-count lookup and update must keep 100 ps of setup slack for the planned change
+# to it, so we build every path into the loop's registers 100 ps short of the period.
+if {$level eq "hje_lane"} {
+    set_path_margin 100 -to [get_cells u_fill.*]
+}
+
 synthesize -effort high -stages $out_dir/stages
 
 # Reports
