@@ -7,6 +7,7 @@ module hje_reset_control (
   input rst_n,
   input port_drained,
   output reg core_rst_n,
+  output early_rst_n,
   output port_rst_n,
   output reg [4:0] partition_rst_n,
   output reg clk_in_reset
@@ -22,6 +23,10 @@ module hje_reset_control (
     .reset_in_n(rst_n),
     .reset_out_n(sync_rst_n)
   );
+
+  // The synchronizer's output falls as rst_n does, so the handshake outputs
+  // that must be low from the first cycle of a reset take it directly
+  assign early_rst_n = sync_rst_n;
 
   // Stretch
   wire stretch_done = (stretch_count == 5'd16);

@@ -5,6 +5,7 @@
 module hje_result_buffer (
   input clk,
   input rst_n,
+  input early_rst_n,
 
   input res_valid,
   input [255:0] res_data,
@@ -64,7 +65,9 @@ module hje_result_buffer (
       read_pointer <= 2'd0;
       count <= 2'd0;
     end else begin
-      if (out_free) begin
+      if (!early_rst_n) begin
+        res_tvalid <= 1'b0;
+      end else if (out_free) begin
         res_tvalid <= !buffer_empty | res_valid;
       end
       res_credit <= res_tvalid & res_tready;

@@ -7,6 +7,7 @@
 module hje_steering (
   input clk,
   input rst_n,
+  input early_rst_n,
 
   input [511:0] rows_tdata,
   input [63:0] rows_tkeep,
@@ -101,7 +102,7 @@ module hje_steering (
       end
     end else begin
       rows_open <= open_next;
-      rows_tready <= open_next & !job_start & (job_join ? joins_ready : lanes_ready);
+      rows_tready <= early_rst_n & open_next & !job_start & (job_join ? joins_ready : lanes_ready);
       rows_done <= accept & rows_tlast;
       lane_in_valid <= {4{accept & !job_join}};
       first_half <= accept & job_join;

@@ -50,6 +50,7 @@ module hje_top (
 
   // Resets
   wire core_rst_n;
+  wire early_rst_n;
   wire port_rst_n;
   wire [4:0] partition_rst_n;
   wire clk_in_reset;
@@ -61,6 +62,7 @@ module hje_top (
     .rst_n(rst_n),
     .port_drained(port_drained),
     .core_rst_n(core_rst_n),
+    .early_rst_n(early_rst_n),
     .port_rst_n(port_rst_n),
     .partition_rst_n(partition_rst_n),
     .clk_in_reset(clk_in_reset)
@@ -131,6 +133,7 @@ module hje_top (
   hje_steering u_steering (
     .clk(clk),
     .rst_n(core_rst_n),
+    .early_rst_n(early_rst_n),
     .rows_tdata(rows_tdata),
     .rows_tkeep(rows_tkeep),
     .rows_tlast(rows_tlast),
@@ -444,6 +447,7 @@ module hje_top (
   hje_result_buffer u_result_buffer (
     .clk(clk),
     .rst_n(core_rst_n),
+    .early_rst_n(early_rst_n),
     .res_valid(join_res_valid),
     .res_data(join_res_data),
     .res_keep(join_res_keep),
