@@ -14,7 +14,7 @@ set macro_halo {1.08 0.54}
 # south, crosses a macro, so logic that joins the west and east channels needs a band to sit
 # in. The placed design's global route overflowed 13,800 edges over the lower macros with a
 # 2.16 um gap and 6,700 with 8.64 um; with 17.28 um it overflowed 1 to 418 as the netlist
-# changed, and with 19.44 um 4.
+# and the height changed, and with 19.44 um 0 to 4.
 set macro_row_gap 19.44
 # Free north-edge place above the west channel for the null-key enable input of a later change
 set reserved_pin_width 1.0
