@@ -310,7 +310,7 @@ module hje_tb;
       if (wr_awlen !== 8'd0 || wr_awsize !== 3'd6 || wr_awburst !== 2'b01)
         fail($sformatf("awlen %h awsize %h awburst %h not the constants 0, 6, INCR", wr_awlen, wr_awsize, wr_awburst));
       if (wr_awvalid !== 1'b0 && wr_awvalid !== 1'b1 || wr_wvalid !== 1'b0 && wr_wvalid !== 1'b1 || wr_bready !== 1'b0 && wr_bready !== 1'b1)
-        fail("write channel handshake unknown");
+        fail($sformatf("write channel handshake unknown: awvalid %b wvalid %b bready %b", wr_awvalid, wr_wvalid, wr_bready));
 
       // Held while stalled
       if (aw_stalled && (wr_awvalid !== 1'b1 || wr_awaddr !== awaddr_hold || wr_awid !== awid_hold))
