@@ -1,5 +1,5 @@
 // Input FIFO of the scatter lane. Each accepted entry of up to two rows is hashed and its
-// present rows are packed into a ring of sixteen row slots, so the fill-count loop can take
+// present rows are packed into a ring of thirty-two row slots, so the fill-count loop can take
 // any one or two rows in order. Credits are returned per entry: we keep two row slots
 // reserved for every entry the sender may still send and return a credit once two more
 // slots are free.
@@ -65,19 +65,19 @@ module hje_lane_input_fifo #(
   wire [5:0] pack_part1 = row1_part;
 
   // Row slots
-  reg [4:0] write_pointer;
-  reg [4:0] read_pointer;
-  reg [63:0] slot_row [0:15];
-  reg [5:0] slot_part [0:15];
-  wire [3:0] write_next = write_pointer[3:0] + 4'd1;
+  reg [5:0] write_pointer;
+  reg [5:0] read_pointer;
+  reg [63:0] slot_row [0:31];
+  reg [5:0] slot_part [0:31];
+  wire [4:0] write_next = write_pointer[4:0] + 5'd1;
   integer i;
 
   always @(posedge clk) begin
-    for (i = 0; i < 16; i = i + 1) begin
-      if (row_count != 2'd0 && write_pointer[3:0] == i[3:0]) begin
+    for (i = 0; i < 32; i = i + 1) begin
+      if (row_count != 2'd0 && write_pointer[4:0] == i[4:0]) begin
         slot_row[i] <= pack_row0;
         slot_part[i] <= pack_part0;
-      end else if (row_count == 2'd2 && write_next == i[3:0]) begin
+      end else if (row_count == 2'd2 && write_next == i[4:0]) begin
         slot_row[i] <= pack_row1;
         slot_part[i] <= pack_part1;
       end
@@ -86,28 +86,28 @@ module hje_lane_input_fifo #(
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer <= 5'd0;
-      read_pointer <= 5'd0;
+      write_pointer <= 6'd0;
+      read_pointer <= 6'd0;
     end else begin
-      write_pointer <= write_pointer + {3'd0, row_count};
-      read_pointer <= read_pointer + {3'd0, consume_count};
+      write_pointer <= write_pointer + {4'd0, row_count};
+      read_pointer <= read_pointer + {4'd0, consume_count};
     end
   end
 
   // Candidates for the loop
-  wire [4:0] occupancy = write_pointer - read_pointer;
-  wire [3:0] read1 = read_pointer[3:0] + 4'd1;
-  wire [3:0] read2 = read_pointer[3:0] + 4'd2;
-  wire [3:0] read3 = read_pointer[3:0] + 4'd3;
+  wire [5:0] occupancy = write_pointer - read_pointer;
+  wire [4:0] read1 = read_pointer[4:0] + 5'd1;
+  wire [4:0] read2 = read_pointer[4:0] + 5'd2;
+  wire [4:0] read3 = read_pointer[4:0] + 5'd3;
 
-  assign candidate_part = {slot_part[read3], slot_part[read2], slot_part[read1], slot_part[read_pointer[3:0]]};
-  assign candidate_valid[0] = occupancy != 5'd0;
-  assign candidate_valid[1] = occupancy > 5'd1;
-  assign candidate_valid[2] = occupancy > 5'd2;
-  assign candidate_valid[3] = occupancy > 5'd3;
-  assign first_row = slot_row[read_pointer[3:0]];
+  assign candidate_part = {slot_part[read3], slot_part[read2], slot_part[read1], slot_part[read_pointer[4:0]]};
+  assign candidate_valid[0] = occupancy != 6'd0;
+  assign candidate_valid[1] = occupancy > 6'd1;
+  assign candidate_valid[2] = occupancy > 6'd2;
+  assign candidate_valid[3] = occupancy > 6'd3;
+  assign first_row = slot_row[read_pointer[4:0]];
   assign second_row = slot_row[read1];
-  assign empty = occupancy == 5'd0;
+  assign empty = occupancy == 6'd0;
 
   // End of input
   always @(posedge clk) begin

@@ -38,8 +38,8 @@ module hje_steering (
   reg second_half;
   reg [3:0] lane_credit_return;
   reg join_credit_return;
-  reg [3:0] lane_credits [0:3];
-  reg [2:0] join_credits;
+  reg [4:0] lane_credits [0:3];
+  reg [3:0] join_credits;
 
   wire accept = rows_tvalid & rows_tready;
 
@@ -69,18 +69,18 @@ module hje_steering (
   integer lane;
   reg [3:0] lane_two;
   reg [3:0] lane_one;
-  reg [4:0] lane_available;
+  reg [5:0] lane_available;
 
   always @(*) begin
     for (lane = 0; lane < 4; lane = lane + 1) begin
-      lane_available = {1'b0, lane_credits[lane]} + {4'd0, lane_credit_return[lane]} - {4'd0, lane_in_valid[lane]};
-      lane_two[lane] = (lane_available >= 5'd2);
-      lane_one[lane] = (lane_available != 5'd0);
+      lane_available = {1'b0, lane_credits[lane]} + {5'd0, lane_credit_return[lane]} - {5'd0, lane_in_valid[lane]};
+      lane_two[lane] = (lane_available >= 6'd2);
+      lane_one[lane] = (lane_available != 6'd0);
     end
   end
 
-  wire [3:0] join_available = {1'b0, join_credits} + {3'd0, join_credit_return} - {2'd0, first_half, 1'b0};
-  wire join_two = (join_available >= 4'd2);
+  wire [4:0] join_available = {1'b0, join_credits} + {4'd0, join_credit_return} - {3'd0, first_half, 1'b0};
+  wire join_two = (join_available >= 5'd2);
   wire lanes_ready = (&lane_two) | (!accept & (&lane_one));
   wire joins_ready = !accept & join_two & join_ready;
   wire open_next = job_start | (rows_open & !(accept & rows_tlast));
@@ -96,9 +96,9 @@ module hje_steering (
       join_in_valid <= 1'b0;
       lane_credit_return <= 4'd0;
       join_credit_return <= 1'b0;
-      join_credits <= 3'd4;
+      join_credits <= 4'd8;
       for (lane = 0; lane < 4; lane = lane + 1) begin
-        lane_credits[lane] <= 4'd8;
+        lane_credits[lane] <= 5'd16;
       end
     end else begin
       rows_open <= open_next;
@@ -111,9 +111,9 @@ module hje_steering (
       lane_credit_return <= lane_in_credit;
       join_credit_return <= join_in_credit;
       for (lane = 0; lane < 4; lane = lane + 1) begin
-        lane_credits[lane] <= lane_credits[lane] - {3'd0, lane_in_valid[lane]} + {3'd0, lane_credit_return[lane]};
+        lane_credits[lane] <= lane_credits[lane] - {4'd0, lane_in_valid[lane]} + {4'd0, lane_credit_return[lane]};
       end
-      join_credits <= join_credits - {1'b0, first_half, 1'b0} + {2'd0, join_credit_return};
+      join_credits <= join_credits - {2'b0, first_half, 1'b0} + {3'd0, join_credit_return};
     end
   end
 
