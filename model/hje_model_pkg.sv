@@ -2,7 +2,10 @@
 package hje_model_pkg;
 
   localparam int CHAINS = 256;
-  localparam int PARTS = 64;
+  // The lanes are built with 32 partitions, so a radix field is 5 bits; chains stay {lane, partition[5:0]}
+  localparam int PARTS = 32;
+  localparam int RADIX_BITS = 5;
+  localparam int LANE_CHAINS = 64;
   localparam int LANES = 4;
   localparam int BUCKETS = 2048;
   localparam int PAGE_BEATS = 63;
@@ -27,7 +30,7 @@ package hje_model_pkg;
   function automatic logic [5:0] radix(input logic [31:0] key, input int pass);
     logic [31:0] hash;
     hash = crc32c(key);
-    return hash[6 * pass +: 6];
+    return 6'(hash[RADIX_BITS * pass +: RADIX_BITS]);
   endfunction
 
   function automatic logic [10:0] bucket(input logic [31:0] key);
@@ -131,7 +134,7 @@ package hje_model_pkg;
       if (keep[8 * i]) begin
         row = rows[64 * i +: 64];
         lane = i / 2;
-        chain = lane * PARTS + radix(row[31:0], pass);
+        chain = lane * LANE_CHAINS + radix(row[31:0], pass);
         chain_rows[chain].push_back(row);
         histogram[chain]++;
       end

@@ -1286,7 +1286,14 @@ module hje_tb;
     for (int i = 0; i < 1600; i++)
       beats.push_back(uniform_partition_beat(i == 1599));
     run_partition(0, beats, -1, 1);
-    wait_rows_sent();
+
+    // A beat of no job waits right behind tlast and must never be taken
+    rows_queue.push_back(uniform_partition_beat(1));
+    while (rows_allowed)
+      @(posedge clk);
+    repeat (50)
+      @(posedge clk);
+    rows_queue.delete();
     rate = longint'(rows_accepted) * 1000 / (last_accept_cycle - first_accept_cycle + 1);
     $display("FIGURE partition_rows_per_kcycle %0d", rate);
     $display("writes outstanding at most %0d", max_outstanding);
@@ -1443,7 +1450,7 @@ module hje_tb;
         for (int n = 0; n < count; n++) begin
           if (n % 8 == 0)
             second = $urandom;
-          lane_rows[j].push_back(partition_row(key_for_hash({20'($urandom), second, 6'(q)})));
+          lane_rows[j].push_back(partition_row(key_for_hash(32'({$urandom, 5'(second), 5'(q)}))));
         end
       end
       shuffle_rows(lane_rows[j]);
@@ -1458,9 +1465,9 @@ module hje_tb;
       group.delete();
       /*verilator unroll_disable*/
       for (int j = 0; j < 4; j++)
-        foreach (chain_rows[j * PARTS + 7][n])
-          if (radix(chain_rows[j * PARTS + 7][n][31:0], 1) == r)
-            group.push_back(chain_rows[j * PARTS + 7][n]);
+        foreach (chain_rows[j * LANE_CHAINS + 7][n])
+          if (radix(chain_rows[j * LANE_CHAINS + 7][n][31:0], 1) == r)
+            group.push_back(chain_rows[j * LANE_CHAINS + 7][n]);
       /*verilator unroll_disable*/
       foreach (group[n])
         next_rows[r % 4].push_back(group[n]);
@@ -1693,8 +1700,8 @@ module hje_tb;
     b_latency_min = 150;
     b_latency_max = 150;
     /*verilator unroll_disable*/
-    for (int i = 0; i < 600; i++)
-      beats.push_back(uniform_partition_beat(i == 599));
+    for (int i = 0; i < 1500; i++)
+      beats.push_back(uniform_partition_beat(i == 1499));
     run_partition(0, beats, -1, 0);
     while (beats_accepted < 300)
       @(posedge clk);
