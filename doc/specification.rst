@@ -21,9 +21,9 @@ The host writes a job command while the engine is idle, streams the job's rows, 
 There are three kinds of job.
 
 Partition pass
-   Each row goes to one of ``PARTS`` partitions, chosen by the radix field of pass *p* (hash bits 6p+5 to 6p with 64 partitions).
+   Each row goes to one of the 32 partitions of its lane, chosen by the radix field of pass *p*, hash bits 5p+4 to 5p.
    The rows of every partition are written to memory as a chain of pages.
-   A second and a third pass over each chain split it further, so three passes give up to 64\ :sup:`3` partitions.
+   A second and a third pass over each chain split it further, so three passes give up to 32\ :sup:`3` = 32,768 partitions.
 
 Build
    Each row carries a key and a 28-bit row ID.
@@ -49,27 +49,45 @@ The partitions are instantiated in ``hje_top`` with no parameter override.
 
    * - Level
      - Instances
-     - Cells (plan's estimate)
+     - Cells, plan's estimate
+     - Cells, synthesis (estimate)
      - Macros
      - Contents
    * - ``hje_lane``
      - ``u_lane0`` to ``u_lane3``
      - 20,000 each
+     - 18,455 each
      - 8 x fakeregfile_128x64
      - hash, fill-count loop, page buffers, histogram counters
    * - ``hje_join``
      - ``u_join``
      - 20,000
+     - 26,916
      - 8 x fakeram_256x128
      - hash, issue window, crossbars, bank slices, reorder buffer
    * - ``hje_top``
      - top level
      - 11,000 of its own
+     - 31,702 of its own
      - fakeram7_256x34, fakeram7_256x32
      - input steering, page writer, spill packer, result output, registers, ring node
 
-The lane parameter ``PARTS`` is 64 in this plan. A value of 32 is accepted, and it changes only the radix width and the number of used buffer addresses.
+The synthesis counts are before placement, scan insertion and repair, so they are estimates.
+The lane's count is that of commit d417504, with the 8-entry input FIFO, and the join unit's and the top's come from their last synthesis before commit 199dc85, with the 4-entry join input buffer.
+With the deeper buffers of commit 199dc85 (see Boundary credits) the lane synthesizes to 23,055 cells, of which 5,648 are flops.
+
+The lane parameter ``PARTS`` sets the fan-out, and the design uses 32.
+The plan's 64 gave 25,349 cells per lane at the first synthesis and 32 gave 18,455, and 32 comes nearest the 20,000-cell estimate (commit d417504).
+The requirement accepts any fan-out from 32 to 64.
+With 32 partitions the radix field is five bits wide.
+The partition fields stay six bits wide at every boundary and in the chain numbers, so partitions 32 to 63 exist in the numbering but never receive a row.
 Pass 3 does not exist, and a command that asks for it is refused.
+
+The join unit and the top came out well above the plan's estimates.
+Of the join unit's 26,916 cells, 7,353 are flops, most of them in the reorder buffer of seven half beats, the bank slices' read, write-back and response registers, the input buffer and the issue window of three half beats.
+Of the top's 31,702 cells (the five partitions counted as black boxes), 9,120 are flops, most of them in 512-bit beat registers: the rows pin register, the page writer's two entries per lane, the spill packer's beat and the write port's output and skid registers.
+Another 7,347 are AO32 cells, which form the steering and merge selects of these beats.
+Taking the beat data straight from the stream entries rather than through a staging register already removed about 3,000 cells (commit 289652d).
 
 
 Data path and pipelines
@@ -82,19 +100,22 @@ The top registers every accepted rows beat in its input register at the pins.
 In a partition pass the steering register sends rows 2j and 2j+1 to lane j, with their keep bits and the beat's ``rows_tlast``.
 Every lane gets every beat, so a lane can receive an entry with no rows, which still carries the last marker.
 In a build or probe the steering register sends rows 0 to 3 and then rows 4 to 7 to the join unit over one 256-bit bus, two cycles per beat.
-A half with no rows may be skipped, but the last marker is always delivered.
+Both halves are always sent, also when they hold no rows, and the second carries the beat's last marker.
+Because the second half occupies the bus in the cycle after a beat is taken, the rows port takes at most one beat every two cycles in a build or probe.
 
-The top accepts a beat only when every partition that the job uses has an input credit (see the section on boundary credits below), so the slowest lane paces the rows port.
+In a partition pass the top accepts a beat only when all four lanes have an input credit, and in a build or probe only when the join unit has credits for both halves (see the section on boundary credits below).
+The slowest lane therefore paces the rows port.
 
 Scatter lane
 ------------
 
-The lane takes up to two rows a cycle from its input FIFO, strictly in order, and hashes both keys in one register stage.
+The lane hashes the two rows of each entry as they enter its input FIFO, which packs the present rows into 32 row slots.
+The fill-count loop takes up to two rows a cycle from the FIFO, strictly in order.
 It then looks up and updates the fill counts of both rows' partitions in a single cycle.
 This fill-count loop is the tightest loop of the design, and the second row forwards from the first when both go to one partition.
 
 A fill count is ``{half, slot}``, where the slot runs from 0 to 7.
-Slot *k* of a page half lives in macro *k* at address ``{partition, half}`` (7 bits, of which 64 addresses are used with 32 partitions).
+Slot *k* of a page half lives in macro *k* at address ``{partition, half}`` (7 bits).
 A row is therefore one 64-bit write into one macro, and a full half is one 512-bit read across the eight read ports in a single cycle.
 The macro is a register file with one write port and one read port, so row writes and page reads never compete.
 
@@ -109,7 +130,9 @@ In this revision, when the first row of a cycle fills its half and the second ro
 Because the lane takes rows in order, these waits change only timing.
 The rows of chain ``{lane j, partition q}`` are the rows that went to lane j with radix q, in input order, eight to a beat.
 
-Each partition has a 32-bit row counter for the host's histogram, which the lane increments by one or two a cycle and clears at the start of a partition pass.
+Each of the 32 partitions has a 32-bit row counter for the host's histogram, which the lane increments by one or two a cycle and clears at the start of a partition pass.
+The low four bits of a counter are the partition's fill count, and the upper 28 bits step when the fill count wraps.
+A histogram read of a partition from 32 to 63 returns 0.
 
 After the last row of the job, the lane flushes.
 Every partition that received rows in the job sends exactly one beat marked last.
@@ -120,32 +143,38 @@ The lane then pulses ``flush_done``.
 Join unit
 ---------
 
-The join unit takes one half beat of four rows a cycle, hashes the keys, and holds the rows in an issue window of eight rows.
+The join unit takes one half beat of four rows a cycle into an input buffer of eight half beats.
+It hashes the keys of the buffer's oldest half beat as they move into an issue window of three half beats (12 rows).
 A row's bucket is the hash's bank field (bits 23:21) and row field (bits 31:24).
 Each cycle up to four rows of the window issue, to four different banks, and rows of one bank issue in input order.
+Issue lane k carries row k of the oldest half whose row k can go, and a half's place in the window refills in the cycle its last row issues.
 The request crossbar carries a key, a 32-bit payload and a tag to each bank, about 74 bits.
 
 Each bank has a slice beside its macro.
 The macro takes the bank address as its input register, and the slice compares the request's key and the current epoch with both entries of the bucket.
-For a build the slice inserts the new entry into entry 0 if it is not live, else into entry 1 if it is not live, and writes the bucket back.
+For a build the slice inserts the new entry into entry 0 if it is not live, else into entry 1 if it is not live, and writes the bucket back one cycle after the read data returns.
+The write-back holds the bank's port for that cycle, so a bank takes at most one build row every two cycles.
 A later build row that reads a bucket whose write is still in the slice takes the bucket from that write, so rows of one build to one bucket are inserted in input order and the set of spilled rows is fixed by the input.
-The response crossbar returns two match flags, two row IDs and the tag, about 62 bits, and a reorder buffer puts the results back in probe-row order.
+The response crossbar returns two match flags, two row IDs and the tag, about 62 bits, and a reorder buffer of seven half beats puts the results back in probe-row order.
+A cycle retires rows of the oldest half while their results fit one result beat and at most one of them spills.
 
 A build row that finds both entries live leaves the join unit as a spill row.
 The top's spill packer gathers spill rows into beats of eight and sends them to the page writer as chain 0.
 
-The table is scrubbed (all buckets written with epoch 0 entries) when the join unit leaves reset and when the epoch wraps from 15 to 1.
+The table is scrubbed (the epoch fields of all entries written with 0) when the join unit leaves reset and when the epoch wraps from 15 to 1.
 A scrub writes all eight banks in parallel for 256 cycles, and the join unit signals ``ready`` when it has finished.
 The top starts build and probe rows only while ``ready`` is high.
 
 Page writer
 -----------
 
-The page writer takes one beat a cycle from five streams, the four lanes and the spill packer, in round-robin order.
+The page writer holds two beats of each lane and the spill packer's beat, and takes one beat a cycle from these five streams in round-robin order.
 For each beat it reads the chain's tail from the single-port tail macro, computes the beat's slot in the page from its sequence number (modulo 63), and issues one single-beat write.
-When a chain needs a new page, the writer takes the next page number from the host's range and writes the link beat of the previous page.
-It writes the tail only when a chain starts, a page fills or a chain ends, and the head only at a chain's first beat.
-The write data of every beat is presented no later than its address, and up to 255 writes may be outstanding.
+The tail writes of the two beats ahead of a read may not have reached the macro yet, so the writer takes the page from those beats when their chain matches.
+When a chain needs a new page, the writer takes the next page number from the host's range and first writes the link beat of the previous page.
+It writes the tail only when a chain takes a page (its first page included) or ends, and the head only at a chain's first beat.
+A ring read of a tail waits while the writer writes the tail macro, and after waiting one cycle it goes ahead of the writer's own tail reads.
+The write port presents the W beat of a write before its address and lets up to 255 writes be outstanding.
 
 Ring node
 ---------
@@ -159,8 +188,10 @@ The ``clk`` side acts only on a new edge of the synchronized request, and its ed
 Throughput and latency
 ======================
 
-The figures of this section are derived from the plan's structure on uniform random keys.
+The figures of this section are derived from the design's structure on uniform random keys, and measured figures are given beside them with the commit they come from.
 The testbench measures the partition rate in its workload run and the probe latency in its latency run, and prints them as ``FIGURE partition_rows_per_kcycle`` (at least 7,000) and ``FIGURE probe_latency`` (at most 12).
+The workload run gave 7,032 to 7,067 rows per thousand cycles with seeds 1 to 3 at commit 199dc85.
+No latency run has been recorded yet.
 
 Lane throughput
 ---------------
@@ -170,8 +201,10 @@ A lane takes two rows a cycle unless they need the same macro.
 On uniform keys the slots of two different partitions are independent and uniform over 0 to 7, so they are equal in one cycle of eight.
 The lane then takes one row, which gives 2 x 7/8 + 1 x 1/8 = 1.875, or 1.87 rows per cycle, 7% above the need.
 The other waits cost little.
-Two rows of one cycle fall into one partition with probability 1/64 (with 64 partitions), and only one case in eight of those loses a cycle, so the base revision loses about 1 cycle in 512.
+Two rows of one cycle fall into one partition with probability 1/32, and only one case in eight of those loses a cycle, so the base revision loses about 1 cycle in 256.
 A half waits for its other half only if a partition receives eight more rows before its previous half is read, and the read takes one cycle.
+A unit testbench of the lane, run when the lane was written and not kept in the repository, took 1.85 rows a cycle on uniform keys (commit 574906c).
+The four lanes are fed in lock step, one entry each per rows beat, so the rows port runs at the pace of the slowest lane, and the input FIFOs must absorb the lanes' differing waits (see Boundary credits).
 
 Join issue rate
 ---------------
@@ -179,8 +212,12 @@ Join issue rate
 Four probe rows of one half go to four different banks with probability 8 x 7 x 6 x 5 / 8\ :sup:`4` = 0.41, so issuing half by half would give only about 2.4 rows per cycle.
 The eight-row window instead picks four different banks from eight rows.
 Eight uniform rows cover fewer than four banks with probability 0.020 (the number of ways to spread eight rows over at most three of eight banks, 331,696, over 8\ :sup:`8`), so a full window issues four rows in 98% of cycles.
-With the window refilled one half at a time, the plan's estimate is about 3.9 rows per cycle, against the 4 rows per cycle that the 256-bit input bus delivers.
-A build or probe therefore takes a rows beat about every 2.05 cycles.
+With the window refilled one half at a time, the plan's estimate was about 3.9 rows per cycle, against the 4 rows per cycle that the 256-bit input bus delivers.
+
+The window as built holds three half beats (12 rows), and a row issues only when no older row of the window waits for its bank.
+On uniform keys the join unit's current probe rate is 3.45 rows per cycle with its credits always available (commit 38eef51), and the top-level testbench measures 3,207 rows per thousand cycles through the rows port (commit 199dc85).
+Both are below the plan's 3.9, and work on the issue window to raise the rate is in progress, so these are the current figures and not the final ones.
+Builds are slower, because each build row holds its bank for a second cycle to write the bucket back.
 
 Spill rows leave the join unit one at a time, so a build in which most rows spill is paced at one row per cycle.
 
@@ -217,15 +254,15 @@ It is counted without contention, which means that the four rows of each half go
    * - 1
      - steering register
    * - 2
-     - join input register
+     - join input buffer, whose entries are the boundary register
    * - 3
-     - hash register
+     - issue window (the hash is computed on the way in)
    * - 4
      - bank address (the macro's own input register)
    * - 5
      - bank slice response register
    * - 6
-     - reorder register
+     - reorder buffer
    * - 7
      - join result register
    * - 8
@@ -245,16 +282,26 @@ Flow control is by credits.
 The sender starts with C credits after reset and spends one per transfer, and the receiver pulses its credit output for one cycle for each entry it frees.
 The receiver's buffer, including its boundary register when that holds an entry, has C entries.
 
-A credit spent at edge t comes back for use at edge t + 4:
+The number of credits needed follows from the round trip of a credit, the number of cycles from the edge at which the sender sets its valid register to the first edge at which it can set it again with the same credit.
+C credits sustain C divided by the round trip transfers per cycle.
+Every round trip contains the sender's valid register, the receiver's boundary register, the receiver's credit register and the sender's credit input register, and each boundary adds the receiver's own stages to these four.
+The round trips below are read from the RTL, with every entry freed as early as it can be, and the two input round trips were checked in a short simulation of the steering with one lane and with the join unit.
 
-#. edge t, the sender's valid register is set,
-#. edge t + 1, the receiver's boundary register holds the transfer,
-#. edge t + 2, the receiver frees the entry at the earliest and sets its credit register,
-#. edge t + 3, the sender's credit input register captures the pulse,
-#. edge t + 4, the sender may use the credit again.
+For the lane input the round trip is nine cycles:
 
-So C credits sustain C / 4 transfers per cycle, and four credits sustain one transfer per cycle.
-The sender must be able to use a credit in the cycle after its credit register captures it, otherwise the round trip grows to five cycles.
+#. edge t, the top's valid register is set (the beat is accepted at the same edge),
+#. edge t + 1, the lane's boundary register holds the entry,
+#. edge t + 2, the present rows are in the FIFO's row slots,
+#. edge t + 3, the rows are in the fill-count loop's row registers,
+#. edge t + 4, both rows are written and their slots are free,
+#. edge t + 5, the free-slot count includes them,
+#. edge t + 6, the lane's credit register is set,
+#. edge t + 7, the top's credit input register captures the pulse,
+#. edge t + 8, ``rows_tready`` is set from the returned credit,
+#. edge t + 9, the next beat is accepted and the valid register is set again.
+
+When the entry's two rows are written in different cycles the round trip is ten cycles.
+An entry with fewer than two rows returns its unused slots at edge t + 2, so its credit comes back three cycles earlier.
 
 .. list-table::
    :header-rows: 1
@@ -262,37 +309,57 @@ The sender must be able to use a credit in the cycle after its credit register c
    * - Boundary
      - Entry
      - C
+     - Receiver's buffer
+     - Round trip (cycles)
      - Needed (transfers per cycle)
-     - Sustained (C / 4, at most 1)
+     - Sustained (C / round trip, at most 1)
    * - top to lane (``LANE_IN_CREDITS``)
-     - two rows
-     - 8
+     - up to two rows
+     - 16
+     - 32 row slots, two kept for every credit outstanding
+     - 9
      - 1 (one entry per rows beat)
      - 1
    * - lane to top (``LANE_OUT_CREDITS``)
      - one 512-bit beat
      - 2
+     - the page writer's two entries for the lane
+     - 6
      - 0.234 (1.875 / 8)
-     - 0.5
+     - 0.33
    * - top to join (``JOIN_IN_CREDITS``)
-     - four rows
-     - 4
+     - one half beat of four rows
+     - 8
+     - the join unit's input buffer of eight half beats, which is its boundary register
+     - 6
      - 1
      - 1
    * - join to top, results (``JOIN_RES_CREDITS``)
      - one result beat
      - 4
-     - 1
-     - 1
+     - the results pin register and a buffer of three beats
+     - 5
+     - up to 1
+     - 0.8
    * - join to top, spills (``JOIN_SPILL_CREDITS``)
      - one row
+     - 4
+     - the spill packer's beat of eight rows
      - 4
      - 1
      - 1
 
-The lane's input needs four credits for the round trip.
-The other four entries (eight rows) absorb the lanes' differing waits, because the top accepts a rows beat only when all four lanes have a credit and a lane that has just lost a cycle to a macro conflict must not stop the other three.
-The lane's output needs only 0.234 beats per cycle against 0.5 sustained, so two entries suffice, and the flush at the end of a job, at most 64 beats per lane, runs at the sustained rate.
+The lane's input needs nine credits for the round trip, and the other seven entries (14 rows) absorb the lanes' differing waits.
+Because the four lanes are fed in lock step by one beat, a lane that has just lost a cycle to a macro conflict must not stop the other three, and that takes real buffering beyond the round trip.
+The first RTL had 8 lane credits and 4 join credits (the plan's figures).
+Eight lane credits cover less than the round trip, so the lanes could never take a beat every cycle, and the workload run gave 6,243 rows per thousand cycles.
+With 16 the workload run meets the target (see Throughput and latency), and 32 credits gave 7,130 to 7,142 for three times the FIFO, so 16 were chosen (commit 199dc85).
+The join unit spends two credits per beat, and with 4 credits the probe rate through the rows port was 2,289 rows per thousand cycles. With 8 it rises to the rate given under Join issue rate.
+
+The lane's output needs only 0.234 beats per cycle against 0.33 sustained, so two entries suffice, and the flush at the end of a job, at most 32 beats per lane, runs at the sustained rate.
+A beat that needs a new page costs the page writer one more cycle for the link beat, which lengthens that round trip by one.
+The results port sustains 0.8 beats per cycle with four credits, so a probe whose rows give more than about 3.2 results per cycle is paced by the results port.
+The spill packer returns a spill credit only while the rows of its beat not yet filled cover every credit outstanding, so a full beat that waits for the page writer holds the join unit's spills back.
 
 
 Clocks and modes
@@ -331,7 +398,8 @@ Each clock domain has its own reset.
 ``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ``ring_clk`` domain.
 Both are asynchronous, active-low inputs of ``hje_top``, and each goes through a reset synchronizer in its own domain that asserts at once and deasserts synchronously.
 All other flops use a synchronous reset, because the kit's scan flops have no reset pin.
-The partitions get a registered copy of the synchronized ``clk`` reset from the top, so their reset input is an ordinary synchronous input that reaches them one cycle after the top's own logic.
+The partitions get a registered copy of the synchronized ``clk`` reset from the top, so their reset input is an ordinary synchronous input that reaches the join unit one cycle after the top's own logic.
+The lane registers it once more, so that its reset tree inside the lane gets a full cycle, and its logic resets two cycles after the top's.
 No transfer crosses a boundary in that cycle, because a job needs a command from the ring, which takes several cycles to arrive.
 
 No port accepts a transfer while the logic behind it is in reset.
@@ -340,8 +408,8 @@ Reset of the ``clk`` domain alone
    The synchronized reset is stretched to at least 16 ``clk`` cycles.
    16 x 0.909 ns = 14.5 ns is 2.9 ``ring_clk`` periods, so the ring side always sees the reset, however short the pulse on ``rst_n``.
    The whole domain resets at once except the write port.
-   ``rows_tready`` and ``res_tvalid`` are 0 from the first cycle of reset.
-   The write port first drains. It completes every write of which the address or the data has been accepted, keeps ``wr_bready`` at 1 until every outstanding write has its response, and only then takes the reset.
+   ``rows_tready`` and ``res_tvalid`` clear on the reset synchronizer's output, so both are 0 from the first cycle of reset.
+   The write port first drains. It presents no new W beat, finishes the writes whose W beat it has already presented, keeps ``wr_bready`` at 1 until every accepted address has its response, and only then takes the reset.
    Without the drain, stale responses would upset the outstanding count after reset, and a data beat would pair with an address accepted before the reset.
    The drain has a time bound, so that a power-up with a random port state, whose responses never come, still leaves reset.
    The registers and the histogram counters return to 0, and the join unit scrubs its table before it accepts rows again.
@@ -372,7 +440,7 @@ Memories
      - 32
      - 8.36 x 33.6
      - 8 per lane
-     - page halves, address ``{partition, half}``, slot k in macro k
+     - page halves, address ``{partition, half}``, slot k in macro k, 64 of the 128 words used
    * - fakeram_256x128
      - 8
      - 16.72 x 84.0
@@ -382,12 +450,12 @@ Memories
      - 1
      - 8.93 x 42.0
      - top
-     - tails, one word per chain
+     - tails, one word per chain, 128 of the 256 words used
    * - fakeram7_256x32
      - 1
      - 8.36 x 42.0
      - top
-     - heads, one word per chain
+     - heads, one word per chain, 128 of the 256 words used
 
 Every macro is reached through a wrapper (``hje_sram_rf128x64``, ``hje_sram_256x128``, ``hje_sram_256x34``, ``hje_sram_256x32``).
 The kit ships no usable model of fakeregfile_128x64, so the project writes its behavioural model from the macro's Liberty and LEF pins.
@@ -469,23 +537,26 @@ A script of the project reports the loop's worst slack in every lane run and in 
 Floorplan
 =========
 
-The die is a rectangle of aspect ratio 1.5:1.
+The die is 369.36 x 246.24 um, a rectangle of aspect ratio 1.5:1.
 The partitions stand in one row under a top strip along the north edge.
 Lanes 0 to 3 sit from west to east under the NoC router interface, so that lane j's input rows drop straight down from byte lanes 16j to 16j + 15.
 The join unit sits at the east end under the results.
 The strip holds the input registers, the steering, the page writer's per-byte-lane merge and output registers, the spill packer and the results output registers.
-The tail and head macros sit in the strip near the merge, and the ring node with its synchronizers sits in the north-west corner.
+The tail and head macros stand in the strip over lane 0, and the ring node with its synchronizers sits in the north-west corner.
 
 Partitions route on M1 to M5, and their pins sit on their north edge on M3 and M5.
-The top routes signals on M6 and M7 above the partitions, and M8 and M9 carry its power grid.
+The top routes signals on M2 to M7 in the strip and the channels and on M6 and M7 over the partitions, its pins sit on M7 on the north edge and on M6 on the west edge, and M8 and M9 carry its power grid.
 Channels between partitions are at most 12 um wide and hold the top's repeaters.
+
+The floorplans are scripts that find the macros, partitions and pins by query and place them from the figures below.
+Each placed design is checked against its global-route congestion map, and the changes that this check forced on the plan are listed in *Autonoe-HJE design review*.
 
 Partition sizes
 ---------------
 
 Utilization is standard-cell area, taps included and fill excluded, over the core area less the macros, measured on the floorplan with scan flops in.
-The cell areas below are the plan's estimates.
-The first synthesis replaces them, and the core areas and the outline are then derived again with the same arithmetic.
+The plan's cell areas were estimates, and the first synthesis replaced them.
+The core areas below follow from the first synthesis (32 partitions, 8-entry lane input FIFO) at the starting utilizations, where the plan had estimated 9,300 um\ :sup:`2` for a lane and 16,870 um\ :sup:`2` for the join unit.
 
 .. list-table::
    :header-rows: 1
@@ -493,40 +564,53 @@ The first synthesis replaces them, and the core areas and the outline are then d
    * - Figure
      - Lane
      - Join unit
-   * - standard cells (estimate)
-     - 3,250 um\ :sup:`2`
-     - 2,700 um\ :sup:`2`
    * - macros
      - 8 x 8.36 x 33.6 = 2,250 um\ :sup:`2`
      - 8 x 16.72 x 84.0 = 11,240 um\ :sup:`2`
    * - starting utilization
      - 46%
      - 48%
-   * - core (cells / utilization + macros)
-     - 3,250 / 0.46 + 2,250 = 9,300 um\ :sup:`2`
-     - 2,700 / 0.48 + 11,240 = 16,870 um\ :sup:`2`
+   * - core from the first synthesis (estimate)
+     - about 9,130 um\ :sup:`2`
+     - about 21,620 um\ :sup:`2`
+   * - outline
+     - 47.736 x 198.72 um
+     - 111.618 x 198.72 um
 
-The join unit carries its eight banks as four mirrored pairs in two rows of two.
-Each pair's pins face a channel that holds the pair's two bank slices, and the crossbars sit in a band along the north edge, which the lower pairs reach through their channels and over the upper macros on M5.
-Two rows of 84 um macros and the crossbar band make it about 87 um wide and 195 um tall (estimate).
-A lane of the same height is 9,300 / 195 = 47.7 um wide.
-Eight register files side by side would need 8 x 8.36 = 66.9 um, so a lane carries them in two rows of four along its south part, 2 x 33.6 = 67.2 um of its height.
-In each row the macros form two mirrored pairs, back to back, and each pair's pins face a vertical channel of (47.7 - 4 x 8.36) / 2 = 7.1 um that holds the write multiplexers and the page read register bits of both macros.
+The partitions share one height, because they stand in one row.
+Four lanes, the join unit and six channels of at most 12 um must fill the 1.5:1 die with its strip, and a height of 198.72 um (92 macro rows of 2.16 um) does that (see Outline).
+The first height, 213.84 um, left 18 um channels, more than the 12 um allowed (commit 9e0bf36).
+
+The join unit carries its eight banks in two rows of four.
+In each row the banks stand as two mirrored pairs, each pair's pins facing a channel of about 21.8 um that holds the two banks' slices, and the inner banks of the two pairs stand back to back.
+Between the two bank rows lies a logic band 19.44 um tall.
+Only M5, which runs north and south, crosses a macro, so logic that joins the west and east channels needs a place to sit between the rows, and the crossbars sit mostly in that band and in the channels rather than in a band along the north edge.
+The north edge keeps a free pin position 1 um wide above the west channel, at 27.66 to 28.66 um from the west corner, for the null-key enable of the second planned change.
+
+A lane carries its eight register files in its south part, in two rows of four, 2 x 33.6 um of its height.
+In each row the macros form two mirrored pairs with their pins facing two vertical channels of about 6.6 um, which hold the write multiplexers and the page read register bits of the macros beside them.
 Macros stand at a partition's edges with their pins facing the logic that uses them.
+
+The lane outline above is that of the 18,455-cell netlist.
+The lane with the 16-entry input FIFO of commit 199dc85 has 23,055 cells, and at 46% utilization and this height its floorplan comes out 56.916 um wide.
+Four such lanes and the join unit leave about 4.3 um for each of the six channels in the 369.36 um die, so the partition height, the lane width and the channels are being derived again for the deeper FIFO, and the figures of this section will change with them.
 
 Outline
 -------
 
-The top macros are 42 um tall, so the strip is 45 um.
-The die is 45 + 195 = 240 um plus about 3 um of edge clearance, 243 um tall, and 1.5 x 243 = 365 um wide (estimates).
-The row of partitions needs 4 x 47.7 + 87 = 278 um, plus at most 6 x 12 = 72 um of channels (one at each end and four between partitions), 350 um in all.
-That leaves about 15 um of the width for the first synthesis to use.
+The top macros are 42 um tall, so the strip is 45.36 um, and a margin of 2.16 um lies below the partitions.
+The die is 2.16 + 198.72 + 45.36 = 246.24 um tall and 1.5 x 246.24 = 369.36 um wide.
+The row of partitions takes 4 x 47.736 + 111.618 = 302.56 um, which leaves (369.36 - 302.56) / 6 = 11.13 um for each of the six channels (one at each end and four between partitions).
+
+The head and tail macros stand side by side at the top of the strip over lane 0, with their pins facing each other across a channel of about 11 um that holds their logic.
+Over the middle of the router interface, where most wires cross and the write address pins are, these 42 um tall blocks closed the strip's lower layers.
 
 Wires across the die
 --------------------
 
 Each lane's 512-bit output and the spill packer's beats must reach every byte lane of the write channel, and the join unit's input comes from the whole router interface.
 The wires that cross the middle of the router interface (between byte lanes 31 and 32) are counted below.
+The fan-out of 32 leaves them unchanged, because the partition field stays six bits wide.
 
 .. list-table::
    :header-rows: 1
@@ -547,9 +631,9 @@ The wires that cross the middle of the router interface (between byte lanes 31 a
      - about 1,560
 
 They run east and west on M6 over the lanes.
-A 195 um lane height holds 195 / 0.064 = 3,047 M6 tracks, so these wires take about half of them, and they are buffered in the channels.
+A 198.72 um partition height holds 198.72 / 0.064 = 3,105 M6 tracks, so these wires take about half of them, and they are buffered in the channels.
 
-The north edge carries 1,516 pins over 365 um, one pin per 0.24 um, which is one in five tracks of M5 (48 nm pitch).
+The north edge carries 1,516 pins over 369.36 um, one pin per 0.24 um, which is one in five tracks of M5 (48 nm pitch).
 Pin density is therefore not the limit. The fan-out from the pins to five partitions, and the five-way merge beside it, are what fill the strip and the M6 tracks.
 
 
@@ -570,6 +654,7 @@ Scan and cell mix
 =================
 
 Scan chains are stitched by location after the first global placement, one clock domain per chain.
+The flops are ordered in columns 5.4 um wide from west to east, up one column and down the next, so hops within a column run north and south, where M5 crosses the macros, and no hop east or west spans a macro.
 No chain ends on the first stage of a synchronizer.
 Each partition has its own chains and scan ports in its RTL, four per partition, and the top chains them out to 25 top-level chains.
 
@@ -609,7 +694,7 @@ Null-key drop in the join unit
    An all-ones key is dropped at build (neither inserted nor spilled) and never matches at probe, while a new register bit in the top enables it.
    The bit reaches the join unit on one new input, the one boundary signal without a register on the join side.
    The change is about 110 gates and one flop.
-   The join unit keeps a free pin position near its build and probe compare logic for that input.
+   The join unit keeps a free pin position on its north edge for that input (see Floorplan).
    The new flop goes into a register block of the top whose clock leaf and scan chain (one of chains 20 to 23) can take one more flop.
    The all-ones key hashes to 0xFFFFFFFF, which is bank 7, word 255, so without the change the null keys of a build all fall into one bucket and all but two of them spill.
 
@@ -621,8 +706,9 @@ Each cluster holds at least as many cells as its change's estimated gate count, 
 Estimates and their replacement
 ===============================
 
-The figures above are the plan's, made before the first synthesis.
-The cell counts, cell areas, core areas, partition widths and outline are estimates, and the first synthesis replaces them.
-The wire count across the die, the boundary wire delay, the chain lengths and the common insertion delay are estimates until the first placement and clock tree give them.
-The join issue rate is an estimate until the probe rate run measures it, and every timing figure through a macro stays an estimate because the macro views are typical only.
-Each section will then give the measured figure beside the planned one, and the run records will hold the reports they come from.
+The plan's cell counts, cell areas and core areas have been replaced by those of the first synthesis, and the partition height, widths and outline by the floorplans built from them.
+Synthesis counts stay estimates until the placed and routed netlists give them, and the lane's outline is being derived again for its 16-entry input FIFO.
+The wire count across the die, the boundary wire delay, the chain lengths and the common insertion delay are estimates until the first routed design and clock tree give them.
+The partition rate and the join unit's probe rate are measured by the testbench at the commits named where they are given, and the probe latency has not been measured yet.
+Every timing figure through a macro stays an estimate because the macro views are typical only.
+The run records hold the reports that the measured figures come from.
