@@ -219,7 +219,7 @@ Hash
 The hash of a key is CRC-32C (Castagnoli, reflected polynomial 0x82F63B78, initial value 0xFFFFFFFF, final XOR 0xFFFFFFFF) of the four key bytes, key bits 7:0 first.
 It is the standard CRC-32C, whose check value over the ASCII string ``123456789`` is 0xE3069283.
 
-Partition pass *p* (0, 1 or 2) with R = log2(``PARTS``) radix bits sends a row to partition ``hash[R*p+R-1 : R*p]``.
+Partition pass *p* (0, 1 or 2) sends a row to partition ``hash[5p+4:5p]``, one of 32.
 A build or probe row goes to bank ``hash[23:21]`` and table word ``hash[31:24]`` (its bucket).
 
 .. list-table::
@@ -227,27 +227,22 @@ A build or probe row goes to bank ``hash[23:21]`` and table word ``hash[31:24]``
 
    * - Key
      - Hash
-     - Partition, passes 0, 1, 2 (64 partitions)
-     - Partition, passes 0, 1, 2 (32 partitions)
+     - Partition, passes 0, 1, 2
      - Bank, word
    * - 0x00000000
      - 0x48674BC7
-     - 7, 47, 52
      - 7, 30, 18
      - 3, 72
    * - 0x00000001
      - 0x9522E17F
-     - 63, 5, 46
      - 31, 11, 24
      - 1, 149
    * - 0x12345678
      - 0xB2131DF3
-     - 51, 55, 49
      - 19, 15, 7
      - 0, 178
    * - 0xFFFFFFFF
      - 0xFFFFFFFF
-     - 63, 63, 63
      - 31, 31, 31
      - 7, 255
 
@@ -311,6 +306,7 @@ Partition pass output
 =====================
 
 A partition pass writes the rows of lane j (rows 2j and 2j + 1 of every beat) that go to partition q into chain ``{j[1:0], q[5:0]}`` (chain number 64j + q).
+Since q is below 32, a pass uses chains 0 to 31, 64 to 95, 128 to 159 and 192 to 223, and the other chain numbers keep their heads and tails.
 The rows of a chain are in input order.
 Each lane's histogram counter ``{j, q}`` counts the rows of that chain, so the host can compute every chain's length and the total size of every partition (the sum over the four lanes).
 The counters are cleared at the start of every partition pass, and builds and probes leave them unchanged.
@@ -426,6 +422,8 @@ The writer takes pages PAGE_NEXT to PAGE_LIMIT - 1.
 When PAGE_NEXT equals PAGE_LIMIT and a page is needed, the writer stops taking beats, sets STATUS.range_wait and STATUS.range_exhausted, and waits.
 It resumes when the host raises PAGE_LIMIT, and no beat is lost or reordered.
 range_wait is 0 again once the writer has its page, and range_exhausted stays 1 until the host clears it.
+range_wait also reads 0 in a cycle in which the write port has no room for a write, because the writer does not ask for the page then.
+The writer sees a new PAGE_LIMIT one cycle after the register changes.
 The writer only compares the two registers for equality, so the host must never set PAGE_LIMIT below PAGE_NEXT.
 
 .. list-table::
@@ -468,7 +466,7 @@ It is written at the chain's first beat.
 A chain that receives no rows in a job keeps its old head, so the host tells current chains by their tag.
 
 The tail of a chain is the number of its last page and the number of row beats in that page (1 to 63).
-It is written when a chain starts, when it fills a page and when it ends.
+It is written when the chain takes a page, its first page included, and when the chain ends.
 Only its value after the job has ended is exact.
 A TAIL read returns the page number, and it also copies the number of row beats into TAIL_SLOT, which the host reads next.
 
@@ -513,13 +511,28 @@ Answers (kind 2 or 3)
    A node puts its answer (kind 2 for a read, 3 for a write, hops = 0, the request's addr) into the first slot that arrives empty at its input after the answer is ready.
    An answer that passes through a node is forwarded with hops incremented by 1, saturating at 7, so an answer reaches the host with hops equal to the number of nodes between its source and the host.
    A read answer carries the register's value, and a write acknowledge carries the written data.
-   An answer with error = 1 carries data 0.
 
 A node serves one request at a time, from the cycle it takes it until its answer has left.
-A request for the node that arrives while the node serves an earlier one, or while the ``clk`` domain is in reset (including the write port's drain), is answered at once in its own slot, with the answer's kind, hops = 0, error = 1, the same addr and data 0.
+A request for the node that arrives while the node serves an earlier one, or while the ``clk`` domain is in reset (including the write port's drain), is answered at once in its own slot, with the answer's kind, hops = 0, error = 1 and the same addr.
 
 An answer has error = 1 when the address is not mapped, when a write is refused (a refused command, a write of PAGE_NEXT or WRITE_ID during a job, a write to a read-only register), or in the cases of the previous paragraph.
 A refused write changes no register other than STATUS.cmd_refused for a refused command.
+
+.. list-table:: Data of an answer with error = 1
+   :header-rows: 1
+
+   * - Case
+     - Data
+   * - refused write of an address from 0x300 to 0x306 (CMD, PAGE_NEXT, WRITE_ID, SPILL_COUNT, TAIL_SLOT)
+     - the written data
+   * - write of HIST, HEAD or TAIL
+     - 0
+   * - read or write of an address that is not mapped
+     - 0
+   * - request for a busy node, or while the ``clk`` domain is in reset or draining
+     - 0
+   * - request whose access the ``clk`` reset cut off
+     - 0
 
 
 Registers
@@ -540,7 +553,7 @@ Every register resets to 0 with the ``clk`` domain, except the heads and tails, 
    * - 0x000 to 0x0FF
      - HIST
      - R
-     - lane = addr bits 7:6, partition = addr bits 5:0, that lane's 32-bit row counter of that partition (partitions at or above ``PARTS`` read 0)
+     - lane = addr bits 7:6, partition = addr bits 5:0, that lane's 32-bit row counter of that partition (partitions 32 to 63 read 0)
    * - 0x100 to 0x1FF
      - HEAD
      - R
@@ -660,8 +673,8 @@ Where it says the order is free, a checker must accept every outcome listed.
      - They are inserted in input order, the first into entry 0, the second into entry 1, and any further row spills.
    * - a build after a build, rows to one bucket
      - The second build starts with an empty table, so its first row for the bucket goes into entry 0, and probes find only the second build's rows.
-   * - two chains need a new page in one cycle
-     - Both get pages in increasing order, and which chain gets the lower page number is free.
+   * - two chains need a new page at the same time
+     - The writer handles one beat a cycle, so the chains take their pages one after the other in the order of their beats, in increasing order. Which chain gets the lower page number is free.
    * - page range exhausted (PAGE_NEXT = PAGE_LIMIT when a page is needed)
      - The writer waits with range_wait = 1 and range_exhausted = 1, and rows_tready falls once the buffers are full. The job resumes without loss when PAGE_LIMIT is raised, and it cannot end before.
    * - PAGE_LIMIT written while the writer takes a page
@@ -671,19 +684,19 @@ Where it says the order is free, a checker must accept every outcome listed.
    * - CMD written during a job
      - Refused, STATUS.cmd_refused = 1, error answer, and the running job is not disturbed.
    * - STATUS bit cleared by the host in the cycle the engine sets it
-     - The bit ends as 0 or 1 (order free).
+     - The bit ends as 0 or 1 (order free). When done is lost this way, busy = 0 still shows that the job has ended.
    * - ring read of HEAD or TAIL while the page writer uses the macro
-     - The writer goes first, and the read waits for a free cycle. It returns the value before or after a write of the same cycle (order free).
+     - The writer's writes go first, and the read waits for a cycle without one. A tail read that has waited a cycle goes before the writer's own tail reads. It returns the value before or after the writer's update of that chain (order free).
    * - ring read of HIST during a partition pass
      - It returns the counter's value at some cycle during the access (order free).
    * - ring read of TAIL during a job
      - It returns a stored value, which is exact only after the job has ended.
    * - ring request for a node that serves an earlier request
-     - Answered at once in its own slot with error = 1 and data 0, and not served.
+     - Answered at once in its own slot with error = 1, and not served.
    * - ring request while the ``clk`` domain is in reset or draining
-     - Answered at once in its own slot with error = 1 and data 0, and not served.
+     - Answered at once in its own slot with error = 1, and not served.
    * - ring request taken just before a ``clk`` reset starts
-     - Answered either normally, if the access completed before the reset, or with error = 1 and data 0 (order free). It is never carried out twice, and a reset never starts an access of its own.
+     - Answered either normally, if the access completed before the reset, or with error = 1 (order free). It is never carried out twice, and a reset never starts an access of its own.
    * - node's own answer and a passing packet
      - The answer only takes an empty slot, so it never displaces a packet.
    * - write responses out of order or with another ID
@@ -698,8 +711,11 @@ No port accepts a transfer while the logic behind it is in reset.
 Reset of the ``clk`` domain (``rst_n`` low)
    ``rows_tready`` and ``res_tvalid`` are 0 from the first cycle of the reset.
    The write port drains first.
-   It completes every write of which the address or the data has been accepted, presenting whichever half is still owed, and keeps ``wr_bready`` at 1 until every outstanding write has its response.
-   It starts no new write, and after the drain ``wr_awvalid``, ``wr_wvalid`` and ``wr_bready`` are 0 until the reset ends.
+   It presents no new W beat.
+   A W beat that it presented before the reset stays presented until it is taken, and the address of every W beat presented before the reset is presented too if it has not been already.
+   ``wr_bready`` stays 1 until every accepted address has its response.
+   Writes whose W beat had not been presented when the reset began are dropped, and their data never reaches memory.
+   After the drain ``wr_awvalid``, ``wr_wvalid`` and ``wr_bready`` are 0 until the reset ends.
    The drain ends at the latest 2,047 cycles after the 16-cycle minimum, even if responses are still missing, so that a power-up with a random port state, whose responses never come, still leaves reset.
    A response that arrives after that bound is not expected by the engine, so the write channel must answer well within it.
    The domain stays in reset for at least 16 ``clk`` cycles, however short the pulse on ``rst_n``.
@@ -709,7 +725,8 @@ Reset of the ``clk`` domain (``rst_n`` low)
    A command written in the first request served after the reset starts a job normally, and its build or probe rows are taken once join_ready is 1.
 
 Reset of the ``ring_clk`` domain (``ring_rst_n`` low)
-   ``ring_out_valid`` is 0, every packet in the node is dropped, and ``ring_in_valid`` is ignored, until the node has left reset.
+   ``ring_out_valid`` is 0, and every packet in the node or arriving at it is dropped, until the node has left reset.
+   The node's reset ends at the second or third rising edge of ``ring_clk`` after ``ring_rst_n`` rises, as its synchronizer resolves, and a packet sampled at that edge is handled normally.
    The ``clk`` domain and any job in it continue.
    A register access that the ``clk`` side has already started completes, but its answer is dropped.
    A request for the node in the first cycles after the reset ends is served normally, unless that earlier access has not yet completed, in which case it gets the busy answer (error = 1).
