@@ -7,6 +7,7 @@ They worked concrete cases through it step by step, recomputed its budgets, and 
 The plan was then fixed, and *Autonoe-HJE specification* and *Autonoe-HJE interface* are written from the fixed plan.
 The table lists every finding, the change it caused, and the testbench run or layout report that covers it.
 Testbench runs are named by their plusargs.
+Rows R14 to R19 are later changes to the architecture, described after the plan's findings.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +29,7 @@ Testbench runs are named by their plusargs.
      - Every beat carries an 8-bit mask of valid rows, which sets ``wr_wstrb``, and SPILL_COUNT counts the spilled rows.
      - test=spill (13 and 16 spilled rows, memory bytes, strobes and counter)
    * - R3
-     - A chain whose last page half is exactly full, such as 24 spilled rows or about 32 of the 256 chains of a pass, never received a beat marked last, so its tail was never written.
+     - A chain whose last page half is exactly full, such as 24 spilled rows or about one chain in eight of a pass, never received a beat marked last, so its tail was never written.
      - high
      - At the end of a job every chain that received rows gets exactly one last beat, which has no valid rows when its final half has already left, and the writer then only records the tail.
      - test=spill (24 spilled rows), test=workload (every tail checked)
@@ -36,17 +37,17 @@ Testbench runs are named by their plusargs.
      - With ``wr_wready`` low, 32 writes outstanding and one address accepted ahead of its data, a pulse on ``rst_n`` left stale responses that upset the outstanding count after reset, and the next data beat paired with the stale address.
      - high
      - Write data is presented no later than its address. The write port drains, sending the data it owes and taking every response, before it takes the reset, and the engine answers ring requests with an error until then.
-     - test=clk_reset (reset in mid-traffic with ``wr_wready`` low, command in the first cycle after reset)
+     - test=reset_write (reset in mid-traffic with ``wr_wready`` low, command in the first cycle after reset)
    * - R5
      - The table banks are not cleared by reset, so after power-up about 256 random entries were live, and a build rerun after a reset at the same epoch stored its rows twice.
      - high
      - The join unit rewrites all buckets when it leaves reset and when the epoch wraps from 15 to 1.
-     - test=clk_reset (reset in mid-build, rerun, probe without duplicates), test=epoch, gate-level runs from random start states
+     - test=epoch (reset in mid-build, rerun at the same epoch, probe without duplicates, epoch wrap), gate-level runs from random start states
    * - R6
      - A ``clk`` reset of 4 cycles that falls after the ``clk`` side has carried out a ring write, but before the acknowledge has crossed, made the write happen again after reset, and a reset shorter than a ``ring_clk`` period could go unseen by the ring side.
      - medium
      - The crossing is an edge-based toggle handshake whose ``clk``-side edge register resets to the value it sees. The ``clk`` reset is stretched to at least 16 cycles, and requests during it get an error answer.
-     - test=clk_reset (reset pulses of 1 and 4 cycles during a ring command write), test=ring_reset (ring access in the first cycle after each reset)
+     - test=reset_ring_command (reset pulses of 1 and 4 cycles at every offset across a ring command write), test=ring (ring accesses right after a ring reset)
    * - R7
      - The page-half change adds about two gate levels, about 100 ps at SS, to the one-cycle fill-count loop after the clock tree is frozen, and the plan kept no slack for it.
      - medium
@@ -70,7 +71,7 @@ Testbench runs are named by their plusargs.
    * - R11
      - Each bank pair of the join unit sent 532 signals through a 10 um channel of 488 vertical tracks, and about 1,080 join pins sat over macros, reachable only on M5.
      - high
-     - Compare and insert moved into a slice beside each bank, so the crossbars carry about 74 bits out and 62 bits back. Spill rows leave one at a time and are packed in the top, and the crossbars sit in a band along the north edge.
+     - Compare and insert moved into a slice beside each bank, so the crossbars carry about 74 bits out and 62 bits back. Spill rows leave one at a time and are packed in the top, and the crossbars sit in a band along the north edge (moved by R16).
      - global-route congestion map of hje_join in runs/
    * - R12
      - A ring answer did not say which node sent it, a request for a busy node could not be forwarded, and there was no way to mark an error answer.
@@ -82,11 +83,45 @@ Testbench runs are named by their plusargs.
      - low
      - The wire budget of the floorplan and the estimate of the top's repeaters include the bus.
      - global-route congestion map of hje_top in runs/
+   * - R14
+     - At the first synthesis a lane with the plan's 64 partitions took 25,349 cells against the estimate of 20,000, and the lane's core, the partition height and the die grow with it.
+     - high
+     - The fan-out is 32, which the requirement accepts, and the lane takes 18,455 cells (commit d417504). The radix field of pass p is hash bits 5p+4 to 5p. Chain numbers and partition fields keep six bits, so partitions 32 to 63 are unused and their histogram counters read 0.
+     - synthesis cell counts of the lane at both fan-outs, test=workload, test=multipass
+   * - R15
+     - A lane input credit takes nine cycles to come back and a join input credit six. With the plan's 8 lane credits the lanes could never take a beat every cycle, and because the four lanes are fed in lock step they stalled on the slowest, so the workload run gave 6,243 rows per thousand cycles against 7,000. The join unit's 4 credits, two per beat, held probes to 2,289.
+     - high
+     - The lane's input FIFO holds 16 entries (32 row slots) and the join unit's input buffer 8 half beats, with the top's credit counters to match (commit 199dc85).
+     - test=workload (7,032 to 7,067 rows per thousand cycles, seeds 1 to 3), test=probe_rate
+   * - R16
+     - The join unit's bank rows stood 2.16 um apart with the crossbars in a band along the north edge. Only M5, running north and south, crosses a macro, so logic that joins the west and east channels had to sit over the lower macros, and the placed design's global route overflowed 13,800 edges (6,700 with an 8.64 um gap).
+     - high
+     - A logic band between the two bank rows, now 19.44 um tall, holds that logic, and the crossbars sit mostly in that band and in the channels. A band of 17.28 um still left 1 to 418 overflowed edges as the netlist and the height changed (commits aae30ed and 3bc946b).
+     - global-route congestion map of the placed hje_join (0 to 4 overflowed edges with 19.44 um)
+   * - R17
+     - The head and tail macros, 42 um tall, stood in the strip over the middle of the router interface, where most wires cross and the write address pins are. They closed the strip's lower layers, and the placed top's global route overflowed 7,200 edges.
+     - medium
+     - The head and tail macros stand over lane 0, with their pins facing each other across a channel that holds their logic (commit 00c2585).
+     - global-route congestion map of the placed hje_top (no overflow at that commit)
+   * - R18
+     - With the partition height of 213.84 um derived from the first synthesis, the 1.5:1 die left channels of about 18 um between the partitions, above the 12 um limit.
+     - medium
+     - The partitions are 198.72 um tall, so the die is 369.36 x 246.24 um with 11.13 um channels, the lanes 47.736 um and the join unit 111.618 um wide (commit 9e0bf36).
+     - the floorplan check script (channel widths and aspect), global-route congestion map of hje_join
+   * - R19
+     - The lane with the 16-entry input FIFO of R15 synthesizes to 23,055 cells, and its floorplan at 46% utilization and 198.72 um comes out 56.916 um wide. Four such lanes and the join unit leave about 4.3 um for each channel of the 369.36 um die.
+     - high
+     - None yet. The partition height and the lane outline are being derived again. This row stays open until a floorplan of the deeper lane passes the check.
+     - the floorplan check script, global-route congestion maps of hje_lane and hje_top
 
-One risk stays open after R11.
-At 48% starting utilization the join unit's channels are narrow.
-If its global route overflows, the floorplan is redesigned within the requirements, and the utilization is not lowered.
+The later changes got the same kind of check as the plan's findings, a concrete failing case with its figures and a run that covers the fix, without a separate review.
+The fan-out came from the first synthesis, the credits from the testbench's workload and probe rate runs, and R16 and R17 from the global-route congestion map of a placed design.
+The join unit's floorplan was redesigned within the requirements as the risk left by R11 foresaw, and its utilization was not lowered.
 
-The other runs of the testbench (test=backpressure, test=range, test=multipass) cover the interface's rules for held ports, page range exhaustion and repeated passes, which no finding concerned.
+Two points stay open.
+R19 needs a new outline for the deeper lane.
+The join unit does not yet reach the rate that R8 promised. Its issue window holds three half beats (12 rows) rather than a whole beat, and the current probe rate on uniform keys is 3.45 rows per cycle with its credits always available (commit 38eef51) and 3,207 rows per thousand cycles at the top (commit 199dc85), against the plan's 3.9. Work to raise it is in progress.
 
-Any later change to the architecture is reviewed in the same way before it is designed, and its findings are added to this table with their fixes and covering runs.
+The other runs of the testbench (test=backpressure, test=range) cover the interface's rules for held ports and page range exhaustion, which no finding concerned.
+
+Any further change to the architecture is checked in the same way, and its failing case, fix and covering run are added to this table.

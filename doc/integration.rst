@@ -7,8 +7,8 @@ It abuts the NoC router on its north edge, faces the result aggregator across a 
 These notes give what the chip needs to place, connect, clock, reset, power and test it.
 The ports and their behaviour are defined in *Autonoe-HJE interface*, and the derivation of the figures below in *Autonoe-HJE specification*.
 
-The outline is a 1.5:1 rectangle, about 365 x 243 um by the plan's estimate.
-It is derived again from the first synthesis and is frozen at RTL freeze, and this section will then give the final size.
+The outline is a 1.5:1 rectangle, 369.36 x 246.24 um in the floorplan derived from the first synthesis (commit 9e0bf36).
+The deeper lane input FIFO added since then makes the lanes wider, so the outline is being derived again, and it is frozen at RTL freeze.
 
 
 North edge
