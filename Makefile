@@ -54,7 +54,7 @@ early-hje_lane: build/hje_lane/3_place.def
 early-hje_join: build/hje_join/synth.v
 	$(SIGNOFF) run signoff/hje_join.toml -j $(SIGNOFF_CORES) --early $< --out build/signoff/hje_join.early
 early-hje_top: build/hje_top/synth.v
-	$(SIGNOFF) run signoff/hje_top.toml -j $(SIGNOFF_CORES) --early $< --out build/signoff/hje_top.early
+	$(SIGNOFF) run signoff/hje_top.toml -D partitions=rtl -j $(SIGNOFF_CORES) --early $< --out build/signoff/hje_top.early
 
 # Equivalence of the placed lane with its RTL
 .PHONY: equiv-placed-hje_lane

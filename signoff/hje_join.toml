@@ -23,3 +23,22 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after the first placement"
+
+# Boundary budgets of the partition: the top's wire (200 ps) and the far side's half of the
+# rest of the period, (909 - 27 - 200) / 2 = 341 ps, count as outside delay: 541 ps.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.541]
+output_ns = [0.0, 0.541]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# Shift mode: the same shares of the 10 ns period
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.086]
+output_ns = [0.0, 5.086]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4

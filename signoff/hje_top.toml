@@ -1,5 +1,9 @@
-include = "signoff/hje_top.limits.toml"
+include = ["signoff/hje_top.limits.toml", "signoff/hje_top.$partitions.toml"]
 design = "designs/hje_top.json"
+
+# The partitions as built (views), or as RTL alone for an early run before they are routed
+[vars]
+partitions = "built"
 
 [files]
 synth = "build/hje_top/synth.v"
@@ -30,18 +34,6 @@ model = ["macros/fakeregfile_128x64.v"]
 name = "fakeram_256x128"
 model = ["macros/fakeram_256x128.v"]
 
-[[macro]]
-name = "hje_lane"
-lef = "build/hje_lane/hje_lane.lef"
-gds = "build/hje_lane/6_final.gds"
-lib = { slow = "build/hje_lane/hje_lane.ss.lib", typical = "build/hje_lane/hje_lane.tt.lib", fast = "build/hje_lane/hje_lane.ff.lib" }
-
-[[macro]]
-name = "hje_join"
-lef = "build/hje_join/hje_join.lef"
-gds = "build/hje_join/6_final.gds"
-lib = { slow = "build/hje_join/hje_join.ss.lib", typical = "build/hje_join/hje_join.tt.lib", fast = "build/hje_join/hje_join.ff.lib" }
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -53,3 +45,27 @@ scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "outside reset pins, each taken through the reset synchronizer of its own domain"
+
+# Scan ports in functional mode: the tester's 30% share of the clk period
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.273]
+output_ns = [0.0, 0.273]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# Clocks and resets
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+
+# Shift mode: every port keeps its functional budget at the 10 ns shift clock
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.364]
+output_ns = [0.0, 0.364]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
