@@ -70,8 +70,8 @@
       "+test=backpressure",
       "+test=range",
       "+test=epoch",
-      "+test=clk_reset",
-      "+test=ring_reset",
+      "+test=reset_write",
+      "+test=reset_ring_command",
       "+test=ring"
     ],
     "files": [

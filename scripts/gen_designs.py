@@ -8,7 +8,7 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 
 BENCH_RUNS = {
     "hje_top": ["workload", "latency", "spill", "probe_rate", "multipass", "backpressure",
-                "range", "epoch", "clk_reset", "ring_reset", "ring"],
+                "range", "epoch", "reset_write", "reset_ring_command", "ring"],
     "hje_lane": ["workload", "multipass", "backpressure", "range"],
     "hje_join": ["latency", "spill", "probe_rate", "epoch"],
 }
