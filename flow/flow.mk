@@ -43,7 +43,13 @@ flow_run = FLOW_LEVEL=$(1) FLOW_BUILD=$(FLOW_BUILD)/$(1) FLOW_THREADS=$(FLOW_THR
 
 flow_need_router = $(if $(PNR_CMD),,$(error PNR_CMD is not set: include the tools make file))
 
+# Flow check of a database: PASS and FAIL lines on the screen, the whole output in the log
+flow_check = CHECK_DB=$(2) CHECK_SDC=$(3) FLOW_LEVEL=$(1) FLOW_BUILD=$(FLOW_BUILD)/$(1) FLOW_THREADS=$(FLOW_THREADS) \
+  FLOW_HOOKS=$(FLOW_HOOKS) $(PNR_CMD) scripts/check_flow.tcl > $(4) 2>&1; status=$$?; \
+  grep -E '^(PASS|FAIL|check-flow)' $(4) || tail -20 $(4); [ $$status -eq 0 ]
+
 define flow_level
+$(FLOW_BUILD)/$(1)/.floorplan.sha256: $($(1)_NETLIST)
 $(call flow_stamp,$(1),floorplan,$($(1)_NETLIST) $($(1)_SDC) $(FLOW_COMMON) flow/lib/floorplan.tcl \
   flow/lib/scan.tcl flow/$(1)/floorplan.tcl $(call flow_level_files,$(1)) $($(1)_VIEWS))
 $(call flow_stamp,$(1),pdn,$(FLOW_COMMON) flow/lib/pdn.tcl $(call flow_level_files,$(1)))
@@ -58,10 +64,13 @@ $(FLOW_BUILD)/$(1)/1_floorplan.odb: $(FLOW_BUILD)/$(1)/.floorplan.sha256 $($(1)_
 $(FLOW_BUILD)/$(1)/2_pdn.odb: $(FLOW_BUILD)/$(1)/1_floorplan.odb $(FLOW_BUILD)/$(1)/.pdn.sha256
 	$$(call flow_run,$(1),pdn)
 
-$(FLOW_BUILD)/$(1)/3_place.odb: $(FLOW_BUILD)/$(1)/2_pdn.odb $(FLOW_BUILD)/$(1)/.place.sha256
+# A placed database that fails the flow check is set aside, so that it never counts as built.
+$(FLOW_BUILD)/$(1)/3_place.odb: $(FLOW_BUILD)/$(1)/2_pdn.odb $(FLOW_BUILD)/$(1)/.place.sha256 scripts/check_flow.tcl
 	$$(call flow_run,$(1),place)
+	@$$(call flow_check,$(1),$$@,$($(1)_SDC),$(FLOW_BUILD)/$(1)/logs/check_flow.log) \
+	  || { mv $$@ $(FLOW_BUILD)/$(1)/3_place.rejected.odb; echo "flow: $(1) placement fails the flow check"; exit 1; }
 
-$(FLOW_BUILD)/$(1)/3_place.def: $(FLOW_BUILD)/$(1)/3_place.odb
+$(FLOW_BUILD)/$(1)/3_place.def $(FLOW_BUILD)/$(1)/3_place.v: $(FLOW_BUILD)/$(1)/3_place.odb
 
 $(FLOW_BUILD)/$(1)/4_cts.odb: $(FLOW_BUILD)/$(1)/3_place.odb $(FLOW_BUILD)/$(1)/.cts.sha256
 	$$(call flow_run,$(1),cts)
@@ -80,6 +89,10 @@ place-$(1): $(FLOW_BUILD)/$(1)/3_place.odb
 cts-$(1): $(FLOW_BUILD)/$(1)/4_cts.odb
 picture-$(1): $(FLOW_BUILD)/$(1)/3_place.png
 congestion-$(1): $(FLOW_BUILD)/$(1)/reports/3_place.congestion.rpt
+
+.PHONY: check-flow-$(1)
+check-flow-$(1): $(FLOW_BUILD)/$(1)/3_place.odb scripts/check_flow.tcl
+	@$$(call flow_check,$(1),$(FLOW_BUILD)/$(1)/3_place.odb,$($(1)_SDC),$(FLOW_BUILD)/$(1)/logs/check_flow.log)
 
 check-floorplan-$(1): $(FLOW_BUILD)/$(1)/3_place.def scripts/check_floorplan.tcl
 	CHECK_LEVEL=$(1) CHECK_BUILD=$(FLOW_BUILD)/$(1) CHECK_SETTINGS=flow/$(1)/setup.tcl \
@@ -123,3 +136,19 @@ test-check-floorplan: $(FLOW_BUILD)/hje_lane/3_place.def
 # SLVT share of each level's placed cells
 $(foreach level,$(FLOW_LEVELS),$(eval .PHONY: slvt-share-$(level)))
 $(foreach level,$(FLOW_LEVELS),$(eval slvt-share-$(level): $(FLOW_BUILD)/$(level)/3_place.def ; python3 scripts/slvt_share.py $$<))
+
+# The flow check must fail on a bad copy of the placed lane and bad constraints, with every
+# failure that the copy was made to cause.
+.PHONY: test-check-flow
+test-check-flow: $(FLOW_BUILD)/hje_lane/3_place.odb
+	FLOW_LEVEL=hje_lane FLOW_BUILD=$(FLOW_BUILD)/hje_lane FLOW_HOOKS=$(FLOW_HOOKS) \
+	  $(PNR_CMD) tests/check_flow/break.tcl > $(FLOW_BUILD)/hje_lane/logs/check_flow_break.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/hje_lane/logs/check_flow_break.log; exit 1; }
+	@log=$(FLOW_BUILD)/hje_lane/logs/check_flow_bad.log; \
+	if $(call flow_check,hje_lane,$(FLOW_BUILD)/hje_lane/check_flow_bad.odb,tests/check_flow/bad.sdc,$$log); then \
+	  echo "test-check-flow: the check passed a bad database"; exit 1; \
+	fi; \
+	while read -r item pattern; do \
+	  grep -q "^FAIL $$item: .*$$pattern" $$log || { echo "test-check-flow: no failure of $$item ($$pattern)"; exit 1; }; \
+	done < tests/check_flow/expected_failures.txt; \
+	echo "test-check-flow: the bad database failed as expected"

@@ -38,3 +38,4 @@ run_hook place_end
 estimate_parasitics -placement
 report_stage 3_place
 save_stage 3_place 1
+write_netlist 3_place

@@ -129,6 +129,20 @@ proc save_stage {name {def 0}} {
   }
 }
 
+# Netlist of a stage without taps, fill and other cells that have no function
+proc write_netlist {name} {
+  global build_dir
+  set physical {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {![$master isBlock] && [get_lib_cells -quiet */[$master getName]] eq ""} {
+        lappend physical [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical $build_dir/$name.v
+}
+
 # Tool-specific lines of a stage live in the tool folder; the make include names it.
 proc run_hook {stage} {
   global flow_root
