@@ -929,7 +929,7 @@ module hje_tb;
     /*verilator unroll_disable*/
     for (int i = 0; i < 8; i++) begin
       beat.data[64 * i +: 64] = rows[i];
-      beat.keep[8 * i +: 8] = present[i] ? 8'hFF : 8'h00;
+      beat.keep[8 * i +: 8] = {7'($urandom), present[i]};
     end
     beat.last = last;
     return beat;
@@ -1201,7 +1201,7 @@ module hje_tb;
 
   function automatic logic [63:0] build_row_for(input logic [31:0] key);
     row_serial++;
-    return {4'h0, 28'(row_serial), key};
+    return {4'($urandom), 28'(row_serial), key};
   endfunction
 
   // Key whose bucket is b, other hash bits random
