@@ -109,6 +109,11 @@ module hje_page_writer (
   wire [4:0] grant;
 
   // Lane entries
+  // A lane's beat lands in its boundary register, which is the first of the
+  // lane's two credited entries, and moves to the second entry as soon as
+  // that is free. A beat may issue from either, but it always sits in the
+  // second entry by the time it reaches stage 2, so the data merge reads only
+  // the second entries.
   wire [3:0] lane_request;
   wire [3:0] lane_pending;
   wire [4*HEADER-1:0] lane_issue_header;
@@ -117,55 +122,70 @@ module hje_page_writer (
   genvar lane;
   generate
     for (lane = 0; lane < 4; lane = lane + 1) begin : g_entry
-      reg [511:0] data0;
-      reg [511:0] data1;
-      reg [HEADER-1:0] header0;
-      reg [HEADER-1:0] header1;
-      reg [1:0] write_pointer;
-      reg [1:0] issue_pointer;
-      reg [1:0] read_pointer;
+      reg [511:0] arrival_data;
+      reg [HEADER-1:0] arrival_header;
+      reg arrival_new;
+      reg arrival_kept;
+      reg arrival_issued;
+      reg [511:0] entry_data;
+      reg [HEADER-1:0] entry_header;
+      reg entry_full;
+      reg entry_issued;
       reg credit;
 
       wire [HEADER-1:0] header_in = {lane_out_last[lane], lane_out_mask[8*lane+7:8*lane],
                                      lane_out_seq[28*lane+27:28*lane], lane_out_part[6*lane+5:6*lane]};
       wire release_entry = s2_complete & (s2_stream == lane);
+      wire arrival_full = arrival_new | arrival_kept;
+      wire entry_waiting = entry_full & !entry_issued;
+      wire move = arrival_full & (!entry_full | release_entry);
+      wire issue = s0_issue & grant[lane];
+      wire issue_entry = issue & entry_waiting;
+      wire issue_arrival = issue & !entry_waiting;
 
+      // Boundary register
       always @(posedge clk) begin
-        if (lane_out_valid[lane] & !write_pointer[0]) begin
-          data0 <= lane_out_data[512*lane+511:512*lane];
-          header0 <= header_in;
+        if (lane_out_valid[lane]) begin
+          arrival_data <= lane_out_data[512*lane+511:512*lane];
+          arrival_header <= header_in;
         end
-        if (lane_out_valid[lane] & write_pointer[0]) begin
-          data1 <= lane_out_data[512*lane+511:512*lane];
-          header1 <= header_in;
+      end
+
+      // Second entry
+      always @(posedge clk) begin
+        if (move) begin
+          entry_data <= arrival_data;
+          entry_header <= arrival_header;
         end
       end
 
       always @(posedge clk) begin
         if (!rst_n) begin
-          write_pointer <= 2'd0;
-          issue_pointer <= 2'd0;
-          read_pointer <= 2'd0;
+          arrival_new <= 1'b0;
+          arrival_kept <= 1'b0;
+          arrival_issued <= 1'b0;
+          entry_full <= 1'b0;
+          entry_issued <= 1'b0;
           credit <= 1'b0;
         end else begin
-          if (lane_out_valid[lane]) begin
-            write_pointer <= write_pointer + 2'd1;
-          end
-          if (s0_issue & grant[lane]) begin
-            issue_pointer <= issue_pointer + 2'd1;
-          end
-          if (release_entry) begin
-            read_pointer <= read_pointer + 2'd1;
+          arrival_new <= lane_out_valid[lane];
+          arrival_kept <= arrival_full & !move;
+          arrival_issued <= arrival_full & !move & (arrival_issued | issue_arrival);
+          entry_full <= move | (entry_full & !release_entry);
+          if (move) begin
+            entry_issued <= arrival_issued | issue_arrival;
+          end else begin
+            entry_issued <= entry_full & !release_entry & (entry_issued | issue_entry);
           end
           credit <= release_entry;
         end
       end
 
       assign lane_out_credit[lane] = credit;
-      assign lane_request[lane] = (issue_pointer != write_pointer);
-      assign lane_pending[lane] = (read_pointer != write_pointer);
-      assign lane_issue_header[HEADER*lane+HEADER-1:HEADER*lane] = issue_pointer[0] ? header1 : header0;
-      assign lane_head_data[512*lane+511:512*lane] = read_pointer[0] ? data1 : data0;
+      assign lane_request[lane] = entry_waiting | (arrival_full & !arrival_issued);
+      assign lane_pending[lane] = entry_full | arrival_full;
+      assign lane_issue_header[HEADER*lane+HEADER-1:HEADER*lane] = entry_waiting ? entry_header : arrival_header;
+      assign lane_head_data[512*lane+511:512*lane] = entry_data;
     end
   endgenerate
 
@@ -390,13 +410,12 @@ module hje_page_writer (
     end
   end
 
+  // Only read when their write enables are set, so no hold
   always @(posedge clk) begin
-    if (s2_complete) begin
-      s3_tail_address <= s2_chain;
-      s3_tail_data <= need_page ? {6'd1, page_final} : {count_last, page_final};
-      s3_head_address <= s2_chain;
-      s3_head_data <= {job_tag, page_final};
-    end
+    s3_tail_address <= s2_chain;
+    s3_tail_data <= need_page ? {6'd1, page_final} : {count_last, page_final};
+    s3_head_address <= s2_chain;
+    s3_head_data <= {job_tag, page_final};
   end
 
   assign idle = !(|lane_pending) & !spill_valid & !s1_valid & !s2_valid & !s3_tail_we & !s3_head_we;

@@ -1,6 +1,6 @@
 // Histogram, head and tail reads for the ring. A histogram read sets the
-// lane's counter address and takes the answer four cycles later from the
-// boundary register of the lane being read. Head and tail reads wait for a cycle in which the page
+// lane's counter address and takes the answer four cycles later from that
+// lane's boundary register. Head and tail reads wait for a cycle in which the page
 // writer leaves the macro free and take the word in the next cycle.
 module hje_read_path (
   input clk,
@@ -28,7 +28,7 @@ module hje_read_path (
   output reg [5:0] tail_slot
 );
 
-  reg [31:0] hist_capture;
+  reg [127:0] hist_capture;
   reg [7:0] address;
   reg [2:0] hist_wait;
   reg hist_active;
@@ -41,9 +41,9 @@ module hje_read_path (
   wire mapped = (access_address[9:8] != 2'b11);
   wire [1:0] lane = address[7:6];
 
-  // Histogram boundary register, for the lane being read
+  // Histogram boundary registers
   always @(posedge clk) begin
-    hist_capture <= hist_data[32*lane +: 32];
+    hist_capture <= hist_data;
   end
 
   always @(posedge clk) begin
@@ -97,7 +97,7 @@ module hje_read_path (
           hist_active <= 1'b0;
           done <= 1'b1;
           error <= 1'b0;
-          read_data <= hist_capture;
+          read_data <= hist_capture[32*lane +: 32];
         end
       end
 

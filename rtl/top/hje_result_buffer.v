@@ -1,7 +1,9 @@
-// Results output. The pin register is the top-side register of the join
-// unit's result path, so a result beat goes straight to it when it is free,
-// and otherwise waits in a three-beat buffer. A credit goes back to the join
-// unit for each beat that leaves on the pins.
+// Results output. A result beat lands in the boundary register and goes on to
+// the pin register when that is free, or else waits in a three-beat queue. The
+// boundary register and the queue are the join unit's four credited entries,
+// so a credit goes back as soon as a beat moves into the pin register, which
+// keeps the credit loop as short as a direct path would. res_tready only holds
+// the pin register and steers a few control registers.
 module hje_result_buffer (
   input clk,
   input rst_n,
@@ -23,18 +25,56 @@ module hje_result_buffer (
 );
 
   reg [3:0] keep_out;
-  reg [260:0] buffer [0:2];
-  reg [1:0] write_pointer;
-  reg [1:0] read_pointer;
+
+  // Boundary register
+  reg [260:0] arrival;
+  reg arrival_new;
+  reg arrival_kept;
+
+  always @(posedge clk) begin
+    if (res_valid) begin
+      arrival <= {res_last, res_keep, res_data};
+    end
+  end
+
+  // Queue
+  reg [260:0] queue0;
+  reg [260:0] queue1;
+  reg [260:0] queue2;
+  reg [2:0] write_select;
+  reg [2:0] read_select;
   reg [1:0] count;
 
-  wire [260:0] incoming = {res_last, res_keep, res_data};
-  wire [260:0] buffer_head = buffer[read_pointer];
+  wire arrival_full = arrival_new | arrival_kept;
+  wire queue_empty = (count == 2'd0);
+  wire queue_room = (count != 2'd3);
+  wire [260:0] queue_head = ({261{read_select[0]}} & queue0) | ({261{read_select[1]}} & queue1)
+                          | ({261{read_select[2]}} & queue2);
+
+  // We write the arrival into the free queue slot whenever there is one, even
+  // when it goes straight to the pins, so that the slot enables do not wait
+  // for res_tready. The slot only counts as used when the beat stays.
+  wire queue_write = arrival_full & queue_room;
+
+  always @(posedge clk) begin
+    if (queue_write & write_select[0]) begin
+      queue0 <= arrival;
+    end
+    if (queue_write & write_select[1]) begin
+      queue1 <= arrival;
+    end
+    if (queue_write & write_select[2]) begin
+      queue2 <= arrival;
+    end
+  end
+
+  // Pin register
   wire out_free = !res_tvalid | res_tready;
-  wire buffer_empty = (count == 2'd0);
-  wire direct = out_free & buffer_empty;
-  wire pop = out_free & !buffer_empty;
-  wire advance = res_valid & !direct;
+  wire [260:0] out_next = queue_empty ? arrival : queue_head;
+  wire out_any = arrival_full | !queue_empty;
+  wire direct = out_free & queue_empty & arrival_full;
+  wire pop = out_free & !queue_empty;
+  wire push = queue_write & !direct;
 
   genvar i;
   generate
@@ -44,43 +84,41 @@ module hje_result_buffer (
   endgenerate
 
   always @(posedge clk) begin
-    if (res_valid) begin
-      buffer[write_pointer] <= incoming;
-    end
-  end
-
-  always @(posedge clk) begin
     if (out_free) begin
-      res_tdata <= buffer_empty ? incoming[255:0] : buffer_head[255:0];
-      keep_out <= buffer_empty ? incoming[259:256] : buffer_head[259:256];
-      res_tlast <= buffer_empty ? incoming[260] : buffer_head[260];
+      res_tdata <= out_next[255:0];
+      keep_out <= out_next[259:256];
+      res_tlast <= out_next[260];
     end
   end
 
   always @(posedge clk) begin
     if (!rst_n) begin
+      arrival_new <= 1'b0;
+      arrival_kept <= 1'b0;
       res_tvalid <= 1'b0;
       res_credit <= 1'b0;
-      write_pointer <= 2'd0;
-      read_pointer <= 2'd0;
+      write_select <= 3'b001;
+      read_select <= 3'b001;
       count <= 2'd0;
     end else begin
+      arrival_new <= res_valid;
+      arrival_kept <= arrival_full & !direct & !push;
       if (!early_rst_n) begin
         res_tvalid <= 1'b0;
       end else if (out_free) begin
-        res_tvalid <= !buffer_empty | res_valid;
+        res_tvalid <= out_any;
       end
-      res_credit <= res_tvalid & res_tready;
-      if (advance) begin
-        write_pointer <= (write_pointer == 2'd2) ? 2'd0 : write_pointer + 2'd1;
+      res_credit <= out_free & out_any;
+      if (push) begin
+        write_select <= {write_select[1:0], write_select[2]};
       end
       if (pop) begin
-        read_pointer <= (read_pointer == 2'd2) ? 2'd0 : read_pointer + 2'd1;
+        read_select <= {read_select[1:0], read_select[2]};
       end
-      count <= count + {1'b0, advance} - {1'b0, pop};
+      count <= count + {1'b0, push} - {1'b0, pop};
     end
   end
 
-  assign empty = buffer_empty & !res_tvalid;
+  assign empty = queue_empty & !arrival_full & !res_tvalid;
 
 endmodule

@@ -1,5 +1,5 @@
-// Spill packer. Spilled build rows arrive one at a time from the join unit and
-// are written straight into an eight-row beat of chain 0. A full beat waits for
+// Spill packer. Spilled build rows arrive one at a time from the join unit,
+// pass the boundary register and are written into an eight-row beat of chain 0. A full beat waits for
 // the page writer, so we hold back the join unit's credits whenever the free
 // rows of the beat would not cover them. At the end of a build that spilled,
 // one beat with last set follows, holding the rows left over or none.
@@ -31,8 +31,18 @@ module hje_spill_packer (
   reg [2:0] held;
   reg end_pending;
 
-  wire [3:0] fill_next = entry_release ? 4'd0 : fill + {3'd0, spill_valid};
-  wire [2:0] held_next = held + {2'd0, spill_valid};
+  // Boundary registers
+  // The row register loads every cycle and is read only when the valid
+  // register is set.
+  reg row_new;
+  reg [63:0] row_in;
+
+  always @(posedge clk) begin
+    row_in <= spill_row;
+  end
+
+  wire [3:0] fill_next = entry_release ? 4'd0 : fill + {3'd0, row_new};
+  wire [2:0] held_next = held + {2'd0, row_new};
   wire [3:0] free_next = 4'd8 - fill_next;
   wire [3:0] outstanding = {1'b0, CREDITS - held_next};
   wire give = (held_next != 3'd0) & (free_next > outstanding);
@@ -47,19 +57,20 @@ module hje_spill_packer (
 
   assign entry_mask = entry_last ? fill_mask : 8'hff;
 
-  // Rows written from the boundary
+  // Rows into the beat
   integer slot;
 
   always @(posedge clk) begin
     for (slot = 0; slot < 8; slot = slot + 1) begin
-      if (spill_valid & (fill[2:0] == slot[2:0])) begin
-        entry_data[64*slot +: 64] <= spill_row;
+      if (row_new & (fill[2:0] == slot[2:0])) begin
+        entry_data[64*slot +: 64] <= row_in;
       end
     end
   end
 
   always @(posedge clk) begin
     if (!rst_n) begin
+      row_new <= 1'b0;
       spill_credit <= 1'b0;
       fill <= 4'd0;
       held <= 3'd0;
@@ -71,6 +82,7 @@ module hje_spill_packer (
       spill_count <= 32'd0;
       done <= 1'b0;
     end else begin
+      row_new <= spill_valid;
       spill_credit <= give;
       held <= held_next - {2'd0, give};
       fill <= fill_next;
@@ -83,10 +95,10 @@ module hje_spill_packer (
         done <= 1'b0;
         end_pending <= 1'b0;
       end else begin
-        if (spill_valid) begin
+        if (row_new) begin
           spill_count <= spill_count + 32'd1;
         end
-        if (spill_valid & (fill == 4'd7)) begin
+        if (row_new & (fill == 4'd7)) begin
           entry_valid <= 1'b1;
         end
         if (build_end) begin

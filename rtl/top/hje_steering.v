@@ -44,13 +44,20 @@ module hje_steering (
   wire accept = rows_tvalid & rows_tready;
 
   // Pin register
+  // Rows 0 to 3 are read only in the cycle after a beat is taken, so they
+  // load every cycle. Rows 4 to 7 and tlast hold for the join unit's second
+  // half.
   integer row;
 
   always @(posedge clk) begin
+    lane_in_rows[255:0] <= rows_tdata[255:0];
+    for (row = 0; row < 4; row = row + 1) begin
+      lane_in_keep[row] <= rows_tkeep[8*row];
+    end
     if (rows_tready) begin
-      lane_in_rows <= rows_tdata;
+      lane_in_rows[511:256] <= rows_tdata[511:256];
       lane_in_last <= {4{rows_tlast}};
-      for (row = 0; row < 8; row = row + 1) begin
+      for (row = 4; row < 8; row = row + 1) begin
         lane_in_keep[row] <= rows_tkeep[8*row];
       end
     end
