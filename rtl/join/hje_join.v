@@ -1,9 +1,10 @@
 // Join unit. Build rows are inserted into a table of eight single-port banks,
 // two entries per bucket, and probe rows look up their bucket and return one
 // result per live entry with an equal key, in probe order. Half beats pass an
-// input buffer and an issue window that sends up to four rows a cycle to
-// different banks, and a reorder buffer restores input order before results
-// are packed four to a beat and spilled build rows leave one at a time.
+// input buffer, which hashes them, and an issue window that sends up to four
+// rows a cycle from any positions to different banks through four lanes, and
+// a reorder buffer restores input order before results are packed four to a
+// beat and spilled build rows leave one at a time.
 module hje_join (
   input clk,
   input rst_n,
@@ -38,10 +39,10 @@ module hje_join (
   // Control
   wire start;
   wire build;
-  wire [3:0] epoch;
-  wire epoch_valid;
+  wire [3:0] epoch_next;
   wire scrub_active;
-  wire [7:0] scrub_address;
+  wire scrub_next;
+  wire [7:0] scrub_address_next;
   wire last_retired;
   wire final_request;
   wire final_sent;
@@ -52,17 +53,17 @@ module hje_join (
   wire [255:0] head_rows;
   wire head_last;
   wire head_take;
-
-  // Hash
   wire [11:0] head_bank;
   wire [31:0] head_address;
 
   // Issue lanes
   wire [3:0] lane_valid;
   wire [31:0] lane_bank;
+  wire [31:0] lane_address;
   wire [127:0] lane_key;
   wire [111:0] lane_row_id;
   wire [11:0] lane_tag;
+  wire [7:0] lane_position;
 
   // Bank requests and responses
   wire [7:0] request_valid;
@@ -71,18 +72,19 @@ module hje_join (
   wire [223:0] request_row_id;
   wire [23:0] request_tag;
   wire [15:0] request_lane;
-  wire [7:0] bank_busy;
-  wire [7:0] response_valid;
-  wire [15:0] response_lane;
-  wire [23:0] response_tag;
+  wire [15:0] request_position;
+  wire [31:0] response_route;
+  wire [31:0] response_notice;
+  wire [63:0] response_half;
+  wire [15:0] response_position;
   wire [15:0] response_match;
   wire [7:0] response_spill;
   wire [223:0] response_row_id_0;
   wire [223:0] response_row_id_1;
 
   // Responses per lane
-  wire [3:0] answer_valid;
-  wire [11:0] answer_tag;
+  wire [31:0] answer_half;
+  wire [7:0] answer_position;
   wire [7:0] answer_match;
   wire [3:0] answer_spill;
   wire [111:0] answer_row_id_0;
@@ -103,22 +105,32 @@ module hje_join (
   wire [63:0] spill_take_row;
 
   genvar b;
-  genvar k;
 
   // Scan chains are stitched after placement
   assign scan_out = 4'd0;
 
+  // Reset registers
+  // The reset arrives late in the cycle like every boundary input, so we
+  // capture it first and give each unit and bank a copy of its own. The
+  // whole unit enters and leaves reset one cycle after its input.
+  reg [13:0] unit_rst_n;
+
+  always @(posedge clk) begin
+    unit_rst_n <= {14{rst_n}};
+  end
+
   hje_join_control u_control (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(unit_rst_n[0]),
+    .input_rst_n(rst_n),
     .job_start(job_start),
     .job_build(job_build),
     .start(start),
     .build(build),
-    .epoch(epoch),
-    .epoch_valid(epoch_valid),
+    .epoch_next(epoch_next),
     .scrub_active(scrub_active),
-    .scrub_address(scrub_address),
+    .scrub_next(scrub_next),
+    .scrub_address_next(scrub_address_next),
     .ready(ready),
     .last_retired(last_retired),
     .final_sent(final_sent),
@@ -128,7 +140,7 @@ module hje_join (
 
   hje_join_input u_input (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(unit_rst_n[1]),
     .in_valid(in_valid),
     .in_keep(in_keep),
     .in_rows(in_rows),
@@ -137,24 +149,17 @@ module hje_join (
     .head_valid(head_valid),
     .head_keep(head_keep),
     .head_rows(head_rows),
+    .head_bank(head_bank),
+    .head_address(head_address),
     .head_last(head_last),
     .head_take(head_take)
   );
 
-  generate
-    for (k = 0; k < 4; k = k + 1) begin : gen_hash
-      hje_join_hash u_hash (
-        .key(head_rows[64 * k + 31:64 * k]),
-        .bank(head_bank[3 * k + 2:3 * k]),
-        .address(head_address[8 * k + 7:8 * k])
-      );
-    end
-  endgenerate
-
   // Rows wait during a scrub, which may start one cycle after job_start
   hje_join_window u_window (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(unit_rst_n[2]),
+    .build(build),
     .load_enable(!scrub_active & !start & reorder_space),
     .source_valid(head_valid),
     .source_keep(head_keep),
@@ -163,48 +168,52 @@ module hje_join (
     .source_address(head_address),
     .source_tag(allocate_tag),
     .load(head_take),
-    .bank_busy(bank_busy),
-    .bank_valid(request_valid),
-    .bank_address(request_address),
     .lane_valid(lane_valid),
     .lane_bank(lane_bank),
+    .lane_address(lane_address),
     .lane_key(lane_key),
     .lane_row_id(lane_row_id),
-    .lane_tag(lane_tag)
+    .lane_tag(lane_tag),
+    .lane_position(lane_position)
   );
 
   hje_join_request_crossbar u_request_crossbar (
     .lane_valid(lane_valid),
     .lane_bank(lane_bank),
+    .lane_address(lane_address),
     .lane_key(lane_key),
     .lane_row_id(lane_row_id),
     .lane_tag(lane_tag),
+    .lane_position(lane_position),
+    .bank_valid(request_valid),
+    .bank_address(request_address),
     .bank_key(request_key),
     .bank_row_id(request_row_id),
     .bank_tag(request_tag),
-    .bank_lane(request_lane)
+    .bank_lane(request_lane),
+    .bank_position(request_position)
   );
 
   generate
     for (b = 0; b < 8; b = b + 1) begin : gen_bank
       hje_join_bank u_bank (
         .clk(clk),
-        .rst_n(rst_n),
+        .rst_n(unit_rst_n[6 + b]),
         .build(build),
-        .epoch(epoch),
-        .epoch_valid(epoch_valid),
-        .scrub_active(scrub_active),
-        .scrub_address(scrub_address),
+        .epoch_next(epoch_next),
+        .scrub_next(scrub_next),
+        .scrub_address_next(scrub_address_next),
         .request_valid(request_valid[b]),
         .request_address(request_address[8 * b + 7:8 * b]),
         .request_key(request_key[32 * b + 31:32 * b]),
         .request_row_id(request_row_id[28 * b + 27:28 * b]),
         .request_tag(request_tag[3 * b + 2:3 * b]),
         .request_lane(request_lane[2 * b + 1:2 * b]),
-        .busy(bank_busy[b]),
-        .response_valid(response_valid[b]),
-        .response_lane(response_lane[2 * b + 1:2 * b]),
-        .response_tag(response_tag[3 * b + 2:3 * b]),
+        .request_position(request_position[2 * b + 1:2 * b]),
+        .response_route(response_route[4 * b + 3:4 * b]),
+        .response_notice(response_notice[4 * b + 3:4 * b]),
+        .response_half(response_half[8 * b + 7:8 * b]),
+        .response_position(response_position[2 * b + 1:2 * b]),
         .response_match(response_match[2 * b + 1:2 * b]),
         .response_spill(response_spill[b]),
         .response_row_id_0(response_row_id_0[28 * b + 27:28 * b]),
@@ -214,15 +223,16 @@ module hje_join (
   endgenerate
 
   hje_join_response_crossbar u_response_crossbar (
-    .bank_valid(response_valid),
-    .bank_lane(response_lane),
-    .bank_tag(response_tag),
+    .bank_route(response_route),
+    .bank_notice(response_notice),
+    .bank_half(response_half),
+    .bank_position(response_position),
     .bank_match(response_match),
     .bank_spill(response_spill),
     .bank_row_id_0(response_row_id_0),
     .bank_row_id_1(response_row_id_1),
-    .lane_valid(answer_valid),
-    .lane_tag(answer_tag),
+    .lane_half(answer_half),
+    .lane_position(answer_position),
     .lane_match(answer_match),
     .lane_spill(answer_spill),
     .lane_row_id_0(answer_row_id_0),
@@ -231,7 +241,7 @@ module hje_join (
 
   hje_join_reorder u_reorder (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(unit_rst_n[3]),
     .build(build),
     .allocate(head_take),
     .allocate_keep(head_keep),
@@ -239,8 +249,8 @@ module hje_join (
     .allocate_last(head_last),
     .allocate_tag(allocate_tag),
     .space(reorder_space),
-    .response_valid(answer_valid),
-    .response_tag(answer_tag),
+    .response_half(answer_half),
+    .response_position(answer_position),
     .response_match(answer_match),
     .response_spill(answer_spill),
     .response_row_id_0(answer_row_id_0),
@@ -260,7 +270,7 @@ module hje_join (
 
   hje_join_packer u_packer (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(unit_rst_n[4]),
     .retire(retire),
     .retire_base(retire_base),
     .retire_payload(retire_payload),
@@ -279,7 +289,7 @@ module hje_join (
 
   hje_join_spill u_spill (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(unit_rst_n[5]),
     .spill_take(spill_take),
     .spill_take_row(spill_take_row),
     .spill_ready(spill_ready),

@@ -2,16 +2,17 @@
 module hje_join_control (
   input clk,
   input rst_n,
+  input input_rst_n,
 
   input job_start,
   input job_build,
   output reg start,
   output reg build,
-  output reg [3:0] epoch,
-  output epoch_valid,
+  output [3:0] epoch_next,
 
   output reg scrub_active,
-  output reg [7:0] scrub_address,
+  output reg scrub_next,
+  output [7:0] scrub_address_next,
   output reg ready,
 
   input last_retired,
@@ -20,13 +21,17 @@ module hje_join_control (
   output reg job_done
 );
 
+  reg [3:0] epoch;
   reg finishing;
-  reg scrub_next;
+  reg [7:0] scrub_address;
+  reg scrub_end;
   wire wrap;
 
   // Job inputs
+  // These take the reset as it arrives, one cycle before the rest of the
+  // unit, so that a job started in the first cycle after reset is kept.
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!input_rst_n) begin
       start <= 1'b0;
       build <= 1'b0;
     end else begin
@@ -37,13 +42,13 @@ module hje_join_control (
 
   // Epoch 0 marks scrubbed entries and is never current
   assign wrap = start & build & (epoch == 4'd15);
-  assign epoch_valid = (epoch != 4'd0);
+  assign epoch_next = !(start & build) ? epoch : (((epoch == 4'd15) | (epoch == 4'd0)) ? 4'd1 : (epoch + 4'd1));
 
   always @(posedge clk) begin
     if (!rst_n) begin
       epoch <= 4'd0;
-    end else if (start & build) begin
-      epoch <= ((epoch == 4'd15) | (epoch == 4'd0)) ? 4'd1 : (epoch + 4'd1);
+    end else begin
+      epoch <= epoch_next;
     end
   end
 
@@ -51,24 +56,26 @@ module hje_join_control (
   always @(*) begin
     if (wrap) begin
       scrub_next = 1'b1;
-    end else if (scrub_address == 8'd255) begin
+    end else if (scrub_end) begin
       scrub_next = 1'b0;
     end else begin
       scrub_next = scrub_active;
     end
   end
 
+  assign scrub_address_next = scrub_active ? (scrub_address + 8'd1) : scrub_address;
+
   always @(posedge clk) begin
     if (!rst_n) begin
       scrub_active <= 1'b1;
       scrub_address <= 8'd0;
+      scrub_end <= 1'b0;
       ready <= 1'b0;
     end else begin
       scrub_active <= scrub_next;
       ready <= !scrub_next;
-      if (scrub_active) begin
-        scrub_address <= scrub_address + 8'd1;
-      end
+      scrub_address <= scrub_address_next;
+      scrub_end <= (scrub_address_next == 8'd255);
     end
   end
 

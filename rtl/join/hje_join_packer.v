@@ -22,6 +22,8 @@ module hje_join_packer (
 
   reg credit_return;
   reg [2:0] credits;
+  reg credit_left;
+  wire [2:0] credits_next;
 
   wire [3:0] slot_valid;
   wire beat_send;
@@ -67,19 +69,24 @@ module hje_join_packer (
   endgenerate
 
   // Credits
-  assign result_ready = (credits != 3'd0);
+  // The ready flag is registered to keep the credit count off the retire path
+  assign result_ready = credit_left;
   assign beat_send = |slot_valid;
   assign final_send = final_request & result_ready & !beat_send;
   assign final_sent = final_send;
   assign send = beat_send | final_send;
 
+  assign credits_next = credits - {2'b00, send} + {2'b00, credit_return};
+
   always @(posedge clk) begin
     if (!rst_n) begin
       credit_return <= 1'b0;
       credits <= 3'd4;
+      credit_left <= 1'b1;
     end else begin
       credit_return <= res_credit;
-      credits <= credits - {2'b00, send} + {2'b00, credit_return};
+      credits <= credits_next;
+      credit_left <= (credits_next != 3'd0);
     end
   end
 

@@ -1,8 +1,8 @@
-// Reorder buffer of seven half beats. A half is allocated in input order when
-// it enters the issue window, its rows are filled in by the bank responses in
-// any order, and rows retire in order from the oldest half. A cycle retires
-// rows of the oldest half while their results fit one result beat and at most
-// one of them spills.
+// Reorder buffer of eight half beats. A half is allocated in input order when
+// it enters the issue window, and its rows are filled in by the bank responses
+// in any order, each in the entry of the lane that carried it together with
+// the row's position. Rows retire in order from the oldest half while their
+// results fit one result beat and at most one of them spills.
 module hje_join_reorder (
   input clk,
   input rst_n,
@@ -16,8 +16,8 @@ module hje_join_reorder (
   output [2:0] allocate_tag,
   output space,
 
-  input [3:0] response_valid,
-  input [11:0] response_tag,
+  input [31:0] response_half,
+  input [7:0] response_position,
   input [7:0] response_match,
   input [3:0] response_spill,
   input [111:0] response_row_id_0,
@@ -36,10 +36,12 @@ module hje_join_reorder (
   output last_retired
 );
 
-  localparam HALVES = 7;
+  localparam HALVES = 8;
 
-  // Row i is row i%4 of half i/4
+  // Entry i is row i%4 of half i/4 for the allocation, and the response of
+  // lane i%4 for the bank's answer
   reg [31:0] payload [0:4 * HALVES - 1];
+  reg [1:0] position [0:4 * HALVES - 1];
   reg [55:0] detail [0:4 * HALVES - 1];
   reg [1:0] match [0:4 * HALVES - 1];
   reg [4 * HALVES - 1:0] spill;
@@ -66,6 +68,7 @@ module hje_join_reorder (
   wire [4 * HALVES - 1:0] done_next;
   wire [8 * HALVES - 1:0] match_next;
   wire [4 * HALVES - 1:0] spill_next;
+  wire [2 * 4 * HALVES - 1:0] position_next;
   wire [HALVES - 1:0] head_select_next;
 
   // Flags of the oldest half, read ahead so that retiring starts from registers
@@ -73,6 +76,7 @@ module hje_join_reorder (
   reg [3:0] head_done;
   reg [7:0] head_match;
   reg [3:0] head_spill;
+  reg [15:0] head_lane;
 
   wire head_valid;
   wire free_half;
@@ -85,7 +89,18 @@ module hje_join_reorder (
   wire [3:0] row_spill;
   wire [63:0] spill_term [0:4];
 
+  wire [3:0] lane_stay_done;
+  wire [3:0] lane_stay_spill;
+  wire [7:0] lane_stay_match;
+  wire [7:0] lane_stay_position;
+  wire [3:0] lane_advance_done;
+  wire [3:0] lane_advance_spill;
+  wire [7:0] lane_advance_match;
+  wire [7:0] lane_advance_position;
+  wire [223:0] lane_detail;
+
   genvar i;
+  genvar l;
   genvar r;
 
   // The laps tell a full buffer from an empty one
@@ -124,12 +139,13 @@ module hje_join_reorder (
       wire respond_here;
 
       assign allocate_here = allocate_write & (allocate_half == HALF[2:0]);
-      assign respond_here = response_valid[i % 4] & (response_tag[3 * (i % 4) + 2:3 * (i % 4)] == HALF[2:0]);
+      assign respond_here = response_half[8 * (i % 4) + HALF];
 
       assign present_next[i] = allocate_here ? allocate_present[i % 4] : present[i];
       assign done_next[i] = !allocate_here & (respond_here | done[i]);
       assign match_next[2 * i + 1:2 * i] = respond_here ? response_match[2 * (i % 4) + 1:2 * (i % 4)] : match[i];
       assign spill_next[i] = respond_here ? response_spill[i % 4] : spill[i];
+      assign position_next[2 * i + 1:2 * i] = respond_here ? response_position[2 * (i % 4) + 1:2 * (i % 4)] : position[i];
 
       always @(posedge clk) begin
         if (!rst_n) begin
@@ -157,6 +173,7 @@ module hje_join_reorder (
       always @(posedge clk) begin
         match[i] <= match_next[2 * i + 1:2 * i];
         spill[i] <= spill_next[i];
+        position[i] <= position_next[2 * i + 1:2 * i];
       end
     end
   endgenerate
@@ -174,44 +191,84 @@ module hje_join_reorder (
   assign spilled[0] = 1'b0;
   assign spill_term[0] = 64'd0;
 
+  // Answers of the half that is oldest after this cycle, by lane
+  generate
+    for (l = 0; l < 4; l = l + 1) begin : gen_lane
+      wire [HALVES - 1:0] stay_done;
+      wire [HALVES - 1:0] stay_spill;
+      wire [HALVES - 1:0] advance_done;
+      wire [HALVES - 1:0] advance_spill;
+      wire [3:0] stay_term [0:HALVES];
+      wire [3:0] advance_term [0:HALVES];
+      wire [55:0] detail_term [0:HALVES];
+      genvar h;
+
+      assign stay_term[0] = 4'd0;
+      assign advance_term[0] = 4'd0;
+      assign detail_term[0] = 56'd0;
+
+      for (h = 0; h < HALVES; h = h + 1) begin : gen_half
+        assign stay_done[h] = head_select[h] & done_next[4 * h + l];
+        assign stay_spill[h] = head_select[h] & spill_next[4 * h + l];
+        assign stay_term[h + 1] = stay_term[h] | ({4{head_select[h]}} & {match_next[8 * h + 2 * l + 1:8 * h + 2 * l], position_next[8 * h + 2 * l + 1:8 * h + 2 * l]});
+        assign advance_done[h] = head_select_next[h] & done_next[4 * h + l];
+        assign advance_spill[h] = head_select_next[h] & spill_next[4 * h + l];
+        assign advance_term[h + 1] = advance_term[h] | ({4{head_select_next[h]}} & {match_next[8 * h + 2 * l + 1:8 * h + 2 * l], position_next[8 * h + 2 * l + 1:8 * h + 2 * l]});
+        assign detail_term[h + 1] = detail_term[h] | ({56{head_select[h]}} & detail[4 * h + l]);
+      end
+
+      assign lane_stay_done[l] = |stay_done;
+      assign lane_stay_spill[l] = |stay_spill;
+      assign lane_stay_match[2 * l + 1:2 * l] = stay_term[HALVES][3:2];
+      assign lane_stay_position[2 * l + 1:2 * l] = stay_term[HALVES][1:0];
+      assign lane_advance_done[l] = |advance_done;
+      assign lane_advance_spill[l] = |advance_spill;
+      assign lane_advance_match[2 * l + 1:2 * l] = advance_term[HALVES][3:2];
+      assign lane_advance_position[2 * l + 1:2 * l] = advance_term[HALVES][1:0];
+      assign lane_detail[56 * l + 55:56 * l] = detail_term[HALVES];
+    end
+  endgenerate
+
   generate
     for (r = 0; r < 4; r = r + 1) begin : gen_retire
       wire [HALVES - 1:0] stay_present;
-      wire [HALVES - 1:0] stay_done;
-      wire [HALVES - 1:0] stay_spill;
       wire [HALVES - 1:0] advance_present;
-      wire [HALVES - 1:0] advance_done;
-      wire [HALVES - 1:0] advance_spill;
-      wire [1:0] stay_match [0:HALVES];
-      wire [1:0] advance_match [0:HALVES];
       wire [31:0] row_payload [0:HALVES];
-      wire [55:0] row_detail [0:HALVES];
+      wire [3:0] stay_hit;
+      wire [3:0] advance_hit;
+      wire [3:0] stay_flags [0:4];
+      wire [3:0] advance_flags [0:4];
+      wire [55:0] row_detail [0:4];
       wire [31:0] head_payload;
       wire [55:0] head_detail;
       wire fits;
       genvar h;
+      genvar n;
 
-      // Head half data through the one-hot head select
+      // Allocated fields by position
       assign row_payload[0] = 32'd0;
-      assign row_detail[0] = 56'd0;
-      assign stay_match[0] = 2'd0;
-      assign advance_match[0] = 2'd0;
 
       for (h = 0; h < HALVES; h = h + 1) begin : gen_half
         assign row_payload[h + 1] = row_payload[h] | ({32{head_select[h]}} & payload[4 * h + r]);
-        assign row_detail[h + 1] = row_detail[h] | ({56{head_select[h]}} & detail[4 * h + r]);
         assign stay_present[h] = head_select[h] & present_next[4 * h + r];
-        assign stay_done[h] = head_select[h] & done_next[4 * h + r];
-        assign stay_spill[h] = head_select[h] & spill_next[4 * h + r];
-        assign stay_match[h + 1] = stay_match[h] | ({2{head_select[h]}} & match_next[8 * h + 2 * r + 1:8 * h + 2 * r]);
         assign advance_present[h] = head_select_next[h] & present_next[4 * h + r];
-        assign advance_done[h] = head_select_next[h] & done_next[4 * h + r];
-        assign advance_spill[h] = head_select_next[h] & spill_next[4 * h + r];
-        assign advance_match[h + 1] = advance_match[h] | ({2{head_select_next[h]}} & match_next[8 * h + 2 * r + 1:8 * h + 2 * r]);
+      end
+
+      // Answered fields from the lane that carried this position
+      assign stay_flags[0] = 4'd0;
+      assign advance_flags[0] = 4'd0;
+      assign row_detail[0] = 56'd0;
+
+      for (n = 0; n < 4; n = n + 1) begin : gen_lane
+        assign stay_hit[n] = lane_stay_done[n] & (lane_stay_position[2 * n + 1:2 * n] == r);
+        assign advance_hit[n] = lane_advance_done[n] & (lane_advance_position[2 * n + 1:2 * n] == r);
+        assign stay_flags[n + 1] = stay_flags[n] | ({4{stay_hit[n]}} & {1'b1, lane_stay_spill[n], lane_stay_match[2 * n + 1:2 * n]});
+        assign advance_flags[n + 1] = advance_flags[n] | ({4{advance_hit[n]}} & {1'b1, lane_advance_spill[n], lane_advance_match[2 * n + 1:2 * n]});
+        assign row_detail[n + 1] = row_detail[n] | ({56{head_lane[4 * r + n]}} & lane_detail[56 * n + 55:56 * n]);
       end
 
       assign head_payload = row_payload[HALVES];
-      assign head_detail = row_detail[HALVES];
+      assign head_detail = row_detail[4];
 
       // Flags of the half that is oldest after this cycle
       always @(posedge clk) begin
@@ -220,16 +277,19 @@ module hje_join_reorder (
           head_done[r] <= 1'b0;
           head_spill[r] <= 1'b0;
           head_match[2 * r + 1:2 * r] <= 2'd0;
+          head_lane[4 * r + 3:4 * r] <= 4'd0;
         end else if (free_half) begin
           head_present[r] <= |advance_present;
-          head_done[r] <= |advance_done;
-          head_spill[r] <= |advance_spill;
-          head_match[2 * r + 1:2 * r] <= advance_match[HALVES];
+          head_done[r] <= advance_flags[4][3];
+          head_spill[r] <= advance_flags[4][2];
+          head_match[2 * r + 1:2 * r] <= advance_flags[4][1:0];
+          head_lane[4 * r + 3:4 * r] <= advance_hit;
         end else begin
           head_present[r] <= |stay_present;
-          head_done[r] <= |stay_done;
-          head_spill[r] <= |stay_spill;
-          head_match[2 * r + 1:2 * r] <= stay_match[HALVES];
+          head_done[r] <= stay_flags[4][3];
+          head_spill[r] <= stay_flags[4][2];
+          head_match[2 * r + 1:2 * r] <= stay_flags[4][1:0];
+          head_lane[4 * r + 3:4 * r] <= stay_hit;
         end
       end
 

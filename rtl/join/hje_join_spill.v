@@ -14,17 +14,23 @@ module hje_join_spill (
 
   reg credit_return;
   reg [2:0] credits;
+  reg credit_left;
+  wire [2:0] credits_next;
 
-  assign spill_ready = (credits != 3'd0);
+  // The ready flag is registered to keep the credit count off the retire path
+  assign spill_ready = credit_left;
+  assign credits_next = credits - {2'b00, spill_take} + {2'b00, credit_return};
 
   always @(posedge clk) begin
     if (!rst_n) begin
       credit_return <= 1'b0;
       credits <= 3'd4;
+      credit_left <= 1'b1;
       spill_valid <= 1'b0;
     end else begin
       credit_return <= spill_credit;
-      credits <= credits - {2'b00, spill_take} + {2'b00, credit_return};
+      credits <= credits_next;
+      credit_left <= (credits_next != 3'd0);
       spill_valid <= spill_take;
     end
   end

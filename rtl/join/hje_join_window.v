@@ -1,11 +1,15 @@
-// Issue window of three half beats. A row issues when no older row of the
-// window waits for its bank and its bank has no write-back due, so every bank
-// sees its rows in input order. Issue lane k carries row k of the oldest half
-// whose row k can go, and a half slot refills in the cycle its last row issues.
+// Issue window of three half beats. A row may issue when no older row of the
+// window waits for its bank and no write-back is due on its bank, so every bank
+// sees its rows in input order. Each half uses each of the four issue lanes
+// once, in any order, and halves take free lanes oldest first, so a cycle
+// issues up to four rows from any positions. Requests leave through the lane
+// registers, and a slot refills in the cycle its last row issues when it is
+// the oldest, or once it is empty.
 module hje_join_window (
   input clk,
   input rst_n,
 
+  input build,
   input load_enable,
   input source_valid,
   input [3:0] source_keep,
@@ -15,16 +19,13 @@ module hje_join_window (
   input [2:0] source_tag,
   output load,
 
-  input [7:0] bank_busy,
-
-  output [7:0] bank_valid,
-  output [63:0] bank_address,
-
-  output [3:0] lane_valid,
-  output [31:0] lane_bank,
-  output [127:0] lane_key,
-  output [111:0] lane_row_id,
-  output [11:0] lane_tag
+  output reg [3:0] lane_valid,
+  output reg [31:0] lane_bank,
+  output reg [31:0] lane_address,
+  output reg [127:0] lane_key,
+  output reg [111:0] lane_row_id,
+  output reg [11:0] lane_tag,
+  output reg [7:0] lane_position
 );
 
   // Row i is row i%4 of slot i/4, its bank held one-hot
@@ -34,19 +35,75 @@ module hje_join_window (
   reg [7:0] row_bank [0:11];
   reg [7:0] row_address [0:11];
   reg [2:0] slot_tag [0:2];
+  reg [3:0] slot_lanes [0:2];
+
+  // Banks given a build request one and two cycles ago
+  reg [7:0] build_recent;
+  reg [7:0] build_previous;
 
   // older[3 * a + b] is 1 when slot a was loaded before slot b
   wire [8:0] older;
 
   wire [11:0] eligible;
   wire [11:0] issued;
-  wire [2:0] remaining;
+  wire [23:0] issue_lane;
+  wire [11:0] taken_lanes;
+  wire [11:0] alone_lanes;
+  wire [11:0] after_one;
+  wire [11:0] after_two;
+  wire [7:0] issued_banks;
+  wire [2:0] occupied;
+  wire [2:0] draining;
+  wire [2:0] free_slot;
   wire [2:0] slot_load;
 
   genvar i;
   genvar j;
   genvar k;
   genvar s;
+
+  // Lanes of one half, in row order, each eligible row taking the lowest free lane
+  function [15:0] assign_lanes;
+    input [3:0] rows;
+    input [3:0] free;
+    reg [3:0] available;
+    reg [3:0] issue;
+    reg [7:0] lane;
+    reg [3:0] used;
+    reg found;
+    integer p;
+    integer l;
+    begin
+      available = free;
+      issue = 4'd0;
+      lane = 8'd0;
+      used = 4'd0;
+      for (p = 0; p < 4; p = p + 1) begin
+        found = 1'b0;
+        for (l = 0; l < 4; l = l + 1) begin
+          if (rows[p] && available[l] && !found) begin
+            found = 1'b1;
+            available[l] = 1'b0;
+            used[l] = 1'b1;
+            issue[p] = 1'b1;
+            lane[2 * p] = l[0];
+            lane[2 * p + 1] = l[1];
+          end
+        end
+      end
+      assign_lanes = {used, issue, lane};
+    end
+  endfunction
+
+  function [3:0] lanes_taken;
+    input [3:0] rows;
+    input [3:0] free;
+    reg [15:0] result;
+    begin
+      result = assign_lanes(rows, free);
+      lanes_taken = result[15:12];
+    end
+  endfunction
 
   // Eligibility
   generate
@@ -63,58 +120,127 @@ module hje_join_window (
         end
       end
 
-      assign eligible[i] = row_valid[i] & !(|(bank_busy & row_bank[i])) & !(|older_same_bank);
+      assign eligible[i] = row_valid[i] & !(|(build_previous & row_bank[i])) & !(|older_same_bank);
     end
   endgenerate
 
-  // Lane selection, oldest slot first
+  // Lane assignment, oldest half first
+  // We unroll the age order: each slot's lanes are worked out with nothing
+  // older, with only one other slot possibly older, and last with both.
+  generate
+    for (s = 0; s < 3; s = s + 1) begin : gen_alone
+      assign alone_lanes[4 * s + 3:4 * s] = lanes_taken(eligible[4 * s + 3:4 * s], ~slot_lanes[s]);
+    end
+
+    for (s = 0; s < 3; s = s + 1) begin : gen_partial
+      localparam integer ONE = (s + 1) % 3;
+      localparam integer TWO = (s + 2) % 3;
+      wire [3:0] before_one;
+      wire [3:0] before_two;
+
+      assign before_one = {4{older[3 * ONE + s]}} & alone_lanes[4 * ONE + 3:4 * ONE];
+      assign before_two = {4{older[3 * TWO + s]}} & alone_lanes[4 * TWO + 3:4 * TWO];
+      assign after_one[4 * s + 3:4 * s] = lanes_taken(eligible[4 * s + 3:4 * s], ~slot_lanes[s] & ~before_one);
+      assign after_two[4 * s + 3:4 * s] = lanes_taken(eligible[4 * s + 3:4 * s], ~slot_lanes[s] & ~before_two);
+    end
+
+    for (s = 0; s < 3; s = s + 1) begin : gen_assign
+      localparam integer ONE = (s + 1) % 3;
+      localparam integer TWO = (s + 2) % 3;
+      wire [3:0] taken_older;
+      wire [15:0] final_lanes;
+
+      // An older slot ONE has at most slot TWO older than itself, and the
+      // reverse, which are its after_one and after_two cases
+      assign taken_older = ({4{older[3 * ONE + s]}} & after_one[4 * ONE + 3:4 * ONE]) | ({4{older[3 * TWO + s]}} & after_two[4 * TWO + 3:4 * TWO]);
+      assign final_lanes = assign_lanes(eligible[4 * s + 3:4 * s], ~slot_lanes[s] & ~taken_older);
+
+      assign issued[4 * s + 3:4 * s] = final_lanes[11:8];
+      assign issue_lane[8 * s + 7:8 * s] = final_lanes[7:0];
+      assign taken_lanes[4 * s + 3:4 * s] = final_lanes[15:12];
+    end
+  endgenerate
+
+  // Lane registers
   generate
     for (k = 0; k < 4; k = k + 1) begin : gen_lane
-      wire [2:0] pick;
-
-      for (s = 0; s < 3; s = s + 1) begin : gen_candidate
-        assign pick[s] = eligible[4 * s + k] & !(eligible[4 * ((s + 1) % 3) + k] & older[3 * ((s + 1) % 3) + s]) & !(eligible[4 * ((s + 2) % 3) + k] & older[3 * ((s + 2) % 3) + s]);
-        assign issued[4 * s + k] = pick[s];
-      end
-
-      assign lane_valid[k] = |pick;
-      assign lane_bank[8 * k + 7:8 * k] = ({8{pick[0]}} & row_bank[k]) | ({8{pick[1]}} & row_bank[4 + k]) | ({8{pick[2]}} & row_bank[8 + k]);
-      assign lane_key[32 * k + 31:32 * k] = ({32{pick[0]}} & row_key[k]) | ({32{pick[1]}} & row_key[4 + k]) | ({32{pick[2]}} & row_key[8 + k]);
-      assign lane_row_id[28 * k + 27:28 * k] = ({28{pick[0]}} & row_id[k]) | ({28{pick[1]}} & row_id[4 + k]) | ({28{pick[2]}} & row_id[8 + k]);
-      assign lane_tag[3 * k + 2:3 * k] = ({3{pick[0]}} & slot_tag[0]) | ({3{pick[1]}} & slot_tag[1]) | ({3{pick[2]}} & slot_tag[2]);
-    end
-  endgenerate
-
-  // Bank address straight from the rows, since the macro pins are the latest
-  // endpoints; the other fields pass through the lanes
-  generate
-    for (k = 0; k < 8; k = k + 1) begin : gen_bank
       wire [11:0] select;
-      wire [7:0] address_term [0:12];
+      wire [80:0] term [0:12];
 
-      assign address_term[0] = 8'd0;
+      assign term[0] = 81'd0;
 
       for (i = 0; i < 12; i = i + 1) begin : gen_row
-        assign select[i] = issued[i] & row_bank[i][k];
-        assign address_term[i + 1] = address_term[i] | ({8{select[i]}} & row_address[i]);
+        localparam [1:0] POSITION = i % 4;
+
+        assign select[i] = issued[i] & (issue_lane[2 * i + 1:2 * i] == k);
+        assign term[i + 1] = term[i] | ({81{select[i]}} & {slot_tag[i / 4], POSITION, row_bank[i], row_address[i], row_key[i], row_id[i]});
       end
 
-      assign bank_valid[k] = |select;
-      assign bank_address[8 * k + 7:8 * k] = address_term[12];
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          lane_valid[k] <= 1'b0;
+        end else begin
+          lane_valid[k] <= |select;
+        end
+      end
+
+      // Lane data is qualified by its valid bit
+      always @(posedge clk) begin
+        lane_tag[3 * k + 2:3 * k] <= term[12][80:78];
+        lane_position[2 * k + 1:2 * k] <= term[12][77:76];
+        lane_bank[8 * k + 7:8 * k] <= term[12][75:68];
+        lane_address[8 * k + 7:8 * k] <= term[12][67:60];
+        lane_key[32 * k + 31:32 * k] <= term[12][59:28];
+        lane_row_id[28 * k + 27:28 * k] <= term[12][27:0];
+      end
     end
   endgenerate
 
-  // Refill, into the lowest free slot
+  // Write-back guard
+  // A build request reads its bank in the cycle after it leaves here and
+  // writes the bucket back two cycles later, so a bank given a build request
+  // two cycles ago takes none now. We assume a write-back even for a row that
+  // spills.
   generate
-    for (s = 0; s < 3; s = s + 1) begin : gen_remaining
-      assign remaining[s] = |(row_valid[4 * s + 3:4 * s] & ~issued[4 * s + 3:4 * s]);
+    for (k = 0; k < 8; k = k + 1) begin : gen_bank
+      wire [11:0] hit;
+
+      for (i = 0; i < 12; i = i + 1) begin : gen_row
+        assign hit[i] = issued[i] & row_bank[i][k];
+      end
+
+      assign issued_banks[k] = |hit;
     end
   endgenerate
 
-  assign load = load_enable & source_valid & !(&remaining);
-  assign slot_load[0] = load & !remaining[0];
-  assign slot_load[1] = load & remaining[0] & !remaining[1];
-  assign slot_load[2] = load & remaining[0] & remaining[1];
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      build_recent <= 8'd0;
+      build_previous <= 8'd0;
+    end else begin
+      build_recent <= {8{build}} & issued_banks;
+      build_previous <= build_recent;
+    end
+  end
+
+  // Refill
+  // Only the oldest half is sure to issue all its eligible rows, so only it
+  // counts as draining in this cycle.
+  generate
+    for (s = 0; s < 3; s = s + 1) begin : gen_refill
+      localparam integer ONE = (s + 1) % 3;
+      localparam integer TWO = (s + 2) % 3;
+
+      assign occupied[s] = |row_valid[4 * s + 3:4 * s];
+      assign draining[s] = occupied[s] & !(|(row_valid[4 * s + 3:4 * s] & ~eligible[4 * s + 3:4 * s])) & !(older[3 * ONE + s] & occupied[ONE]) & !(older[3 * TWO + s] & occupied[TWO]);
+      assign free_slot[s] = !occupied[s] | draining[s];
+    end
+  endgenerate
+
+  assign load = load_enable & source_valid & (|free_slot);
+  assign slot_load[0] = load & free_slot[0];
+  assign slot_load[1] = load & !free_slot[0] & free_slot[1];
+  assign slot_load[2] = load & !free_slot[0] & !free_slot[1];
 
   // A loaded slot is younger than both others
   generate
@@ -141,15 +267,29 @@ module hje_join_window (
     end
   endgenerate
 
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      row_valid <= 12'd0;
-    end else begin
-      row_valid[3:0] <= slot_load[0] ? source_keep : (row_valid[3:0] & ~issued[3:0]);
-      row_valid[7:4] <= slot_load[1] ? source_keep : (row_valid[7:4] & ~issued[7:4]);
-      row_valid[11:8] <= slot_load[2] ? source_keep : (row_valid[11:8] & ~issued[11:8]);
+  // Slot state
+  generate
+    for (s = 0; s < 3; s = s + 1) begin : gen_slot
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          row_valid[4 * s + 3:4 * s] <= 4'd0;
+          slot_lanes[s] <= 4'd0;
+        end else if (slot_load[s]) begin
+          row_valid[4 * s + 3:4 * s] <= source_keep;
+          slot_lanes[s] <= 4'd0;
+        end else begin
+          row_valid[4 * s + 3:4 * s] <= row_valid[4 * s + 3:4 * s] & ~issued[4 * s + 3:4 * s];
+          slot_lanes[s] <= slot_lanes[s] | taken_lanes[4 * s + 3:4 * s];
+        end
+      end
+
+      always @(posedge clk) begin
+        if (slot_load[s]) begin
+          slot_tag[s] <= source_tag;
+        end
+      end
     end
-  end
+  endgenerate
 
   // Hash register
   generate
@@ -164,17 +304,5 @@ module hje_join_window (
       end
     end
   endgenerate
-
-  always @(posedge clk) begin
-    if (slot_load[0]) begin
-      slot_tag[0] <= source_tag;
-    end
-    if (slot_load[1]) begin
-      slot_tag[1] <= source_tag;
-    end
-    if (slot_load[2]) begin
-      slot_tag[2] <= source_tag;
-    end
-  end
 
 endmodule
