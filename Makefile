@@ -8,6 +8,7 @@ SIGNOFF_CORES ?= 4
 
 include tools/tools.mk
 include flow/flow.mk
+include scripts/checks.mk
 
 .PHONY: help
 help:
@@ -63,8 +64,8 @@ equiv-placed-hje_lane: build/hje_lane/3_place.v
 
 # What CI runs
 .PHONY: ci
-ci: check-designs bench place-hje_lane check-floorplan-hje_lane test-check-floorplan \
-    equiv-placed-hje_lane test-equiv early
+ci: check-designs bench place-hje_lane check-flow-hje_lane check-floorplan-hje_lane \
+    test-check-floorplan test-check-flow equiv-placed-hje_lane test-equiv early
 	@echo "ci: every step passed"
 
 , := ,
