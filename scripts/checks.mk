@@ -36,3 +36,52 @@ ir-split:
 
 test-ir-split:
 	$(call checks_expect_failure,ir_split,python3 scripts/ir_split.py --report 'tests/ir_split/{level}.report.json')
+
+# Utilization of the partitions, channels and die aspect of the top
+.PHONY: utilization test-utilization
+utilization:
+	CHECK_BUILD=$(CHECKS_BUILD) $(CHECKS_TCL) scripts/utilization.tcl
+
+test-utilization:
+	$(call checks_expect_failure,utilization,CHECK_BUILD=tests/utilization $(CHECKS_TCL) scripts/utilization.tcl)
+
+# Final netlists: sign-off's export of the routed layout where a whole run left one, else the flow's
+checks_netlist = $(firstword $(wildcard $(CHECKS_SIGNOFF)/$(1)/layout/final.v) $(CHECKS_BUILD)/$(1)/6_final.v)
+checks_netlists_hje_lane = $(call checks_netlist,hje_lane)
+checks_netlists_hje_join = $(call checks_netlist,hje_join)
+checks_netlists_hje_top = $(call checks_netlist,hje_top) $(checks_netlists_hje_lane) $(checks_netlists_hje_join)
+CHECKS_MACRO_MODELS := $(sort $(wildcard macros/*.v))
+CHECKS_LEVELS := hje_lane hje_join hje_top
+
+# Scan shift through every chain, in Verilator with cells made from the kit's Liberty
+CHECKS_CELLS := $(CHECKS_WORK)/cells/cells.v
+CHECKS_CELL_LIBS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[RLS]*VT_SS_nldm_2*.lib*))
+
+$(CHECKS_CELLS):
+	@mkdir -p $(dir $@)
+	@echo "checks: cell models from the kit's slow Liberty into $@"
+	@TMPDIR=/tmp yosys -q -l $(dir $@)yosys.log -p "$(foreach lib,$(filter-out %SRAM%,$(CHECKS_CELL_LIBS)),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@"
+
+scan_shift_run = python3 scripts/scan_shift.py --level $(1) $(addprefix --netlist ,$(2)) \
+  $(addprefix --macro-model ,$(CHECKS_MACRO_MODELS)) --cells $(CHECKS_CELLS) --work $(CHECKS_WORK)/scan_$(1) --threads $(CHECKS_THREADS)
+
+.PHONY: scan-shift test-scan-shift $(addprefix scan-shift-,$(CHECKS_LEVELS))
+scan-shift: $(addprefix scan-shift-,$(CHECKS_LEVELS))
+$(addprefix scan-shift-,$(CHECKS_LEVELS)): scan-shift-%: $(CHECKS_CELLS)
+	$(call scan_shift_run,$*,$(checks_netlists_$*))
+
+test-scan-shift: $(CHECKS_CELLS)
+	$(call checks_expect_failure,scan_shift,$(call scan_shift_run,hje_lane,tests/scan_shift/hje_lane.v))
+
+# Unknown control outputs after reset, in the simulator from an unknown start with the kit's cell models
+xcheck_run = python3 scripts/xcheck.py --level $(1) $(addprefix --netlist ,$(2)) \
+  $(addprefix --macro-model ,$(CHECKS_MACRO_MODELS)) --kit-models $(FLOW_HOME)/platforms/asap7/verilog/stdcell \
+  --simulator "$(SIM_CMD)" --work $(CHECKS_WORK)/xcheck_$(1)
+
+.PHONY: xcheck test-xcheck $(addprefix xcheck-,$(CHECKS_LEVELS))
+xcheck: $(addprefix xcheck-,$(CHECKS_LEVELS))
+$(addprefix xcheck-,$(CHECKS_LEVELS)): xcheck-%:
+	$(call xcheck_run,$*,$(checks_netlists_$*))
+
+test-xcheck:
+	$(call checks_expect_failure,xcheck,$(call xcheck_run,hje_lane,tests/xcheck/hje_lane.v))
