@@ -136,12 +136,10 @@ module hje_join_bank (
   endgenerate
 
   // Compare and insert
-  // The keys are compared on both sources of the bucket, so that the forward
-  // select comes after the comparators.
   assign live_0 = epoch_valid & (bucket[63:60] == epoch);
   assign live_1 = epoch_valid & (bucket[127:124] == epoch);
-  assign match_0 = live_0 & (forward[0] ? (write_word[31:0] == read_key) : (macro_read_data[31:0] == read_key));
-  assign match_1 = live_1 & (forward[2] ? (write_word[95:64] == read_key) : (macro_read_data[95:64] == read_key));
+  assign match_0 = live_0 & (bucket[31:0] == read_key);
+  assign match_1 = live_1 & (bucket[95:64] == read_key);
   assign full = live_0 & live_1;
   assign new_entry = {epoch, read_row_id, read_key};
   assign new_word[63:0] = live_0 ? bucket[63:0] : new_entry;

@@ -37,8 +37,7 @@ module hje_join_window (
   reg [2:0] slot_tag [0:2];
   reg [3:0] slot_lanes [0:2];
 
-  // Banks given a build request one and two cycles ago
-  reg [7:0] build_recent;
+  // Banks given a build request two cycles ago
   reg [7:0] build_previous;
 
   // older[3 * a + b] is 1 when slot a was loaded before slot b
@@ -51,7 +50,7 @@ module hje_join_window (
   wire [11:0] alone_lanes;
   wire [11:0] after_one;
   wire [11:0] after_two;
-  wire [7:0] issued_banks;
+  wire [7:0] lane_banks;
   wire [2:0] occupied;
   wire [2:0] draining;
   wire [2:0] free_slot;
@@ -198,28 +197,20 @@ module hje_join_window (
 
   // Write-back guard
   // A build request reads its bank in the cycle after it leaves here and
-  // writes the bucket back two cycles later, so a bank given a build request
-  // two cycles ago takes none now. We assume a write-back even for a row that
-  // spills.
+  // writes the bucket back two cycles later, so a bank that had a build
+  // request in the lane registers one cycle ago takes none now. We assume a
+  // write-back even for a row that spills.
   generate
     for (k = 0; k < 8; k = k + 1) begin : gen_bank
-      wire [11:0] hit;
-
-      for (i = 0; i < 12; i = i + 1) begin : gen_row
-        assign hit[i] = issued[i] & row_bank[i][k];
-      end
-
-      assign issued_banks[k] = |hit;
+      assign lane_banks[k] = |(lane_valid & {lane_bank[24 + k], lane_bank[16 + k], lane_bank[8 + k], lane_bank[k]});
     end
   endgenerate
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      build_recent <= 8'd0;
       build_previous <= 8'd0;
     end else begin
-      build_recent <= {8{build}} & issued_banks;
-      build_previous <= build_recent;
+      build_previous <= {8{build}} & lane_banks;
     end
   end
 
