@@ -85,3 +85,31 @@ $(addprefix xcheck-,$(CHECKS_LEVELS)): xcheck-%:
 
 test-xcheck:
 	$(call checks_expect_failure,xcheck,$(call xcheck_run,hje_lane,tests/xcheck/hje_lane.v))
+
+# Flat timing across the levels, one mode and corner a session: setup at SS, hold at FF
+CHECKS_MODES := func shift
+CHECKS_FLAT := $(foreach mode,$(CHECKS_MODES),$(foreach corner,SS FF,$(mode).$(corner)))
+checks_hierarchy = CHECK_BUILD=$(CHECKS_BUILD) CHECK_SIGNOFF=$(CHECKS_SIGNOFF)
+
+.PHONY: flat-timing test-flat-timing $(addprefix flat-timing-,$(CHECKS_FLAT))
+flat-timing: $(addprefix flat-timing-,$(CHECKS_FLAT))
+$(addprefix flat-timing-,$(CHECKS_FLAT)): flat-timing-%:
+	@mkdir -p $(CHECKS_WORK)/flat_timing
+	set -o pipefail; $(checks_hierarchy) CHECK_MODE=$(basename $*) CHECK_CORNER=$(subst .,,$(suffix $*)) \
+	  $(CHECKS_STA) scripts/flat_timing.tcl 2>&1 | tee $(CHECKS_WORK)/flat_timing/$*.log | grep -E "^(PASS|FAIL)|failures|rror"
+
+test-flat-timing:
+	$(call checks_expect_failure,flat_timing,CHECK_SIGNOFF=tests/flat_timing CHECK_SDC=tests/flat_timing/hje_top.func.sdc \
+	  CHECK_MODE=func CHECK_CORNER=SS $(CHECKS_STA) scripts/flat_timing.tcl)
+
+# Clock insertion of each level and arrival on both sides of the partition boundaries, at every corner
+.PHONY: clock-levels test-clock-levels $(addprefix clock-levels-,SS TT FF)
+clock-levels: $(addprefix clock-levels-,SS TT FF)
+$(addprefix clock-levels-,SS TT FF): clock-levels-%:
+	@mkdir -p $(CHECKS_WORK)/clock_levels
+	set -o pipefail; $(checks_hierarchy) CHECK_CORNER=$* $(CHECKS_STA) scripts/clock_levels.tcl 2>&1 \
+	  | tee $(CHECKS_WORK)/clock_levels/$*.log | grep -E "^(PASS|FAIL|figure)|failures|rror"
+
+test-clock-levels:
+	$(call checks_expect_failure,clock_levels,CHECK_SIGNOFF=tests/clock_levels CHECK_SDC=tests/clock_levels/hje_top.func.sdc \
+	  CHECK_CORNER=SS $(CHECKS_STA) scripts/clock_levels.tcl)

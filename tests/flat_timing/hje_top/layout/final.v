@@ -1,0 +1,26 @@
+module hje_top (clk, d_in, q_out);
+ input clk;
+ input d_in;
+ output q_out;
+ wire low, clk_top, launch_n, launch_q;
+ TIELOx1_ASAP7_75t_R tie_low (.L(low));
+ BUFx4_ASAP7_75t_R clock_root (.A(clk), .Y(clk_top));
+ SDFHx1_ASAP7_75t_R launch (.CLK(clk_top), .D(d_in), .SE(low), .SI(low), .QN(launch_n));
+ INVx1_ASAP7_75t_R launch_out (.A(launch_n), .Y(launch_q));
+ wire u_lane0_q, u_lane0_n;
+ hje_lane u_lane0 (.clk(clk), .d_in(launch_q), .q_out(u_lane0_q));
+ SDFHx1_ASAP7_75t_R u_lane0_capture (.CLK(clk_top), .D(u_lane0_q), .SE(low), .SI(low), .QN(u_lane0_n));
+ wire u_lane1_q, u_lane1_n;
+ hje_lane u_lane1 (.clk(clk), .d_in(launch_q), .q_out(u_lane1_q));
+ SDFHx1_ASAP7_75t_R u_lane1_capture (.CLK(clk_top), .D(u_lane1_q), .SE(low), .SI(low), .QN(u_lane1_n));
+ wire u_lane2_q, u_lane2_n;
+ hje_lane u_lane2 (.clk(clk), .d_in(launch_q), .q_out(u_lane2_q));
+ SDFHx1_ASAP7_75t_R u_lane2_capture (.CLK(clk_top), .D(u_lane2_q), .SE(low), .SI(low), .QN(u_lane2_n));
+ wire u_lane3_q, u_lane3_n;
+ hje_lane u_lane3 (.clk(clk), .d_in(launch_q), .q_out(u_lane3_q));
+ SDFHx1_ASAP7_75t_R u_lane3_capture (.CLK(clk_top), .D(u_lane3_q), .SE(low), .SI(low), .QN(u_lane3_n));
+ wire u_join_q, u_join_n;
+ hje_join u_join (.clk(clk_top), .d_in(launch_q), .q_out(u_join_q));
+ SDFHx1_ASAP7_75t_R u_join_capture (.CLK(clk_top), .D(u_join_q), .SE(low), .SI(low), .QN(u_join_n));
+ INVx1_ASAP7_75t_R drive_out (.A(u_join_n), .Y(q_out));
+endmodule
