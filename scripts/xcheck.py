@@ -14,7 +14,16 @@ import netlist  # noqa: E402
 
 CONTROL = re.compile(r"(ready|valid|last|credit|done)$")
 RESET_CYCLES = 40
-CHECK_CYCLES = 300
+CHECK_CYCLES = 2400
+
+
+# Cycle after rst_n rises from which an output is judged
+def settle_cycles(level, name):
+    # The top's write port takes its reset only once it has drained, which from an unknown start ends
+    # at its 2,047-cycle bound after the 16-cycle stretch, so we judge its outputs from cycle 2,100.
+    if level == "hje_top" and name.startswith("wr_"):
+        return 2100
+    return 0
 KIT_GROUPS = ("AO", "INVBUF", "OA", "SIMPLE", "SEQ")
 
 failures = 0
@@ -65,6 +74,7 @@ def testbench(top, ports, controls):
              "  reg reset_n = 1'b0;", "  integer cycle;"]
     for name in controls:
         lines.append(f"  integer unknown_{name};")
+        lines.append(f"  integer known_{name};")
     connections = []
     for name, direction, bits in ports:
         if name in ("clk", "ring_clk"):
@@ -85,15 +95,17 @@ def testbench(top, ports, controls):
     lines.append("  initial begin")
     for name in controls:
         lines.append(f"    unknown_{name} = -1;")
+        lines.append(f"    known_{name} = -1;")
     lines.append(f"    repeat ({RESET_CYCLES}) @(posedge ring_clk);")
     lines.append("    @(negedge clk) reset_n = 1'b1;")
     lines.append(f"    for (cycle = 0; cycle < {CHECK_CYCLES}; cycle = cycle + 1) begin")
     lines.append("      @(negedge clk);")
     for name in controls:
-        lines.append(f"      if ($isunknown({name}) && unknown_{name} < 0) unknown_{name} = cycle;")
+        lines.append(f"      if ($isunknown({name})) unknown_{name} = cycle;")
+        lines.append(f"      else if (known_{name} < 0) known_{name} = cycle;")
     lines.append("    end")
     for name in controls:
-        lines.append(f'    $display("control {name}: last value %b, first unknown at cycle %0d", {name}, unknown_{name});')
+        lines.append(f'    $display("control {name}: last value %b, first known at cycle %0d, last unknown at cycle %0d", {name}, known_{name}, unknown_{name});')
     lines.append('    $display("xcheck done");')
     lines.append("    $finish;")
     lines.append("  end")
@@ -147,19 +159,21 @@ def main():
 
     found = {}
     for line in run.stdout.splitlines():
-        match = re.match(r"control (\w+): last value (\S+), first unknown at cycle (-?\d+)", line)
+        match = re.match(r"control (\w+): last value (\S+), first known at cycle (-?\d+), last unknown at cycle (-?\d+)", line)
         if match:
-            found[match.group(1)] = (match.group(2), int(match.group(3)))
+            found[match.group(1)] = (match.group(2), int(match.group(3)), int(match.group(4)))
     if "xcheck done" not in run.stdout:
         result(False, "simulation", "the run did not reach its end")
     for name in controls:
         if name not in found:
             result(False, f"unknown/{name}", "no result line from the simulation")
             continue
-        value, first = found[name]
-        result(first < 0, f"unknown/{name}",
-               f"known in every cycle of {CHECK_CYCLES} after reset, last {value}" if first < 0
-               else f"unknown from cycle {first} after reset, last {value}")
+        value, known, unknown = found[name]
+        text = f"known from cycle {known}" if known >= 0 else "never known"
+        text += f", last unknown at cycle {unknown}" if unknown >= 0 else ", never unknown"
+        settle = settle_cycles(args.level, name)
+        result(unknown < settle, f"unknown/{name}",
+               f"{text} of {CHECK_CYCLES} after rst_n rises (judged from {settle}), last value {value}")
     print(f"xcheck {args.level}: {failures} failures")
     return 1 if failures else 0
 
