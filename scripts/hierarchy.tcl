@@ -113,12 +113,66 @@ proc read_hierarchy {corner {parasitics 1}} {
   return 1
 }
 
-# Nets without parasitics, from the timer's own annotation report
-proc check_annotation {} {
-  with_output_to_variable text {report_parasitic_annotation}
-  if {![regexp {Found (\d+) unannotated drivers} $text -> missing]} {
-    result 0 parasitics "unparsed annotation report: [string range $text 0 200]"
-    return
+# Drivers of loaded nets without parasitics. The timer also lists drivers whose net has no load
+# (unused inputs, spare cells), which extraction leaves out, so those are counted apart.
+proc has_load {name} {
+  if {[get_ports -quiet $name] ne ""} {
+    set net [get_nets -quiet $name]
+  } elseif {[get_pins -quiet $name] ne ""} {
+    set net [get_nets -quiet -of_objects [get_pins $name]]
+  } else {
+    return 1
   }
-  result [expr {$missing == 0}] parasitics "$missing drivers without parasitics"
+  if {$net eq ""} {
+    return 0
+  }
+  # A partition's port net leaves through the partition's pin of the same name.
+  if {[get_pins -quiet [get_full_name $net]] ne ""} {
+    return 1
+  }
+  foreach pin [get_pins -quiet -of_objects $net] {
+    set pin_name [get_full_name $pin]
+    if {$pin_name eq $name} {
+      continue
+    }
+    if {[get_property $pin direction] eq "input"} {
+      return 1
+    }
+  }
+  foreach port [get_ports -quiet -of_objects $net] {
+    if {[get_property $port direction] eq "output"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc check_annotation {} {
+  with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+  set counts {}
+  set section ""
+  set listed {unannotated {} partial {}}
+  foreach line [split $text "\n"] {
+    if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers} $line -> count kind]} {
+      set section [expr {$kind eq "unannotated" ? "unannotated" : "partial"}]
+      dict set counts $section $count
+    } elseif {$section ne "" && [regexp {^ (\S+)$} $line -> name]} {
+      dict lappend listed $section $name
+    }
+  }
+  foreach section {unannotated partial} {
+    if {![dict exists $counts $section] || [llength [dict get $listed $section]] != [dict get $counts $section]} {
+      result 0 parasitics "unparsed annotation report: [string range $text 0 200]"
+      return
+    }
+    set missing {}
+    foreach name [dict get $listed $section] {
+      if {[has_load $name]} {
+        lappend missing $name
+      }
+    }
+    set left [expr {[dict get $counts $section] - [llength $missing]}]
+    result [expr {[llength $missing] == 0}] parasitics/$section \
+      "[llength $missing] drivers of loaded nets [lrange $missing 0 3], $left of unloaded nets left out"
+  }
 }

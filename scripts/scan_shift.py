@@ -18,6 +18,16 @@ INVERTER = re.compile(r"^(INV|CKINV)")
 # Chains of each level in the contract's numbering
 CHAINS = {"hje_lane": 4, "hje_join": 4, "hje_top": 25}
 
+
+# Instance whose flops a chain of the level holds: lane j's chain k is the top's 4j+k, the join unit's
+# are 16 to 19, and 20 to 24 are the top's own
+def chain_owner(level, index):
+    if level != "hje_top" or index >= 20:
+        return ""
+    if index >= 16:
+        return "u_join"
+    return f"u_lane{index // 4}"
+
 failures = 0
 
 
@@ -56,20 +66,20 @@ def trace_chain(flat, loads, index):
     while True:
         stops = next_stops(flat, loads, net, end)
         if len(stops) != 1:
-            return length, 0, f"{len(stops)} ways on after {length} flops"
+            return length, 0, seen, f"{len(stops)} ways on after {length} flops"
         kind, name, parity = stops[0]
         inverted ^= parity
         if kind == "end":
-            return length, inverted, ""
+            return length, inverted, seen, ""
         if name in seen:
-            return length, 0, f"loops back to {name}"
+            return length, 0, seen, f"loops back to {name}"
         seen.add(name)
         length += 1
         # The scan flop's only output is QN, so every stage inverts.
         inverted ^= 1
         net = flat.cell_by_name[name].get("QN")
         if net is None:
-            return length, 0, f"{name} has no QN net"
+            return length, 0, seen, f"{name} has no QN net"
         net = flat.find(net)
 
 
@@ -175,9 +185,12 @@ def main():
     scan_flops = sum(1 for master, _, _ in flat.cells if SCAN_FLOP.match(master))
     lengths, inversions = [], []
     for index in range(count):
-        length, inverted, broken = trace_chain(flat, loads, index)
+        length, inverted, flops, broken = trace_chain(flat, loads, index)
         result(not broken and length > 0, f"trace/{index}",
                f"{length} flops, {'inverting' if inverted else 'not inverting'} {broken}".rstrip())
+        owners = sorted({name.rpartition("/")[0] or "the level itself" for name in flops})
+        expected = chain_owner(args.level, index) or "the level itself"
+        result(owners == [expected], f"owner/{index}", f"flops of {', '.join(owners)}, planned {expected}")
         lengths.append(length)
         inversions.append(inverted)
     result(sum(lengths) == scan_flops, "trace/coverage", f"{sum(lengths)} of {scan_flops} scan flops on the chains")
