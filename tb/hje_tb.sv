@@ -183,6 +183,10 @@ module hje_tb;
     bit last;
   } beat_t;
 
+  typedef beat_t beat_list_t [$];
+  typedef logic [63:0] row_list_t [$];
+  typedef int int_list_t [$];
+
   beat_t rows_queue [$];
   int rows_gap_percent = 0;
   bit rows_allowed = 0;
@@ -193,10 +197,15 @@ module hje_tb;
   bit tlast_taken = 0;
   int accept_cycle [$];
 
+  // The edge that first sees a clk reset may still take a beat, which the reset then abandons
+  function automatic bit reset_edge();
+    return in_clk_reset && cycle <= reset_fall_cycle;
+  endfunction
+
   always @(posedge clk) begin
-    if (reset_acted && rows_tready === 1'b1 && (reset_holds() || !rows_allowed))
+    if (reset_acted && rows_tready === 1'b1 && (reset_holds() || !rows_allowed && !reset_edge()))
       fail($sformatf("rows_tready high in reset, while idle or after tlast (cycle %0d, tlast taken at %0d, reset from %0d)", cycle, last_accept_cycle, reset_fall_cycle));
-    if (rows_tvalid && rows_tready && reset_acted) begin
+    if (rows_tvalid && rows_tready && reset_acted && !(reset_edge() && rows_queue.size() == 0)) begin
       if (!rows_allowed)
         fail("rows_tready accepted a beat with no job running or after tlast");
       if (rows_queue.size() == 0)
@@ -258,12 +267,16 @@ module hje_tb;
   logic [27:0] page_low = 0;
   logic [27:0] page_limit_now = 0;
   bit check_write_id = 0;
-  bit error_response = 0;
 
   typedef struct {
     int due;
     logic [3:0] id;
+    logic [1:0] resp;
   } response_t;
+
+  int error_responses_left = 0;
+  int error_responses_sent = 0;
+  bit random_bid = 0;
 
   response_t b_queue [$];
   logic [511:0] w_data_queue [$];
@@ -350,7 +363,16 @@ module hje_tb;
       end
       while (aw_queue.size() > 0 && w_data_queue.size() > 0) begin
         commit_write(aw_queue[0], w_data_queue[0], w_strobe_queue[0]);
-        b_queue.push_back('{cycle + $urandom_range(b_latency_max, b_latency_min), aw_id_queue[0]});
+        begin
+          logic [1:0] resp;
+          resp = 2'b00;
+          if (error_responses_left > 0 && $urandom_range(19) == 0) begin
+            resp = 2'($urandom_range(3, 1));
+            error_responses_left--;
+            error_responses_sent++;
+          end
+          b_queue.push_back('{cycle + $urandom_range(b_latency_max, b_latency_min), random_bid ? 4'($urandom) : aw_id_queue[0], resp});
+        end
         void'(aw_queue.pop_front());
         void'(aw_id_queue.pop_front());
         void'(w_data_queue.pop_front());
@@ -393,7 +415,7 @@ module hje_tb;
     if (b_queue.size() > 0 && b_queue[0].due <= cycle) begin
       wr_bvalid <= 1;
       wr_bid <= b_queue[0].id;
-      wr_bresp <= error_response ? 2'b10 : 2'b00;
+      wr_bresp <= b_queue[0].resp;
     end
     else begin
       wr_bvalid <= 0;
@@ -734,6 +756,17 @@ module hje_tb;
       fail($sformatf("write of %h to %h answered with error", value, addr));
   endtask
 
+  task automatic ring_write_refused(input logic [9:0] addr, input bit echo);
+      bit error;
+    bit refused;
+    logic [31:0] answer;
+    logic [31:0] value;
+    value = $urandom | 32'h1;
+    ring_access(KIND_WRITE, addr, value, error, answer, refused);
+    if (!error || answer !== (echo ? value : 32'h0))
+      fail($sformatf("write of %h to %h answered error %b data %h", value, addr, error, answer));
+  endtask
+
   task automatic ring_expect(input logic [9:0] addr, input logic [31:0] expected, input logic [31:0] mask, input string what);
       logic [31:0] value;
     ring_read(addr, value);
@@ -919,6 +952,28 @@ module hje_tb;
   int job_tag = 0;
   int job_kind = 0;
   int job_page_start = 0;
+  logic [7:0] last_command = 0;
+  int job_error_base = 0;
+
+  // Heads and tails as last read after a job, and which chain owns each page
+  logic [31:0] known_head [CHAINS];
+  logic [27:0] known_tail [CHAINS];
+  logic [5:0] known_slot [CHAINS];
+  bit known_valid [CHAINS];
+  int page_owner [int];
+
+  // Head and tail reads taken while a job runs, judged once the job's chains are known
+  typedef struct {
+    int chain;
+    bit is_tail;
+    logic [31:0] value;
+    bit old_valid;
+    logic [31:0] old_value;
+  } race_read_t;
+
+  race_read_t race_reads [$];
+  int race_judged = 0;
+  int stale_checked = 0;
 
   function automatic logic [63:0] random_row();
     return {$urandom, $urandom};
@@ -951,10 +1006,13 @@ module hje_tb;
   endtask
 
   task automatic job_command(input int kind, input int pass);
-      bit error;
+      int pass_field;
+    logic [31:0] command;
+    bit error;
     bit refused;
     logic [31:0] answer;
-    job_tag = $urandom_range(15);
+    // A new tag for every job, so stale heads differ from the new ones
+    job_tag = (job_tag + $urandom_range(15, 1)) % 16;
     job_kind = kind;
     job_writes.delete();
     new_page_last = -1;
@@ -962,9 +1020,14 @@ module hje_tb;
     result_last_seen = 0;
     results_seen = 0;
     probe_active = kind == JOB_PROBE;
-    ring_access(KIND_WRITE, ADDR_CMD, {job_tag[3:0], pass[1:0], kind[1:0]}, error, answer, refused);
+    // The pass field is ignored in builds and probes, and bits above 7 on every write
+    pass_field = kind == JOB_PARTITION ? pass : $urandom_range(3);
+    command = {24'($urandom), job_tag[3:0], pass_field[1:0], kind[1:0]};
+    job_error_base = error_responses_sent;
+    ring_access(KIND_WRITE, ADDR_CMD, command, error, answer, refused);
     if (error)
       fail($sformatf("job command kind %0d refused", kind));
+    last_command = command[7:0];
   endtask
 
   task automatic wait_rows_sent();
@@ -994,8 +1057,15 @@ module hje_tb;
       fail("job never ended");
     if (!status[STATUS_DONE])
       fail("done not set at the end of the job");
-    if (status[STATUS_WRITE_ERROR] || status[STATUS_REFUSED] || status[STATUS_RANGE_WAIT])
+    if (status[STATUS_REFUSED] || status[STATUS_RANGE_WAIT])
       fail($sformatf("status %h at the end of the job", status));
+    if (status[STATUS_WRITE_ERROR] != (error_responses_sent != job_error_base))
+      fail($sformatf("status %h at the end of a job with %0d error responses", status, error_responses_sent - job_error_base));
+    if (status[STATUS_WRITE_ERROR]) begin
+      ring_write(ADDR_STATUS, 32'h0000_0020);
+      ring_expect(ADDR_STATUS, 32'h0000_0002, 32'h0000_0026, "STATUS after clearing write_error");
+    end
+    ring_expect(ADDR_CMD, last_command, 32'hFFFFFFFF, "CMD after the job");
     if (aw_count != b_count || aw_count != w_count)
       fail($sformatf("job ended with %0d addresses, %0d data beats and %0d responses", aw_count, w_count, b_count));
     if (job_kind == JOB_PROBE && !result_last_seen)
@@ -1022,6 +1092,7 @@ module hje_tb;
     if (head[31:28] !== job_tag[3:0])
       fail($sformatf("chain %0d head tag %h, expected %h", chain, head[31:28], job_tag[3:0]));
     page = head[27:0];
+    page_owner[page] = chain;
     pages_used++;
     row = 0;
     /*verilator unroll_disable*/
@@ -1036,6 +1107,7 @@ module hje_tb;
         if (mem_strobe[address] !== 64'hFF || mem_data[address][63:40] !== 0 || mem_data[address][11:0] !== 0)
           fail($sformatf("chain %0d link beat %h strobe %h", chain, mem_data[address][63:0], mem_strobe[address]));
         page = mem_data[address][39:12];
+        page_owner[page] = chain;
         pages_used++;
       end
       address = {page, 6'(beat % PAGE_BEATS)};
@@ -1063,6 +1135,10 @@ module hje_tb;
       fail($sformatf("chain %0d tail %h, expected page %h", chain, tail, page));
     if (slot_count[5:0] !== 6'(tail_slot(rows.size())))
       fail($sformatf("chain %0d tail slot %0d, expected %0d", chain, slot_count[5:0], tail_slot(rows.size())));
+    known_head[chain] = head;
+    known_tail[chain] = tail[27:0];
+    known_slot[chain] = slot_count[5:0];
+    known_valid[chain] = 1;
     if (any_order) begin
       wanted = rows;
       found.sort();
@@ -1070,6 +1146,63 @@ module hje_tb;
       if (found != wanted)
         fail($sformatf("chain %0d holds other rows than expected", chain));
     end
+  endtask
+
+  // A chain that got no rows keeps the head, tail and slot count of its last job
+  task automatic check_stale_chain(input int chain);
+      logic [31:0] value;
+    if (!known_valid[chain])
+      return;
+    stale_checked++;
+    ring_expect(ADDR_HEAD + chain, known_head[chain], 32'hFFFFFFFF, $sformatf("stale head %0d", chain));
+    ring_read(ADDR_TAIL + chain, value);
+    if (value !== {4'h0, known_tail[chain]})
+      fail($sformatf("stale tail %0d reads %h, expected %h", chain, value, known_tail[chain]));
+    ring_expect(ADDR_TAIL_SLOT, known_slot[chain], 32'hFFFFFFFF, $sformatf("stale tail slot %0d", chain));
+  endtask
+
+  // Head and tail reads while the job's rows flow, racing the page writer
+  task automatic race_head_tail_reads(input int chains [$], input int limit);
+      race_read_t entry;
+    int n;
+    n = 0;
+    while ((rows_queue.size() > 0 || aw_count != b_count) && n < limit && chains.size() > 0) begin
+      entry.chain = chains[$urandom_range(chains.size() - 1)];
+      entry.is_tail = $urandom_range(1);
+      entry.old_valid = known_valid[entry.chain];
+      entry.old_value = entry.is_tail ? {4'h0, known_tail[entry.chain]} : known_head[entry.chain];
+      ring_read((entry.is_tail ? ADDR_TAIL : ADDR_HEAD) + entry.chain, entry.value);
+      race_reads.push_back(entry);
+      n++;
+    end
+  endtask
+
+  // A racing read gives the value before or after a writer's update: the old head or the new one,
+  // the old tail or any page that the chain took in this job. A value of this job (the job's tag,
+  // a page of the job's range) must be the chain's own even where the old value is not known.
+  task automatic judge_race_reads(input int pages_used);
+      bit old_match;
+    bit new_match;
+    bit this_job;
+    int page;
+    /*verilator unroll_disable*/
+    foreach (race_reads[i]) begin
+      page = int'(race_reads[i].value[27:0]);
+      this_job = page >= job_page_start && page < job_page_start + pages_used;
+      old_match = race_reads[i].old_valid && race_reads[i].value === race_reads[i].old_value;
+      if (race_reads[i].is_tail) begin
+        new_match = race_reads[i].value[31:28] === 0 && page_owner.exists(page) && page_owner[page] == race_reads[i].chain && this_job;
+      end
+      else begin
+        this_job = this_job && race_reads[i].value[31:28] === job_tag[3:0];
+        new_match = known_valid[race_reads[i].chain] && race_reads[i].value === known_head[race_reads[i].chain];
+      end
+      if (race_reads[i].old_valid || this_job)
+        race_judged++;
+      if (!old_match && !new_match && (race_reads[i].old_valid || this_job))
+        fail($sformatf("%s of chain %0d read %h during the job, neither its old value %h nor one of this job", race_reads[i].is_tail ? "tail" : "head", race_reads[i].chain, race_reads[i].value, race_reads[i].old_value));
+    end
+    race_reads.delete();
   endtask
 
   // Every write of the job was reached from some chain, and PAGE_NEXT counts the pages
@@ -1085,6 +1218,17 @@ module hje_tb;
     ring_expect(ADDR_PAGE_NEXT, job_page_start + pages_used, 32'h0FFFFFFF, "PAGE_NEXT");
   endtask
 
+  bit check_stale = 1;
+
+  function automatic int_list_t used_chains();
+    int_list_t chains;
+    /*verilator unroll_disable*/
+    for (int chain = 0; chain < CHAINS; chain++)
+      if (chain_rows[chain].size() != 0)
+        chains.push_back(chain);
+    return chains;
+  endfunction
+
   task automatic check_partition(input bit all_histograms);
       int pages_used;
     pages_used = 0;
@@ -1094,8 +1238,11 @@ module hje_tb;
         ring_expect(ADDR_HIST + chain, histogram[chain], 32'hFFFFFFFF, $sformatf("histogram %0d", chain));
       if (chain_rows[chain].size() != 0)
         check_chain(chain, chain_rows[chain], 0, pages_used);
+      else if (check_stale)
+        check_stale_chain(chain);
     end
     check_job_writes(pages_used);
+    judge_race_reads(pages_used);
   endtask
 
   task automatic run_partition(input int pass, input beat_t beats [$], input int limit_pages, input bit all_histograms);
@@ -1131,8 +1278,13 @@ module hje_tb;
       check_chain(0, spill_rows, 1, pages_used);
       check_job_writes(pages_used);
     end
-    else if (job_writes.size() != 0)
-      fail($sformatf("build with no spills wrote %0d beats", job_writes.size()));
+    else begin
+      if (job_writes.size() != 0)
+        fail($sformatf("build with no spills wrote %0d beats", job_writes.size()));
+      if (check_stale)
+        check_stale_chain(0);
+    end
+    judge_race_reads(pages_used);
   endtask
 
   task automatic run_build(input beat_t beats [$]);
@@ -1210,7 +1362,8 @@ module hje_tb;
   endfunction
 
   // Rows packed eight to a beat, the last beat partly filled
-  function automatic void pack_rows(input logic [63:0] rows [$], ref beat_t beats [$]);
+  function automatic beat_list_t pack_rows(input row_list_t rows);
+    beat_list_t beats;
     logic [63:0] beat_rows [8];
     logic [7:0] present;
     int n;
@@ -1234,10 +1387,12 @@ module hje_tb;
         beat_rows[i] = random_row();
       beats.push_back(make_beat(beat_rows, 8'h00, 1));
     end
+    return beats;
   endfunction
 
   // Rows of each lane placed at beat rows 2j and 2j+1, gaps left empty
-  function automatic void pack_lanes(input logic [63:0] lane_rows [4][$], ref beat_t beats [$]);
+  function automatic beat_list_t pack_lanes(input row_list_t lane_rows [4]);
+    beat_list_t beats;
     logic [63:0] beat_rows [8];
     logic [7:0] present;
     int longest;
@@ -1259,9 +1414,10 @@ module hje_tb;
       end
       beats.push_back(make_beat(beat_rows, present, 2 * b + 2 >= longest));
     end
+    return beats;
   endfunction
 
-  function automatic void shuffle_rows(ref logic [63:0] rows [$]);
+  function automatic row_list_t shuffled(input row_list_t rows);
     logic [63:0] swap;
     int j;
     /*verilator unroll_disable*/
@@ -1271,6 +1427,7 @@ module hje_tb;
       rows[i] = rows[j];
       rows[j] = swap;
     end
+    return rows;
   endfunction
 
   // ---------------------------------------------------------------------------------------------
@@ -1316,8 +1473,8 @@ module hje_tb;
         keys[8 * g + bank] = key_for_hash({8'(17 * g + 3), 3'(bank), 21'($urandom)});
         build.push_back(build_row_for(keys[8 * g + bank]));
       end
-    shuffle_rows(build);
-    pack_rows(build, beats);
+    build = shuffled(build);
+    beats = pack_rows(build);
     run_build(beats);
 
     expected_results.delete();
@@ -1383,9 +1540,9 @@ module hje_tb;
         if (n % 8 == 0)
           build.push_back(build_row_for(key));
       end
-      shuffle_rows(build);
+      build = shuffled(build);
       beats.delete();
-      pack_rows(build, beats);
+      beats = pack_rows(build);
       run_build(beats);
       if (spill_rows.size() != spills[t])
         fail($sformatf("bench built %0d spills, meant %0d", spill_rows.size(), spills[t]));
@@ -1397,11 +1554,40 @@ module hje_tb;
       /*verilator unroll_disable*/
       for (int n = 0; n < 16; n++)
         probe.push_back(random_row());
-      shuffle_rows(probe);
+      probe = shuffled(probe);
       beats.delete();
-      pack_rows(probe, beats);
+      beats = pack_rows(probe);
       run_probe(beats);
+
+      // A clk reset clears the registers and the table but keeps heads and tails
+      if (t == 0) begin
+        clk_reset_assert();
+        repeat ($urandom_range(20, 1))
+          @(posedge clk);
+        clk_reset_release();
+        join_reset();
+        wait_engine_ready();
+        ring_expect(ADDR_SPILL_COUNT, 0, 32'hFFFFFFFF, "SPILL_COUNT after reset");
+        ring_expect(ADDR_CMD, 0, 32'hFFFFFFFF, "CMD after reset");
+        ring_expect(ADDR_STATUS, 32'h0000_0040, 32'hFFFFFFFF, "STATUS after reset");
+        check_stale_chain(0);
+        run_probe(beats);
+      end
     end
+
+    // A build with no spills leaves chain 0 alone and clears SPILL_COUNT
+    build.delete();
+    used.delete();
+    /*verilator unroll_disable*/
+    for (int n = 0; n < 40; n++) begin
+      do b = $urandom_range(BUCKETS - 1); while (used.exists(b));
+      used[b] = 1;
+      build.push_back(build_row_for(key_in_bucket(b)));
+      if (n % 4 == 0)
+        build.push_back(build_row_for(key_in_bucket(b)));
+    end
+    beats = pack_rows(build);
+    run_build(beats);
   endtask
 
   // Uniform probe stream, rate and order
@@ -1413,13 +1599,13 @@ module hje_tb;
     /*verilator unroll_disable*/
     for (int n = 0; n < 1024; n++)
       build.push_back(build_row_for($urandom));
-    pack_rows(build, beats);
+    beats = pack_rows(build);
     run_build(beats);
     /*verilator unroll_disable*/
     for (int n = 0; n < 4096; n++)
       probe.push_back(n % 2 ? random_row() : {$urandom, build[$urandom_range(build.size() - 1)][31:0]});
     beats.delete();
-    pack_rows(probe, beats);
+    beats = pack_rows(probe);
     run_probe(beats);
     rate = longint'(rows_accepted) * 1000 / (last_accept_cycle - first_accept_cycle + 1);
     $display("probe_rows_per_kcycle %0d (results %0d)", rate, results_seen);
@@ -1453,9 +1639,9 @@ module hje_tb;
           lane_rows[j].push_back(partition_row(key_for_hash(32'({$urandom, 5'(second), 5'(q)}))));
         end
       end
-      shuffle_rows(lane_rows[j]);
+      lane_rows[j] = shuffled(lane_rows[j]);
     end
-    pack_lanes(lane_rows, beats);
+    beats = pack_lanes(lane_rows);
     run_partition(0, beats, -1, 0);
     finish_partition(0);
 
@@ -1474,10 +1660,11 @@ module hje_tb;
     end
     /*verilator unroll_disable*/
     for (int j = 0; j < 4; j++)
-      shuffle_rows(next_rows[j]);
+      next_rows[j] = shuffled(next_rows[j]);
     beats.delete();
-    pack_lanes(next_rows, beats);
+    beats = pack_lanes(next_rows);
     run_partition(1, beats, -1, 1);
+    race_head_tail_reads(used_chains(), 60);
     finish_partition(1);
   endtask
 
@@ -1514,6 +1701,8 @@ module hje_tb;
     wready_percent = 60;
     rows_gap_percent = 20;
     stall_writes = 1;
+    random_bid = 1;
+    error_responses_left = 2;
     /*verilator unroll_disable*/
     for (int i = 0; i < 500; i++)
       beats.push_back(uniform_partition_beat(i == 499));
@@ -1536,7 +1725,11 @@ module hje_tb;
       fail($sformatf("status %h after a refused command while busy", status));
     ring_write(ADDR_STATUS, 32'h0000_0004);
     ring_expect(ADDR_STATUS, 0, 32'h0000_0004, "cmd_refused after clearing");
+    race_head_tail_reads(used_chains(), 40);
     finish_partition(0);
+    error_responses_left = 0;
+    if (error_responses_sent == 0)
+      fail("bench sent no error response");
     stall_writes = 0;
     awready_hold_low = 0;
     wready_hold_low = 0;
@@ -1545,7 +1738,7 @@ module hje_tb;
     for (int n = 0; n < 768; n++)
       build.push_back(build_row_for($urandom));
     beats.delete();
-    pack_rows(build, beats);
+    beats = pack_rows(build);
     run_build(beats);
     res_tready_percent = 50;
     stall_results = 1;
@@ -1553,12 +1746,20 @@ module hje_tb;
     for (int n = 0; n < 1536; n++)
       probe.push_back({$urandom, build[$urandom_range(build.size() - 1)][31:0]});
     beats.delete();
-    pack_rows(probe, beats);
+    beats = pack_rows(probe);
     run_probe(beats);
     stall_results = 0;
     res_hold_low = 0;
     res_tready_percent = 100;
     rows_gap_percent = 0;
+
+    // Builds and probes leave the pass's histogram alone
+    /*verilator unroll_disable*/
+    for (int n = 0; n < 48; n++) begin
+      int chain;
+      chain = $urandom_range(CHAINS - 1);
+      ring_expect(ADDR_HIST + chain, histogram[chain], 32'hFFFFFFFF, $sformatf("histogram %0d after a build and a probe", chain));
+    end
   endtask
 
   // The writer stops at PAGE_LIMIT and resumes when the host raises it
@@ -1615,7 +1816,7 @@ module hje_tb;
     /*verilator unroll_disable*/
     for (int n = 0; n < 16; n++)
       probe.push_back(random_row());
-    pack_rows(probe, beats);
+    beats = pack_rows(probe);
     run_probe(beats);
 
     // One row per bucket, so the build spills nothing
@@ -1627,7 +1828,7 @@ module hje_tb;
     for (int n = 0; n < 384; n++)
       table_rows.push_back(build_row_for(key_in_bucket(order[n])));
     beats.delete();
-    pack_rows(table_rows, beats);
+    beats = pack_rows(table_rows);
     build_start();
     /*verilator unroll_disable*/
     foreach (beats[i])
@@ -1654,7 +1855,7 @@ module hje_tb;
     foreach (table_rows[i])
       probe.push_back({$urandom, table_rows[i][31:0]});
     beats.delete();
-    pack_rows(probe, beats);
+    beats = pack_rows(probe);
     run_probe(beats);
 
     // Builds 2 to 15, one row each
@@ -1663,11 +1864,11 @@ module hje_tb;
       rows.delete();
       rows.push_back(build_row_for(key_in_bucket(order[400 + n])));
       beats.delete();
-      pack_rows(rows, beats);
+      beats = pack_rows(rows);
       run_build(beats);
       if (n == 2) begin
         beats.delete();
-        pack_rows(probe, beats);
+        beats = pack_rows(probe);
         run_probe(beats);
       end
     end
@@ -1679,14 +1880,14 @@ module hje_tb;
       other.push_back(build_row_for(key_in_bucket(order[n])));
     end
     beats.delete();
-    pack_rows(other, beats);
+    beats = pack_rows(other);
     run_build(beats);
     /*verilator unroll_disable*/
     foreach (other[i])
       probe.push_back({$urandom, other[i][31:0]});
-    shuffle_rows(probe);
+    probe = shuffled(probe);
     beats.delete();
-    pack_rows(probe, beats);
+    beats = pack_rows(probe);
     run_probe(beats);
   endtask
 
@@ -1837,7 +2038,80 @@ module hje_tb;
     int burst [6];
     logic [9:0] burst_address [6] = '{ADDR_PAGE_LIMIT, ADDR_WRITE_ID, ADDR_PAGE_LIMIT, ADDR_WRITE_ID, ADDR_PAGE_LIMIT, ADDR_WRITE_ID};
     int taken;
+    logic [31:0] random_value;
     ring_background_percent = 40;
+
+    // Registers after reset, and bits not listed read 0
+    ring_expect(ADDR_CMD, 0, 32'hFFFFFFFF, "CMD after reset");
+    ring_expect(ADDR_STATUS, 32'h0000_0040, 32'hFFFFFFFF, "STATUS after reset");
+    ring_expect(ADDR_PAGE_NEXT, 0, 32'hFFFFFFFF, "PAGE_NEXT after reset");
+    ring_expect(ADDR_PAGE_LIMIT, 0, 32'hFFFFFFFF, "PAGE_LIMIT after reset");
+    ring_expect(ADDR_WRITE_ID, 0, 32'hFFFFFFFF, "WRITE_ID after reset");
+    ring_expect(ADDR_SPILL_COUNT, 0, 32'hFFFFFFFF, "SPILL_COUNT after reset");
+    ring_expect(ADDR_TAIL_SLOT, 0, 32'hFFFFFFFF, "TAIL_SLOT after reset");
+    random_value = $urandom;
+    ring_write(ADDR_PAGE_NEXT, random_value);
+    ring_expect(ADDR_PAGE_NEXT, random_value & 32'h0FFFFFFF, 32'hFFFFFFFF, "PAGE_NEXT");
+    random_value = $urandom;
+    ring_write(ADDR_WRITE_ID, random_value);
+    ring_expect(ADDR_WRITE_ID, random_value & 32'h0000000F, 32'hFFFFFFFF, "WRITE_ID");
+
+    // Kind 3 and pass 3 are refused while idle, echo their data and change nothing but cmd_refused
+    random_value = {24'($urandom), 4'($urandom), 2'($urandom), 2'd3};
+    ring_access(KIND_WRITE, ADDR_CMD, random_value, error, value, refused);
+    if (!error || value !== random_value)
+      fail($sformatf("command kind 3 answered error %b data %h", error, value));
+    ring_expect(ADDR_STATUS, 32'h0000_0044, 32'hFFFFFFFF, "STATUS after a kind 3 command");
+    ring_expect(ADDR_CMD, 0, 32'hFFFFFFFF, "CMD after a kind 3 command");
+    ring_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    ring_expect(ADDR_STATUS, 32'h0000_0040, 32'hFFFFFFFF, "STATUS after clearing");
+    random_value = {24'($urandom), 4'($urandom), 2'd3, 2'(JOB_PARTITION)};
+    ring_access(KIND_WRITE, ADDR_CMD, random_value, error, value, refused);
+    if (!error || value !== random_value)
+      fail($sformatf("partition pass 3 answered error %b data %h", error, value));
+    ring_expect(ADDR_STATUS, 32'h0000_0044, 32'hFFFFFFFF, "STATUS after a pass 3 command");
+    ring_expect(ADDR_CMD, 0, 32'hFFFFFFFF, "CMD after a pass 3 command");
+    ring_write(ADDR_STATUS, 32'h0000_0004);
+    if (rows_tready !== 1'b0)
+      fail("rows_tready high after refused commands");
+
+    // Writes of read-only and unmapped registers are refused
+    ring_write_refused(ADDR_HIST + 10'($urandom_range(255)), 0);
+    ring_write_refused(ADDR_HEAD + 10'($urandom_range(255)), 0);
+    ring_write_refused(ADDR_TAIL + 10'($urandom_range(255)), 0);
+    ring_write_refused(ADDR_SPILL_COUNT, 1);
+    ring_write_refused(ADDR_TAIL_SLOT, 1);
+    ring_write_refused(10'h307, 0);
+    ring_write_refused(10'h3FF, 0);
+    ring_expect(ADDR_SPILL_COUNT, 0, 32'hFFFFFFFF, "SPILL_COUNT after a refused write");
+    ring_expect(ADDR_TAIL_SLOT, 0, 32'hFFFFFFFF, "TAIL_SLOT after a refused write");
+    ring_access(KIND_READ, 10'h307, 0, error, value, refused);
+    if (!error || value !== 0)
+      fail($sformatf("read of 0x307 answered error %b data %h", error, value));
+    ring_expect(ADDR_STATUS, 32'h0000_0040, 32'hFFFFFFFF, "STATUS after refused writes");
+
+    // Requests for nodes further on pass with hops - 1 and are not served here; answers from
+    // nodes before this one pass with hops + 1, saturating at 7 (the forwarding checker judges both)
+    ring_write(ADDR_PAGE_LIMIT, 32'h0000_1234);
+    /*verilator unroll_disable*/
+    for (int hops = 1; hops < 8; hops++) begin
+      void'(ring_send(make_packet(KIND_WRITE, hops, 0, ADDR_PAGE_LIMIT, 32'h0000_5000 + hops)));
+      void'(ring_send(make_packet(KIND_READ, hops, 0, ADDR_STATUS, $urandom)));
+      void'(ring_send(make_packet(KIND_WRITE, hops, 0, ADDR_CMD, 32'h0000_0001)));
+    end
+    /*verilator unroll_disable*/
+    for (int hops = 0; hops < 8; hops++) begin
+      void'(ring_send(make_packet(KIND_READ_DATA, hops, hops % 2, 10'($urandom), $urandom)));
+      void'(ring_send(make_packet(KIND_WRITE_ACK, hops, 1 - hops % 2, ADDR_PAGE_LIMIT, $urandom)));
+    end
+    while (ring_tx_queue.size() > 0)
+      @(posedge ring_clk);
+    repeat (8)
+      @(posedge ring_clk);
+    if (ring_answers.size() != 0)
+      fail($sformatf("node answered %h to requests for other nodes", ring_answers[0].packet));
+    ring_expect(ADDR_PAGE_LIMIT, 32'h0000_1234, 32'hFFFFFFFF, "PAGE_LIMIT after writes for other nodes");
+    ring_expect(ADDR_STATUS, 32'h0000_0040, 32'hFFFFFFFF, "STATUS after commands for other nodes");
 
     // Plain accesses among other nodes' packets
     limit = 28'h0AB_CDEF;
@@ -1935,6 +2209,7 @@ module hje_tb;
     endcase
     repeat (20)
       @(posedge clk);
+    $display("racing head and tail reads judged %0d, stale chains checked %0d, error responses %0d", race_judged, stale_checked, error_responses_sent);
     if (errors == 0)
       $display("BENCH PASS");
     else
