@@ -116,6 +116,14 @@ proc read_hierarchy {corner {parasitics 1}} {
 # Drivers of loaded nets without parasitics. The timer also lists drivers whose net has no load
 # (unused inputs, spare cells), which extraction leaves out, so those are counted apart.
 proc has_load {name} {
+  if {[catch {net_has_load $name} loaded]} {
+    # We count a driver that the netlist queries can't follow as loaded.
+    return 1
+  }
+  return $loaded
+}
+
+proc net_has_load {name} {
   if {[get_ports -quiet $name] ne ""} {
     set net [get_nets -quiet $name]
   } elseif {[get_pins -quiet $name] ne ""} {
@@ -123,7 +131,7 @@ proc has_load {name} {
   } else {
     return 1
   }
-  if {$net eq ""} {
+  if {$net eq "" || $net eq "NULL"} {
     return 0
   }
   # A partition's port net leaves through the partition's pin of the same name.
@@ -131,11 +139,7 @@ proc has_load {name} {
     return 1
   }
   foreach pin [get_pins -quiet -of_objects $net] {
-    set pin_name [get_full_name $pin]
-    if {$pin_name eq $name} {
-      continue
-    }
-    if {[get_property $pin direction] eq "input"} {
+    if {[get_full_name $pin] ne $name && [get_property $pin direction] eq "input"} {
       return 1
     }
   }
