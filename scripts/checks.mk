@@ -47,9 +47,12 @@ test-utilization:
 
 # Final netlists: sign-off's export of the routed layout where a whole run left one, else the flow's
 checks_netlist = $(firstword $(wildcard $(CHECKS_SIGNOFF)/$(1)/layout/final.v) $(CHECKS_BUILD)/$(1)/6_final.v)
-checks_netlists_hje_lane = $(call checks_netlist,hje_lane)
-checks_netlists_hje_join = $(call checks_netlist,hje_join)
-checks_netlists_hje_top = $(call checks_netlist,hje_top) $(checks_netlists_hje_lane) $(checks_netlists_hje_join)
+CHECKS_NETLIST_hje_lane ?= $(call checks_netlist,hje_lane)
+CHECKS_NETLIST_hje_join ?= $(call checks_netlist,hje_join)
+CHECKS_NETLIST_hje_top ?= $(call checks_netlist,hje_top)
+checks_netlists_hje_lane = $(CHECKS_NETLIST_hje_lane)
+checks_netlists_hje_join = $(CHECKS_NETLIST_hje_join)
+checks_netlists_hje_top = $(CHECKS_NETLIST_hje_top) $(CHECKS_NETLIST_hje_lane) $(CHECKS_NETLIST_hje_join)
 CHECKS_MACRO_MODELS := $(sort $(wildcard macros/*.v))
 CHECKS_LEVELS := hje_lane hje_join hje_top
 
@@ -89,7 +92,8 @@ test-xcheck:
 # Flat timing across the levels, one mode and corner a session: setup at SS, hold at FF
 CHECKS_MODES := func shift
 CHECKS_FLAT := $(foreach mode,$(CHECKS_MODES),$(foreach corner,SS FF,$(mode).$(corner)))
-checks_hierarchy = CHECK_BUILD=$(CHECKS_BUILD) CHECK_SIGNOFF=$(CHECKS_SIGNOFF)
+checks_hierarchy = CHECK_BUILD=$(CHECKS_BUILD) CHECK_SIGNOFF=$(CHECKS_SIGNOFF) \
+  $(foreach level,$(CHECKS_LEVELS),CHECK_NETLIST_$(level)=$(CHECKS_NETLIST_$(level)))
 
 .PHONY: flat-timing test-flat-timing $(addprefix flat-timing-,$(CHECKS_FLAT))
 flat-timing: $(addprefix flat-timing-,$(CHECKS_FLAT))
