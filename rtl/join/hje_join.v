@@ -99,7 +99,7 @@ module hje_join (
   wire [111:0] retire_row_id_0;
   wire [111:0] retire_row_id_1;
   wire [7:0] retire_match;
-  wire result_ready;
+  wire [2:0] result_held;
   wire spill_ready;
   wire spill_take;
   wire [63:0] spill_take_row;
@@ -255,7 +255,7 @@ module hje_join (
     .response_spill(answer_spill),
     .response_row_id_0(answer_row_id_0),
     .response_row_id_1(answer_row_id_1),
-    .result_ready(result_ready),
+    .result_held(result_held),
     .spill_ready(spill_ready),
     .retire(retire),
     .retire_base(retire_base),
@@ -278,7 +278,7 @@ module hje_join (
     .retire_row_id_1(retire_row_id_1),
     .retire_match(retire_match),
     .final_request(final_request),
-    .result_ready(result_ready),
+    .result_held(result_held),
     .final_sent(final_sent),
     .res_valid(res_valid),
     .res_data(res_data),

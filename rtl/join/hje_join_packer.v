@@ -1,4 +1,7 @@
-// Result packer and the result boundary register
+// Result packer and the result boundary register. Results retired in a cycle
+// go into the next free slots of the result register. While no result credit
+// is left they stay there and later results join them, so a blocked output
+// sends fuller beats, and the beat leaves once a credit is back.
 module hje_join_packer (
   input clk,
   input rst_n,
@@ -10,7 +13,7 @@ module hje_join_packer (
   input [111:0] retire_row_id_1,
   input [7:0] retire_match,
   input final_request,
-  output result_ready,
+  output [2:0] result_held,
   output final_sent,
 
   output reg res_valid,
@@ -23,6 +26,8 @@ module hje_join_packer (
   reg credit_return;
   reg [2:0] credits;
   reg credit_left;
+  reg [2:0] held;
+  reg [3:0] held_slots;
   wire [2:0] credits_next;
 
   wire [3:0] slot_valid;
@@ -59,23 +64,26 @@ module hje_join_packer (
         assign term[r + 1] = term[r] | ({64{first_select[r]}} & first_result) | ({64{second_select[r]}} & second_result);
       end
 
-      assign slot_valid[j] = |{first_select, second_select};
+      assign slot_valid[j] = held_slots[j] | (|{first_select, second_select});
 
-      // Data is don't-care in cycles without a beat
+      // Held slots keep their result, the others are don't-care without a beat
       always @(posedge clk) begin
-        res_data[64 * j + 63:64 * j] <= term[4];
+        if (!held_slots[j]) begin
+          res_data[64 * j + 63:64 * j] <= term[4];
+        end
       end
     end
   endgenerate
 
+  // The reorder buffer places new results after the held ones
+  assign result_held = held;
+
   // Credits
-  // The ready flag is registered to keep the credit count off the retire path
-  assign result_ready = credit_left;
-  assign beat_send = |slot_valid;
-  assign final_send = final_request & result_ready & !beat_send;
+  // The credit flag is registered to keep the credit count off the retire path
+  assign beat_send = credit_left & (|slot_valid);
+  assign final_send = final_request & credit_left & !(|slot_valid);
   assign final_sent = final_send;
   assign send = beat_send | final_send;
-
   assign credits_next = credits - {2'b00, send} + {2'b00, credit_return};
 
   always @(posedge clk) begin
@@ -87,6 +95,20 @@ module hje_join_packer (
       credit_return <= res_credit;
       credits <= credits_next;
       credit_left <= (credits_next != 3'd0);
+    end
+  end
+
+  // Results waiting for a credit
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      held <= 3'd0;
+      held_slots <= 4'd0;
+    end else if (send) begin
+      held <= 3'd0;
+      held_slots <= 4'd0;
+    end else begin
+      held <= {2'b00, slot_valid[0]} + {2'b00, slot_valid[1]} + {2'b00, slot_valid[2]} + {2'b00, slot_valid[3]};
+      held_slots <= slot_valid;
     end
   end
 

@@ -2,7 +2,7 @@
 // it enters the issue window, and its rows are filled in by the bank responses
 // in any order, each in the entry of the lane that carried it together with
 // the row's position. Rows retire in order from the oldest half while their
-// results fit one result beat and at most one of them spills.
+// results fit the result beat being filled and at most one of them spills.
 module hje_join_reorder (
   input clk,
   input rst_n,
@@ -23,7 +23,7 @@ module hje_join_reorder (
   input [111:0] response_row_id_0,
   input [111:0] response_row_id_1,
 
-  input result_ready,
+  input [2:0] result_held,
   input spill_ready,
   output [3:0] retire,
   output [11:0] retire_base,
@@ -186,7 +186,7 @@ module hje_join_reorder (
 
   // Retire from the oldest half
   assign head_valid = !((head == written) & (head_lap == written_lap));
-  assign base[0] = 3'd0;
+  assign base[0] = result_held;
   assign go[0] = 1'b1;
   assign spilled[0] = 1'b0;
   assign spill_term[0] = 64'd0;
@@ -296,7 +296,7 @@ module hje_join_reorder (
       assign active[r] = head_valid & head_present[r] & !retired[r];
       assign count[r] = build ? 3'd0 : ({2'b00, head_match[2 * r]} + {2'b00, head_match[2 * r + 1]});
       assign row_spill[r] = build & head_spill[r];
-      assign fits = (base[r] + count[r] <= 3'd4) & ((count[r] == 3'd0) | result_ready) & (!row_spill[r] | (spill_ready & !spilled[r]));
+      assign fits = (base[r] + count[r] <= 3'd4) & (!row_spill[r] | (spill_ready & !spilled[r]));
       assign take[r] = go[r] & active[r] & head_done[r] & fits;
 
       assign go[r + 1] = go[r] & (!active[r] | take[r]);
