@@ -15,7 +15,7 @@ OUTPUT_PINS = {"Y", "QN", "Q", "H", "L", "CON", "SN", "GCLK"}
 SCAN_FLOP = re.compile(r"^SDF[HL]x")
 BUFFER = re.compile(r"^(BUF|HB|CKBUF)")
 INVERTER = re.compile(r"^(INV|CKINV)")
-# Chains of each level in the contract's numbering
+# Scan chains of each level
 CHAINS = {"hje_lane": 4, "hje_join": 4, "hje_top": 25}
 
 
@@ -27,6 +27,7 @@ def chain_owner(level, index):
     if index >= 16:
         return "u_join"
     return f"u_lane{index // 4}"
+
 
 failures = 0
 
@@ -190,7 +191,7 @@ def main():
                f"{length} flops, {'inverting' if inverted else 'not inverting'} {broken}".rstrip())
         owners = sorted({name.rpartition("/")[0] or "the level itself" for name in flops})
         expected = chain_owner(args.level, index) or "the level itself"
-        result(owners == [expected], f"owner/{index}", f"flops of {', '.join(owners)}, planned {expected}")
+        result(owners == [expected], f"owner/{index}", f"flops of {', '.join(owners)}, {expected} intended")
         lengths.append(length)
         inversions.append(inverted)
     result(sum(lengths) == scan_flops, "trace/coverage", f"{sum(lengths)} of {scan_flops} scan flops on the chains")

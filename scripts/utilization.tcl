@@ -15,7 +15,7 @@ proc result {ok item text} {
   }
 }
 
-# The plan's starting utilization of each partition, and what the measure may stray from it
+# Starting utilization of each partition in the specification's floorplan, and how far the measure may stray
 set targets {hje_lane 46.0 hje_join 48.0}
 set utilization_tolerance 1.0
 set channel_max 12.0
@@ -78,7 +78,7 @@ proc utilization {} {
   return [list [expr {100.0 * $cells / ($core_area - $macros)}] $cells $core_area $macros]
 }
 
-# Partitions: the start against the plan, the end as built
+# Partitions: the floorplan against its target, the final layout as built
 dict for {level target} $targets {
   set file $build/$level/1_floorplan.def
   if {![load_def $file]} {
@@ -95,7 +95,7 @@ dict for {level target} $targets {
   } else {
     lassign [utilization] percent cells core macros
     result [expr {$percent < 100.0}] utilization/$level/final \
-      [format "%.2f %% (cells and taps %.1f um2, core %.1f um2, macros %.1f um2), %+.2f points from the plan's start" \
+      [format "%.2f %% (cells and taps %.1f um2, core %.1f um2, macros %.1f um2), %+.2f points from the starting target" \
          $percent $cells $core $macros [expr {$percent - $target}]]
   }
 }
@@ -115,7 +115,7 @@ foreach stage [list 1_floorplan $final_stage] {
       lappend partitions [list [[$inst getBBox] xMin] $inst]
     }
   }
-  result [expr {[llength $partitions] == 5}] partitions/$stage "[llength $partitions] partitions, 5 planned"
+  result [expr {[llength $partitions] == 5}] partitions/$stage "[llength $partitions] partitions, 5 in the floorplan"
   set previous [$die xMin]
   set widest 0.0
   foreach item [lsort -integer -index 0 $partitions] {

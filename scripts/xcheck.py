@@ -50,10 +50,10 @@ def kit_models(model_dir, work):
         with open(source) as handle:
             for text in re.findall(r"^primitive .*?^endprimitive", handle.read(), re.S | re.M):
                 primitives.setdefault(text.split()[1], text)
-    shared = os.path.join(work, "kit_primitives.v")
-    with open(shared, "w") as handle:
+    primitive_file = os.path.join(work, "kit_primitives.v")
+    with open(primitive_file, "w") as handle:
         handle.write("\n".join(primitives.values()) + "\n")
-    copies = [shared]
+    copies = [primitive_file]
     for flavour in ("R", "L", "SL"):
         path = os.path.join(work, f"kit_cells_{flavour}.v")
         with open(path, "w") as out:
