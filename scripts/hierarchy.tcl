@@ -177,6 +177,6 @@ proc check_annotation {} {
     }
     set left [expr {[dict get $counts $section] - [llength $missing]}]
     result [expr {[llength $missing] == 0}] parasitics/$section \
-      "[llength $missing] drivers of loaded nets [lrange $missing 0 3], $left of unloaded nets left out"
+      [string map {"  " " "} "[llength $missing] drivers of loaded nets [lrange $missing 0 3] without parasitics, $left of unloaded nets left out"]
   }
 }
