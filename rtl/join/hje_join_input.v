@@ -1,7 +1,6 @@
 // Join input buffer of eight half beats, and the bucket of each head row
 module hje_join_input #(
-  parameter DEPTH = 10,
-  parameter CREDITS = 8
+  parameter DEPTH = 8
 ) (
   input clk,
   input rst_n,
@@ -28,14 +27,11 @@ module hje_join_input #(
   reg [DEPTH-1:0] key_select;
   reg [DEPTH-1:0] write_select;
   reg [4:0] count;
-  reg [4:0] owed;
   reg full;
   reg filled;
 
   wire [4:0] count_stay;
   wire [4:0] count_arrive;
-  wire credit_stay;
-  wire credit_arrive;
   reg [127:0] head_key;
   reg [127:0] head_payload;
 
@@ -122,25 +118,12 @@ module hje_join_input #(
     end
   endgenerate
 
-  // Credits
-  // The sender holds CREDITS credits, and halves it may still send are
-  // covered by free entries. With DEPTH above CREDITS we return a credit
-  // before its entry frees, as long as the owed credits stay at least the
-  // entries that will be held less the spare ones, so the credits come back
-  // a few cycles sooner.
-  assign credit_stay = (owed != 5'd0) & ({1'b0, owed} + DEPTH - CREDITS > {1'b0, count_stay});
-  assign credit_arrive = ({1'b0, owed} + 1 + DEPTH - CREDITS > {1'b0, count_arrive});
-
+  // One credit per half beat that leaves
   always @(posedge clk) begin
     if (!rst_n) begin
       in_credit <= 1'b0;
-      owed <= 5'd0;
-    end else if (in_valid) begin
-      in_credit <= credit_arrive;
-      owed <= owed + 5'd1 - {4'd0, credit_arrive};
     end else begin
-      in_credit <= credit_stay;
-      owed <= owed - {4'd0, credit_stay};
+      in_credit <= head_take;
     end
   end
 
