@@ -126,18 +126,18 @@ module hje_page_writer (
       reg [HEADER-1:0] arrival_header;
       reg arrival_new;
       reg arrival_kept;
-      reg arrival_issued;
+      reg arrival_kept_waiting;
       reg [511:0] entry_data;
       reg [HEADER-1:0] entry_header;
       reg entry_full;
-      reg entry_issued;
+      reg entry_waiting;
       reg credit;
 
       wire [HEADER-1:0] header_in = {lane_out_last[lane], lane_out_mask[8*lane+7:8*lane],
                                      lane_out_seq[28*lane+27:28*lane], lane_out_part[6*lane+5:6*lane]};
       wire release_entry = s2_complete & (s2_stream == lane);
       wire arrival_full = arrival_new | arrival_kept;
-      wire entry_waiting = entry_full & !entry_issued;
+      wire arrival_waiting = arrival_new | arrival_kept_waiting;
       wire move = arrival_full & (!entry_full | release_entry);
       wire issue = s0_issue & grant[lane];
       wire issue_entry = issue & entry_waiting;
@@ -159,30 +159,32 @@ module hje_page_writer (
         end
       end
 
+      // The waiting flags are registers, so the arbiter and the header select
+      // start from flops
       always @(posedge clk) begin
         if (!rst_n) begin
           arrival_new <= 1'b0;
           arrival_kept <= 1'b0;
-          arrival_issued <= 1'b0;
+          arrival_kept_waiting <= 1'b0;
           entry_full <= 1'b0;
-          entry_issued <= 1'b0;
+          entry_waiting <= 1'b0;
           credit <= 1'b0;
         end else begin
           arrival_new <= lane_out_valid[lane];
           arrival_kept <= arrival_full & !move;
-          arrival_issued <= arrival_full & !move & (arrival_issued | issue_arrival);
+          arrival_kept_waiting <= arrival_full & !move & arrival_waiting & !issue_arrival;
           entry_full <= move | (entry_full & !release_entry);
           if (move) begin
-            entry_issued <= arrival_issued | issue_arrival;
+            entry_waiting <= arrival_waiting & !issue_arrival;
           end else begin
-            entry_issued <= entry_full & !release_entry & (entry_issued | issue_entry);
+            entry_waiting <= entry_waiting & !issue_entry & !release_entry;
           end
           credit <= release_entry;
         end
       end
 
       assign lane_out_credit[lane] = credit;
-      assign lane_request[lane] = entry_waiting | (arrival_full & !arrival_issued);
+      assign lane_request[lane] = entry_waiting | arrival_waiting;
       assign lane_pending[lane] = entry_full | arrival_full;
       assign lane_issue_header[HEADER*lane+HEADER-1:HEADER*lane] = entry_waiting ? entry_header : arrival_header;
       assign lane_head_data[512*lane+511:512*lane] = entry_data;

@@ -45,8 +45,10 @@ module hje_result_buffer (
   reg [2:0] read_select;
   reg [1:0] count;
 
+  // Copy of count == 0 for the pin register's select
+  reg queue_empty;
+
   wire arrival_full = arrival_new | arrival_kept;
-  wire queue_empty = (count == 2'd0);
   wire queue_room = (count != 2'd3);
   wire [260:0] queue_head = ({261{read_select[0]}} & queue0) | ({261{read_select[1]}} & queue1)
                           | ({261{read_select[2]}} & queue2);
@@ -100,6 +102,7 @@ module hje_result_buffer (
       write_select <= 3'b001;
       read_select <= 3'b001;
       count <= 2'd0;
+      queue_empty <= 1'b1;
     end else begin
       arrival_new <= res_valid;
       arrival_kept <= arrival_full & !direct & !push;
@@ -116,6 +119,7 @@ module hje_result_buffer (
         read_select <= {read_select[1:0], read_select[2]};
       end
       count <= count + {1'b0, push} - {1'b0, pop};
+      queue_empty <= (count == {1'b0, pop}) & !push;
     end
   end
 

@@ -34,6 +34,7 @@ module hje_steering (
 );
 
   reg rows_open;
+  reg rows_load;
   reg first_half;
   reg second_half;
   reg [3:0] lane_credit_return;
@@ -41,7 +42,9 @@ module hje_steering (
   reg [4:0] lane_credits [0:3];
   reg [3:0] join_credits;
 
-  wire accept = rows_tvalid & rows_tready;
+  // rows_load is a copy of rows_tready for the logic inside, so the output
+  // register drives only its pin
+  wire accept = rows_tvalid & rows_load;
 
   // Pin register
   // Rows 0 to 3 are read only in the cycle after a beat is taken, so they
@@ -54,7 +57,7 @@ module hje_steering (
     for (row = 0; row < 4; row = row + 1) begin
       lane_in_keep[row] <= rows_tkeep[8*row];
     end
-    if (rows_tready) begin
+    if (rows_load) begin
       lane_in_rows[511:256] <= rows_tdata[511:256];
       lane_in_last <= {4{rows_tlast}};
       for (row = 4; row < 8; row = row + 1) begin
@@ -95,6 +98,7 @@ module hje_steering (
   always @(posedge clk) begin
     if (!rst_n) begin
       rows_tready <= 1'b0;
+      rows_load <= 1'b0;
       rows_open <= 1'b0;
       rows_done <= 1'b0;
       first_half <= 1'b0;
@@ -110,6 +114,7 @@ module hje_steering (
     end else begin
       rows_open <= open_next;
       rows_tready <= early_rst_n & open_next & !job_start & (job_join ? joins_ready : lanes_ready);
+      rows_load <= early_rst_n & open_next & !job_start & (job_join ? joins_ready : lanes_ready);
       rows_done <= accept & rows_tlast;
       lane_in_valid <= {4{accept & !job_join}};
       first_half <= accept & job_join;
