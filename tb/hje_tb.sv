@@ -267,6 +267,8 @@ module hje_tb;
   logic [27:0] page_low = 0;
   logic [27:0] page_limit_now = 0;
   bit check_write_id = 0;
+  bit writes_closed = 0;
+  int writes_at_end = 0;
 
   typedef struct {
     int due;
@@ -344,6 +346,8 @@ module hje_tb;
       end
       if (wr_wvalid && wr_wlast !== 1'b1)
         fail("wlast low on a W beat");
+      if (writes_closed && (wr_awvalid || wr_wvalid))
+        fail("write presented after the job ended");
 
       // Handshakes
       if (wr_awvalid && wr_awready) begin
@@ -1015,6 +1019,7 @@ module hje_tb;
     job_tag = (job_tag + $urandom_range(15, 1)) % 16;
     job_kind = kind;
     job_writes.delete();
+    writes_closed = 0;
     new_page_last = -1;
     rows_allowed = 1;
     result_last_seen = 0;
@@ -1055,6 +1060,8 @@ module hje_tb;
     end while (status[STATUS_BUSY] && polls < 2000);
     if (status[STATUS_BUSY])
       fail("job never ended");
+    writes_closed = 1;
+    writes_at_end = job_writes.size();
     if (!status[STATUS_DONE])
       fail("done not set at the end of the job");
     if (status[STATUS_REFUSED] || status[STATUS_RANGE_WAIT])
@@ -1215,6 +1222,8 @@ module hje_tb;
         stray++;
     if (stray != 0)
       fail($sformatf("%0d written beats belong to no chain", stray));
+    if (writes_at_end != job_writes.size())
+      fail($sformatf("job ended after %0d writes, %0d written in all", writes_at_end, job_writes.size()));
     ring_expect(ADDR_PAGE_NEXT, job_page_start + pages_used, 32'h0FFFFFFF, "PAGE_NEXT");
   endtask
 
@@ -1349,6 +1358,18 @@ module hje_tb;
     for (int i = 0; i < 8; i++)
       rows[i] = partition_row($urandom);
     return make_beat(rows, 8'hFF, last);
+  endfunction
+
+  // Rows present at random, so lanes also get entries of one row (either of the pair) or none
+  function automatic beat_t sparse_partition_beat(input bit last);
+    logic [63:0] rows [8];
+    logic [7:0] present;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 8; i++) begin
+      rows[i] = partition_row($urandom);
+      present[i] = $urandom_range(99) < 70;
+    end
+    return make_beat(rows, present, last);
   endfunction
 
   function automatic logic [63:0] build_row_for(input logic [31:0] key);
@@ -1705,7 +1726,7 @@ module hje_tb;
     error_responses_left = 2;
     /*verilator unroll_disable*/
     for (int i = 0; i < 500; i++)
-      beats.push_back(uniform_partition_beat(i == 499));
+      beats.push_back(sparse_partition_beat(i == 499));
     run_partition(2, beats, -1, 0);
     repeat (300)
       @(posedge clk);
@@ -1771,7 +1792,7 @@ module hje_tb;
     int limit;
     /*verilator unroll_disable*/
     for (int i = 0; i < 256; i++)
-      beats.push_back(uniform_partition_beat(i == 255));
+      beats.push_back(sparse_partition_beat(i == 255));
     run_partition(0, beats, 20, 0);
     limit = job_page_start + 20;
     polls = 0;
