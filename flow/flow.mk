@@ -7,7 +7,12 @@ FLOW_PARTITIONS := hje_lane hje_join
 FLOW_BUILD ?= build
 FLOW_THREADS ?= 4
 OPENROAD_CMD ?= openroad -exit -no_init
-FLOW_KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
+FLOW_KIT := $(FLOW_HOME)/platforms/asap7
+FLOW_KIT_LEF := $(FLOW_KIT)/lef
+FLOW_KIT_CELL_LEFS := $(foreach tag,R L SL,$(FLOW_KIT_LEF)/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+FLOW_KIT_GDS := $(foreach tag,R L SL,$(FLOW_KIT)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+FLOW_GDS_ALLOW_EMPTY := fake.*
+PYTHON_EXE ?= python3
 
 # Inputs of a level: the synthesized netlist and the functional constraints, unless overridden
 $(foreach level,$(FLOW_LEVELS),$(eval $(level)_NETLIST ?= $(FLOW_BUILD)/$(level)/synth.v))
@@ -18,7 +23,10 @@ hje_join_MACRO_LEFS := $(FLOW_KIT_LEF)/fakeram_256x128.lef
 hje_top_MACRO_LEFS := $(FLOW_KIT_LEF)/fakeram7_256x34.lef $(FLOW_KIT_LEF)/fakeram7_256x32.lef \
   $(foreach partition,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(partition)/$(partition).lef)
 hje_top_VIEWS := $(foreach partition,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(partition)/$(partition).lef \
-  $(FLOW_BUILD)/$(partition)/$(partition).ss.lib)
+  $(foreach corner,ss tt ff,$(FLOW_BUILD)/$(partition)/$(partition).$(corner).lib))
+# Layers drawn over the cells in the final pictures: the top's signal layers over the partitions
+hje_top_PICTURE_LAYERS := M6 M7
+hje_top_GDS := $(foreach partition,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(partition)/6_final.gds)
 
 FLOW_COMMON := flow/lib/setup.tcl flow/lib/plan.tcl flow/lib/reports.tcl \
   $(if $(FLOW_HOOKS),$(sort $(wildcard $(FLOW_HOOKS)/*.tcl)))
@@ -38,8 +46,8 @@ endef
 
 flow_run = FLOW_LEVEL=$(1) FLOW_BUILD=$(FLOW_BUILD)/$(1) FLOW_THREADS=$(FLOW_THREADS) \
   FLOW_NETLIST=$($(1)_NETLIST) FLOW_SDC=$($(1)_SDC) FLOW_HOOKS=$(FLOW_HOOKS) \
-  $(PNR_CMD) flow/lib/$(2).tcl > $(FLOW_BUILD)/$(1)/logs/$(2).log 2>&1 \
-  || { tail -20 $(FLOW_BUILD)/$(1)/logs/$(2).log; exit 1; }
+  $(PNR_CMD) flow/lib/$(2).tcl > $(FLOW_BUILD)/$(1)/logs/$(or $(3),$(2)).log 2>&1 \
+  || { tail -20 $(FLOW_BUILD)/$(1)/logs/$(or $(3),$(2)).log; exit 1; }
 
 flow_need_router = $(if $(PNR_CMD),,$(error PNR_CMD is not set: include the tools make file))
 
@@ -65,15 +73,50 @@ $(FLOW_BUILD)/$(1)/2_pdn.odb: $(FLOW_BUILD)/$(1)/1_floorplan.odb $(FLOW_BUILD)/$
 	$$(call flow_run,$(1),pdn)
 
 # A placed database that fails the flow check is set aside, so that it never counts as built.
-$(FLOW_BUILD)/$(1)/3_place.odb: $(FLOW_BUILD)/$(1)/2_pdn.odb $(FLOW_BUILD)/$(1)/.place.sha256 scripts/check_flow.tcl
+# Files that a stage writes beside its database are targets of its rule too: as targets of a rule
+# without a recipe they were never taken as changed, and their users were not rebuilt.
+$(FLOW_BUILD)/$(1)/3_place.odb $(FLOW_BUILD)/$(1)/3_place.def $(FLOW_BUILD)/$(1)/3_place.v &: \
+  $(FLOW_BUILD)/$(1)/2_pdn.odb $(FLOW_BUILD)/$(1)/.place.sha256 scripts/check_flow.tcl
 	$$(call flow_run,$(1),place)
-	@$$(call flow_check,$(1),$$@,$($(1)_SDC),$(FLOW_BUILD)/$(1)/logs/check_flow.log) \
-	  || { mv $$@ $(FLOW_BUILD)/$(1)/3_place.rejected.odb; echo "flow: $(1) placement fails the flow check"; exit 1; }
-
-$(FLOW_BUILD)/$(1)/3_place.def $(FLOW_BUILD)/$(1)/3_place.v: $(FLOW_BUILD)/$(1)/3_place.odb
+	@$$(call flow_check,$(1),$(FLOW_BUILD)/$(1)/3_place.odb,$($(1)_SDC),$(FLOW_BUILD)/$(1)/logs/check_flow.log) \
+	  || { mv $(FLOW_BUILD)/$(1)/3_place.odb $(FLOW_BUILD)/$(1)/3_place.rejected.odb; \
+	       echo "flow: $(1) placement fails the flow check"; exit 1; }
 
 $(FLOW_BUILD)/$(1)/4_cts.odb: $(FLOW_BUILD)/$(1)/3_place.odb $(FLOW_BUILD)/$(1)/.cts.sha256
 	$$(call flow_run,$(1),cts)
+
+$(call flow_stamp,$(1),grt,$($(1)_SDC) $(FLOW_COMMON) flow/lib/grt.tcl flow/$(1)/clock.tcl $(call flow_level_files,$(1)))
+$(call flow_stamp,$(1),route,$($(1)_SDC) $(FLOW_COMMON) flow/lib/route.tcl $(call flow_level_files,$(1)))
+$(call flow_stamp,$(1),final,$($(1)_SDC) $(FLOW_COMMON) flow/lib/final.tcl flow/$(1)/clock.tcl $(call flow_level_files,$(1)))
+
+$(FLOW_BUILD)/$(1)/5_1_grt.odb: $(FLOW_BUILD)/$(1)/4_cts.odb $(FLOW_BUILD)/$(1)/.grt.sha256
+	$$(call flow_run,$(1),grt)
+
+$(FLOW_BUILD)/$(1)/5_2_route.odb: $(FLOW_BUILD)/$(1)/5_1_grt.odb $(FLOW_BUILD)/$(1)/.route.sha256
+	$$(call flow_run,$(1),route)
+
+$(FLOW_BUILD)/$(1)/6_final.odb $(FLOW_BUILD)/$(1)/6_final.def $(FLOW_BUILD)/$(1)/6_final.v \
+  $(FLOW_BUILD)/$(1)/6_final.spef &: $(FLOW_BUILD)/$(1)/5_2_route.odb $(FLOW_BUILD)/$(1)/.final.sha256
+	$$(call flow_run,$(1),final)
+
+# GDS: the final DEF with the kit's cell layouts; the kit has no layout of its memories.
+$(FLOW_BUILD)/$(1)/6_final.gds: $(FLOW_BUILD)/$(1)/6_final.def flow/lib/gds.py $($(1)_GDS)
+	$(PYTHON_EXE) flow/lib/gds.py --def $$< --tech $(FLOW_KIT)/KLayout/asap7.lyt \
+	  --lef $(FLOW_KIT_LEF)/asap7_tech_1x_201209.lef $(FLOW_KIT_CELL_LEFS) $($(1)_MACRO_LEFS) \
+	  --gds $($(1)_GDS) $(FLOW_KIT_GDS) --allow-empty '$(FLOW_GDS_ALLOW_EMPTY)' --out $$@ \
+	  > $(FLOW_BUILD)/$(1)/logs/gds.log 2>&1 || { tail -20 $(FLOW_BUILD)/$(1)/logs/gds.log; exit 1; }
+
+$(FLOW_BUILD)/$(1)/final.png: $(FLOW_BUILD)/$(1)/6_final.def flow/lib/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$$< PICTURE_FILE=$$@ PICTURE_LEFS="$($(1)_MACRO_LEFS)" \
+	  PICTURE_LAYERS="$($(1)_PICTURE_LAYERS)" \
+	  $(OPENROAD_CMD) flow/lib/picture.tcl > $(FLOW_BUILD)/$(1)/logs/final_picture.log 2>&1
+
+.PHONY: grt-$(1) route-$(1) final-$(1) gds-$(1) final-picture-$(1)
+grt-$(1): $(FLOW_BUILD)/$(1)/5_1_grt.odb
+route-$(1): $(FLOW_BUILD)/$(1)/5_2_route.odb
+final-$(1): $(FLOW_BUILD)/$(1)/6_final.odb
+gds-$(1): $(FLOW_BUILD)/$(1)/6_final.gds
+final-picture-$(1): $(FLOW_BUILD)/$(1)/final.png
 
 $(FLOW_BUILD)/$(1)/3_place.png: $(FLOW_BUILD)/$(1)/3_place.def flow/lib/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$$< PICTURE_FILE=$$@ PICTURE_LEFS="$($(1)_MACRO_LEFS)" \
@@ -101,13 +144,18 @@ endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 
-# Partition views for the top: abstract and slow-corner timing model
+# Partition views for the top from the final database: abstract and a timing model of each corner,
+# one session a corner
 define flow_partition_views
-$(call flow_stamp,$(1),views,flow/lib/views.tcl $(FLOW_COMMON))
-$(FLOW_BUILD)/$(1)/$(1).lef $(FLOW_BUILD)/$(1)/$(1).ss.lib &: $(FLOW_BUILD)/$(1)/4_cts.odb $(FLOW_BUILD)/$(1)/.views.sha256
-	$$(call flow_run,$(1),views)
+$(call flow_stamp,$(1),views,$($(1)_SDC) flow/lib/views.tcl $(FLOW_COMMON))
+$(FLOW_BUILD)/$(1)/$(1).lef $(FLOW_BUILD)/$(1)/$(1).ss.lib &: $(FLOW_BUILD)/$(1)/6_final.odb $(FLOW_BUILD)/$(1)/.views.sha256
+	VIEW_CORNER=SS $$(call flow_run,$(1),views,views_ss)
+$(FLOW_BUILD)/$(1)/$(1).tt.lib: $(FLOW_BUILD)/$(1)/6_final.odb $(FLOW_BUILD)/$(1)/.views.sha256
+	VIEW_CORNER=TT $$(call flow_run,$(1),views,views_tt)
+$(FLOW_BUILD)/$(1)/$(1).ff.lib: $(FLOW_BUILD)/$(1)/6_final.odb $(FLOW_BUILD)/$(1)/.views.sha256
+	VIEW_CORNER=FF $$(call flow_run,$(1),views,views_ff)
 .PHONY: views-$(1)
-views-$(1): $(FLOW_BUILD)/$(1)/$(1).lef
+views-$(1): $(FLOW_BUILD)/$(1)/$(1).lef $(foreach corner,ss tt ff,$(FLOW_BUILD)/$(1)/$(1).$(corner).lib)
 endef
 
 $(foreach partition,$(FLOW_PARTITIONS),$(eval $(call flow_partition_views,$(partition))))

@@ -14,8 +14,10 @@ set macro_halo {1.08 0.54}
 # south, crosses a macro, so logic that joins the west and east channels needs a band to sit
 # in. The placed design's global route overflowed 13,800 edges over the lower macros with a
 # 2.16 um gap and 6,700 with 8.64 um; with 17.28 um it overflowed 1 to 418 as the netlist
-# and the height changed, and with 19.44 um 0 to 4.
-set macro_row_gap 19.44
+# and the height changed, and with 19.44 um 0 to 4. At the 211.68 um partition height the
+# unit is 7 um narrower, and with 19.44 um two edges above the lower west bank stayed over
+# capacity, so the band takes 6.48 um of the extra height.
+set macro_row_gap 25.92
 # Free north-edge place above the west channel for the null-key enable input of a later change
 set reserved_pin_width 1.0
 set pin_edge top
@@ -59,7 +61,7 @@ set spare_grid {3 4}
 set place_density 0.62
 set place_routability 1
 set setup_margin 0.0
-set hold_margin 0.0
+set hold_margin 10.0
 
 # Setup aims of placement and repair alone, as register pattern and setup uncertainty (ps)
 set setup_aims {}

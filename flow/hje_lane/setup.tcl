@@ -50,9 +50,9 @@ set spare_grid {2 4}
 
 # Placement
 set place_density 0.62
-set place_routability 0
+set place_routability 1
 set setup_margin 0.0
-set hold_margin 0.0
+set hold_margin 10.0
 
 # Setup aims of placement and repair alone, as register pattern and setup uncertainty (ps).
 # The fill-count loop keeps 100 ps of setup slack at SS for the later page-half change, so it

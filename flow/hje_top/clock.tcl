@@ -13,3 +13,7 @@ set clock_root_buffer BUFx12f_ASAP7_75t_R
 set clock_wire_layer M5
 set clock_sink_cluster_size 20
 set clock_sink_cluster_diameter 30
+
+# Partition clock branch: one buffer beside each partition's clk pin, just above the partition
+set clock_partition_buffer BUFx12f_ASAP7_75t_R
+set clock_partition_buffer_offset 1500

@@ -10,9 +10,10 @@ foreach lef $::env(PICTURE_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-# Cells and macros with the M5 straps over them; fill and taps off
-save_image -width 900 \
-  -display_option {Layers/* false} \
-  -display_option {Layers/M5 true} \
-  -display_option {Instances/Physical/* false} \
-  $::env(PICTURE_FILE)
+# Cells and macros with the layers named, M5 by default; fill and taps off
+set layers [expr {[info exists ::env(PICTURE_LAYERS)] ? $::env(PICTURE_LAYERS) : "M5"}]
+set options [list -display_option {Layers/* false} -display_option {Instances/Physical/* false}]
+foreach layer $layers {
+  lappend options -display_option [list Layers/$layer true]
+}
+save_image -width 800 {*}$options $::env(PICTURE_FILE)

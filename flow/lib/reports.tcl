@@ -53,10 +53,20 @@ proc report_stage {stage} {
   lassign [placement_utilization] utilization cells macros core_area
   set summary [format "utilization %.2f %% (cells %.1f um2, macros %.1f um2, core %.1f um2)" \
                  $utilization $cells $macros $core_area]
-  set setup [worst_slack -max]
-  set hold [worst_slack -min]
-  set tns [total_negative_slack -max]
-  append summary [format "\nsetup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $setup $tns $hold]
+  global corners_loaded
+  if {[llength $corners_loaded]} {
+    set setup [worst_slack -corner slow -max]
+    set tns [total_negative_slack -corner slow -max]
+    set hold [worst_slack -corner fast -min]
+    set hold_tns [total_negative_slack -corner fast -min]
+    append summary [format "\nsetup WNS %.1f ps, TNS %.1f ps (slow), hold WNS %.1f ps, TNS %.1f ps (fast)" \
+                      $setup $tns $hold $hold_tns]
+  } else {
+    set setup [worst_slack -max]
+    set hold [worst_slack -min]
+    set tns [total_negative_slack -max]
+    append summary [format "\nsetup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $setup $tns $hold]
+  }
   puts "flow: $stage $summary"
   set channel [open $file w]
   puts $channel $summary
@@ -70,4 +80,43 @@ proc report_stage {stage} {
   if {[llength [info procs level_reports]]} {
     level_reports $stage
   }
+}
+
+# Mean, least and largest clock arrival at the registers and macros of a clock, late at the
+# slow corner and early at the fast one
+# Hardened partitions count as registers by their timing models, and are left out.
+proc clock_arrival {clock_name} {
+  global partitions
+  set pins {}
+  foreach pin [all_registers -clock $clock_name -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] ni $partitions} {
+      lappend pins $pin
+    }
+  }
+  set figures {}
+  foreach property {arrival_max_rise arrival_min_rise} {
+    set sum 0.0
+    set least 1e30
+    set largest -1e30
+    foreach pin $pins {
+      set value [get_property $pin $property]
+      set sum [expr {$sum + $value}]
+      set least [expr {min($least, $value)}]
+      set largest [expr {max($largest, $value)}]
+    }
+    lappend figures [expr {[llength $pins] ? $sum / [llength $pins] : 0.0}] $least $largest
+  }
+  return [concat [llength $pins] $figures]
+}
+
+proc report_insertion {stage clock_name} {
+  global build_dir
+  lassign [clock_arrival $clock_name] count late_mean late_least late_largest early_mean early_least early_largest
+  set line [format "insertion delay of %s: %d sinks, late %.1f ps mean (%.1f to %.1f), early %.1f ps mean (%.1f to %.1f)" \
+              $clock_name $count $late_mean $late_least $late_largest $early_mean $early_least $early_largest]
+  puts "flow: $stage $line"
+  set channel [open $build_dir/reports/$stage.insertion.rpt w]
+  puts $channel $line
+  close $channel
+  return $late_mean
 }

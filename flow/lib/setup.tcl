@@ -121,6 +121,36 @@ proc read_views_for_db {} {
   }
 }
 
+# Slow and fast corners for the clock tree and later stages: setup is judged at the slow one
+# and hold at the fast one.
+set corner_tags {slow SS fast FF}
+set corners_loaded {}
+
+proc read_corner_views {} {
+  global platform_dir macro_masters partitions corner_tags corners_loaded
+  define_corners {*}[dict keys $corner_tags]
+  dict for {corner tag} $corner_tags {
+    foreach lib [kit_liberty_files $tag] {
+      read_liberty -corner $corner $lib
+    }
+    # The kit has only a typical view of each macro, derated in the SDC at both corners.
+    foreach master $macro_masters {
+      read_liberty -corner $corner $platform_dir/lib/NLDM/$master.lib
+    }
+    foreach partition $partitions {
+      read_liberty -corner $corner [partition_view $partition [string tolower $tag].lib]
+    }
+  }
+  set corners_loaded [dict keys $corner_tags]
+}
+
+proc load_stage_corners {name} {
+  global build_dir
+  read_corner_views
+  read_db $build_dir/$name.odb
+  read_timing_setup
+}
+
 proc save_stage {name {def 0}} {
   global build_dir
   write_db $build_dir/$name.odb
