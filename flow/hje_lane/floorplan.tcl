@@ -1,4 +1,4 @@
-# hje_lane floorplan: register files along the south, pins on the north edge
+# hje_lane floorplan: register files in the south, pins on the north edge
 
 proc floorplan_outline {} {
   global die_height core_margins core_utilization
@@ -23,8 +23,26 @@ proc lane_macros {} {
   return $ordered
 }
 
-# Two rows of two mirrored pairs. Each pair faces its pins into a channel that holds the
-# write multiplexers and page read register of both macros; pairs stand back to back.
+# Mirrored at the core's west edge, the macros' M4 supply stripes end 48 nm short of the pin
+# edge, and wherever a vertical M4 track ran just past that end, detailed routing left spacing
+# faults at the pins (16 with the track 13 nm clear of it, 24 with it on the end). We move the
+# mirrored column east until one track runs 5 nm under the stripes' end and the next through
+# the pins, 17 nm inside the edge, which routed without a fault.
+proc mirrored_column_x {left width} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M4]]
+  lassign [$grid getGridPatternX 0] origin count step
+  set inset [expr {round(0.053 * $dbu)}]
+  set edge [expr {round(($left + $width) * $dbu)}]
+  set track [expr {$origin + int(ceil(double($edge - $inset - $origin) / $step)) * $step}]
+  return [expr {double($track + $inset) / $dbu - $width}]
+}
+
+# Four rows of one mirrored pair, stacked from the south edge. Both macros of a row face their
+# pins into one channel in the middle, which holds their write multiplexers and page read
+# register. With two rows of four, the lower row's data to the north had to pass the upper row
+# in two 11 um channels, and detailed routing left 1,770 violations there; the single channel
+# is about 39 um wide.
 proc floorplan_macros {} {
   global macro_row_gap macro_grid_y site_width
   set core [[ord::get_db_block] getCoreArea]
@@ -35,22 +53,20 @@ proc floorplan_macros {} {
   set master [[lindex $macros 0] getMaster]
   set width [microns [$master getWidth]]
   set height [microns [$master getHeight]]
-  set channel [expr {($right - $left - 4 * $width) / 2.0}]
-  set columns [list \
-    [list $left MY] \
-    [list [snap_down [expr {$left + $width + $channel}] $site_width] R0] \
-    [list [expr {[snap_down [expr {$left + $width + $channel}] $site_width] + $width}] MY] \
-    [list [expr {$right - $width}] R0]]
-  set row_y [list [snap_up $bottom $macro_grid_y] \
-                  [snap_up [expr {$bottom + $height + $macro_row_gap}] $macro_grid_y]]
+  set columns [list [list [mirrored_column_x $left $width] MY] \
+                 [list [expr {$right - $width}] R0]]
+  set row_y [list [snap_up $bottom $macro_grid_y]]
+  for {set row 1} {$row < 4} {incr row} {
+    lappend row_y [snap_up [expr {[lindex $row_y end] + $height + $macro_row_gap}] $macro_grid_y]
+  }
   foreach inst $macros slot {0 1 2 3 4 5 6 7} {
-    lassign [lindex $columns [expr {$slot % 4}]] x orientation
-    set y [lindex $row_y [expr {$slot / 4}]]
+    lassign [lindex $columns [expr {$slot % 2}]] x orientation
+    set y [lindex $row_y [expr {$slot / 2}]]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
     puts [format "flow: slot %d %s at %.3f %.3f %s" $slot [$inst getName] $x $y $orientation]
   }
-  puts [format "flow: macro channels %.2f um" $channel]
+  puts [format "flow: macro channel %.2f um" [expr {$right - $left - 2 * $width}]]
 }
 
 # Keep-outs around the macros are cut from the rows by the tap step (macro_halo).
