@@ -123,19 +123,31 @@ proc results_order {} {
 }
 
 # North segments: byte lanes 16j to 16j+15 over lane j, the control group over the channel
-# between lanes 1 and 2, and the results over the join unit.
+# between lanes 1 and 2, and the results over the join unit. Where that channel is narrower than
+# the control group needs, with a quarter to spare, the group reaches over the edges of both lanes.
 proc north_segments {} {
-  global partition_x
+  global partition_x north_pin_layer
+  set pitch [microns [[[ord::get_db_tech] findLayer $north_pin_layer] getPitch]]
+  set control [router_control_group]
+  set channel_left [lindex [dict get $partition_x u_lane1] 1]
+  set channel_right [lindex [dict get $partition_x u_lane2] 0]
+  set middle [expr {($channel_left + $channel_right) / 2.0}]
+  set half [expr {max($channel_right - $channel_left, 1.25 * 2 * $pitch * [llength $control]) / 2.0}]
+  set spans [dict create \
+    u_lane0 [dict get $partition_x u_lane0] \
+    u_lane1 [list [lindex [dict get $partition_x u_lane1] 0] [expr {min($channel_left, $middle - $half)}]] \
+    u_lane2 [list [expr {max($channel_right, $middle + $half)}] [lindex [dict get $partition_x u_lane2] 1]] \
+    u_lane3 [dict get $partition_x u_lane3]]
   set segments {}
   for {set lane 0} {$lane < 4} {incr lane} {
     set pins {}
     for {set i [expr {16 * $lane}]} {$i < 16 * $lane + 16} {incr i} {
       lappend pins {*}[router_byte_lane $i]
     }
-    lappend segments [dict get $partition_x u_lane$lane] $pins
+    lappend segments [dict get $spans u_lane$lane] $pins
     if {$lane == 1} {
-      lappend segments [list [lindex [dict get $partition_x u_lane1] 1] [lindex [dict get $partition_x u_lane2] 0]] \
-        [router_control_group]
+      lappend segments [list [expr {min($channel_left, $middle - $half)}] \
+                          [expr {max($channel_right, $middle + $half)}]] $control
     }
   }
   lappend segments [dict get $partition_x u_join] [results_order]
