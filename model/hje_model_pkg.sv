@@ -177,6 +177,7 @@ package hje_model_pkg;
   // Join table
 
   logic [3:0] epoch = 0;
+  bit epoch_wrapped = 0;
   logic [63:0] table_entry [BUCKETS][2];
   logic [3:0] table_epoch [BUCKETS][2];
   logic [63:0] spill_rows [$];
@@ -195,6 +196,7 @@ package hje_model_pkg;
   endfunction
 
   function automatic void build_start();
+    epoch_wrapped = epoch == 15;
     if (epoch == 15) begin
       epoch = 1;
       /*verilator unroll_disable*/

@@ -1228,6 +1228,7 @@ module hje_tb;
   endtask
 
   bit check_stale = 1;
+  int stale_percent = 100;
 
   function automatic int_list_t used_chains();
     int_list_t chains;
@@ -1247,7 +1248,7 @@ module hje_tb;
         ring_expect(ADDR_HIST + chain, histogram[chain], 32'hFFFFFFFF, $sformatf("histogram %0d", chain));
       if (chain_rows[chain].size() != 0)
         check_chain(chain, chain_rows[chain], 0, pages_used);
-      else if (check_stale)
+      else if (check_stale && $urandom_range(99) < stale_percent)
         check_stale_chain(chain);
     end
     check_job_writes(pages_used);
@@ -1297,7 +1298,8 @@ module hje_tb;
   endtask
 
   task automatic run_build(input beat_t beats [$]);
-      build_start();
+      logic [31:0] status;
+    build_start();
     /*verilator unroll_disable*/
     foreach (beats[i])
       build_beat(beats[i].data, beats[i].keep);
@@ -1306,6 +1308,9 @@ module hje_tb;
     foreach (beats[i])
       rows_queue.push_back(beats[i]);
     job_command(JOB_BUILD, 0);
+    ring_read(ADDR_STATUS, status);
+    if (status[STATUS_JOIN_READY] === epoch_wrapped)
+      fail($sformatf("join_ready %b just after the command of a build at epoch %0d", status[STATUS_JOIN_READY], epoch));
     wait_job_done();
     check_build();
   endtask
@@ -1540,6 +1545,24 @@ module hje_tb;
       build.delete();
       used.delete();
 
+      // Empty builds first, so the spill builds run at epochs 1, 5 and 12 and both upper epoch bits
+      // are set in some build
+      /*verilator unroll_disable*/
+      for (int n = 0; n < (t == 0 ? 0 : t == 1 ? 4 : 6); n++) begin
+        beats.delete();
+        beats = pack_rows(build);
+        run_build(beats);
+      end
+
+      // Two keys in one bucket of every bank
+      /*verilator unroll_disable*/
+      for (int bank = 0; bank < 8; bank++) begin
+        do b = 8 * $urandom_range(BUCKETS / 8 - 1) + bank; while (used.exists(b));
+        used[b] = 1;
+        build.push_back(build_row_for(key_in_bucket(b)));
+        build.push_back(build_row_for(key_in_bucket(b)));
+      end
+
       // Full buckets of 2 + 8 rows, or one of 2 + 13
       /*verilator unroll_disable*/
       for (int n = 0; n < (spills[t] == 13 ? 1 : spills[t] / 8); n++) begin
@@ -1609,6 +1632,12 @@ module hje_tb;
     end
     beats = pack_rows(build);
     run_build(beats);
+
+    // A build and a probe of one beat with no rows
+    build.delete();
+    beats = pack_rows(build);
+    run_build(beats);
+    run_probe(beats);
   endtask
 
   // Uniform probe stream, rate and order
@@ -1687,6 +1716,22 @@ module hje_tb;
     run_partition(1, beats, -1, 1);
     race_head_tail_reads(used_chains(), 60);
     finish_partition(1);
+
+    // A pass whose one row goes to the last partition, which the flush reaches last, and a pass
+    // of one beat with no rows
+    stale_percent = 20;
+    /*verilator unroll_disable*/
+    for (int j = 0; j < 4; j++)
+      next_rows[j].delete();
+    next_rows[3].push_back(partition_row(key_for_hash(32'({$urandom, 5'(PARTS - 1), 10'($urandom)}))));
+    beats = pack_lanes(next_rows);
+    run_partition(2, beats, -1, 0);
+    finish_partition(0);
+    next_rows[3].delete();
+    beats = pack_rows(next_rows[3]);
+    run_partition(0, beats, -1, 0);
+    finish_partition(0);
+    stale_percent = 100;
   endtask
 
   // Long stalls on the write and result ports, refused commands while busy
