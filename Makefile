@@ -63,9 +63,21 @@ equiv-placed-hje_lane: build/hje_lane/3_place.v
 	$(MAKE) equiv-hje_lane EQUIV_NETLIST=build/hje_lane/3_place.v EQUIV_DIR=build/hje_lane/equiv_placed
 
 # What CI runs
-.PHONY: ci
-ci: check-designs bench place-hje_lane check-flow-hje_lane check-floorplan-hje_lane \
-    test-check-floorplan test-check-flow equiv-placed-hje_lane test-equiv early
+# Three groups run side by side: the bench at every level, the lane's flow with its checks and
+# equivalence, and the early sign-off of every level.
+CI_JOBS ?= 3
+
+.PHONY: ci ci-all ci-bench ci-flow
+ci: check-designs
+	$(MAKE) -j $(CI_JOBS) -O ci-all
 	@echo "ci: every step passed"
+
+ci-all: ci-bench ci-flow early
+
+ci-bench: bench
+
+ci-flow: place-hje_lane
+	$(MAKE) check-flow-hje_lane check-floorplan-hje_lane test-check-floorplan test-check-flow \
+	  equiv-placed-hje_lane test-equiv
 
 , := ,
