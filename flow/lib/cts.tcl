@@ -166,7 +166,7 @@ proc pin_arrival {iterm} {
 
 proc recorded_insertion {master} {
   global build_root partition_clock_insertion
-  set file $build_root/$master/reports/6_final.insertion.rpt
+  set file $build_root/$master/reports/6_final.clk.insertion.rpt
   if {![file exists $file]} {
     puts "flow: no recorded insertion delay of $master, taking $partition_clock_insertion ps"
     return $partition_clock_insertion

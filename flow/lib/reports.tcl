@@ -115,7 +115,7 @@ proc report_insertion {stage clock_name} {
   set line [format "insertion delay of %s: %d sinks, late %.1f ps mean (%.1f to %.1f), early %.1f ps mean (%.1f to %.1f)" \
               $clock_name $count $late_mean $late_least $late_largest $early_mean $early_least $early_largest]
   puts "flow: $stage $line"
-  set channel [open $build_dir/reports/$stage.insertion.rpt w]
+  set channel [open $build_dir/reports/$stage.$clock_name.insertion.rpt w]
   puts $channel $line
   close $channel
   return $late_mean
