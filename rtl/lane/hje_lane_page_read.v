@@ -227,20 +227,33 @@ module hje_lane_page_read #(
       head_part <= back_part;
       head_seq <= back_seq;
       head_mask <= back_mask;
-      head_last <= back_last;
     end else if (head_from_page) begin
       head_data <= page_data;
       head_part <= page_part;
       head_seq <= page_seq;
       head_mask <= page_mask;
-      head_last <= page_last;
     end
     if (back_from_page) begin
       back_data <= page_data;
       back_part <= page_part;
       back_seq <= page_seq;
       back_mask <= page_mask;
-      back_last <= page_last;
+    end
+  end
+
+  // Last flags
+  // out_last is a control output, so we reset it even though it only counts with out_valid.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      head_last <= 1'b0;
+      back_last <= 1'b0;
+    end else begin
+      if (head_from_back)
+        head_last <= back_last;
+      else if (head_from_page)
+        head_last <= page_last;
+      if (back_from_page)
+        back_last <= page_last;
     end
   end
 
