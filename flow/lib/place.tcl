@@ -22,6 +22,10 @@ save_stage 3_1_global
 # Scan chains by location, then spares
 stitch_scan_chains $scan_chains $scan_column
 place_spare_cells $spare_cells $spare_near $spare_grid
+
+# A buffer at each input port: sign-off found 13 of the join unit's row inputs wired straight
+# into gates.
+buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_R
 supply_connections
 
 # Repair and legal placement
