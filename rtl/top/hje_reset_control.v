@@ -1,14 +1,17 @@
 // Reset sequencing of the clk domain. The synchronized reset is stretched to
-// at least 16 cycles and resets the core at once, while the write port keeps
-// running until it has drained and only then takes the reset. The partitions
-// get a registered copy of the core reset.
+// at least 16 cycles and resets the core at once, which leaves reset when the
+// stretch ends. The write port drains from the first cycle of reset until it
+// owes nothing or a bound runs out, and only then takes its own reset; the ring
+// counts the domain as in reset until the drain is over.
 module hje_reset_control (
   input clk,
   input rst_n,
   input port_drained,
+  input job_start,
   output reg core_rst_n,
   output early_rst_n,
   output port_rst_n,
+  output reg port_drain,
   output reg [4:0] partition_rst_n,
   output reg clk_in_reset
 );
@@ -16,7 +19,8 @@ module hje_reset_control (
   wire sync_rst_n;
   reg [4:0] stretch_count;
   reg [10:0] drain_timer;
-  reg drain_over;
+  reg port_in_reset;
+  reg job_seen;
 
   hje_reset_sync u_rst_sync (
     .clk(clk),
@@ -39,34 +43,51 @@ module hje_reset_control (
     end
   end
 
+  // Core reset
+  always @(posedge clk) begin
+    core_rst_n <= sync_rst_n & stretch_done;
+  end
+
   // Drain bound
-  // We give up on the drain after 2047 cycles so that a power-up with a random
-  // port state, whose responses never come, still leaves reset.
-  wire drain_timeout = (drain_timer == 11'h7ff);
+  // The timer depends on the synchronized reset alone, so its count is known
+  // even where the port's state is not, as at power-up.
+  wire [10:0] timer_next = drain_timer + 11'd1;
+  wire bound_reached = (timer_next == 11'h7ff);
 
   always @(posedge clk) begin
-    if (core_rst_n | !stretch_done) begin
+    if (!sync_rst_n) begin
       drain_timer <= 11'd0;
-    end else if (!drain_timeout) begin
-      drain_timer <= drain_timer + 11'd1;
+    end else if (drain_timer != 11'h7ff) begin
+      drain_timer <= timer_next;
     end
   end
 
   always @(posedge clk) begin
-    drain_over <= !core_rst_n & (drain_over | port_drained | drain_timeout);
+    if (!core_rst_n) begin
+      job_seen <= 1'b0;
+    end else if (job_start) begin
+      job_seen <= 1'b1;
+    end
   end
 
-  // Core and port reset
+  // Port drain and reset
+  // At the bound we reset the port whether or not it is still draining,
+  // unless a job has started since the reset. An idle port loses nothing by
+  // it, and a power-up state that no reset has reached becomes known there.
+  wire bound_reset = bound_reached & (port_drain | !job_seen);
+  wire drain_end = (port_drain & port_drained) | bound_reset;
+
   always @(posedge clk) begin
-    core_rst_n <= sync_rst_n & stretch_done & (core_rst_n | drain_over);
+    port_drain <= (!sync_rst_n & !port_in_reset) | (port_drain & !drain_end);
+    port_in_reset <= drain_end | (port_in_reset & !(sync_rst_n & stretch_done));
   end
 
-  assign port_rst_n = core_rst_n | !drain_over;
+  assign port_rst_n = !port_in_reset;
 
   // Partition reset and ring-side view
   always @(posedge clk) begin
     partition_rst_n <= {5{core_rst_n}};
-    clk_in_reset <= !core_rst_n;
+    clk_in_reset <= !core_rst_n | port_drain;
   end
 
 endmodule

@@ -89,7 +89,7 @@ module hje_result_buffer (
     if (out_free) begin
       res_tdata <= out_next[255:0];
       keep_out <= out_next[259:256];
-      res_tlast <= out_next[260];
+      res_tlast <= out_next[260] & out_any;
     end
   end
 

@@ -56,14 +56,18 @@ module hje_top (
   wire clk_in_reset;
   wire port_idle;
   wire port_drained;
+  wire port_drain;
+  wire job_start;
 
   hje_reset_control u_reset (
     .clk(clk),
     .rst_n(rst_n),
     .port_drained(port_drained),
+    .job_start(job_start),
     .core_rst_n(core_rst_n),
     .early_rst_n(early_rst_n),
     .port_rst_n(port_rst_n),
+    .port_drain(port_drain),
     .partition_rst_n(partition_rst_n),
     .clk_in_reset(clk_in_reset)
   );
@@ -76,7 +80,6 @@ module hje_top (
   wire job_join;
   wire [3:0] job_tag;
   wire [3:0] write_id;
-  wire job_start;
   wire rows_done;
 
   // Lane boundary
@@ -413,7 +416,8 @@ module hje_top (
   hje_write_port u_write_port (
     .clk(clk),
     .port_rst_n(port_rst_n),
-    .drain(!core_rst_n),
+    .core_rst_n(core_rst_n),
+    .drain(port_drain),
     .push(push),
     .push_address(push_address),
     .push_data(push_data),

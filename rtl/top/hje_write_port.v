@@ -1,12 +1,13 @@
 // AXI write channels of the page writer. A pushed beat goes to the W output
 // register or its skid register, and its address to a small queue that feeds
 // the AW output register only after the beat's W has been presented, so W is
-// never later than AW. In a core reset the port drains: it presents no new W,
-// finishes the addresses owed to W beats already presented, waits for every
-// response, and only then takes its own reset.
+// never later than AW. In a clk reset the port drains: it takes no push,
+// presents no new W, finishes the addresses owed to W beats already presented,
+// waits for every response, and only then takes its own reset.
 module hje_write_port (
   input clk,
   input port_rst_n,
+  input core_rst_n,
   input drain,
 
   input push,
@@ -181,16 +182,18 @@ module hje_write_port (
   reg [7:0] aw_outstanding;
   reg aw_accepted;
 
+  // We keep wr_bready high whenever the core is out of reset, even in a port
+  // reset at the drain bound, so it never depends on a power-up port state.
+  // Responses taken in the drain belong to an abandoned job and set no error.
   always @(posedge clk) begin
     if (!port_rst_n) begin
-      wr_bready <= 1'b0;
       bvalid_in <= 1'b0;
       error_response <= 1'b0;
     end else begin
-      wr_bready <= 1'b1;
       bvalid_in <= wr_bvalid & wr_bready;
-      error_response <= bvalid_in & (bresp_in != 2'b00);
+      error_response <= bvalid_in & (bresp_in != 2'b00) & !drain;
     end
+    wr_bready <= port_rst_n | core_rst_n;
     bresp_in <= wr_bresp;
   end
 
@@ -216,7 +219,7 @@ module hje_write_port (
       push_counted <= push;
       aw_accepted <= wr_awvalid & wr_awready;
       aw_outstanding <= aw_outstanding + {7'd0, aw_accepted} - {7'd0, bvalid_in};
-      push_ready <= w_room & queue_room & issue_room;
+      push_ready <= w_room & queue_room & issue_room & !drain;
     end
   end
 
