@@ -715,14 +715,22 @@ Reset of the ``clk`` domain (``rst_n`` low)
    A W beat that it presented before the reset stays presented until it is taken, and the address of every W beat presented before the reset is presented too if it has not been already.
    ``wr_bready`` stays 1 until every accepted address has its response.
    Writes whose W beat had not been presented when the reset began are dropped, and their data never reaches memory.
-   After the drain ``wr_awvalid``, ``wr_wvalid`` and ``wr_bready`` are 0 until the reset ends.
-   The drain ends at the latest 2,047 cycles after the 16-cycle minimum, even if responses are still missing, so that a power-up with a random port state, whose responses never come, still leaves reset.
+   Error responses taken during the drain belong to the abandoned job and do not set STATUS.write_error.
+   The drain ends as soon as the port owes nothing more.
+   It ends at the latest 2,051 ``clk`` cycles after ``rst_n`` rises, even if responses are still missing, so that a power-up with a random port state, whose responses never come, still leaves reset.
    A response that arrives after that bound is not expected by the engine, so the write channel must answer well within it.
+   After the drain ``wr_awvalid`` and ``wr_wvalid`` are 0, and ``wr_bready`` is 0 until the 16-cycle minimum below has passed.
    The domain stays in reset for at least 16 ``clk`` cycles, however short the pulse on ``rst_n``.
    A job in progress is abandoned, every register returns to 0 (busy and done included), and the table is emptied again, so the first build after the reset uses epoch 1 and a probe before it finds nothing.
    Heads and tails keep their contents.
-   Ring requests are answered with error = 1 until the domain has left reset, and the first request after that is served normally.
+   Ring requests are answered with error = 1 until the domain has left reset and the drain has ended, and the first request after that is served normally.
    A command written in the first request served after the reset starts a job normally, and its build or probe rows are taken once join_ready is 1.
+
+Power-up
+   At power-up the write port's registers hold arbitrary values, and its drain treats them as writes in progress.
+   It can therefore present an address or a W beat with arbitrary contents and wait for responses that never come, until the bound above ends the drain and ``wr_awvalid`` and ``wr_wvalid`` fall without a handshake.
+   The router must be reset with the engine at power-up, and must take no address or W beat and send no response until 2,051 ``clk`` cycles after ``rst_n`` rises.
+   From then on the write channel is idle until the first job.
 
 Reset of the ``ring_clk`` domain (``ring_rst_n`` low)
    ``ring_out_valid`` is 0, and every packet in the node or arriving at it is dropped, until the node has left reset.

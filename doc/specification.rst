@@ -407,14 +407,19 @@ No port accepts a transfer while the logic behind it is in reset.
 Reset of the ``clk`` domain alone
    The synchronized reset is stretched to at least 16 ``clk`` cycles.
    16 x 0.909 ns = 14.5 ns is 2.9 ``ring_clk`` periods, so the ring side always sees the reset, however short the pulse on ``rst_n``.
-   The whole domain resets at once except the write port.
+   The whole domain except the write port resets at once, and it leaves reset when the stretch ends.
    ``rows_tready`` and ``res_tvalid`` clear on the reset synchronizer's output, so both are 0 from the first cycle of reset.
-   The write port first drains. It presents no new W beat, finishes the writes whose W beat it has already presented, keeps ``wr_bready`` at 1 until every accepted address has its response, and only then takes the reset.
+   The write port first drains. It takes no new write, presents no new W beat, finishes the writes whose W beat it has already presented, keeps ``wr_bready`` at 1 until every accepted address has its response, and only then takes the reset.
    Without the drain, stale responses would upset the outstanding count after reset, and a data beat would pair with an address accepted before the reset.
-   The drain has a time bound, so that a power-up with a random port state, whose responses never come, still leaves reset.
+   Error responses taken in the drain belong to the abandoned job, so they set no status bit.
+   The drain has a time bound of 2,047 cycles after the synchronized reset is released, so that a power-up with a random port state, whose responses never come, still leaves reset.
+   The bound's timer is cleared by the synchronized reset alone, and the rest of the domain leaves reset without waiting for the drain.
+   Both therefore stay known in a four-state simulation from power-up, where the port's state and the time its drain ends are unknown.
+   At the bound the port takes its reset even when its drain ended earlier, unless a job has started since the reset.
+   The port is idle then and loses nothing, and it is the cycle in which a power-up port state that no reset has reached becomes known.
    The registers and the histogram counters return to 0, and the join unit scrubs its table before it accepts rows again.
    The head and tail macros are not cleared.
-   The ring node keeps running and answers every request with an error until the domain, including the write port's drain, has left reset.
+   The ring node keeps running and answers every request with an error until the domain has left reset and the write port's drain has ended, so no command can start a job during the drain.
 
 Reset of the ``ring_clk`` domain alone
    The ring node drops every packet it holds and sends nothing while in reset.
