@@ -1,8 +1,8 @@
 // Reset sequencing of the clk domain. The synchronized reset is stretched to
-// at least 16 cycles and resets the core at once, which leaves reset when the
-// stretch ends. The write port drains from the first cycle of reset until it
-// owes nothing or a bound runs out, and only then takes its own reset; the ring
-// counts the domain as in reset until the drain is over.
+// at least 16 cycles, and the core is in reset from its first cycle to the end
+// of the stretch. The write port drains from the first cycle of reset until it
+// owes nothing or a bound runs out, and only then takes its own reset. The ring
+// sees the domain in reset until both are over.
 module hje_reset_control (
   input clk,
   input rst_n,
