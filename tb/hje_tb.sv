@@ -154,7 +154,7 @@ module hje_tb;
 
   // Watchdog
   initial begin
-    #(3_000_000);
+    #(200_000);
     $display("BENCH FAIL: watchdog expired in run %s", test_name);
     $finish;
   end
@@ -205,7 +205,7 @@ module hje_tb;
   always @(posedge clk) begin
     if (reset_acted && rows_tready === 1'b1 && (reset_holds() || !rows_allowed && !reset_edge()))
       fail($sformatf("rows_tready high in reset, while idle or after tlast (cycle %0d, tlast taken at %0d, reset from %0d)", cycle, last_accept_cycle, reset_fall_cycle));
-    if (rows_tvalid && rows_tready && reset_acted && !(reset_edge() && rows_queue.size() == 0)) begin
+    if (rows_tvalid && rows_tready && reset_acted && !(reset_edge() && !rows_allowed)) begin
       if (!rows_allowed)
         fail("rows_tready accepted a beat with no job running or after tlast");
       if (rows_queue.size() == 0)
@@ -870,6 +870,7 @@ module hje_tb;
   task automatic clk_reset_release();
       @(posedge clk);
     rst_n <= 1;
+    release_time = $realtime;
   endtask
 
   task automatic ring_reset_pulse(input int cycles);
@@ -886,12 +887,24 @@ module hje_tb;
   endtask
 
   // Wait until the clk side serves the ring and the join has scrubbed
+  // Once the write port has drained, the domain leaves reset at once, well before the drain's
+  // 2,047-cycle bound (1,861 ns), so the ring is served within 1,000 ns
+  real release_time = 0;
+
+  task automatic check_reset_exit(input real taken_time);
+      real start;
+    start = drain_done_time > release_time ? drain_done_time : release_time;
+    if (taken_time - start > 1000.0)
+      fail($sformatf("first ring request served at %0t, %0.1f ns after the reset could end at %0t", taken_time, taken_time - start, start));
+  endtask
+
   task automatic wait_engine_ready();
       logic [31:0] status;
     real taken_time;
     int polls;
     ring_burst_first(KIND_READ, ADDR_STATUS, 0, status, taken_time);
     in_clk_reset = 0;
+    check_reset_exit(taken_time);
     polls = 0;
     while (!status[STATUS_JOIN_READY] && polls < 100) begin
       repeat (40)
@@ -930,6 +943,7 @@ module hje_tb;
     ring_release_slot = ring_slot + 1;
     @(posedge clk);
     rst_n <= 1;
+    release_time = $realtime;
     repeat (4)
       @(posedge clk);
 
@@ -1675,7 +1689,7 @@ module hje_tb;
     for (int j = 0; j < 4; j++) begin
       /*verilator unroll_disable*/
       for (int q = 0; q < PARTS; q++) begin
-        count = 8 * $urandom_range(2);
+        count = 8 * $urandom_range(2, 1);
         if (q == 7)
           count = 8 * $urandom_range(8, 4);
         if (j == 0 && q == 5)
@@ -1719,7 +1733,7 @@ module hje_tb;
 
     // A pass whose one row goes to the last partition, which the flush reaches last, and a pass
     // of one beat with no rows
-    stale_percent = 20;
+    stale_percent = 50;
     /*verilator unroll_disable*/
     for (int j = 0; j < 4; j++)
       next_rows[j].delete();
@@ -1964,14 +1978,19 @@ module hje_tb;
     logic [31:0] value;
     real taken_time;
     int owed;
-    b_latency_min = 150;
-    b_latency_max = 150;
+    b_latency_min = 400;
+    b_latency_max = 400;
     /*verilator unroll_disable*/
     for (int i = 0; i < 1500; i++)
       beats.push_back(uniform_partition_beat(i == 1499));
     run_partition(0, beats, -1, 0);
     while (beats_accepted < 300)
       @(posedge clk);
+    repeat (300)
+      if (max_outstanding < 255)
+        @(posedge clk);
+    if (max_outstanding != 255)
+      fail($sformatf("at most %0d writes outstanding with 400 cycles of response latency, expected 255", max_outstanding));
     wready_hold_low = 1;
     repeat (30)
       @(posedge clk);
@@ -2004,6 +2023,7 @@ module hje_tb;
     in_clk_reset = 0;
     if (drain_pending || taken_time < drain_done_time)
       fail($sformatf("ring write served at %0t before the write port drained at %0t", taken_time, drain_done_time));
+    check_reset_exit(taken_time);
     ring_write(ADDR_PAGE_LIMIT, job_page_start + 2000);
     ring_write(ADDR_WRITE_ID, 5);
     expected_write_id = 5;
