@@ -38,6 +38,17 @@ proc mirrored_column_x {left width} {
   return [expr {double($track + $inset) / $dbu - $width}]
 }
 
+# The unmirrored column likewise: one track 17 nm inside its pins and the next 5 nm under the
+# stripes' start. With a track 1 nm outside the pins it kept 5 faults.
+proc unmirrored_column_x {highest} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M4]]
+  lassign [$grid getGridPatternX 0] origin count step
+  set inset [expr {round(0.017 * $dbu)}]
+  set track [expr {$origin + int(floor(double(round($highest * $dbu) + $inset - $origin) / $step)) * $step}]
+  return [expr {double($track - $inset) / $dbu}]
+}
+
 # Four rows of one mirrored pair, stacked from the south edge. Both macros of a row face their
 # pins into one channel in the middle, which holds their write multiplexers and page read
 # register. With two rows of four, the lower row's data to the north had to pass the upper row
@@ -54,7 +65,7 @@ proc floorplan_macros {} {
   set width [microns [$master getWidth]]
   set height [microns [$master getHeight]]
   set columns [list [list [mirrored_column_x $left $width] MY] \
-                 [list [expr {$right - $width}] R0]]
+                 [list [unmirrored_column_x [expr {$right - $width}]] R0]]
   set row_y [list [snap_up $bottom $macro_grid_y]]
   for {set row 1} {$row < 4} {incr row} {
     lappend row_y [snap_up [expr {[lindex $row_y end] + $height + $macro_row_gap}] $macro_grid_y]
