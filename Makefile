@@ -19,6 +19,8 @@ help:
 	@echo "make early               constraints and taps of every level before routing"
 	@echo "make mutants             mutant runs of every level"
 	@echo "make designs             rewrite designs/*.json from the source folders"
+	@echo "make signoff             every level to GDS, the sign-off command on each, and the own checks"
+	@echo "make handoff             GDS, LEF, Liberty, netlist, SPEF and SDC of every level"
 
 # Design files for the sign-off command
 .PHONY: designs check-designs
@@ -61,6 +63,37 @@ early-hje_top: build/hje_top/synth.v
 .PHONY: equiv-placed-hje_lane
 equiv-placed-hje_lane: build/hje_lane/3_place.v
 	$(MAKE) equiv-hje_lane EQUIV_NETLIST=build/hje_lane/3_place.v EQUIV_DIR=build/hje_lane/equiv_placed
+
+# Whole sign-off, outside CI
+# Every level is rebuilt to GDS from this checkout, then the sign-off command runs on each level,
+# one at a time and the partitions first, since the top's run reads theirs. The project's own
+# checks follow. A failed level does not stop the others; the target fails at the end.
+.PHONY: signoff signoff-layouts signoff-runs $(addprefix signoff-,$(LEVELS))
+signoff:
+	$(MAKE) signoff-layouts
+	status=0; \
+	for level in $(LEVELS); do $(MAKE) signoff-$$level || status=1; done; \
+	$(MAKE) -k checks || status=1; \
+	exit $$status
+
+signoff-layouts: gds-hje_lane gds-hje_join views-hje_lane views-hje_join gds-hje_top
+
+$(addprefix signoff-,$(LEVELS)): signoff-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES)
+
+# Hand-off views of every level: GDS, LEF, Liberty at each corner, netlist, SPEF and SDC
+HANDOFF := build/handoff
+.PHONY: handoff
+handoff: signoff-layouts
+	@mkdir -p $(HANDOFF)
+	for level in $(LEVELS); do \
+	  mkdir -p $(HANDOFF)/$$level; \
+	  cp build/$$level/6_final.gds build/$$level/6_final.v build/$$level/6_final.spef $(HANDOFF)/$$level/; \
+	  cp build/$$level/$$level.lef build/$$level/$$level.ss.lib build/$$level/$$level.tt.lib \
+	    build/$$level/$$level.ff.lib $(HANDOFF)/$$level/; \
+	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level/; \
+	done
+	@echo "handoff: views in $(HANDOFF)"
 
 # What CI runs
 # Three groups run side by side: the bench at every level, the lane's flow with its checks and
