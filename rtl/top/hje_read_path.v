@@ -52,11 +52,19 @@ module hje_read_path (
     end
   end
 
+  // One address register per lane, written by constant selects
+  wire hist_access = access_start & mapped & (access_address[9:8] == 2'b00);
+
   always @(posedge clk) begin
     if (!rst_n) begin
       hist_address <= 24'd0;
-    end else if (access_start & mapped & (access_address[9:8] == 2'b00)) begin
-      hist_address[6*access_address[7:6] +: 6] <= access_address[5:0];
+    end else if (hist_access) begin
+      case (access_address[7:6])
+        2'd0: hist_address[5:0] <= access_address[5:0];
+        2'd1: hist_address[11:6] <= access_address[5:0];
+        2'd2: hist_address[17:12] <= access_address[5:0];
+        default: hist_address[23:18] <= access_address[5:0];
+      endcase
     end
   end
 
