@@ -96,18 +96,19 @@ handoff: signoff-layouts
 	@echo "handoff: views in $(HANDOFF)"
 
 # What CI runs
-# Three groups run side by side: the bench at every level, the lane's flow with its checks and
-# equivalence, and the early sign-off of every level.
+# The function checks of each level (bench, coverage, mutants), the lane's flow with its checks
+# and equivalence, and the early sign-off of every level, three at a time.
 CI_JOBS ?= 3
 
-.PHONY: ci ci-all ci-bench ci-flow
+.PHONY: ci ci-all ci-flow $(addprefix ci-function-,$(LEVELS))
 ci: check-designs
 	$(MAKE) -j $(CI_JOBS) -O ci-all
 	@echo "ci: every step passed"
 
-ci-all: ci-bench ci-flow early
+ci-all: $(addprefix ci-function-,$(LEVELS)) ci-flow early
 
-ci-bench: bench
+$(addprefix ci-function-,$(LEVELS)): ci-function-%:
+	$(call signoff_only,$*,lock$(,)design$(,)bench$(,)coverage$(,)mutants,function)
 
 ci-flow: place-hje_lane
 	$(MAKE) check-flow-hje_lane check-floorplan-hje_lane test-check-floorplan test-check-flow \
