@@ -294,6 +294,8 @@ module hje_tb;
   int new_page_last = -1;
   bit drain_pending = 0;
   real drain_done_time = 0;
+  bit write_acted = 0;
+  localparam int POWER_UP_HOLD_CYCLES = 2051;
 
   function automatic bit strobe_legal(input logic [63:0] strobe);
     logic [7:0] mask;
@@ -319,7 +321,7 @@ module hje_tb;
   endtask
 
   always @(posedge clk) begin
-    if (reset_acted) begin
+    if (write_acted) begin
 
       // Constant outputs
       if (wr_awlen !== 8'd0 || wr_awsize !== 3'd6 || wr_awburst !== 2'b01)
@@ -925,8 +927,10 @@ module hje_tb;
     rows_tdata = 0;
     rows_tkeep = 0;
     rows_tlast = 0;
-    wr_awready = 1;
-    wr_wready = 1;
+    awready_hold_low = 1;
+    wready_hold_low = 1;
+    wr_awready = 0;
+    wr_wready = 0;
     wr_bvalid = 0;
     wr_bid = 0;
     wr_bresp = 0;
@@ -946,8 +950,19 @@ module hje_tb;
     release_time = $realtime;
     repeat (4)
       @(posedge clk);
+    reset_acted = 1;
 
-    // The write slave keeps nothing from before reset
+    // The model and the bench's own tables start empty
+    partition_reset();
+    join_reset();
+
+    // The write port may drain a random state until its bound, so the router takes no address or
+    // W beat and sends no response until 2,051 cycles after rst_n rose, and the ring waits too
+    repeat (POWER_UP_HOLD_CYCLES - 4)
+      @(posedge clk);
+    drain_done_time = $realtime;
+
+    // The write slave keeps nothing from before that
     aw_queue.delete();
     aw_id_queue.delete();
     w_data_queue.delete();
@@ -956,7 +971,12 @@ module hje_tb;
     aw_count = 0;
     w_count = 0;
     b_count = 0;
-    reset_acted = 1;
+    aw_stalled = 0;
+    w_stalled = 0;
+    drain_pending = 0;
+    write_acted = 1;
+    awready_hold_low = 0;
+    wready_hold_low = 0;
     repeat (4)
       @(posedge ring_clk);
     ring_calibrate();
@@ -974,10 +994,10 @@ module hje_tb;
   int job_error_base = 0;
 
   // Heads and tails as last read after a job, and which chain owns each page
-  logic [31:0] known_head [CHAINS];
-  logic [27:0] known_tail [CHAINS];
-  logic [5:0] known_slot [CHAINS];
-  bit known_valid [CHAINS];
+  logic [31:0] known_head [CHAINS] = '{default: '0};
+  logic [27:0] known_tail [CHAINS] = '{default: '0};
+  logic [5:0] known_slot [CHAINS] = '{default: '0};
+  bit known_valid [CHAINS] = '{default: 1'b0};
   int page_owner [int];
 
   // Head and tail reads taken while a job runs, judged once the job's chains are known
