@@ -6,10 +6,13 @@ set partitions {hje_lane hje_join}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* SDFL* DHL* DLL* ICG*}
 
 # Floorplan
-# The die is 1.5:1: partitions, a 45.36 um strip above them (the top macros are 42 um tall)
-# and a 2.16 um margin below. Lanes 0 to 3 stand west to east and the join unit east of
-# them, with equal channels between them and at both ends.
-set strip_height 45.36
+# The die is 1.5:1: partitions, a 55.08 um strip above them and a 2.16 um margin below.
+# Lanes 0 to 3 stand west to east and the join unit east of them, with equal channels between
+# them and at both ends. In a 45.36 um strip the 42 um top macros stood 2.16 um above lane 0's
+# pins, and its boundary registers and wires packed that gap to 157% of what detailed routing
+# can fill. The taller strip leaves a 10.8 um row there, and its wider die gives channels of
+# 11.2 to 11.7 um, within the 12 um limit.
+set strip_height 55.08
 set bottom_margin 2.16
 set core_margins {2.16 2.16 2.16 1.08}
 set partition_order {u_lane0 u_lane1 u_lane2 u_lane3 u_join}

@@ -19,6 +19,88 @@ if {$place_routability} {
 }
 save_stage 3_1_global
 
+# Boundary registers at the partition pins
+# Each side of a partition boundary has a register, and the top's wire gets 200 ps of the period.
+# The placer pulled the top's capture registers towards their far loads, so that a lane's output
+# crossed 300 um of strip before its register. We move each register that a partition pin drives,
+# through at most three single-load gates (buffers, inverters, a load enable), with those gates, to
+# above that pin, clear of the 2.16 um band where the pins' wires leave; legalization spreads them.
+# The top's registers that drive partition pins stay where the placer put them: moved to the join
+# unit's pins, its row registers got 300 um of wire from the lanes' registers in one cycle.
+proc is_register {inst} {
+  return [expr {[$inst findITerm CLK] ne "NULL"}]
+}
+
+proc output_iterm {inst} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+# Cells from a load pin forward to a register's D pin, or empty
+proc cone_to_register {load depth} {
+  set inst [$load getInst]
+  if {[[$inst getMaster] isBlock]} {
+    return {}
+  }
+  if {[is_register $inst]} {
+    return [expr {[[$load getMTerm] getName] eq "D" ? [list $inst] : {}}]
+  }
+  set outputs [output_iterm $inst]
+  if {$depth == 0 || [llength $outputs] != 1 || [[lindex $outputs 0] getNet] eq "NULL"} {
+    return {}
+  }
+  set sinks [dict create]
+  foreach iterm [[[lindex $outputs 0] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      dict set sinks [$iterm getInst] $iterm
+    }
+  }
+  if {[dict size $sinks] != 1 || [llength [[[lindex $outputs 0] getNet] getBTerms]] > 0} {
+    return {}
+  }
+  set rest [cone_to_register [lindex [dict values $sinks] 0] [expr {$depth - 1}]]
+  return [expr {[llength $rest] > 0 ? [concat [list $inst] $rest] : {}}]
+}
+
+proc move_above_pin {insts iterm} {
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {[$box yMax] + round(2.43 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+  foreach inst $insts {
+    $inst setLocation $x $y
+  }
+}
+
+set boundary_moved 0
+foreach partition [[ord::get_db_block] getInsts] {
+  if {![[$partition getMaster] isBlock] || [lsearch -exact $macro_masters [[$partition getMaster] getName]] >= 0} {
+    continue
+  }
+  foreach pin [$partition getITerms] {
+    set net [$pin getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[$pin isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {$load ne $pin && [$load isInputSignal]} {
+          set cone [cone_to_register $load 3]
+          if {[llength $cone] > 0} {
+            move_above_pin $cone $pin
+            incr boundary_moved
+          }
+        }
+      }
+    }
+  }
+}
+puts "flow: $boundary_moved boundary registers moved to their partition pins"
+
 # Scan chains by location, then spares
 stitch_scan_chains $scan_chains $scan_column
 place_spare_cells $spare_cells $spare_near $spare_grid
