@@ -974,6 +974,7 @@ module hje_tb;
     aw_stalled = 0;
     w_stalled = 0;
     drain_pending = 0;
+    writes_closed = 1;
     write_acted = 1;
     awready_hold_low = 0;
     wready_hold_low = 0;
