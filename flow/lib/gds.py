@@ -1,4 +1,4 @@
-"""GDS of a level: the final DEF with the kit's cell layouts, cells kept as instances."""
+"""GDS of a level: the final DEF, with every cell's layout taken from the partitions' and the kit's GDS."""
 
 import argparse
 import re
@@ -15,41 +15,46 @@ parser.add_argument("--allow-empty", default="")
 parser.add_argument("--out", required=True)
 arguments = parser.parse_args()
 
-# Layer map and reader settings of the platform, with our own LEF list
 technology = db.Technology()
 technology.load(arguments.tech)
 options = technology.load_layout_options
 options.lefdef_config.lef_files = arguments.lef
 options.lefdef_config.read_lef_with_def = False
-# Cells from LEF stay empty; their layouts come from the kit's GDS below.
-options.lefdef_config.macro_resolution_mode = 2
 
 layout = db.Layout()
-layout.dbu = technology.dbu
 layout.read(arguments.def_file, options)
 top = layout.top_cell()
 
-# A cell that is still empty takes its layout from the first file that has it; partitions' files
-# come first and also bring the cells inside them, which later files then leave as they are.
-for gds in arguments.gds:
-    cell_options = db.LoadLayoutOptions()
-    cell_options.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.SkipNewCell
-    layout.read(gds, cell_options)
+# Cells read from LEF carry only their abstracts: empty them, so the GDS below fills them.
+# Vias that the DEF reader made as cells keep their shapes.
+for cell in layout.each_cell():
+    if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
+        cell.clear()
 
-# Every used cell must have a layout, except those allowed to be empty
+# A later file's cell of the same name replaces the earlier one, so a partition's GDS fills its
+# cleared abstract, and the kit's cells, which the partitions also carry, are not doubled.
+gds_options = db.LoadLayoutOptions()
+gds_options.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+for gds in arguments.gds:
+    layout.read(gds, gds_options)
+
+result = db.Layout()
+result.dbu = layout.dbu
+result_top = result.create_cell(top.name)
+result_top.copy_tree(top)
+
 allowed = re.compile(arguments.allow_empty) if arguments.allow_empty else None
-empty = []
-for index in top.called_cells():
-    cell = layout.cell(index)
-    if cell.is_empty() or cell.bbox().empty():
-        if allowed is None or not allowed.fullmatch(cell.name):
-            empty.append(cell.name)
+empty = [cell.name for cell in result.each_cell()
+         if cell.is_empty() and cell.cell_index() != result_top.cell_index()
+         and not (allowed and allowed.fullmatch(cell.name))]
 if empty:
     print("gds: cells without a layout: " + ", ".join(sorted(set(empty))[:20]))
     sys.exit(1)
+orphans = [cell.name for cell in result.each_cell()
+           if cell.cell_index() != result_top.cell_index() and cell.parent_cells() == 0]
+if orphans:
+    print("gds: cells that nothing places: " + ", ".join(orphans[:20]))
+    sys.exit(1)
 
-save = db.SaveLayoutOptions()
-save.format = "GDS2"
-save.select_cell(top.cell_index())
-layout.write(arguments.out, save)
-print(f"gds: wrote {arguments.out}, top cell {top.name}, {len(top.called_cells())} cells")
+result.write(arguments.out)
+print(f"gds: wrote {arguments.out}, top cell {result_top.name}, {result.cells()} cells")
