@@ -26,6 +26,7 @@ hje_top_VIEWS := $(foreach partition,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(partitio
   $(foreach corner,ss tt ff,$(FLOW_BUILD)/$(partition)/$(partition).$(corner).lib))
 # Layers drawn over the cells in the final pictures: the top's signal layers over the partitions
 hje_top_PICTURE_LAYERS := M6 M7
+hje_top_PICTURE_DENSITY := 1
 hje_top_GDS := $(foreach partition,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(partition)/6_final.gds)
 
 FLOW_COMMON := flow/lib/setup.tcl flow/lib/plan.tcl flow/lib/reports.tcl \
@@ -108,7 +109,7 @@ $(FLOW_BUILD)/$(1)/6_final.gds: $(FLOW_BUILD)/$(1)/6_final.def flow/lib/gds.py $
 
 $(FLOW_BUILD)/$(1)/final.png: $(FLOW_BUILD)/$(1)/6_final.def flow/lib/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$$< PICTURE_FILE=$$@ PICTURE_LEFS="$($(1)_MACRO_LEFS)" \
-	  PICTURE_LAYERS="$($(1)_PICTURE_LAYERS)" \
+	  PICTURE_LAYERS="$($(1)_PICTURE_LAYERS)" PICTURE_DENSITY="$($(1)_PICTURE_DENSITY)" \
 	  $(OPENROAD_CMD) flow/lib/picture.tcl > $(FLOW_BUILD)/$(1)/logs/final_picture.log 2>&1
 
 .PHONY: grt-$(1) route-$(1) final-$(1) gds-$(1) final-picture-$(1)

@@ -16,4 +16,12 @@ set options [list -display_option {Layers/* false} -display_option {Instances/Ph
 foreach layer $layers {
   lappend options -display_option [list Layers/$layer true]
 }
+
+# At a top, cells are far below a pixel, so its picture shows their density instead
+if {[info exists ::env(PICTURE_DENSITY)] && $::env(PICTURE_DENSITY) eq "1"} {
+  gui::set_heatmap Placement ShowLegend 0
+  gui::set_heatmap Placement GridX 2
+  gui::set_heatmap Placement GridY 2
+  lappend options -display_option [list "Heat Maps/Placement Density" true]
+}
 save_image -width 800 {*}$options $::env(PICTURE_FILE)
