@@ -131,13 +131,17 @@ foreach bterm [$block getBTerms] {
   if {$driver eq "NULL" || $loads == 0} {
     continue
   }
+  # The port keeps its net, whose name the netlist writes as the port's own; the driver and the
+  # inside loads move to a new net that feeds the buffer.
   set name [string map {[ _ ] _} [$bterm getName]]
   set buffer [odb::dbInst_create $block $port_buffer_master port_buffer_$name]
-  set port_net [odb::dbNet_create $block port_net_$name]
-  $bterm disconnect
-  $bterm connect $port_net
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $port_net
+  set feed_net [odb::dbNet_create $block port_feed_$name]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $feed_net
+  }
+  [$buffer findITerm A] connect $feed_net
+  [$buffer findITerm Y] connect $net
   lassign [[$driver getInst] getLocation] x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
