@@ -1,0 +1,139 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Setup is at the slow corner
+(SS) and hold at the fast corner (FF), in ps. Overflow is global-route overflow in edges, DRC the
+router's violation count, area the core area in um2. A dash means the stage did not give it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - r01
+     - hje_lane (64 partitions)
+     - 798195f
+     - synthesis
+     - +3.6 (estimate)
+     - 0
+     - -
+     - -
+     - -
+     - 5,917 (cells and macros)
+   * - r01
+     - hje_lane (32 partitions)
+     - d417504
+     - synthesis
+     - -7.0
+     - -7.0
+     - -
+     - -
+     - -
+     - 4,966 (cells and macros)
+   * - r01
+     - hje_join
+     - 92794a8
+     - synthesis
+     - -73.4
+     - -2,209
+     - -
+     - -
+     - -
+     - 15,340 (cells and macros)
+   * - r01
+     - hje_top
+     - edd3e9e
+     - synthesis
+     - -58
+     - -758
+     - -
+     - -
+     - -
+     - 5,433 (cells and macros)
+   * - r03
+     - hje_lane
+     - d417504
+     - placement
+     - +43.9
+     - 0
+     - +16.1
+     - 47
+     - -
+     - 9,120
+   * - r03
+     - hje_join
+     - 92794a8
+     - placement
+     - +56.4
+     - 0
+     - +5.2
+     - 0
+     - -
+     - 21,608
+   * - r03
+     - hje_top
+     - edd3e9e
+     - placement
+     - +78.1
+     - 0
+     - +4.7
+     - 0
+     - -
+     - 88,705
+   * - r04
+     - hje_lane
+     - 0d01bb9
+     - GDS and views
+     - +8.3
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 10,952
+   * - r04
+     - hje_join
+     - 0d01bb9
+     - GDS and views
+     - +15.8
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 24,864
+   * - r04
+     - hje_top
+     - 0d01bb9
+     - global route
+     - -165.5
+     - -884
+     - +4.3
+     - 0
+     - 457,907 (stopped)
+     - 98,411
+   * - r05
+     - hje_join
+     - b44ce94
+     - whole sign-off
+     - +19.6
+     - 0
+     - +10.2
+     - -
+     - 0
+     - 24,864
+
+Records
+-------
+
+* r01_first_synthesis.rst: cell counts and the lane's fan-out of 32.
+* r02_input_credits.rst: boundary credits against the bench's rates.
+* r03_first_placement.rst: every level placed; the floorplan changes the congestion maps forced.
+* r04_partitions_routed.rst: the lane and the join unit to GDS, the top's first global route.
+* r05_join_signoff.rst: the first whole sign-off run of the join unit.
