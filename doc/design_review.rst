@@ -7,7 +7,7 @@ They worked concrete cases through it step by step, recomputed its budgets, and 
 The plan was then fixed, and *Autonoe-HJE specification* and *Autonoe-HJE interface* are written from the fixed plan.
 The table lists every finding, the change it caused, and the testbench run or layout report that covers it.
 Testbench runs are named by their plusargs.
-Rows R14 to R19 are later changes to the architecture, described after the plan's findings.
+Rows R14 to R23 are later changes to the architecture and the floorplan, described after the plan's findings.
 
 .. list-table::
    :header-rows: 1
@@ -56,8 +56,8 @@ Rows R14 to R19 are later changes to the architecture, described after the plan'
    * - R8
      - Issuing probe rows half beat by half beat reaches four different banks in only 41% of halves, which gives about 2.4 rows per cycle.
      - medium
-     - An eight-row issue window sends up to four rows a cycle to different banks, and a reorder buffer restores probe order, for about 3.9 rows per cycle.
-     - test=probe_rate (rate printed, order checked by the scoreboard)
+     - An issue window sends up to four rows a cycle to different banks, and a reorder buffer restores probe order, for about 3.9 rows per cycle in the plan. As built, the window holds three half beats and issues from any position through four lanes (commit 82ca09a).
+     - test=probe_rate (3,820 rows per thousand cycles, commit 1324612, order checked by the scoreboard)
    * - R9
      - With 32 outstanding single-beat writes the port keeps 0.89 beats per cycle only if responses return within 36 cycles, and at 100 cycles a pass falls to about 2.6 rows per cycle.
      - medium
@@ -66,8 +66,8 @@ Rows R14 to R19 are later changes to the architecture, described after the plan'
    * - R10
      - When edges were counted the same way at both ends, the planned probe path took 11 cycles rather than 10, so using both spare stages would break the bound of 12.
      - medium
-     - The latency is defined in edges from acceptance to the first edge at which the last result is valid, and the results output register counts as the top-side register of the join unit's result path. The count is 10.
-     - test=latency (``FIGURE probe_latency``)
+     - The latency is defined in edges from acceptance to the first edge at which the last result is valid. The plan's count was 10. The top's result boundary register (commit 6b024f2) and the join unit's lane registers (commit 82ca09a) each added one edge, so the count is now 12, the bound itself.
+     - test=latency (``FIGURE probe_latency``, 12 at commit 5a1d6bf)
    * - R11
      - Each bank pair of the join unit sent 532 signals through a 10 um channel of 488 vertical tracks, and about 1,080 join pins sat over macros, reachable only on M5.
      - high
@@ -96,31 +96,52 @@ Rows R14 to R19 are later changes to the architecture, described after the plan'
    * - R16
      - The join unit's bank rows stood 2.16 um apart with the crossbars in a band along the north edge. Only M5, running north and south, crosses a macro, so logic that joins the west and east channels had to sit over the lower macros, and the placed design's global route overflowed 13,800 edges (6,700 with an 8.64 um gap).
      - high
-     - A logic band between the two bank rows, now 19.44 um tall, holds that logic, and the crossbars sit mostly in that band and in the channels. A band of 17.28 um still left 1 to 418 overflowed edges as the netlist and the height changed (commits aae30ed and 3bc946b).
-     - global-route congestion map of the placed hje_join (0 to 4 overflowed edges with 19.44 um)
+     - A logic band between the two bank rows holds that logic, and the crossbars sit mostly in that band and in the channels. A band of 17.28 um still left 1 to 418 overflowed edges as the netlist and the height changed, and 19.44 um left 0 to 4 (commits aae30ed and 3bc946b). At the partition height of R19 the unit is narrower, two edges above the lower west bank stayed over capacity with 19.44 um, and the band is 25.92 um (commit 5b8f40e).
+     - global route of hje_join in r04 (no overflow, 25.92 um band)
    * - R17
      - The head and tail macros, 42 um tall, stood in the strip over the middle of the router interface, where most wires cross and the write address pins are. They closed the strip's lower layers, and the placed top's global route overflowed 7,200 edges.
      - medium
      - The head and tail macros stand over lane 0, with their pins facing each other across a channel that holds their logic (commit 00c2585).
-     - global-route congestion map of the placed hje_top (no overflow at that commit)
+     - global-route congestion map of the placed hje_top (no overflow at that commit). R21 later raised the strip around them.
    * - R18
      - With the partition height of 213.84 um derived from the first synthesis, the 1.5:1 die left channels of about 18 um between the partitions, above the 12 um limit.
      - medium
-     - The partitions are 198.72 um tall, so the die is 369.36 x 246.24 um with 11.13 um channels, the lanes 47.736 um and the join unit 111.618 um wide (commit 9e0bf36).
+     - The partitions were made 198.72 um tall, which gave a die of 369.36 x 246.24 um with 11.13 um channels, the lanes 47.736 um and the join unit 111.618 um wide (commit 9e0bf36). R19 replaced these figures.
      - the floorplan check script (channel widths and aspect), global-route congestion map of hje_join
    * - R19
      - The lane with the 16-entry input FIFO of R15 synthesizes to 23,055 cells, and its floorplan at 46% utilization and 198.72 um comes out 56.916 um wide. Four such lanes and the join unit leave about 4.3 um for each channel of the 369.36 um die.
      - high
-     - None yet. The partition height and the lane outline are being derived again. This row stays open until a floorplan of the deeper lane passes the check.
-     - the floorplan check script, global-route congestion maps of hje_lane and hje_top
+     - The lane's outline was derived again from its core at 46% utilization, which gave channels of 3.9 um at the 198.72 um height, too narrow for the router's 73 control pins above the channel between lanes 1 and 2. The partitions are now 211.68 um tall, the lanes 53.622 um and the join unit 120.366 um wide, and the die was 388.8 x 259.2 um with 9.06 um channels (commit 5b8f40e, r04). R21 later widened the die.
+     - floorplans of r04 (45.66% and 47.80% utilization), the floorplan check script
+   * - R20
+     - The join unit alone took 3.77 rows per cycle with ideal credits (commit 82ca09a, unit testbench), but the probe_rate run at the top gave 3,222 rows per thousand cycles against the testbench's 3,500. The limit was the four result credits. A blocked output sent beats that held only the results retired in one cycle, and four credits over a five-cycle round trip carry 0.8 beats per cycle.
+     - medium
+     - Results that find no result credit wait in the result register, and later results join them, so a blocked output sends fuller beats (commit e46079a). The input buffer stays at eight half beats, because ten entries with early credits gained only 3,820 to 3,831 (commit 368b637).
+     - test=probe_rate (3,831 at commit e46079a, 3,820 at commit 368b637)
+   * - R21
+     - In the 45.36 um strip the head and tail memories stood 2.16 um above lane 0's pins. The top's boundary registers and wires packed that gap to 157% of what detailed routing can fill, the top's global route was 165.5 ps short (TNS -884 ps), and its detailed route was stopped at 457,907 violations (r04).
+     - high
+     - The strip is 55.08 um, so the memories stand 10.8 um above lane 0's pins, in a 403.38 x 268.92 um die with channels of 11.2 to 11.7 um. After global placement the registers that capture partition outputs move to 2.43 um above their pins (commit 8b2266b).
+     - global route of the placed hje_top at commit 8b2266b (-0.7 ps, TNS -0.7 ps, no overflow, no spot over 121%, from the commit message). No run record holds it yet, and the top has not been detail-routed.
+   * - R22
+     - The lane's eight register files stood in two rows of four, so the lower row's data to the north had to pass the upper row in two 11 um channels, and detailed routing left 1,770 violations there (r04). Macro pins a track off the M4 grid left 5 to 24 more.
+     - high
+     - The register files stand as four rows of one mirrored pair around one 35.8 um channel, with both macro columns on the M4 tracks (commits 07ff6f6 and 0d01bb9).
+     - detailed route of hje_lane in r04 (0 router violations)
+   * - R23
+     - The sign-off command's electrical check found 13 of the join unit's row inputs wired straight into gates (r05), and the lane's ``scan_out[0]`` and ``scan_out[1]`` on the last flop of a chain that also drives its function. The first output buffers left the driver on the net named like the port, so the written netlist drove 102 of the lane's output bits twice, which the structure and equivalence checks and the join unit's gate-level runs found.
+     - medium
+     - Every input port gets a buffer at placement (commit ead40e7). Every output port whose driver also feeds logic inside gets a buffer of its own, the port keeps its net, and the driver and inside loads move to a new net (commits 9f3ef98 and 486b4f5).
+     - the lane's layout checks under the sign-off command at commit 9f3ef98 (electrical passed, +3.0 ps setup, +14.3 ps hold), equivalence of the placed lane with its RTL on a fresh clone (commit 486b4f5). No whole sign-off run has covered it yet.
 
 The later changes got the same kind of check as the plan's findings, a concrete failing case with its figures and a run that covers the fix, without a separate review.
-The fan-out came from the first synthesis, the credits from the testbench's workload and probe rate runs, and R16 and R17 from the global-route congestion map of a placed design.
+The fan-out came from the first synthesis, the credits and R20 from the testbench's workload and probe rate runs, R16, R17 and R21 from the global route of a placed design, R19 and R22 from the floorplans and the router, and R23 from the sign-off command's checks.
 The join unit's floorplan was redesigned within the requirements as the risk left by R11 foresaw, and its utilization was not lowered.
 
-Two points stay open.
-R19 needs a new outline for the deeper lane.
-The join unit does not yet reach the rate that R8 promised. Its issue window holds three half beats (12 rows) rather than a whole beat, and the current probe rate on uniform keys is 3.45 rows per cycle with its credits always available (commit 38eef51) and 3,207 rows per thousand cycles at the top (commit 199dc85), against the plan's 3.9. Work to raise it is in progress.
+Three points stay open.
+R21 is covered only by a global route, because the top has not yet been detail-routed.
+R23 has not yet been covered by a whole sign-off run of either partition.
+The join unit still does not reach the 3.9 rows per cycle that R8 promised. Its issue window holds three half beats (12 rows), and it takes 3.73 to 3.77 rows per cycle with ideal credits in the unit testbench (commits 82ca09a and e46079a) and 3,820 rows per thousand cycles at the top (commit 1324612), which meets the testbench's 3,500.
 
 The other runs of the testbench (test=backpressure, test=range) cover the interface's rules for held ports and page range exhaustion, which no finding concerned.
 

@@ -7,8 +7,8 @@ It abuts the NoC router on its north edge, faces the result aggregator across a 
 These notes give what the chip needs to place, connect, clock, reset, power and test it.
 The ports and their behaviour are defined in *Autonoe-HJE interface*, and the derivation of the figures below in *Autonoe-HJE specification*.
 
-The outline is a 1.5:1 rectangle, 369.36 x 246.24 um in the floorplan derived from the first synthesis (commit 9e0bf36).
-The deeper lane input FIFO added since then makes the lanes wider, so the outline is being derived again, and it is frozen at RTL freeze.
+The outline is a 1.5:1 rectangle of 403.38 x 268.92 um (commit 8b2266b).
+The top has been placed and globally routed in this outline but not yet detail-routed, and the outline is frozen at RTL freeze.
 
 
 North edge
@@ -96,6 +96,7 @@ Every input is registered at the pins and every output leaves a flop.
      - BUFx4 driver, 10 fF load
 
 The results travel across a channel to the aggregator, so the aggregator must size its skid buffer to the probe bound of 12 cycles given in the specification.
+The engine's latency without contention equals that bound (the testbench's latency run measured 12 at commit 5a1d6bf), so no edge is left inside the engine for another stage.
 
 
 Clocks
@@ -130,11 +131,17 @@ Resets
 ``rst_n`` and ``ring_rst_n`` are asynchronous and active low, and each is synchronized inside the block.
 Each may be asserted alone, at any time, and there is no required order between them.
 Both clocks must run during a reset, because the flops reset synchronously.
-The ``clk`` domain stays in reset for at least 16 ``clk`` cycles however short ``rst_n`` is, and then for as long as its write port needs to drain.
-The drain completes writes already begun, so the NoC router must keep answering writes while ``rst_n`` is low.
-The ring node answers every request with an error until the ``clk`` domain has left reset, so the host can poll STATUS over the ring to see when the engine is ready.
+The ``clk`` domain stays in reset for at least 16 ``clk`` cycles however short ``rst_n`` is.
+Its write port drains beside it, completing writes already begun, and takes its own reset only when it owes nothing more, at the latest 2,051 ``clk`` cycles after ``rst_n`` rises.
+The rest of the domain leaves reset when the 16 cycles end, and does not wait for the drain.
+The NoC router must keep answering writes while the drain lasts.
+The ring node answers every request with an error until the domain has left reset and the drain has ended, so the host can poll STATUS over the ring to see when the engine is ready.
+The join unit enters and leaves reset one cycle after its reset input, which the top registers, and then empties its table for 256 cycles, and build and probe rows wait for it without further action by the chip.
+
 At power-up both resets should be held until both clocks are stable.
-The join unit then empties its table for 256 cycles, and build and probe rows wait for it without further action by the chip.
+The write port's registers then hold arbitrary values, and its drain can present an address or a W beat with arbitrary contents.
+The NoC router must therefore be reset with the engine at power-up, and must take no address or W beat and send no response until 2,051 ``clk`` cycles after ``rst_n`` rises.
+From then on the write channel is idle until the first job.
 
 
 Power
@@ -201,6 +208,7 @@ What the chip provides
 - ``clk`` at 1.1 GHz and ``ring_clk`` at 200 MHz, and both at 100 MHz in shift mode.
 - ``rst_n`` and ``ring_rst_n``, with both clocks running while either is low.
 - A write channel that answers every write within 200 cycles of its address and accepts up to 255 outstanding writes, and that keeps answering during a ``clk`` reset.
+- A NoC router that is reset with the engine at power-up and takes no address or W beat and sends no response until 2,051 ``clk`` cycles after ``rst_n`` rises.
 - Memory for the page range, 4 KB per page, that the host programs into PAGE_NEXT and PAGE_LIMIT before each job (PAGE_LIMIT never below PAGE_NEXT).
 - A host on the ring that addresses the engine by its position (hops) and reads the results of a job from the heads, tails, histogram and SPILL_COUNT.
 - ``scan_en`` tied to 0 outside test, and ``scan_in`` driven by the chip's scan network or tied to 0.

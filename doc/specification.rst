@@ -50,31 +50,36 @@ The partitions are instantiated in ``hje_top`` with no parameter override.
    * - Level
      - Instances
      - Cells, plan's estimate
-     - Cells, synthesis (estimate)
+     - Cells, first synthesis (r01)
+     - Cells, latest synthesis
      - Macros
      - Contents
    * - ``hje_lane``
      - ``u_lane0`` to ``u_lane3``
      - 20,000 each
      - 18,455 each
+     - 23,189 each
      - 8 x fakeregfile_128x64
      - hash, fill-count loop, page buffers, histogram counters
    * - ``hje_join``
      - ``u_join``
      - 20,000
      - 26,916
+     - 36,177
      - 8 x fakeram_256x128
-     - hash, issue window, crossbars, bank slices, reorder buffer
+     - hash, issue window, lane registers, crossbars, bank slices, reorder buffer, result packer
    * - ``hje_top``
      - top level
      - 11,000 of its own
      - 31,702 of its own
+     - 30,355 of its own
      - fakeram7_256x34, fakeram7_256x32
      - input steering, page writer, spill packer, result output, registers, ring node
 
 The synthesis counts are before placement, scan insertion and repair, so they are estimates.
-The lane's count is that of commit d417504, with the 8-entry input FIFO, and the join unit's and the top's come from their last synthesis before commit 199dc85, with the 4-entry join input buffer.
-With the deeper buffers of commit 199dc85 (see Boundary credits) the lane synthesizes to 23,055 cells, of which 5,648 are flops.
+The first synthesis is recorded in r01.
+The join unit's latest count is that of commit 368b637.
+The lane's latest count, with the 16-entry input FIFO of commit 199dc85, and the top's come from their latest synthesis, which no run record holds yet.
 
 The lane parameter ``PARTS`` sets the fan-out, and the design uses 32.
 The plan's 64 gave 25,349 cells per lane at the first synthesis and 32 gave 18,455, and 32 comes nearest the 20,000-cell estimate (commit d417504).
@@ -84,10 +89,13 @@ The partition fields stay six bits wide at every boundary and in the chain numbe
 Pass 3 does not exist, and a command that asks for it is refused.
 
 The join unit and the top came out well above the plan's estimates.
-Of the join unit's 26,916 cells, 7,353 are flops, most of them in the reorder buffer of seven half beats, the bank slices' read, write-back and response registers, the input buffer and the issue window of three half beats.
-Of the top's 31,702 cells (the five partitions counted as black boxes), 9,120 are flops, most of them in 512-bit beat registers: the rows pin register, the page writer's two entries per lane, the spill packer's beat and the write port's output and skid registers.
-Another 7,347 are AO32 cells, which form the steering and merge selects of these beats.
-Taking the beat data straight from the stream entries rather than through a staging register already removed about 3,000 cells (commit 289652d).
+At the first synthesis 7,353 of the join unit's 26,916 cells were flops, most of them in the reorder buffer, the bank slices' read, write-back and response registers, the input buffer and the issue window (r01).
+The issue scheme of commit 82ca09a added the lane registers before the banks, an eighth half to the reorder buffer, reset registers per unit and bank and per-bank copies of the epoch and scrub state, and took the unit to 36,582 cells.
+It came back to 36,177 with the input buffer of commit 368b637.
+Of the top's 31,702 cells at the first synthesis (the five partitions counted as black boxes), 9,120 were flops, most of them in 512-bit beat registers: the rows pin register, the page writer's two entries per lane, the spill packer's beat and the write port's output and skid registers.
+Another 7,347 were AO32 cells, which form the steering and merge selects of these beats.
+Taking the beat data straight from the stream entries rather than through a staging register removed about 3,000 cells (commit 289652d).
+The boundary registers of commit 6b024f2 dropped the page writer's per-lane read select and took the top to 30,724 cells, with 9,547 flops.
 
 
 Data path and pipelines
@@ -143,20 +151,30 @@ The lane then pulses ``flush_done``.
 Join unit
 ---------
 
-The join unit takes one half beat of four rows a cycle into an input buffer of eight half beats.
+The join unit takes one half beat of four rows a cycle into an input buffer of eight half beats, which returns a credit for each half that leaves it.
 It hashes the keys of the buffer's oldest half beat as they move into an issue window of three half beats (12 rows).
 A row's bucket is the hash's bank field (bits 23:21) and row field (bits 31:24).
-Each cycle up to four rows of the window issue, to four different banks, and rows of one bank issue in input order.
-Issue lane k carries row k of the oldest half whose row k can go, and a half's place in the window refills in the cycle its last row issues.
-The request crossbar carries a key, a 32-bit payload and a tag to each bank, about 74 bits.
+
+Each cycle up to four rows of the window issue, from any positions, to four different banks.
+A row may issue when no older row of the window waits for its bank and no write-back is due on its bank, so every bank sees its rows in input order.
+The rows travel through four issue lanes.
+Each half uses each lane once, in any order, and the halves take free lanes oldest first.
+A half's place in the window refills in the cycle its last row issues when it is the oldest half, or else once it is empty.
+Each lane ends in a lane register, and the request crossbar carries a key, a 32-bit payload and a tag from the four lane registers to the eight banks, about 74 bits.
+For example, when rows 0 and 2 of the oldest half both go to bank 3, row 2 waits for row 0, while rows of younger halves that go to other banks can issue beside row 0.
 
 Each bank has a slice beside its macro.
 The macro takes the bank address as its input register, and the slice compares the request's key and the current epoch with both entries of the bucket.
 For a build the slice inserts the new entry into entry 0 if it is not live, else into entry 1 if it is not live, and writes the bucket back one cycle after the read data returns.
 The write-back holds the bank's port for that cycle, so a bank takes at most one build row every two cycles.
 A later build row that reads a bucket whose write is still in the slice takes the bucket from that write, so rows of one build to one bucket are inserted in input order and the set of spilled rows is fixed by the input.
-The response crossbar returns two match flags, two row IDs and the tag, about 62 bits, and a reorder buffer of seven half beats puts the results back in probe-row order.
-A cycle retires rows of the oldest half while their results fit one result beat and at most one of them spills.
+The response crossbar returns two match flags, two row IDs and the tag, about 62 bits, to the lane that carried the row.
+A reorder buffer of eight half beats puts the results back in probe-row order.
+A half is allocated in input order when it enters the issue window, and each response is written into the entry of its lane together with the row's position, so the buffer retires the half through that permutation of lanes to positions.
+A cycle retires rows of the oldest half while their results fit the result beat being filled and at most one of them spills.
+
+Retired results go into the next free slots of the result register, which is the join unit's result boundary register.
+While no result credit is free, the results stay there and later results join them, so a blocked output sends fuller beats, and the beat leaves once a credit is back.
 
 A build row that finds both entries live leaves the join unit as a spill row.
 The top's spill packer gathers spill rows into beats of eight and sends them to the page writer as chain 0.
@@ -176,6 +194,17 @@ It writes the tail only when a chain takes a page (its first page included) or e
 A ring read of a tail waits while the writer writes the tail macro, and after waiting one cycle it goes ahead of the writer's own tail reads.
 The write port presents the W beat of a write before its address and lets up to 255 writes be outstanding.
 
+Boundary registers and result output
+------------------------------------
+
+Every partition output that the top uses ends at a register of the top right at the boundary (commit 6b024f2).
+A lane's beat lands in a boundary register that is the first of the page writer's two entries for that lane, and the writer reads only the second entry, so it needs no 512-bit select between them.
+Spilled rows and their valid pass a boundary register before the spill packer, and every lane's histogram word has a boundary register of its own.
+
+A result beat lands in the top's result boundary register and moves on to the results pin register when that is free, or else waits in a queue of three beats.
+The boundary register and the queue are the four entries that the join unit's result credits count, and a credit goes back when a beat moves into the pin register.
+``res_tready`` only holds the pin register and steers a few control registers.
+
 Ring node
 ---------
 
@@ -190,8 +219,9 @@ Throughput and latency
 
 The figures of this section are derived from the design's structure on uniform random keys, and measured figures are given beside them with the commit they come from.
 The testbench measures the partition rate in its workload run and the probe latency in its latency run, and prints them as ``FIGURE partition_rows_per_kcycle`` (at least 7,000) and ``FIGURE probe_latency`` (at most 12).
-The workload run gave 7,032 to 7,067 rows per thousand cycles with seeds 1 to 3 at commit 199dc85.
-No latency run has been recorded yet.
+The workload run gave 7,032 to 7,067 rows per thousand cycles with seeds 1 to 3 at commit 199dc85, and 7,056 to 7,126 at commit 5a1d6bf.
+The latency run gave 12 at commit 5a1d6bf.
+These bench figures are given in the commit messages, and no run record holds them.
 
 Lane throughput
 ---------------
@@ -215,9 +245,16 @@ Eight uniform rows cover fewer than four banks with probability 0.020 (the numbe
 With the window refilled one half at a time, the plan's estimate was about 3.9 rows per cycle, against the 4 rows per cycle that the 256-bit input bus delivers.
 
 The window as built holds three half beats (12 rows), and a row issues only when no older row of the window waits for its bank.
-On uniform keys the join unit's current probe rate is 3.45 rows per cycle with its credits always available (commit 38eef51), and the top-level testbench measures 3,207 rows per thousand cycles through the rows port (commit 199dc85).
-Both are below the plan's 3.9, and work on the issue window to raise the rate is in progress, so these are the current figures and not the final ones.
+The first window sent row k of a half only on issue lane k and reached 3.45 rows per cycle with its credits always available (commit 38eef51).
+With rows issued from any position through the four lanes it reaches 3.77 rows per cycle (commits 82ca09a and 7ddf12c), and 3.73 with the result register of commit e46079a.
+These three figures come from a unit testbench of the join unit on uniform keys, which is not kept in the repository.
+
+At the top the rate was limited by the results port rather than the window.
+The probe_rate run gave 3,222 rows per thousand cycles through the rows port before commit e46079a, because each retired group of results left as a beat of its own and four result credits (see Boundary credits) carried too few results per cycle.
+With results waiting in the result register the same run gave 3,831, and 3,820 with the input buffer of eight half beats of commit 368b637 (commit 1324612).
+The testbench's bar is 3,500, and the plan's estimate of 3.9 rows per cycle has not been reached.
 Builds are slower, because each build row holds its bank for a second cycle to write the bucket back.
+No build rate has been recorded in a run or commit.
 
 Spill rows leave the join unit one at a time, so a build in which most rows spill is paced at one row per cycle.
 
@@ -258,20 +295,25 @@ It is counted without contention, which means that the four rows of each half go
    * - 3
      - issue window (the hash is computed on the way in)
    * - 4
-     - bank address (the macro's own input register)
+     - lane register
    * - 5
-     - bank slice response register
+     - bank address (the macro's own input register)
    * - 6
-     - reorder buffer
+     - bank slice response register
    * - 7
-     - join result register
+     - reorder buffer
    * - 8
+     - join result register, the join unit's result boundary register
+   * - 9
+     - top's result boundary register
+   * - 10
      - results output register at the pins
 
-The join unit sits under the results pins, so no other register is needed between its result register and the output register.
-The first half's results leave the output register after edge 8 and are first sampled at edge 9.
-The second half enters one cycle later, so the beat's last result is first sampled at edge 10.
-The bound is 12, which leaves two edges for repeaters or a retimed stage.
+The first half's results leave the output register after edge 10 and are first sampled at edge 11.
+The second half enters one cycle later, so the beat's last result is first sampled at edge 12.
+The plan counted 10 edges.
+The top's result boundary register (commit 6b024f2) and the lane registers (commit 82ca09a) each added one, so the latency now equals the bound of 12 and no edge is left for another stage.
+The latency run measured 12 (commit 5a1d6bf).
 The aggregator sizes its skid buffer to this bound.
 
 Boundary credits
@@ -323,21 +365,21 @@ An entry with fewer than two rows returns its unused slots at edge t + 2, so its
    * - lane to top (``LANE_OUT_CREDITS``)
      - one 512-bit beat
      - 2
-     - the page writer's two entries for the lane
+     - the page writer's two entries for the lane, of which the first is the top's boundary register
      - 6
      - 0.234 (1.875 / 8)
      - 0.33
    * - top to join (``JOIN_IN_CREDITS``)
      - one half beat of four rows
      - 8
-     - the join unit's input buffer of eight half beats, which is its boundary register
+     - the join unit's input buffer of eight half beats, whose entries are its boundary register
      - 6
      - 1
      - 1
    * - join to top, results (``JOIN_RES_CREDITS``)
      - one result beat
      - 4
-     - the results pin register and a buffer of three beats
+     - the top's result boundary register and a queue of three beats
      - 5
      - up to 1
      - 0.8
@@ -359,6 +401,8 @@ The join unit spends two credits per beat, and with 4 credits the probe rate thr
 The lane's output needs only 0.234 beats per cycle against 0.33 sustained, so two entries suffice, and the flush at the end of a job, at most 32 beats per lane, runs at the sustained rate.
 A beat that needs a new page costs the page writer one more cycle for the link beat, which lengthens that round trip by one.
 The results port sustains 0.8 beats per cycle with four credits, so a probe whose rows give more than about 3.2 results per cycle is paced by the results port.
+A result credit returns when a beat moves from the boundary register or the queue into the pin register, so the boundary register did not lengthen the round trip (commit 6b024f2).
+Because results wait in the result register while no credit is free, every beat that leaves a blocked output carries as many results as have gathered, up to four.
 The spill packer returns a spill credit only while the rows of its beat not yet filled cover every credit outstanding, so a full beat that waits for the page writer holds the join unit's spills back.
 
 
@@ -398,9 +442,12 @@ Each clock domain has its own reset.
 ``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ``ring_clk`` domain.
 Both are asynchronous, active-low inputs of ``hje_top``, and each goes through a reset synchronizer in its own domain that asserts at once and deasserts synchronously.
 All other flops use a synchronous reset, because the kit's scan flops have no reset pin.
-The partitions get a registered copy of the synchronized ``clk`` reset from the top, so their reset input is an ordinary synchronous input that reaches the join unit one cycle after the top's own logic.
-The lane registers it once more, so that its reset tree inside the lane gets a full cycle, and its logic resets two cycles after the top's.
-No transfer crosses a boundary in that cycle, because a job needs a command from the ring, which takes several cycles to arrive.
+The partitions get a registered copy of the top's core reset, so their reset input is an ordinary synchronous input that arrives one cycle after the top's own logic resets.
+Each partition registers it once more, so that its reset tree gets a full cycle.
+The join unit gives every unit and every bank a reset register of its own, and the whole unit enters and leaves reset one cycle after its reset input, two cycles after the top's logic.
+Only its job command registers take the reset input directly, so that a command started in the first cycle after reset is kept.
+The lane's logic likewise resets two cycles after the top's.
+No transfer crosses a boundary in these cycles, because a job needs a command from the ring, which takes several cycles to arrive.
 
 No port accepts a transfer while the logic behind it is in reset.
 
@@ -537,12 +584,13 @@ Fill-count loop
 The lane's fill-count lookup and update, with forwarding between the cycle's two rows, stays one cycle.
 It must keep at least 100 ps of setup slack at SS after placement, because the first planned change adds about two gate levels (about 100 ps at SS) to it after the clock tree is frozen.
 A script of the project reports the loop's worst slack in every lane run and in the change's run.
+After routing the loop kept 134.0 ps (r04).
 
 
 Floorplan
 =========
 
-The die is 369.36 x 246.24 um, a rectangle of aspect ratio 1.5:1.
+The die is 403.38 x 268.92 um, a rectangle of aspect ratio 1.5:1 (commit 8b2266b).
 The partitions stand in one row under a top strip along the north edge.
 Lanes 0 to 3 sit from west to east under the NoC router interface, so that lane j's input rows drop straight down from byte lanes 16j to 16j + 15.
 The join unit sits at the east end under the results.
@@ -552,16 +600,17 @@ The tail and head macros stand in the strip over lane 0, and the ring node with 
 Partitions route on M1 to M5, and their pins sit on their north edge on M3 and M5.
 The top routes signals on M2 to M7 in the strip and the channels and on M6 and M7 over the partitions, its pins sit on M7 on the north edge and on M6 on the west edge, and M8 and M9 carry its power grid.
 Channels between partitions are at most 12 um wide and hold the top's repeaters.
+Where a channel is too narrow for the router's control group above it, those pins reach over the lanes beside it (commit e4a48af).
 
 The floorplans are scripts that find the macros, partitions and pins by query and place them from the figures below.
-Each placed design is checked against its global-route congestion map, and the changes that this check forced on the plan are listed in *Autonoe-HJE design review*.
+Each placed design is checked against its global-route congestion map, and the changes that this check and the router forced on the plan are listed in *Autonoe-HJE design review*.
 
 Partition sizes
 ---------------
 
 Utilization is standard-cell area, taps included and fill excluded, over the core area less the macros, measured on the floorplan with scan flops in.
-The plan's cell areas were estimates, and the first synthesis replaced them.
-The core areas below follow from the first synthesis (32 partitions, 8-entry lane input FIFO) at the starting utilizations, where the plan had estimated 9,300 um\ :sup:`2` for a lane and 16,870 um\ :sup:`2` for the join unit.
+The plan's cell areas were estimates, and synthesis replaced them.
+The figures below are those of the floorplans of r04, built from the lane with its 16-entry input FIFO and the join unit of commit 368b637.
 
 .. list-table::
    :header-rows: 1
@@ -572,43 +621,50 @@ The core areas below follow from the first synthesis (32 partitions, 8-entry lan
    * - macros
      - 8 x 8.36 x 33.6 = 2,250 um\ :sup:`2`
      - 8 x 16.72 x 84.0 = 11,240 um\ :sup:`2`
-   * - starting utilization
+   * - starting utilization, target
      - 46%
      - 48%
-   * - core from the first synthesis (estimate)
-     - about 9,130 um\ :sup:`2`
-     - about 21,620 um\ :sup:`2`
+   * - utilization on the floorplan (r04)
+     - 45.66%
+     - 47.80%
+   * - core (r04)
+     - 10,952 um\ :sup:`2`
+     - 24,864 um\ :sup:`2`
    * - outline
-     - 47.736 x 198.72 um
-     - 111.618 x 198.72 um
+     - 53.622 x 211.68 um
+     - 120.366 x 211.68 um
 
 The partitions share one height, because they stand in one row.
-Four lanes, the join unit and six channels of at most 12 um must fill the 1.5:1 die with its strip, and a height of 198.72 um (92 macro rows of 2.16 um) does that (see Outline).
-The first height, 213.84 um, left 18 um channels, more than the 12 um allowed (commit 9e0bf36).
+Four lanes, the join unit and six channels of at most 12 um must fill the 1.5:1 die with its strip, and the height is 211.68 um, 98 macro rows of 2.16 um (see Outline).
+The width of each partition then follows from its core area at its utilization.
+
+The lane carries its eight register files in its south part as four rows of one mirrored pair, stacked from its south edge, so the macros fill the lowest 146 um of its height.
+Both macros of a row face their pins into one channel of 35.8 um in the middle, which holds their write multiplexers and page read register bits.
+Both macro columns stand on the M4 tracks, because pins a track off left router violations (commits 07ff6f6 and 0d01bb9).
+The rest of the lane's logic sits in the channel and above the macros.
 
 The join unit carries its eight banks in two rows of four.
-In each row the banks stand as two mirrored pairs, each pair's pins facing a channel of about 21.8 um that holds the two banks' slices, and the inner banks of the two pairs stand back to back.
-Between the two bank rows lies a logic band 19.44 um tall.
+In each row the banks stand as two mirrored pairs, each pair's pins facing a channel of 26.2 um that holds the two banks' slices, and the inner banks of the two pairs stand back to back.
+Between the two bank rows lies a logic band 25.92 um tall.
 Only M5, which runs north and south, crosses a macro, so logic that joins the west and east channels needs a place to sit between the rows, and the crossbars sit mostly in that band and in the channels rather than in a band along the north edge.
-The north edge keeps a free pin position 1 um wide above the west channel, at 27.66 to 28.66 um from the west corner, for the null-key enable of the second planned change.
+The north edge keeps a free pin position 1 um wide above the middle of the west channel, at 29.85 to 30.85 um from the west corner, for the null-key enable of the second planned change.
 
-A lane carries its eight register files in its south part, in two rows of four, 2 x 33.6 um of its height.
-In each row the macros form two mirrored pairs with their pins facing two vertical channels of about 6.6 um, which hold the write multiplexers and the page read register bits of the macros beside them.
-Macros stand at a partition's edges with their pins facing the logic that uses them.
-
-The lane outline above is that of the 18,455-cell netlist.
-The lane with the 16-entry input FIFO of commit 199dc85 has 23,055 cells, and at 46% utilization and this height its floorplan comes out 56.916 um wide.
-Four such lanes and the join unit leave about 4.3 um for each of the six channels in the 369.36 um die, so the partition height, the lane width and the channels are being derived again for the deeper FIFO, and the figures of this section will change with them.
+At placement every input port of a level gets a buffer, and every output port whose driver also feeds logic inside the level gets a buffer of its own (commits ead40e7, 9f3ef98 and 486b4f5).
+The lane places 106 such output buffers, most of them on ``out_data``, whose registers feed their own hold path.
 
 Outline
 -------
 
-The top macros are 42 um tall, so the strip is 45.36 um, and a margin of 2.16 um lies below the partitions.
-The die is 2.16 + 198.72 + 45.36 = 246.24 um tall and 1.5 x 246.24 = 369.36 um wide.
-The row of partitions takes 4 x 47.736 + 111.618 = 302.56 um, which leaves (369.36 - 302.56) / 6 = 11.13 um for each of the six channels (one at each end and four between partitions).
+The top macros are 42 um tall and the strip is 55.08 um, and a margin of 2.16 um lies below the partitions.
+The die is 2.16 + 211.68 + 55.08 = 268.92 um tall and 1.5 x 268.92 = 403.38 um wide.
+The row of partitions takes 4 x 53.622 + 120.366 = 334.854 um, which leaves (403.38 - 334.854) / 6 = 11.42 um for each of the six channels (one at each end and four between partitions).
+The partitions are placed on a 0.432 um grid of sites and M5 tracks, so the channels come out 11.2 to 11.7 um wide.
 
-The head and tail macros stand side by side at the top of the strip over lane 0, with their pins facing each other across a channel of about 11 um that holds their logic.
-Over the middle of the router interface, where most wires cross and the write address pins are, these 42 um tall blocks closed the strip's lower layers.
+The head and tail macros stand side by side at the top of the strip over lane 0, with their pins facing each other across a channel of 10.8 um that holds their logic.
+The strip is 55.08 um rather than the 45.36 um that the macros alone need, so that a row of 10.8 um stays free between the macros and lane 0's pins for the top's boundary registers and the wires that cross there (commit 8b2266b).
+
+After global placement the top moves every register that captures a partition output, together with the gates before its D pin, to 2.43 um above the partition's pin (4,507 cells at commit 8b2266b).
+The registers that drive partition inputs stay where the placer puts them, because moving them as well put the join unit's row registers 300 um from the lanes'.
 
 Wires across the die
 --------------------
@@ -636,9 +692,9 @@ The fan-out of 32 leaves them unchanged, because the partition field stays six b
      - about 1,560
 
 They run east and west on M6 over the lanes.
-A 198.72 um partition height holds 198.72 / 0.064 = 3,105 M6 tracks, so these wires take about half of them, and they are buffered in the channels.
+The 211.68 um partition height holds 211.68 / 0.064 = 3,307 M6 tracks, so these wires take about half of them, and they are buffered in the channels.
 
-The north edge carries 1,516 pins over 369.36 um, one pin per 0.24 um, which is one in five tracks of M5 (48 nm pitch).
+The north edge carries 1,516 pins over 403.38 um, one pin per 0.27 um.
 Pin density is therefore not the limit. The fan-out from the pins to five partitions, and the five-way merge beside it, are what fill the strip and the M6 tracks.
 
 
@@ -711,9 +767,12 @@ Each cluster holds at least as many cells as its change's estimated gate count, 
 Estimates and their replacement
 ===============================
 
-The plan's cell counts, cell areas and core areas have been replaced by those of the first synthesis, and the partition height, widths and outline by the floorplans built from them.
-Synthesis counts stay estimates until the placed and routed netlists give them, and the lane's outline is being derived again for its 16-entry input FIFO.
-The wire count across the die, the boundary wire delay, the chain lengths and the common insertion delay are estimates until the first routed design and clock tree give them.
-The partition rate and the join unit's probe rate are measured by the testbench at the commits named where they are given, and the probe latency has not been measured yet.
+The plan's cell counts, cell areas and core areas have been replaced by those of synthesis, and the partition height, widths and outline by the floorplans built from them (r04 for the partitions, commit 8b2266b for the top).
+Synthesis counts stay estimates until the placed and routed netlists give them.
+The lane and the join unit have been routed to GDS (r04), and the join unit has had one whole sign-off run (r05), which did not pass.
+The top has been placed and globally routed but not detail-routed, so the wire count across the die and the boundary wire delay remain estimates.
+The partitions' common insertion delay comes from their clock trees (r04), and the chain lengths are not yet listed.
+The partition rate, the probe rate and the probe latency are measured by the testbench at the commits named where they are given, and no run record holds them yet.
+The join unit's rate with ideal credits comes from a unit testbench that is not kept in the repository.
 Every timing figure through a macro stays an estimate because the macro views are typical only.
-The run records hold the reports that the measured figures come from.
+The run records hold the reports that the other measured figures come from.
