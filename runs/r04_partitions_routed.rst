@@ -35,6 +35,9 @@ placed and its clock tree built over views of an earlier partition build.
      - 487.3
      -
 
+The lane's fill-count loop kept 134.0 ps of setup slack after routing, against the 100 ps the
+specification reserves for the fill-count change.
+
 Changes these runs forced
 -------------------------
 
