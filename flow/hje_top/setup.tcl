@@ -67,7 +67,9 @@ set spare_grid {6 2}
 set place_density 0.62
 set place_routability 0
 set setup_margin 0.0
-set hold_margin 0.0
+# Sign-off found hold 3 to 7 ps short at three input ports (res_tready, rows_tlast, scan_in)
+# behind a repair without margin, so the top keeps the partitions' 10 ps.
+set hold_margin 10.0
 
 # Setup aims of placement and repair alone, as register pattern and setup uncertainty (ps)
 set setup_aims {}

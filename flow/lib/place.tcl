@@ -109,8 +109,9 @@ place_spare_cells $spare_cells $spare_near $spare_grid
 # into gates.
 buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_R
 
-# A buffer of its own for each output port whose driver also feeds logic inside: sign-off found
-# the lane's scan_out[0] and scan_out[1] on the last flop of a chain that also drives its function.
+# A buffer of its own for each output port whose driver also feeds logic inside, or is a
+# partition's pin: sign-off found the lane's scan_out[0] and scan_out[1] on the last flop of a
+# chain that also drives its function, and the top's scan_out[9] on lane 2's pin alone.
 set block [ord::get_db_block]
 set port_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 set port_buffers {}
@@ -128,7 +129,12 @@ foreach bterm [$block getBTerms] {
       incr loads
     }
   }
-  if {$driver eq "NULL" || $loads == 0} {
+  if {$driver eq "NULL"} {
+    continue
+  }
+  # A partition's pin wired straight to a port also counts as logic at the port
+  set from_partition [expr {[lsearch -exact $partitions [[[$driver getInst] getMaster] getName]] >= 0}]
+  if {$loads == 0 && !$from_partition} {
     continue
   }
   # The port keeps its net, whose name the netlist writes as the port's own; the driver and the
@@ -142,8 +148,9 @@ foreach bterm [$block getBTerms] {
   }
   [$buffer findITerm A] connect $feed_net
   [$buffer findITerm Y] connect $net
-  lassign [[$driver getInst] getLocation] x y
-  $buffer setLocation $x $y
+  # At the driver's pin, which for a partition is on its edge rather than at its origin
+  set box [$driver getBBox]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
   $buffer setPlacementStatus PLACED
   lappend port_buffers [$buffer getName]
 }
