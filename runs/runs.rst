@@ -129,6 +129,17 @@ router's violation count, area the core area in um2. A dash means the stage did 
      - 0
      - 24,864
 
+   * - r06
+     - hje_top
+     - 8b2266b
+     - GDS
+     - +14.0
+     - 0
+     - -6.6
+     - 0
+     - 0
+     - 106,022
+
 Records
 -------
 
@@ -137,3 +148,4 @@ Records
 * r03_first_placement.rst: every level placed; the floorplan changes the congestion maps forced.
 * r04_partitions_routed.rst: the lane and the join unit to GDS, the top's first global route.
 * r05_join_signoff.rst: the first whole sign-off run of the join unit.
+* r06_top_routed.rst: the top routed and streamed over the partitions' views.

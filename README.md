@@ -9,7 +9,7 @@ hardened as three levels: four scatter lanes (`hje_lane`, eight 128x64 register 
 join unit (`hje_join`, eight 256x128 memories) and the top (`hje_top`, with the head and tail
 memories).
 
-![hje_join after routing, its eight table memories in two rows with logic bands between](runs/img/hje_join_final.png)
+![hje_top after routing: the partitions in one row under the top strip, colour showing the placement density of the top's own cells](runs/img/hje_top_final.png)
 
 ## Targets and measured results
 
@@ -19,16 +19,16 @@ has yet.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, slow corner (SS, 0.63 V, 100 C) | 909 ps | lane +8.3 ps, join unit +15.8 ps setup after routing; top -165.5 ps at global route | r04 |
-| Hold, fast corner | 0 ps or more | lane +12.1 ps, join unit +10.2 ps | r04 |
+| Clock, slow corner (SS, 0.63 V, 100 C) | 909 ps | setup after routing: lane +8.3 ps, join unit +15.8 ps (r04), top +14.0 ps (r06) | r04, r06 |
+| Hold, every corner | 0 ps or more | lane +12.1 ps, join unit +10.2 ps (r04); top -6.6 ps at 2 to 3 port endpoints (r06) | r04, r06 |
 | Partition pass, uniform keys | 7,000 rows per kcycle | 7,087 | bench, commit 58a2a67 |
 | Probe latency without contention | 12 cycles | 12 | bench, commit 58a2a67 |
 | Fill-count loop slack (reserve for the fill-count change) | 100 ps | 134.0 ps after routing | r04 |
 | Port budgets: rows and writes, results, ring | 364, 455, 2,500 ps | constraints hold them; the top is not yet timed on a layout | early runs |
-| Die | 1.5:1 rectangle | 388.8 x 259.2 um (1.5:1) | r04 |
+| Die | 1.5:1 rectangle | 403.38 x 268.92 um (1.5:1) | r06 |
 | Starting utilization, lanes and join unit | 46% and 48% | 45.66% and 47.80% on the floorplan | r04 |
-| Partition channels | 12 um or less | 9.06 um | r04 |
-| Routing layers | partitions M1 to M5, top to M7, M8 and M9 power | partitions route M2 to M5 | r05 |
+| Partition channels | 12 um or less | 11.2 to 11.7 um | r06 |
+| Routing layers | partitions M1 to M5, top to M7, M8 and M9 power | partitions route M2 to M5 (r05); the top routes on M6 and M7 with 0 router violations (r06) | r05, r06 |
 | Static IR drop per level | 1.5% per rail | join unit 0.33% | r05 |
 | SLVT share | 32% of cells | lane 4.2%, join unit 4.2%, top 0.7% after synthesis | r01 |
 | Cells (estimates) | lane 20,000, join 20,000, top 11,000 | lane 23,189, join 36,177, top 30,355 after synthesis | r01 |
@@ -44,7 +44,8 @@ Closed, as of the commit that carries this file:
 * Constraints for the func and shift modes at every level; the early sign-off run passes its
   constraint checks at every level.
 * Every level placed at 1.1 GHz within 5% of the period at the slow corner (r03); the lane and
-  the join unit routed to GDS with their abstracts and timing views (r04).
+  the join unit routed to GDS with their abstracts and timing views (r04), and the top routed to
+  GDS over them with 0 router violations (r06).
 * The project's own checks: floorplan and scan targets, SLVT share, flow check, flat timing,
   clock levels, IR split, utilization, scan shift and four-state reset check, each shown to fail
   on a bad input.
@@ -57,8 +58,10 @@ Open (signoff/pending lists each with its figure):
   and each has a fix committed since, not yet rerun whole. The lane's whole run was stopped when
   it found the output port buffer fault fixed in 486b4f5; its layout checks pass.
 * The lane and join layouts in the build folder predate that fix and must be rebuilt.
-* The top is not yet routed to GDS, so flat timing across the levels, the clock levels check at
-  the slow corner and the IR split are open.
+* The top is routed to GDS over the partitions' views (r06) but misses hold by up to 6.6 ps at
+  three port endpoints and the slew limit on two clock buffers; fixes are committed and not yet
+  rerun to GDS. Its whole run, flat timing across the levels on its own parasitics, the clock
+  levels check at the slow corner and the IR split are open.
 * RTL freeze is not declared.
 * The locked planned cell counts are twice the requirements' estimates; signoff/pending lists it.
 
