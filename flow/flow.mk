@@ -167,16 +167,16 @@ $(foreach partition,$(FLOW_PARTITIONS),$(eval $(call flow_partition_views,$(part
 test-check-floorplan: $(FLOW_BUILD)/hje_lane/3_place.def
 	@log=$(FLOW_BUILD)/hje_lane/logs/check_bad_settings.log; \
 	if CHECK_LEVEL=hje_lane CHECK_BUILD=$(FLOW_BUILD)/hje_lane \
-	    CHECK_SETTINGS=tests/check_floorplan/bad_setup.tcl CHECK_MACRO_LEFS="$(hje_lane_MACRO_LEFS)" \
+	    CHECK_SETTINGS=tests/cases/check_floorplan/bad_setup.tcl CHECK_MACRO_LEFS="$(hje_lane_MACRO_LEFS)" \
 	    $(OPENROAD_CMD) scripts/check_floorplan.tcl > $$log 2>&1; then \
 	  echo "test-check-floorplan: the check passed a bad settings file"; exit 1; \
 	fi; \
-	for item in $$(cat tests/check_floorplan/expected_failures.txt); do \
+	for item in $$(cat tests/cases/check_floorplan/expected_failures.txt); do \
 	  grep -q "^FAIL $$item:" $$log || { echo "test-check-floorplan: no failure of $$item"; exit 1; }; \
 	done; \
 	grep "^FAIL" $$log; \
 	echo "test-check-floorplan: the bad settings failed as expected"
-	@if python3 scripts/slvt_share.py tests/check_floorplan/slvt_heavy.v > $(FLOW_BUILD)/hje_lane/logs/slvt_bad.log 2>&1; then \
+	@if python3 scripts/slvt_share.py tests/cases/check_floorplan/slvt_heavy.v > $(FLOW_BUILD)/hje_lane/logs/slvt_bad.log 2>&1; then \
 	  echo "test-check-floorplan: the SLVT count passed an SLVT-heavy netlist"; exit 1; \
 	fi; \
 	cat $(FLOW_BUILD)/hje_lane/logs/slvt_bad.log; \
@@ -191,13 +191,13 @@ $(foreach level,$(FLOW_LEVELS),$(eval slvt-share-$(level): $(FLOW_BUILD)/$(level
 .PHONY: test-check-flow
 test-check-flow: $(FLOW_BUILD)/hje_lane/3_place.odb
 	FLOW_LEVEL=hje_lane FLOW_BUILD=$(FLOW_BUILD)/hje_lane FLOW_HOOKS=$(FLOW_HOOKS) \
-	  $(PNR_CMD) tests/check_flow/break.tcl > $(FLOW_BUILD)/hje_lane/logs/check_flow_break.log 2>&1 \
+	  $(PNR_CMD) tests/cases/check_flow/break.tcl > $(FLOW_BUILD)/hje_lane/logs/check_flow_break.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/hje_lane/logs/check_flow_break.log; exit 1; }
 	@log=$(FLOW_BUILD)/hje_lane/logs/check_flow_bad.log; \
-	if $(call flow_check,hje_lane,$(FLOW_BUILD)/hje_lane/check_flow_bad.odb,tests/check_flow/bad.sdc,$$log); then \
+	if $(call flow_check,hje_lane,$(FLOW_BUILD)/hje_lane/check_flow_bad.odb,tests/cases/check_flow/bad.sdc,$$log); then \
 	  echo "test-check-flow: the check passed a bad database"; exit 1; \
 	fi; \
 	while read -r item pattern; do \
 	  grep -q "^FAIL $$item: .*$$pattern" $$log || { echo "test-check-flow: no failure of $$item ($$pattern)"; exit 1; }; \
-	done < tests/check_flow/expected_failures.txt; \
+	done < tests/cases/check_flow/expected_failures.txt; \
 	echo "test-check-flow: the bad database failed as expected"

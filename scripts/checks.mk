@@ -23,7 +23,7 @@ define checks_expect_failure
 	  cat $$log; echo "$@: the check passed a bad input"; exit 1; \
 	fi; \
 	grep "^FAIL" $$log || { cat $$log; echo "$@: the check failed without a FAIL line"; exit 1; }; \
-	for item in $$(cat tests/$(1)/expected_failures.txt); do \
+	for item in $$(cat tests/cases/$(1)/expected_failures.txt); do \
 	  grep -q "^FAIL $$item:" $$log || { echo "$@: no failure of $$item"; exit 1; }; \
 	done; \
 	echo "$@: the bad input failed as expected"
@@ -35,7 +35,7 @@ ir-split:
 	python3 scripts/ir_split.py --report '$(CHECKS_SIGNOFF)/{level}/report.json'
 
 test-ir-split:
-	$(call checks_expect_failure,ir_split,python3 scripts/ir_split.py --report 'tests/ir_split/{level}.report.json')
+	$(call checks_expect_failure,ir_split,python3 scripts/ir_split.py --report 'tests/cases/ir_split/{level}.report.json')
 
 # Utilization of the partitions, channels and die aspect of the top
 .PHONY: utilization test-utilization
@@ -43,7 +43,7 @@ utilization:
 	CHECK_BUILD=$(CHECKS_BUILD) $(CHECKS_TCL) scripts/utilization.tcl
 
 test-utilization:
-	$(call checks_expect_failure,utilization,CHECK_BUILD=tests/utilization $(CHECKS_TCL) scripts/utilization.tcl)
+	$(call checks_expect_failure,utilization,CHECK_BUILD=tests/cases/utilization $(CHECKS_TCL) scripts/utilization.tcl)
 
 # Final netlists: sign-off's export of the routed layout where a whole run left one, else the flow's
 checks_netlist = $(firstword $(wildcard $(CHECKS_SIGNOFF)/$(1)/layout/final.v) $(CHECKS_BUILD)/$(1)/6_final.v)
@@ -74,7 +74,7 @@ $(addprefix scan-shift-,$(CHECKS_LEVELS)): scan-shift-%: $(CHECKS_CELLS)
 	$(call scan_shift_run,$*,$(checks_netlists_$*))
 
 test-scan-shift: $(CHECKS_CELLS)
-	$(call checks_expect_failure,scan_shift,$(call scan_shift_run,hje_lane,tests/scan_shift/hje_lane.v))
+	$(call checks_expect_failure,scan_shift,$(call scan_shift_run,hje_lane,tests/cases/scan_shift/hje_lane.v))
 
 # Unknown control outputs after reset, in the simulator from an unknown start with the kit's cell models
 xcheck_run = python3 scripts/xcheck.py --level $(1) $(addprefix --netlist ,$(2)) \
@@ -87,7 +87,7 @@ $(addprefix xcheck-,$(CHECKS_LEVELS)): xcheck-%:
 	$(call xcheck_run,$*,$(checks_netlists_$*))
 
 test-xcheck:
-	$(call checks_expect_failure,xcheck,$(call xcheck_run,hje_lane,tests/xcheck/hje_lane.v))
+	$(call checks_expect_failure,xcheck,$(call xcheck_run,hje_lane,tests/cases/xcheck/hje_lane.v))
 
 # Flat timing across the levels, one mode and corner a session: setup at SS, hold at FF
 CHECKS_MODES := func shift
@@ -103,7 +103,7 @@ $(addprefix flat-timing-,$(CHECKS_FLAT)): flat-timing-%:
 	  $(CHECKS_STA) scripts/flat_timing.tcl 2>&1 | tee $(CHECKS_WORK)/flat_timing/$*.log | grep -E "^(PASS|FAIL)|failures|rror"
 
 test-flat-timing:
-	$(call checks_expect_failure,flat_timing,CHECK_SIGNOFF=tests/flat_timing CHECK_SDC=tests/flat_timing/hje_top.func.sdc \
+	$(call checks_expect_failure,flat_timing,CHECK_SIGNOFF=tests/cases/flat_timing CHECK_SDC=tests/cases/flat_timing/hje_top.func.sdc \
 	  CHECK_MODE=func CHECK_CORNER=SS $(CHECKS_STA) scripts/flat_timing.tcl)
 
 # Clock insertion of each level and arrival on both sides of the partition boundaries, at every corner
@@ -115,5 +115,5 @@ $(addprefix clock-levels-,SS TT FF): clock-levels-%:
 	  | tee $(CHECKS_WORK)/clock_levels/$*.log | grep -E "^(PASS|FAIL|figure)|failures|rror"
 
 test-clock-levels:
-	$(call checks_expect_failure,clock_levels,CHECK_SIGNOFF=tests/clock_levels CHECK_SDC=tests/clock_levels/hje_top.func.sdc \
+	$(call checks_expect_failure,clock_levels,CHECK_SIGNOFF=tests/cases/clock_levels CHECK_SDC=tests/cases/clock_levels/hje_top.func.sdc \
 	  CHECK_CORNER=SS $(CHECKS_STA) scripts/clock_levels.tcl)
