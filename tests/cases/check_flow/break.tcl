@@ -1,6 +1,6 @@
 # Copy of the placed lane with a loose macro, a macro outside the core, an open supply pin and a floating grid shape
 
-source [file join [file dirname [info script]] .. .. flow lib setup.tcl]
+source [file join [file dirname [info script]] .. .. .. flow lib setup.tcl]
 read_db $build_dir/3_place.odb
 set block [ord::get_db_block]
 set core [$block getCoreArea]
