@@ -21,8 +21,8 @@ has yet.
 |---|---|---|---|
 | Clock, slow corner (SS, 0.63 V, 100 C) | 909 ps | setup after routing: lane +8.3 ps, join unit +15.8 ps (r04), top +14.0 ps (r06) | r04, r06 |
 | Hold, every corner | 0 ps or more | lane +12.1 ps, join unit +10.2 ps (r04); top -6.6 ps at 2 to 3 port endpoints (r06) | r04, r06 |
-| Partition pass, uniform keys | 7,000 rows per kcycle | 7,087 | bench, commit 58a2a67 |
-| Probe latency without contention | 12 cycles | 12 | bench, commit 58a2a67 |
+| Partition pass, uniform keys | 7,000 rows per kcycle | 7,052 | bench in CI at commit f572fe2 |
+| Probe latency without contention | 12 cycles | 12 | bench in CI at commit f572fe2 |
 | Fill-count loop slack (reserve for the fill-count change) | 100 ps | 134.0 ps after routing | r04 |
 | Port budgets: rows and writes, results, ring | 364, 455, 2,500 ps | constraints hold them; the top is not yet timed on a layout | early runs |
 | Die | 1.5:1 rectangle | 403.38 x 268.92 um (1.5:1) | r06 |
