@@ -37,10 +37,11 @@ has yet.
 
 Closed, as of the commit that carries this file:
 
-* Full-size RTL of every unit, the reference model and the self-checking testbench; the bench
-  passes under the sign-off command at every level with 100% line coverage (branches 100%,
-  100% and 99.64%) and the mutant bars met (lane 29 of 30 and 19 of 20, join unit 30 of 30 and
-  20 of 20, top 27 of 30 and 19 of 20).
+* Full-size RTL of every unit, the reference model and the self-checking testbench. In CI at
+  commit f572fe2 the bench passes under the sign-off command at every level with 100% line
+  coverage (branches 100%, 100% and 99.83% for lane, join unit and top) and the mutant bars met
+  (caught: lane 29 of 30 and 19 of 20, join unit 30 of 30 and 20 of 20, top 27 of 30 and 19 of
+  20).
 * Constraints for the func and shift modes at every level; the early sign-off run passes its
   constraint checks at every level.
 * Every level placed at 1.1 GHz within 5% of the period at the slow corner (r03); the lane and
