@@ -60,8 +60,8 @@ Open (signoff/pending lists each with its figure):
   it found the output port buffer fault fixed in 486b4f5; its layout checks pass.
 * The lane and join layouts in the build folder predate that fix and must be rebuilt.
 * The top is routed to GDS over the partitions' views (r06) but misses hold by up to 6.6 ps at
-  three port endpoints and the slew limit on two clock buffers; fixes are committed and not yet
-  rerun to GDS. Its whole run, flat timing across the levels on its own parasitics, the clock
+  three port endpoints and the slew limit on two clock buffers. The hold and port buffer fixes
+  are committed and not yet rerun to GDS; the clock slew has no fix yet. Its whole run, flat timing across the levels on its own parasitics, the clock
   levels check at the slow corner and the IR split are open.
 * RTL freeze is not declared.
 * The locked planned cell counts are twice the requirements' estimates; signoff/pending lists it.
