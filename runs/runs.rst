@@ -149,3 +149,17 @@ Records
 * r04_partitions_routed.rst: the lane and the join unit to GDS, the top's first global route.
 * r05_join_signoff.rst: the first whole sign-off run of the join unit.
 * r06_top_routed.rst: the top routed and streamed over the partitions' views.
+
+Not yet behind any run
+----------------------
+
+The layouts of r04 to r06 predate three flow commits: 486b4f5 (output port buffers keep the
+port's own net), 8455c7e (buffers at partition pins and 10 ps of hold margin at the top) and
+48fe995 (the own checks' bad inputs moved under tests/cases, no effect on a layout). Only the
+lane's placement has run since, in CI at f572fe2 (placed netlist equivalent to the RTL, flow and
+floorplan checks passing). The partitions and the top must be rebuilt to GDS before their next
+sign-off runs.
+
+The bad inputs of the flat timing and clock level checks include six SPEF files of about 300
+bytes each, written by hand to make those checks fail; they are test inputs, not extracted
+parasitics of any layout.
