@@ -70,8 +70,8 @@
       "+test=backpressure",
       "+test=range",
       "+test=epoch",
-      "+test=reset_write",
-      "+test=reset_ring_command",
+      "+test=reset_write +verilator+rand+reset+2 +verilator+seed+1",
+      "+test=reset_ring_command +verilator+rand+reset+2 +verilator+seed+6",
       "+test=ring"
     ],
     "files": [

@@ -13,6 +13,11 @@ BENCH_RUNS = {
     "hje_join": ["latency", "spill", "probe_rate", "epoch"],
 }
 
+# Runs that start from a random state of every flop and memory, as the netlist runs do, so that the
+# write port's power-up drain meets a state that no reset reaches; the seed is one that leaves the
+# port draining with addresses or data presented
+RANDOM_START = {"reset_write": 1, "reset_ring_command": 6}
+
 MACROS = {
     "hje_top": ["fakeregfile_128x64", "fakeram_256x128", "fakeram7_256x34", "fakeram7_256x32",
                 "hje_lane", "hje_join"],
@@ -25,6 +30,12 @@ def sources(folder, pattern="*.v"):
     return sorted(str(path.relative_to(ROOT)) for path in (ROOT / folder).glob(pattern))
 
 
+def plusargs(run):
+    if run in RANDOM_START:
+        return f"+test={run} +verilator+rand+reset+2 +verilator+seed+{RANDOM_START[run]}"
+    return f"+test={run}"
+
+
 def design(level):
     common = sources("rtl/common")
     lane = sources("rtl/lane")
@@ -34,7 +45,7 @@ def design(level):
     own = {"hje_top": common + lane + join + top, "hje_lane": lane, "hje_join": join}[level]
     rest = [path for path in common + lane + join + top if path not in own]
     bench = {"top": "hje_tb", "inc": [], "data": [], "seconds": 40,
-             "plusargs": [f"+test={run}" for run in BENCH_RUNS[level]]}
+             "plusargs": [plusargs(run) for run in BENCH_RUNS[level]]}
     if level == "hje_top":
         bench["files"] = bench_files
         clocks = [{"port": "clk", "period_ns": 0.909, "target_ns": 0.909},

@@ -292,6 +292,8 @@ module hje_tb;
   logic [63:0] wstrb_hold;
   logic w_stalled = 0;
   int new_page_last = -1;
+  int aw_before = 0;
+  int w_before = 0;
   bit drain_pending = 0;
   real drain_done_time = 0;
   bit write_acted = 0;
@@ -331,7 +333,7 @@ module hje_tb;
 
       // Held while stalled
       if (aw_stalled && (wr_awvalid !== 1'b1 || wr_awaddr !== awaddr_hold || wr_awid !== awid_hold))
-        fail("AW changed or dropped while stalled");
+        fail($sformatf("AW changed or dropped while stalled: awvalid %b, awaddr %h after %h, awid %h after %h", wr_awvalid, wr_awaddr, awaddr_hold, wr_awid, awid_hold));
       if (w_stalled && (wr_wvalid !== 1'b1 || wr_wdata !== wdata_hold || wr_wstrb !== wstrb_hold))
         fail("W changed or dropped while stalled");
 
@@ -351,7 +353,9 @@ module hje_tb;
       if (writes_closed && (wr_awvalid || wr_wvalid))
         fail("write presented after the job ended");
 
-      // Handshakes
+      // Handshakes, counted after the drain's view of this edge
+      aw_before = aw_count;
+      w_before = w_count;
       if (wr_awvalid && wr_awready) begin
         aw_queue.push_back(wr_awaddr);
         aw_id_queue.push_back(wr_awid);
@@ -397,9 +401,9 @@ module hje_tb;
 
       // Drain in a clk reset: owed halves only, responses taken
       if (drain_pending && cycle >= reset_fall_cycle + 2) begin
-        if (wr_awvalid && !aw_stalled && w_count <= aw_count)
-          fail("new address presented while draining for reset");
-        if (wr_wvalid && !w_stalled && aw_count <= w_count)
+        if (wr_awvalid && !aw_stalled && w_before <= aw_before)
+          fail($sformatf("new address %h presented while draining for reset, %0d addresses and %0d W beats taken", wr_awaddr, aw_before, w_before));
+        if (wr_wvalid && !w_stalled && aw_before <= w_before)
           fail("new data presented while draining for reset");
         if (aw_count != b_count && wr_bready !== 1'b1)
           fail("wr_bready low while draining for reset");
@@ -448,6 +452,10 @@ module hje_tb;
   int latency_max = 0;
   bit latency_measure = 0;
   int beat_last_result [int];
+  int beat_latency [int];
+  logic [31:0] beat_keep [int];
+  bit tlast_order_check = 0;
+  int res_tlast_cycle = 0;
   logic [255:0] res_data_hold;
   logic [31:0] res_keep_hold;
   logic res_last_hold;
@@ -484,6 +492,10 @@ module hje_tb;
           end
         end
         if (res_tlast) begin
+          if (tlast_order_check && !tlast_taken)
+            fail("res_tlast before the probe's last rows beat was accepted");
+          tlast_order_check = 0;
+          res_tlast_cycle = cycle;
           if (res_tkeep != 0)
             fail($sformatf("tlast beat carries res_tkeep %h", res_tkeep));
           if (expected_results.size() != 0)
@@ -505,6 +517,8 @@ module hje_tb;
             if (latency_measure && beat_last_result.exists(result_beat[0]) && beat_last_result[result_beat[0]] == results_seen) begin
               int latency;
               latency = res_present_cycle - accept_cycle[result_beat[0]];
+              beat_latency[result_beat[0]] = latency;
+              beat_keep[result_beat[0]] = res_tkeep;
               if (latency > latency_max)
                 latency_max = latency;
             end
@@ -554,6 +568,7 @@ module hje_tb;
   bit own_outcome_valid [256];
   ring_answer_t ring_answers [$];
   int ring_first_out_slot = -1;
+  int ring_taken = 0;
   logic [47:0] ring_first_out_data;
 
   function automatic logic [47:0] make_packet(input int kind, input int hops, input bit error, input logic [9:0] addr, input logic [31:0] data);
@@ -697,8 +712,10 @@ module hje_tb;
     ring_answers.delete();
     id = ring_send(make_packet(kind, 0, 0, addr, data));
     ring_own_outcome(id, refused, answer);
-    if (!refused)
+    if (!refused) begin
+      ring_taken++;
       ring_wait_answer(20000, got, answer);
+    end
     else
       got = 1;
     if (!got) begin
@@ -839,6 +856,7 @@ module hje_tb;
         end
       end
       if (taken >= 0) begin
+        ring_taken++;
         ring_wait_answer(20000, got, answer);
         if (!got) begin
           fail($sformatf("no answer to the request taken from a burst to %h", addr));
@@ -907,6 +925,8 @@ module hje_tb;
     ring_burst_first(KIND_READ, ADDR_STATUS, 0, status, taken_time);
     in_clk_reset = 0;
     check_reset_exit(taken_time);
+    if (status[STATUS_BUSY] !== 1'b0 || status[STATUS_DONE] !== 1'b0)
+      fail($sformatf("STATUS %h in the first access after a reset", status));
     polls = 0;
     while (!status[STATUS_JOIN_READY] && polls < 100) begin
       repeat (40)
@@ -916,6 +936,57 @@ module hje_tb;
     end
     if (!status[STATUS_JOIN_READY])
       fail("join_ready never rose");
+  endtask
+
+  // The router is reset with the engine and takes no address or W beat and sends no response
+  // until 2,051 cycles after rst_n rose; the write port's outputs must fall by then even where its
+  // state is one that no reset reached
+  int rise_cycle = 0;
+  bit router_closed = 0;
+  int closed_aw_last = -1;
+  int closed_w_last = -1;
+  int closed_bready_cycles = 0;
+
+  always @(posedge clk)
+    if (router_closed) begin
+      if (wr_awvalid === 1'b1)
+        closed_aw_last = cycle;
+      if (wr_wvalid === 1'b1)
+        closed_w_last = cycle;
+      if (wr_bready === 1'b1)
+        closed_bready_cycles++;
+    end
+
+  task automatic router_hold();
+    router_closed = 1;
+    while (cycle < rise_cycle + POWER_UP_HOLD_CYCLES)
+      @(posedge clk);
+    drain_done_time = $realtime;
+    router_closed = 0;
+    if (closed_aw_last >= 0 || closed_w_last >= 0)
+      $display("write port drained a state no reset reached: AW presented until edge %0d and W until edge %0d after rst_n rose, wr_bready high for %0d cycles", closed_aw_last < 0 ? -1 : closed_aw_last - rise_cycle, closed_w_last < 0 ? -1 : closed_w_last - rise_cycle, closed_bready_cycles);
+    if (closed_aw_last - rise_cycle > POWER_UP_HOLD_CYCLES || closed_w_last - rise_cycle > POWER_UP_HOLD_CYCLES)
+      fail($sformatf("write port still presented AW until edge %0d or W until edge %0d after rst_n rose, bound %0d", closed_aw_last - rise_cycle, closed_w_last - rise_cycle, POWER_UP_HOLD_CYCLES));
+    closed_aw_last = -1;
+    closed_w_last = -1;
+    closed_bready_cycles = 0;
+
+    // The write slave keeps nothing from before that
+    aw_queue.delete();
+    aw_id_queue.delete();
+    w_data_queue.delete();
+    w_strobe_queue.delete();
+    b_queue.delete();
+    aw_count = 0;
+    w_count = 0;
+    b_count = 0;
+    aw_stalled = 0;
+    w_stalled = 0;
+    drain_pending = 0;
+    writes_closed = 1;
+    write_acted = 1;
+    awready_hold_low = 0;
+    wready_hold_low = 0;
   endtask
 
   task automatic power_up();
@@ -948,6 +1019,7 @@ module hje_tb;
     @(posedge clk);
     rst_n <= 1;
     release_time = $realtime;
+    rise_cycle = cycle;
     repeat (4)
       @(posedge clk);
     reset_acted = 1;
@@ -955,29 +1027,7 @@ module hje_tb;
     // The model and the bench's own tables start empty
     partition_reset();
     join_reset();
-
-    // The write port may drain a random state until its bound, so the router takes no address or
-    // W beat and sends no response until 2,051 cycles after rst_n rose, and the ring waits too
-    repeat (POWER_UP_HOLD_CYCLES - 4)
-      @(posedge clk);
-    drain_done_time = $realtime;
-
-    // The write slave keeps nothing from before that
-    aw_queue.delete();
-    aw_id_queue.delete();
-    w_data_queue.delete();
-    w_strobe_queue.delete();
-    b_queue.delete();
-    aw_count = 0;
-    w_count = 0;
-    b_count = 0;
-    aw_stalled = 0;
-    w_stalled = 0;
-    drain_pending = 0;
-    writes_closed = 1;
-    write_acted = 1;
-    awready_hold_low = 0;
-    wready_hold_low = 0;
+    router_hold();
     repeat (4)
       @(posedge ring_clk);
     ring_calibrate();
@@ -1060,6 +1110,8 @@ module hje_tb;
     result_last_seen = 0;
     results_seen = 0;
     probe_active = kind == JOB_PROBE;
+    tlast_taken = 0;
+    tlast_order_check = kind == JOB_PROBE;
     // The pass field is ignored in builds and probes, and bits above 7 on every write
     pass_field = kind == JOB_PARTITION ? pass : $urandom_range(3);
     command = {24'($urandom), job_tag[3:0], pass_field[1:0], kind[1:0]};
@@ -1520,19 +1572,36 @@ module hje_tb;
     finish_partition(1);
   endtask
 
-  // Probe beats whose eight rows hit eight banks, one beat at a time
+  // Probe beats whose eight rows hit eight banks, one beat at a time: rows of unique keys, rows
+  // that each find two live entries (sixteen results, four result beats), and a beat of one match
+  // with the next beat a thousand cycles later; then a probe whose matches end long before tlast
   task automatic test_latency();
       logic [63:0] build [$];
     logic [63:0] probe [8];
     logic [31:0] keys [64];
+    logic [31:0] doubles [16];
     beat_t beats [$];
     beat_t one [$];
     int waited;
+    int kind [int];
+    int worst [3];
+    int single_beat;
+    int base;
+    int match_count;
     /*verilator unroll_disable*/
     for (int g = 0; g < 8; g++)
       for (int bank = 0; bank < 8; bank++) begin
         keys[8 * g + bank] = key_for_hash({8'(17 * g + 3), 3'(bank), 21'($urandom)});
         build.push_back(build_row_for(keys[8 * g + bank]));
+      end
+
+    // Two rows of one key fill both entries of a bucket in every bank
+    /*verilator unroll_disable*/
+    for (int d = 0; d < 2; d++)
+      for (int bank = 0; bank < 8; bank++) begin
+        doubles[8 * d + bank] = key_for_hash({8'(200 + d), 3'(bank), 21'($urandom)});
+        build.push_back(build_row_for(doubles[8 * d + bank]));
+        build.push_back(build_row_for(doubles[8 * d + bank]));
       end
     build = shuffled(build);
     beats = pack_rows(build);
@@ -1541,18 +1610,48 @@ module hje_tb;
     expected_results.delete();
     result_beat.delete();
     beat_last_result.delete();
+    beat_latency.delete();
+    beat_keep.delete();
     job_writes.delete();
     latency_measure = 1;
     job_command(JOB_PROBE, 0);
+    base = beats_accepted;
+    single_beat = -1;
     /*verilator unroll_disable*/
-    for (int g = 0; g < 8; g++) begin
-      /*verilator unroll_disable*/
-      for (int i = 0; i < 8; i++)
-        probe[i] = {$urandom, keys[8 * g + (i + g) % 8]};
+    for (int n = 0; n < 12; n++) begin
+      if (n < 8) begin
+        /*verilator unroll_disable*/
+        for (int i = 0; i < 8; i++)
+          probe[i] = {$urandom, keys[8 * n + (i + n) % 8]};
+      end
+      else if (n < 10) begin
+        /*verilator unroll_disable*/
+        for (int i = 0; i < 8; i++)
+          probe[i] = {$urandom, doubles[8 * (n - 8) + (i + n) % 8]};
+      end
+      else begin
+        // One row matches, the others miss in words that hold no build row
+        /*verilator unroll_disable*/
+        for (int i = 0; i < 8; i++)
+          probe[i] = {$urandom, key_for_hash({8'd250, 3'((i + n) % 8), 21'($urandom)})};
+        probe[4 + n % 4] = {$urandom, keys[8 * (n % 8) + (4 + n % 4 + n) % 8]};
+      end
+      kind[base + n] = n < 8 ? 0 : n < 10 ? 1 : 2;
       one.delete();
-      one.push_back(make_beat(probe, 8'hFF, g == 7));
+      one.push_back(make_beat(probe, 8'hFF, n == 11));
       queue_probe(one);
       waited = 0;
+      if (n == 10) begin
+        single_beat = base + n;
+        while (rows_queue.size() > 0 && waited < 2000) begin
+          @(posedge clk);
+          waited++;
+        end
+        repeat (1000)
+          @(posedge clk);
+        if (expected_results.size() != 0)
+          fail($sformatf("result of a beat with one match still held 1000 cycles after the beat"));
+      end
       while ((rows_queue.size() > 0 || expected_results.size() > 0) && waited < 2000) begin
         @(posedge clk);
         waited++;
@@ -1562,9 +1661,45 @@ module hje_tb;
     end
     wait_job_done();
     latency_measure = 0;
+    worst = '{0, 0, 0};
+    /*verilator unroll_disable*/
+    for (int n = base; n < base + 12; n++) begin
+      if (!beat_latency.exists(n))
+        fail($sformatf("probe beat %0d gave no latency", n - base));
+      else if (beat_latency[n] > worst[kind[n]])
+        worst[kind[n]] = beat_latency[n];
+    end
+    if (beat_keep.exists(single_beat) && beat_keep[single_beat] !== 32'h0000_00FF)
+      fail($sformatf("result of the beat with one match left with res_tkeep %h", beat_keep[single_beat]));
+    $display("probe latency in edges: %0d for unique keys, %0d for two matches per row, %0d for one match in a beat", worst[0], worst[1], worst[2]);
     $display("FIGURE probe_latency %0d", latency_max);
     if (latency_max == 0 || latency_max > 12)
       fail($sformatf("probe latency %0d edges, limit 12", latency_max));
+
+    // Matches in beats 1 to 10 only and rows_tlast in beat 50: one empty tlast beat, at the end
+    beats.delete();
+    /*verilator unroll_disable*/
+    for (int n = 0; n < 50; n++) begin
+      /*verilator unroll_disable*/
+      for (int i = 0; i < 8; i++) begin
+        probe[i] = {$urandom, key_for_hash({8'd250, 3'(i), 21'($urandom)})};
+        if (n < 10 && (i + n) % 3 == 0)
+          probe[i] = {$urandom, keys[$urandom_range(63)]};
+      end
+      if (n == 9)
+        probe[7] = {$urandom, doubles[$urandom_range(15)]};
+      beats.push_back(make_beat(probe, 8'hFF, n == 49));
+    end
+    expected_results.delete();
+    result_beat.delete();
+    beat_last_result.delete();
+    job_tag = 0;
+    job_writes.delete();
+    job_command(JOB_PROBE, 0);
+    queue_probe(beats);
+    match_count = expected_results.size();
+    wait_job_done();
+    $display("probe with matches in beats 1 to 10 and tlast in beat 50: %0d results, tlast beat %0d edges after beat 50", match_count, res_tlast_cycle - last_accept_cycle);
   endtask
 
   // Builds that spill 13, 16 and 24 rows, then probes of every key
@@ -1992,6 +2127,87 @@ module hje_tb;
     run_probe(beats);
   endtask
 
+  // Every beat that an abandoned pass wrote sits at the slot of its own sequence number, so no
+  // data beat was paired with another beat's address; link beats hold only a page address
+  task automatic check_abandoned_writes(input string what);
+      int row_chain [logic [63:0]];
+    int row_index [logic [63:0]];
+    int page_chain [int];
+    logic [33:0] address;
+    logic [511:0] data;
+    logic [63:0] strobe;
+    int chain;
+    int n;
+    int page;
+    int links;
+    links = 0;
+    /*verilator unroll_disable*/
+    for (int c = 0; c < CHAINS; c++)
+      foreach (chain_rows[c][i]) begin
+        row_chain[chain_rows[c][i]] = c;
+        row_index[chain_rows[c][i]] = i;
+      end
+    /*verilator unroll_disable*/
+    foreach (job_writes[i]) begin
+      address = job_writes[i];
+      data = mem_data[address];
+      strobe = mem_strobe[address];
+      page = int'(address[33:6]);
+      if (address[5:0] == 6'd63) begin
+        links++;
+        if (strobe !== 64'hFF || data[511:40] !== 0 || data[11:0] !== 0)
+          fail($sformatf("%s: link beat at %h holds %h with strobe %h", what, {address, 6'd0}, data[63:0], strobe));
+        continue;
+      end
+      if (!row_chain.exists(data[63:0])) begin
+        fail($sformatf("%s: write at %h holds row %h of no chain", what, {address, 6'd0}, data[63:0]));
+        continue;
+      end
+      chain = row_chain[data[63:0]];
+      n = row_index[data[63:0]];
+      if (n % 8 != 0 || int'(address[5:0]) != (n / 8) % PAGE_BEATS)
+        fail($sformatf("%s: write at %h, slot %0d, holds beat %0d of chain %0d", what, {address, 6'd0}, address[5:0], n / 8, chain));
+      if (strobe !== mask_strobe(beat_mask(chain_rows[chain].size(), n / 8)))
+        fail($sformatf("%s: write at %h has strobe %h", what, {address, 6'd0}, strobe));
+      /*verilator unroll_disable*/
+      for (int k = 1; k < 8; k++)
+        if (strobe[8 * k] && (n + k >= chain_rows[chain].size() || data[64 * k +: 64] !== chain_rows[chain][n + k]))
+          fail($sformatf("%s: write at %h row %0d is %h, not row %0d of chain %0d", what, {address, 6'd0}, k, data[64 * k +: 64], n + k, chain));
+      if (page_chain.exists(page) && page_chain[page] != chain)
+        fail($sformatf("%s: page %h holds beats of chains %0d and %0d", what, page, page_chain[page], chain));
+      page_chain[page] = chain;
+    end
+    $display("%s: %0d writes of the abandoned pass checked, %0d of them link beats", what, job_writes.size(), links);
+  endtask
+
+  // Reset of the whole chip in mid-traffic: the router is reset with the engine, forgets the writes
+  // it owes and answers nothing, so the write port's drain can end only at its bound
+  task automatic chip_reset_router_forgets();
+      fork
+      ring_reset_pulse(10);
+      begin
+        @(posedge clk);
+        rst_n <= 0;
+        in_clk_reset = 1;
+        reset_fall_cycle = cycle + 1;
+        rows_allowed = 0;
+        rows_queue.delete();
+        write_acted = 0;
+        awready_hold_low = 1;
+        wready_hold_low = 1;
+        b_queue.delete();
+        drain_pending = 0;
+        repeat (40)
+          @(posedge clk);
+        rst_n <= 1;
+        release_time = $realtime;
+        rise_cycle = cycle;
+      end
+    join
+    router_hold();
+    join_reset();
+  endtask
+
   // Reset with the write data channel stalled and many writes outstanding, then a job at once
   task automatic test_reset_write();
       beat_t beats [$];
@@ -1999,6 +2215,9 @@ module hje_tb;
     logic [31:0] value;
     real taken_time;
     int owed;
+    int ahead;
+    int base;
+    int waited;
     b_latency_min = 400;
     b_latency_max = 400;
     /*verilator unroll_disable*/
@@ -2033,10 +2252,6 @@ module hje_tb;
     wready_hold_low = 0;
 
     // First access the clk side serves after its reset
-    partition_reset();
-    /*verilator unroll_disable*/
-    foreach (next[i])
-      partition_beat(next[i].data, next[i].keep, 0);
     job_page_start = next_page;
     page_low = job_page_start;
     page_limit_now = job_page_start + 2000;
@@ -2045,11 +2260,102 @@ module hje_tb;
     if (drain_pending || taken_time < drain_done_time)
       fail($sformatf("ring write served at %0t before the write port drained at %0t", taken_time, drain_done_time));
     check_reset_exit(taken_time);
+    check_abandoned_writes("reset with wr_wready low");
+    partition_reset();
+    /*verilator unroll_disable*/
+    foreach (next[i])
+      partition_beat(next[i].data, next[i].keep, 0);
     ring_write(ADDR_PAGE_LIMIT, job_page_start + 2000);
     ring_write(ADDR_WRITE_ID, 5);
     expected_write_id = 5;
     next_page = next_page + 2100;
     job_command(JOB_PARTITION, 0);
+    finish_partition(1);
+
+    // Reset of the whole chip with writes outstanding and a router that forgets them, then a job
+    b_latency_min = 400;
+    b_latency_max = 400;
+    beats.delete();
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 800; i++)
+      beats.push_back(uniform_partition_beat(i == 799));
+    run_partition(2, beats, -1, 0);
+    waited = 0;
+    while (aw_count - b_count < 100 && waited < 5000) begin
+      @(posedge clk);
+      waited++;
+    end
+    owed = aw_count - b_count;
+    if (owed < 37)
+      fail($sformatf("only %0d writes outstanding at the chip reset", owed));
+    chip_reset_router_forgets();
+    check_abandoned_writes("chip reset");
+    $display("chip reset with %0d writes outstanding and forgotten by the router", owed);
+    wait_engine_ready();
+    beats.delete();
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 200; i++)
+      beats.push_back(sparse_partition_beat(i == 199));
+    run_partition(0, beats, -1, 0);
+    finish_partition(1);
+
+    // The router takes W beats while it holds wr_awready low, then a clk reset alone: the port
+    // must present the address of every W beat taken, hold it until accepted and take every
+    // response, and the next job's writes pair their own addresses
+    b_latency_min = 20;
+    b_latency_max = 60;
+    beats.delete();
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 600; i++)
+      beats.push_back(uniform_partition_beat(i == 599));
+    run_partition(0, beats, -1, 0);
+    base = beats_accepted;
+    while (beats_accepted < base + 200)
+      @(posedge clk);
+    awready_hold_low = 1;
+    waited = 0;
+    while (w_count <= aw_count + 1 && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    clk_reset_assert();
+    @(posedge clk);
+    ahead = w_count - aw_count;
+    if (ahead < 1)
+      fail($sformatf("router took no W beat ahead of its address with wr_awready low (%0d ahead)", ahead));
+    repeat (2)
+      @(posedge clk);
+    clk_reset_release();
+    repeat (100)
+      @(posedge clk);
+    if (wr_awvalid !== 1'b1 || aw_count >= w_count)
+      fail($sformatf("wr_awvalid %b after 100 cycles of wr_awready low, %0d addresses owed to W beats taken", wr_awvalid, w_count - aw_count));
+    awready_hold_low = 0;
+    job_page_start = next_page;
+    ring_burst_first(KIND_WRITE, ADDR_PAGE_NEXT, job_page_start, value, taken_time);
+    in_clk_reset = 0;
+    page_low = job_page_start;
+    page_limit_now = job_page_start + 400;
+    if (drain_pending || taken_time < drain_done_time || aw_count != w_count || aw_count != b_count)
+      fail($sformatf("ring write served at %0t, drain done at %0t, with %0d addresses, %0d W beats and %0d responses", taken_time, drain_done_time, aw_count, w_count, b_count));
+    check_reset_exit(taken_time);
+    $display("clk reset with %0d W beats taken ahead of their addresses: drained with %0d writes and %0d responses", ahead, aw_count, b_count);
+    check_abandoned_writes("reset with wr_awready low");
+    next.delete();
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 200; i++)
+      next.push_back(uniform_partition_beat(i == 199));
+    partition_reset();
+    /*verilator unroll_disable*/
+    foreach (next[i]) begin
+      partition_beat(next[i].data, next[i].keep, 1);
+      rows_queue.push_back(next[i]);
+    end
+    ring_write(ADDR_PAGE_LIMIT, job_page_start + 400);
+    ring_write(ADDR_WRITE_ID, 11);
+    expected_write_id = 11;
+    next_page = next_page + 500;
+    job_command(JOB_PARTITION, 1);
     finish_partition(1);
   endtask
 
@@ -2131,6 +2437,43 @@ module hje_tb;
     end
   endtask
 
+  // Requests right after a ring reset: those still in the node's reset vanish, the first after it
+  // is taken and served normally, and the rest meet a busy node
+  task automatic ring_burst_after_reset(input logic [31:0] limit);
+      int burst [6];
+    logic [9:0] burst_address [6] = '{ADDR_PAGE_LIMIT, ADDR_WRITE_ID, ADDR_PAGE_LIMIT, ADDR_WRITE_ID, ADDR_PAGE_LIMIT, ADDR_WRITE_ID};
+    int taken;
+    bit refused;
+    bit got;
+    logic [47:0] answer;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 6; i++)
+      burst[i] = ring_send(make_packet(KIND_READ, 0, 0, burst_address[i], 0));
+    // Requests still in the node's reset vanish, the first after it is taken and the rest are refused
+    taken = -1;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 6; i++) begin
+      ring_own_outcome(burst[i], refused, answer);
+      if (!refused && taken >= 0 && taken != i - 1)
+        fail($sformatf("request %0d after ring reset not refused after request %0d", i, taken));
+      if (refused && taken < 0)
+        fail($sformatf("request %0d after ring reset refused with none taken", i));
+      if (refused && answer !== make_packet(KIND_READ_DATA, 0, 1, burst_address[i], 0))
+        fail($sformatf("refused request %0d answered %h", i, answer));
+      if (!refused)
+        taken = i;
+    end
+    if (taken > 3)
+      fail($sformatf("first request taken after ring reset is number %0d", taken));
+    ring_wait_answer(20000, got, answer);
+    if (!got)
+      fail("no answer after ring reset");
+    else if (taken >= 0 && answer !== make_packet(KIND_READ_DATA, 0, 0, burst_address[taken], burst_address[taken] == ADDR_PAGE_LIMIT ? limit : expected_write_id))
+      fail($sformatf("answer %h after ring reset, request %0d taken", answer, taken));
+    if (taken >= 0)
+      ring_taken++;
+  endtask
+
   // Forwarding, busy node and a ring reset while the clk side runs
   task automatic test_ring();
       beat_t beats [$];
@@ -2142,9 +2485,8 @@ module hje_tb;
     logic [47:0] answer;
     int first;
     int second;
-    int burst [6];
-    logic [9:0] burst_address [6] = '{ADDR_PAGE_LIMIT, ADDR_WRITE_ID, ADDR_PAGE_LIMIT, ADDR_WRITE_ID, ADDR_PAGE_LIMIT, ADDR_WRITE_ID};
-    int taken;
+    int expected_writes;
+    int waited;
     logic [31:0] random_value;
     ring_background_percent = 40;
 
@@ -2245,7 +2587,42 @@ module hje_tb;
     if (!got || answer !== make_packet(KIND_READ_DATA, 0, 0, ADDR_PAGE_LIMIT, limit))
       fail($sformatf("answer %h to the request before the refused one", answer));
 
+    // A ring reset alone after an odd number of served accesses, the last a job command, once the
+    // job has ended: the command is not repeated, nothing is accessed, and a request right after
+    // the reset is served at once, which it could not be while an invented access ran
+    if (ring_taken % 2 == 0)
+      ring_expect(ADDR_STATUS, 32'h0000_0040, 32'hFFFFFFFF, "STATUS before the command");
+    beats.delete();
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 40; i++)
+      beats.push_back(uniform_partition_beat(i == 39));
+    run_partition(0, beats, -1, 0);
+    if (ring_taken % 2 != 1)
+      fail($sformatf("bench served %0d accesses before the ring reset, meant an odd number", ring_taken));
+    expected_writes = 0;
+    /*verilator unroll_disable*/
+    for (int chain = 0; chain < CHAINS; chain++)
+      if (chain_rows[chain].size() != 0)
+        expected_writes += row_beats(chain_rows[chain].size()) + chain_pages(chain_rows[chain].size()) - 1;
+    waited = 0;
+    while ((job_writes.size() < expected_writes || aw_count != b_count || rows_allowed) && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+    repeat (300)
+      @(posedge clk);
+    if (job_writes.size() != expected_writes || aw_count != b_count)
+      fail($sformatf("job of %0d writes not over before the ring reset: %0d written, %0d responses owed", expected_writes, job_writes.size(), aw_count - b_count));
+    ring_reset_pulse(3);
+    ring_burst_after_reset(page_limit_now);
+    ring_expect(ADDR_STATUS, 32'h0000_0042, 32'hFFFFFFFF, "STATUS after a ring reset that followed a job command");
+    ring_expect(ADDR_CMD, last_command, 32'hFFFFFFFF, "CMD after a ring reset that followed a job command");
+    ring_expect(ADDR_WRITE_ID, expected_write_id, 32'hFFFFFFFF, "WRITE_ID after a ring reset that followed a job command");
+    ring_expect(ADDR_PAGE_LIMIT, page_limit_now, 32'hFFFFFFFF, "PAGE_LIMIT after a ring reset that followed a job command");
+    finish_partition(0);
+
     // Ring reset in mid-access while a partition pass runs
+    beats.delete();
     /*verilator unroll_disable*/
     for (int i = 0; i < 300; i++)
       beats.push_back(uniform_partition_beat(i == 299));
@@ -2260,30 +2637,7 @@ module hje_tb;
       @(posedge ring_clk);
     @(posedge ring_clk);
     ring_reset_pulse(3);
-    /*verilator unroll_disable*/
-    for (int i = 0; i < 6; i++)
-      burst[i] = ring_send(make_packet(KIND_READ, 0, 0, burst_address[i], 0));
-    // Requests still in the node's reset vanish, the first after it is taken and the rest are refused
-    taken = -1;
-    /*verilator unroll_disable*/
-    for (int i = 0; i < 6; i++) begin
-      ring_own_outcome(burst[i], refused, answer);
-      if (!refused && taken >= 0 && taken != i - 1)
-        fail($sformatf("request %0d after ring reset not refused after request %0d", i, taken));
-      if (refused && taken < 0)
-        fail($sformatf("request %0d after ring reset refused with none taken", i));
-      if (refused && answer !== make_packet(KIND_READ_DATA, 0, 1, burst_address[i], 0))
-        fail($sformatf("refused request %0d answered %h", i, answer));
-      if (!refused)
-        taken = i;
-    end
-    if (taken > 3)
-      fail($sformatf("first request taken after ring reset is number %0d", taken));
-    ring_wait_answer(20000, got, answer);
-    if (!got)
-      fail("no answer after ring reset");
-    else if (taken >= 0 && answer !== make_packet(KIND_READ_DATA, 0, 0, burst_address[taken], burst_address[taken] == ADDR_PAGE_LIMIT ? limit : expected_write_id))
-      fail($sformatf("answer %h after ring reset, request %0d taken", answer, taken));
+    ring_burst_after_reset(limit);
     ring_answers.delete();
     finish_partition(0);
     ring_background_percent = 0;
