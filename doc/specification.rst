@@ -279,42 +279,100 @@ Probe latency
 
 The probe latency of a beat is counted in ``clk`` edges.
 Edge 0 is the edge at which the beat is accepted on the rows port, and the latency is the number of the first edge that samples the beat's last result on the results port with ``res_tvalid`` high.
-It is counted without contention, which means that the four rows of each half go to four different banks, ``res_tready`` is high, and each half gives at most four results.
+It is counted without contention, which means that the four rows of each half go to four different banks, ``res_tready`` is high, and no result of an earlier beat still waits for the results port.
+A row gives one result for each live entry with an equal key, so a beat of eight rows gives up to sixteen results.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
-     - Register loaded (first half)
+     - First half (rows 0 to 3)
+     - Second half (rows 4 to 7)
    * - 0
+     - top input register at the pins, and beside it the join unit's half-beat register, which takes rows 0 to 3 from the pins
      - top input register at the pins
    * - 1
-     - steering register
-   * - 2
      - join input buffer, whose entries are the boundary register
+     - join unit's half-beat register, from the input register
+   * - 2
+     - lane register (hashed on the way, straight from the input buffer)
+     - join input buffer
    * - 3
-     - issue window (the hash is computed on the way in)
-   * - 4
-     - lane register
-   * - 5
      - bank address (the macro's own input register)
-   * - 6
+     - lane register
+   * - 4
      - bank slice response register
-   * - 7
+     - bank address
+   * - 5
      - reorder buffer
-   * - 8
-     - join result register, the join unit's result boundary register
-   * - 9
+     - bank slice response register
+   * - 6
+     - join result register, the join unit's result boundary register (first result beat)
+     - reorder buffer
+   * - 7
      - top's result boundary register
-   * - 10
-     - results output register at the pins
+     - (see below)
+   * - 8
+     - results output register at the pins, first sampled at edge 9
+     - (see below)
 
-The first half's results leave the output register after edge 10 and are first sampled at edge 11.
-The second half enters one cycle later, so the beat's last result is first sampled at edge 12.
-The plan counted 10 edges.
-The top's result boundary register (commit 6b024f2) and the lane registers (commit 82ca09a) each added one, so the latency now equals the bound of 12 and no edge is left for another stage.
-The latency run measured 12 (commit 5a1d6bf).
-The aggregator sizes its skid buffer to this bound.
+A half goes from the input buffer to the lane registers in one cycle when it finds the issue window empty, which is the case without contention.
+Otherwise it waits in the window for one cycle or more.
+
+The reorder buffer retires one result beat a cycle, and the two results of a row always leave in the same beat.
+Any two rows fit into one beat, so a half leaves in one beat when its rows give one to four results and in two beats when they give five to eight.
+The second half reaches the reorder buffer one cycle after the first, so its first beat is ready when the first half has one beat left or none, and the beats reach the pins in consecutive cycles.
+The results output register therefore loads the beats as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beats of the first half
+     - Beats of the second half
+     - Edges that load the results output register
+     - Latency
+   * - 1
+     - 0
+     - 8
+     - 9
+   * - 2
+     - 0
+     - 8, 9
+     - 10
+   * - 0
+     - 1
+     - 9
+     - 10
+   * - 1
+     - 1
+     - 8, 9
+     - 10
+   * - 0
+     - 2
+     - 9, 10
+     - 11
+   * - 1
+     - 2
+     - 8, 9, 10
+     - 11
+   * - 2
+     - 1
+     - 8, 9, 10
+     - 11
+   * - 2
+     - 2
+     - 8, 9, 10, 11
+     - 12
+
+With one result per row the latency is 10, and with two results per row, sixteen results in four beats, it is 12, which equals the bound.
+The 256-bit port carries one beat a cycle, so the last of four beats leaves three cycles after the first, and no edge is left for another stage before the first beat.
+
+The plan counted 10 edges for four results per half.
+The top's result boundary register (commit 6b024f2) and the lane registers (commit 82ca09a) each added one, so the first beat was sampled at edge 11, one result per row gave 12, and two results per row gave 14.
+Two stages then came out of the path: the join unit's half-beat register takes rows 0 to 3 from the pins instead of from the input register, and a half that finds the issue window empty issues straight to the lane registers instead of spending a cycle in the window.
+The bench's latency run measures beats of unique keys, beats whose rows each find two live entries and a beat with one match.
+It gave 12, 14 and 12 edges before the change (at commit 70282f5) and 10, 12 and 10 after it, and ``FIGURE probe_latency`` prints the worst of the three.
+The aggregator sizes its skid buffer to the bound of 12.
 
 Boundary credits
 ----------------

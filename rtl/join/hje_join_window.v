@@ -1,10 +1,11 @@
-// Issue window of three half beats. A row may issue when no older row of the
-// window waits for its bank and no write-back is due on its bank, so every bank
+// Issue window of three half beats, from which a row may issue when no older
+// row waits for its bank and no write-back is due on its bank, so every bank
 // sees its rows in input order. Each half uses each of the four issue lanes
 // once, in any order, and halves take free lanes oldest first, so a cycle
 // issues up to four rows from any positions. Requests leave through the lane
 // registers, and a slot refills in the cycle its last row issues when it is
-// the oldest, or once it is empty.
+// the oldest, or once it is empty. A half that loads into an empty window
+// issues in that same cycle, each row on the lane of its position.
 module hje_join_window (
   input clk,
   input rst_n,
@@ -55,6 +56,8 @@ module hje_join_window (
   wire [2:0] draining;
   wire [2:0] free_slot;
   wire [2:0] slot_load;
+  wire direct;
+  wire [3:0] direct_issue;
 
   genvar i;
   genvar j;
@@ -160,11 +163,38 @@ module hje_join_window (
     end
   endgenerate
 
+  // Direct issue from an empty window
+  // With no row waiting, the loading half is the oldest and has all four
+  // lanes, so its rows go straight to the lane registers under the window's
+  // own rules: only the first row of the half for a bank, and none to a bank
+  // with a write-back due. Rows that can't go are kept in the slot.
+  assign direct = load_enable & source_valid & !(|row_valid);
+
+  generate
+    for (k = 0; k < 4; k = k + 1) begin : gen_direct
+      wire [3:0] earlier_same_bank;
+
+      for (j = 0; j < 4; j = j + 1) begin : gen_earlier
+        if (j < k) begin : gen_before
+          assign earlier_same_bank[j] = source_keep[j] & (source_bank[3 * j + 2:3 * j] == source_bank[3 * k + 2:3 * k]);
+        end else begin : gen_after
+          assign earlier_same_bank[j] = 1'b0;
+        end
+      end
+
+      assign direct_issue[k] = direct & source_keep[k] & !build_previous[source_bank[3 * k + 2:3 * k]] & !(|earlier_same_bank);
+    end
+  endgenerate
+
   // Lane registers
+  // The window has no valid row while a half issues directly, so its own
+  // selection is all zero then.
   generate
     for (k = 0; k < 4; k = k + 1) begin : gen_lane
+      localparam [1:0] LANE = k;
       wire [11:0] select;
       wire [80:0] term [0:12];
+      wire [80:0] direct_term;
 
       assign term[0] = 81'd0;
 
@@ -175,22 +205,24 @@ module hje_join_window (
         assign term[i + 1] = term[i] | ({81{select[i]}} & {slot_tag[i / 4], POSITION, row_bank[i], row_address[i], row_key[i], row_id[i]});
       end
 
+      assign direct_term = {81{direct}} & {source_tag, LANE, 8'd1 << source_bank[3 * k + 2:3 * k], source_address[8 * k + 7:8 * k], source_rows[64 * k + 31:64 * k], source_rows[64 * k + 59:64 * k + 32]};
+
       always @(posedge clk) begin
         if (!rst_n) begin
           lane_valid[k] <= 1'b0;
         end else begin
-          lane_valid[k] <= |select;
+          lane_valid[k] <= (|select) | direct_issue[k];
         end
       end
 
       // Lane data is qualified by its valid bit
       always @(posedge clk) begin
-        lane_tag[3 * k + 2:3 * k] <= term[12][80:78];
-        lane_position[2 * k + 1:2 * k] <= term[12][77:76];
-        lane_bank[8 * k + 7:8 * k] <= term[12][75:68];
-        lane_address[8 * k + 7:8 * k] <= term[12][67:60];
-        lane_key[32 * k + 31:32 * k] <= term[12][59:28];
-        lane_row_id[28 * k + 27:28 * k] <= term[12][27:0];
+        lane_tag[3 * k + 2:3 * k] <= term[12][80:78] | direct_term[80:78];
+        lane_position[2 * k + 1:2 * k] <= term[12][77:76] | direct_term[77:76];
+        lane_bank[8 * k + 7:8 * k] <= term[12][75:68] | direct_term[75:68];
+        lane_address[8 * k + 7:8 * k] <= term[12][67:60] | direct_term[67:60];
+        lane_key[32 * k + 31:32 * k] <= term[12][59:28] | direct_term[59:28];
+        lane_row_id[28 * k + 27:28 * k] <= term[12][27:0] | direct_term[27:0];
       end
     end
   endgenerate
@@ -266,8 +298,8 @@ module hje_join_window (
           row_valid[4 * s + 3:4 * s] <= 4'd0;
           slot_lanes[s] <= 4'd0;
         end else if (slot_load[s]) begin
-          row_valid[4 * s + 3:4 * s] <= source_keep;
-          slot_lanes[s] <= 4'd0;
+          row_valid[4 * s + 3:4 * s] <= source_keep & ~direct_issue;
+          slot_lanes[s] <= direct_issue;
         end else begin
           row_valid[4 * s + 3:4 * s] <= row_valid[4 * s + 3:4 * s] & ~issued[4 * s + 3:4 * s];
           slot_lanes[s] <= slot_lanes[s] | taken_lanes[4 * s + 3:4 * s];

@@ -1,9 +1,10 @@
 // Input steering. The pin register takes a beat whenever rows_tready is high,
 // and rows_tready is a register computed from credits: one entry in every lane
 // for a partition pass, two half beats of the join unit for a build or probe.
-// A lane reads its two rows straight from the pin register. The join unit gets
-// rows 0 to 3 and then rows 4 to 7 from the steering register, so in a join
-// job rows_tready is never high in the cycle after a beat is taken.
+// A lane reads its two rows straight from the pin register. The join unit's
+// register takes rows 0 to 3 from the pins beside the pin register and rows 4
+// to 7 from the pin register one cycle later, so in a join job rows_tready is
+// never high in the cycle after a beat is taken.
 module hje_steering (
   input clk,
   input rst_n,
@@ -36,7 +37,6 @@ module hje_steering (
   reg rows_open;
   reg rows_load;
   reg first_half;
-  reg second_half;
   reg [3:0] lane_credit_return;
   reg join_credit_return;
   reg [4:0] lane_credits [0:3];
@@ -67,10 +67,13 @@ module hje_steering (
   end
 
   // Join half beats
+  // We load rows 0 to 3 from the pins in every cycle but the one after a beat
+  // is taken, so the first half leaves at the edge that takes its beat, one
+  // stage earlier than through the pin register. Its select is a register.
   always @(posedge clk) begin
-    join_in_rows <= second_half ? lane_in_rows[511:256] : lane_in_rows[255:0];
-    join_in_keep <= second_half ? lane_in_keep[7:4] : lane_in_keep[3:0];
-    join_in_last <= second_half & lane_in_last[0];
+    join_in_rows <= first_half ? lane_in_rows[511:256] : rows_tdata[255:0];
+    join_in_keep <= first_half ? lane_in_keep[7:4] : {rows_tkeep[24], rows_tkeep[16], rows_tkeep[8], rows_tkeep[0]};
+    join_in_last <= first_half & lane_in_last[0];
   end
 
   // Credits
@@ -102,7 +105,6 @@ module hje_steering (
       rows_open <= 1'b0;
       rows_done <= 1'b0;
       first_half <= 1'b0;
-      second_half <= 1'b0;
       lane_in_valid <= 4'd0;
       join_in_valid <= 1'b0;
       lane_credit_return <= 4'd0;
@@ -118,8 +120,7 @@ module hje_steering (
       rows_done <= accept & rows_tlast;
       lane_in_valid <= {4{accept & !job_join}};
       first_half <= accept & job_join;
-      second_half <= first_half;
-      join_in_valid <= first_half | second_half;
+      join_in_valid <= (accept & job_join) | first_half;
       lane_credit_return <= lane_in_credit;
       join_credit_return <= join_in_credit;
       for (lane = 0; lane < 4; lane = lane + 1) begin
