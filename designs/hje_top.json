@@ -72,7 +72,8 @@
       "+test=epoch",
       "+test=reset_write +verilator+rand+reset+2 +verilator+seed+1",
       "+test=reset_ring_command +verilator+rand+reset+2 +verilator+seed+6",
-      "+test=ring"
+      "+test=ring",
+      "+test=tags +verilator+rand+reset+2 +verilator+seed+3"
     ],
     "files": [
       "model/hje_model_pkg.sv",

@@ -174,6 +174,47 @@ package hje_model_pkg;
     return strobe;
   endfunction
 
+  // Heads and the tag record
+  // A pass or build needs a tag other than 0, and a probe may carry any tag and writes no head.
+  // The engine records the tags of passes and builds since the heads were last cleared; a pass or
+  // build whose tag is in the record clears every head first and starts the record again. Every
+  // clk reset clears the heads and the record.
+
+  logic [31:0] chain_head [CHAINS];
+  bit tag_recorded [16];
+
+  function automatic void heads_reset();
+    /*verilator unroll_disable*/
+    for (int c = 0; c < CHAINS; c++)
+      chain_head[c] = '0;
+    /*verilator unroll_disable*/
+    for (int t = 0; t < 16; t++)
+      tag_recorded[t] = 0;
+  endfunction
+
+  function automatic bit tag_allowed(input int kind, input logic [3:0] tag);
+    return kind == 2 || tag != 0;
+  endfunction
+
+  // An accepted command; returns 1 when the job clears the heads before it runs
+  function automatic bit heads_job_start(input int kind, input logic [3:0] tag);
+    bit cleared;
+    cleared = 0;
+    if (kind == 2)
+      return 0;
+    if (tag_recorded[tag]) begin
+      heads_reset();
+      cleared = 1;
+    end
+    tag_recorded[tag] = 1;
+    return cleared;
+  endfunction
+
+  // A chain's first beat of a job writes its head with the job's tag and the chain's first page
+  function automatic void head_written(input int chain, input logic [3:0] tag, input logic [27:0] page);
+    chain_head[chain] = {tag, page};
+  endfunction
+
   // Join table
 
   logic [3:0] epoch = 0;

@@ -8,7 +8,7 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 
 BENCH_RUNS = {
     "hje_top": ["workload", "latency", "spill", "probe_rate", "multipass", "backpressure",
-                "range", "epoch", "reset_write", "reset_ring_command", "ring"],
+                "range", "epoch", "reset_write", "reset_ring_command", "ring", "tags"],
     "hje_lane": ["workload", "multipass", "backpressure", "range"],
     "hje_join": ["latency", "spill", "probe_rate", "epoch"],
 }
@@ -16,7 +16,7 @@ BENCH_RUNS = {
 # Runs that start from a random state of every flop and memory, as the netlist runs do, so that the
 # write port's power-up drain meets a state that no reset reaches; the seed is one that leaves the
 # port draining with addresses or data presented
-RANDOM_START = {"reset_write": 1, "reset_ring_command": 6}
+RANDOM_START = {"reset_write": 1, "reset_ring_command": 6, "tags": 3}
 
 MACROS = {
     "hje_top": ["fakeregfile_128x64", "fakeram_256x128", "fakeram7_256x34", "fakeram7_256x32",

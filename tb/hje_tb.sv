@@ -891,6 +891,7 @@ module hje_tb;
       @(posedge clk);
     rst_n <= 1;
     release_time = $realtime;
+    heads_reset();
   endtask
 
   task automatic ring_reset_pulse(input int cycles);
@@ -920,22 +921,27 @@ module hje_tb;
 
   task automatic wait_engine_ready();
       logic [31:0] status;
+    int head_chain;
     real taken_time;
     int polls;
     ring_burst_first(KIND_READ, ADDR_STATUS, 0, status, taken_time);
     in_clk_reset = 0;
     check_reset_exit(taken_time);
-    if (status[STATUS_BUSY] !== 1'b0 || status[STATUS_DONE] !== 1'b0)
+    if (status[STATUS_DONE] !== 1'b0)
       fail($sformatf("STATUS %h in the first access after a reset", status));
     polls = 0;
-    while (!status[STATUS_JOIN_READY] && polls < 100) begin
+    while ((!status[STATUS_JOIN_READY] || status[STATUS_BUSY]) && polls < 100) begin
       repeat (40)
         @(posedge clk);
       ring_read(ADDR_STATUS, status);
       polls++;
     end
-    if (!status[STATUS_JOIN_READY])
-      fail("join_ready never rose");
+    if (!status[STATUS_JOIN_READY] || status[STATUS_BUSY])
+      fail($sformatf("STATUS %h long after a reset", status));
+
+    // Heads read 0 after every reset; the read waits for the clear
+    head_chain = cycle % CHAINS;
+    ring_expect(ADDR_HEAD + head_chain, 0, 32'hFFFFFFFF, $sformatf("head %0d after a reset", head_chain));
   endtask
 
   // The router is reset with the engine and takes no address or W beat and sends no response
@@ -947,7 +953,9 @@ module hje_tb;
   int closed_w_last = -1;
   int closed_bready_cycles = 0;
 
-  always @(posedge clk)
+  bit bound_check = 0;
+
+  always @(posedge clk) begin
     if (router_closed) begin
       if (wr_awvalid === 1'b1)
         closed_aw_last = cycle;
@@ -956,17 +964,22 @@ module hje_tb;
       if (wr_bready === 1'b1)
         closed_bready_cycles++;
     end
+    if (bound_check && cycle == rise_cycle + POWER_UP_HOLD_CYCLES + 1) begin
+      bound_check = 0;
+      if (wr_awvalid === 1'b1 || wr_wvalid === 1'b1)
+        fail($sformatf("write port presents awvalid %b wvalid %b at edge %0d after rst_n rose, past the drain's bound", wr_awvalid, wr_wvalid, POWER_UP_HOLD_CYCLES + 1));
+    end
+  end
 
   task automatic router_hold();
     router_closed = 1;
+    bound_check = 1;
     while (cycle < rise_cycle + POWER_UP_HOLD_CYCLES)
       @(posedge clk);
     drain_done_time = $realtime;
     router_closed = 0;
     if (closed_aw_last >= 0 || closed_w_last >= 0)
       $display("write port drained a state no reset reached: AW presented until edge %0d and W until edge %0d after rst_n rose, wr_bready high for %0d cycles", closed_aw_last < 0 ? -1 : closed_aw_last - rise_cycle, closed_w_last < 0 ? -1 : closed_w_last - rise_cycle, closed_bready_cycles);
-    if (closed_aw_last - rise_cycle > POWER_UP_HOLD_CYCLES || closed_w_last - rise_cycle > POWER_UP_HOLD_CYCLES)
-      fail($sformatf("write port still presented AW until edge %0d or W until edge %0d after rst_n rose, bound %0d", closed_aw_last - rise_cycle, closed_w_last - rise_cycle, POWER_UP_HOLD_CYCLES));
     closed_aw_last = -1;
     closed_w_last = -1;
     closed_bready_cycles = 0;
@@ -1024,9 +1037,10 @@ module hje_tb;
       @(posedge clk);
     reset_acted = 1;
 
-    // The model and the bench's own tables start empty
+    // The model and the bench's own tables start empty, and the engine clears every head
     partition_reset();
     join_reset();
+    heads_reset();
     router_hold();
     repeat (4)
       @(posedge ring_clk);
@@ -1044,8 +1058,7 @@ module hje_tb;
   logic [7:0] last_command = 0;
   int job_error_base = 0;
 
-  // Heads and tails as last read after a job, and which chain owns each page
-  logic [31:0] known_head [CHAINS] = '{default: '0};
+  // Tails as last read after a job (the model keeps the heads), and which chain owns each page
   logic [27:0] known_tail [CHAINS] = '{default: '0};
   logic [5:0] known_slot [CHAINS] = '{default: '0};
   bit known_valid [CHAINS] = '{default: 1'b0};
@@ -1094,14 +1107,33 @@ module hje_tb;
     next_page = next_page + pages + 64;
   endtask
 
+  int forced_tag = -1;
+  int head_clears = 0;
+
+  function automatic logic [3:0] pick_tag(input int kind);
+    logic [3:0] free [$];
+    if (forced_tag >= 0)
+      return 4'(forced_tag);
+    if (kind == JOB_PROBE)
+      return 4'($urandom);
+    /*verilator unroll_disable*/
+    for (int t = 1; t < 16; t++)
+      if (!tag_recorded[t])
+        free.push_back(4'(t));
+    if (free.size() > 0)
+      return free[$urandom_range(free.size() - 1)];
+    return 4'($urandom_range(15, 1));
+  endfunction
+
   task automatic job_command(input int kind, input int pass);
       int pass_field;
     logic [31:0] command;
     bit error;
     bit refused;
     logic [31:0] answer;
-    // A new tag for every job, so stale heads differ from the new ones
-    job_tag = (job_tag + $urandom_range(15, 1)) % 16;
+    // A pass or build takes a tag not used since the heads were last cleared while there is one,
+    // as a host would; a probe takes any tag, 0 included
+    job_tag = pick_tag(kind);
     job_kind = kind;
     job_writes.delete();
     writes_closed = 0;
@@ -1118,7 +1150,9 @@ module hje_tb;
     job_error_base = error_responses_sent;
     ring_access(KIND_WRITE, ADDR_CMD, command, error, answer, refused);
     if (error)
-      fail($sformatf("job command kind %0d refused", kind));
+      fail($sformatf("job command kind %0d tag %0d refused", kind, job_tag));
+    else if (heads_job_start(kind, job_tag[3:0]))
+      head_clears++;
     last_command = command[7:0];
   endtask
 
@@ -1229,7 +1263,7 @@ module hje_tb;
       fail($sformatf("chain %0d tail %h, expected page %h", chain, tail, page));
     if (slot_count[5:0] !== 6'(tail_slot(rows.size())))
       fail($sformatf("chain %0d tail slot %0d, expected %0d", chain, slot_count[5:0], tail_slot(rows.size())));
-    known_head[chain] = head;
+    head_written(chain, head[31:28], head[27:0]);
     known_tail[chain] = tail[27:0];
     known_slot[chain] = slot_count[5:0];
     known_valid[chain] = 1;
@@ -1245,10 +1279,13 @@ module hje_tb;
   // A chain that got no rows keeps the head, tail and slot count of its last job
   task automatic check_stale_chain(input int chain);
       logic [31:0] value;
-    if (!known_valid[chain])
+    // Heads always follow the model; a chain not yet read is checked one time in eight
+    if (!known_valid[chain] && $urandom_range(7) != 0)
       return;
     stale_checked++;
-    ring_expect(ADDR_HEAD + chain, known_head[chain], 32'hFFFFFFFF, $sformatf("stale head %0d", chain));
+    ring_expect(ADDR_HEAD + chain, chain_head[chain], 32'hFFFFFFFF, $sformatf("stale head %0d", chain));
+    if (!known_valid[chain])
+      return;
     ring_read(ADDR_TAIL + chain, value);
     if (value !== {4'h0, known_tail[chain]})
       fail($sformatf("stale tail %0d reads %h, expected %h", chain, value, known_tail[chain]));
@@ -1263,8 +1300,8 @@ module hje_tb;
     while ((rows_queue.size() > 0 || aw_count != b_count) && n < limit && chains.size() > 0) begin
       entry.chain = chains[$urandom_range(chains.size() - 1)];
       entry.is_tail = $urandom_range(1);
-      entry.old_valid = known_valid[entry.chain];
-      entry.old_value = entry.is_tail ? {4'h0, known_tail[entry.chain]} : known_head[entry.chain];
+      entry.old_valid = entry.is_tail ? known_valid[entry.chain] : 1'b1;
+      entry.old_value = entry.is_tail ? {4'h0, known_tail[entry.chain]} : chain_head[entry.chain];
       ring_read((entry.is_tail ? ADDR_TAIL : ADDR_HEAD) + entry.chain, entry.value);
       race_reads.push_back(entry);
       n++;
@@ -1289,7 +1326,7 @@ module hje_tb;
       end
       else begin
         this_job = this_job && race_reads[i].value[31:28] === job_tag[3:0];
-        new_match = known_valid[race_reads[i].chain] && race_reads[i].value === known_head[race_reads[i].chain];
+        new_match = race_reads[i].value === chain_head[race_reads[i].chain];
       end
       if (race_reads[i].old_valid || this_job)
         race_judged++;
@@ -1386,6 +1423,7 @@ module hje_tb;
 
   task automatic run_build(input beat_t beats [$]);
       logic [31:0] status;
+    int clears;
     build_start();
     /*verilator unroll_disable*/
     foreach (beats[i])
@@ -1394,9 +1432,12 @@ module hje_tb;
     /*verilator unroll_disable*/
     foreach (beats[i])
       rows_queue.push_back(beats[i]);
+    clears = head_clears;
     job_command(JOB_BUILD, 0);
     ring_read(ADDR_STATUS, status);
-    if (status[STATUS_JOIN_READY] === epoch_wrapped)
+
+    // A build that clears the heads first starts its epoch, and any scrub, only after the clear
+    if (status[STATUS_JOIN_READY] === epoch_wrapped && clears == head_clears)
       fail($sformatf("join_ready %b just after the command of a build at epoch %0d", status[STATUS_JOIN_READY], epoch));
     wait_job_done();
     check_build();
@@ -2206,6 +2247,7 @@ module hje_tb;
     join
     router_hold();
     join_reset();
+    heads_reset();
   endtask
 
   // Reset with the write data channel stalled and many writes outstanding, then a job at once
@@ -2260,6 +2302,7 @@ module hje_tb;
     if (drain_pending || taken_time < drain_done_time)
       fail($sformatf("ring write served at %0t before the write port drained at %0t", taken_time, drain_done_time));
     check_reset_exit(taken_time);
+    ring_expect(ADDR_HEAD + 10'($urandom_range(CHAINS - 1)), 0, 32'hFFFFFFFF, "head after a reset");
     check_abandoned_writes("reset with wr_wready low");
     partition_reset();
     /*verilator unroll_disable*/
@@ -2339,6 +2382,7 @@ module hje_tb;
     if (drain_pending || taken_time < drain_done_time || aw_count != w_count || aw_count != b_count)
       fail($sformatf("ring write served at %0t, drain done at %0t, with %0d addresses, %0d W beats and %0d responses", taken_time, drain_done_time, aw_count, w_count, b_count));
     check_reset_exit(taken_time);
+    ring_expect(ADDR_HEAD + 10'($urandom_range(CHAINS - 1)), 0, 32'hFFFFFFFF, "head after a reset");
     $display("clk reset with %0d W beats taken ahead of their addresses: drained with %0d writes and %0d responses", ahead, aw_count, b_count);
     check_abandoned_writes("reset with wr_awready low");
     next.delete();
@@ -2580,6 +2624,8 @@ module hje_tb;
     ring_own_outcome(first, refused, answer);
     if (refused)
       fail("idle node refused a request");
+    else
+      ring_taken++;
     ring_own_outcome(second, refused, answer);
     if (!refused || answer !== make_packet(KIND_READ_DATA, 0, 1, ADDR_WRITE_ID, 0))
       fail($sformatf("busy node answered %b %h", refused, answer));
@@ -2643,6 +2689,192 @@ module hje_tb;
     ring_background_percent = 0;
   endtask
 
+  // Rows of a partition pass 0 for the given chains, a few to each
+  function automatic beat_list_t pass_for_chains(input int_list_t chains, input int rows_each);
+    row_list_t lane_rows [4];
+    /*verilator unroll_disable*/
+    foreach (chains[i])
+      for (int n = 0; n < rows_each; n++)
+        lane_rows[chains[i] / LANE_CHAINS].push_back(partition_row(key_for_hash({27'($urandom), 5'(chains[i] % LANE_CHAINS)})));
+    /*verilator unroll_disable*/
+    for (int j = 0; j < 4; j++)
+      lane_rows[j] = shuffled(lane_rows[j]);
+    return pack_lanes(lane_rows);
+  endfunction
+
+  // Heads of the chains the run follows, and a few others, against the model
+  task automatic check_heads(input int_list_t chains, input string what);
+      int chain;
+    /*verilator unroll_disable*/
+    foreach (chains[i])
+      ring_expect(ADDR_HEAD + chains[i], chain_head[chains[i]], 32'hFFFFFFFF, $sformatf("head %0d %s", chains[i], what));
+    /*verilator unroll_disable*/
+    for (int n = 0; n < 4; n++) begin
+      chain = $urandom_range(CHAINS - 1);
+      ring_expect(ADDR_HEAD + chain, chain_head[chain], 32'hFFFFFFFF, $sformatf("head %0d %s", chain, what));
+    end
+  endtask
+
+  // A pass or build command with tag 0 is refused and changes nothing but cmd_refused
+  task automatic tag_zero_refused(input int kind);
+      logic [31:0] command;
+    logic [31:0] answer;
+    bit error;
+    bit refused;
+    command = {24'($urandom), 4'h0, 2'($urandom_range(2)), 2'(kind)};
+    ring_access(KIND_WRITE, ADDR_CMD, command, error, answer, refused);
+    if (!error || answer !== command)
+      fail($sformatf("command %h with tag 0 answered error %b data %h", command, error, answer));
+    ring_expect(ADDR_STATUS, 32'h0000_0044, 32'hFFFFFFFD, $sformatf("STATUS after a kind %0d command with tag 0", kind));
+    ring_expect(ADDR_CMD, last_command, 32'hFFFFFFFF, $sformatf("CMD after a kind %0d command with tag 0", kind));
+    ring_write(ADDR_STATUS, 32'h0000_0004);
+    if (rows_tready !== 1'b0)
+      fail("rows_tready high after a command with tag 0");
+  endtask
+
+  // Tag 0, heads cleared after reset, a tag reused after all fifteen are taken, and head reads
+  // during a clear: seventeen jobs of which only the first writes chain 223
+  task automatic test_tags();
+      int_list_t tracked;
+    int_list_t chains;
+    int tags [$];
+    int first_tag;
+    int reused_tag;
+    beat_t beats [$];
+    logic [63:0] rows [$];
+    logic [31:0] value;
+    logic [31:0] status;
+    real taken_time;
+    int answer_cycle;
+    int b;
+
+    // Heads read 0 after power-up, random or not
+    tracked = '{223, 2, 0};
+    check_heads(tracked, "after power-up");
+
+    // Tag 0 is refused for a pass and a build, and a probe takes it
+    tag_zero_refused(JOB_PARTITION);
+    tag_zero_refused(JOB_BUILD);
+    forced_tag = 0;
+    beats = pack_rows(rows);
+    run_probe(beats);
+
+    // Fifteen tags in random order, the first for job 1
+    /*verilator unroll_disable*/
+    for (int t = 1; t < 16; t++)
+      tags.push_back(t);
+    tags.shuffle();
+    first_tag = tags[0];
+    /*verilator unroll_disable*/
+    for (int k = 1; k <= 15; k++) begin
+      forced_tag = tags[k - 1];
+      if (k == 5) begin
+        // A build that spills one row writes the head of chain 0
+        rows.delete();
+        b = $urandom_range(BUCKETS - 1);
+        /*verilator unroll_disable*/
+        for (int n = 0; n < 3; n++)
+          rows.push_back(build_row_for(key_in_bucket(b)));
+        beats = pack_rows(rows);
+        run_build(beats);
+      end
+      else if (k == 9) begin
+        // A build without spills writes no head but takes its tag
+        rows.delete();
+        /*verilator unroll_disable*/
+        for (int n = 0; n < 4; n++)
+          rows.push_back(build_row_for(key_in_bucket(8 * n + 1)));
+        beats = pack_rows(rows);
+        run_build(beats);
+      end
+      else begin
+        chains.delete();
+        if (k == 1)
+          chains = '{223, 2};
+        else
+          chains = '{(k % 4) * LANE_CHAINS + (7 * k) % 31};
+        /*verilator unroll_disable*/
+        foreach (chains[i])
+          if (!(chains[i] inside {tracked}))
+            tracked.push_back(chains[i]);
+        beats = pass_for_chains(chains, 9);
+        run_partition(0, beats, -1, 0);
+        finish_partition(0);
+      end
+      check_heads(tracked, $sformatf("after job %0d, tag %0d", k, tags[k - 1]));
+
+      // A probe writes no head and clears none, whatever its tag
+      if (k == 7) begin
+        forced_tag = first_tag;
+        beats = pack_rows(rows);
+        run_probe(beats);
+        check_heads(tracked, "after a probe with a used tag");
+      end
+    end
+    if (head_clears != 0)
+      fail($sformatf("bench: %0d head clears in fifteen jobs of fifteen tags", head_clears));
+
+    // Job 16: tag 0 refused again, then a used tag, which clears every head before the job runs;
+    // a head read right after the command waits for the clear and reads 0
+    tag_zero_refused(JOB_PARTITION);
+    reused_tag = tags[$urandom_range(13, 1)];
+    forced_tag = reused_tag;
+    chains = '{1 * LANE_CHAINS + 30};
+    tracked.push_back(chains[0]);
+    beats = pass_for_chains(chains, 9);
+    run_partition(0, beats, -1, 0);
+    answer_cycle = cycle;
+    if (head_clears != 1)
+      fail("bench: the reused tag did not clear the model's heads");
+    ring_expect(ADDR_HEAD + 223, 0, 32'hFFFFFFFF, "head 223 read during the clear");
+    ring_read(ADDR_STATUS, status);
+    if (!status[STATUS_BUSY])
+      fail($sformatf("STATUS %h during the clear of a job's reused tag", status));
+    finish_partition(0);
+    // We allow for the command's answer crossing to the ring, less than 56 cycles
+    $display("job with reused tag %0d: first rows beat taken %0d cycles after the command's answer", reused_tag, first_accept_cycle - answer_cycle);
+    if (first_accept_cycle - answer_cycle < 200)
+      fail($sformatf("rows taken %0d cycles after the command that clears 256 heads", first_accept_cycle - answer_cycle));
+    check_heads(tracked, "after job 16, which cleared the heads");
+
+    // Job 17: job 1's tag again, not in the record since the clear, so no clear; chain 223 keeps 0
+    forced_tag = first_tag;
+    chains = '{2 * LANE_CHAINS + 11};
+    tracked.push_back(chains[0]);
+    beats = pass_for_chains(chains, 9);
+    run_partition(0, beats, -1, 0);
+    finish_partition(0);
+    if (head_clears != 1)
+      fail("bench: job 17 cleared the model's heads");
+    check_heads(tracked, "after job 17, with job 1's tag");
+
+    // A clk reset: the first access served after it reads a head, which waits for the clear
+    clk_reset_assert();
+    repeat (5)
+      @(posedge clk);
+    clk_reset_release();
+    ring_burst_first(KIND_READ, ADDR_HEAD + chains[0], 0, value, taken_time);
+    in_clk_reset = 0;
+    check_reset_exit(taken_time);
+    if (value !== 0)
+      fail($sformatf("head %0d reads %h in the first access after a reset", chains[0], value));
+    join_reset();
+    wait_engine_ready();
+    check_heads(tracked, "after a reset");
+
+    // The record is empty after the reset, so job 1's tag starts a job with no clear
+    forced_tag = first_tag;
+    chains = '{3 * LANE_CHAINS + 4};
+    tracked.push_back(chains[0]);
+    beats = pass_for_chains(chains, 9);
+    run_partition(0, beats, -1, 0);
+    finish_partition(0);
+    check_heads(tracked, "after a job with job 1's tag after the reset");
+    if (head_clears != 1)
+      fail("bench: the job after the reset cleared the model's heads");
+    forced_tag = -1;
+  endtask
+
   // ---------------------------------------------------------------------------------------------
   // Main
 
@@ -2666,11 +2898,12 @@ module hje_tb;
       "reset_write": test_reset_write();
       "reset_ring_command": test_reset_ring_command();
       "ring": test_ring();
+      "tags": test_tags();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (20)
       @(posedge clk);
-    $display("racing head and tail reads judged %0d, stale chains checked %0d, error responses %0d", race_judged, stale_checked, error_responses_sent);
+    $display("racing head and tail reads judged %0d, stale chains checked %0d, error responses %0d, head clears %0d", race_judged, stale_checked, error_responses_sent, head_clears);
     if (errors == 0)
       $display("BENCH PASS");
     else
