@@ -156,106 +156,10 @@ if {[llength $partitions] == 0 && [info exists partition_clock_insertion]} {
           $added $arrival $partition_clock_insertion]
 }
 
-# At the top, each partition's clock pin hangs on a buffer of its own, fed from the clock port.
-# The register tree is lengthened at its root, and each branch ahead of its buffer, until the
-# top's registers arrive later than every partition pin by that partition's insertion delay, as
-# its final run recorded it. Registers on both sides of a boundary then see the same mean arrival.
-proc pin_arrival {iterm} {
-  return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
-}
-
-proc recorded_insertion {master} {
-  global build_root partition_clock_insertion
-  set file $build_root/$master/reports/6_final.clk.insertion.rpt
-  if {![file exists $file]} {
-    puts "flow: no recorded insertion delay of $master, taking $partition_clock_insertion ps"
-    return $partition_clock_insertion
-  }
-  set channel [open $file]
-  set text [read $channel]
-  close $channel
-  if {![regexp {late ([0-9.]+) ps mean} $text -> value]} {
-    error "no insertion delay in $file"
-  }
-  return $value
-}
-
+# At a level with partitions, the level's clock file delivers each partition's clock pin and
+# balances the deliveries against the register tree.
 if {[llength $partition_clock_pins]} {
-  set block [ord::get_db_block]
-  set port_net [$block findNet clk]
-  set branches {}
-  set index 0
-  foreach iterm $partition_clock_pins {
-    incr index
-    set name clock_partition_$index
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_partition_buffer] $name]
-    set output [odb::dbNet_create $block clknet_partition_$index]
-    $output setSigType CLOCK
-    lassign [$iterm getAvgXY] found x y
-    $buffer setLocation $x [expr {$y + $clock_partition_buffer_offset}]
-    $buffer setPlacementStatus PLACED
-    foreach buffer_pin [$buffer getITerms] {
-      if {[$buffer_pin isInputSignal]} {
-        $buffer_pin connect $port_net
-        set branch_input $buffer_pin
-      } elseif {[$buffer_pin isOutputSignal]} {
-        $buffer_pin connect $output
-      }
-    }
-    $iterm connect $output
-    lappend branches [list $iterm $branch_input [recorded_insertion [[[$iterm getInst] getMaster] getName]]]
-  }
-  supply_connections
-  detailed_placement
-  estimate_parasitics -placement
-
-  # Root first: the registers must arrive late enough for the latest branch
-  set kept [lmap branch $branches {[[lindex $branch 1] getInst] getName}]
-  set added 0
-  while 1 {
-    set register_arrival [lindex [clock_arrival clk] 1]
-    set needed 0.0
-    foreach branch $branches {
-      lassign $branch pin input insertion
-      set needed [expr {max($needed, [pin_arrival $pin] + $insertion)}]
-    }
-    if {$register_arrival >= $needed - $clock_insertion_tolerance} {
-      break
-    }
-    incr added
-    if {$added > $clock_delay_buffers_max} {
-      error [format "top registers at %.1f ps stay short of %.1f ps" $register_arrival $needed]
-    }
-    insert_delay [clock_root_loads clk $kept] clock_delay_$added
-  }
-
-  # Then each branch, up to the registers' arrival less its partition's insertion delay
-  set lines {}
-  foreach branch $branches {
-    lassign $branch pin input insertion
-    set count 0
-    while {[pin_arrival $pin] < $register_arrival - $insertion - $clock_insertion_tolerance} {
-      incr count
-      if {$count > $clock_delay_buffers_max} {
-        error "branch of [[$pin getInst] getName] stays early"
-      }
-      set delay [insert_delay [list $input] clock_branch_[[$pin getInst] getName]_$count]
-      foreach term [$delay getITerms] {
-        if {[$term isInputSignal]} {
-          set input $term
-        }
-      }
-    }
-    lappend lines [format "%s: clock pin at %.1f ps, insertion delay %.1f ps, registers inside at %.1f ps, %d branch buffers" \
-                     [[$pin getInst] getName] [pin_arrival $pin] $insertion [expr {[pin_arrival $pin] + $insertion}] $count]
-  }
-  lappend lines [format "top registers at %.1f ps, %d delay buffers at the register tree's root" $register_arrival $added]
-  set channel [open $build_dir/reports/4_cts.partition_clock.rpt w]
-  foreach line $lines {
-    puts "flow: $line"
-    puts $channel $line
-  }
-  close $channel
+  deliver_partition_clocks $partition_clock_pins
 }
 
 apply_setup_aims
