@@ -73,6 +73,7 @@ proc net_driver_location {net} {
 }
 
 set leaves [leaf_nets clk]
+set memory_leaves {}
 foreach {iterm old_name} $held {
   lassign [$iterm getAvgXY] found x y
   set best ""
@@ -92,8 +93,25 @@ foreach {iterm old_name} $held {
     error "no leaf of the register tree for [[$iterm getInst] getName]"
   }
   $iterm connect $best
+  dict set memory_leaves [$best getName] $best
   puts [format "flow: %s/%s on leaf %s, %.1f um from its driver" [[$iterm getInst] getName] \
           [[$iterm getMTerm] getName] [$best getName] [microns $best_distance]]
+}
+
+# A memory's clock pins load a leaf far more than registers do (a register file's two pins are
+# 50 fF, against 0.5 fF a register), so we give each leaf that took one a stronger buffer than
+# the tree's. With a register file and 11 registers, a BUFx4 leaf reached 148 ps of clock slew at
+# TT and a BUFx12f leaf 60.8 ps, against 60.
+set clock_memory_leaf_buffer BUFx16f_ASAP7_75t_R
+set memory_leaf_master [[ord::get_db] findMaster $clock_memory_leaf_buffer]
+foreach net [dict values $memory_leaves] {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      puts "flow: leaf [$net getName] driven by $clock_memory_leaf_buffer in place of [[$driver getMaster] getName]"
+      $driver swapMaster $memory_leaf_master
+    }
+  }
 }
 
 # Constraints again behind the tree, so that port budgets follow the clock arrival
