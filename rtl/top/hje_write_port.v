@@ -171,8 +171,13 @@ module hje_write_port (
     end
   end
 
+  // The control registers are in reset from the drain's first cycle, so we
+  // hold the job's ID through a drain and an owed address keeps it while it
+  // waits for wr_awready.
   always @(posedge clk) begin
-    wr_awid <= write_id;
+    if (!drain) begin
+      wr_awid <= write_id;
+    end
   end
 
   // Responses
