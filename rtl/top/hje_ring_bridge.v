@@ -1,8 +1,9 @@
 // Clk side of the ring handshake. A new edge of the synchronized request toggle
 // starts one register access with the ring side's held fields, and the answer
-// is held while the acknowledge toggle follows. In reset the edge register
-// follows the toggle it sees, and any request still owed an answer gets an
-// error answer, so a reset never repeats or invents an access.
+// is held while the acknowledge toggle follows. In reset, and until the ring
+// side shows that it no longer sees the reset, the edge register follows the
+// toggle it sees, and any request still owed an answer gets an error answer,
+// so a reset never repeats or invents an access.
 module hje_ring_bridge (
   input clk,
   input rst_n,
@@ -11,6 +12,7 @@ module hje_ring_bridge (
   input request_write,
   input [9:0] request_address,
   input [31:0] request_data,
+  input clk_reset_held,
 
   output reg acknowledge_toggle,
   output reg answer_error,
@@ -26,6 +28,7 @@ module hje_ring_bridge (
 );
 
   wire request_sync;
+  wire reset_held_sync;
   reg request_seen;
   reg active;
 
@@ -35,10 +38,18 @@ module hje_ring_bridge (
     .data_out(request_sync)
   );
 
+  hje_sync u_reset_held_sync (
+    .clk(clk),
+    .data_in(clk_reset_held),
+    .data_out(reset_held_sync)
+  );
+
+  // The ring side may still reset the toggle after our reset ends
+  wire following = !rst_n | reset_held_sync;
   wire edge_seen = (request_sync != request_seen);
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (following) begin
       request_seen <= request_sync;
       acknowledge_toggle <= request_sync;
       active <= 1'b0;

@@ -21,7 +21,8 @@ module hje_ring_node (
   input acknowledge_toggle,
   input answer_error,
   input [31:0] answer_data,
-  input clk_in_reset
+  input clk_in_reset,
+  output reg clk_reset_held
 );
 
   wire rst_n;
@@ -74,10 +75,21 @@ module hje_ring_node (
   reg [9:0] answer_address;
   reg [31:0] answer_data_held;
 
+  // Reset view returned to the clk side
+  // We may reset the toggle for as long as we see the clk domain in reset,
+  // which lags the domain's own reset. The clk side keeps following the toggle
+  // until this copy falls, a cycle after our last reset of the toggle, and we
+  // take no request until then, so no toggle edge of either kind meets the end
+  // of its following.
+  always @(posedge ring_clk) begin
+    clk_reset_held <= clk_reset_sync;
+  end
+
+  wire clk_side_reset = clk_reset_sync | clk_reset_held;
   wire handshake_open = (request_toggle != acknowledge_sync);
   wire busy = waiting | answer_ready | handshake_open;
-  wire refuse = for_us & (busy | clk_reset_sync);
-  wire take = for_us & !busy & !clk_reset_sync;
+  wire refuse = for_us & (busy | clk_side_reset);
+  wire take = for_us & !busy & !clk_side_reset;
   wire insert = !in_valid & answer_ready;
   wire [2:0] hops_up = (hops == 3'd7) ? 3'd7 : hops + 3'd1;
 

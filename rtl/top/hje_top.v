@@ -473,6 +473,7 @@ module hje_top (
   wire acknowledge_toggle;
   wire answer_error;
   wire [31:0] answer_data;
+  wire clk_reset_held;
 
   hje_ring_node u_ring_node (
     .ring_clk(ring_clk),
@@ -488,7 +489,8 @@ module hje_top (
     .acknowledge_toggle(acknowledge_toggle),
     .answer_error(answer_error),
     .answer_data(answer_data),
-    .clk_in_reset(clk_in_reset)
+    .clk_in_reset(clk_in_reset),
+    .clk_reset_held(clk_reset_held)
   );
 
   wire access_start;
@@ -510,6 +512,7 @@ module hje_top (
     .request_write(request_write),
     .request_address(request_address),
     .request_data(request_data),
+    .clk_reset_held(clk_reset_held),
     .acknowledge_toggle(acknowledge_toggle),
     .answer_error(answer_error),
     .answer_data(answer_data),
