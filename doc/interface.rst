@@ -252,6 +252,7 @@ Jobs
 
 The host starts a job by writing the command register CMD over the ring while the engine is idle (STATUS.busy = 0).
 The engine then sets busy to 1 and done to 0, and the command becomes the one that CMD reads back.
+A partition pass or build whose tag has been used since the heads were last cleared first clears the heads (see Heads and tails), and its rows are taken only after that.
 The job's rows are the rows beats from the first one accepted after the command up to and including the beat with ``rows_tlast`` = 1.
 A job ends when that beat has been processed, every page beat and result has left, and every write has its response.
 The engine then sets busy to 0 and done to 1, and done stays 1 until the next accepted command or until the host clears it.
@@ -280,12 +281,13 @@ The engine then sets busy to 0 and done to 1, and done stays 1 until the next ac
      - the command is refused
      -
 
-A command is refused when the engine is busy, when its kind is 3, or when it is a partition pass with pass 3.
+A command is refused when the engine is busy, when its kind is 3, when it is a partition pass with pass 3, when it is a partition pass or build with tag 0, or while the engine clears the heads after a reset.
+A probe may carry any tag, 0 included.
 A refused command changes nothing but STATUS.cmd_refused, which it sets, and its ring answer has error = 1.
 The pass field is ignored for a build or probe.
 
 ``rows_tready`` is 0 while the engine is idle, while the ``clk`` domain is in reset, and from the cycle after the job's ``rows_tlast`` beat has been accepted.
-During a job it is also 0 whenever the engine cannot take a beat, for instance while the table is being emptied after an epoch wrap, while results or writes are held back, or while the page range is exhausted.
+During a job it is also 0 whenever the engine cannot take a beat, for instance while the heads are being cleared before the job runs, while the table is being emptied after an epoch wrap, while results or writes are held back, or while the page range is exhausted.
 A job may consist of a single beat with ``rows_tlast`` = 1 and no present rows.
 
 
@@ -306,7 +308,7 @@ Partition pass output
 =====================
 
 A partition pass writes the rows of lane j (rows 2j and 2j + 1 of every beat) that go to partition q into chain ``{j[1:0], q[5:0]}`` (chain number 64j + q).
-Since q is below 32, a pass uses chains 0 to 31, 64 to 95, 128 to 159 and 192 to 223, and the other chain numbers keep their heads and tails.
+Since q is below 32, a pass uses chains 0 to 31, 64 to 95, 128 to 159 and 192 to 223, and it never writes the heads and tails of the other chain numbers.
 The rows of a chain are in input order.
 Each lane's histogram counter ``{j, q}`` counts the rows of that chain, so the host can compute every chain's length and the total size of every partition (the sum over the four lanes).
 The counters are cleared at the start of every partition pass, and builds and probes leave them unchanged.
@@ -338,7 +340,7 @@ Spill chain
 Spilled rows are written as received, all 64 bits, into chain 0, eight to a beat, with the same layout as a partition chain.
 The order of the rows in the spill chain is free, so a checker compares them as a multiset.
 SPILL_COUNT holds the number of rows spilled by the last build.
-A build with no spilled row writes nothing to memory and leaves head 0 and tail 0 unchanged.
+A build with no spilled row writes nothing to memory and does not write head 0 or tail 0, although a clear of the heads before the build still clears head 0.
 
 Results
 -------
@@ -459,11 +461,24 @@ Heads and tails
 ---------------
 
 Each chain has a head and a tail, held in the engine and read over the ring.
-They are not reset.
 
 The head of a chain is ``{tag[3:0], first_page[27:0]}``, the tag of the job (CMD bits 7:4) and the number of the chain's first page.
 It is written at the chain's first beat.
 A chain that receives no rows in a job keeps its old head, so the host tells current chains by their tag.
+
+Tag 0 is never current, and a partition pass or build with tag 0 is refused.
+After every reset of the ``clk`` domain the engine clears all 256 heads to 0 (tag 0, page 0) before it accepts its first command.
+It then keeps a record of the tags of the partition passes and builds accepted since the heads were last cleared.
+A partition pass or build whose tag is already in the record first clears all 256 heads, then empties the record, records its own tag and runs.
+Probes write no heads, so they neither clear the heads nor enter the record.
+After a partition pass or build, a head with the job's tag was therefore written by that job, as long as the host gives each job a new tag or reads the heads it needs before it reuses a tag.
+For example, passes with tags 1, 2 and 3 run without a clear, and a fourth pass with tag 2 clears every head first, so afterwards the heads with tag 2 are the fourth pass's chains and all other heads are 0.
+
+A clear writes one head a cycle and takes 256 ``clk`` cycles.
+Before a job, STATUS.busy is 1 from the command, and ``rows_tready`` stays 0 until the clear has ended.
+After a reset, every command is refused during the clear, while STATUS.busy reads 0.
+That clear ends before STATUS.join_ready first rises, so a host that waits for join_ready after a reset has its next command accepted.
+A ring read of a head during a clear waits for the clear to end and then reads 0.
 
 The tail of a chain is the number of its last page and the number of row beats in that page (1 to 63).
 It is written when the chain takes a page, its first page included, and when the chain ends.
@@ -540,7 +555,7 @@ Registers
 
 Addresses are 10-bit word addresses, and every register is 32 bits.
 Bits not listed read 0 and are ignored on write.
-Every register resets to 0 with the ``clk`` domain, except the heads and tails, which are not reset.
+Every register resets to 0 with the ``clk`` domain, except the heads, which are cleared to 0 in the 256 cycles after the reset, and the tails, which are not reset.
 
 .. list-table::
    :header-rows: 1
@@ -609,7 +624,7 @@ Every register resets to 0 with the ``clk`` domain, except the heads and tails, 
      - partition pass number (0 to 2)
    * - 7:4
      - tag
-     - job tag, written into the heads
+     - job tag, written into the heads, never 0 in a partition pass or build
 
 .. list-table:: STATUS fields
    :header-rows: 1
@@ -683,10 +698,16 @@ Where it says the order is free, a checker must accept every outcome listed.
      - Refused with an error answer, and the register keeps its value.
    * - CMD written during a job
      - Refused, STATUS.cmd_refused = 1, error answer, and the running job is not disturbed.
+   * - CMD written while the heads are cleared after a reset
+     - Refused, STATUS.cmd_refused = 1, error answer, and the clear goes on.
+   * - partition pass or build whose tag was used by an earlier pass or build since the last clear
+     - All heads are cleared first, then the job runs. A chain of the earlier job that gets no rows in this one reads 0 afterwards.
    * - STATUS bit cleared by the host in the cycle the engine sets it
      - The bit ends as 0 or 1 (order free). When done is lost this way, busy = 0 still shows that the job has ended.
    * - ring read of HEAD or TAIL while the page writer uses the macro
      - The writer's writes go first, and the read waits for a cycle without one. A tail read that has waited a cycle goes before the writer's own tail reads. It returns the value before or after the writer's update of that chain (order free).
+   * - ring read of HEAD while the heads are being cleared
+     - The read waits for the clear to end and returns 0.
    * - ring read of HIST during a partition pass
      - It returns the counter's value at some cycle during the access (order free).
    * - ring read of TAIL during a job
@@ -722,9 +743,9 @@ Reset of the ``clk`` domain (``rst_n`` low)
    After the drain ``wr_awvalid`` and ``wr_wvalid`` are 0, and ``wr_bready`` is 0 until the 16-cycle minimum below has passed.
    The domain stays in reset for at least 16 ``clk`` cycles, however short the pulse on ``rst_n``.
    A job in progress is abandoned, every register returns to 0 (busy and done included), and the table is emptied again, so the first build after the reset uses epoch 1 and a probe before it finds nothing.
-   Heads and tails keep their contents.
+   The heads are cleared to 0 in the 256 cycles after the domain leaves reset, and the tails keep their contents.
    Ring requests are answered with error = 1 until the domain has left reset and the drain has ended, and the first request after that is served normally.
-   A command written in the first request served after the reset starts a job normally, and its build or probe rows are taken once join_ready is 1.
+   A command is refused until the heads have been cleared, which has happened by the time join_ready is 1, and after that it starts a job normally.
 
 Power-up
    At power-up the write port's registers hold arbitrary values, and its drain treats them as writes in progress.

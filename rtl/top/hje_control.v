@@ -1,7 +1,9 @@
 // Control and status registers and the job sequence. A command written while
 // idle starts a partition pass, a build or a probe, and the job ends when its
 // last input beat has been taken, every partition has finished, the page
-// writer and results path are empty and every write has its response.
+// writer and results path are empty and every write has its response. The
+// heads are cleared after every reset, and before a pass or build whose tag
+// has been used since the last clear, so a head with the job's tag is the job's.
 module hje_control (
   input clk,
   input rst_n,
@@ -22,6 +24,8 @@ module hje_control (
   output reg [3:0] job_tag,
   output reg [3:0] write_id,
   output reg job_start,
+  output reg head_clear,
+  output reg [7:0] head_clear_address,
 
   output reg page_next_load,
   output reg page_limit_load,
@@ -52,17 +56,30 @@ module hje_control (
   reg rows_finished;
   reg [3:0] flush_seen;
   reg join_finished;
+  reg [15:1] tags_used;
+  reg start_waiting;
 
   wire register_space = (access_address[9:8] == 2'b11);
   wire [2:0] register = (access_address[7:3] == 5'd0) ? access_address[2:0] : 3'd7;
   wire is_write = access_start & register_space & access_write;
   wire [1:0] command_kind = access_data[1:0];
+  wire [3:0] command_tag = access_data[7:4];
+  wire command_heads = (command_kind == 2'd0) | (command_kind == 2'd1);
   wire command_legal = (command_kind == 2'd1) | (command_kind == 2'd2)
                      | ((command_kind == 2'd0) & (access_data[3:2] != 2'd3));
-  wire command_accept = is_write & (register == 3'd0) & !busy & command_legal;
+  wire tag_legal = !command_heads | (command_tag != 4'd0);
+  wire command_accept = is_write & (register == 3'd0) & !busy & !head_clear & command_legal & tag_legal;
   wire command_refuse = is_write & (register == 3'd0) & !command_accept;
   wire [31:0] status = {25'd0, join_ready, write_error, range_exhausted, range_wait,
                         cmd_refused, job_done, busy};
+
+  // Tag record
+  // Tag 0 is never recorded, since passes and builds with it are refused.
+  wire [15:0] tag_select = 16'd1 << command_tag;
+  wire tag_reused = command_heads & (|(tags_used & tag_select[15:1]));
+  wire start_now = command_accept & !tag_reused;
+  wire clear_last = head_clear & (head_clear_address == 8'd255);
+  wire start_after_clear = start_waiting & clear_last;
 
   // Job completion
   wire partitions_finished = job_join ? join_finished : (&flush_seen);
@@ -90,9 +107,9 @@ module hje_control (
       job_tag <= 4'd0;
       write_id <= 4'd0;
     end else begin
-      job_start <= command_accept;
-      lane_job_start <= command_accept & (command_kind == 2'd0);
-      join_job_start <= command_accept & (command_kind != 2'd0);
+      job_start <= start_now | start_after_clear;
+      lane_job_start <= (start_now & (command_kind == 2'd0)) | (start_after_clear & !job_join);
+      join_job_start <= (start_now & (command_kind != 2'd0)) | (start_after_clear & job_join);
 
       if (command_accept) begin
         command <= access_data[7:0];
@@ -147,6 +164,40 @@ module hje_control (
 
       if (is_write & (register == 3'd4) & !busy) begin
         write_id <= access_data[3:0];
+      end
+    end
+  end
+
+  // Head clear
+  // We clear after every reset and before a pass or build that reuses a tag.
+  // The job waits for the clear with busy set, so its rows are not taken and
+  // the page writer leaves the head macro to the clear. The join unit's scrub
+  // after reset starts a cycle later and is as long, so join_ready rising
+  // tells the host that the clear after reset has ended.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      head_clear <= 1'b1;
+      head_clear_address <= 8'd0;
+      tags_used <= 15'd0;
+      start_waiting <= 1'b0;
+    end else begin
+      if (command_accept & tag_reused) begin
+        head_clear <= 1'b1;
+        start_waiting <= 1'b1;
+      end else if (clear_last) begin
+        head_clear <= 1'b0;
+        start_waiting <= 1'b0;
+      end
+      if (head_clear) begin
+        head_clear_address <= head_clear_address + 8'd1;
+      end
+
+      if (command_accept & command_heads) begin
+        if (tag_reused) begin
+          tags_used <= tag_select[15:1];
+        end else begin
+          tags_used <= tags_used | tag_select[15:1];
+        end
       end
     end
   end

@@ -26,6 +26,8 @@ module hje_page_writer (
   output spill_release,
 
   input [3:0] job_tag,
+  input head_clear,
+  input [7:0] head_clear_address,
   input page_next_load,
   input page_limit_load,
   input [27:0] page_value,
@@ -244,12 +246,16 @@ module hje_page_writer (
   assign tail_address = s3_tail_we ? s3_tail_address : (ring_tail_turn ? ring_tail_address : s0_chain);
   assign tail_write_data = s3_tail_data;
 
-  // Head macro port: stage 3 write, then ring read
-  assign ring_head_grant = rst_n & ring_head_request & !s3_head_we;
-  assign head_ce = s3_head_we | ring_head_grant;
-  assign head_we = s3_head_we;
-  assign head_address = s3_head_we ? s3_head_address : ring_head_address;
-  assign head_write_data = s3_head_data;
+  // Head macro port: clear, stage 3 write, then ring read
+  // A clear runs only while no job has started, so stage 3 never writes a
+  // head then. A ring read waits for the clear to end and reads 0.
+  wire clear_write = rst_n & head_clear;
+
+  assign ring_head_grant = rst_n & ring_head_request & !s3_head_we & !head_clear;
+  assign head_ce = clear_write | s3_head_we | ring_head_grant;
+  assign head_we = clear_write | s3_head_we;
+  assign head_address = clear_write ? head_clear_address : (s3_head_we ? s3_head_address : ring_head_address);
+  assign head_write_data = clear_write ? 32'd0 : s3_head_data;
 
   // Stage 1, slot and data select
   wire [27:0] s1_tail_page = s1_fresh ? tail_read_data[27:0] : s1_tail_hold;

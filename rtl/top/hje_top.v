@@ -81,6 +81,8 @@ module hje_top (
   wire [3:0] job_tag;
   wire [3:0] write_id;
   wire rows_done;
+  wire head_clear;
+  wire [7:0] head_clear_address;
 
   // Lane boundary
   wire [3:0] lane_in_valid;
@@ -363,6 +365,8 @@ module hje_top (
     .spill_last(spill_entry_last),
     .spill_release(spill_release),
     .job_tag(job_tag),
+    .head_clear(head_clear),
+    .head_clear_address(head_clear_address),
     .page_next_load(page_next_load),
     .page_limit_load(page_limit_load),
     .page_value(page_value),
@@ -543,6 +547,8 @@ module hje_top (
     .job_tag(job_tag),
     .write_id(write_id),
     .job_start(job_start),
+    .head_clear(head_clear),
+    .head_clear_address(head_clear_address),
     .page_next_load(page_next_load),
     .page_limit_load(page_limit_load),
     .page_value(page_value),
