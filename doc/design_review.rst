@@ -8,6 +8,7 @@ The plan was then fixed, and *Autonoe-HJE specification* and *Autonoe-HJE interf
 The table lists every finding, the change it caused, and the testbench run or layout report that covers it.
 Testbench runs are named by their plusargs.
 Rows R14 to R23 are later changes to the architecture and the floorplan, described after the plan's findings.
+Rows R24 to R29 come from a second reading of the plan and the requirements after the first layouts. Each case got a directed testbench run on the design as it stood, and the design was changed only where that run or the reading showed a fault.
 
 .. list-table::
    :header-rows: 1
@@ -66,7 +67,7 @@ Rows R14 to R23 are later changes to the architecture and the floorplan, describ
    * - R10
      - When edges were counted the same way at both ends, the planned probe path took 11 cycles rather than 10, so using both spare stages would break the bound of 12.
      - medium
-     - The latency is defined in edges from acceptance to the first edge at which the last result is valid. The plan's count was 10. The top's result boundary register (commit 6b024f2) and the join unit's lane registers (commit 82ca09a) each added one edge, so the count is now 12, the bound itself.
+     - The latency is defined in edges from acceptance to the first edge at which the last result is valid. The plan's count was 10. The top's result boundary register (commit 6b024f2) and the join unit's lane registers (commit 82ca09a) each added one edge, so the count became 12, the bound itself. R28 later took two stages out, so a beat of sixteen results meets 12 and unique keys give 10.
      - test=latency (``FIGURE probe_latency``, 12 at commit 5a1d6bf)
    * - R11
      - Each bank pair of the join unit sent 532 signals through a 10 um channel of 488 vertical tracks, and about 1,080 join pins sat over macros, reachable only on M5.
@@ -133,6 +134,36 @@ Rows R14 to R23 are later changes to the architecture and the floorplan, describ
      - medium
      - Every input port gets a buffer at placement (commit ead40e7). Every output port whose driver also feeds logic inside gets a buffer of its own, the port keeps its net, and the driver and inside loads move to a new net (commits 9f3ef98 and 486b4f5).
      - the lane's layout checks under the sign-off command at commit 9f3ef98 (electrical passed, +3.0 ps setup, +14.3 ps hold), equivalence of the placed lane with its RTL on a fresh clone (commit 486b4f5). No whole sign-off run has covered it yet.
+   * - R24
+     - After power-up the write port's flops hold random values, say 37 writes outstanding, and no router owes a response. A port that waits for every response before it takes its reset would keep the engine busy for ever, and so would a whole-chip reset in mid-traffic in which the router forgets its writes.
+     - high
+     - Already handled by the drain bound. The bound's timer is cleared by the synchronized reset alone, and at 2,047 cycles after the reset is released the port takes its reset whether or not it still drains. No fix was needed.
+     - test=reset_write and test=reset_ring_command from random starts (valids fall by edge 2,052, the ring is served in time, a job then runs), and the whole-chip reset in test=reset_write with 100 writes that the router forgets
+   * - R25
+     - The router takes write data D0 but holds ``wr_awready`` low, and then ``rst_n`` is asserted. If the port withdrew ``wr_awvalid`` and reset, the router would pair the next address with D0 and every later page would be shifted.
+     - high
+     - The drain already presented the address of every W beat it had presented and held both valids until accepted. The directed test found a related fault: ``wr_awid`` followed WRITE_ID, which is reset in the drain's first cycle, so an owed address changed its ID while stalled. The port now holds ``wr_awid`` through the drain (commit 356aab8).
+     - test=reset_write (four W beats taken with ``wr_awready`` low for 100 cycles, then a clk reset; address, ID and payload held, every response taken, the next job compared with the model)
+   * - R26
+     - A ring reset alone, after an odd number of register accesses, returns the request toggle to 0, and the clk side sees a false edge and repeats the job command or reads address 0.
+     - medium
+     - The toggle was already reset only while the node saw the clk domain in reset. Reading the handshake found a window left: the node sees the clk reset through a synchronizer, two or three ring_clk cycles late, so a ring reset just after the clk domain left reset gave a false read of address 0 (33 of 120 trials in a directed simulation). The node now returns its view through a synchronizer, and the clk side follows the toggle until that copy falls (commit ec5d11d).
+     - test=ring (ring reset alone after an odd count of accesses, the last a job command, registers unchanged, next request served); the lag window was shown only in a scratch simulation, and no committed run aims at it
+   * - R27
+     - Results leave four to a beat, so a beat with one match followed 1,000 cycles later by the next beat could wait past the bound, and a job whose last match is in beat 10 and whose ``rows_tlast`` is in beat 50 has no result left to carry ``res_tlast``.
+     - medium
+     - Already handled. Results are never held for later beats (partial beats carry ``res_tkeep``), and every probe job ends with exactly one beat with ``res_tlast`` and ``res_tkeep`` zero.
+     - test=latency (a one-match beat, then 1,000 idle cycles; matches in beats 1 to 10 with ``rows_tlast`` in beat 50)
+   * - R28
+     - A row gives a result for each live entry with an equal key, so eight probe rows in eight banks that each match twice give sixteen results and four result beats. The last beat reached the pins at edge 14, against the bound of 12, while the unique-key latency run read exactly 12.
+     - high
+     - Two stages came out of the path: the join unit's half-beat register takes rows 0 to 3 from the pins, and a half that finds the issue window empty goes straight to the lane registers (commit 2b1fac5). The latency is now 12 with sixteen results and 10 with unique keys.
+     - test=latency (FIGURE probe_latency is the worst of unique, one-match and two-match beats)
+   * - R29
+     - A head is written only at a chain's first beat and holds a 4-bit tag chosen by the host, so a chain that gets no rows keeps its old head, and after 16 jobs a reused tag makes it look current. Heads were not cleared after reset either, so random heads could look current after power-up.
+     - medium
+     - Tag 0 is never current, and a pass or build with tag 0 is refused. All 256 heads are cleared to 0 after every clk reset, and a pass or build whose tag was used since the last clear first clears them (256 cycles) and then runs (commit 443dc8d).
+     - test=tags (heads after power-up and after a reset, tag 0 refused, 17 jobs with a reused tag, head reads during a clear), and every run's stale-head checks against the model
 
 The later changes got the same kind of check as the plan's findings, a concrete failing case with its figures and a run that covers the fix, without a separate review.
 The fan-out came from the first synthesis, the credits and R20 from the testbench's workload and probe rate runs, R16, R17 and R21 from the global route of a placed design, R19 and R22 from the floorplans and the router, and R23 from the sign-off command's checks.

@@ -107,8 +107,9 @@ Input steering
 The top registers every accepted rows beat in its input register at the pins.
 In a partition pass the steering register sends rows 2j and 2j+1 to lane j, with their keep bits and the beat's ``rows_tlast``.
 Every lane gets every beat, so a lane can receive an entry with no rows, which still carries the last marker.
-In a build or probe the steering register sends rows 0 to 3 and then rows 4 to 7 to the join unit over one 256-bit bus, two cycles per beat.
+In a build or probe the join unit's half-beat register takes rows 0 to 3 straight from the pins, through a two-way select driven by a register, in the cycle the beat is accepted, and rows 4 to 7 from the input register in the next cycle, so the bus to the join unit is 256 bits wide and carries two halves per beat.
 Both halves are always sent, also when they hold no rows, and the second carries the beat's last marker.
+Taking the first half from the pins saves one edge of the probe latency (commit 2b1fac5).
 Because the second half occupies the bus in the cycle after a beat is taken, the rows port takes at most one beat every two cycles in a build or probe.
 
 In a partition pass the top accepts a beat only when all four lanes have an input credit, and in a build or probe only when the join unit has credits for both halves (see the section on boundary credits below).
@@ -160,6 +161,7 @@ A row may issue when no older row of the window waits for its bank and no write-
 The rows travel through four issue lanes.
 Each half uses each lane once, in any order, and the halves take free lanes oldest first.
 A half's place in the window refills in the cycle its last row issues when it is the oldest half, or else once it is empty.
+A half that finds the window empty goes from the input buffer to the lane registers in the same cycle, each row on the lane of its position, under the same bank-order and write-back rules, and rows that cannot go stay in the window (commit 2b1fac5).
 Each lane ends in a lane register, and the request crossbar carries a key, a 32-bit payload and a tag from the four lane registers to the eight banks, about 74 bits.
 For example, when rows 0 and 2 of the oldest half both go to bank 3, row 2 waits for row 0, while rows of younger halves that go to other banks can issue beside row 0.
 
@@ -191,6 +193,9 @@ For each beat it reads the chain's tail from the single-port tail macro, compute
 The tail writes of the two beats ahead of a read may not have reached the macro yet, so the writer takes the page from those beats when their chain matches.
 When a chain needs a new page, the writer takes the next page number from the host's range and first writes the link beat of the previous page.
 It writes the tail only when a chain takes a page (its first page included) or ends, and the head only at a chain's first beat.
+The head macro's port serves, in this order, a clear of all heads, the writer's head write and a ring read.
+A clear runs only while no job moves data: after every reset, and between the command and the start of a pass or build whose tag was used since the last clear.
+It therefore never meets a head write of the writer, and a ring read waits for it (commit 443dc8d).
 A ring read of a tail waits while the writer writes the tail macro, and after waiting one cycle it goes ahead of the writer's own tail reads.
 The write port presents the W beat of a write before its address and lets up to 255 writes be outstanding.
 
@@ -212,6 +217,9 @@ The ring node runs on ``ring_clk`` and forwards the ring's packets with a fixed 
 It takes requests addressed to this engine off the ring and reaches the registers of the ``clk`` domain by a toggle handshake.
 The request data is held stable while a request toggle crosses through a synchronizer, and the answer data is held while an acknowledge toggle crosses back, so only the two toggles pass through synchronizers.
 The ``clk`` side acts only on a new edge of the synchronized request, and its edge register resets to the value it sees, so a reset of either domain neither repeats nor invents a register access.
+The node resets its request toggle only while it sees the ``clk`` domain in reset, and it sees that through a synchronizer, two or three ``ring_clk`` cycles late.
+A ring reset that began just after the ``clk`` domain left reset could therefore return the toggle to 0 after the ``clk`` side had stopped following it, and the ``clk`` side took that as a new request.
+The node therefore sends its view back, one ``ring_clk`` cycle later, through a synchronizer of its own, and the ``clk`` side keeps following the toggle until that copy falls, while the node takes no request (commit ec5d11d).
 
 
 Throughput and latency
@@ -515,6 +523,7 @@ Reset of the ``clk`` domain alone
    The whole domain except the write port resets at once, and it leaves reset when the stretch ends.
    ``rows_tready`` and ``res_tvalid`` clear on the reset synchronizer's output, so both are 0 from the first cycle of reset.
    The write port first drains. It takes no new write, presents no new W beat, finishes the writes whose W beat it has already presented, keeps ``wr_bready`` at 1 until every accepted address has its response, and only then takes the reset.
+   An address owed in the drain keeps its ``wr_awid``, although WRITE_ID itself is reset from the drain's first cycle (commit 356aab8).
    Without the drain, stale responses would upset the outstanding count after reset, and a data beat would pair with an address accepted before the reset.
    Error responses taken in the drain belong to the abandoned job, so they set no status bit.
    The drain has a time bound of 2,047 cycles after the synchronized reset is released, so that a power-up with a random port state, whose responses never come, still leaves reset.
@@ -523,7 +532,9 @@ Reset of the ``clk`` domain alone
    At the bound the port takes its reset even when its drain ended earlier, unless a job has started since the reset.
    The port is idle then and loses nothing, and it is the cycle in which a power-up port state that no reset has reached becomes known.
    The registers and the histogram counters return to 0, and the join unit scrubs its table before it accepts rows again.
-   The head and tail macros are not cleared.
+   The head macro is cleared to 0 in the 256 cycles after the domain leaves reset, and commands are refused until then, so no head from before the reset or from power-up looks current (commit 443dc8d).
+   The join unit's scrub starts a cycle later and is as long, so ``join_ready`` rises after the clear.
+   The tail macro is not cleared.
    The ring node keeps running and answers every request with an error until the domain has left reset and the write port's drain has ended, so no command can start a job during the drain.
 
 Reset of the ``ring_clk`` domain alone
