@@ -1830,6 +1830,8 @@ module hje_tb;
       end
     end
 
+    build_alternate_banks();
+
     // A build with no spills leaves chain 0 alone and clears SPILL_COUNT
     build.delete();
     used.delete();
@@ -1848,6 +1850,44 @@ module hje_tb;
     build.delete();
     beats = pack_rows(build);
     run_build(beats);
+    run_probe(beats);
+  endtask
+
+  // Build whose half beats alternate between banks 0 to 3 and banks 4 to 7 at the full input rate,
+  // so a half that finds the issue window empty goes straight to the lane registers while the
+  // write-back of the build row two halves before it is due on the same bank; one row in four
+  // reuses its bank's previous bucket, so some buckets fill and spill. Then a probe of every key.
+  task automatic build_alternate_banks();
+      logic [63:0] build [$];
+    logic [63:0] probe [$];
+    beat_t beats [$];
+    int banks [$];
+    int last_bucket [8];
+    int bank;
+    int b;
+    /*verilator unroll_disable*/
+    for (int n = 0; n < 48; n++)
+      for (int half = 0; half < 2; half++) begin
+        banks = '{0, 1, 2, 3};
+        banks.shuffle();
+        /*verilator unroll_disable*/
+        for (int i = 0; i < 4; i++) begin
+          bank = 4 * half + banks[i];
+          if (n > 0 && $urandom_range(3) == 0)
+            b = last_bucket[bank];
+          else
+            b = 8 * $urandom_range(BUCKETS / 8 - 1) + bank;
+          last_bucket[bank] = b;
+          build.push_back(build_row_for(key_in_bucket(b)));
+        end
+      end
+    beats = pack_rows(build);
+    run_build(beats);
+    /*verilator unroll_disable*/
+    foreach (build[i])
+      probe.push_back({$urandom, build[i][31:0]});
+    beats.delete();
+    beats = pack_rows(probe);
     run_probe(beats);
   endtask
 
@@ -2518,6 +2558,77 @@ module hje_tb;
       ring_taken++;
   endtask
 
+  // Ring resets that start 0 to 8 clk cycles after the clk domain leaves a reset of its own, with
+  // the request toggle at 1 after an odd number of accesses. The node sees the clk domain in reset
+  // through a synchronizer, two or three ring_clk cycles late, and may reset its toggle in that
+  // window; the clk side must take that neither as a request nor as a repeat of the last one.
+  // We take the cycle in which wr_bready rises again, at the end of the domain's 16-cycle minimum,
+  // as the cycle in which the domain leaves reset. A read of address 0, which is what a false edge
+  // would start after the node's reset, leaves no trace at the ports and ends before the node
+  // leaves its reset, so the run sees an invented access only where it writes a register.
+  task automatic ring_reset_after_clk_reset();
+      int taken_base;
+    int left_cycle;
+    logic [31:0] limit;
+    /*verilator unroll_disable*/
+    for (int offset = 0; offset < 9; offset++) begin
+
+      // A ring reset deep inside a clk reset returns the toggle to 0
+      clk_reset_assert();
+      repeat (5)
+        @(posedge ring_clk);
+      ring_reset_pulse(3);
+      taken_base = ring_taken;
+      repeat (4)
+        @(posedge ring_clk);
+      clk_reset_release();
+      join_reset();
+      wait_engine_ready();
+
+      // An odd number of accesses since, the last a write of PAGE_LIMIT
+      if ((ring_taken - taken_base) % 2 == 1)
+        ring_expect(ADDR_PAGE_LIMIT, 0, 32'hFFFFFFFF, "PAGE_LIMIT after a reset");
+      limit = 28'($urandom_range(28'hFFFFFFF, 1));
+      ring_write(ADDR_PAGE_LIMIT, limit);
+      if ((ring_taken - taken_base) % 2 != 1)
+        fail($sformatf("bench served %0d accesses since the toggle's reset, meant an odd number", ring_taken - taken_base));
+
+      // A clk reset alone, then the ring reset once the domain has left it
+      clk_reset_assert();
+      repeat ($urandom_range(8, 1))
+        @(posedge clk);
+      clk_reset_release();
+      join_reset();
+      while (wr_bready !== 1'b0 && cycle < reset_fall_cycle + 16)
+        @(posedge clk);
+      if (wr_bready !== 1'b0)
+        fail("wr_bready still high 16 cycles into a reset of the clk domain");
+      while (wr_bready !== 1'b1 && cycle < reset_fall_cycle + 200)
+        @(posedge clk);
+      left_cycle = cycle;
+      repeat (offset)
+        @(posedge clk);
+      ring_rst_n <= 0;
+      ring_in_reset = 1;
+      ring_fall_slot = ring_slot + 1;
+      repeat (3)
+        @(posedge ring_clk);
+      ring_rst_n <= 1;
+      ring_in_reset = 0;
+      ring_release_slot = ring_slot + 1;
+      ring_answers.delete();
+
+      // The first request after the ring reset is served at once and without error, which it
+      // could not be while an invented access ran, and the write is neither repeated nor lost
+      expected_write_id = 0;
+      ring_burst_after_reset(0);
+      wait_engine_ready();
+      ring_expect(ADDR_PAGE_LIMIT, 0, 32'hFFFFFFFF, $sformatf("PAGE_LIMIT after a ring reset %0d cycles after the clk domain left reset at cycle %0d", offset, left_cycle));
+      ring_expect(ADDR_CMD, 0, 32'hFFFFFFFF, $sformatf("CMD after a ring reset %0d cycles after the clk domain left reset", offset));
+      ring_expect(ADDR_STATUS, 32'h0000_0040, 32'hFFFFFFFF, $sformatf("STATUS after a ring reset %0d cycles after the clk domain left reset", offset));
+    end
+  endtask
+
   // Forwarding, busy node and a ring reset while the clk side runs
   task automatic test_ring();
       beat_t beats [$];
@@ -2687,6 +2798,7 @@ module hje_tb;
     ring_answers.delete();
     finish_partition(0);
     ring_background_percent = 0;
+    ring_reset_after_clk_reset();
   endtask
 
   // Rows of a partition pass 0 for the given chains, a few to each
@@ -2848,7 +2960,16 @@ module hje_tb;
       fail("bench: job 17 cleared the model's heads");
     check_heads(tracked, "after job 17, with job 1's tag");
 
-    // A clk reset: the first access served after it reads a head, which waits for the clear
+    // A clk reset in the middle of a pass with a new tag: the first access served after it reads
+    // job 17's head, which waits for the clear
+    forced_tag = -1;
+    beats = pass_for_chains('{0 * LANE_CHAINS + 9, 1 * LANE_CHAINS + 17, 3 * LANE_CHAINS + 25}, 40);
+    run_partition(0, beats, -1, 0);
+    tracked.push_back(0 * LANE_CHAINS + 9);
+    tracked.push_back(1 * LANE_CHAINS + 17);
+    tracked.push_back(3 * LANE_CHAINS + 25);
+    while (job_writes.size() < 2 && rows_queue.size() > 0)
+      @(posedge clk);
     clk_reset_assert();
     repeat (5)
       @(posedge clk);
@@ -2862,13 +2983,18 @@ module hje_tb;
     wait_engine_ready();
     check_heads(tracked, "after a reset");
 
-    // The record is empty after the reset, so job 1's tag starts a job with no clear
+    // The record is empty after the reset, so job 1's tag, used by job 17 before the reset,
+    // starts a job with no clear
     forced_tag = first_tag;
     chains = '{3 * LANE_CHAINS + 4};
     tracked.push_back(chains[0]);
     beats = pass_for_chains(chains, 9);
     run_partition(0, beats, -1, 0);
+    answer_cycle = cycle;
     finish_partition(0);
+    $display("job with tag %0d after the reset: first rows beat taken %0d cycles after the command's answer", first_tag, first_accept_cycle - answer_cycle);
+    if (first_accept_cycle - answer_cycle > 56)
+      fail($sformatf("rows taken %0d cycles after the command of a job whose tag the reset took out of the record", first_accept_cycle - answer_cycle));
     check_heads(tracked, "after a job with job 1's tag after the reset");
     if (head_clears != 1)
       fail("bench: the job after the reset cleared the model's heads");
