@@ -184,9 +184,10 @@ apply_setup_aims
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+remove_setup_aims
+repair_held_nets
 detailed_placement
 check_placement
-remove_setup_aims
 run_hook cts_end
 
 estimate_parasitics -placement

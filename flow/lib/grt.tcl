@@ -17,10 +17,11 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+remove_setup_aims
+repair_held_nets
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_grt.congestion.rpt
-remove_setup_aims
 run_hook grt_end
 
 estimate_parasitics -global_routing

@@ -114,6 +114,7 @@ buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_R
 # chain that also drives its function, and the top's scan_out[9] on lane 2's pin alone.
 set block [ord::get_db_block]
 set port_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set partition_port_buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
 set port_buffers {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -140,7 +141,11 @@ foreach bterm [$block getBTerms] {
   # The port keeps its net, whose name the netlist writes as the port's own; the driver and the
   # inside loads move to a new net that feeds the buffer.
   set name [string map {[ _ ] _} [$bterm getName]]
-  set buffer [odb::dbInst_create $block $port_buffer_master port_buffer_$name]
+  set master $port_buffer_master
+  if {$from_partition} {
+    set master $partition_port_buffer_master
+  }
+  set buffer [odb::dbInst_create $block $master port_buffer_$name]
   set feed_net [odb::dbNet_create $block port_feed_$name]
   foreach iterm [$net getITerms] {
     $iterm disconnect
@@ -148,8 +153,14 @@ foreach bterm [$block getBTerms] {
   }
   [$buffer findITerm A] connect $feed_net
   [$buffer findITerm Y] connect $net
-  # At the driver's pin, which for a partition is on its edge rather than at its origin
-  set box [$driver getBBox]
+  # At the port, so that the buffer drives the port's short wire and repair can buffer the feed.
+  # At the top, a partition's pin keeps its buffer beside it, since a trial with those buffers at
+  # the ports lost 50 ps on the long scan_out wires at the tree stage, and a BUFx12f drives the
+  # wire: a BUFx4 there left scan_out[23] at 0.41 ns of slew at SS against 0.32.
+  set box [$bterm getBBox]
+  if {$from_partition} {
+    set box [$driver getBBox]
+  }
   $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
   $buffer setPlacementStatus PLACED
   lappend port_buffers [$buffer getName]

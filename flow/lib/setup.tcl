@@ -206,6 +206,61 @@ proc supply_connections {} {
   global_connect
 }
 
+# Slew repair on the nets that the functional constants hide. Our constraints hold scan_en at
+# 0, so timing repair can shrink its buffer tree unseen, while sign-off judges its slew too: after
+# the tree stage the top's scan_en tree reached 0.38 ns at SS against 0.32. In a partition we lift
+# the constant for one design repair and then set it again as every level's functional
+# constraints do. At the top a trial of that lost 50 ps of setup at the tree stage and 30 ps of
+# hold at global route, for reasons not yet traced, so there we only give every buffer and
+# inverter of the enable's tree at least four times the unit drive.
+proc repair_held_nets {} {
+  global partitions
+  set held [get_ports -quiet scan_en]
+  if {[llength $held] == 0} {
+    repair_design
+    return
+  }
+  if {[llength $partitions]} {
+    strengthen_tree scan_en 4
+    return
+  }
+  unset_case_analysis $held
+  repair_design
+  set_case_analysis 0 $held
+}
+
+proc strengthen_tree {port_name least} {
+  set block [ord::get_db_block]
+  set nets [list [[$block findBTerm $port_name] getNet]]
+  set swapped 0
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {![regexp {^(BUF|INV)x(p?[0-9]+)[a-z]*_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> kind size flavor]} {
+          continue
+        }
+        # Fractional drives (INVxp67, INVxp33) are weaker than x1
+        if {[string index $size 0] eq "p" || $size < $least} {
+          $inst swapMaster [[ord::get_db] findMaster ${kind}x${least}_ASAP7_75t_$flavor]
+          incr swapped
+        }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  puts "flow: $swapped cells of the $port_name tree raised to x$least"
+}
+
 # Tighter setup aims for chosen registers, for placement and repair only
 proc setup_aim_pins {} {
   global setup_aims
