@@ -11,5 +11,7 @@ set clock_macro_pins {fakeregfile_128x64 {wclk rclk}}
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_root_buffer BUFx12f_ASAP7_75t_R
 set clock_wire_layer M5
-set clock_sink_cluster_size 20
+# Leaves of 12 registers: a leaf with 20 and a register file left 64 ps of clock slew at TT
+# against 60 on its BUFx16f.
+set clock_sink_cluster_size 12
 set clock_sink_cluster_diameter 30
