@@ -40,6 +40,33 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after the first placement"
 
+# Ports the interface fixes or ignores
+[[allow]]
+what = "constant_output"
+names = [
+  "wr_awaddr[0]", "wr_awaddr[1]", "wr_awaddr[2]", "wr_awaddr[3]", "wr_awaddr[4]",
+  "wr_awaddr[5]", "wr_awlen", "wr_awsize", "wr_awburst", "wr_wlast"
+]
+reason = "every write is one 64-byte INCR beat at a 64-byte aligned address, so the low address bits, length, size, burst type and last flag are fixed by the interface"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "rows_tkeep[1]", "rows_tkeep[2]", "rows_tkeep[3]", "rows_tkeep[4]", "rows_tkeep[5]",
+  "rows_tkeep[6]", "rows_tkeep[7]", "rows_tkeep[9]", "rows_tkeep[10]", "rows_tkeep[11]",
+  "rows_tkeep[12]", "rows_tkeep[13]", "rows_tkeep[14]", "rows_tkeep[15]", "rows_tkeep[17]",
+  "rows_tkeep[18]", "rows_tkeep[19]", "rows_tkeep[20]", "rows_tkeep[21]", "rows_tkeep[22]",
+  "rows_tkeep[23]", "rows_tkeep[25]", "rows_tkeep[26]", "rows_tkeep[27]", "rows_tkeep[28]",
+  "rows_tkeep[29]", "rows_tkeep[30]", "rows_tkeep[31]", "rows_tkeep[33]", "rows_tkeep[34]",
+  "rows_tkeep[35]", "rows_tkeep[36]", "rows_tkeep[37]", "rows_tkeep[38]", "rows_tkeep[39]",
+  "rows_tkeep[41]", "rows_tkeep[42]", "rows_tkeep[43]", "rows_tkeep[44]", "rows_tkeep[45]",
+  "rows_tkeep[46]", "rows_tkeep[47]", "rows_tkeep[49]", "rows_tkeep[50]", "rows_tkeep[51]",
+  "rows_tkeep[52]", "rows_tkeep[53]", "rows_tkeep[54]", "rows_tkeep[55]", "rows_tkeep[57]",
+  "rows_tkeep[58]", "rows_tkeep[59]", "rows_tkeep[60]", "rows_tkeep[61]", "rows_tkeep[62]",
+  "rows_tkeep[63]", "wr_bid"
+]
+reason = "a row is present when bit 8i of rows_tkeep is 1 and the other seven bits of its byte are ignored, and every write response counts whatever its wr_bid, as the interface specifies"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
