@@ -67,6 +67,22 @@ names = [
 ]
 reason = "a row is present when bit 8i of rows_tkeep is 1 and the other seven bits of its byte are ignored, and every write response counts whatever its wr_bid, as the interface specifies"
 
+# Register ring handshake between ring_clk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request_toggle", "u_ring_bridge.acknowledge_toggle", "u_reset.clk_in_reset", "u_ring_node.clk_reset_held"]
+reason = "the request and acknowledge toggles, the clk domain's reset view and the ring node's returned copy of it, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.request_write", "u_ring_node.request_address", "u_ring_node.request_data"]
+reason = "request fields held stable from before the request toggle changes until its acknowledge returns, and taken on the synchronized toggle edge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_bridge.answer_error", "u_ring_bridge.answer_data"]
+reason = "answer held stable from before the acknowledge toggle changes until the next request, and taken once the synchronized acknowledge matches the request toggle"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
