@@ -140,6 +140,39 @@ router's violation count, area the core area in um2. A dash means the stage did 
      - 0
      - 106,022
 
+   * - r07
+     - hje_lane
+     - a50523f
+     - whole sign-off
+     - +23.7
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 10,952
+
+   * - r07
+     - hje_lane (leaves of 12)
+     - 09fbccc
+     - clocks, slack, electrical
+     - +2.8
+     - 0
+     - +15.5
+     - 0
+     - 0
+     - 10,952
+
+   * - r08
+     - hje_join
+     - a50523f
+     - whole sign-off
+     - +33.6
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 24,954
+
 Records
 -------
 
@@ -149,16 +182,16 @@ Records
 * r04_partitions_routed.rst: the lane and the join unit to GDS, the top's first global route.
 * r05_join_signoff.rst: the first whole sign-off run of the join unit.
 * r06_top_routed.rst: the top routed and streamed over the partitions' views.
+* r07_lane_signoff.rst: two whole sign-off runs of the lane and the clock slew fixes.
+* r08_join_signoff.rst: the join unit's second whole sign-off run, after the probe latency change.
+* r09_top_signoff.rst: the top's first whole sign-off run, flat timing and the project's own checks.
 
 Not yet behind any run
 ----------------------
 
-The layouts of r04 to r06 predate three flow commits: 486b4f5 (output port buffers keep the
-port's own net), 8455c7e (buffers at partition pins and 10 ps of hold margin at the top) and
-48fe995 (the own checks' bad inputs moved under tests/cases, no effect on a layout). Only the
-lane's placement has run since, in CI at f572fe2 (placed netlist equivalent to the RTL, flow and
-floorplan checks passing). The partitions and the top must be rebuilt to GDS before their next
-sign-off runs.
+The layouts of r04 to r06 are superseded by r07 to r09. The lane's layout at commit 09fbccc
+(leaves of 12 registers) has had only the clocks, slack and electrical checks of the sign-off
+command, which passed; its whole run (r07) was on the layout before that change.
 
 The bad inputs of the flat timing and clock level checks include six SPEF files of about 300
 bytes each, written by hand to make those checks fail; they are test inputs, not extracted

@@ -1,0 +1,27 @@
+name,figure,value
+hje_lane,bench_partition_rows_per_kcycle,7099
+hje_lane,cell_area_um2,4315.53
+hje_lane,core_area_um2,10951.9
+hje_lane,die_area_um2,11350.7
+hje_lane,excepted_endpoints,0
+hje_lane,exceptions,2
+hje_lane,hold_slack_ns,0.010762
+hje_lane,period_ns,0.909
+hje_lane,power_mw,69.3324
+hje_lane,setup_slack_ns,0.023671
+hje_lane,synth_cells,23181
+hje_lane,timed_endpoints,25060
+hje_lane,wire_length_um,277411
+hje_join,bench_probe_latency,12
+hje_join,cell_area_um2,7342.44
+hje_join,core_area_um2,24954
+hje_join,die_area_um2,25570.5
+hje_join,excepted_endpoints,0
+hje_join,exceptions,2
+hje_join,hold_slack_ns,0.009898
+hje_join,period_ns,0.909
+hje_join,power_mw,64.3288
+hje_join,setup_slack_ns,0.033598
+hje_join,synth_cells,36636
+hje_join,timed_endpoints,40880
+hje_join,wire_length_um,436831
