@@ -148,7 +148,7 @@ Rows R24 to R29 come from a second reading of the plan and the requirements afte
      - A ring reset alone, after an odd number of register accesses, returns the request toggle to 0, and the clk side sees a false edge and repeats the job command or reads address 0.
      - medium
      - The toggle was already reset only while the node saw the clk domain in reset. Reading the handshake found a window left: the node sees the clk reset through a synchronizer, two or three ring_clk cycles late, so a ring reset just after the clk domain left reset gave a false read of address 0 (33 of 120 trials in a directed simulation). The node now returns its view through a synchronizer, and the clk side follows the toggle until that copy falls (commit ec5d11d).
-     - test=ring (ring reset alone after an odd count of accesses, the last a job command, registers unchanged, next request served); the lag window was shown only in a scratch simulation, and no committed run aims at it
+     - test=ring (ring reset alone after an odd count of accesses, the last a job command, registers unchanged, next request served; and a sweep of the ring reset over nine clk offsets after a clk reset). The false read of the lag window has no effect at the ports, so the sweep passes with the fix reverted too; only an assertion inside the design could show it
    * - R27
      - Results leave four to a beat, so a beat with one match followed 1,000 cycles later by the next beat could wait past the bound, and a job whose last match is in beat 10 and whose ``rows_tlast`` is in beat 50 has no result left to carry ``res_tlast``.
      - medium
@@ -158,12 +158,12 @@ Rows R24 to R29 come from a second reading of the plan and the requirements afte
      - A row gives a result for each live entry with an equal key, so eight probe rows in eight banks that each match twice give sixteen results and four result beats. The last beat reached the pins at edge 14, against the bound of 12, while the unique-key latency run read exactly 12.
      - high
      - Two stages came out of the path: the join unit's half-beat register takes rows 0 to 3 from the pins, and a half that finds the issue window empty goes straight to the lane registers (commit 2b1fac5). The latency is now 12 with sixteen results and 10 with unique keys.
-     - test=latency (FIGURE probe_latency is the worst of unique, one-match and two-match beats)
+     - test=latency (FIGURE probe_latency is the worst of unique, one-match and two-match beats), and a build in test=spill whose halves alternate between bank groups, which fails with the direct path's write-back guard removed
    * - R29
      - A head is written only at a chain's first beat and holds a 4-bit tag chosen by the host, so a chain that gets no rows keeps its old head, and after 16 jobs a reused tag makes it look current. Heads were not cleared after reset either, so random heads could look current after power-up.
      - medium
      - Tag 0 is never current, and a pass or build with tag 0 is refused. All 256 heads are cleared to 0 after every clk reset, and a pass or build whose tag was used since the last clear first clears them (256 cycles) and then runs (commit 443dc8d).
-     - test=tags (heads after power-up and after a reset, tag 0 refused, 17 jobs with a reused tag, head reads during a clear), and every run's stale-head checks against the model
+     - test=tags (heads after power-up and after a reset in mid-job, tag 0 refused, 17 jobs with a reused tag, head reads during a clear, no clear for a tag used only before a reset), and every run's stale-head checks against the model
 
 The later changes got the same kind of check as the plan's findings, a concrete failing case with its figures and a run that covers the fix, without a separate review.
 The fan-out came from the first synthesis, the credits and R20 from the testbench's workload and probe rate runs, R16, R17 and R21 from the global route of a placed design, R19 and R22 from the floorplans and the router, and R23 from the sign-off command's checks.

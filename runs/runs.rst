@@ -173,6 +173,17 @@ router's violation count, area the core area in um2. A dash means the stage did 
      - 0
      - 24,954
 
+   * - r09
+     - hje_top
+     - 09fbccc
+     - whole sign-off
+     - -107.5
+     - -10,860
+     - +8.7
+     - 0
+     - 0
+     - 106,022
+
 Records
 -------
 
@@ -185,6 +196,13 @@ Records
 * r07_lane_signoff.rst: two whole sign-off runs of the lane and the clock slew fixes.
 * r08_join_signoff.rst: the join unit's second whole sign-off run, after the probe latency change.
 * r09_top_signoff.rst: the top's first whole sign-off run, flat timing and the project's own checks.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 443dc8d, the last RTL change, after the runs of r07 to r09. From then
+on an RTL change needs a reason from a report, a review or a failing test, named in its commit.
+The top's setup miss of r09 may be such a reason.
 
 Not yet behind any run
 ----------------------

@@ -15,55 +15,55 @@ memories).
 
 Figures name the run record in [runs/](runs/runs.rst) that made them. Nothing here is signed off:
 only a whole run of the sign-off command ending in SIGNOFF PASS at every level counts, and none
-has yet.
+has yet. The RTL is frozen at commit 443dc8d (see below).
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, slow corner (SS, 0.63 V, 100 C) | 909 ps | setup after routing: lane +8.3 ps, join unit +15.8 ps (r04), top +14.0 ps (r06) | r04, r06 |
-| Hold, every corner | 0 ps or more | lane +12.1 ps, join unit +10.2 ps (r04); top -6.6 ps at 2 to 3 port endpoints (r06) | r04, r06 |
-| Partition pass, uniform keys | 7,000 rows per kcycle | 7,052 | bench in CI at commit f572fe2 |
-| Probe latency without contention | 12 cycles | 12 | bench in CI at commit f572fe2 |
-| Fill-count loop slack (reserve for the fill-count change) | 100 ps | 134.0 ps after routing | r04 |
-| Port budgets: rows and writes, results, ring | 364, 455, 2,500 ps | constraints hold them; the top is not yet timed on a layout | early runs |
-| Die | 1.5:1 rectangle | 403.38 x 268.92 um (1.5:1) | r06 |
-| Starting utilization, lanes and join unit | 46% and 48% | 45.66% and 47.80% on the floorplan | r04 |
-| Partition channels | 12 um or less | 11.2 to 11.7 um | r06 |
-| Routing layers | partitions M1 to M5, top to M7, M8 and M9 power | partitions route M2 to M5 (r05); the top routes on M6 and M7 with 0 router violations (r06) | r05, r06 |
-| Static IR drop per level | 1.5% per rail | join unit 0.33% | r05 |
-| SLVT share | 32% of cells | lane 4.2%, join unit 4.2%, top 0.7% after synthesis | r01 |
-| Cells (estimates) | lane 20,000, join 20,000, top 11,000 | lane 23,189, join 36,177, top 30,355 after synthesis | r01 |
+| Clock, slow corner (SS, 0.63 V, 100 C) | 909 ps | setup: lane +2.8 ps, join unit +33.6 ps; top -107.5 ps at 171 of 20,095 endpoints (lane 2 to page writer) | r07, r08, r09 |
+| Hold, every corner | 0 ps or more | lane +15.5 ps, join unit +9.9 ps, top +8.7 ps (FF) | r07, r08, r09 |
+| Partition pass, uniform keys | 7,000 rows per kcycle | 7,099 | r07, r09 (bench) |
+| Probe latency without contention, up to sixteen results a beat | 12 cycles | 12 (10 with unique keys) | r08, r09 (bench) |
+| Fill-count loop slack (reserve for the fill-count change) | 100 ps | 129.3 ps after routing | lane flow at 09fbccc |
+| Port budgets: rows and writes, results, ring | 364, 455, 2,500 ps | held by the constraints in the top's whole run; slack as above | r09 |
+| Die | 1.5:1 rectangle | 403.38 x 268.92 um (1.500:1) | r09 |
+| Starting utilization, lanes and join unit | 46% and 48% | 45.66% and 47.81% on the floorplan, 50.17% and 54.18% at the end | r07, r08 (utilization script) |
+| Partition channels | 12 um or less | 11.18 to 11.72 um | r09 (utilization script) |
+| Clock slew | 60 ps at TT | lane 50.3 ps, join unit 37.3 ps, top 64.1 ps at 2 of 9,578 register clock pins | r07, r08, r09 |
+| Static IR drop per level | 1.5% per rail | lane 0.85%, join unit 0.37%, top 11.0% on VDD into the join unit (fails) | r07, r08, r09 |
+| SLVT share | 32% of cells | lane 1.3%, join unit 8.8%, top 3.9% of placed cells | r07 to r09 |
+| Cells (estimates) | lane 20,000, join 20,000, top 11,000 | synthesis: lane 23,181, join 36,636, top 30,696 | r07 to r09 |
 
 ## What is closed and what is open
 
 Closed, as of the commit that carries this file:
 
-* Full-size RTL of every unit, the reference model and the self-checking testbench. In CI at
-  commit f572fe2 the bench passes under the sign-off command at every level with 100% line
-  coverage (branches 100%, 100% and 99.83% for lane, join unit and top) and the mutant bars met
-  (caught: lane 29 of 30 and 19 of 20, join unit 30 of 30 and 20 of 20, top 27 of 30 and 19 of
-  20).
-* Constraints for the func and shift modes at every level; the early sign-off run passes its
-  constraint checks at every level.
-* Every level placed at 1.1 GHz within 5% of the period at the slow corner (r03); the lane and
-  the join unit routed to GDS with their abstracts and timing views (r04), and the top routed to
-  GDS over them with 0 router violations (r06).
-* The project's own checks: floorplan and scan targets, SLVT share, flow check, flat timing,
-  clock levels, IR split, utilization, scan shift and four-state reset check, each shown to fail
-  on a bad input.
+* Full-size RTL of every unit, the reference model and the self-checking testbench, with the
+  six cases of the plan's second reading (review rows R24 to R29) each covered by a directed run.
+  Under the sign-off command the top's bench passes 16 items with 100% of lines and branches and
+  26 of 30 mutants caught (19 of 20 in control logic); the join unit's passes with 100% of each.
+* Every level reached GDS from the committed flow and had a whole run of the sign-off command in
+  both modes at SS, TT and FF: lane r07, join unit r08, top r09.
+* The join unit passed every check of the design in r08; its only failures were stale rows of
+  signoff/pending, since removed.
+* The lane passed every check but clock slew in r07; the fix (leaves of 12 registers) passes the
+  clocks, slack and electrical checks on the committed layout.
+* The project's own checks ran on the final netlists: scan shift and the four-state reset check
+  on the lane and the join unit, utilization and channels, SLVT share, flat timing and clock
+  levels across the levels (r09).
+* RTL freeze, declared at commit 443dc8d: from now on an RTL change needs a reason from a report,
+  a review or a failing test.
 
 Open (signoff/pending lists each with its figure):
 
-* No level is signed off. The join unit had one whole run of the sign-off command (r05): 23
-  checks passed, among them slack in both modes at every corner, equivalence, RTL match,
-  routing, power and IR drop; gate-level simulation, DRC, LVS and the electrical check failed,
-  and each has a fix committed since, not yet rerun whole. The lane's whole run was stopped when
-  it found the output port buffer fault fixed in 486b4f5; its layout checks pass.
-* The lane and join layouts in the build folder predate that fix and must be rebuilt.
-* The top is routed to GDS over the partitions' views (r06) but misses hold by up to 6.6 ps at
-  three port endpoints and the slew limit on two clock buffers. The hold and port buffer fixes
-  are committed and not yet rerun to GDS; the clock slew has no fix yet. Its whole run, flat timing across the levels on its own parasitics, the clock
-  levels check at the slow corner and the IR split are open.
-* RTL freeze is not declared.
+* No level is signed off. The top misses setup by 107.5 ps at SS on 171 paths from lane 2's
+  outputs into the page writer: hold buffers added for the fast corner, where the partitions'
+  registers run ahead of the top's, sit on the same paths (r09). The top's detailed route also
+  proved fragile: with the frozen RTL one build stopped at 4,601 router violations and another
+  routed clean (r09).
+* The top's static IR drop reaches 11.0% on VDD (8.2% on VSS) into the join unit, against 1.5%,
+  and two register clock pins at the page writer's tail stage see 64.1 ps of slew at TT (r09).
+* The lane's whole run predates its clock leaf change; only the clocks, slack and electrical
+  checks ran on its final layout.
 * The locked planned cell counts are twice the requirements' estimates; signoff/pending lists it.
 
 ## Building and testing
