@@ -148,8 +148,8 @@ proc compare_x {a b} {
 # it at its pins rather than all of them, since the routed register tree spreads its registers
 # over about 80 ps. The register tree is lengthened at its root until no partition's registers,
 # by the insertion delay that its final run recorded, need to arrive earlier than its branch
-# brings them, and each branch then ahead of its buffer until they arrive the lead ahead of the
-# top's registers at its pins.
+# brings them, and each branch then ahead of its buffer until they arrive clock_partition_lead
+# ahead of the top's registers at its pins.
 proc deliver_partition_clocks {partition_pins} {
   global clock_trunk_buffer clock_trunk_spacing clock_trunk_offset clock_partition_buffer
   global clock_trim_buffers clock_insertion_tolerance clock_delay_buffers_max clock_partition_lead build_dir
