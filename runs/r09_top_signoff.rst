@@ -16,7 +16,7 @@ clean in one build (8 threads, with the partitions' views copied into a scratch 
 and stopped at 4,601 router violations in another (8 threads, in the build folder, with the
 lane's views of before its leaf change): 3,186 of them in a 25 um square where lane 0's and lane
 1's boundary registers and their select logic sit at the strip's lower edge. The clean build is
-the one signed off here. The cause of the difference was not traced.
+the one this run judged. The cause of the difference was not traced.
 
 .. code-block:: text
 
@@ -90,6 +90,6 @@ partition, one mode and corner a session:
    * - SLVT share of placed cells
      - pass: lane 1.3%, join unit 8.8%, top 3.9% (limit 32%)
    * - IR split
-     - fail: the top's own drop is 11.0% against its 1.5% share (see IR drop above); the lane 0.85% and the join unit 0.37% within theirs
+     - not run: the script reads each level's report, and the top's run had not written its report when this record was written. By the sign-off figures the top's own drop is 11.0% against its 1.5% share, and the lane's 0.85% and the join unit's 0.37% are within theirs
 
 Power and IR drop rest on the typical-only memory models and are estimates.

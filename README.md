@@ -39,17 +39,19 @@ Closed, as of the commit that carries this file:
 
 * Full-size RTL of every unit, the reference model and the self-checking testbench, with the
   six cases of the plan's second reading (review rows R24 to R29) each covered by a directed run.
-  Under the sign-off command the top's bench passes 16 items with 100% of lines and branches and
-  26 of 30 mutants caught (19 of 20 in control logic); the join unit's passes with 100% of each.
+  In CI at commit 1c9b7bd the top's bench passes under the sign-off command with 100% of lines
+  and branches, 86.7% of mutants caught (95.0% in control logic), 7,099 rows per kcycle and a
+  probe latency of 12; the join unit's bench passes with 100% of lines, branches and mutants.
 * Every level reached GDS from the committed flow and had a whole run of the sign-off command in
   both modes at SS, TT and FF: lane r07, join unit r08, top r09.
 * The join unit passed every check of the design in r08; its only failures were stale rows of
   signoff/pending, since removed.
 * The lane passed every check but clock slew in r07; the fix (leaves of 12 registers) passes the
   clocks, slack and electrical checks on the committed layout.
-* The project's own checks ran on the final netlists: scan shift and the four-state reset check
-  on the lane and the join unit, utilization and channels, SLVT share, flat timing and clock
-  levels across the levels (r09).
+* The project's own checks ran on the final netlists (r09): scan shift and the four-state reset
+  check on each level and on the top with its partitions, utilization and channels, SLVT share,
+  clock levels at SS, TT and FF, and flat timing across the levels in both modes, which fails
+  only on the top's setup miss below.
 * RTL freeze, declared at commit 443dc8d: from now on an RTL change needs a reason from a report,
   a review or a failing test.
 
