@@ -6,7 +6,7 @@ ec5d11d, 443dc8d), the clock delivery of commit e29e5d7 (a buffered trunk above 
 one branch buffer per partition pin, each branch balanced against the top's registers that meet
 that partition) and the flow of commit 09fbccc, over the lane of r07 (leaves of 12) and the
 join unit of r08. The sign-off command then ran whole on it in both modes at SS, TT and FF, from
-a clean checkout of 09fbccc, at 4 threads, started at 08:03.
+a clean checkout of 09fbccc, at 4 threads, in 116 minutes.
 
 Routing
 -------
@@ -22,7 +22,7 @@ the one this run judged. The cause of the difference was not traced.
 
    PASS  design, size, rtl, placement, bench (16 of 16), equiv, coverage, grid, lvs,
          electrical, parasitics, corners, power, gatesim (24 of 24), macros, exceptions,
-         constrained, sdc, routing
+         constrained, sdc, routing, mutants, goals
    FAIL  structure   20 constant outputs and 60 unread inputs not listed
    FAIL  crossings   80 crossings of the ring handshake with no entry
    FAIL  slack       setup/func/SS: -0.10748 ns, u_lane2/out_valid to
@@ -32,7 +32,14 @@ the one this run judged. The cause of the difference was not traced.
                      drop/VSS: 8.1501 % (at most 1.5), 57.1 mV at u_join (332.124, 108.544)
    FAIL  clocks      slew/func/TT: 64.126 ps (at most 60), u_page_writer.s3_tail_data[27]$_DFF_P_/CLK;
                      2 of 9578 pins over
-   (drc, mutants, levels and record were still running when this record was written)
+   FAIL  drc         rule/M6.W.2: 495 of 'Max. vertical width of M6 : 640nm' at (149.29, 223.56),
+                     (153.13, 223.56), (156.97, 223.56) and 492 more, in 222 of 1107 windows
+   FAIL  levels      hje_lane: no run of its own has judged this GDS
+                     hje_join: build/signoff/hje_join/report.json says FAIL
+   SIGNOFF FAIL hje_top (not signed off): 21 passed; failed: structure, crossings, ir, drc,
+   slack, clocks, levels
+   figures: synth_cells=30694 die_area_um2=1.0848e+05 core_area_um2=1.0602e+05 power_mw=96.011
+            setup_slack_ns=-0.10748 hold_slack_ns=0.008668
 
 Diagnosis and what followed
 ---------------------------
@@ -51,6 +58,11 @@ Diagnosis and what followed
 * IR drop: the static drop into the join unit reaches 11% on VDD, fed over the top's 9 M9 pin
   shapes; the partitions alone drop 0.85% (lane) and 0.37% (join unit). The path from the top's
   M8 and M9 straps into the join unit's M5 straps has not been analysed. Open.
+* DRC: 495 M6 shapes wider than 640 nm in the vertical direction, 3.84 um apart along the strip,
+  the pitch of the M5 straps, so they are most likely the grid's via landings on M6. Not yet
+  traced. Open.
+* Levels: the lane's whole run (r07) judged its layout before the leaf change, and the join
+  unit's run ended FAIL on its stale pending rows, so neither counts as a passing partition run.
 * Clock slew: the leaf that drives the tail memory's clock pin and the page writer's stage 3
   registers reaches 64.1 ps at TT. The lane's fix (leaves of 12 registers) is not applied at the
   top. Open.
@@ -90,6 +102,6 @@ partition, one mode and corner a session:
    * - SLVT share of placed cells
      - pass: lane 1.3%, join unit 8.8%, top 3.9% (limit 32%)
    * - IR split
-     - not run: the script reads each level's report, and the top's run had not written its report when this record was written. By the sign-off figures the top's own drop is 11.0% against its 1.5% share, and the lane's 0.85% and the join unit's 0.37% are within theirs
+     - fail: top 11.0% on VDD and 8.2% on VSS against its 1.5% share, sums with each partition up to 11.9% against 3%; lane 0.85% and join unit 0.37% within their shares
 
 Power and IR drop rest on the typical-only memory models and are estimates.

@@ -62,8 +62,11 @@ Open (signoff/pending lists each with its figure):
   registers run ahead of the top's, sit on the same paths (r09). The top's detailed route also
   proved fragile: with the frozen RTL one build stopped at 4,601 router violations and another
   routed clean (r09).
-* The top's static IR drop reaches 11.0% on VDD (8.2% on VSS) into the join unit, against 1.5%,
-  and two register clock pins at the page writer's tail stage see 64.1 ps of slew at TT (r09).
+* The top's static IR drop reaches 11.0% on VDD (8.2% on VSS) into the join unit, against 1.5%;
+  two register clock pins at the page writer's tail stage see 64.1 ps of slew at TT; its DRC
+  finds 495 M6 shapes over the 640 nm vertical width limit at the M5 strap pitch (r09: 21
+  checks passed, among them bench, equivalence, gate-level simulation, LVS, routing and
+  electrical; power 96.0 mW).
 * The lane's whole run predates its clock leaf change; only the clocks, slack and electrical
   checks ran on its final layout.
 * The locked planned cell counts are twice the requirements' estimates; signoff/pending lists it.
