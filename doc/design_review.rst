@@ -133,7 +133,7 @@ Rows R24 to R29 come from a second reading of the plan and the requirements afte
      - The sign-off command's electrical check found 13 of the join unit's row inputs wired straight into gates (r05), and the lane's ``scan_out[0]`` and ``scan_out[1]`` on the last flop of a chain that also drives its function. The first output buffers left the driver on the net named like the port, so the written netlist drove 102 of the lane's output bits twice, which the structure and equivalence checks and the join unit's gate-level runs found.
      - medium
      - Every input port gets a buffer at placement (commit ead40e7). Every output port whose driver also feeds logic inside gets a buffer of its own, the port keeps its net, and the driver and inside loads move to a new net (commits 9f3ef98 and 486b4f5).
-     - the lane's layout checks under the sign-off command at commit 9f3ef98 (electrical passed, +3.0 ps setup, +14.3 ps hold), equivalence of the placed lane with its RTL on a fresh clone (commit 486b4f5). No whole sign-off run has covered it yet.
+     - the lane's layout checks under the sign-off command at commit 9f3ef98 (electrical passed, +3.0 ps setup, +14.3 ps hold), equivalence of the placed lane with its RTL on a fresh clone (commit 486b4f5), and the whole sign-off runs r07 to r09 (structure, equivalence, gate-level simulation and electrical checks pass at every level).
    * - R24
      - After power-up the write port's flops hold random values, say 37 writes outstanding, and no router owes a response. A port that waits for every response before it takes its reset would keep the engine busy for ever, and so would a whole-chip reset in mid-traffic in which the router forgets its writes.
      - high
