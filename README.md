@@ -28,7 +28,7 @@ has yet. The RTL is frozen at commit 443dc8d (see below).
 | Die | 1.5:1 rectangle | 403.38 x 268.92 um (1.500:1) | r09 |
 | Starting utilization, lanes and join unit | 46% and 48% | 45.66% and 47.81% on the floorplan, 50.17% and 54.18% at the end | r07, r08 (utilization script) |
 | Partition channels | 12 um or less | 11.18 to 11.72 um | r09 (utilization script) |
-| Routing layers | partitions M1 to M5, top to M7, M8 and M9 power | partitions route M2 to M5, the top on M6 and M7; routing check passes at every level, 0 router violations | r07, r08, r09 |
+| Routing layers | partitions M1 to M5, top to M7, M8 and M9 power | partitions route M2 to M5, the top M2 to M7 (M6 and M7 over the partitions); no signal wire on M8 or M9; routing check passes at every level, 0 router violations | r07, r08, r09 |
 | Clock slew | 60 ps at TT | lane 50.3 ps, join unit 37.3 ps, top 64.1 ps at 2 of 9,578 register clock pins | r07, r08, r09 |
 | Static IR drop per level | 1.5% per rail | lane 0.85%, join unit 0.37%, top 11.0% on VDD into the join unit (fails) | r07, r08, r09 |
 | SLVT share | 32% of cells | lane 1.3%, join unit 8.8%, top 3.9% of placed cells | r07 to r09 |
