@@ -68,14 +68,16 @@ equiv-placed-hje_lane: build/hje_lane/3_place.v
 	$(MAKE) equiv-hje_lane EQUIV_NETLIST=build/hje_lane/3_place.v EQUIV_DIR=build/hje_lane/equiv_placed
 
 # Whole sign-off, outside CI
-# Every level is rebuilt to GDS from this checkout, then the sign-off command runs on each level,
-# one at a time and the partitions first, since the top's run reads theirs. The project's own
-# checks follow. A failed level does not stop the others; the target fails at the end.
+# Every level is rebuilt to GDS from this checkout (the two partitions side by side), then the
+# sign-off command runs on the two partitions side by side and on the top after them, since the
+# top's run reads theirs. The project's own checks follow. A failed level does not stop the
+# others; the target fails at the end.
 .PHONY: signoff signoff-layouts signoff-runs $(addprefix signoff-,$(LEVELS))
 signoff:
-	$(MAKE) signoff-layouts
+	$(MAKE) -j 2 signoff-layouts
 	status=0; \
-	for level in $(LEVELS); do $(MAKE) signoff-$$level || status=1; done; \
+	$(MAKE) -j 2 -k signoff-hje_lane signoff-hje_join || status=1; \
+	$(MAKE) signoff-hje_top || status=1; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
 
