@@ -262,7 +262,8 @@ The layouts of r04 to r06 are superseded by r07 to r10. The lane's layout at com
 The bad inputs of the flat timing and clock level checks get a small SPEF for each level,
 written at test time by scripts/bad_case_spef.py beside a copy of the case; they are test
 inputs, not extracted parasitics of any layout.
-Five hand-written DEF files of 2 to 3 KB stay committed as bad inputs: the own drop analysis's
-top and partition with and without their upper stacks (tests/cases/top_ir) and the utilization
-check's lane and top floorplans (tests/cases/utilization). They are test inputs, not layouts of
-the design; writing them at test time, as the timing checks' SPEF files now are, is still open.
+The test inputs of the own drop analysis (the small top's DEF with and without its upper
+stacks, and its partition's DEF and instance power) and of the utilization check (the lane's and
+the top's floorplan DEF) are written at test time by scripts/bad_case_def.py beside a copy of the
+case. They are byte for byte the hand-written files they replace, which are no longer committed,
+and they are test inputs, not layouts of the design.

@@ -38,7 +38,7 @@ top_ir_partition = --partition $(1) $(CHECKS_BUILD)/$(1)/$(1).lef $(CHECKS_BUILD
   $(foreach lef,$($(1)_MACRO_LEFS),--partition-lef $(1)=$(lef))
 top_ir_run = python3 scripts/top_ir.py --def $(1) --top-power $(2) --top-limits $(3) $(4) --work $(5) --out $(5)/drop.json \
   --lef $(FLOW_KIT_LEF)/asap7_tech_1x_201209.lef $(FLOW_KIT_CELL_LEFS) --threads $(CHECKS_THREADS)
-top_ir_case := tests/cases/top_ir
+top_ir_case := $(CHECKS_WORK)/cases/top_ir
 top_ir_case_run = $(call top_ir_run,$(top_ir_case)/$(1).def,$(top_ir_case)/top.instances.tsv,$(top_ir_case)/limits.toml,\
   --partition ir_test_part $(top_ir_case)/part.lef $(top_ir_case)/part.def $(top_ir_case)/part.report.json \
   $(top_ir_case)/part.instances.tsv $(top_ir_case)/limits.toml,$(CHECKS_WORK)/test-top_ir/$(1))
@@ -50,7 +50,9 @@ top-ir:
 	  $(dir $(CHECKS_TOP_DROP)))
 
 # The good case has a via stack every 10 um along each partition pin, the bad one only the lower.
+# Both layouts and the partition's are written at test time, beside a copy of the case.
 test-top-ir:
+	python3 scripts/bad_case_def.py --case tests/cases/top_ir --out $(top_ir_case)
 	@mkdir -p $(CHECKS_WORK)/test-top_ir/top
 	@$(call top_ir_case_run,top) > $(CHECKS_WORK)/test-top_ir/top/run.log 2>&1 || \
 	  { cat $(CHECKS_WORK)/test-top_ir/top/run.log; echo "$@: the check failed the good case"; exit 1; }
@@ -72,8 +74,10 @@ test-ir-split:
 utilization:
 	CHECK_BUILD=$(CHECKS_BUILD) $(CHECKS_TCL) scripts/utilization.tcl
 
+# The lane's and the top's floorplans are written at test time, beside a copy of the case.
 test-utilization:
-	$(call checks_expect_failure,utilization,CHECK_BUILD=tests/cases/utilization $(CHECKS_TCL) scripts/utilization.tcl)
+	python3 scripts/bad_case_def.py --case tests/cases/utilization --out $(CHECKS_WORK)/cases/utilization
+	$(call checks_expect_failure,utilization,CHECK_BUILD=$(CHECKS_WORK)/cases/utilization $(CHECKS_TCL) scripts/utilization.tcl)
 
 # SLVT share of each level's placed cells, against the specification's limit of 32%
 .PHONY: slvt-share test-slvt-share $(addprefix slvt-share-,$(CHECKS_LEVELS))
