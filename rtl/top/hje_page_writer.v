@@ -202,6 +202,17 @@ module hje_page_writer (
         end
       end
 
+      // Open flag checks
+      // Sampled on the falling edge, where every term is a flop output. At the
+      // first rising edge rst_n itself is a flop that no reset has reached yet.
+      always @(negedge clk) begin
+        if (rst_n) begin
+          open_on_valid: assert (!lane_out_valid[lane] | (&arrival_open));
+          open_copies_equal: assert ((&arrival_open) | !(|arrival_open));
+          open_definition: assert (arrival_open[0] == !(arrival_full & entry_full));
+        end
+      end
+
       assign lane_out_credit[lane] = credit;
       assign lane_request[lane] = entry_waiting | arrival_waiting;
       assign lane_pending[lane] = entry_full | arrival_full;
