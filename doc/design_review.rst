@@ -169,7 +169,7 @@ Rows R24 to R29 come from a second reading of the plan and the requirements afte
      - The top's whole run read setup -107.5 ps at SS from ``u_lane2/out_valid`` into ``g_entry[2].arrival_data``: the 555 load enables of each lane's boundary register hung on the partition pin, so a 0.44 ns buffer tree followed the lane's output in the same cycle (r09, r12).
      - high
      - After the RTL freeze, with r09 as its reason: the boundary register loads from nine registered copies of an open flag, ``!(arrival_full & entry_full)``, worked out a cycle ahead (commit 71a39dc). A reviewer given only the requirements and the change accepted it with conditions: synthesis keeps the nine copies, a whole run shows the path and the paths into the flag met, the bench kills a stuck-open flag and per-copy faults, power is read again, and the two-credit dependency is written down. The nine copies per lane stand in the synthesized netlist (36 registers at commit 12d15e3).
-     - The flag stuck open, and each of the nine copies stuck open in one lane at a time (hand mutants in a scratch copy), fail test=workload, test=multipass, test=backpressure, test=range, test=reset_write and test=ring; the cases the reviewer named are counted per run in *Autonoe-HJE verification plan* (Page writer boundary register); the top's whole run (r14). Open: the three properties the reviewer asked for (valid implies open, the copies equal, the flag's definition) held in every cycle of the twelve runs under a probe that is not kept, and stand as no assertion in the design
+     - The flag stuck open, and each of the nine copies stuck open in one lane at a time (hand mutants in a scratch copy), fail test=workload, test=multipass, test=backpressure, test=range, test=reset_write and test=ring; the cases the reviewer named are counted per run in *Autonoe-HJE verification plan* (Page writer boundary register); the top's whole run (r14). The three properties the reviewer asked for (valid implies open, the copies equal, the flag's definition) are assertions in the page writer for each lane (commit 136b69b), and the top bench passes 16 of 16 with them. Each fails the bench alone in a scratch copy that breaks it (lane credits started at 3, the header copy stuck open, every copy stuck open), and the synthesized top is unchanged (30,980 cells)
    * - R31
      - The top's grid landed 0.99 um tall via stacks on M6 against the deck's 640 nm width limit (495 M6.W.2 faults in r09), and its M8 and M9 pitches came from no current estimate.
      - medium

@@ -94,12 +94,18 @@ The counts are summed over the four lanes.
      - reset_write (16, and 7 beats in the lag), tags (3, and 2 beats in the lag)
 
 In the same copy three properties held in every cycle of all twelve runs: a lane's valid is never high unless all nine copies are open, the nine copies are always equal, and the flag is open exactly when the entries are not both full.
-They stay out of the bench because it may not reach inside the design.
 
 The same copy was mutated by hand.
 The flag stuck open at every lane, which is the register with no hold, is caught by workload, multipass, backpressure, range, reset_write and ring, first at 2,505 ns of workload with an address written twice.
 Each of the nine copies stuck open in each lane alone, 36 mutants, is caught by the same six runs, a data copy by a wrong row of its slice and the header copy by a misplaced beat.
 No test had to be added for them.
+
+Since commit 136b69b the three properties are immediate assertions in the page writer itself, one set for each lane, so every run of the bench checks them.
+They are sampled on the falling edge of ``clk`` while the writer is out of reset, because at the first rising edge the writer's reset input is itself a flop that no reset has reached.
+All twelve runs pass with them.
+Each was seen to fail alone in a scratch copy that breaks its property: the lane's credit count started at 3, the header copy stuck open, and every copy stuck open.
+These fail six, seven and seven of the twelve runs, each run on that property's assertion, first in test=workload at 2,284 ns, 2,248 ns and 2,248 ns.
+The assertions add no cell, and the synthesized top is the same netlist as without them.
 
 Mutants
 =======
