@@ -179,7 +179,7 @@ Rows R24 to R29 come from a second reading of the plan and the requirements afte
      - Every boundary register cone was moved to one point 2.43 um above its partition pin, so about 4,500 cells were legalized into an 8 um band at about 100% density; one r09 build stopped at 4,601 router violations there, and hold repair found no room.
      - medium
      - Each cone goes to the nearest 2.16 x 1.08 um bin above its pin with room under a 50% density cap (commit 04def0a). The reviewer accepted it with conditions: keep the bins to the strip or show that the channels still route, name the one cone left unplaced and give it a fallback, post-route timing in both modes with flat timing on the boundary paths, the cause of the boundary hold buffers, and a clean rebuild with the grid change and no route or DRC fault.
-     - r13 (two builds with the same routed DEF and 0 router violations) and the top's whole run (r14); the channel occupancy and the unplaced cone are still open
+     - r13 (two builds with the same routed DEF and 0 router violations) and the top's whole run (r14). On r18's routed top (DEF sha256 47da6515) the bins are not kept to the strip: 235 of the 2,685 cones have cells in the channels (520 cells, 218 of them flops), all within 27 um of the partitions' north edge. The channels still route. Cells other than fill cover 1.9% to 7.1% of each channel, the busiest part (the upper 20 um of the channel between lanes 1 and 2) carries routed wire on 57% of its M5 tracks and at most 39% of the others, the global route ends with no overflow, its tightest area lies in the strip above lane 1's pins, and the detailed route has 0 violations. That build spread all 2,685 cones, so no cone is left unplaced there. The farthest, ``g_entry[1].arrival_data[12]`` at lane 1's pins, went 39.96 um from its pin against a reach of 40 um. Still open: the placement log counts but does not name a cone that finds no bin, and such a cone has no fallback of its own but stays where global placement put it
 
 The later changes got the same kind of check as the plan's findings, a concrete failing case with its figures and a run that covers the fix, without a separate review.
 The fan-out came from the first synthesis, the credits and R20 from the testbench's workload and probe rate runs, R16, R17 and R21 from the global route of a placed design, R19 and R22 from the floorplans and the router, and R23 from the sign-off command's checks.
