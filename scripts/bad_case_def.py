@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copy a bad-input case of the layout checks and write its small DEF files into the copy."""
+"""Copy a test case of the layout checks and write its small DEF files, and the test partition's power, into the copy."""
 
 import argparse
 import re
