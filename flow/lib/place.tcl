@@ -82,6 +82,20 @@ proc bin_index {x y} {
             [expr {int(floor(($y - [lindex $bin_origin 1]) / [lindex $bin_size 1]))}]]
 }
 
+# First bin along the steps from a cone's home bin with room for its area, which it then takes
+proc take_bin {room_name home_i home_j area steps} {
+  upvar $room_name room
+  foreach step $steps {
+    lassign $step distance di dj
+    set key [expr {$home_i + $di}],[expr {$home_j + $dj}]
+    if {[dict exists $room $key] && [dict get $room $key] >= $area} {
+      dict set room $key [expr {[dict get $room $key] - $area}]
+      return $step
+    }
+  }
+  return {}
+}
+
 proc spread_boundary_cones {cones} {
   global bin_origin bin_size boundary_density boundary_bin boundary_reach macro_masters
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -98,7 +112,7 @@ proc spread_boundary_cones {cones} {
   set moving [dict create]
   set kept {}
   foreach cone $cones {
-    lassign $cone point cells
+    lassign $cone point cells pin_name
     set own {}
     foreach inst $cells {
       if {![dict exists $moving $inst]} {
@@ -107,7 +121,7 @@ proc spread_boundary_cones {cones} {
       }
     }
     if {[llength $own] > 0} {
-      lappend kept [list $point $own]
+      lappend kept [list $point $own $pin_name [[lindex $cells end] getName]]
     }
   }
 
@@ -157,8 +171,9 @@ proc spread_boundary_cones {cones} {
   set steps [lsort -integer -index 0 $steps]
   set placed 0
   set displacement 0.0
+  set homeless {}
   foreach cone [lsort -integer -index {0 0} $kept] {
-    lassign $cone point cells
+    lassign $cone point cells pin_name register
     lassign $point x y
     set area 0.0
     foreach inst $cells {
@@ -166,25 +181,64 @@ proc spread_boundary_cones {cones} {
       set area [expr {$area + double([$box dx]) * [$box dy]}]
     }
     lassign [bin_index $x $y] home_i home_j
-    foreach step $steps {
-      lassign $step distance di dj
-      set key [expr {$home_i + $di}],[expr {$home_j + $dj}]
-      if {[dict exists $room $key] && [dict get $room $key] >= $area} {
-        dict set room $key [expr {[dict get $room $key] - $area}]
-        set left [expr {[lindex $bin_origin 0] + ($home_i + $di) * $bin_width}]
-        set bottom [expr {[lindex $bin_origin 1] + ($home_j + $dj) * $bin_height}]
-        set cell_x [expr {min(max($x, $left), $left + $bin_width - 1)}]
-        foreach inst $cells {
-          $inst setLocation $cell_x $bottom
-        }
-        incr placed
-        set displacement [expr {$displacement + $distance}]
-        break
+    set step [take_bin room $home_i $home_j $area $steps]
+    if {[llength $step] == 0} {
+      lappend homeless [list $cone $area $home_i $home_j]
+      continue
+    }
+    place_cone $cells $x $home_i $home_j $step
+    incr placed
+    set displacement [expr {$displacement + [lindex $step 0]}]
+  }
+  puts [format "flow: %d of %d boundary cones spread over bins at %.0f%% within %.0f um, %.2f um from their pins on average" \
+          $placed [llength $kept] [expr {100 * $boundary_density}] $boundary_reach \
+          [expr {$placed ? $displacement / $placed / $dbu : 0}]]
+
+  # A cone without a bin in reach takes the nearest bin with room at any distance. This runs after
+  # every other cone has its bin, so that it pushes no cone out of that cone's reach. Left where
+  # global placement put it, its register could sit at its far loads, hundreds of um from the pin.
+  if {[llength $homeless] == 0} {
+    return
+  }
+  set far_steps {}
+  for {set di -$columns} {$di <= $columns} {incr di} {
+    for {set dj -$rows} {$dj <= $rows} {incr dj} {
+      set distance [expr {abs($di) * $bin_width + abs($dj) * $bin_height}]
+      if {$distance > $boundary_reach * $dbu} {
+        lappend far_steps [list $distance $di $dj]
       }
     }
   }
-  puts [format "flow: %d of %d boundary cones spread over bins at %.0f%%, %.2f um from their pins on average" \
-          $placed [llength $kept] [expr {100 * $boundary_density}] [expr {$placed ? $displacement / $placed / $dbu : 0}]]
+  set far_steps [lsort -integer -index 0 $far_steps]
+  set farthest 0
+  foreach entry $homeless {
+    lassign $entry cone area home_i home_j
+    lassign $cone point cells pin_name register
+    set step [take_bin room $home_i $home_j $area $far_steps]
+    if {[llength $step] == 0} {
+      puts "flow: boundary cone of $pin_name (register $register) has no bin with room anywhere and stays where global placement put it"
+      continue
+    }
+    place_cone $cells [lindex $point 0] $home_i $home_j $step
+    set farthest [expr {max($farthest, [lindex $step 0])}]
+    puts [format "flow: boundary cone of %s (register %s) has no bin within %.0f um and goes to a bin %.2f um from its pin" \
+            $pin_name $register $boundary_reach [expr {double([lindex $step 0]) / $dbu}]]
+  }
+  puts [format "flow: %d boundary cones placed beyond the reach, the farthest %.2f um from its pin" \
+          [llength $homeless] [expr {double($farthest) / $dbu}]]
+}
+
+# Cells of a cone to the bin one step from its home bin, as near the pin's x as the bin allows
+proc place_cone {cells x home_i home_j step} {
+  global bin_origin bin_size
+  lassign $step distance di dj
+  lassign $bin_size bin_width bin_height
+  set left [expr {[lindex $bin_origin 0] + ($home_i + $di) * $bin_width}]
+  set bottom [expr {[lindex $bin_origin 1] + ($home_j + $dj) * $bin_height}]
+  set cell_x [expr {min(max($x, $left), $left + $bin_width - 1)}]
+  foreach inst $cells {
+    $inst setLocation $cell_x $bottom
+  }
 }
 
 set boundary_moved 0
@@ -206,7 +260,7 @@ foreach partition [[ord::get_db_block] getInsts] {
         if {$load ne $pin && [$load isInputSignal]} {
           set cone [cone_to_register $load 3]
           if {[llength $cone] > 0} {
-            lappend boundary_cones [list $point $cone]
+            lappend boundary_cones [list $point $cone [$partition getName]/[[$pin getMTerm] getName]]
             incr boundary_moved
           }
         }
