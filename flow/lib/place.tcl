@@ -121,7 +121,7 @@ proc spread_boundary_cones {cones} {
       }
     }
     if {[llength $own] > 0} {
-      lappend kept [list $point $own $pin_name [[lindex $cells end] getName]]
+      lappend kept [list $point $own $pin_name [string map {\\ {}} [[lindex $cells end] getName]]]
     }
   }
 
