@@ -868,6 +868,108 @@ The two add at the pins, and the IR split adds the partition's figure to the top
 The analysis leaves out the partitions' rails between pins, which would let a heavily loaded pin share some current with its neighbours, so it errs slightly high.
 While sign-off's figure at the top is listed as pending for its feed model, the IR split takes the top's share from this analysis.
 
+Drop budget
+-----------
+
+The 3% and its two shares of 1.5% are taken with the power of the typical corner.
+That is the kit's TT libraries at 0.7 V and 25 C, the clock at 1.1 GHz, the activity of the testbench's workload run and the memory powers above, which is how every level's sign-off run reports its power.
+The slow corner, at which timing is signed off at 0.63 V, is not used for the drop.
+A share of 1.5% is then 10.5 mV on each rail and the sum 21 mV.
+
+Each share covers the drop in its own level's metal with all the current that flows through it.
+A partition's share runs from its M5 pins down to its cells.
+The top's share runs from its M9 straps down to the partitions' pins and to its own cells, so it carries the whole block's current, that of the strip included.
+The strip's own cells and memories hang on the top's grid alone, so their whole drop is the top's and is held to the top's 1.5%, not to the 3%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - Power at 0.7 V through its grid
+     - Worst drop, VDD and VSS
+     - Run
+   * - ``hje_lane``
+     - 1.5%
+     - 69.4 mW (99.1 mA)
+     - 0.53%, 0.32%
+     - r10
+   * - ``hje_join``
+     - 1.5%
+     - 64.3 mW (91.9 mA)
+     - 0.37%, 0.22%
+     - r10
+   * - ``hje_top``
+     - 1.5%
+     - 373.2 mW (533.2 mA), of which the four lanes draw 277.4 mW (74%), the join unit 64.3 mW (17%) and the strip's own cells and memories 31.5 mW (8%)
+     - 0.76% and 0.89% at a lane's pins, 0.51% and 0.70% at the join unit's, 0.93% and 1.29% at the top's own cells and memories (9.05 mV at ``clock_memory_2`` in the strip)
+     - r16
+   * - lane and top added
+     - 3%
+     -
+     - 1.29%, 1.21%
+     - r10 and r16, IR split
+   * - join unit and top added
+     - 3%
+     -
+     - 0.88%, 0.92%
+     - r10 and r16, IR split
+
+The top's power is that of its sign-off power check on the layout of r16 (373.24 mW, also read by r18's whole run), and the partitions' is that of their whole runs in r10.
+The tightest margin is at the strip's own cells, 1.45 mV inside the top's share, while the lanes' sums leave 1.7% of the 3%.
+All of these figures rest on the typical-only memory models and are estimates.
+
+Current density
+---------------
+
+The kit's technology LEF has no current-density rule for any layer (no DCCURRENTDENSITY or ACCURRENTDENSITY), and a text search of its design rule manual finds none either, so in this kit the grid has no electromigration limit to meet.
+We still record the densities, since a chip built in a real process will judge them.
+They come from the branch currents of our own drop analysis on the routed top of r16 (``make -f Makefile -f scripts/grid_em.mk grid-em``, scripts/grid_em.py), at the power of the table above.
+For comparison, the same figures are taken from the sign-off command's drop run of r18 on the same layout, which feeds each partition's current into the middle of each of its pins.
+A via figure adds up all the solver's branches of one via and divides by its cuts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Element on the path into a partition
+     - Own analysis
+     - Sign-off command's run
+   * - M8 strap, 0.4 um, over a lane
+     - 0.72 mA, 1.8 mA/um (VSS, lane 0, y = 6.65 um)
+     - 8.10 mA, 20.2 mA/um (VSS, lane 3, y = 108.20 um)
+   * - M8 strap over the join unit
+     - 0.37 mA, 0.93 mA/um (VDD)
+     - 2.96 mA, 7.4 mA/um (VSS)
+   * - M8 strap over the strip and channels
+     - 0.57 mA, 1.4 mA/um (VSS)
+     - 1.54 mA, 3.9 mA/um (VSS)
+   * - Stack M5 to M8 into a lane, 5 cuts in each of V5, V6 and V7
+     - 0.58 mA, 0.115 mA a cut (VSS, lane 0, y = 6.65 um)
+     - 6.36 mA, 1.27 mA a cut (VSS, lane 0, y = 108.20 um)
+   * - Stack into the join unit
+     - 0.25 mA, 0.051 mA a cut (VDD)
+     - 2.71 mA, 0.54 mA a cut (VSS)
+   * - V8 array, 3 x 18 cuts, over a lane
+     - 0.97 mA, 0.018 mA a cut (VDD)
+     - 14.8 mA, 0.27 mA a cut (VSS)
+   * - V8 array anywhere
+     - 1.20 mA, 0.022 mA a cut (VDD, strip)
+     - 14.8 mA, 0.27 mA a cut (VSS, over lane 0)
+   * - Partition's M5 pin, 0.12 um (the partition's own metal)
+     - 0.36 mA, 3.0 mA/um (VSS, lane 0)
+     - 7.16 mA, 59.7 mA/um (VSS, lane 0)
+   * - What one M9 strap, 2.0 um, takes through its V8 arrays
+     - 37.8 mA (VDD, x = 81.0 um)
+     - 26.2 mA (VDD, x = 81.0 um)
+
+Our analysis loses no current on the way, because the stacks into each lane carry 99.09 mA and those into the join unit 91.90 mA, which is their runs' power at 0.7 V, and the M9 straps of each net take 533.20 mA in all.
+Its densest points are where the drop is worst, at the foot of the lanes' memory columns and in the strip.
+In the command's model the same current enters each pin at one point on the row y = 108.2 um, so its figures there are ten to twenty times ours and belong to no current path of the chip.
+
+Neither analysis gives a current along M9, because both hold every M9 strap at the supply along its whole length.
+That current depends on where the chip feeds the strap.
+A strap that takes 37.8 mA evenly along its 265.7 um and is fed at points p apart carries at most about 37.8 mA x p / 531.4 um next to a feed, 0.071 mA for every um of p, or 9.5 mA/um of its width if it were fed at its two ends alone.
+
 
 Scan and cell mix
 =================
