@@ -200,31 +200,42 @@ The chip's grid connects to the block's M9 straps along their whole length, with
 
 The static IR drop inside the block may be 3% of the supply on each rail, counted from the M9 straps.
 The drops of the levels add, so the limit is shared out as 1.5% in the top and 1.5% in each partition, and the drop of the chip's own grid above the block comes on top of the 3%.
+The budget is taken with the power of the typical corner, the kit's TT libraries at 0.7 V and 25 C with the clock at 1.1 GHz and the activity of the testbench's workload, so a share is 10.5 mV on each rail.
+The top's share carries the current of the whole block, that of the strip's own cells and memories included.
+Those cells have no partition under them, so their whole drop is the top's and is held to the top's 1.5%.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Share
+     - Power through its grid
      - Static drop (worst rail)
      - Run
    * - ``hje_lane``
      - 1.5%
+     - 69.4 mW (99.1 mA)
      - 0.53% (3.7 mV), estimate
      - r10
    * - ``hje_join``
      - 1.5%
+     - 64.3 mW (91.9 mA)
      - 0.37% (2.6 mV), estimate
      - r10
    * - ``hje_top``
      - 1.5%
-     - 3.51% (24.6 mV) on ``VSS`` and 2.97% on ``VDD`` by our own analysis, over its share, estimate
-     - r14
+     - 373.2 mW (533.2 mA), 31.5 mW of it in the strip's own cells and memories
+     - 1.29% (9.05 mV) on ``VSS`` and 0.93% on ``VDD`` by our own analysis, at the strip's own cells and memories, estimate
+     - r16
 
-The top misses its share on the lanes' memory columns, where the lanes' eight memories draw 56 of their 69 mW through the few partition pins that cross them.
-The sign-off command reads 13.9% there, because it feeds each partition's whole current into the middle of each of its pins, which signoff/pending lists as a fault of the command.
-At the join unit's pins the top's own analysis reads 0.51% and 0.70%, and at the top's own cells 0.93% and 1.23%.
-The figures are at the typical corner (0.7 V), as the specification's limit is.
+At a lane's pins the top's own analysis reads 0.76% on ``VDD`` and 0.89% on ``VSS``, so the lane and the top add up to 1.29% and 1.21% of the 3%.
+At the join unit's pins it reads 0.51% and 0.70%, and the sums are 0.88% and 0.92%.
+The sign-off command reads 10.1% on ``VDD`` and 6.8% on ``VSS`` on the same layout (r18), because it feeds each partition's whole current into the middle of each of its pins, which signoff/pending lists as a fault of the command.
+
+The chip's grid brings 533.2 mA into each net's M9 straps, and one strap takes at most 37.8 mA (r16, own analysis).
+Fed at points p apart, such a strap carries up to about 0.071 mA for every um of p next to a feed.
+The specification's power plan gives the current densities of the top's straps and via stacks.
+The kit has no current-density limit, so they are figures for a real process to judge, not a check.
 
 The drop analysis takes the following macro powers, which are the specification's, not the kit's.
 
@@ -244,7 +255,7 @@ The drop analysis takes the following macro powers, which are the specification'
      - 2
      - 0.8 mW
 
-Each level's sign-off run reports its power at the typical corner with the activity of the testbench's workload: 69.4 mW for a lane and 64.3 mW for the join unit (r10), and 373.3 mW for the whole block, 31.5 mW of it in the top's own cells and memories (r14).
+Each level's sign-off run reports its power at the typical corner with the activity of the testbench's workload: 69.4 mW for a lane and 64.3 mW for the join unit (r10), and 373.2 mW for the whole block, 31.5 mW of it in the top's own cells and memories (r16).
 All are estimates, because the memories have typical views only.
 
 
