@@ -174,12 +174,12 @@ Rows R24 to R29 come from a second reading of the plan and the requirements afte
      - The top's grid landed 0.99 um tall via stacks on M6 against the deck's 640 nm width limit (495 M6.W.2 faults in r09), and its M8 and M9 pitches came from no current estimate.
      - medium
      - M8 straps of 0.4 um and M9 straps of 2.0 um, each every 10.8 um a net, derived in the specification's power plan from the lane's current (commit e84507f); the landings are 0.366 um tall. The reviewer accepted it with conditions: the sign-off drop figure, M9 fed along its length in the integration notes, the corner and shares of the drop budget with the strip's own current, a hand electromigration check, and a DRC with no M6 width fault on a layout with the placement change of R32.
-     - DRC and ir of the top's whole run (r14); the sign-off drop is listed as a fault of the command's feed model (r11, signoff/pending)
+     - DRC and ir of the top's whole run (r14); the sign-off drop is listed as a fault of the command's feed model (r11, signoff/pending), and reads 10.1% on VDD and 6.8% on VSS on the committed grid (r18). The budget is taken at the typical corner's power (TT at 0.7 V, 1.1 GHz, workload activity), and the specification's power plan gives each level's share with the current through it: the top carries 533.2 mA a net, 31.5 mW of it the strip's own, and the strip's cells are held to the top's 1.5% (commits fbb3705 and 06eddd7, figures of r10 and r16). The M9 straps are fed along their length in the integration notes. The hand electromigration check takes the branch currents of our own drop analysis on r16's layout (scripts/grid_em.py, commit 655762d). The kit's technology LEF has no current-density rule, so no limit is named. The densest points are 1.8 mA/um in an M8 strap, 0.115 mA a cut in a stack into a lane and 0.022 mA a cut in a V8 array, and the largest M9 strap takes 37.8 mA. The command's run, which feeds each partition at its pins' centres, gives 20.2 mA/um, 1.27 mA and 0.27 mA a cut there. Still open: the DRC of the committed grid, whose stacks over the lanes' memory columns (r16) the sign-off deck has not seen
    * - R32
      - Every boundary register cone was moved to one point 2.43 um above its partition pin, so about 4,500 cells were legalized into an 8 um band at about 100% density; one r09 build stopped at 4,601 router violations there, and hold repair found no room.
      - medium
      - Each cone goes to the nearest 2.16 x 1.08 um bin above its pin with room under a 50% density cap (commit 04def0a). The reviewer accepted it with conditions: keep the bins to the strip or show that the channels still route, name the one cone left unplaced and give it a fallback, post-route timing in both modes with flat timing on the boundary paths, the cause of the boundary hold buffers, and a clean rebuild with the grid change and no route or DRC fault.
-     - r13 (two builds with the same routed DEF and 0 router violations) and the top's whole run (r14). On r18's routed top (DEF sha256 47da6515) the bins are not kept to the strip: 235 of the 2,685 cones have cells in the channels (520 cells, 218 of them flops), all within 27 um of the partitions' north edge. The channels still route. Cells other than fill cover 1.9% to 7.1% of each channel, the busiest part (the upper 20 um of the channel between lanes 1 and 2) carries routed wire on 57% of its M5 tracks and at most 39% of the others, the global route ends with no overflow, its tightest area lies in the strip above lane 1's pins, and the detailed route has 0 violations. That build spread all 2,685 cones, so no cone is left unplaced there. The farthest, ``g_entry[1].arrival_data[12]`` at lane 1's pins, went 39.96 um from its pin against a reach of 40 um. Still open: the placement log counts but does not name a cone that finds no bin, and such a cone has no fallback of its own but stays where global placement put it
+     - r13 (two builds with the same routed DEF and 0 router violations) and the top's whole run (r14). On r18's routed top (DEF sha256 47da6515) the bins are not kept to the strip: 235 of the 2,685 cones have cells in the channels (520 cells, 218 of them flops), all within 27 um of the partitions' north edge. The channels still route. Cells other than fill cover 1.9% to 7.1% of each channel, the busiest part (the upper 20 um of the channel between lanes 1 and 2) carries routed wire on 57% of its M5 tracks and at most 39% of the others, the global route ends with no overflow, its tightest area lies in the strip above lane 1's pins, and the detailed route has 0 violations. That build spread all 2,685 cones, so no cone is left unplaced there. The farthest, ``g_entry[1].arrival_data[12]`` at lane 1's pins, went 39.96 um from its pin against a reach of 40 um. A cone that finds no bin within its reach is now named in the placement log by its partition pin and register, and takes the nearest bin with room at any distance once every other cone has its bin (commit 7981ac8). The committed top still spreads 2,685 of 2,685 cones within the reach, and its placed DEF is the same file as before (sha256 3a070908). A scratch run with the reach cut to 4 um named 2,177 cones and placed them up to 42.12 um from their pins, and one at 30 um named 264, the farthest at 48.60 um
 
 The later changes got the same kind of check as the plan's findings, a concrete failing case with its figures and a run that covers the fix, without a separate review.
 The fan-out came from the first synthesis, the credits and R20 from the testbench's workload and probe rate runs, R16, R17 and R21 from the global route of a placed design, R19 and R22 from the floorplans and the router, and R23 from the sign-off command's checks.
