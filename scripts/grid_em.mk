@@ -15,4 +15,5 @@ grid-em:
 	python3 scripts/grid_em.py --def $(GRID_EM_DEF) \
 	  $(foreach partition,$(FLOW_PARTITIONS),--partition $(partition)=$(CHECKS_BUILD)/$(partition)/$(partition).lef) \
 	  --currents own=$(GRID_EM_WORK) --currents command=$(GRID_EM_COMMAND) --out $(GRID_EM_WORK)/em.json \
-	  | tee $(GRID_EM_WORK)/em.txt
+	  > $(GRID_EM_WORK)/em.txt
+	@cat $(GRID_EM_WORK)/em.txt
