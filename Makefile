@@ -9,6 +9,7 @@ SIGNOFF_CORES ?= 4
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/grid_em.mk
 include eco/eco.mk
 
 .PHONY: help

@@ -1,8 +1,7 @@
 # Branch currents of the top's grid for the hand electromigration check: our own drop analysis
 # (the one make top-ir runs) with its branch currents written out, then the largest current per
 # strap width and per via cut from it and from the sign-off command's own drop run. Figures only,
-# since the kit gives no current-density limit to judge them by. Not part of make checks; with the
-# Makefile it runs as make -f Makefile -f scripts/grid_em.mk grid-em.
+# since the kit gives no current-density limit to judge them by. Not part of make checks.
 GRID_EM_WORK ?= $(CHECKS_WORK)/grid_em
 GRID_EM_DEF ?= $(CHECKS_BUILD)/hje_top/6_final.def
 GRID_EM_COMMAND ?= $(CHECKS_SIGNOFF)/hje_top/ir
