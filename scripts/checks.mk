@@ -12,7 +12,8 @@ CHECKS_STA ?= sta -exit -no_init
 checks: flat-timing clock-levels top-ir ir-split utilization slvt-share scan-shift xcheck
 
 .PHONY: test-checks
-test-checks: test-flat-timing test-clock-levels test-top-ir test-ir-split test-utilization test-slvt-share test-scan-shift test-xcheck
+test-checks: test-flat-timing test-clock-levels test-top-ir test-ir-split test-utilization test-slvt-share test-scan-shift test-scan-shift-b \
+  test-xcheck
 
 # A bad input must fail, with every failure it was made to cause: $(1) is the test's name,
 # $(2) the command. The log stays in the work folder.
@@ -110,7 +111,7 @@ $(CHECKS_CELLS):
 	@TMPDIR=/tmp yosys -q -l $(dir $@)yosys.log -p "$(foreach lib,$(filter-out %SRAM%,$(CHECKS_CELL_LIBS)),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@"
 
 scan_shift_run = python3 scripts/scan_shift.py --level $(1) $(addprefix --netlist ,$(2)) \
-  $(addprefix --macro-model ,$(CHECKS_MACRO_MODELS)) --cells $(CHECKS_CELLS) --work $(CHECKS_WORK)/scan_$(1) --threads $(CHECKS_THREADS)
+  $(addprefix --macro-model ,$(CHECKS_MACRO_MODELS)) --cells $(CHECKS_CELLS) --work $(or $(3),$(CHECKS_WORK)/scan_$(1)) --threads $(CHECKS_THREADS)
 
 .PHONY: scan-shift test-scan-shift $(addprefix scan-shift-,$(CHECKS_LEVELS))
 scan-shift: $(addprefix scan-shift-,$(CHECKS_LEVELS))
@@ -119,6 +120,44 @@ $(addprefix scan-shift-,$(CHECKS_LEVELS)): scan-shift-%: $(CHECKS_CELLS)
 
 test-scan-shift: $(CHECKS_CELLS)
 	$(call checks_expect_failure,scan_shift,$(call scan_shift_run,hje_lane,tests/cases/scan_shift/hje_lane.v))
+
+# Revision B: every chain flushed on the change stage's netlists, and traced against revision A's,
+# so that the chain which took the new register shows one flop more
+CHECKS_REV_B ?= $(CHECKS_BUILD)/rev_b
+checks_netlist_b = $(firstword $(wildcard $(CHECKS_SIGNOFF)/$(1)-b/layout/final.v) $(CHECKS_REV_B)/$(1)/6_final.v)
+checks_netlists_b_hje_lane = $(call checks_netlist_b,hje_lane)
+checks_netlists_b_hje_join = $(call checks_netlist_b,hje_join)
+checks_netlists_b_hje_top = $(call checks_netlist_b,hje_top) $(checks_netlists_b_hje_lane) $(checks_netlists_b_hje_join)
+scan_shift_run_b = $(call scan_shift_run,$(1),$(2),$(CHECKS_WORK)/scan_b_$(1)) $(addprefix --baseline ,$(3))
+
+.PHONY: scan-shift-b test-scan-shift-b $(addprefix scan-shift-b-,$(CHECKS_LEVELS))
+scan-shift-b: $(addprefix scan-shift-b-,$(CHECKS_LEVELS))
+$(addprefix scan-shift-b-,$(CHECKS_LEVELS)): scan-shift-b-%: $(CHECKS_CELLS)
+	$(call scan_shift_run_b,$*,$(checks_netlists_b_$*),$(checks_netlists_$*))
+
+# The bad pair is written here at test time: four chains of two flops before, and after the change
+# chain 0 with three, chain 1 with one and a new scan flop left off every chain.
+scan_growth_case = { echo 'module hje_lane (clk, scan_en, scan_in, scan_out);'; \
+  echo ' input clk; input scan_en; input [3:0] scan_in; output [3:0] scan_out;'; \
+  echo ' TIELOx1_ASAP7_75t_R tie_low (.L(low));'; \
+  chain=0; for length in $(1); do previous="scan_in[$$chain]"; \
+    for flop in $$(seq $$length); do \
+      echo " SDFHx1_ASAP7_75t_R chain$${chain}_flop$$flop (.CLK(clk), .D(low), .SE(scan_en), .SI($$previous), .QN(chain$${chain}_q$$flop));"; \
+      previous=chain$${chain}_q$$flop; \
+    done; \
+    echo " BUFx2_ASAP7_75t_R chain$${chain}_out (.A($$previous), .Y(scan_out[$$chain]));"; chain=$$((chain + 1)); \
+  done; \
+  for flop in $$(seq $(2)); do \
+    echo " SDFHx1_ASAP7_75t_R loose_flop$$flop (.CLK(clk), .D(low), .SE(scan_en), .SI(low), .QN(loose_q$$flop));"; \
+  done; \
+  echo 'endmodule'; } > $(3)
+
+test-scan-shift-b: $(CHECKS_CELLS)
+	@mkdir -p $(CHECKS_WORK)/test-scan_shift_growth
+	@$(call scan_growth_case,2 2 2 2,0,$(CHECKS_WORK)/test-scan_shift_growth/before.v)
+	@$(call scan_growth_case,3 1 2 2,1,$(CHECKS_WORK)/test-scan_shift_growth/after.v)
+	$(call checks_expect_failure,scan_shift_growth,$(call scan_shift_run_b,hje_lane,$(CHECKS_WORK)/test-scan_shift_growth/after.v,\
+	  $(CHECKS_WORK)/test-scan_shift_growth/before.v))
 
 # Unknown control outputs after reset, in the simulator from an unknown start with the kit's cell models
 xcheck_run = python3 scripts/xcheck.py --level $(1) $(addprefix --netlist ,$(2)) \

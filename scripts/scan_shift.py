@@ -84,6 +84,42 @@ def trace_chain(flat, loads, index):
         net = flat.find(net)
 
 
+def read_flat(paths, level):
+    """The level's flat netlist, with each net's loads"""
+    modules = netlist.read_modules(paths)
+    flat = netlist.Flat(modules, level)
+    flat.cell_by_name = {name: pins for _, name, pins in flat.cells}
+    loads = collections.defaultdict(list)
+    for master, name, pins in flat.cells:
+        for pin, net in pins.items():
+            if pin not in OUTPUT_PINS:
+                loads[flat.find(net)].append((master, name, pin))
+    return flat, loads
+
+
+def compare_baseline(paths, level, lengths, scan_flops):
+    """Chain lengths against the baseline's (the revision before a change): no chain may get
+    shorter, and the chains must grow by exactly the scan flops that the change added."""
+    try:
+        flat, loads = read_flat(paths, level)
+    except (netlist.NetlistError, ValueError, KeyError) as error:
+        result(False, "baseline", f"unparsed baseline netlist: {error}")
+        return
+    baseline_flops = sum(1 for master, _, _ in flat.cells if SCAN_FLOP.match(master))
+    grown = 0
+    for index, length in enumerate(lengths):
+        before, _, _, broken = trace_chain(flat, loads, index)
+        if broken:
+            result(False, f"baseline/{index}", f"baseline chain broken after {before} flops: {broken}")
+            continue
+        grown += length - before
+        if length != before:
+            result(length > before, f"growth/{index}", f"{before} flops before, {length} now")
+    added = scan_flops - baseline_flops
+    result(grown == added, "growth/total",
+           f"chains {grown:+d} flops, scan flops {added:+d} ({baseline_flops} before, {scan_flops} now)")
+
+
 TESTBENCH = """module scan_tb;
   localparam integer CHAINS = {chains};
   localparam integer CYCLES = {cycles};
@@ -155,25 +191,20 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--verilator", default="verilator")
     parser.add_argument("--threads", default="4")
+    parser.add_argument("--baseline", action="append", default=[],
+                        help="netlists of the revision before a change, in the order of --netlist")
     args = parser.parse_args()
 
-    for path in args.netlist + args.macro_model + [args.cells]:
+    for path in args.netlist + args.baseline + args.macro_model + [args.cells]:
         if not os.path.exists(path):
             result(False, "inputs", f"{path} is missing")
             return 1
 
     try:
-        modules = netlist.read_modules(args.netlist)
-        flat = netlist.Flat(modules, args.level)
+        flat, loads = read_flat(args.netlist, args.level)
     except (netlist.NetlistError, ValueError, KeyError) as error:
         result(False, "netlist", f"unparsed netlist: {error}")
         return 1
-    flat.cell_by_name = {name: pins for _, name, pins in flat.cells}
-    loads = collections.defaultdict(list)
-    for master, name, pins in flat.cells:
-        for pin, net in pins.items():
-            if pin not in OUTPUT_PINS:
-                loads[flat.find(net)].append((master, name, pin))
 
     # Chains in the netlist
     ports = {name: bits for name, _, bits in flat.top.ports}
@@ -195,6 +226,8 @@ def main():
         lengths.append(length)
         inversions.append(inverted)
     result(sum(lengths) == scan_flops, "trace/coverage", f"{sum(lengths)} of {scan_flops} scan flops on the chains")
+    if args.baseline:
+        compare_baseline(args.baseline, args.level, lengths, scan_flops)
     if any(length == 0 for length in lengths):
         print(f"scan_shift {args.level}: {failures} failures")
         return 1
