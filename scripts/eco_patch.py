@@ -477,7 +477,9 @@ class Simulator:
         design = self.design
         values = self.values if values is None else values
         cell = design.cells[design.masters[name]]
-        inputs = {}
+        # A new register's scan enable and scan input are joined to a chain by the stage, after
+        # the edits; open until then, they read 0, as the held scan enable does.
+        inputs = {pin: 0 for pin, direction in cell.directions.items() if direction == "input"}
         for pin, net in design.pins[name].items():
             if cell.directions.get(pin) == "input":
                 inputs[pin] = values[net] if net in values else self.value(net)
@@ -1157,6 +1159,14 @@ class Rectifier:
         seeds = list(checks)
         for round_number in range(limit_rounds):
             changed, missing, dropped, values = self.differences()
+            # A net taken for a new function because the two agreed on every vector drawn so
+            # far is dropped once new vectors tell them apart, and is realized again.
+            stale = [net for net, old_net in self.made.items()
+                     if self.old_sim.value(old_net) != self.new_sim.value(net)]
+            for net in stale:
+                del self.made[net]
+            if stale:
+                print(f"eco_patch: {len(stale)} realized nets differ on the new vectors and are made again")
             if round_number == 0:
                 self.first_changed = list(changed)
                 self.missing = missing
@@ -1222,6 +1232,34 @@ class Rectifier:
             # Nets downstream of this round's changes carry other functions now
             self.made = {key: value for key, value in self.made.items() if value not in taken_nets}
         return False
+
+    def drop_unloaded(self):
+        """Added gates whose outputs reach nothing, left behind by realizations made again"""
+        dropped = set()
+        found = True
+        while found:
+            found = False
+            for name in list(self.added_cells):
+                if name in self.added_registers:
+                    continue
+                cell = self.old.cells[self.old.masters[name]]
+                pins = self.old.pins[name]
+                outputs = [net for pin, net in pins.items() if cell.directions.get(pin) == "output"]
+                if any(self.old.loads.get(net) for net in outputs):
+                    continue
+                for pin, net in pins.items():
+                    if cell.directions.get(pin) == "input":
+                        self.old.loads[net].remove((name, pin))
+                    else:
+                        self.added_nets.discard(net)
+                        self.old.driver.pop(net, None)
+                del self.old.pins[name]
+                del self.old.masters[name]
+                del self.added_cells[name]
+                dropped.add(name)
+                found = True
+        self.rewired = [entry for entry in self.rewired if entry[0] not in dropped]
+        return len(dropped)
 
     def dead_cells(self, protected):
         """Old gates whose outputs no longer reach anything"""
@@ -1377,6 +1415,9 @@ def main():
     if not done:
         print("eco: FAIL, the change was not found")
         return 1
+    unloaded = rectifier.drop_unloaded()
+    if unloaded:
+        print(f"eco_patch: {unloaded} added gates without loads dropped")
     places = read_places(arguments.def_file)
     used, dead = write_edits(arguments.out, rectifier, places, cells, arguments.spare_radius, arguments.level)
     added = len(rectifier.added_cells) - len(used)
