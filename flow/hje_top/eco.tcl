@@ -14,7 +14,18 @@ proc eco_level_edits {} {
     if {![regexp {^([^.]+)\.} $name -> unit]} {
       error "eco: new register $name belongs to no block"
     }
-    lassign [inst_center $inst] x y
+    # The generator places the register among all its loads, the join unit's pin too. It is
+    # measured instead from the gate that computes its next state, which stands in its block.
+    set data_driver ""
+    foreach iterm [[[$inst findITerm D] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set data_driver [$iterm getInst]
+      }
+    }
+    if {$data_driver eq ""} {
+      error "eco: the data input of $name has no driver"
+    }
+    lassign [inst_center $data_driver] x y
     set neighbours {}
     foreach other [$block getInsts] {
       if {[string match "$unit.*" [$other getName]] && ![eco_is_new [$other getName]]
@@ -36,11 +47,21 @@ proc eco_level_edits {} {
       if {$successor eq ""} {
         continue
       }
-      [$inst findITerm CLK] connect [[$neighbour findITerm CLK] getNet]
-      [$inst findITerm SE] connect [[$neighbour findITerm SE] getNet]
-      [$inst findITerm SI] connect $output
+      foreach {pin net} [list CLK [[$neighbour findITerm CLK] getNet] SE [[$neighbour findITerm SE] getNet] SI $output] {
+        set iterm [$inst findITerm $pin]
+        if {[$iterm getNet] ne "NULL"} {
+          eco_touch [$iterm getNet]
+          $iterm disconnect
+        }
+        $iterm connect $net
+      }
       $successor disconnect
       $successor connect [[$inst findITerm QN] getNet]
+
+      # Beside its neighbour, so that the leaf and the chain take no long wire; the legalizer
+      # then finds the nearest free site.
+      $inst setOrient [$neighbour getOrient]
+      $inst setLocation {*}[$neighbour getLocation]
       foreach net [list [[$neighbour findITerm CLK] getNet] [[$neighbour findITerm SE] getNet] $output \
                      [[$inst findITerm QN] getNet]] {
         eco_touch $net
