@@ -164,13 +164,14 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 hje_top_PARTITIONS := $(FLOW_PARTITIONS)
 flow_view_inputs = $(foreach partition,$($(1)_PARTITIONS),$(FLOW_BUILD)/$(2)$(partition)/$(partition).lef \
   $(foreach corner,ss tt ff,$(FLOW_BUILD)/$(2)$(partition)/$(partition).$(corner).lib))
+flow_view_sdc = $(or $(flow_view_sdc_$(2)$(1)),$($(1)_SDC))
 flow_view_run = FLOW_LEVEL=$(1) FLOW_BUILD=$(FLOW_BUILD)/$(2)$(1) FLOW_THREADS=$(FLOW_THREADS) \
-  FLOW_SDC=$($(1)_SDC) FLOW_HOOKS=$(FLOW_HOOKS) VIEW_CORNER=$(3) $(PNR_CMD) flow/lib/views.tcl \
+  FLOW_SDC=$(call flow_view_sdc,$(1),$(2)) FLOW_HOOKS=$(FLOW_HOOKS) VIEW_CORNER=$(3) $(PNR_CMD) flow/lib/views.tcl \
   > $(FLOW_BUILD)/$(2)$(1)/logs/views_$(4).log 2>&1 || { tail -20 $(FLOW_BUILD)/$(2)$(1)/logs/views_$(4).log; exit 1; }
 
 define flow_views
 $(FLOW_BUILD)/$(2)$(1)/.views.sha256: $(call flow_view_inputs,$(1),$(2))
-$(call flow_stamp,$(2)$(1),views,$($(1)_SDC) flow/lib/views.tcl $(FLOW_COMMON) $(call flow_level_files,$(1)) \
+$(call flow_stamp,$(2)$(1),views,$(call flow_view_sdc,$(1),$(2)) flow/lib/views.tcl $(FLOW_COMMON) $(call flow_level_files,$(1)) \
   $(call flow_view_inputs,$(1),$(2)))
 $(FLOW_BUILD)/$(2)$(1)/$(1).lef $(FLOW_BUILD)/$(2)$(1)/$(1).ss.lib $(FLOW_BUILD)/$(2)$(1)/$(1).ss.spef &: \
   $(FLOW_BUILD)/$(2)$(1)/6_final.odb $(FLOW_BUILD)/$(2)$(1)/.views.sha256
@@ -182,6 +183,15 @@ $(FLOW_BUILD)/$(2)$(1)/$(1).ff.lib $(FLOW_BUILD)/$(2)$(1)/$(1).ff.spef &: \
   $(FLOW_BUILD)/$(2)$(1)/6_final.odb $(FLOW_BUILD)/$(2)$(1)/.views.sha256
 	$$(call flow_view_run,$(1),$(2),FF,ff)
 endef
+
+# Revision B's join unit is timed with its own constraints after revision A's, and its views
+# take both: from A's alone, its timing model had no check at the new input, so the top left the
+# path into it untimed.
+flow_view_sdc_rev_b/hje_join := $(FLOW_BUILD)/rev_b/hje_join/views.func.sdc
+$(flow_view_sdc_rev_b/hje_join): constraints/hje_join.func.sdc constraints/hje_join_b.func.sdc
+	@mkdir -p $(dir $@)
+	cat $^ > $@
+$(FLOW_BUILD)/rev_b/hje_join/.views.sha256: $(flow_view_sdc_rev_b/hje_join)
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_views,$(level),)))
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_views,$(level),rev_b/)))
