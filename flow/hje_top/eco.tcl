@@ -28,7 +28,7 @@ proc eco_level_edits {} {
     lassign [inst_center $data_driver] x y
     set neighbours {}
     foreach other [$block getInsts] {
-      if {[string match "$unit.*" [$other getName]] && ![eco_is_new [$other getName]]
+      if {[string match "$unit.*" [$other getName]] && ![dict exists $eco_new_cells [$other getName]]
           && [string match SDFH* [[$other getMaster] getName]]} {
         lassign [inst_center $other] other_x other_y
         lappend neighbours [list [expr {abs($other_x - $x) + abs($other_y - $y)}] $other]
