@@ -223,6 +223,16 @@ router's violation count, area the core area in um2. A dash means the stage did 
      - 0
      - 0
      - 10,952, 24,954
+   * - r20
+     - hje_top-b
+     - 7d813c0
+     - change stage, sign-off of seven checks (slack failed on the lanes' own minimum period)
+     - +33.0
+     - 0
+     - +10.4
+     - -
+     - 0
+     - 106,022
 
 Records
 -------
@@ -245,6 +255,7 @@ Records
 * r16_top_memory_straps.rst: via stacks over the lanes' memory columns; the own drop analysis passes.
 * r17_revision_b_eco.rst: revision B's change stage on the partitions; the lane closes, the join unit misses setup.
 * r18_top_signoff_partial.rst: the top's whole run on the committed grid, stopped part way.
+* r20_top_b_eco.rst: revision B's change stage at the top, on a provisional join abstract; the new register on a leaf and chain, scan shift on B.
 
 RTL freeze
 ----------
