@@ -8,10 +8,10 @@ partition abstracts, applies the edits that scripts/eco_patch.py writes from A's
 and B's resynthesized one, and joins the new register to the clock leaf and scan chain of the
 nearest register of its block (flow/hje_top/eco.tcl). This was the stage's first run.
 
-The partitions came from the same build folder. The lane's change was made by the committed
-scripts. The join unit's was not: its change stage stopped at the first extraction, with router
-violations left on 43 nets (RCX-0577, 37 faults of the layout), and its fix was under way
-elsewhere. The top therefore ran on a provisional join abstract, made in a scratch script from
+Revision A's final databases and views of the three levels were copied into the build folder,
+not rebuilt. Revision B's lane was made from them by the committed scripts. Its join unit was
+not: the join unit's change stage stopped at its first extraction, with router violations left
+on 43 nets (RCX-0577, 37 faults of the layout), and stays open. The top therefore ran on a provisional join abstract, made in a scratch script from
 the same edits placed but not routed, with views extracted over the unrouted new nets and
 written from both of the join unit's constraint files. Its pin place is the committed one, so
 the top's layout does not depend on it. Its timing arcs at the new input do, and every timing
@@ -99,7 +99,8 @@ inverters still stand in the channels beside lanes 0 and 1, about 30 um and 100 
 
 The slack check fails on one item, the minimum period of the lanes' clock pins at SS (909.384 ps
 against 909 ps). That is revision B's lane itself: its change stage ends 0.4 ps short of setup at
-SS, and its timing model carries that as the minimum period. The top's own paths meet.
+SS (``u_fill.first_select[23]`` to ``u_input.read_pointer[5]``, -0.4 ps in the stage's own
+report), and its timing model carries that as the minimum period. The top's own paths meet.
 
 Scan shift on revision B
 ------------------------
