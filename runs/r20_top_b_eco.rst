@@ -79,6 +79,11 @@ layout (build/signoff/top_b.only).
      - chain 20: 2,354
      - chain 20: 2,355
 
+A second run with ``--only frozen,goals,constrained`` (build/signoff/top_b.goals) passed
+constrained (19 of 19 items, so the path into the join unit's new input is timed) and the two
+goals of the change, cells added and moved. Its other three goals need figures of checks that it
+did not run, and erred for that reason.
+
 The stage's log and the checks read::
 
   eco: u_control.null_key_drop$_SDFFE_PP0P_ on clock leaf clknet_leaf_44_clk, scan chain after u_control.write_id\[3\]$_SDFFE_PP0P_, before u_steering.lane_in_rows\[76\]$_DFF_P_
