@@ -908,8 +908,10 @@ class Rectifier:
         new_nets = set()
         for key in changed:
             new_nets |= self.fanin_nets(self.new, self.point_nets(self.new, self.new_points[key]))
+        # Sets come out in an order that changes from run to run, and the first net of a value
+        # stands for it, so the nets are taken in name order to make the edits repeatable.
         pool = {}
-        for net in new_nets:
+        for net in sorted(new_nets):
             value = self.new_sim.values.get(net)
             if value is None:
                 value = self.new_sim.value(net)
@@ -1111,7 +1113,7 @@ class Rectifier:
             need_zero = 0
             fixed = []
             # Points that agree now must keep agreeing
-            ordered = sorted(reached, key=lambda item: item in changed_set)
+            ordered = sorted(reached, key=lambda item: (item in changed_set, item))
             for point in ordered:
                 if point not in self.targets or point not in low:
                     continue
