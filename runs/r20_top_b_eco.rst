@@ -41,6 +41,12 @@ measures from the gate that computes the register's next state, joins the neares
 (38.394, 226.26) um, one row from ``u_control.write_id[3]``, on leaf ``clknet_leaf_44_clk`` and
 in that register's chain ahead of ``u_steering.lane_in_rows[76]``.
 
+The generator also took nets from sets, whose order changes between runs. Two runs on the lane
+gave the same 63 gates but wired one point to two different nets of equal function. It now takes
+them in name order: runs under two hash seeds gave the same lane edits, and the top's edits came
+out as in this run. The lane of this run was made before that change, so a rebuild now differs
+from it at that one connection.
+
 The views of revision B's join unit were written from revision A's join constraints alone, so
 its timing model had no check at the new input and the top left the path into it untimed. They
 now take revision B's constraints file too (flow/flow.mk).
