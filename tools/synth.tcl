@@ -81,6 +81,12 @@ set_reset_inputs [dict get $resets $level]
 
 # Functional constraints
 read_sdc -read_dir /opt/signoff constraints/$level.func.sdc
+# A later revision's own constraints, such as a new input's budget, come after
+if {[info exists ::env(SYNTH_EXTRA_SDC)]} {
+    foreach sdc $::env(SYNTH_EXTRA_SDC) {
+        read_sdc -read_dir /opt/signoff $sdc
+    }
+}
 
 # Fill-count loop
 # The lane's fill-count lookup and update must keep 100 ps of setup slack for the planned change
