@@ -252,7 +252,9 @@ hje_top_b_MACRO_LEFS := $(FLOW_KIT_LEF)/fakeram7_256x34.lef $(FLOW_KIT_LEF)/fake
 
 # The join unit's new input has the boundary's input budget and feeds registers of every bank,
 # so its change is made at those registers' inputs, two gates behind the input.
-eco_patch_options_hje_join := --late-input job_null_key_drop
+# Its gates are placed among the cells they share nets with: the input's own net and any net that
+# spreads over more than 30 um leave the mean, and placed cells count four times.
+eco_patch_options_hje_join := --late-input job_null_key_drop --spread 30 --placed-weight 4
 
 # The top starts from its DEF, since its database holds revision A's abstract of the join unit,
 # which lacks the new input; the DEF takes revision B's abstracts.
@@ -277,8 +279,10 @@ $(REV_B)/$(1)/synth.f: $(REV_B)/patched
 	@ls $(foreach folder,$(eco_rtl_folders_$(1)),$(REV_B)/rtl/$(folder)/*.v) | sort > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
-$(REV_B)/$(1)/synth.v: $(REV_B)/$(1)/synth.f $(REV_B)/patched constraints/$(1).func.sdc tools/synth.tcl
-	$(SYNTH_CMD) $(1) $(REV_B)/$(1) $$< $(TOOLS_THREADS) > $(REV_B)/$(1)/logs/synth.log 2>&1 \
+# A level's revision B constraints, where it has them, are read after A's, so that a new input is
+# timed with its own budget.
+$(REV_B)/$(1)/synth.v: $(REV_B)/$(1)/synth.f $(REV_B)/patched constraints/$(1).func.sdc $(wildcard constraints/$(1)_b.func.sdc) tools/synth.tcl
+	SYNTH_EXTRA_SDC="$(wildcard constraints/$(1)_b.func.sdc)" $(SYNTH_CMD) $(1) $(REV_B)/$(1) $$< $(TOOLS_THREADS) > $(REV_B)/$(1)/logs/synth.log 2>&1 \
 	  || { tail -20 $(REV_B)/$(1)/logs/synth.log; exit 1; }
 	@cat $(REV_B)/$(1)/synth_summary.txt
 

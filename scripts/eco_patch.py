@@ -3,6 +3,7 @@
 the netlist synthesized from its changed RTL."""
 import argparse
 import gzip
+import itertools
 import pathlib
 import random
 import re
@@ -572,6 +573,7 @@ class Rectifier:
         self.late_values = None
         self.late_made = {}
         self.late_gates = {}
+        self.folded = {}
         self.tie_net = None
         self.late_cone = None
         self.count = 0
@@ -642,6 +644,15 @@ class Rectifier:
                 if cell.directions.get(pin) == "input":
                     stack.append(source)
         return seen
+
+    def support(self, design, start_nets):
+        """Registers, ports and block outputs that a net reads through gates"""
+        found = set()
+        for net in self.fanin_nets(design, start_nets):
+            driver = design.driver.get(net)
+            if driver is None or driver[0] == "port" or (driver[0] != "alias" and design.kind(driver[0]) != "gate"):
+                found.add(net)
+        return found
 
     def fanout_nets(self, design, start):
         """Nets that a net reaches through gates"""
@@ -929,8 +940,11 @@ class Rectifier:
             self.late_values = self.late_sim.values
         if self.late_cone is None:
             self.late_cone = self.fanout_nets(self.new, port)
+            self.late_support = {net: self.support(self.new, [net]) for net in self.late_cone}
         options = []
         index = self.old_index(set())
+        # Gates that earlier registers' choices will add, which later ones share for free
+        planned = {}
         for key in changed:
             name, pin = self.old_points[key]
             if name == "port" or pin is not None:
@@ -957,19 +971,31 @@ class Rectifier:
             choice = None
             limit = 400
             # Only nets that the late input reaches: a net outside its cone can agree with the
-            # right one on every vector drawn and still differ, as two registers once did.
-            for net in sorted(self.fanin_nets(self.new, [source]) & self.late_cone):
+            # right one on every vector drawn and still differ, as two registers once did. A net
+            # of another register's cone serves too if it reads nothing that this data does not,
+            # so that registers of one bank share one gating net where synthesis merged it into
+            # their own gates.
+            support = self.support(self.new, [source])
+            shared = {net for net in self.late_cone if self.late_support[net] <= support}
+            for net in sorted((self.fanin_nets(self.new, [source]) & self.late_cone) | shared):
                 value = self.late_values.get(net)
                 if value is None:
                     value = self.late_sim.value(net)
-                for form, result in (("and", base_value & ~(late & value) & self.mask),
-                                     ("or", base_value | (late & value))):
+                # Synthesis often keeps the gating net inverted (an OR of the late input's
+                # complement), which the inverse forms take through one inverter.
+                inverse_value = ~value & self.mask
+                for form, result, extra in (("and", base_value & ~(late & value) & self.mask, 2),
+                                            ("or", base_value | (late & value), 2),
+                                            ("and_inverse", base_value & ~(late & inverse_value) & self.mask, 3),
+                                            ("or_inverse", base_value | (late & inverse_value), 3)):
                     if (result ^ wanted) & care:
                         continue
-                    cost = self.late_cost(net, index, limit - 2, {}) + 2
+                    cost = self.late_cost(net, index, limit - extra, dict(planned)) + extra
                     if cost <= limit:
                         choice = (1, cost, None, key, [key], net, [(name, "D")], set(), form, base)
                         limit = cost - 1
+            if choice is not None:
+                self.late_cost(choice[5], index, 400, planned)
             # Else the old data and a copy of the new data cone with the late input at 1,
             # selected by the late input
             if choice is None:
@@ -1019,7 +1045,8 @@ class Rectifier:
         value = self.late_values.get(net)
         if value is None:
             value = self.late_sim.value(net)
-        found = index.get(value)
+        # A constant is never taken from the index, where the held scan enable would serve as 0.
+        found = None if value in (0, self.mask) else index.get(value)
         if found is not None:
             self.late_made[net] = found
             return found
@@ -1032,12 +1059,69 @@ class Rectifier:
             result = driver[1]
         else:
             gate = driver[0]
-            cell = self.new.cells[self.new.masters[gate]]
-            inputs = {pin: self.late_realize(source, index) for pin, source in self.new.pins[gate].items()
-                      if cell.directions.get(pin) == "input"}
-            result = self.add_gate(self.new.masters[gate], inputs, driver[1])
+            master = self.new.masters[gate]
+            cell = self.new.cells[master]
+            sources = {pin: source for pin, source in self.new.pins[gate].items()
+                       if cell.directions.get(pin) == "input"}
+            # Inputs that the held late input makes constant are folded into a smaller cell.
+            constants = {}
+            for pin, source in sources.items():
+                source_value = self.late_values.get(source)
+                if source_value is None:
+                    source_value = self.late_sim.value(source)
+                if source_value in (0, self.mask):
+                    constants[pin] = 1 if source_value else 0
+            folded = self.folded_cell(master, driver[1], constants) if constants else None
+            if folded is None:
+                inputs = {pin: self.late_realize(source, index) for pin, source in sources.items()}
+                result = self.add_gate(master, inputs, driver[1])
+            else:
+                folded_master, mapping, output_pin = folded
+                inputs = {pin: self.late_realize(sources[original], index) for pin, original in mapping.items()}
+                if folded_master is None:
+                    result = next(iter(inputs.values()))
+                else:
+                    result = self.add_gate(folded_master, inputs, output_pin)
         self.late_made[net] = result
         return result
+
+    def folded_cell(self, master, output_pin, constants):
+        """A cell, or a plain wire (master None), doing what master does with some inputs held
+        constant, and its pins mapped to master's free pins; None if the library has none"""
+        key = (master, output_pin, tuple(sorted(constants.items())))
+        if key in self.folded:
+            return self.folded[key]
+        cell = self.new.cells[master]
+        free = [pin for pin, direction in cell.directions.items()
+                if direction == "input" and pin not in constants]
+        size = 1 << len(free)
+        full = (1 << size) - 1
+        vectors = {pin: sum(1 << row for row in range(size) if (row >> index) & 1)
+                   for index, pin in enumerate(free)}
+        values = dict(vectors)
+        values.update({pin: full if level else 0 for pin, level in constants.items()})
+        target = compile_function(cell.functions[output_pin])(values, full)
+        found = None
+        if len(free) == 1 and target == vectors[free[0]]:
+            found = (None, {free[0]: free[0]}, None)
+        suffix = re.search(r"_ASAP7_75t_\w+$", master).group(0)
+        for name in sorted(self.new.cells, key=lambda item: (self.new.cells[item].area, item)):
+            if found or not name.endswith(suffix) or "xp" in name or "x1p" in name:
+                continue
+            other = self.new.cells[name]
+            if other.next_state or len(other.functions) != 1:
+                continue
+            pins = [pin for pin, direction in other.directions.items() if direction == "input"]
+            if len(pins) != len(free):
+                continue
+            out, text = next(iter(other.functions.items()))
+            function = compile_function(text)
+            for order in itertools.permutations(free):
+                if function({pin: vectors[original] for pin, original in zip(pins, order)}, full) == target:
+                    found = (name, dict(zip(pins, order)), out)
+                    break
+        self.folded[key] = found
+        return found
 
     def tie_high(self):
         if self.tie_net is None:
@@ -1055,6 +1139,11 @@ class Rectifier:
             inverse = self.late_gates["inverse"]
             result = self.add_gate("AO22x1_ASAP7_75t_R", {"A1": late_net, "A2": value, "B1": inverse, "B2": base}, "Y")
         else:
+            if form.endswith("_inverse"):
+                if ("inverse", value) not in self.late_gates:
+                    self.late_gates[("inverse", value)] = self.add_gate("INVx1_ASAP7_75t_R", {"A": value}, "Y")
+                value = self.late_gates[("inverse", value)]
+                form = form[:-len("_inverse")]
             if (form, value) not in self.late_gates:
                 master = "NAND2x1_ASAP7_75t_R" if form == "and" else "AND2x2_ASAP7_75t_R"
                 self.late_gates[(form, value)] = self.add_gate(master, {"A": late_net, "B": value}, "Y")
@@ -1252,30 +1341,44 @@ def order_key(name):
     return (0, int(match.group(1)), "") if match else (1, 0, name)
 
 
-def write_edits(path, rectifier, places, cells, spare_radius, level):
+def write_edits(path, rectifier, places, cells, spare_radius, level, spread=None, placed_weight=1):
     old = rectifier.old
     added = rectifier.added_cells
     new_names = set(added)
     dead = rectifier.dead_cells(new_names)
 
     # Places: the mean of the old cells that each new cell connects to, then of its new neighbours
+    # With a spread given, a net of a block port, such as a late input, which pulls its loads
+    # towards the middle of the level, is left out, and of a net whose pins spread over more than
+    # that half perimeter (um), such as a register that feeds a whole slice, only the driver counts.
     position = {}
     neighbours = {name: [] for name in added}
     for name in added:
         for pin, net in old.pins[name].items():
             driver = old.driver.get(net)
+            if spread is not None and driver and driver[0] == "port":
+                continue
             others = [load[0] for load in old.loads.get(net, [])]
-            if driver and driver[0] not in ("port", "alias"):
+            if driver and driver[0] != "alias":
                 others.append(driver[0])
-            neighbours[name] += [other for other in others if other != name and other not in ("port", "alias")]
+            others = [other for other in others if other not in ("port", "alias")]
+            known = [places[other][:2] for other in others if other in places and other not in dead]
+            if spread is not None and known:
+                extent = max(x for x, _ in known) - min(x for x, _ in known) \
+                    + max(y for _, y in known) - min(y for _, y in known)
+                if extent > spread:
+                    others = [driver[0]] if driver and driver[0] != "alias" else []
+            neighbours[name] += [other for other in others if other != name]
     for name in added:
         known = [places[other][:2] for other in neighbours[name] if other in places and other not in dead]
         if known:
             position[name] = (sum(x for x, _ in known) / len(known), sum(y for _, y in known) / len(known))
+    # A placed cell can count more than a new one, so that a gate in front of a register's data
+    # stays beside that register and its old driver rather than between them and the new gates.
     for _ in range(20):
         for name in added:
             linked = [position[other] for other in neighbours[name] if other in position] \
-                + [places[other][:2] for other in neighbours[name] if other in places and other not in dead]
+                + placed_weight * [places[other][:2] for other in neighbours[name] if other in places and other not in dead]
             if linked:
                 position[name] = (sum(x for x, _ in linked) / len(linked), sum(y for _, y in linked) / len(linked))
     fallback = next(iter(position.values()), (0.0, 0.0))
@@ -1350,6 +1453,11 @@ def main():
     parser.add_argument("--late-input", help="new input whose budget leaves room for two gates only")
     parser.add_argument("--spare-radius", type=float, default=12.0,
                         help="largest distance in um, x plus y, from a new cell's place to a spare")
+    parser.add_argument("--spread", type=float,
+                        help="half perimeter in um beyond which only a net's driver places a new load; "
+                        "nets of block ports are then left out too")
+    parser.add_argument("--placed-weight", type=int, default=1,
+                        help="weight of a placed neighbour against a new one in a new cell's place")
     arguments = parser.parse_args()
 
     paths = []
@@ -1378,7 +1486,8 @@ def main():
         print("eco: FAIL, the change was not found")
         return 1
     places = read_places(arguments.def_file)
-    used, dead = write_edits(arguments.out, rectifier, places, cells, arguments.spare_radius, arguments.level)
+    used, dead = write_edits(arguments.out, rectifier, places, cells, arguments.spare_radius, arguments.level,
+                             arguments.spread, arguments.placed_weight)
     added = len(rectifier.added_cells) - len(used)
     print(f"eco: {arguments.level}: {len(rectifier.first_changed)} compared points changed, "
           f"{len(rectifier.fixes)} nets reconnected, {len(rectifier.added_cells)} gates of which "
