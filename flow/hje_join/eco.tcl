@@ -65,3 +65,51 @@ proc join_banks {} {
   }
   return $found
 }
+
+# The new input reaches a gate in every bank slice, up to 220 um from its pin, within about
+# 230 ps at SS. Its buffers are laid on estimated wires before the route, so that the route
+# takes them in one pass; revision A's cells are held meanwhile.
+proc eco_level_placed {} {
+  global setup_margin eco_new_cells
+  set block [ord::get_db_block]
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+  }
+  set held {}
+  foreach inst [$block getInsts] {
+    if {![eco_is_new [$inst getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+  # Estimated wires read 20 to 30 ps faster here than the global route does, hence the margin.
+  estimate_parasitics -placement
+  repair_design
+  repair_timing -setup -setup_margin [expr {$setup_margin + 30}] -skip_pin_swap -skip_gate_cloning
+  foreach inst $held {
+    $inst setDoNotTouch 0
+  }
+
+  # New buffers join the change, and the nets of every new cell are laid again
+  set added 0
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      dict set eco_new_cells [$inst getName] 1
+      incr added
+    }
+  }
+  foreach name [dict keys $eco_new_cells] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+        eco_touch [$iterm getNet]
+      }
+    }
+  }
+  puts "eco: $added buffers on the placed change, setup WNS [format %.1f [worst_slack -max]] ps on estimated wires"
+  place_new_cells
+}

@@ -213,18 +213,34 @@ proc eco_is_new {name} {
 place_new_cells
 supply_connections
 
-# Detailed route, and again for the nets of any violation it leaves
+# A level's own steps on the placed change, such as buffering a new input
+if {[llength [info procs eco_level_placed]]} {
+  eco_level_placed
+}
+
+# Detailed route, and again where it leaves violations
 # The router can stop on crowded places that the change only passes near, on nets that it did
-# not touch. Their wires are taken off and laid again from their guides.
+# not touch. A further call goes on from its own wires and can open such a knot.
+# Where that fails too, the wires of the nets named in the violations and of the nets of the cells
+# next to them are taken off and laid again from their guides, so that the router can move them
+# apart.
 proc route_clean {report} {
   file delete $report
   detailed_route -output_drc $report -verbose 1
   for {set round 1} {$round <= 2} {incr round} {
-    set nets [violation_nets $report]
-    if {![llength $nets]} {
+    if {![violation_count $report]} {
       return
     }
-    puts "eco: route round $round, wires of [llength $nets] nets in violations laid again"
+    puts "eco: route round $round, the router goes on from its wires"
+    file delete $report
+    detailed_route -output_drc $report -verbose 1
+    if {![violation_count $report]} {
+      return
+    }
+    set nets [violation_nets $report]
+    set named [llength $nets]
+    set nets [lsort -unique [concat $nets [neighbour_nets $report 1.5]]]
+    puts "eco: route round $round, wires of $named nets in violations and [expr {[llength $nets] - $named}] nets beside them laid again"
     foreach net $nets {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -233,10 +249,60 @@ proc route_clean {report} {
     file delete $report
     detailed_route -output_drc $report -verbose 1
   }
-  set left [llength [violation_nets $report]]
+  set left [violation_count $report]
   if {$left} {
-    puts "eco: violations on $left nets are left after the route"
+    puts "eco: $left violations are left after the route"
   }
+}
+
+proc violation_count {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set file [open $report]
+  set count [regexp -all -line {^violation type:} [read $file]]
+  close $file
+  return $count
+}
+
+# Signal nets of the cells within margin (um) of a violation
+proc neighbour_nets {report margin} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set boxes {}
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+      lappend boxes [lmap value [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] \
+                                  [expr {$x2 + $margin}] [expr {$y2 + $margin}]] {expr {round($value * $dbu)}}]
+    }
+  }
+  close $file
+  set nets {}
+  if {![llength $boxes]} {
+    return $nets
+  }
+  foreach inst [$block getInsts] {
+    # A macro's pins are not moved for a violation at its edge
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach area $boxes {
+      lassign $area x1 y1 x2 y2
+      if {[$box xMax] < $x1 || [$box xMin] > $x2 || [$box yMax] < $y1 || [$box yMin] > $y2} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND CLOCK}} {
+          lappend nets $net
+        }
+      }
+      break
+    }
+  }
+  return [lsort -unique $nets]
 }
 
 proc violation_nets {report} {
