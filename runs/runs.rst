@@ -245,6 +245,7 @@ Records
 * r16_top_memory_straps.rst: via stacks over the lanes' memory columns; the own drop analysis passes.
 * r17_revision_b_eco.rst: revision B's change stage on the partitions; the lane closes, the join unit misses setup.
 * r18_top_signoff_partial.rst: the top's whole run on the committed grid, stopped part way.
+* r19_join_b_eco.rst: the join unit's revision B change closes on A's database (setup +2.1 ps at sign-off, 0 router violations).
 
 RTL freeze
 ----------
