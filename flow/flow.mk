@@ -269,7 +269,7 @@ eco_run = FLOW_LEVEL=$(1) FLOW_BUILD=$(REV_B)/$(1) FLOW_THREADS=$(ECO_THREADS) \
   || { tail -20 $(REV_B)/$(1)/logs/$(or $(3),$(2)).log; exit 1; }
 
 # Stage inputs whose content, not date, reruns the stage
-eco_stage_inputs = $($(1)_SDC) $(FLOW_COMMON) flow/lib/eco.tcl flow/lib/scan.tcl \
+eco_stage_inputs = $($(1)_SDC) $(wildcard constraints/$(1)_b.func.sdc) $(FLOW_COMMON) flow/lib/eco.tcl flow/lib/scan.tcl \
   flow/$(1)/eco.tcl flow/$(1)/clock.tcl $(call flow_level_files,$(1))
 
 define eco_level
