@@ -221,9 +221,9 @@ test-check-floorplan: $(FLOW_BUILD)/hje_lane/3_place.def
 	cat $(FLOW_BUILD)/hje_lane/logs/slvt_bad.log; \
 	echo "test-check-floorplan: the SLVT-heavy netlist failed as expected"
 
-# SLVT share of each level's placed cells
+# SLVT share of each level's cells in its final layout
 $(foreach level,$(FLOW_LEVELS),$(eval .PHONY: slvt-share-$(level)))
-$(foreach level,$(FLOW_LEVELS),$(eval slvt-share-$(level): $(FLOW_BUILD)/$(level)/3_place.def ; python3 scripts/slvt_share.py $$<))
+$(foreach level,$(FLOW_LEVELS),$(eval slvt-share-$(level): $(FLOW_BUILD)/$(level)/6_final.def ; python3 scripts/slvt_share.py $$<))
 
 # The flow check must fail on a bad copy of the placed lane and bad constraints, with every
 # failure that the copy was made to cause.

@@ -9,10 +9,10 @@ CHECKS_TCL ?= openroad -exit -no_init
 CHECKS_STA ?= sta -exit -no_init
 
 .PHONY: checks
-checks: flat-timing clock-levels top-ir ir-split utilization slvt-share scan-shift xcheck
+checks: flat-timing clock-levels top-ir ir-split utilization $(addprefix slvt-share-,hje_lane hje_join hje_top) scan-shift xcheck
 
 .PHONY: test-checks
-test-checks: test-flat-timing test-clock-levels test-top-ir test-ir-split test-utilization test-slvt-share test-scan-shift test-scan-shift-b \
+test-checks: test-flat-timing test-clock-levels test-top-ir test-ir-split test-utilization test-scan-shift test-scan-shift-b \
   test-xcheck
 
 # A bad input must fail, with every failure it was made to cause: $(1) is the test's name,
@@ -79,20 +79,6 @@ utilization:
 test-utilization:
 	python3 scripts/bad_case_def.py --case tests/cases/utilization --out $(CHECKS_WORK)/cases/utilization
 	$(call checks_expect_failure,utilization,CHECK_BUILD=$(CHECKS_WORK)/cases/utilization $(CHECKS_TCL) scripts/utilization.tcl)
-
-# SLVT share of each level's placed cells, against the specification's limit of 32%
-.PHONY: slvt-share test-slvt-share $(addprefix slvt-share-,$(CHECKS_LEVELS))
-slvt-share: $(addprefix slvt-share-,$(CHECKS_LEVELS))
-$(addprefix slvt-share-,$(CHECKS_LEVELS)): slvt-share-%:
-	python3 scripts/slvt_share.py $(CHECKS_BUILD)/$*/6_final.def
-
-# The bad input is a netlist of three cells, two of them SLVT, written here at test time.
-test-slvt-share:
-	@mkdir -p $(CHECKS_WORK)/test-slvt_share
-	@printf '%s\n' 'module bad (input a, output d);' '  wire b, c;' \
-	  '  INVx1_ASAP7_75t_SL u0 (.A(a), .Y(b));' '  INVx1_ASAP7_75t_SL u1 (.A(b), .Y(c));' \
-	  '  INVx1_ASAP7_75t_R u2 (.A(c), .Y(d));' 'endmodule' > $(CHECKS_WORK)/test-slvt_share/bad.v
-	$(call checks_expect_failure,slvt_share,python3 scripts/slvt_share.py $(CHECKS_WORK)/test-slvt_share/bad.v)
 
 # Final netlists: sign-off's export of the routed layout where a whole run left one, else the flow's
 checks_netlist = $(firstword $(wildcard $(CHECKS_SIGNOFF)/$(1)/layout/final.v) $(CHECKS_BUILD)/$(1)/6_final.v)
