@@ -188,9 +188,10 @@ endef
 # take both: from A's alone, its timing model had no check at the new input, so the top left the
 # path into it untimed.
 flow_view_sdc_rev_b/hje_join := $(FLOW_BUILD)/rev_b/hje_join/views.func.sdc
-$(flow_view_sdc_rev_b/hje_join): constraints/hje_join.func.sdc constraints/hje_join_b.func.sdc
+# After the patched copy, whose making replaces the whole rev_b folder
+$(flow_view_sdc_rev_b/hje_join): constraints/hje_join.func.sdc constraints/hje_join_b.func.sdc $(FLOW_BUILD)/rev_b/patched
 	@mkdir -p $(dir $@)
-	cat $^ > $@
+	cat $(filter %.sdc,$^) > $@
 $(FLOW_BUILD)/rev_b/hje_join/.views.sha256: $(flow_view_sdc_rev_b/hje_join)
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_views,$(level),)))
