@@ -114,6 +114,22 @@ that check was not part of this subset. Every one of the 20 worst setup paths at
 the new input. The rtl check proves all but 268 of 29,945 compare points, which rest on 20,000
 random cycles (``u_window.lane_address``, not part of the change).
 
+A whole run on the same layout (build/signoff/hje_join-b) passed 29 checks, bench, coverage,
+mutants, gatesim, drc, lvs, ir and power among them. Four checks were not applicable (antenna,
+rebuilt, levels and faults). The run failed only the record check, because runs/signoff.csv had
+no row for hje_join-b yet. A second whole run with ``--record`` wrote its 13 figures to
+runs/signoff.csv and gave the same results:
+
+::
+
+   SIGNOFF FAIL hje_join-b (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+   error run: runs/signoff.csv has no row for hje_join-b: run once with --record, and commit it
+   ...
+   N/A   record       13 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS hje_join-b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The record check has not yet compared a run against these rows.
+
 Still open
 ----------
 
@@ -127,5 +143,4 @@ Still open
   was stopped. The figures above come from the stage's reports and the sign-off folder.
 * The lane's change stage was not run again after the shared edits. It does not define
   ``eco_level_placed`` and routed clean at once in r17, so it takes none of the new steps.
-* The whole sign-off run of hje_join-b, the scan shift simulation on B and the top's
-  revision B change are not covered here.
+* The scan shift simulation on B and the top's revision B change are not covered here.

@@ -12,6 +12,19 @@ hje_join,setup_slack_ns,0.033598
 hje_join,synth_cells,36636
 hje_join,timed_endpoints,40880
 hje_join,wire_length_um,436831
+hje_join-b,bench_probe_latency,12
+hje_join-b,cell_area_um2,7363.77
+hje_join-b,core_area_um2,24954
+hje_join-b,die_area_um2,25570.5
+hje_join-b,excepted_endpoints,0
+hje_join-b,exceptions,2
+hje_join-b,hold_slack_ns,0.009895
+hje_join-b,period_ns,0.909
+hje_join-b,power_mw,64.3572
+hje_join-b,setup_slack_ns,0.002119
+hje_join-b,synth_cells,36730
+hje_join-b,timed_endpoints,40880
+hje_join-b,wire_length_um,441640
 hje_lane,bench_partition_rows_per_kcycle,7099
 hje_lane,cell_area_um2,4306.7
 hje_lane,core_area_um2,10951.9
