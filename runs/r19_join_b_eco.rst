@@ -45,13 +45,7 @@ bank 1's macro, near (43.6, 86.4) um. That corner is where the slices of banks 0
 band, and the macro's address pins sit there. In three stage runs, ripping up the named nets
 (and, in the second run, 59 to 79 neighbours) left 13, 3 and then 2 violations, after 42
 minutes of routing. A further router call on its own wires cleared the 3 violations that the
-first route had left:
-
-::
-
-   [WARNING DRT-9910] 3 violations are left after 7 rounds; this call does not close the route.
-   eco: route round 1, the router goes on from its wires
-   [INFO DRT-0199]   Number of violations = 0.
+first route had left, and the stage log then reported 0 violations.
 
 The input's worst path at sign-off, SS (ns)::
 
