@@ -223,6 +223,16 @@ router's violation count, area the core area in um2. A dash means the stage did 
      - 0
      - 0
      - 10,952, 24,954
+   * - r19
+     - hje_join-b
+     - c595d37
+     - change stage and whole sign-off, PASS
+     - +2.1
+     - 0
+     - +9.9
+     - -
+     - 0
+     - 24,954
    * - r20
      - hje_top-b
      - 7d813c0
@@ -233,6 +243,16 @@ router's violation count, area the core area in um2. A dash means the stage did 
      - -
      - 0
      - 106,022
+   * - r21
+     - hje_lane, hje_join, hje_top
+     - de77467
+     - make signoff from a clean checkout: PASS, PASS, OPEN (ir)
+     - +2.8, +33.6, +32.4
+     - 0
+     - +15.5, +9.9, +10.4
+     - -
+     - 0
+     - 10,952, 24,954, 106,022
 
 Records
 -------
@@ -257,6 +277,7 @@ Records
 * r18_top_signoff_partial.rst: the top's whole run on the committed grid, stopped part way.
 * r19_join_b_eco.rst: the join unit's revision B change closes on A's database (setup +2.1 ps at sign-off, 0 router violations).
 * r20_top_b_eco.rst: revision B's change stage at the top, on a provisional join abstract; the new register on a leaf and chain, scan shift on B.
+* r21_make_signoff.rst: make signoff of revision A from a clean checkout; the partitions pass, the top is open on the command's drop only.
 
 RTL freeze
 ----------
