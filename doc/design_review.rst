@@ -174,7 +174,7 @@ Rows R24 to R29 come from a second reading of the plan and the requirements afte
      - The top's grid landed 0.99 um tall via stacks on M6 against the deck's 640 nm width limit (495 M6.W.2 faults in r09), and its M8 and M9 pitches came from no current estimate.
      - medium
      - M8 straps of 0.4 um and M9 straps of 2.0 um, each every 10.8 um a net, derived in the specification's power plan from the lane's current (commit e84507f); the landings are 0.366 um tall. The reviewer accepted it with conditions: the sign-off drop figure, M9 fed along its length in the integration notes, the corner and shares of the drop budget with the strip's own current, a hand electromigration check, and a DRC with no M6 width fault on a layout with the placement change of R32.
-     - DRC and ir of the top's whole run (r14); the sign-off drop is listed as a fault of the command's feed model (r11, signoff/pending), and reads 10.1% on VDD and 6.8% on VSS on the committed grid (r18). The budget is taken at the typical corner's power (TT at 0.7 V, 1.1 GHz, workload activity), and the specification's power plan gives each level's share with the current through it: the top carries 533.2 mA a net, 31.5 mW of it the strip's own, and the strip's cells are held to the top's 1.5% (commits fbb3705 and 06eddd7, figures of r10 and r16). The M9 straps are fed along their length in the integration notes. The hand electromigration check takes the branch currents of our own drop analysis on r16's layout (scripts/grid_em.py, commit 655762d). The kit's technology LEF has no current-density rule, so no limit is named. The densest points are 1.8 mA/um in an M8 strap, 0.115 mA a cut in a stack into a lane and 0.022 mA a cut in a V8 array, and the largest M9 strap takes 37.8 mA. The command's run, which feeds each partition at its pins' centres, gives 20.2 mA/um, 1.27 mA and 0.27 mA a cut there. Still open: the DRC of the committed grid, whose stacks over the lanes' memory columns (r16) the sign-off deck has not seen
+     - DRC and ir of the top's whole run (r14); the sign-off drop is listed as a fault of the command's feed model (r11, signoff/pending), and reads 10.1% on VDD and 6.8% on VSS on the committed grid (r18). The budget is taken at the typical corner's power (TT at 0.7 V, 1.1 GHz, workload activity), and the specification's power plan gives each level's share with the current through it: the top carries 533.2 mA a net, 31.5 mW of it the strip's own, and the strip's cells are held to the top's 1.5% (commits fbb3705 and 06eddd7, figures of r10 and r16). The M9 straps are fed along their length in the integration notes. The hand electromigration check takes the branch currents of our own drop analysis on r16's layout (scripts/grid_em.py, commit 655762d). The kit's technology LEF has no current-density rule, so no limit is named. The densest points are 1.8 mA/um in an M8 strap, 0.115 mA a cut in a stack into a lane and 0.022 mA a cut in a V8 array, and the largest M9 strap takes 37.8 mA. The command's run, which feeds each partition at its pins' centres, gives 20.2 mA/um, 1.27 mA and 0.27 mA a cut there. The top's whole run on the committed grid, with the stacks over the lanes' memory columns of r16 and the placement change of R32, passes DRC with no M6 width fault (r21)
    * - R32
      - Every boundary register cone was moved to one point 2.43 um above its partition pin, so about 4,500 cells were legalized into an 8 um band at about 100% density; one r09 build stopped at 4,601 router violations there, and hold repair found no room.
      - medium
