@@ -9,36 +9,36 @@ hardened as three levels: four scatter lanes (`hje_lane`, eight 128x64 register 
 join unit (`hje_join`, eight 256x128 memories) and the top (`hje_top`, with the head and tail
 memories).
 
-![hje_top after routing (r14): the partitions in one row under the top strip, colour showing the placement density of the top's own cells](runs/img/hje_top_final.png)
+![hje_top after routing (r21): the partitions in one row under the top strip, colour showing the placement density of the top's own cells](runs/img/hje_top_final.png)
 
 ## Targets and measured results
 
-Figures name the run record in [runs/](runs/runs.rst) that made them. The lane and the join unit
-are signed off (SIGNOFF PASS in r10, and again in r15 after the top's boundary change). The top
-is not: in its whole run r14 every check passed but the static IR drop, which stays open, and the
-levels check, which passed once the partitions' runs were repeated (r15). The grid fix of r16,
-committed since, passes our own drop analysis but has had no whole run yet. The RTL is frozen at
-commit 443dc8d, with one later change for the top's boundary timing (commit 71a39dc, design
-review row R30).
+Figures name the run record in [runs/](runs/runs.rst) that made them. The main figures come
+from r21, one `make signoff` of commit de77467 from a clean checkout: the lane and the join unit
+are signed off (SIGNOFF PASS), and the top ends SIGNOFF OPEN with 29 checks passed and only the
+sign-off command's static drop open, which signoff/pending lists as a fault of the command's
+feed model (see below). The RTL is frozen at commit 443dc8d, with one later change for the top's
+boundary timing (commit 71a39dc, design review row R30); the page writer's assertions of R30
+came after r21 and leave the synthesized top unchanged.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, slow corner (SS, 0.63 V, 100 C) | 909 ps | setup: lane +2.8 ps, join unit +33.6 ps, top +28.9 ps; flat across the levels +12.5 ps | r10, r14 |
-| Hold, every corner | 0 ps or more | lane +15.5 ps, join unit +9.9 ps, top +6.9 ps (FF); flat +9.9 ps | r10, r14 |
-| Partition pass, uniform keys | 7,000 rows per kcycle | 7,099 | r10, r14 (bench) |
-| Probe latency without contention, up to sixteen results a beat | 12 cycles | 12 (10 with unique keys) | r10, r14 (bench) |
+| Clock, slow corner (SS, 0.63 V, 100 C) | 909 ps | setup: lane +2.8 ps, join unit +33.6 ps, top +32.4 ps; flat across the levels +24.2 ps | r21 |
+| Hold, every corner | 0 ps or more | lane +15.5 ps, join unit +9.9 ps, top +10.4 ps (FF); flat +9.9 ps | r21 |
+| Partition pass, uniform keys | 7,000 rows per kcycle | 7,099 | r21 (bench) |
+| Probe latency without contention, up to sixteen results a beat | 12 cycles | 12 (10 with unique keys) | r21 (bench) |
 | Fill-count loop slack (reserve for the fill-count change) | 100 ps | 129.3 ps after routing | lane flow, r10 |
-| Port budgets: rows and writes, results, ring | 364, 455, 2,500 ps | held by the constraints in the top's whole run; slack as above | r14 |
-| Die | 1.5:1 rectangle; outlines locked at freeze | 403.38 x 268.92 um (1.500:1); lane 53.622 x 211.68 um, join unit 120.798 x 211.68 um; goals pass | r10, r14 |
-| Starting utilization, lanes and join unit | 46% and 48% | 45.66% and 47.81% on the floorplan, 50.17% and 54.18% at the end | r14 (utilization script) |
+| Port budgets: rows and writes, results, ring | 364, 455, 2,500 ps | held by the constraints in the top's whole run; slack as above | r21 |
+| Die | 1.5:1 rectangle; outlines locked at freeze | 403.38 x 268.92 um (1.500:1); lane 53.622 x 211.68 um, join unit 120.798 x 211.68 um; goals pass | r21 |
+| Starting utilization, lanes and join unit | 46% and 48% | 45.66% and 47.81% on the floorplan, 50.17% and 54.18% at the end | r21 (utilization script) |
 | Partition channels | 12 um or less | 11.18 to 11.72 um | r14 (utilization script) |
-| Routing layers | partitions M1 to M5, top to M7, M8 and M9 power | partitions route M2 to M5, the top M2 to M7; routing check passes at every level, 0 router violations | r10, r14 |
-| Clock slew | 60 ps at TT | lane 50.3 ps, join unit 37.3 ps, top 25.8 ps | r10, r14 |
-| Clock levels at the partition boundaries | 45.5 ps | -4.4 to +43.6 ps at SS, TT and FF | r14 (clock level script) |
-| Static IR drop per level | 1.5% per rail | lane 0.53%, join unit 0.37%; top 0.93% VDD and 1.29% VSS by our own analysis with the stacks of r16 (2.97% and 3.51% in r14), 13.9% by the sign-off command's feed model in r14 (listed as a fault of the command) | r10, r14, r16 |
-| IR drop summed over the levels | 3% per rail | lane and top 1.29% VDD, 1.21% VSS; join unit and top 0.88%, 0.92% (r14: lane sums 3.50% and 3.83%, failed) | r16 (IR split script) |
-| SLVT share | 32% of cells | lane 1.3%, join unit 8.8%, top 2.4% of placed cells | r09, r14 |
-| Cells (estimates) | lane 20,000, join 20,000, top 11,000 | synthesis: lane 23,181, join 36,636, top 30,978; placed: 27,629, 46,039 and 42,049 (specification, Size as built) | r10, r14 |
+| Routing layers | partitions M1 to M5, top to M7, M8 and M9 power | partitions route M2 to M5, the top M2 to M7; routing check passes at every level, 0 router violations | r21 |
+| Clock slew | 60 ps at TT | lane 50.3 ps, join unit 37.3 ps, top 25.1 ps | r21 |
+| Clock levels at the partition boundaries | 45.5 ps | -8.5 to +32.6 ps at SS, TT and FF | r21 (clock level script) |
+| Static IR drop per level | 1.5% per rail | lane 0.53%, join unit 0.37%; top 0.93% VDD and 1.29% VSS by our own analysis, 10.15% and 6.81% by the sign-off command's feed model (listed as a fault of the command) | r21 |
+| IR drop summed over the levels | 3% per rail | lane and top 1.29% VDD, 1.21% VSS; join unit and top 0.88%, 0.92% | r21 (IR split script) |
+| SLVT share | 32% of cells | lane 1.3%, join unit 8.8%, top 1.5% of placed cells | r21 layouts, script run by hand |
+| Cells (estimates) | lane 20,000, join 20,000, top 11,000 | synthesis: lane 23,181, join 36,636, top 30,978; placed: 27,629, 46,039 and 41,798 (specification, Size as built) | r21 |
 
 ## What is closed and what is open
 
@@ -46,46 +46,42 @@ Closed, as of the commit that carries this file:
 
 * Full-size RTL of every unit, the reference model and the self-checking testbench, with the
   six cases of the plan's second reading (review rows R24 to R29) each covered by a directed run,
-  and a ring node assertion that fails with the fix of R26 taken out. The surviving mutants of
-  the first draws got tests or are argued in *Autonoe-HJE verification plan*: in r14 the top's
-  bench catches 93.3% of mutants (95.0% in control logic) with 100% of lines and branches.
-* The lane and the join unit: SIGNOFF PASS on the layouts the top uses (r10, 28 checks each),
-  repeated after the top's boundary change (r15).
-* The top: every check but the drop passes in its whole run r14 and r15's levels check (setup,
-  hold, clocks, DRC, LVS, routing, electrical, equivalence, gate-level simulation, bench,
-  coverage, mutants, levels), with the boundary setup miss, the clock slew, the M6 width faults
-  and the routing repeat of r09 fixed at their causes (r11 to r13, review rows R30 to R32). Two
-  builds from a clean checkout give the same routed DEF (r13). Our own drop analysis passes on
-  the committed grid (r16).
-* The project's own checks on the final netlists (r14): flat timing across the levels in both
-  modes at SS and FF, clock levels at SS, TT and FF, scan shift, the four-state reset check,
-  utilization and channels, SLVT share.
+  a ring node assertion that fails with the fix of R26 taken out, and the page writer's three
+  open-flag properties of R30 as assertions in the design. In r21 the top's bench catches 93.3%
+  of mutants (95.0% in control logic) with 100% of lines and branches; the survivors are argued
+  in *Autonoe-HJE verification plan*.
+* Revision A from a clean checkout (r21): `make signoff` rebuilds every level to the same
+  layouts as before (DEF sha256 120a66e2, 1d8c4f5c, 47da6515), the lane and the join unit get
+  SIGNOFF PASS with 29 checks each, and the top passes 29 checks (setup, hold, clocks, DRC, LVS,
+  routing, electrical, equivalence, gate-level simulation, bench, coverage, mutants, levels,
+  goals) with only the command's drop open. Every own check that ran passed: flat timing across
+  the levels in both modes at SS and FF, clock levels at SS, TT and FF, our own top drop
+  analysis and the IR split, utilization and channels, scan shift and the four-state reset
+  check. The SLVT share rule did nothing in that run and was taken by hand (fixed since).
+* The review conditions of R30 (assertions), R31 (drop budget corner and shares, a hand
+  electromigration check with `make grid-em`, DRC on the committed grid) and R32 (channel
+  occupancy, a cone without a bin named and placed by a fallback).
 * Each level's size as built against its estimate is stated in the specification (Size as
   built); the locked cell figures are a size bar that every level meets.
-* Revision B's functional changes are written as patches (eco/), with directed tests, and its
-  ECO stage on revision A's routed databases (flow/lib/eco.tcl) passes frozen, equivalence, rtl
-  and slack on the lane (scratch run, not yet on this commit's databases).
+* Revision B's patches (eco/) with directed tests, and its change stage: the join unit's change
+  closes with 211 cells added and a whole run SIGNOFF PASS (r19, scratch build); the top's new
+  register joins an existing clock leaf and scan chain (r20); scan shift on revision B passes
+  (`make scan-shift-b`).
 
 Open (signoff/pending lists each with its figure):
 
-* No complete whole run of the top on the committed grid (r16). Its own drop analysis passes
-  there, and a whole run stopped part way (r18) had passed 18 checks, among them slack (setup
-  +32.4 ps, hold +10.4 ps), bench, equivalence, LVS and gate-level simulation, with the
-  command's drop at 10.1% (open); its clocks, DRC, mutants, levels and goals checks did not
-  report.
 * The top's static IR drop as the sign-off command computes it: it feeds each partition's whole
-  current into the middle of each of its M5 pins and read 13.9% on VDD in r14. signoff/pending
-  lists that as a fault of the command's feed model ('tool:'), and our own analysis
-  (`make top-ir`) stands in; the top can therefore end SIGNOFF OPEN at best.
-* `make signoff` from a clean checkout has not been run end to end; the levels ran one at a time
-  as described in runs/. The partitions' GDS files carry write timestamps, so a rebuild gives
-  the same layout in a GDS that the levels check sees as new.
-* Revision B: the join unit's ECO missed setup at SS by 181 ps on paths from the new input
-  (scratch run), the top's ECO has not run, no level of revision B has a sign-off run, the
-  hand-off views of revision B are not built, and release 1.0 is not made.
-* Review conditions still open: the page writer's three properties as assertions in the design
-  (R30), a hand electromigration check and the drop budget's corner and shares (R31), the bins
-  kept to the strip or the channels shown to route and the one unplaced cone named (R32).
+  current into the middle of each of its M5 pins and reads 10.15% on VDD and 6.81% on VSS in
+  r21, at the middle of a lane's pins. signoff/pending lists that as a fault of the command's
+  feed model ('tool:'), and our own analysis (`make top-ir`, 0.93% and 1.29% in r21) stands in;
+  the top therefore ends SIGNOFF OPEN, not PASS.
+* Revision B is not yet signed off as a whole: r20's top ran on a stand-in abstract of the join
+  unit, the lane's change read 0.4 ps short of setup in r20, and `make signoff` does not yet
+  build and sign off revision B. Its hand-off views, `signoff run --release` and release 1.0
+  are not made.
+* The partitions' GDS files carry write timestamps, so a rebuild gives the same layout in a GDS
+  that the top's levels check sees as new; `make signoff` rebuilds all levels together, which
+  keeps them consistent.
 
 ## Building and testing
 
