@@ -21,7 +21,8 @@ help:
 	@echo "make early               constraints and taps of every level before routing"
 	@echo "make mutants             mutant runs of every level"
 	@echo "make designs             rewrite designs/*.json from the source folders"
-	@echo "make signoff             every level to GDS, the sign-off command on each, and the own checks"
+	@echo "make signoff             every level of both revisions to GDS, the sign-off command on each, and the own checks"
+	@echo "make signoff-b           revision B alone, from revision A's routed databases"
 	@echo "make handoff             GDS, LEF, Liberty, netlist, SPEF and SDC of every level, with a manifest"
 	@echo "                         (HANDOFF_REVISION=rev_b for the second revision)"
 	@echo "make pin-table           the pin table of the integration notes, from the hand-off abstracts"
@@ -69,9 +70,10 @@ equiv-placed-hje_lane: build/hje_lane/3_place.v
 	$(MAKE) equiv-hje_lane EQUIV_NETLIST=build/hje_lane/3_place.v EQUIV_DIR=build/hje_lane/equiv_placed
 
 # Whole sign-off, outside CI
-# Every level is rebuilt to GDS from this checkout (the two partitions side by side), then the
-# sign-off command runs on the two partitions side by side and on the top after them, since the
-# top's run reads theirs. The project's own checks follow. A failed level does not stop the
+# Every level of revision A is rebuilt to GDS from this checkout (the two partitions side by
+# side), then the sign-off command runs on the two partitions side by side and on the top after
+# them, since the top's run reads theirs, and the project's own checks follow. Revision B then
+# takes the same steps from A's routed databases (signoff-b). A failed level does not stop the
 # others; the target fails at the end.
 .PHONY: signoff signoff-layouts signoff-runs $(addprefix signoff-,$(LEVELS))
 signoff:
@@ -80,6 +82,7 @@ signoff:
 	$(MAKE) -j 2 -k signoff-hje_lane signoff-hje_join || status=1; \
 	$(MAKE) signoff-hje_top || status=1; \
 	$(MAKE) -k checks || status=1; \
+	$(MAKE) signoff-b || status=1; \
 	exit $$status
 
 signoff-layouts: gds-hje_lane gds-hje_join views-hje_lane views-hje_join gds-hje_top

@@ -346,11 +346,15 @@ $(foreach partition,$(FLOW_PARTITIONS),$(eval $(call eco_partition_views,$(parti
 .PHONY: eco-layouts
 eco-layouts: gds-hje_lane-b gds-hje_join-b views-hje_lane-b views-hje_join-b gds-hje_top-b
 
-# Sign-off of revision B, level by level and the partitions first, as for revision A
+# Sign-off of revision B as for revision A: the partitions side by side, then the top, then the
+# scan shift through B's chains
 .PHONY: signoff-b $(foreach level,$(FLOW_LEVELS),signoff-$(level)-b)
-signoff-b: eco-layouts
+signoff-b:
+	$(MAKE) -j 2 eco-layouts
 	status=0; \
-	for level in $(FLOW_LEVELS); do $(MAKE) signoff-$$level-b || status=1; done; \
+	$(MAKE) -j 2 -k signoff-hje_lane-b signoff-hje_join-b || status=1; \
+	$(MAKE) signoff-hje_top-b || status=1; \
+	$(MAKE) -k scan-shift-b || status=1; \
 	exit $$status
 
 $(foreach level,$(FLOW_LEVELS),signoff-$(level)-b): signoff-%-b:
