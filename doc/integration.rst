@@ -13,7 +13,7 @@ The second adds the lane's page-half change and the null-key drop to the frozen 
 Both have the same outline, the same top-level pins and the same power grid, so a chip floorplan made with the first takes the second unchanged.
 The second revision adds one register bit (see Registers) and one pin between the top and the join unit, which the chip never sees.
 
-Nothing here is signed off yet, and the items still open are listed at the end.
+In the first revision the lane and the join unit are signed off, and the top passes every check of the sign-off command but its static drop, which the project lists as a fault of the command's feed model (r21, see Power); the items still open are listed at the end.
 Figures name the run that made them, and every figure that rests on the kit's typical-only memory models (power, IR drop, timing through a memory) is an estimate.
 
 
@@ -152,7 +152,7 @@ The clock structure is described in *Autonoe-HJE specification*, section Clocks 
 Each partition has its own tree.
 Their final stages at commit c7e469f read a late insertion delay at SS of 482.3 ps in the lane (475.8 to 499.8) and 494.7 ps in the join unit (482.8 to 512.4), from the partition's clock pin.
 Each branch of the top is delayed so that a partition's registers arrive about 45 ps ahead of the top's registers that meet it at its pins.
-That advance is what the routed top needed to see both sides of every boundary at the same mean arrival, and the project's flat clock-level check read the boundary registers on the two sides -2.6 to +38.9 ps apart at SS and -4.4 to +43.6 ps at FF (r14, limit 45.5 ps).
+That advance is what the routed top needed to see both sides of every boundary at the same mean arrival, and the project's flat clock-level check read the boundary registers on the two sides -8.5 to +19.6 ps apart at SS, -5.5 to +28.5 ps at TT and -4.4 to +32.6 ps at FF (r21, limit 45.5 ps).
 
 What the chip must do
 ---------------------
@@ -360,8 +360,28 @@ In functional mode ``scan_en`` must be 0.
      - ring node
 
 Each chain holds flops of one clock domain only, so ``scan_in[24]`` and ``scan_out[24]`` are timed to ``ring_clk`` and the others to ``clk``.
-The project's scan shift run passed patterns through all 25 chains, 41,667 scan flops in all, with no wrong bit (r09).
-The length of each chain is not yet listed.
+The project's scan shift run passed patterns through all 25 chains, 41,703 scan flops in all, with no wrong bit (r21).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flops a chain (first revision, r21)
+   * - 0 to 15
+     - 1,412
+   * - 16 to 18
+     - 2,375
+   * - 19
+     - 2,376
+   * - 20 to 22
+     - 2,354
+   * - 23
+     - 2,355
+   * - 24
+     - 193
+
+The longest chain, 2,376 flops, sets the shift depth at 100 MHz to about 23.8 us a pattern.
+In the second revision chain 20 takes the null-key register and holds 2,355 flops (r20).
 
 
 What the chip provides
@@ -439,14 +459,14 @@ Second revision
 The second revision is built from the first's frozen databases by a change stage of each level, which writes ``build/rev_b/LEVEL/`` beside the first revision's ``build/LEVEL/``.
 For the hand-off it must write ``6_final.odb``, ``6_final.def``, ``6_final.v`` and ``6_final.gds`` there, the top's GDS merged with the second revision's partitions.
 The views rules of the flow then write the abstract, the models and the SPEF of each corner beside them, with the top reading the second revision's partition models, and ``make handoff HANDOFF_REVISION=rev_b`` gathers and checks them.
-The join unit's constraints must cover its new input before that, since the first revision's name no such port.
+The join unit's views read its second revision's constraints after the first's, so that its models time the new input and the top sees the path into it.
 If the second revision's constraints are kept in another folder, ``HANDOFF_SDC`` names it.
 
 
 Open items
 ==========
 
-These items are open at commit c7e469f.
+These items are open after r21 (commit de77467) and the second revision's runs r19 and r20.
 Each stands in the project's list of open items (signoff/pending) with its figure, or is an open point of these notes.
 
 .. list-table::
@@ -457,23 +477,14 @@ Each stands in the project's list of open items (signoff/pending) with its figur
      - Figure
      - What it means for integration
    * - top IR drop
-     - 2.97% on ``VDD`` and 3.51% on ``VSS`` on the lanes' memory columns by our own analysis, 13.9% by the sign-off command's feed model, against 1.5% (r14)
-     - the top's share is over its limit, see Power
-   * - levels, IR split
-     - the sums of the top's drop with a lane's reach 3.50% and 3.83% against 3% (r14)
-     - as for the top's IR drop
-   * - hand-off views
-     - the hand-off has been made from the partitions of r10 and a top built before r14's; it is made again from the layouts of r14 with ``make handoff``
-     - the views are preliminary until the top signs off
+     - 0.93% on ``VDD`` and 1.29% on ``VSS`` by our own analysis, against 1.5%, and 10.15% and 6.81% by the sign-off command's feed model, which puts each partition's current into the middle of each pin (r21)
+     - the top is not signed off while the command's figure stands; see Power for the budget and shares
    * - second revision
-     - the change stages and constraints are in the repository; the join unit's change misses setup by 181 ps from its new input and the top's has not run
-     - ``build/handoff/rev_b`` does not exist yet
+     - the join unit's change closes in a scratch build (r19, SIGNOFF PASS); the top's change ran on a stand-in abstract of the join unit (r20); no whole sign-off run of the second revision's top
+     - ``build/handoff/rev_b`` is not yet delivered
    * - SDC procedure
      - the SDC files source the sign-off tool's procedure
      - see Using the views
-   * - scan chains
-     - chain lengths not yet listed
-     - the tester's pattern depth is not yet known
 
 
 Pin table
