@@ -96,10 +96,13 @@ $(addprefix signoff-,$(LEVELS)): signoff-%:
 # sha256. This revision's databases are build/LEVEL/. The second revision's change stage writes
 # build/rev_b/LEVEL/6_final.odb, 6_final.v and 6_final.gds; the views rules of the flow then write
 # its abstract, models and parasitics beside them, and `make handoff HANDOFF_REVISION=rev_b`
-# gathers them. HANDOFF_SDC names another constraints folder where a revision's constraints differ.
+# gathers them, with the constraints written into build/rev_b/constraints below. HANDOFF_SDC
+# names another constraints folder.
 HANDOFF_REVISION ?= rev_a
 HANDOFF_LEVELS ?= $(LEVELS)
-HANDOFF_SDC ?= constraints
+handoff_sdc_rev_a = constraints
+handoff_sdc_rev_b = $(FLOW_BUILD)/rev_b/constraints
+HANDOFF_SDC ?= $(handoff_sdc_$(HANDOFF_REVISION))
 ifeq ($(filter rev_a rev_b,$(HANDOFF_REVISION)),)
 $(error HANDOFF_REVISION is rev_a or rev_b, not $(HANDOFF_REVISION))
 endif
@@ -110,6 +113,12 @@ HANDOFF_DIR = $(FLOW_BUILD)/handoff/$(HANDOFF_REVISION)
 handoff_inputs = $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(handoff_source)/$(level)/,6_final.gds 6_final.v \
   $(level).lef $(foreach corner,ss tt ff,$(level).$(corner).lib $(level).$(corner).spef)) \
   $(foreach mode,func shift,$(HANDOFF_SDC)/$(level).$(mode).sdc))
+
+# Revision B's constraints of a level: revision A's, followed by the level's own revision B file
+# where it has one (the join unit's new input)
+$(FLOW_BUILD)/rev_b/constraints/%.sdc: constraints/%.sdc $(FLOW_BUILD)/rev_b/patched
+	@mkdir -p $(dir $@)
+	cat $< $(wildcard constraints/$(subst .,_b.,$*).sdc) > $@
 
 .PHONY: handoff check-handoff test-handoff-check
 handoff: $(handoff_inputs)

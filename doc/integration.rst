@@ -460,7 +460,7 @@ The second revision is built from the first's frozen databases by a change stage
 For the hand-off it must write ``6_final.odb``, ``6_final.def``, ``6_final.v`` and ``6_final.gds`` there, the top's GDS merged with the second revision's partitions.
 The views rules of the flow then write the abstract, the models and the SPEF of each corner beside them, with the top reading the second revision's partition models, and ``make handoff HANDOFF_REVISION=rev_b`` gathers and checks them.
 The join unit's views read its second revision's constraints after the first's, so that its models time the new input and the top sees the path into it.
-If the second revision's constraints are kept in another folder, ``HANDOFF_SDC`` names it.
+Its constraints come from ``build/rev_b/constraints/``, where each level's file is the first revision's followed by the level's own second-revision file, which only the join unit has.
 
 
 Open items
