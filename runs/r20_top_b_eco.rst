@@ -11,7 +11,7 @@ nearest register of its block (flow/hje_top/eco.tcl). This was the stage's first
 Revision A's final databases and views of the three levels were copied into the build folder,
 not rebuilt. Revision B's lane was made from them by the committed scripts. Its join unit was
 not: the join unit's change stage stopped at its first extraction, with router violations left
-on 43 nets (RCX-0577, 37 faults of the layout), and stays open. The top therefore ran on a provisional join abstract, made in a scratch script from
+on 43 nets and the extractor refusing the layout (37 faults), and stays open. The top therefore ran on a provisional join abstract, made in a scratch script from
 the same edits placed but not routed, with views extracted over the unrouted new nets and
 written from both of the join unit's constraint files. Its pin place is the committed one, so
 the top's layout does not depend on it. Its timing arcs at the new input do, and every timing
