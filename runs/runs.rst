@@ -253,6 +253,16 @@ router's violation count, area the core area in um2. A dash means the stage did 
      - -
      - 0
      - 10,952, 24,954, 106,022
+   * - r22
+     - hje_lane-b, hje_join-b, hje_top-b
+     - e8c2c7f
+     - change stages and whole sign-off: PASS, PASS, top failed on the command's drop (others so far pass)
+     - +1.0, +2.1, -
+     - 0
+     - +15.5, +9.9, -
+     - -
+     - 0
+     - 10,952, 24,954, 106,022
 
 Records
 -------
@@ -278,6 +288,7 @@ Records
 * r19_join_b_eco.rst: the join unit's revision B change closes on A's database (setup +2.1 ps at sign-off, 0 router violations).
 * r20_top_b_eco.rst: revision B's change stage at the top, on a provisional join abstract; the new register on a leaf and chain, scan shift on B.
 * r21_make_signoff.rst: make signoff of revision A from a clean checkout; the partitions pass, the top is open on the command's drop only.
+* r22_revision_b_signoff.rst: revision B's change stages in one folder and each level's whole run; both partitions pass.
 
 RTL freeze
 ----------

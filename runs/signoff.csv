@@ -38,6 +38,19 @@ hje_lane,setup_slack_ns,0.002789
 hje_lane,synth_cells,23181
 hje_lane,timed_endpoints,25060
 hje_lane,wire_length_um,277169
+hje_lane-b,bench_partition_rows_per_kcycle,7103
+hje_lane-b,cell_area_um2,4322.15
+hje_lane-b,core_area_um2,10951.9
+hje_lane-b,die_area_um2,11350.7
+hje_lane-b,excepted_endpoints,0
+hje_lane-b,exceptions,2
+hje_lane-b,hold_slack_ns,0.015515
+hje_lane-b,period_ns,0.909
+hje_lane-b,power_mw,69.3666
+hje_lane-b,setup_slack_ns,0.000953
+hje_lane-b,synth_cells,23138
+hje_lane-b,timed_endpoints,25060
+hje_lane-b,wire_length_um,278119
 hje_top,bench_partition_rows_per_kcycle,7099
 hje_top,bench_probe_latency,12
 hje_top,cell_area_um2,6473.3

@@ -63,10 +63,14 @@ Closed, as of the commit that carries this file:
   occupancy, a cone without a bin named and placed by a fallback).
 * Each level's size as built against its estimate is stated in the specification (Size as
   built); the locked cell figures are a size bar that every level meets.
-* Revision B's patches (eco/) with directed tests, and its change stage: the join unit's change
-  closes with 211 cells added and a whole run SIGNOFF PASS (r19, scratch build); the top's new
-  register joins an existing clock leaf and scan chain (r20); scan shift on revision B passes
-  (`make scan-shift-b`).
+* Revision B (the scatter-lane and null-key changes of eco/, with directed tests) built in one
+  folder from r21's databases by the change stages (r22): hje_lane-b and hje_join-b get SIGNOFF
+  PASS (29 checks each; 146 and 211 cells added, 3 and 1 moved, setup +1.0 ps and +2.1 ps at
+  SS, hold +15.5 ps and +9.9 ps at FF), and hje_top-b's new register joins an existing clock
+  leaf and scan chain (31 cells added, 0 moved in r20). Scan shift on revision B passes
+  (r20). `make signoff` now builds and signs off revision B after revision A.
+* Hand-off views of both revisions (`make handoff`, `make handoff HANDOFF_REVISION=rev_b`,
+  34 files each with a manifest) from r21's and r22's databases.
 
 Open (signoff/pending lists each with its figure):
 
@@ -75,10 +79,13 @@ Open (signoff/pending lists each with its figure):
   r21, at the middle of a lane's pins. signoff/pending lists that as a fault of the command's
   feed model ('tool:'), and our own analysis (`make top-ir`, 0.93% and 1.29% in r21) stands in;
   the top therefore ends SIGNOFF OPEN, not PASS.
-* Revision B is not yet signed off as a whole: r20's top ran on a stand-in abstract of the join
-  unit, the lane's change read 0.4 ps short of setup in r20, and `make signoff` does not yet
-  build and sign off revision B. Its hand-off views, `signoff run --release` and release 1.0
-  are not made.
+* Revision B's top: its whole run in r22 passed frozen, equivalence, rtl, bench, slack (42
+  items), electrical, LVS and the rest that had reported when this file was written, and
+  failed the command's drop (10.15% VDD) because the pending row named only hje_top. The row
+  now reads hje_top*, meant to cover both; no run has shown that yet. No single `make signoff` of one commit has yet run both revisions, and
+  `signoff run --release` and release 1.0 are not made.
+* Thin setup margins after the changes: the lane's +1.0 ps and the join unit's +2.1 ps at SS
+  (r22), where revision A had +2.8 ps and +33.6 ps; the lane's fill-count loop keeps 72.5 ps.
 * The partitions' GDS files carry write timestamps, so a rebuild gives the same layout in a GDS
   that the top's levels check sees as new; `make signoff` rebuilds all levels together, which
   keeps them consistent.
