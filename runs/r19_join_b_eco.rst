@@ -5,7 +5,7 @@ Revision B adds the input ``job_null_key_drop`` to the join unit. It has the bou
 budget (541 ps of outside delay) and gates four registers of every bank slice (``forward``,
 ``write_valid``, ``response_match`` and ``response_spill``, 64 in all), up to 220 um from its
 pin. In r17 the change missed setup by 180.8 ps. These runs start from revision A's final
-database of the lead build (DEF sha256 1d8c4f5c), with build folder hj2_build. Every figure
+database of the main build (DEF sha256 1d8c4f5c), in a build folder of its own. Every figure
 below comes from commit c595d37 unless the table says otherwise.
 
 Cause
