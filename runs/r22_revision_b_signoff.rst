@@ -80,13 +80,20 @@ the command's drop, as revision A's top did, at the same points::
          fail drop/VSS: 6.8073 % (at most 1.5), 47.7 mV at u_lane2 (167.964, 108.542)
 
 The run counted this as a failure, not an open item, because the pending row was keyed to
-hje_top alone. The row now reads ``hje_top*``. Its DRC, mutants, levels and goals had not
-reported when this record was written.
+hje_top alone. The row now reads ``hje_top*``, and a run of the power and ir checks alone on the
+same layout (build/signoff/top_b.ir) then reported the drop as open, 10.149% as before. Clocks,
+exceptions, constrained, sdc, routing, macros and gate-level simulation passed as well; DRC,
+mutants, levels and goals had not reported when this record was written.
+
+Scan shift on revision B (``make scan-shift-b``) ran on the netlists of these runs, each traced
+against revision A's: the lane and the join unit keep their chains (5,648 and 9,501 scan
+flops), and the top's chain 20 grows by the one new register to 2,355 flops (41,704 in all),
+with no wrong bit in any chain.
 
 Hand-off views of both revisions were gathered from these databases (``make handoff`` and
 ``make handoff HANDOFF_REVISION=rev_b``, 34 files each, every file matching its manifest, and
 the check failing on a damaged copy). Revision B's join unit carries ``job_null_key_drop`` in
 its abstract, its models and its functional constraints.
 
-Not run: our own checks on revision B other than the scan shift of r20 (flat timing, clock
-levels, the top's own drop analysis), and ``signoff run --release``.
+Not run: our own checks on revision B other than the scan shift (flat timing, clock levels,
+the top's own drop analysis), and ``signoff run --release``.

@@ -67,8 +67,8 @@ Closed, as of the commit that carries this file:
   folder from r21's databases by the change stages (r22): hje_lane-b and hje_join-b get SIGNOFF
   PASS (29 checks each; 146 and 211 cells added, 3 and 1 moved, setup +1.0 ps and +2.1 ps at
   SS, hold +15.5 ps and +9.9 ps at FF), and hje_top-b's new register joins an existing clock
-  leaf and scan chain (31 cells added, 0 moved in r20). Scan shift on revision B passes
-  (r20). `make signoff` now builds and signs off revision B after revision A.
+  leaf and scan chain (31 cells added, 0 moved in r20). Scan shift on revision B's final
+  netlists passes, the top's chains one flop longer (r22). `make signoff` now builds and signs off revision B after revision A.
 * Hand-off views of both revisions (`make handoff`, `make handoff HANDOFF_REVISION=rev_b`,
   34 files each with a manifest) from r21's and r22's databases.
 
@@ -82,7 +82,7 @@ Open (signoff/pending lists each with its figure):
 * Revision B's top: its whole run in r22 passed frozen, equivalence, rtl, bench, slack (42
   items), electrical, LVS and the rest that had reported when this file was written, and
   failed the command's drop (10.15% VDD) because the pending row named only hje_top. The row
-  now reads hje_top*, meant to cover both; no run has shown that yet. No single `make signoff` of one commit has yet run both revisions, and
+  now reads hje_top*, and a run of the drop check alone then reports it open for hje_top-b. No single `make signoff` of one commit has yet run both revisions, and
   `signoff run --release` and release 1.0 are not made.
 * Thin setup margins after the changes: the lane's +1.0 ps and the join unit's +2.1 ps at SS
   (r22), where revision A had +2.8 ps and +33.6 ps; the lane's fill-count loop keeps 72.5 ps.
