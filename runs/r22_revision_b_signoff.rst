@@ -23,7 +23,7 @@ constraints had been written into it. The file is now written after the copy (e8
    * - Verdict
      - SIGNOFF PASS (29 checks)
      - SIGNOFF PASS (29 checks)
-     - failed on the command's drop only, so far (below)
+     - SIGNOFF FAIL, 28 passed: ir and levels (below)
    * - Cells added, moved (goal 400 each)
      - 146, 3
      - 211, 1
@@ -82,8 +82,12 @@ the command's drop, as revision A's top did, at the same points::
 The run counted this as a failure, not an open item, because the pending row was keyed to
 hje_top alone. The row now reads ``hje_top*``, and a run of the power and ir checks alone on the
 same layout (build/signoff/top_b.ir) then reported the drop as open, 10.149% as before. Clocks,
-exceptions, constrained, sdc, routing, macros and gate-level simulation passed as well; DRC,
-mutants, levels and goals had not reported when this record was written.
+exceptions, constrained, sdc, routing, macros, gate-level simulation, mutants, DRC and goals
+(31 cells added, 0 moved) passed as well. The verdict was SIGNOFF FAIL with 28 checks passed:
+ir as above, and levels, which found no run of the join unit that had judged the GDS the top
+used (``fail hje_join: no run of its own has judged this GDS``). The join unit's GDS was written
+at 20:36 and its whole run started after that, so the cause is not yet known; the lane's item
+passed.
 
 Scan shift on revision B (``make scan-shift-b``) ran on the netlists of these runs, each traced
 against revision A's: the lane and the join unit keep their chains (5,648 and 9,501 scan

@@ -79,9 +79,10 @@ Open (signoff/pending lists each with its figure):
   r21, at the middle of a lane's pins. signoff/pending lists that as a fault of the command's
   feed model ('tool:'), and our own analysis (`make top-ir`, 0.93% and 1.29% in r21) stands in;
   the top therefore ends SIGNOFF OPEN, not PASS.
-* Revision B's top: its whole run in r22 passed frozen, equivalence, rtl, bench, slack (42
-  items), electrical, LVS and the rest that had reported when this file was written, and
-  failed the command's drop (10.15% VDD) because the pending row named only hje_top. The row
+* Revision B's top: its whole run in r22 passed 28 checks (frozen, equivalence, rtl, bench,
+  slack, clocks, DRC, mutants, goals among them) and ended SIGNOFF FAIL on two: the levels
+  check found no run of the join unit that had judged the GDS the top used (cause not yet
+  found), and the command's drop (10.15% VDD) failed because the pending row named only hje_top. The row
   now reads hje_top*, and a run of the drop check alone then reports it open for hje_top-b. No single `make signoff` of one commit has yet run both revisions, and
   `signoff run --release` and release 1.0 are not made.
 * Thin setup margins after the changes: the lane's +1.0 ps and the join unit's +2.1 ps at SS
