@@ -480,8 +480,8 @@ Each stands in the project's list of open items (signoff/pending) with its figur
      - 0.93% on ``VDD`` and 1.29% on ``VSS`` by our own analysis, against 1.5%, and 10.15% and 6.81% by the sign-off command's feed model, which puts each partition's current into the middle of each pin (r21)
      - the top is not signed off while the command's figure stands; see Power for the budget and shares
    * - second revision
-     - the join unit's change closes in a scratch build (r19, SIGNOFF PASS); the top's change ran on a stand-in abstract of the join unit (r20); no whole sign-off run of the second revision's top
-     - ``build/handoff/rev_b`` is not yet delivered
+     - both partitions' changes sign off (r22, SIGNOFF PASS); the top's whole run passed 28 checks and failed the command's drop and the levels check, whose cause is open (r22)
+     - the second revision's hand-off views are built (r22) but rest on a top that is not signed off
    * - SDC procedure
      - the SDC files source the sign-off tool's procedure
      - see Using the views

@@ -66,3 +66,18 @@ hje_top,setup_slack_ns,0.028949
 hje_top,synth_cells,30978
 hje_top,timed_endpoints,42306
 hje_top,wire_length_um,756334
+hje_top-b,bench_partition_rows_per_kcycle,7103
+hje_top-b,bench_probe_latency,12
+hje_top-b,cell_area_um2,6447.25
+hje_top-b,core_area_um2,106022
+hje_top-b,die_area_um2,108477
+hje_top-b,excepted_endpoints,336
+hje_top-b,exceptions,14
+hje_top-b,hold_slack_ns,0.010379
+hje_top-b,max_delays_ns,0.909
+hje_top-b,period_ns,0.909
+hje_top-b,power_mw,308.936
+hje_top-b,setup_slack_ns,0.032372
+hje_top-b,synth_cells,30845
+hje_top-b,timed_endpoints,42312
+hje_top-b,wire_length_um,760575
