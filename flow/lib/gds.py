@@ -56,5 +56,9 @@ if orphans:
     print("gds: cells that nothing places: " + ", ".join(orphans[:20]))
     sys.exit(1)
 
-result.write(arguments.out)
+# No write time in the library and structure headers, so that the same layout gives the same bytes
+save_options = db.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+result.write(arguments.out, save_options)
 print(f"gds: wrote {arguments.out}, top cell {result_top.name}, {result.cells()} cells")
