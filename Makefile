@@ -22,6 +22,7 @@ help:
 	@echo "make mutants             mutant runs of every level"
 	@echo "make designs             rewrite designs/*.json from the source folders"
 	@echo "make signoff             every level of both revisions to GDS, the sign-off command on each, and the own checks"
+	@echo "make release             make signoff with every sign-off run at the release bars (--release)"
 	@echo "make signoff-b           revision B alone, from revision A's routed databases"
 	@echo "make handoff             GDS, LEF, Liberty, netlist, SPEF and SDC of every level, with a manifest"
 	@echo "                         (HANDOFF_REVISION=rev_b for the second revision)"
@@ -71,24 +72,45 @@ equiv-placed-hje_lane: build/hje_lane/3_place.v
 
 # Whole sign-off, outside CI
 # Every level of revision A is rebuilt to GDS from this checkout (the two partitions side by
-# side), then the sign-off command runs on the two partitions side by side and on the top after
-# them, since the top's run reads theirs, and the project's own checks follow. Revision B then
-# takes the same steps from A's routed databases (signoff-b). A failed level does not stop the
-# others; the target fails at the end.
-.PHONY: signoff signoff-layouts signoff-runs $(addprefix signoff-,$(LEVELS))
+# side). Two streams then run side by side. Revision A: its two partitions are signed off side by
+# side, then its top, since the top's run reads theirs, then the project's own checks. Revision B:
+# the change stages run on A's routed databases (eco-layouts), then its two partitions are signed
+# off side by side. Revision B's top is signed off once its partitions' runs and A's top run have
+# ended, so that one top runs at a time, and the scan shift through B's chains follows. The
+# checks' and B's partition stream's output goes to build/signoff/logs/ and is printed when each
+# ends. A failed level does not stop the others; the target fails at the end. SIGNOFF_FLAGS goes
+# to every sign-off run: `make release` is this target with every run at the release bars.
+SIGNOFF_FLAGS ?=
+SIGNOFF_LOGS := build/signoff/logs
+.PHONY: signoff release signoff-layouts signoff-partitions-b $(addprefix signoff-,$(LEVELS))
 signoff:
 	$(MAKE) -j 2 signoff-layouts
+	$(MAKE) $(CHECKS_CELLS)
+	@mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
+	$(MAKE) -k signoff-partitions-b > $(SIGNOFF_LOGS)/revision_b_partitions.log 2>&1 & partitions_b=$$!; \
 	$(MAKE) -j 2 -k signoff-hje_lane signoff-hje_join || status=1; \
 	$(MAKE) signoff-hje_top || status=1; \
-	$(MAKE) -k checks || status=1; \
-	$(MAKE) signoff-b || status=1; \
+	$(MAKE) -k checks > $(SIGNOFF_LOGS)/checks.log 2>&1 & checks=$$!; \
+	wait $$partitions_b || status=1; \
+	cat $(SIGNOFF_LOGS)/revision_b_partitions.log; \
+	$(MAKE) signoff-hje_top-b || status=1; \
+	$(MAKE) -k scan-shift-b || status=1; \
+	wait $$checks || status=1; \
+	cat $(SIGNOFF_LOGS)/checks.log; \
 	exit $$status
+
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
 signoff-layouts: gds-hje_lane gds-hje_join views-hje_lane views-hje_join gds-hje_top
 
+signoff-partitions-b:
+	$(MAKE) -j 2 eco-layouts
+	$(MAKE) -j 2 -k signoff-hje_lane-b signoff-hje_join-b
+
 $(addprefix signoff-,$(LEVELS)): signoff-%:
-	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # Hand-off views
 # One folder a revision, build/handoff/REVISION/LEVEL/, with the GDS, abstract, netlist, Liberty and

@@ -358,4 +358,4 @@ signoff-b:
 	exit $$status
 
 $(foreach level,$(FLOW_LEVELS),signoff-$(level)-b): signoff-%-b:
-	$(SIGNOFF) run signoff/$*_b.toml -j $(SIGNOFF_CORES) --out build/signoff/$*-b
+	$(SIGNOFF) run signoff/$*_b.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/$*-b

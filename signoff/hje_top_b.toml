@@ -23,18 +23,21 @@ max = 400
 figure = "cells_moved"
 max = 400
 
-# Revision B's partitions, with the views that their own runs write
+# Revision B's partitions, with the views that the flow writes; the levels check reads the
+# partitions' own revision B runs, which must end before this one starts
 [[macro]]
 name = "hje_lane"
 lef = "build/rev_b/hje_lane/hje_lane.lef"
 gds = "build/rev_b/hje_lane/6_final.gds"
 lib = { slow = "build/rev_b/hje_lane/hje_lane.ss.lib", typical = "build/rev_b/hje_lane/hje_lane.tt.lib", fast = "build/rev_b/hje_lane/hje_lane.ff.lib" }
+report = "build/signoff/hje_lane-b/report.json"
 
 [[macro]]
 name = "hje_join"
 lef = "build/rev_b/hje_join/hje_join.lef"
 gds = "build/rev_b/hje_join/6_final.gds"
 lib = { slow = "build/rev_b/hje_join/hje_join.ss.lib", typical = "build/rev_b/hje_join/hje_join.tt.lib", fast = "build/rev_b/hje_join/hje_join.ff.lib" }
+report = "build/signoff/hje_join-b/report.json"
 
 [[mode]]
 name = "func"
