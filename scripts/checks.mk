@@ -12,7 +12,7 @@ CHECKS_STA ?= sta -exit -no_init
 checks: flat-timing clock-levels top-ir ir-split utilization $(addprefix slvt-share-,hje_lane hje_join hje_top) scan-shift xcheck
 
 .PHONY: test-checks
-test-checks: test-flat-timing test-clock-levels test-top-ir test-ir-split test-utilization test-scan-shift test-scan-shift-b \
+test-checks: test-flat-timing test-flat-timing-b test-clock-levels test-top-ir test-ir-split test-utilization test-scan-shift test-scan-shift-b \
   test-xcheck
 
 # A bad input must fail, with every failure it was made to cause: $(1) is the test's name,
@@ -152,7 +152,7 @@ test-scan-shift-b: $(CHECKS_CELLS)
 # Unknown control outputs after reset, in the simulator from an unknown start with the kit's cell models
 xcheck_run = python3 scripts/xcheck.py --level $(1) $(addprefix --netlist ,$(2)) \
   $(addprefix --macro-model ,$(CHECKS_MACRO_MODELS)) --kit-models $(FLOW_HOME)/platforms/asap7/verilog/stdcell \
-  --simulator "$(SIM_CMD)" --work $(CHECKS_WORK)/xcheck_$(1)
+  --simulator "$(SIM_CMD)" --work $(or $(3),$(CHECKS_WORK)/xcheck_$(1))
 
 .PHONY: xcheck test-xcheck $(addprefix xcheck-,$(CHECKS_LEVELS))
 xcheck: $(addprefix xcheck-,$(CHECKS_LEVELS))
@@ -193,3 +193,57 @@ test-clock-levels:
 	python3 scripts/bad_case_spef.py --case tests/cases/clock_levels --out $(CHECKS_WORK)/cases/clock_levels
 	$(call checks_expect_failure,clock_levels,CHECK_SIGNOFF=$(CHECKS_WORK)/cases/clock_levels CHECK_SDC=tests/cases/clock_levels/hje_top.func.sdc \
 	  CHECK_CORNER=SS $(CHECKS_STA) scripts/clock_levels.tcl)
+
+# Revision B: the same own checks on its final layouts and on its sign-off runs (LEVEL-b), in a
+# work folder of its own. Utilization and channels are not repeated, since B keeps A's outlines,
+# floorplans and macros (the frozen check of each B run holds them); scan shift on B is above.
+CHECKS_WORK_B ?= $(CHECKS_WORK)/rev_b
+CHECKS_TOP_DROP_B ?= $(CHECKS_WORK_B)/top_ir/drop.json
+checks_hierarchy_b = CHECK_BUILD=$(CHECKS_REV_B) CHECK_SIGNOFF=$(CHECKS_SIGNOFF) CHECK_REVISION=-b \
+  $(foreach level,$(CHECKS_LEVELS),CHECK_NETLIST_$(level)=$(call checks_netlist_b,$(level)))
+top_ir_partition_b = --partition $(1) $(CHECKS_REV_B)/$(1)/$(1).lef $(CHECKS_REV_B)/$(1)/6_final.def \
+  $(CHECKS_SIGNOFF)/$(1)-b/report.json $(CHECKS_SIGNOFF)/$(1)-b/power/instances.tsv signoff/$(1).limits.toml \
+  $(foreach lef,$($(1)_MACRO_LEFS),--partition-lef $(1)=$(lef))
+
+.PHONY: checks-b flat-timing-b clock-levels-b top-ir-b ir-split-b slvt-share-b xcheck-b \
+  $(addprefix flat-timing-b-,$(CHECKS_FLAT)) $(addprefix clock-levels-b-,SS TT FF) \
+  $(addprefix slvt-share-b-,$(CHECKS_LEVELS)) $(addprefix xcheck-b-,$(CHECKS_LEVELS))
+checks-b: flat-timing-b clock-levels-b top-ir-b ir-split-b slvt-share-b scan-shift-b xcheck-b
+
+flat-timing-b: $(addprefix flat-timing-b-,$(CHECKS_FLAT))
+$(addprefix flat-timing-b-,$(CHECKS_FLAT)): flat-timing-b-%:
+	@mkdir -p $(CHECKS_WORK_B)/flat_timing
+	set -o pipefail; $(checks_hierarchy_b) CHECK_MODE=$(basename $*) CHECK_CORNER=$(subst .,,$(suffix $*)) \
+	  $(CHECKS_STA) scripts/flat_timing.tcl 2>&1 | tee $(CHECKS_WORK_B)/flat_timing/$*.log | grep -E "^(PASS|FAIL)|failures|rror"
+
+clock-levels-b: $(addprefix clock-levels-b-,SS TT FF)
+$(addprefix clock-levels-b-,SS TT FF): clock-levels-b-%:
+	@mkdir -p $(CHECKS_WORK_B)/clock_levels
+	set -o pipefail; $(checks_hierarchy_b) CHECK_CORNER=$* $(CHECKS_STA) scripts/clock_levels.tcl 2>&1 \
+	  | tee $(CHECKS_WORK_B)/clock_levels/$*.log | grep -E "^(PASS|FAIL|figure)|failures|rror"
+
+top-ir-b:
+	$(call top_ir_run,$(CHECKS_REV_B)/hje_top/6_final.def,$(CHECKS_SIGNOFF)/hje_top-b/power/instances.tsv,signoff/hje_top.limits.toml,\
+	  $(call top_ir_partition_b,hje_lane) $(call top_ir_partition_b,hje_join) --top-lef $(filter $(FLOW_KIT_LEF)/%,$(hje_top_MACRO_LEFS)),\
+	  $(dir $(CHECKS_TOP_DROP_B)))
+
+ir-split-b:
+	python3 scripts/ir_split.py --report '$(CHECKS_SIGNOFF)/{level}-b/report.json' --top-drop $(CHECKS_TOP_DROP_B)
+
+slvt-share-b: $(addprefix slvt-share-b-,$(CHECKS_LEVELS))
+$(addprefix slvt-share-b-,$(CHECKS_LEVELS)): slvt-share-b-%:
+	python3 scripts/slvt_share.py $(CHECKS_REV_B)/$*/6_final.def
+
+xcheck-b: $(addprefix xcheck-b-,$(CHECKS_LEVELS))
+$(addprefix xcheck-b-,$(CHECKS_LEVELS)): xcheck-b-%:
+	$(call xcheck_run,$*,$(checks_netlists_b_$*),$(CHECKS_WORK_B)/xcheck_$*)
+
+# The B flat timing reads the LEVEL-b runs: the bad case of the flat timing check, with every
+# level's folder renamed LEVEL-b, must fail with the same failures.
+flat_timing_case_b := $(CHECKS_WORK)/cases/flat_timing_b
+test-flat-timing-b:
+	rm -rf $(flat_timing_case_b) $(flat_timing_case_b).a && mkdir -p $(flat_timing_case_b)
+	python3 scripts/bad_case_spef.py --case tests/cases/flat_timing --out $(flat_timing_case_b).a
+	for level in $(CHECKS_LEVELS); do mv $(flat_timing_case_b).a/$$level $(flat_timing_case_b)/$$level-b; done
+	$(call checks_expect_failure,flat_timing_b,CHECK_BUILD=$(flat_timing_case_b) CHECK_SIGNOFF=$(flat_timing_case_b) CHECK_REVISION=-b \
+	  CHECK_SDC=tests/cases/flat_timing/hje_top.func.sdc CHECK_MODE=func CHECK_CORNER=SS $(CHECKS_STA) scripts/flat_timing.tcl)

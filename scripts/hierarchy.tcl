@@ -3,6 +3,8 @@
 set check_root [file normalize [file join [file dirname [info script]] ..]]
 set check_build [expr {[info exists ::env(CHECK_BUILD)] ? $::env(CHECK_BUILD) : "$check_root/build"}]
 set check_signoff [expr {[info exists ::env(CHECK_SIGNOFF)] ? $::env(CHECK_SIGNOFF) : "$check_build/signoff"}]
+# Suffix of the sign-off runs' names for a revision other than the first, such as -b
+set check_revision [expr {[info exists ::env(CHECK_REVISION)] ? $::env(CHECK_REVISION) : ""}]
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set levels {hje_top hje_lane hje_join}
 set partition_instances {u_lane0 hje_lane u_lane1 hje_lane u_lane2 hje_lane u_lane3 hje_lane u_join hje_join}
@@ -39,12 +41,12 @@ proc need_file {item file} {
 
 # A level's final netlist: sign-off's export of the routed layout, else the flow's own
 proc level_netlist {level} {
-  global check_build check_signoff
+  global check_build check_signoff check_revision
   set variable CHECK_NETLIST_$level
   if {[info exists ::env($variable)]} {
     return $::env($variable)
   }
-  set exported $check_signoff/$level/layout/final.v
+  set exported $check_signoff/$level$check_revision/layout/final.v
   if {[file exists $exported]} {
     return $exported
   }
@@ -52,8 +54,8 @@ proc level_netlist {level} {
 }
 
 proc level_spef {level corner} {
-  global check_signoff
-  return $check_signoff/$level/parasitics/$corner.spef
+  global check_signoff check_revision
+  return $check_signoff/$level$check_revision/parasitics/$corner.spef
 }
 
 # Kit cells of one corner, the same files as the flow takes, then the memories' only views
