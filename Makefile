@@ -74,12 +74,14 @@ equiv-placed-hje_lane: build/hje_lane/3_place.v
 # Every level of revision A is rebuilt to GDS from this checkout (the two partitions side by
 # side). Two streams then run side by side. Revision A: its two partitions are signed off side by
 # side, then its top, since the top's run reads theirs, then the project's own checks. Revision B:
-# the change stages run on A's routed databases (eco-layouts), then its two partitions are signed
-# off side by side. Revision B's top is signed off once its partitions' runs and A's top run have
-# ended, so that one top runs at a time, and the scan shift through B's chains follows. The
-# checks' and B's partition stream's output goes to build/signoff/logs/ and is printed when each
-# ends. A failed level does not stop the others; the target fails at the end. SIGNOFF_FLAGS goes
-# to every sign-off run: `make release` is this target with every run at the release bars.
+# the change stages run on A's routed databases (eco-layouts), the equivalence tool proves each
+# level's final netlist equal to the patched RTL, and its two partitions are signed off side by
+# side. Revision B's top is signed off once its partitions' runs and A's top run have ended, so
+# that one top runs at a time, and the own checks of revision B follow (checks-b, scan shift
+# included). The output of A's checks and of B's partition stream goes to build/signoff/logs/
+# and is printed when each ends. A failed level does not stop the others; the target fails at
+# the end. SIGNOFF_FLAGS goes to every sign-off run: `make release` is this target with every
+# run at the release bars.
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOGS := build/signoff/logs
 .PHONY: signoff release signoff-layouts signoff-partitions-b $(addprefix signoff-,$(LEVELS))
@@ -95,7 +97,7 @@ signoff:
 	wait $$partitions_b || status=1; \
 	cat $(SIGNOFF_LOGS)/revision_b_partitions.log; \
 	$(MAKE) signoff-hje_top-b || status=1; \
-	$(MAKE) -k scan-shift-b || status=1; \
+	$(MAKE) -k checks-b || status=1; \
 	wait $$checks || status=1; \
 	cat $(SIGNOFF_LOGS)/checks.log; \
 	exit $$status
@@ -107,7 +109,10 @@ signoff-layouts: gds-hje_lane gds-hje_join views-hje_lane views-hje_join gds-hje
 
 signoff-partitions-b:
 	$(MAKE) -j 2 eco-layouts
-	$(MAKE) -j 2 -k signoff-hje_lane-b signoff-hje_join-b
+	status=0; \
+	$(MAKE) -k $(addprefix equiv-,$(addsuffix -b,$(LEVELS))) || status=1; \
+	$(MAKE) -j 2 -k signoff-hje_lane-b signoff-hje_join-b || status=1; \
+	exit $$status
 
 $(addprefix signoff-,$(LEVELS)): signoff-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
@@ -184,15 +189,19 @@ pin-table:
 
 # What CI runs
 # The function checks of each level (bench, coverage, mutants), the lane's flow with its checks
-# and equivalence, and the early sign-off of every level, three at a time.
+# and equivalence, the tests of the project's own sign-off checks, and the early sign-off of
+# every level, three at a time.
 CI_JOBS ?= 3
 
-.PHONY: ci ci-all ci-flow $(addprefix ci-function-,$(LEVELS))
+.PHONY: ci ci-all ci-flow ci-checks $(addprefix ci-function-,$(LEVELS))
 ci: check-designs
 	$(MAKE) -j $(CI_JOBS) -O ci-all
 	@echo "ci: every step passed"
 
-ci-all: $(addprefix ci-function-,$(LEVELS)) ci-flow early
+ci-all: $(addprefix ci-function-,$(LEVELS)) ci-flow ci-checks early
+
+# The project's own sign-off checks, each on its bad inputs
+ci-checks: test-checks
 
 $(addprefix ci-function-,$(LEVELS)): ci-function-%:
 	$(call signoff_only,$*,lock$(,)design$(,)bench$(,)coverage$(,)mutants,function)
