@@ -26,6 +26,8 @@ hje_top_MACRO_LEFS := $(FLOW_KIT_LEF)/fakeram7_256x34.lef $(FLOW_KIT_LEF)/fakera
   $(foreach partition,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(partition)/$(partition).lef)
 hje_top_VIEWS := $(foreach partition,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(partition)/$(partition).lef \
   $(foreach corner,ss tt ff,$(FLOW_BUILD)/$(partition)/$(partition).$(corner).lib))
+# Width of the layout pictures in pixels
+PICTURE_WIDTH ?= 800
 # Layers drawn over the cells in the final pictures: the top's signal layers over the partitions
 hje_top_PICTURE_LAYERS := M6 M7
 hje_top_PICTURE_DENSITY := 1
@@ -120,7 +122,7 @@ $(FLOW_BUILD)/$(1)/6_final.gds: $(FLOW_BUILD)/$(1)/6_final.def flow/lib/gds.py $
 
 $(FLOW_BUILD)/$(1)/final.png: $(FLOW_BUILD)/$(1)/6_final.def flow/lib/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$$< PICTURE_FILE=$$@ PICTURE_LEFS="$($(1)_MACRO_LEFS)" \
-	  PICTURE_LAYERS="$($(1)_PICTURE_LAYERS)" PICTURE_DENSITY="$($(1)_PICTURE_DENSITY)" \
+	  PICTURE_LAYERS="$($(1)_PICTURE_LAYERS)" PICTURE_DENSITY="$($(1)_PICTURE_DENSITY)" PICTURE_WIDTH=$(PICTURE_WIDTH) \
 	  $(OPENROAD_CMD) flow/lib/picture.tcl > $(FLOW_BUILD)/$(1)/logs/final_picture.log 2>&1
 
 .PHONY: grt-$(1) route-$(1) final-$(1) gds-$(1) final-picture-$(1)

@@ -24,4 +24,5 @@ if {[info exists ::env(PICTURE_DENSITY)] && $::env(PICTURE_DENSITY) eq "1"} {
   gui::set_heatmap Placement GridY 2
   lappend options -display_option [list "Heat Maps/Placement Density" true]
 }
-save_image -width 800 {*}$options $::env(PICTURE_FILE)
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 800}]
+save_image -width $width {*}$options $::env(PICTURE_FILE)
