@@ -76,7 +76,7 @@ hje_top-b,exceptions,14
 hje_top-b,hold_slack_ns,0.010379
 hje_top-b,max_delays_ns,0.909
 hje_top-b,period_ns,0.909
-hje_top-b,power_mw,308.936
+hje_top-b,power_mw,373.293
 hje_top-b,setup_slack_ns,0.032372
 hje_top-b,synth_cells,30845
 hje_top-b,timed_endpoints,42312
