@@ -13,7 +13,8 @@ The second adds the lane's page-half change and the null-key drop to the frozen 
 Both have the same outline, the same top-level pins and the same power grid, so a chip floorplan made with the first takes the second unchanged.
 The second revision adds one register bit (see Registers) and one pin between the top and the join unit, which the chip never sees.
 
-In the first revision the lane and the join unit are signed off, and the top passes every check of the sign-off command but its static drop, which the project lists as a fault of the command's feed model (r21, see Power); the items still open are listed at the end.
+These notes describe release 1.0 (*Autonoe-HJE release notes*).
+In both revisions the lane and the join unit are signed off, and the top passes every check of the sign-off command but its static drop, which the project lists as a fault of the command's feed model (r23, see Power); the items still open are listed at the end.
 Figures name the run that made them, and every figure that rests on the kit's typical-only memory models (power, IR drop, timing through a memory) is an estimate.
 
 
@@ -466,7 +467,7 @@ Its constraints come from ``build/rev_b/constraints/``, where each level's file 
 Open items
 ==========
 
-These items are open after r21 (commit de77467) and the second revision's runs r19 and r20.
+These items are open in release 1.0, after r23 (``make release`` of commit c16f113, both revisions).
 Each stands in the project's list of open items (signoff/pending) with its figure, or is an open point of these notes.
 
 .. list-table::
@@ -477,11 +478,11 @@ Each stands in the project's list of open items (signoff/pending) with its figur
      - Figure
      - What it means for integration
    * - top IR drop
-     - 0.93% on ``VDD`` and 1.29% on ``VSS`` by our own analysis, against 1.5%, and 10.15% and 6.81% by the sign-off command's feed model, which puts each partition's current into the middle of each pin (r21)
-     - the top is not signed off while the command's figure stands; see Power for the budget and shares
-   * - second revision
-     - both partitions' changes sign off (r22, SIGNOFF PASS); the top's whole run passed 28 checks and failed the command's drop and the levels check, whose cause is open (r22)
-     - the second revision's hand-off views are built (r22) but rest on a top that is not signed off
+     - 0.93% on ``VDD`` and 1.29% on ``VSS`` by our own analysis in each revision, against 1.5%, and 10.15% and 6.81% by the sign-off command's feed model, which puts each partition's current into the middle of each pin (r23)
+     - neither revision's top is signed off while the command's figure stands; see Power for the budget and shares
+   * - second revision's setup margins
+     - the lane +1.0 ps and the join unit +2.1 ps at SS (r23), against +2.8 and +33.6 ps in the first revision
+     - the partitions' models carry these margins; the second revision's top keeps +32.4 ps at SS, and flat timing across its levels +23.7 ps (r23)
    * - SDC procedure
      - the SDC files source the sign-off tool's procedure
      - see Using the views

@@ -86,8 +86,11 @@ exceptions, constrained, sdc, routing, macros, gate-level simulation, mutants, D
 (31 cells added, 0 moved) passed as well. The verdict was SIGNOFF FAIL with 28 checks passed:
 ir as above, and levels, which found no run of the join unit that had judged the GDS the top
 used (``fail hje_join: no run of its own has judged this GDS``). The join unit's GDS was written
-at 20:36 and its whole run started after that, so the cause is not yet known; the lane's item
-passed.
+at 20:36 and its whole run started after that; the lane's item passed. Cause, found afterwards:
+the top's run started at 20:47, before the join unit's run wrote its report at 21:24 (the lane's
+was written at 20:59), and the check found the lane's report but none for the join unit. A run of the levels check alone on the same files then passed (2 of 2), as
+did r23's, where the top followed both partitions' runs. The same cause left the join unit's
+power out of this run's power figure (308.9 mW, recorded in runs/signoff.csv until r23).
 
 Scan shift on revision B (``make scan-shift-b``) ran on the netlists of these runs, each traced
 against revision A's: the lane and the join unit keep their chains (5,648 and 9,501 scan

@@ -256,10 +256,20 @@ router's violation count, area the core area in um2. A dash means the stage did 
    * - r22
      - hje_lane-b, hje_join-b, hje_top-b
      - e8c2c7f
-     - change stages and whole sign-off: PASS, PASS, top failed on the command's drop (others so far pass)
-     - +1.0, +2.1, -
+     - change stages and whole sign-off: PASS, PASS, top FAIL (ir, levels)
+     - +1.0, +2.1, +32.4
      - 0
-     - +15.5, +9.9, -
+     - +15.5, +9.9, +10.4
+     - -
+     - 0
+     - 10,952, 24,954, 106,022
+   * - r23
+     - all six levels, both revisions
+     - c16f113
+     - make release from a clean checkout: PASS, PASS, top FAIL (ir); B: PASS, PASS, top FAIL (ir, record)
+     - +2.8, +33.6, +32.4; +1.0, +2.1, +32.4
+     - 0
+     - +15.5, +9.9, +10.4; +15.5, +9.9, +10.4
      - -
      - 0
      - 10,952, 24,954, 106,022
@@ -289,6 +299,7 @@ Records
 * r20_top_b_eco.rst: revision B's change stage at the top, on a provisional join abstract; the new register on a leaf and chain, scan shift on B.
 * r21_make_signoff.rst: make signoff of revision A from a clean checkout; the partitions pass, the top is open on the command's drop only.
 * r22_revision_b_signoff.rst: revision B's change stages in one folder and each level's whole run; both partitions pass.
+* r23_make_release.rst: make release of both revisions from a clean checkout, the release verdicts, and the own checks and equivalence proofs of both revisions.
 
 RTL freeze
 ----------
