@@ -5,10 +5,12 @@ Autonoe-HJE release notes
 Release 1.0
 ===========
 
-Release 1.0 is the commit that carries this text, tagged ``v1.0``.
-It holds the two revisions of the hardened block ``hje_top`` with its four ``hje_lane`` partitions and its ``hje_join`` partition, the scripts that build every level from the RTL to GDS, and the hand-off views of both revisions.
+Release 1.0 is the commit tagged ``v1.0``.
+It holds the two revisions of the hardened block ``hje_top`` with its four ``hje_lane`` partitions and its ``hje_join`` partition, the scripts that build every level of both revisions from the RTL to GDS, and the targets that gather and check their hand-off views.
 Its figures come from run r23 (*Runs*, r23), one ``make release`` on a clean checkout of commit c16f113 with an empty build folder; ``make release`` is ``make signoff`` with every sign-off run at the release bars (``--release``).
-The commits between c16f113 and the release change no input of a layout or of a sign-off run: they add the equivalence proofs and the own checks of the second revision to ``make signoff``, which were run on r23's build by those same targets, the tests of the own checks to ``make ci``, the picture width, and the documents and records.
+The commits between c16f113 and the release change no input of a layout.
+They add the equivalence proofs and the own checks of the second revision to ``make signoff`` (run on r23's build by the same commands), the tests of the own checks to ``make ci``, the picture width, and the documents and records.
+Of the sign-off runs' inputs they change only runs/signoff.csv (the second revision's top's power row, renewed as r23 describes) and the wording of the drop's pending row.
 
 What it holds
 =============

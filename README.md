@@ -14,12 +14,13 @@ changes made on A's routed layouts (the lane's page-half write and the join unit
 
 ## Release 1.0
 
-Release 1.0 is tagged `v1.0`; [doc/release_notes.rst](doc/release_notes.rst) says what it holds
+Release 1.0 is the commit tagged `v1.0`; [doc/release_notes.rst](doc/release_notes.rst) says what it holds
 and what is open. Its figures come from run r23 ([runs/r23_make_release.rst](runs/r23_make_release.rst)):
 one `make release` (that is `make signoff` with every sign-off run at `--release`) on a clean
 checkout of commit c16f113, with an empty build folder. The commits from c16f113 to the release
-change no input of a layout or a sign-off run; the two steps they add to `make signoff` (the
-equivalence proofs and the own checks of revision B) ran on r23's build with those same targets.
+change no input of a layout; of the sign-off runs' inputs they change only runs/signoff.csv
+(hje_top-b's power row, renewed as r23 describes) and the wording of the drop's pending row. The two steps they add to `make signoff` (the
+equivalence proofs and the own checks of revision B) ran on r23's build with the same commands.
 
 **Not signed off: the two tops.** Four of the six levels get SIGNOFF PASS at the release bars.
 The two tops fail one check only, the sign-off command's static drop, which signoff/pending lists
@@ -65,9 +66,9 @@ Closed in release 1.0:
   directed runs for the six cases of the plan's second reading (review rows R24 to R29), the
   ring node assertion of R26 and the page writer's open-flag assertions of R30. The survivors of
   the mutant runs are argued in *Autonoe-HJE verification plan*.
-* Revision A rebuilds from a clean checkout to the same layouts every time (final DEF sha256
-  120a66e2, 1d8c4f5c and 47da6515 in r21 and r23), and the GDS files now carry no write time, so
-  a rebuilt GDS keeps its hash.
+* Revision A rebuilt from a clean checkout to the same layouts in r21 and r23 (final DEF sha256
+  120a66e2, 1d8c4f5c and 47da6515), and revision B to the same layouts as in r22; the GDS files
+  now carry no write time, so a rebuilt GDS keeps its hash.
 * Revision B: both changes of eco/ with their directed tests, made by scripted change stages on
   A's routed databases (clock tree, macros, pins and outlines kept; at most 400 cells added or
   moved per partition), each final netlist proved equal to the patched RTL by the sign-off
@@ -81,7 +82,7 @@ Closed in release 1.0:
 * The review conditions of R30, R31 and R32, and each level's size as built against its
   estimate (specification, Size as built).
 
-Open (signoff/pending lists each with its figure):
+Open (the first stands in signoff/pending with its figure):
 
 * The tops' static drop as the sign-off command computes it (10.15% VDD, 6.81% VSS in r23 for
   A, 10.15% and 6.81% for B), a fault of the command's feed model listed as 'tool:'. Our own
