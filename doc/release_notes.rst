@@ -49,8 +49,8 @@ A release run allows nothing open, so an item that signoff/pending lists fails t
      - SIGNOFF PASS, 30 checks
      - nothing
    * - hje_top-b
-     - SIGNOFF FAIL, 29 checks passed
-     - ir as at hje_top; and record, on a power figure that r22 had recorded without the join unit's power, renewed since (373.29 mW)
+     - SIGNOFF FAIL, 30 checks passed (second release run)
+     - ir only, as at hje_top; r23's first release run also failed record, on a power figure that r22 had recorded without the join unit's power, which a power run with ``--record`` renewed (373.29 mW) before the second
 
 The two tops are therefore not signed off.
 The one item that stops both is the sign-off command's static drop at the top, which signoff/pending lists as a fault of the command (a row whose reason starts with 'tool:'): the command feeds each partition's whole current into the middle of each of its M5 supply pins, where the partitions draw it along the pins' whole length.

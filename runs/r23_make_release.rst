@@ -45,7 +45,13 @@ layouts renewed the row (373.29 mW, commit 5222b43). The levels check, which fai
 the same cause, passed in r23, where B's top started after both B partitions' runs had ended:
 ``PASS levels 2 of 2 items passed``.
 
-A second release run of hje_top-b on the same layouts, after the renewal, was started at 02:32 (build/signoff/hje_top-b.release); its verdict is not part of this record.
+A second release run of hje_top-b on the same layouts and the renewed record (run by hand at
+6 sign-off cores from the same clone, then at commit e60b0d3 with the renewed row, from 02:32 to
+03:28, folder build/signoff/hje_top-b.release) failed the drop alone::
+
+   PASS  levels       2 of 2 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL hje_top-b (not signed off): 30 passed; failed: ir; not applicable: antenna, rebuilt, faults
 
 Figures
 -------

@@ -31,7 +31,7 @@ each of its supply pins. Our own analysis of the top's drop stands in and passes
 |---|---|---|
 | hje_lane | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks (146 cells added, 3 moved) |
 | hje_join | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks (211 added, 1 moved) |
-| hje_top | SIGNOFF FAIL: 29 passed, ir failed (the pending row) | SIGNOFF FAIL: 29 passed, ir and record failed; the record's power row was stale (r22) and is renewed |
+| hje_top | SIGNOFF FAIL: 29 passed, ir failed (the pending row) | SIGNOFF FAIL: 30 passed, ir failed (the pending row), in a second release run after its stale power record was renewed; r23's first run failed ir and record |
 
 ## Targets and measured results
 
