@@ -5,7 +5,7 @@ Autonoe-HJE release notes
 Release 1.0
 ===========
 
-Release 1.0 is the commit tagged ``v1.0``.
+Release 1.0 is commit 0a07255, tagged ``v1.0``.
 It holds the two revisions of the hardened block ``hje_top`` with its four ``hje_lane`` partitions and its ``hje_join`` partition, the scripts that build every level of both revisions from the RTL to GDS, and the targets that gather and check their hand-off views.
 Its figures come from run r23 (*Runs*, r23), one ``make release`` on a clean checkout of commit c16f113 with an empty build folder; ``make release`` is ``make signoff`` with every sign-off run at the release bars (``--release``).
 The commits between c16f113 and the release change no input of a layout.

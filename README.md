@@ -14,7 +14,7 @@ changes made on A's routed layouts (the lane's page-half write and the join unit
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`; [doc/release_notes.rst](doc/release_notes.rst) says what it holds
+Release 1.0 is commit 0a07255, tagged `v1.0`; [doc/release_notes.rst](doc/release_notes.rst) says what it holds
 and what is open. Its figures come from run r23 ([runs/r23_make_release.rst](runs/r23_make_release.rst)):
 one `make release` (that is `make signoff` with every sign-off run at `--release`) on a clean
 checkout of commit c16f113, with an empty build folder. The commits from c16f113 to the release
