@@ -46,7 +46,7 @@ the same cause, passed in r23, where B's top started after both B partitions' ru
 ``PASS levels 2 of 2 items passed``.
 
 A second release run of hje_top-b on the same layouts and the renewed record (run by hand at
-6 sign-off cores from the same clone, then at commit e60b0d3 with the renewed row, from 02:32 to
+6 sign-off cores from the same clone at commit e60b0d3, with the renewed row of 5222b43, from 02:32 to
 03:28, folder build/signoff/hje_top-b.release) failed the drop alone::
 
    PASS  levels       2 of 2 items passed, 0 s

@@ -266,7 +266,7 @@ router's violation count, area the core area in um2. A dash means the stage did 
    * - r23
      - all six levels, both revisions
      - c16f113
-     - make release from a clean checkout: PASS, PASS, top FAIL (ir); B: PASS, PASS, top FAIL (ir, record)
+     - make release from a clean checkout: PASS, PASS, top FAIL (ir); B: PASS, PASS, top FAIL (ir, record; a second release run after the record's renewal: ir only)
      - +2.8, +33.6, +32.4; +1.0, +2.1, +32.4
      - 0
      - +15.5, +9.9, +10.4; +15.5, +9.9, +10.4

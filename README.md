@@ -35,14 +35,17 @@ each of its supply pins. Our own analysis of the top's drop stands in and passes
 
 ## Targets and measured results
 
-Figures are from r23 unless the run column says otherwise; A and B are the two revisions.
+Figures are from r23 unless the run column says otherwise; A and B are the two revisions. The RTL of
+revision A is frozen at commit 443dc8d, with one later change for the top's boundary timing
+(commit 71a39dc, design review row R30); revision B is that RTL with the patches of eco/.
 
 | Target (specification) | Limit | Revision A | Revision B | Run |
 |---|---|---|---|---|
 | Clock, slow corner (SS, 0.63 V, 100 C) | 909 ps | setup: lane +2.8 ps, join unit +33.6 ps, top +32.4 ps; flat across the levels +24.2 ps | lane +1.0 ps, join unit +2.1 ps, top +32.4 ps; flat +23.7 ps | r23 |
 | Hold, every corner | 0 ps or more | lane +15.5 ps, join unit +9.9 ps, top +10.4 ps (FF); flat +9.9 ps | lane +15.5 ps, join unit +9.9 ps, top +10.4 ps; flat +9.9 ps | r23 |
 | Partition pass, uniform keys | 7,000 rows per kcycle | 7,099 | 7,103 | r23 (bench) |
-| Probe latency without contention | 12 cycles | 12 | 12 | r23 (bench) |
+| Probe latency without contention, up to sixteen results a beat | 12 cycles | 12 (10 with unique keys) | 12 | r23 (bench) |
+| Port budgets: rows and writes, results, ring | 364, 455, 2,500 ps | held by the constraints in the top's whole run; slack as above | the same constraints; slack as above | r23 |
 | Fill-count loop slack (reserve for the fill-count change) | 100 ps | 129.3 ps | 72.5 ps after the change (the change spends the reserve) | r10, r22 (stage reports) |
 | Die | 1.5:1 rectangle; outlines locked at freeze | 403.38 x 268.92 um (1.500:1); lane 53.622 x 211.68 um, join unit 120.798 x 211.68 um | the same (frozen) | r23 |
 | Starting utilization, lanes and join unit | 46% and 48% | 45.66% and 47.81% on the floorplan | the same floorplans | r23 (utilization script) |
