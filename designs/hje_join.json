@@ -1,6 +1,7 @@
 {
   "top": "hje_join",
   "files": [
+    "rtl/common/hje_clock_gate.v",
     "rtl/join/hje_join.v",
     "rtl/join/hje_join_bank.v",
     "rtl/join/hje_join_control.v",

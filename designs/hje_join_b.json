@@ -1,6 +1,7 @@
 {
   "top": "hje_join",
   "files": [
+    "build/rev_b/rtl/common/hje_clock_gate.v",
     "build/rev_b/rtl/join/hje_join.v",
     "build/rev_b/rtl/join/hje_join_bank.v",
     "build/rev_b/rtl/join/hje_join_control.v",

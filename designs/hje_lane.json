@@ -1,6 +1,7 @@
 {
   "top": "hje_lane",
   "files": [
+    "rtl/common/hje_clock_gate.v",
     "rtl/lane/hje_lane.v",
     "rtl/lane/hje_lane_fill.v",
     "rtl/lane/hje_lane_flush.v",

@@ -1,6 +1,7 @@
 {
   "top": "hje_lane",
   "files": [
+    "build/rev_b/rtl/common/hje_clock_gate.v",
     "build/rev_b/rtl/lane/hje_lane.v",
     "build/rev_b/rtl/lane/hje_lane_fill.v",
     "build/rev_b/rtl/lane/hje_lane_flush.v",

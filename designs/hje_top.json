@@ -1,6 +1,7 @@
 {
   "top": "hje_top",
   "files": [
+    "rtl/common/hje_clock_gate.v",
     "rtl/common/hje_reset_sync.v",
     "rtl/common/hje_sync.v",
     "rtl/lane/hje_lane.v",

@@ -1,6 +1,7 @@
 {
   "top": "hje_top",
   "files": [
+    "build/rev_b/rtl/common/hje_clock_gate.v",
     "build/rev_b/rtl/common/hje_reset_sync.v",
     "build/rev_b/rtl/common/hje_sync.v",
     "build/rev_b/rtl/lane/hje_lane.v",

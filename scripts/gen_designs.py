@@ -82,7 +82,9 @@ def design(level, revision="a"):
     prefix = f"{REV_B}/" if revision == "b" else ""
     model = f"{prefix}model/hje_model_pkg.sv"
     bench_files = [model] + sources("tb", "*.sv", revision=revision)
-    own = {"hje_top": common + lane + join + top, "hje_lane": lane, "hje_join": join}[level]
+    # The partitions take the clock gate wrapper from the common folder; the synchronizers are the top's
+    gate = [path for path in common if path.endswith("/hje_clock_gate.v")]
+    own = {"hje_top": common + lane + join + top, "hje_lane": gate + lane, "hje_join": gate + join}[level]
     rest = [path for path in common + lane + join + top if path not in own]
     bench = {"top": "hje_tb", "inc": [f"{prefix}tb"] if revision == "b" else [], "data": [],
              "seconds": 40, "plusargs": bench_runs(level, revision)}

@@ -181,6 +181,7 @@ module hje_lane #(
     for (m = 0; m < 8; m = m + 1) begin : g_slot
       hje_sram_rf128x64 u_page (
         .clk(clk),
+        .scan_en(scan_en),
         .write_enable(write_enable[m]),
         .write_address(write_address[7*m+:7]),
         .write_data(write_data[64*m+:64]),
