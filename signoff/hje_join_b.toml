@@ -72,3 +72,8 @@ input_ns = [0.0, 5.086]
 output_ns = [0.0, 5.086]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+# Power goal of release 1.1, as revision A's
+[[goal]]
+figure = "power_mw"
+max = 35

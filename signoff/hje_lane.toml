@@ -55,3 +55,9 @@ input_ns = [0.0, 5.086]
 output_ns = [0.0, 5.086]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+# Power goal of release 1.1 (clock gating): at most 30 mW at TT on the workload, against 69.36 mW
+# in release 1.0
+[[goal]]
+figure = "power_mw"
+max = 30

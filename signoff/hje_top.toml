@@ -112,3 +112,15 @@ input_ns = [0.0, 0.364]
 output_ns = [0.0, 0.364]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+# Power goals of release 1.1 (clock gating): every level together at most 183 mW at TT on the
+# workload (373.24 mW in release 1.0), and the top's own cells' clock, register and logic power at
+# most 20 mW (23.70 mW)
+[[goal]]
+figure = "power_mw"
+max = 183
+
+[[goal]]
+figure = "own_cells_power_mw"
+value = "clock_power_mw + sequential_power_mw + combinational_power_mw"
+max = 20

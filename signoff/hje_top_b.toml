@@ -141,3 +141,13 @@ input_ns = [0.0, 0.364]
 output_ns = [0.0, 0.364]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+# Power goals of release 1.1, as revision A's
+[[goal]]
+figure = "power_mw"
+max = 183
+
+[[goal]]
+figure = "own_cells_power_mw"
+value = "clock_power_mw + sequential_power_mw + combinational_power_mw"
+max = 20
