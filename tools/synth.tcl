@@ -36,8 +36,10 @@ flow_source $platform/setRC.tcl
 # Cells we never want
 # The kit's sub-unit sizes stay barred as in its platform. Every register must be a DFFHQN, which
 # the scan flow swaps for its SDFH twin: DFFHQx4 and the negative-edge flops have no such twin.
-# Latches and clock gates are not part of this revision. The reset synchronizer alone maps to
-# DFFASRHQNx1, the kit's only flop with an asynchronous reset.
+# The reset synchronizer alone maps to DFFASRHQNx1, the kit's only flop with an asynchronous reset.
+# Clock gates come only from the RTL's wrapper, whose instance names the clock tree stage, the scan
+# check and the change generator look for, so the gates stay barred here and synthesis infers none
+# of its own. The instantiated ones are kept below (OUT-012 names them).
 set barred {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
 if {[info exists ::env(SYNTH_DONT_USE)]} {
     lappend barred {*}$::env(SYNTH_DONT_USE)
@@ -79,6 +81,15 @@ foreach box [dict get $boxes $level] {
 read_rtl {*}$options $sources
 set_reset_inputs [dict get $resets $level]
 
+# Instantiated clock gates
+# An always-enabled gate would go without dont_touch. Each one must reach the netlist under its own
+# name, in every revision.
+set clock_gates [get_cells -quiet -hierarchical -filter {ref_name =~ ICG*} *]
+set clock_gate_names [lsort [lmap cell $clock_gates {get_full_name $cell}]]
+if {[llength $clock_gates] > 0} {
+    set_dont_touch $clock_gates
+}
+
 # Functional constraints
 read_sdc -read_dir /opt/signoff constraints/$level.func.sdc
 # A later revision's own constraints, such as a new input's budget, come after
@@ -97,6 +108,17 @@ if {$level eq "hje_lane"} {
 
 synthesize -effort high -stages $out_dir/stages
 
+set kept_gates [get_cells -quiet -hierarchical -filter {ref_name =~ ICG*} *]
+set kept_gate_names [lsort [lmap cell $kept_gates {get_full_name $cell}]]
+if {$kept_gate_names ne $clock_gate_names} {
+    error "clock gates of the RTL ([llength $clock_gate_names]) and of the netlist ([llength $kept_gate_names]) differ"
+}
+set gate_list [open $out_dir/synth_clock_gates.txt w]
+foreach cell $kept_gates {
+    puts $gate_list "[get_full_name $cell] [get_property $cell ref_name]"
+}
+close $gate_list
+
 # Reports
 report_results > $out_dir/synth_results.txt
 report_cell_usage > $out_dir/synth_cells.txt
@@ -106,7 +128,7 @@ report_estimate > $out_dir/synth_estimate.txt
 report_self_check > $out_dir/synth_self_check.txt
 
 # Cell counts by kind and threshold
-set counts [dict create all 0 logic 0 buffer 0 tie 0 register 0 macro 0 box 0 R 0 L 0 SL 0]
+set counts [dict create all 0 logic 0 buffer 0 tie 0 register 0 clock_gate 0 macro 0 box 0 R 0 L 0 SL 0]
 set area 0.0
 set macro_area 0.0
 foreach cell [get_cells *] {
@@ -132,6 +154,7 @@ foreach cell [get_cells *] {
         dict incr counts logic
     }
     if {[string match DFF* $master]} { dict incr counts register }
+    if {[string match ICG* $master]} { dict incr counts clock_gate }
 }
 set standard [expr {[dict get $counts R] + [dict get $counts L] + [dict get $counts SL]}]
 set summary [open $out_dir/synth_summary.txt w]
