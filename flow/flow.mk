@@ -173,7 +173,7 @@ flow_view_run = FLOW_LEVEL=$(1) FLOW_BUILD=$(FLOW_BUILD)/$(2)$(1) FLOW_THREADS=$
 
 define flow_views
 $(FLOW_BUILD)/$(2)$(1)/.views.sha256: $(call flow_view_inputs,$(1),$(2))
-$(call flow_stamp,$(2)$(1),views,$(call flow_view_sdc,$(1),$(2)) flow/lib/views.tcl $(FLOW_COMMON) $(call flow_level_files,$(1)) \
+$(call flow_stamp,$(2)$(1),views,$(call flow_view_sdc,$(1),$(2)) flow/lib/views.tcl flow/$(1)/clock.tcl $(FLOW_COMMON) $(call flow_level_files,$(1)) \
   $(call flow_view_inputs,$(1),$(2)))
 $(FLOW_BUILD)/$(2)$(1)/$(1).lef $(FLOW_BUILD)/$(2)$(1)/$(1).ss.lib $(FLOW_BUILD)/$(2)$(1)/$(1).ss.spef &: \
   $(FLOW_BUILD)/$(2)$(1)/6_final.odb $(FLOW_BUILD)/$(2)$(1)/.views.sha256

@@ -162,14 +162,13 @@ proc separate_memory_leaves {} {
     foreach pin_name [dict get $clock_macro_pins $master] {
       set iterm [$inst findITerm $pin_name]
       set leaf [$iterm getNet]
-      set driver ""
-      foreach load [$leaf getITerms] {
-        if {[$load isOutputSignal]} {
-          set driver [$load getInst]
-        }
-      }
+      set driver [net_driver_inst $leaf]
       if {$driver eq ""} {
         error "[$inst getName]/$pin_name has no leaf driver"
+      }
+      # A gated memory keeps its gate, whose own clock input is a light load on the leaf.
+      if {[is_clock_gate $driver]} {
+        continue
       }
       lassign [inst_center $driver] x y
       set buffer [clock_buffer $clock_memory_buffer clock_memory_[incr index] $x $y [[signal_pin $driver 0] getNet]]

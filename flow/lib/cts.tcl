@@ -10,7 +10,10 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set clock_tree_options {}
 run_hook cts_start
 
-# Memory clock pins off the clock nets while the trees are built
+# Memory clocks
+# A memory pin behind a clock gate stays on the gate, and the gate stands beside the pin with its
+# own clock input off the net while the trees are built. A pin without a gate comes off itself.
+# Either way the held pin hangs on the nearest leaf of the register tree afterwards.
 proc memory_clock_pins {} {
   global clock_macro_pins
   set pins {}
@@ -25,10 +28,40 @@ proc memory_clock_pins {} {
   return $pins
 }
 
+proc place_beside_pin {inst iterm} {
+  global macro_halo
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set box [[$iterm getInst] getBBox]
+  lassign [$iterm getAvgXY] found x y
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set halo [expr {round([lindex $macro_halo 0] * $dbu)}]
+  if {$x - [$box xMin] < [$box xMax] - $x} {
+    set x [expr {[$box xMin] - $halo - $width}]
+  } else {
+    set x [expr {[$box xMax] + $halo}]
+  }
+  $inst setLocation $x [expr {$y - $height / 2}]
+  $inst setPlacementStatus PLACED
+}
+
 set held {}
+set memory_gates {}
 foreach iterm [memory_clock_pins] {
+  set gate [net_driver_inst [$iterm getNet]]
+  if {$gate ne "" && [is_clock_gate $gate]} {
+    place_beside_pin $gate $iterm
+    set clock_input [$gate findITerm CLK]
+    lappend held $clock_input [[$clock_input getNet] getName]
+    $clock_input disconnect
+    lappend memory_gates [list $gate $iterm]
+    continue
+  }
   lappend held $iterm [[$iterm getNet] getName]
   $iterm disconnect
+}
+if {[llength $memory_gates]} {
+  detailed_placement
 }
 
 # Partition clock pins off the clock net too: they get a branch of their own after the tree.
@@ -46,11 +79,12 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_sink_cluster_size -sink_clustering_max_diameter $clock_sink_cluster_diameter \
   {*}$clock_tree_options
 
-# Each memory clock pin joins the leaf net whose driver stands nearest to it
+# Each held pin joins the leaf net whose driver stands nearest to it. Leaves behind a register
+# group's gate are passed over: a memory there would lose the cycles in which that group holds.
 proc leaf_nets {clock_net_name} {
   set leaves {}
   foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
+    if {[$net getSigType] ne "CLOCK" || [behind_clock_gate $net]} {
       continue
     }
     foreach iterm [$net getITerms] {
@@ -93,7 +127,9 @@ foreach {iterm old_name} $held {
     error "no leaf of the register tree for [[$iterm getInst] getName]"
   }
   $iterm connect $best
-  dict set memory_leaves [$best getName] $best
+  if {![is_clock_gate [$iterm getInst]]} {
+    dict set memory_leaves [$best getName] $best
+  }
   puts [format "flow: %s/%s on leaf %s, %.1f um from its driver" [[$iterm getInst] getName] \
           [[$iterm getMTerm] getName] [$best getName] [microns $best_distance]]
 }
@@ -101,17 +137,49 @@ foreach {iterm old_name} $held {
 # A memory's clock pins load a leaf far more than registers do (a register file's two pins are
 # 50 fF, against 0.5 fF a register), so we give each leaf that took one a stronger buffer than
 # the tree's. With a register file and 11 registers, a BUFx4 leaf reached 148 ps of clock slew at
-# TT and a BUFx12f leaf 60.8 ps, against 60.
+# TT and a BUFx12f leaf 60.8 ps, against 60. A leaf that took only gates' clock inputs keeps its
+# buffer, and a driver that is not a buffer is never swapped.
 set clock_memory_leaf_buffer BUFx16f_ASAP7_75t_R
 set memory_leaf_master [[ord::get_db] findMaster $clock_memory_leaf_buffer]
 foreach net [dict values $memory_leaves] {
+  set driver [net_driver_inst $net]
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    error "leaf [$net getName] of a memory is not driven by a buffer"
+  }
+  puts "flow: leaf [$net getName] driven by $clock_memory_leaf_buffer in place of [[$driver getMaster] getName]"
+  $driver swapMaster $memory_leaf_master
+}
+
+# Register groups' gates
+# The tree builder can leave a gate of a few registers driving them straight, with no tree, which
+# sign-off fails; such a gate gets one buffer for its registers.
+set clock_gate_buffer BUFx4_ASAP7_75t_R
+set gate_buffers 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![is_clock_gate $inst] || [lsearch -exact [lmap pair $memory_gates {lindex $pair 0}] $inst] >= 0} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set registers 0
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-      puts "flow: leaf [$net getName] driven by $clock_memory_leaf_buffer in place of [[$driver getMaster] getName]"
-      $driver swapMaster $memory_leaf_master
+    if {[$iterm isInputSignal] && [is_register_clock $iterm]} {
+      incr registers
     }
   }
+  if {$registers == 0} {
+    continue
+  }
+  incr gate_buffers
+  lassign [inst_center $inst] x y
+  insert_buffer -net [$net getName] -buffer_cell $clock_gate_buffer -buffer_name clock_gate_buffer_$gate_buffers \
+    -net_name clknet_gate_$gate_buffers -location [list [microns $x] [microns $y]]
+  puts "flow: [$inst getName] drove $registers registers with no tree and gets a buffer"
+}
+if {$gate_buffers} {
+  supply_connections
 }
 
 # Constraints again behind the tree, so that port budgets follow the clock arrival
@@ -119,6 +187,82 @@ set ::clock_tree_built 1
 read_sdc [constraint_file]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Memory gates sized
+# A memory pin arrives one gate after the leaf that feeds the gate, and that lateness comes off the
+# hold slack at every memory input, while setup out of the memories (323 ps at SS in release 1.0)
+# can spare it. In release 1.0 the lane's worst hold at its memory inputs was +25.7 ps at FF with
+# the pins on their leaves, and repair holds 10 ps (hold_margin), so a pin at most 15 ps behind
+# its leaf's registers, early at the fast corner, needs no hold cells that 1.0 did not. An early
+# pin costs only hold out of the memory, whose clock-to-output is over 100 ps at FF.
+# Even the largest gate takes about 22 ps into a pin of 25 fF at FF, so a gate that no master
+# brings within the margin on its leaf moves one level up, to the net that feeds the leaf's
+# buffer, where it stands in for that buffer's delay. Hung on the leaves, the gates took 395 hold
+# cells at the memory inputs at this stage, against 43 in release 1.0.
+set memory_gate_margin 15.0
+set memory_gate_masters {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R
+  ICGx5_ASAP7_75t_R ICGx2p67DC_ASAP7_75t_R ICGx4DC_ASAP7_75t_R ICGx5p33DC_ASAP7_75t_R
+  ICGx6p67DC_ASAP7_75t_R ICGx8DC_ASAP7_75t_R}
+
+proc memory_pin_lateness {gate pin} {
+  lassign [leaf_arrivals [[$gate findITerm CLK] getNet]] count late early
+  return [expr {[get_property [sta_pin $pin] arrival_min_rise] - $early}]
+}
+
+proc size_memory_gate {gate pin} {
+  global memory_gate_margin memory_gate_masters
+  set clock_input [$gate findITerm CLK]
+  set leaf [$clock_input getNet]
+  set places [list $leaf]
+  set leaf_driver [net_driver_inst $leaf]
+  if {$leaf_driver ne "" && [$leaf_driver findITerm A] ne "NULL"} {
+    lappend places [[$leaf_driver findITerm A] getNet]
+  }
+  set chosen ""
+  set nearest ""
+  foreach net $places {
+    if {[$clock_input getNet] ne $net} {
+      $clock_input disconnect
+      $clock_input connect $net
+    }
+    foreach master_name $memory_gate_masters {
+      $gate swapMaster [[ord::get_db] findMaster $master_name]
+      set lateness [memory_pin_lateness $gate $pin]
+      if {$nearest eq "" || abs($lateness) < abs([lindex $nearest 2])} {
+        set nearest [list $net $master_name $lateness]
+      }
+      if {$lateness <= $memory_gate_margin} {
+        set chosen [list $net $master_name $lateness]
+        break
+      }
+    }
+    if {$chosen ne ""} {
+      break
+    }
+  }
+  if {$chosen eq ""} {
+    set chosen $nearest
+    puts [format "flow: %s stays %.1f ps behind its leaf, beyond the %.1f ps margin" \
+            [$gate getName] [lindex $chosen 2] $memory_gate_margin]
+  }
+  lassign $chosen net master_name lateness
+  if {[$clock_input getNet] ne $net} {
+    $clock_input disconnect
+    $clock_input connect $net
+  }
+  $gate swapMaster [[ord::get_db] findMaster $master_name]
+  puts [format "flow: %s is %s on %s (%s), %s/%s %.1f ps behind its leaf early at FF" [$gate getName] $master_name \
+          [$net getName] [expr {$net eq $leaf ? "the leaf" : "the leaf's feed"}] \
+          [[$pin getInst] getName] [[$pin getMTerm] getName] $lateness]
+}
+
+foreach pair $memory_gates {
+  lassign $pair gate pin
+  size_memory_gate $gate $pin
+}
+if {[llength $memory_gates]} {
+  estimate_parasitics -placement
+}
 
 # A partition's tree is lengthened at its root to the insertion delay common to all partitions,
 # so that the top can deliver every partition's clock pin early by one figure.
@@ -159,6 +303,7 @@ proc insert_delay {loads name} {
   return $buffer
 }
 
+set clock_root_trim_buffers {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx5_ASAP7_75t_R}
 if {[llength $partitions] == 0 && [info exists partition_clock_insertion]} {
   set added 0
   set arrival [lindex [clock_arrival clk] 1]
@@ -167,7 +312,23 @@ if {[llength $partitions] == 0 && [info exists partition_clock_insertion]} {
     if {$added > $clock_delay_buffers_max} {
       error [format "clk insertion delay %.1f ps stays short of %.1f ps" $arrival $partition_clock_insertion]
     }
-    insert_delay [clock_root_loads clk] clock_delay_$added
+    set delay [insert_delay [clock_root_loads clk] clock_delay_$added]
+    set arrival [lindex [clock_arrival clk] 1]
+  }
+
+  # A last buffer that overshoots takes the size that lands nearest the common delay. With one
+  # step of about 33 ps at SS, a lane came out 9 ps over it, which the top's balance would carry
+  # to every boundary of that lane.
+  if {$added > 0 && $arrival > $partition_clock_insertion + $clock_insertion_tolerance} {
+    set best [list [[$delay getMaster] getName] $arrival]
+    foreach master_name $clock_root_trim_buffers {
+      $delay swapMaster [[ord::get_db] findMaster $master_name]
+      set trial [lindex [clock_arrival clk] 1]
+      if {abs($trial - $partition_clock_insertion) < abs([lindex $best 1] - $partition_clock_insertion)} {
+        set best [list $master_name $trial]
+      }
+    }
+    $delay swapMaster [[ord::get_db] findMaster [lindex $best 0]]
     set arrival [lindex [clock_arrival clk] 1]
   }
   puts [format "flow: %d delay buffers at the clk root, late insertion delay %.1f ps (target %.1f ps)" \
@@ -192,6 +353,7 @@ run_hook cts_end
 
 estimate_parasitics -placement
 report_stage 4_cts
+report_memory_clocks 4_cts
 foreach clock_name $clock_nets {
   report_insertion 4_cts $clock_name
 }

@@ -28,6 +28,7 @@ foreach corner $corners_loaded {
   read_spef -corner $corner $build_dir/6_final.spef
 }
 report_stage 6_final
+report_memory_clocks 6_final
 foreach clock_name $clock_nets {
   report_insertion 6_final $clock_name
 }

@@ -26,6 +26,7 @@ run_hook grt_end
 
 estimate_parasitics -global_routing
 report_stage 5_1_grt
+report_memory_clocks 5_1_grt
 foreach clock_name $clock_nets {
   report_insertion 5_1_grt $clock_name
 }

@@ -120,3 +120,127 @@ proc report_insertion {stage clock_name} {
   close $channel
   return $late_mean
 }
+
+# Memory clock pins against their leaves, and hold cells at the memories' inputs
+# Late is the slow corner's latest arrival and early the fast corner's earliest; in a session of
+# one corner both are that corner's.
+proc sta_pin {iterm} {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+# Mean arrival at the registers of a leaf; on a net that feeds leaves, at those of the leaves
+proc leaf_arrivals {net} {
+  set registers [leaf_registers $net]
+  if {![llength $registers]} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        lappend registers {*}[leaf_registers [[$inst findITerm Y] getNet]]
+      }
+    }
+  }
+  if {![llength $registers]} {
+    return {}
+  }
+  set late 0.0
+  set early 0.0
+  foreach iterm $registers {
+    set pin [sta_pin $iterm]
+    set late [expr {$late + [get_property $pin arrival_max_rise]}]
+    set early [expr {$early + [get_property $pin arrival_min_rise]}]
+  }
+  set count [llength $registers]
+  return [list $count [expr {$late / $count}] [expr {$early / $count}]]
+}
+
+proc leaf_registers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [is_register_clock $iterm]} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+proc memory_leaf {iterm} {
+  set driver [net_driver_inst [$iterm getNet]]
+  if {$driver ne "" && [is_clock_gate $driver]} {
+    return [list $driver [[$driver findITerm CLK] getNet]]
+  }
+  return [list "" [$iterm getNet]]
+}
+
+proc memory_data_inputs {inst} {
+  global clock_macro_pins
+  set clocks [dict get $clock_macro_pins [[$inst getMaster] getName]]
+  set found {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni $clocks && [$iterm getNet] ne "NULL"} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+proc memory_hold_cells {inst} {
+  set count 0
+  foreach iterm [memory_data_inputs $inst] {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 64} {incr depth} {
+      set driver [net_driver_inst $net]
+      if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+        break
+      }
+      if {[string match hold* [$driver getName]]} {
+        incr count
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  return $count
+}
+
+proc report_memory_clocks {stage {corner ""}} {
+  global build_dir clock_macro_pins
+  set lines {}
+  set total 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $clock_macro_pins $master]} {
+      continue
+    }
+    foreach name [dict get $clock_macro_pins $master] {
+      set iterm [$inst findITerm $name]
+      lassign [memory_leaf $iterm] gate leaf
+      set pin [sta_pin $iterm]
+      set what [expr {$gate eq "" ? "no gate" : "gate [[$gate getMaster] getName]"}]
+      set leaf_figures [leaf_arrivals $leaf]
+      if {![llength $leaf_figures]} {
+        lappend lines [format "%s/%s: %s, on %s, which has no registers; pin late %.1f ps, early %.1f ps" \
+                         [$inst getName] $name $what [$leaf getName] \
+                         [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+        continue
+      }
+      lassign $leaf_figures count late early
+      lappend lines [format "%s/%s: %s, leaf %s (%d registers), pin %+.1f ps late and %+.1f ps early against the leaf" \
+                       [$inst getName] $name $what [$leaf getName] $count \
+                       [expr {[get_property $pin arrival_max_rise] - $late}] [expr {[get_property $pin arrival_min_rise] - $early}]]
+    }
+    set hold_cells [memory_hold_cells $inst]
+    set total [expr {$total + $hold_cells}]
+    set worst 1e30
+    foreach iterm [memory_data_inputs $inst] {
+      set worst [expr {min($worst, [get_property [sta_pin $iterm] slack_min])}]
+    }
+    lappend lines [format "%s: %d hold cells at its inputs, worst hold slack there %.1f ps" [$inst getName] $hold_cells $worst]
+  }
+  lappend lines "hold cells at memory inputs: $total"
+  set suffix [expr {$corner eq "" ? "" : ".[string tolower $corner]"}]
+  set channel [open $build_dir/reports/$stage.memory_clock$suffix.rpt w]
+  foreach line $lines {
+    puts "flow: $stage$suffix $line"
+    puts $channel $line
+  }
+  close $channel
+}

@@ -122,10 +122,14 @@ proc flop_clock_port {inst} {
     if {$driver eq ""} {
       return ""
     }
-    set input ""
-    foreach iterm [[$driver getInst] getITerms] {
-      if {[$iterm isInputSignal]} {
-        set input $iterm
+    # A clock gate passes its CLK input; its enables are data.
+    set input [[$driver getInst] findITerm CLK]
+    if {$input eq "NULL"} {
+      set input ""
+      foreach iterm [[$driver getInst] getITerms] {
+        if {[$iterm isInputSignal]} {
+          set input $iterm
+        }
       }
     }
     if {$input eq ""} {

@@ -282,3 +282,44 @@ proc remove_setup_aims {} {
     unset_clock_uncertainty -setup $pins
   }
 }
+
+# Clock gates and the clock path
+proc is_clock_gate {inst} {
+  return [string match ICG* [[$inst getMaster] getName]]
+}
+
+proc net_driver_inst {net} {
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc is_register_clock {iterm} {
+  set inst [$iterm getInst]
+  return [expr {[[$iterm getMTerm] getName] eq "CLK" && ![is_clock_gate $inst] && ![[$inst getMaster] isBlock]}]
+}
+
+# Whether a clock net lies behind a clock gate, through buffers and inverters
+proc behind_clock_gate {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [net_driver_inst $net]
+    if {$driver eq ""} {
+      return 0
+    }
+    if {[is_clock_gate $driver]} {
+      return 1
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 0
+}

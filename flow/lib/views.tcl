@@ -1,6 +1,7 @@
 # Views of a level from its final database: abstract, and one corner's parasitics and timing model
 
 source [file join [file dirname [info script]] setup.tcl]
+source $flow_root/flow/$level/clock.tcl
 set corner $::env(VIEW_CORNER)
 set corner_tag [string tolower $corner]
 
@@ -43,6 +44,7 @@ read_sdc $view_sdc
 source $platform_dir/setRC.tcl
 set_propagated_clock [all_clocks]
 read_spef $build_dir/$level.$corner_tag.spef
+report_memory_clocks 6_final $corner
 
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $build_dir/$level.lef
