@@ -200,9 +200,11 @@ estimate_parasitics -placement
 # buffer, where it stands in for that buffer's delay. Hung on the leaves, the gates took 395 hold
 # cells at the memory inputs at this stage, against 43 in release 1.0.
 set memory_gate_margin 15.0
-set memory_gate_masters {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R
-  ICGx5_ASAP7_75t_R ICGx2p67DC_ASAP7_75t_R ICGx4DC_ASAP7_75t_R ICGx5p33DC_ASAP7_75t_R
-  ICGx6p67DC_ASAP7_75t_R ICGx8DC_ASAP7_75t_R}
+
+# The gate also sets the clock slew at its pin, which sign-off holds to 60 ps at TT. Into a
+# register file's 25 fF pin the kit's tables give ICGx3 77 ps, ICGx4 59 ps and ICGx5 50 ps, so the
+# masters tried, in order of area, start at ICGx5.
+set memory_gate_masters {ICGx5_ASAP7_75t_R ICGx5p33DC_ASAP7_75t_R ICGx6p67DC_ASAP7_75t_R ICGx8DC_ASAP7_75t_R}
 
 proc memory_pin_lateness {gate pin} {
   lassign [leaf_arrivals [[$gate findITerm CLK] getNet]] count late early

@@ -223,9 +223,10 @@ proc report_memory_clocks {stage {corner ""}} {
         continue
       }
       lassign $leaf_figures count late early
-      lappend lines [format "%s/%s: %s, leaf %s (%d registers), pin %+.1f ps late and %+.1f ps early against the leaf" \
+      lappend lines [format "%s/%s: %s, leaf %s (%d registers), pin %+.1f ps late and %+.1f ps early against the leaf, slew %.1f ps" \
                        [$inst getName] $name $what [$leaf getName] $count \
-                       [expr {[get_property $pin arrival_max_rise] - $late}] [expr {[get_property $pin arrival_min_rise] - $early}]]
+                       [expr {[get_property $pin arrival_max_rise] - $late}] [expr {[get_property $pin arrival_min_rise] - $early}] \
+                       [get_property $pin slew_max]]
     }
     set hold_cells [memory_hold_cells $inst]
     set total [expr {$total + $hold_cells}]
