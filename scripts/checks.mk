@@ -13,7 +13,7 @@ checks: flat-timing clock-levels top-ir ir-split utilization $(addprefix slvt-sh
 
 .PHONY: test-checks
 test-checks: test-flat-timing test-flat-timing-b test-clock-levels test-top-ir test-ir-split test-utilization test-scan-shift test-scan-shift-b \
-  test-xcheck
+  test-scan-shift-gate test-xcheck
 
 # A bad input must fail, with every failure it was made to cause: $(1) is the test's name,
 # $(2) the command. The log stays in the work folder.
@@ -110,6 +110,14 @@ $(addprefix scan-shift-,$(CHECKS_LEVELS)): scan-shift-%: $(CHECKS_CELLS)
 
 test-scan-shift: $(CHECKS_CELLS)
 	$(call checks_expect_failure,scan_shift,$(call scan_shift_run,hje_lane,tests/cases/scan_shift/hje_lane.v))
+
+# Behind a clock gate, a chain shifts only while the gate's test enable holds it open: the chain
+# whose gate has it on scan_en must pass, and the one whose gate has it tied low must fail.
+.PHONY: test-scan-shift-gate
+test-scan-shift-gate: $(CHECKS_CELLS)
+	$(call checks_expect_failure,scan_shift_gate,$(call scan_shift_run,hje_lane,tests/cases/scan_shift_gate/hje_lane.v,$(CHECKS_WORK)/test-scan_shift_gate/work))
+	@grep "^PASS shift/1:" $(CHECKS_WORK)/test-scan_shift_gate/run.log \
+	  || { echo "$@: the chain behind a gate held open by scan_en did not shift"; exit 1; }
 
 # Revision B: every chain flushed on the change stage's netlists, and traced against revision A's,
 # so that the chain which took the new register shows one flop more
@@ -247,3 +255,4 @@ test-flat-timing-b:
 	for level in $(CHECKS_LEVELS); do mv $(flat_timing_case_b).a/$$level $(flat_timing_case_b)/$$level-b; done
 	$(call checks_expect_failure,flat_timing_b,CHECK_BUILD=$(flat_timing_case_b) CHECK_SIGNOFF=$(flat_timing_case_b) CHECK_REVISION=-b \
 	  CHECK_SDC=tests/cases/flat_timing/hje_top.func.sdc CHECK_MODE=func CHECK_CORNER=SS $(CHECKS_STA) scripts/flat_timing.tcl)
+

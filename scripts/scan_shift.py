@@ -15,6 +15,7 @@ OUTPUT_PINS = {"Y", "QN", "Q", "H", "L", "CON", "SN", "GCLK"}
 SCAN_FLOP = re.compile(r"^SDF[HL]x")
 BUFFER = re.compile(r"^(BUF|HB|CKBUF)")
 INVERTER = re.compile(r"^(INV|CKINV)")
+CLOCK_GATE = re.compile(r"^ICG\w*_ASAP7_75t_(R|L|SL)$")
 # Scan chains of each level
 CHAINS = {"hje_lane": 4, "hje_join": 4, "hje_top": 25}
 
@@ -118,6 +119,31 @@ def compare_baseline(paths, level, lengths, scan_flops):
     added = scan_flops - baseline_flops
     result(grown == added, "growth/total",
            f"chains {grown:+d} flops, scan flops {added:+d} ({baseline_flops} before, {scan_flops} now)")
+
+
+# The kit's clock gate has no output function in its Liberty, so the cell models made from it leave
+# the gate out. This one latches ENA | SE while CLK is low and passes CLK while the latch holds 1.
+CLOCK_GATE_MODEL = """module {name} (CLK, ENA, SE, GCLK);
+  input CLK;
+  input ENA;
+  input SE;
+  output GCLK;
+  reg open;
+  always @(*)
+    if (!CLK) open = ENA | SE;
+  assign GCLK = CLK & open;
+endmodule
+"""
+
+
+def write_clock_gates(cells, model_paths, path):
+    """Models of the clock gate masters in the netlist that no other model file defines"""
+    modelled = netlist.modelled_modules(model_paths)
+    masters = sorted({master for master, _, _ in cells if CLOCK_GATE.match(master) and master not in modelled})
+    with open(path, "w") as handle:
+        for master in masters:
+            handle.write(CLOCK_GATE_MODEL.format(name=master))
+    return masters
 
 
 TESTBENCH = """module scan_tb;
@@ -251,8 +277,12 @@ def main():
     settings = [f"    length[{i}] = {length};\n    invert[{i}] = 1'b{inversions[i]};" for i, length in enumerate(lengths)]
     cycles = 2 * max(lengths) + 16
     os.makedirs(args.work, exist_ok=True)
+    gates = os.path.join(args.work, "clock_gates.v")
+    gate_masters = write_clock_gates(flat.cells, [args.cells] + args.macro_model, gates)
+    gate_count = sum(1 for master, _, _ in flat.cells if CLOCK_GATE.match(master))
+    print(f"scan_shift {args.level}: {gate_count} clock gates, models written for {' '.join(gate_masters) or 'none'}")
     stubs = os.path.join(args.work, "physical_cells.v")
-    missing = netlist.physical_stubs(flat.cells, [args.cells] + args.macro_model, stubs)
+    missing = netlist.physical_stubs(flat.cells, [args.cells, gates] + args.macro_model, stubs)
     result(not missing, "models", f"{len(missing)} cell masters without a model {missing[:4]}")
     if missing:
         return 1
@@ -266,7 +296,7 @@ def main():
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN", "-Wno-UNOPTFLAT",
                "--x-assign", "unique", "--x-initial", "unique", "-CFLAGS", "-O1",
                "--Mdir", os.path.join(args.work, "obj"), "-o", "scan_tb",
-               bench, args.cells, stubs] + args.macro_model + args.netlist
+               bench, args.cells, gates, stubs] + args.macro_model + args.netlist
     with open(os.path.join(args.work, "build.log"), "w") as log:
         built = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
     if built.returncode != 0:
