@@ -13,7 +13,7 @@ checks: flat-timing clock-levels top-ir ir-split utilization $(addprefix slvt-sh
 
 .PHONY: test-checks
 test-checks: test-flat-timing test-flat-timing-b test-clock-levels test-top-ir test-ir-split test-utilization test-scan-shift test-scan-shift-b \
-  test-scan-shift-gate test-xcheck
+  test-scan-shift-gate test-xcheck test-eco-patch
 
 # A bad input must fail, with every failure it was made to cause: $(1) is the test's name,
 # $(2) the command. The log stays in the work folder.
@@ -256,3 +256,27 @@ test-flat-timing-b:
 	$(call checks_expect_failure,flat_timing_b,CHECK_BUILD=$(flat_timing_case_b) CHECK_SIGNOFF=$(flat_timing_case_b) CHECK_REVISION=-b \
 	  CHECK_SDC=tests/cases/flat_timing/hje_top.func.sdc CHECK_MODE=func CHECK_CORNER=SS $(CHECKS_STA) scripts/flat_timing.tcl)
 
+# Revision B's change generator on a small netlist with a clock gate: a changed enable must be
+# patched at the gate's enable pin, and a gate added, removed or renamed, or a gate's clock
+# changed, must stop it with its own message.
+eco_patch_case = python3 scripts/eco_patch.py --level hje_lane --old tests/cases/eco_patch/old.v \
+  --def tests/cases/eco_patch/old.def --new tests/cases/eco_patch/$(1).v --liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM \
+  --out $(CHECKS_WORK)/test-eco_patch/$(1).tcl > $(CHECKS_WORK)/test-eco_patch/$(1).log 2>&1
+
+.PHONY: test-eco-patch
+test-eco-patch:
+	@mkdir -p $(CHECKS_WORK)/test-eco_patch
+	@$(call eco_patch_case,new_enable) || { cat $(CHECKS_WORK)/test-eco_patch/new_enable.log; echo "$@: the enable change failed"; exit 1; }
+	@grep -q "^eco_connect {u_gate.u_cell} ENA " $(CHECKS_WORK)/test-eco_patch/new_enable.tcl \
+	  || { echo "$@: the enable change left the gate's enable pin alone"; exit 1; }
+	@! grep -E "^eco_connect \{[^}]*\} (CLK|GCLK) " $(CHECKS_WORK)/test-eco_patch/new_enable.tcl \
+	  || { echo "$@: the enable change rewired a clock pin"; exit 1; }
+	@for case in bad_renamed bad_added bad_removed bad_clock; do \
+	  if $(call eco_patch_case,$$case); then echo "$@: $$case passed"; exit 1; fi; \
+	done
+	@while read -r case message; do \
+	  grep -q "^eco: FAIL, $$message" $(CHECKS_WORK)/test-eco_patch/$$case.log \
+	    || { cat $(CHECKS_WORK)/test-eco_patch/$$case.log; echo "$@: $$case did not fail with '$$message'"; exit 1; }; \
+	  grep "^eco: FAIL, $$message" $(CHECKS_WORK)/test-eco_patch/$$case.log; \
+	done < tests/cases/eco_patch/expected_failures.txt
+	@echo "$@: the enable change was patched at the gate, and the bad inputs failed as expected"

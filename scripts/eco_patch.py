@@ -14,7 +14,7 @@ SEED = 1
 SPARE_PREFIX = "spare_"
 
 
-# Liberty: pin directions, output functions and flip-flop next states
+# Liberty: pin directions, output functions, flip-flop next states and clock gates' pins
 class Cell:
     def __init__(self, name):
         self.name = name
@@ -23,6 +23,9 @@ class Cell:
         self.next_state = None
         self.state_names = ()
         self.area = 0.0
+        self.clock_pins = set()
+        self.clock_gate = False
+        self.gate_pins = {}
 
 
 def open_text(path):
@@ -31,7 +34,10 @@ def open_text(path):
     return open(path)
 
 
-GROUP = re.compile(r"^\s*(\w+)\s*\(\s*\"?([^)\"]*)\"?\s*\)\s*\{")
+# A group's arguments may be quoted and several, as in a clock gate's statetable.
+GROUP = re.compile(r"^\s*(\w+)\s*\(([^)]*)\)\s*\{")
+GATE_PIN_ROLES = {"clock_gate_clock_pin": "clock", "clock_gate_enable_pin": "enable",
+                  "clock_gate_test_pin": "test", "clock_gate_out_pin": "out"}
 ATTRIBUTE = re.compile(r"^\s*(\w+)\s*:\s*\"?([^;\"]*)\"?\s*;")
 
 
@@ -43,7 +49,7 @@ def read_liberty(paths, cells):
             for line in stream:
                 group = GROUP.match(line)
                 if group:
-                    kind, name = group.group(1), group.group(2).strip()
+                    kind, name = group.group(1), group.group(2).replace('"', "").strip()
                     stack.append((kind, name))
                     if kind == "cell":
                         cell = cells.setdefault(name, Cell(name))
@@ -66,6 +72,12 @@ def read_liberty(paths, cells):
                 kind, name = stack[-1]
                 if kind == "cell" and key == "area":
                     cell.area = float(value)
+                elif kind == "cell" and key == "clock_gating_integrated_cell":
+                    cell.clock_gate = True
+                elif kind == "pin" and key == "clock" and value == "true":
+                    cell.clock_pins.add(name)
+                elif kind == "pin" and key in GATE_PIN_ROLES and value == "true":
+                    cell.gate_pins[GATE_PIN_ROLES[key]] = name
                 elif kind in ("pin", "bus") and key == "direction":
                     cell.directions[name] = value
                 elif kind == "pin" and key == "function":
@@ -290,11 +302,26 @@ class Design:
 
     def kind(self, name):
         cell = self.cells[self.masters[name]]
+        if cell.clock_gate:
+            return "clock_gate"
         if cell.next_state:
             return "register"
         if cell.functions:
             return "gate"
         return "block"
+
+
+def is_clock_pin(design, name, pin):
+    """A pin that takes a clock: Liberty's clock pins, such as a register's or a memory's, and a
+    clock gate's clock input"""
+    if name in ("port", "alias") or pin is None:
+        return False
+    cell = design.cells[design.masters[name]]
+    return pin.split("[")[0] in cell.clock_pins or (cell.clock_gate and pin == cell.gate_pins.get("clock"))
+
+
+def clock_gates(design):
+    return {name for name in design.pins if design.kind(name) == "clock_gate"}
 
 
 def register_name(instance):
@@ -435,6 +462,9 @@ class Simulator:
             return compile_function(function)(names, self.mask)
         if kind == "block":
             return self.point(f"pin:{name}/{pin}")
+        if kind == "clock_gate":
+            # A gated clock is matched by the gate's name: the same gate gives the same clock.
+            return self.point(f"clock:{name}")
         return None
 
     def value(self, net):
@@ -499,6 +529,12 @@ def endpoints(design):
             for pin in design.pins[name]:
                 if cell.directions.get(pin) == "input" or cell.directions.get(pin.split("[")[0]) == "input":
                     found[f"pin:{name}/{pin}"] = (name, pin)
+        elif kind == "clock_gate":
+            # A clock gate is compared like a register: its enable and test enable as next state,
+            # and its clock input for the source of its clock.
+            for pin in design.pins[name]:
+                if cell.directions.get(pin) == "input":
+                    found[f"gate:{name}/{pin}"] = (name, pin)
     for bit in design.outputs:
         if not bit.startswith("scan_out"):
             found["out:" + bit] = ("port", bit)
@@ -708,6 +744,8 @@ class Rectifier:
                     reached.add("reg:" + register_name(name))
                 elif kind == "block":
                     reached.add(f"pin:{name}/{pin}")
+                elif kind == "clock_gate":
+                    reached.add(f"gate:{name}/{pin}")
                 elif name not in gates:
                     gates.add(name)
                     cell = design.cells[design.masters[name]]
@@ -821,6 +859,8 @@ class Rectifier:
         gate = driver[0]
         if self.new.kind(gate) == "register":
             return self.realize_register(net, gate, index, made)
+        if self.new.kind(gate) == "clock_gate":
+            raise RuntimeError(f"the change needs a copy of clock gate {gate}, which is never made")
         cell = self.new.cells[self.new.masters[gate]]
         connections = {}
         for pin, source in self.new.pins[gate].items():
@@ -873,6 +913,8 @@ class Rectifier:
             if kind == "reg":
                 register = self.new_points[key][0]
                 self.realize(self.new.pins[register]["QN"], index, self.made)
+            elif kind == "gate":
+                raise RuntimeError(f"new clock gate point {key}")
             elif kind == "pin":
                 inst, pin = self.new_points[key]
                 if inst not in self.old.pins:
@@ -904,6 +946,8 @@ class Rectifier:
         for name, pin in loads:
             if name == "port":
                 raise RuntimeError(f"output port {pin} would need a new driver")
+            if is_clock_pin(self.old, name, pin):
+                raise RuntimeError(f"clock pin {name}/{pin} would be rewired")
             old_net = self.old.pins[name][pin]
             self.old.loads[old_net].remove((name, pin))
             self.old.pins[name][pin] = net
@@ -1063,6 +1107,8 @@ class Rectifier:
             result = driver[1]
         else:
             gate = driver[0]
+            if self.new.kind(gate) != "gate":
+                raise RuntimeError(f"the late input's cone reaches {gate}, which is not a logic gate")
             master = self.new.masters[gate]
             cell = self.new.cells[master]
             sources = {pin: source for pin, source in self.new.pins[gate].items()
@@ -1176,6 +1222,9 @@ class Rectifier:
                 low = self.forced(net, 0, gates, reached)
                 high = self.forced(net, self.mask, gates, reached)
                 loads = [load for load in self.old.loads.get(net, []) if load[0] != "alias"]
+                # A clock pin is never moved, so a net that reaches one is no candidate.
+                if any(is_clock_pin(self.old, name, pin) for name, pin in loads):
+                    continue
                 base = net
             else:
                 name, pin = self.old_points[key]
@@ -1194,6 +1243,8 @@ class Rectifier:
                     loads = [(name, "D")]
                     base = pin_net
                 else:
+                    if is_clock_pin(self.old, name, pin):
+                        continue
                     low = {key: 0}
                     high = {key: self.mask}
                     loads = [(name, pin)]
@@ -1270,7 +1321,10 @@ class Rectifier:
                     print(f"eco_patch:   new {key}")
                 for key in dropped:
                     print(f"eco_patch:   gone {key}")
-                if dropped:
+                clocks = [key for key in changed if key in self.old_points and is_clock_pin(self.old, *self.old_points[key])]
+                for key in clocks:
+                    print(f"eco: FAIL, the clock at {key.split(':', 1)[1]} changed, and no clock pin is ever rewired")
+                if dropped or clocks:
                     return False
                 if missing:
                     self.add_points(missing)
@@ -1515,13 +1569,33 @@ def main():
     new = Design(Netlist(arguments.new), cells, "new")
     print(f"eco_patch: old netlist {len(old.pins)} cells, new netlist {len(new.pins)} cells")
 
+    # Clock gates are matched by instance name, so both netlists must hold the same ones. A gate
+    # that a change adds, removes or renames would need a clock pin rewired, which the stage never does.
+    old_gates = clock_gates(old)
+    new_gates = clock_gates(new)
+    print(f"eco_patch: {len(old_gates)} clock gates in the old netlist, {len(new_gates)} in the new")
+    added = sorted(new_gates - old_gates)
+    removed = sorted(old_gates - new_gates)
+    for name in added:
+        print(f"eco: FAIL, clock gate {name} is new")
+    for name in removed:
+        print(f"eco: FAIL, clock gate {name} is gone")
+    if added and removed:
+        print("eco: FAIL, clock gates renamed or regrouped: each gate must keep its instance name")
+    if added or removed:
+        return 1
+
     # Functional mode: the scan enable is held low, as the constraints hold it
     held = {"scan_en": 0}
     rectifier = Rectifier(old, new, held)
     if arguments.late_input:
         rectifier.late_input = arguments.late_input
         rectifier.late_source = arguments.late_input
-    done = rectifier.run()
+    try:
+        done = rectifier.run()
+    except RuntimeError as error:
+        print(f"eco: FAIL, {error}")
+        return 1
     if not done:
         print("eco: FAIL, the change was not found")
         return 1
