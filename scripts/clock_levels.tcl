@@ -18,6 +18,7 @@ check_annotation
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
+open_clock_gates
 worst_slack -max
 
 # The limit that sign-off puts on port registers in this kit: 5% of the period, at least 30 ps
@@ -30,7 +31,8 @@ proc arrival {pin} {
     return ""
   }
   lassign $times early late
-  if {![string is double -strict $early] || ![string is double -strict $late]} {
+  # A pin that no edge reaches reads -INF, which Tcl takes for a number.
+  if {![string is double -strict $early] || ![string is double -strict $late] || abs($early) > 1e20 || abs($late) > 1e20} {
     return ""
   }
   return [expr {($early + $late) / 2.0}]
@@ -63,6 +65,8 @@ foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
   dict lappend inside $owner $time
   dict set register_time $name $time
 }
+# Registers that no clock reaches at all, which the query by clock leaves out
+set unclocked [lsort -unique [concat $unclocked [unclocked_pins]]]
 result [expr {[llength $unclocked] == 0}] clocked/$corner "[llength $unclocked] register clock pins without an arrival [lrange $unclocked 0 3]"
 if {![dict exists $inside top]} {
   result 0 registers/$corner "no register of the top on clk"

@@ -30,6 +30,10 @@ check_annotation
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
+progress "[open_clock_gates] clock gates held open"
+set unclocked [unclocked_pins]
+result [expr {[llength $unclocked] == 0}] clocked/$mode/$corner \
+  "[llength $unclocked] register and memory clock pins without a rising edge [lrange $unclocked 0 3]"
 
 # Whole design
 set worst [worst_slack -$delay]

@@ -182,3 +182,28 @@ proc check_annotation {} {
       [string map {"  " " "} "[llength $missing] drivers of loaded nets [lrange $missing 0 3] without parasitics, $left of unloaded nets left out"]
   }
 }
+
+# Clock gates
+# The timer passes no rising edge through the kit's clock gate while its test enable is held at 1,
+# as shift mode holds scan_en, so the registers and memories behind a gate would go untimed. The
+# gate's delay does not depend on its enables, so we hold each gate's test enable at 0 at its pin,
+# which in functional mode is what the constraints hold there anyway.
+proc open_clock_gates {} {
+  set gates [get_cells -quiet -hierarchical -filter {ref_name =~ ICG*} *]
+  if {[llength $gates]} {
+    set_case_analysis 0 [get_pins -of_objects $gates -filter {name == SE}]
+  }
+  return [llength $gates]
+}
+
+# Register and memory clock pins with no rising clock edge
+proc unclocked_pins {} {
+  set found {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    # A pin that no edge reaches reads -INF, which Tcl takes for a number.
+    if {[catch {get_property $pin arrival_max_rise} time] || ![string is double -strict $time] || abs($time) > 1e20} {
+      lappend found [get_full_name $pin]
+    }
+  }
+  return $found
+}
