@@ -58,6 +58,7 @@ module hje_lane #(
 
   hje_lane_input_fifo #(.PARTS(PARTS)) u_input (
     .clk(clk),
+    .scan_en(scan_en),
     .rst_n(reset_n),
     .clear(job_clear),
     .pass(pass),
@@ -156,6 +157,7 @@ module hje_lane #(
 
   hje_lane_histogram #(.PARTS(PARTS)) u_histogram (
     .clk(clk),
+    .scan_en(scan_en),
     .rst_n(reset_n),
     .clear(job_clear),
     .fill_counts(fill_counts),
@@ -203,6 +205,7 @@ module hje_lane #(
 
   hje_lane_page_read #(.PARTS(PARTS)) u_read (
     .clk(clk),
+    .scan_en(scan_en),
     .rst_n(reset_n),
     .completion_valid(completion_valid),
     .completion_part(completion_part),

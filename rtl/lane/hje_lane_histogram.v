@@ -6,6 +6,7 @@ module hje_lane_histogram #(
   parameter PARTS = 32
 ) (
   input clk,
+  input scan_en,
   input rst_n,
   input clear,
   input [PARTS*4-1:0] fill_counts,
@@ -22,9 +23,11 @@ module hje_lane_histogram #(
 );
 
   // Upper counts
-  reg [PARTS*28-1:0] upper;
+  // A partition's clock gate opens only when its count steps, and at reset and job start.
+  wire [PARTS*28-1:0] upper;
   reg [PARTS*28-1:0] upper_next;
   integer p;
+  genvar g;
 
   always @(*) begin
     for (p = 0; p < PARTS; p = p + 1) begin
@@ -35,19 +38,56 @@ module hje_lane_histogram #(
     end
   end
 
-  always @(posedge clk) begin
-    if (!rst_n || clear)
-      upper <= {PARTS*28{1'b0}};
-    else
-      upper <= upper_next;
-  end
+  generate
+    for (g = 0; g < PARTS; g = g + 1) begin : g_count
+      wire count_clk;
+      reg [27:0] count;
+
+      hje_clock_gate u_gate_count (
+        .clk(clk),
+        .enable(!rst_n || clear || (wrap_valid && wrap_part == g)),
+        .test_enable(scan_en),
+        .gated_clk(count_clk)
+      );
+
+      always @(posedge count_clk) begin
+        if (!rst_n || clear)
+          count <= 28'd0;
+        else
+          count <= upper_next[28*g+:28];
+      end
+
+      assign upper[28*g+:28] = count;
+    end
+  endgenerate
 
   assign upper_counts = upper;
 
   // Partitions with rows
+  // The gate opens only when a row marks a partition for the first time in the job.
+  reg first_new;
+  reg second_new;
+  wire touched_clk;
+  integer n;
   integer q;
 
-  always @(posedge clk) begin
+  always @(*) begin
+    first_new = 1'b0;
+    second_new = 1'b0;
+    for (n = 0; n < PARTS; n = n + 1) begin
+      first_new = first_new | (first_valid && first_part == n[5:0] && !touched[n]);
+      second_new = second_new | (second_valid && second_part == n[5:0] && !touched[n]);
+    end
+  end
+
+  hje_clock_gate u_gate_touched (
+    .clk(clk),
+    .enable(!rst_n || clear || first_new || second_new),
+    .test_enable(scan_en),
+    .gated_clk(touched_clk)
+  );
+
+  always @(posedge touched_clk) begin
     for (q = 0; q < PARTS; q = q + 1) begin
       if (!rst_n || clear)
         touched[q] <= 1'b0;

@@ -7,6 +7,7 @@ module hje_lane_input_fifo #(
   parameter PARTS = 32
 ) (
   input clk,
+  input scan_en,
   input rst_n,
   input clear,
   input [1:0] pass,
@@ -64,25 +65,38 @@ module hje_lane_input_fifo #(
   wire [63:0] pack_row1 = entry_rows[127:64];
   wire [5:0] pack_part1 = row1_part;
 
-  // Row slots
+  // Row slots, one clock gate each
   reg [5:0] write_pointer;
   reg [5:0] read_pointer;
-  reg [63:0] slot_row [0:31];
-  reg [5:0] slot_part [0:31];
   wire [4:0] write_next = write_pointer[4:0] + 5'd1;
-  integer i;
+  wire [32*64-1:0] slot_row;
+  wire [32*6-1:0] slot_part;
+  genvar i;
 
-  always @(posedge clk) begin
-    for (i = 0; i < 32; i = i + 1) begin
-      if (row_count != 2'd0 && write_pointer[4:0] == i[4:0]) begin
-        slot_row[i] <= pack_row0;
-        slot_part[i] <= pack_part0;
-      end else if (row_count == 2'd2 && write_next == i[4:0]) begin
-        slot_row[i] <= pack_row1;
-        slot_part[i] <= pack_part1;
+  generate
+    for (i = 0; i < 32; i = i + 1) begin : g_slot
+      wire first_here = row_count != 2'd0 && write_pointer[4:0] == i;
+      wire second_here = row_count == 2'd2 && write_next == i;
+      wire slot_clk;
+      reg [63:0] row;
+      reg [5:0] part;
+
+      hje_clock_gate u_gate_slot (
+        .clk(clk),
+        .enable(first_here | second_here),
+        .test_enable(scan_en),
+        .gated_clk(slot_clk)
+      );
+
+      always @(posedge slot_clk) begin
+        row <= first_here ? pack_row0 : pack_row1;
+        part <= first_here ? pack_part0 : pack_part1;
       end
+
+      assign slot_row[64*i+:64] = row;
+      assign slot_part[6*i+:6] = part;
     end
-  end
+  endgenerate
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -100,13 +114,13 @@ module hje_lane_input_fifo #(
   wire [4:0] read2 = read_pointer[4:0] + 5'd2;
   wire [4:0] read3 = read_pointer[4:0] + 5'd3;
 
-  assign candidate_part = {slot_part[read3], slot_part[read2], slot_part[read1], slot_part[read_pointer[4:0]]};
+  assign candidate_part = {slot_part[6*read3+:6], slot_part[6*read2+:6], slot_part[6*read1+:6], slot_part[6*read_pointer[4:0]+:6]};
   assign candidate_valid[0] = occupancy != 6'd0;
   assign candidate_valid[1] = occupancy > 6'd1;
   assign candidate_valid[2] = occupancy > 6'd2;
   assign candidate_valid[3] = occupancy > 6'd3;
-  assign first_row = slot_row[read_pointer[4:0]];
-  assign second_row = slot_row[read1];
+  assign first_row = slot_row[64*read_pointer[4:0]+:64];
+  assign second_row = slot_row[64*read1+:64];
   assign empty = occupancy == 6'd0;
 
   // End of input

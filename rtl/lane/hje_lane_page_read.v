@@ -7,6 +7,7 @@ module hje_lane_page_read #(
   parameter PARTS = 32
 ) (
   input clk,
+  input scan_en,
   input rst_n,
   input completion_valid,
   input [5:0] completion_part,
@@ -50,10 +51,17 @@ module hje_lane_page_read #(
   wire queue_pop;
   wire [3:0] queue_count_next = queue_count + {3'd0, completion_valid} - {3'd0, queue_pop};
 
-  always @(posedge clk) begin
-    if (completion_valid)
-      queue[queue_write] <= {completion_part, completion_half};
-  end
+  wire queue_clk;
+
+  hje_clock_gate u_gate_queue (
+    .clk(clk),
+    .enable(completion_valid),
+    .test_enable(scan_en),
+    .gated_clk(queue_clk)
+  );
+
+  always @(posedge queue_clk)
+    queue[queue_write] <= {completion_part, completion_half};
 
   // The loop stalls while fewer than two entries are free, one for the row in the write
   // stage and one for the row it is deciding on.
@@ -221,24 +229,43 @@ module hje_lane_page_read #(
     end
   end
 
-  always @(posedge clk) begin
+  // Buffer entries, each behind a clock gate that opens when the entry loads
+  wire head_clk;
+  wire back_clk;
+
+  hje_clock_gate u_gate_head (
+    .clk(clk),
+    .enable(head_from_back | head_from_page),
+    .test_enable(scan_en),
+    .gated_clk(head_clk)
+  );
+
+  hje_clock_gate u_gate_back (
+    .clk(clk),
+    .enable(back_from_page),
+    .test_enable(scan_en),
+    .gated_clk(back_clk)
+  );
+
+  always @(posedge head_clk) begin
     if (head_from_back) begin
       head_data <= back_data;
       head_part <= back_part;
       head_seq <= back_seq;
       head_mask <= back_mask;
-    end else if (head_from_page) begin
+    end else begin
       head_data <= page_data;
       head_part <= page_part;
       head_seq <= page_seq;
       head_mask <= page_mask;
     end
-    if (back_from_page) begin
-      back_data <= page_data;
-      back_part <= page_part;
-      back_seq <= page_seq;
-      back_mask <= page_mask;
-    end
+  end
+
+  always @(posedge back_clk) begin
+    back_data <= page_data;
+    back_part <= page_part;
+    back_seq <= page_seq;
+    back_mask <= page_mask;
   end
 
   // Last flags
