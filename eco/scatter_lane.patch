@@ -1,5 +1,5 @@
 diff --git a/rtl/lane/hje_lane_fill.v b/rtl/lane/hje_lane_fill.v
-index b262567..95ff56c 100644
+index 2ccac92..7640db1 100644
 --- a/rtl/lane/hje_lane_fill.v
 +++ b/rtl/lane/hje_lane_fill.v
 @@ -1,8 +1,9 @@
@@ -14,8 +14,8 @@ index b262567..95ff56c 100644
  module hje_lane_fill #(
    parameter PARTS = 32
  ) (
-@@ -41,23 +42,29 @@ module hje_lane_fill #(
-   reg [PARTS*4-1:0] fill_count;
+@@ -42,23 +43,29 @@ module hje_lane_fill #(
+   wire [PARTS*4-1:0] fill_count;
    reg [PARTS*2-1:0] pending;
    reg [PARTS-1:0] half_waiting;
 +  reg [PARTS-1:0] other_waiting;
@@ -45,7 +45,7 @@ index b262567..95ff56c 100644
        second_lookup = second_lookup | ({5{second_select[q]}} & {half_waiting[q], fill_count[4*q+:4]});
      end
    end
-@@ -67,9 +74,10 @@ module hje_lane_fill #(
+@@ -68,9 +75,10 @@ module hje_lane_fill #(
    wire first_go = first_valid & ~first_lookup[4] & queue_room;
  
    // Second row

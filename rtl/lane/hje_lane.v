@@ -94,6 +94,7 @@ module hje_lane #(
 
   hje_lane_fill #(.PARTS(PARTS)) u_fill (
     .clk(clk),
+    .scan_en(scan_en),
     .rst_n(reset_n),
     .clear(job_clear),
     .candidate_part(candidate_part),

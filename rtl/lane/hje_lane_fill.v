@@ -7,6 +7,7 @@ module hje_lane_fill #(
   parameter PARTS = 32
 ) (
   input clk,
+  input scan_en,
   input rst_n,
   input clear,
   input [23:0] candidate_part,
@@ -38,7 +39,7 @@ module hje_lane_fill #(
   reg second_same;
 
   // Partition state
-  reg [PARTS*4-1:0] fill_count;
+  wire [PARTS*4-1:0] fill_count;
   reg [PARTS*2-1:0] pending;
   reg [PARTS-1:0] half_waiting;
   integer p;
@@ -80,21 +81,46 @@ module hje_lane_fill #(
   wire [3:0] first_next = first_lookup[3:0] + (first_step_two ? 4'd2 : 4'd1);
   wire [3:0] second_next = second_lookup[3:0] + 4'd1;
   wire [PARTS-1:0] fill_enable = (first_select & {PARTS{first_go}}) | (second_select & {PARTS{second_go}});
-  integer r;
+  genvar r;
 
-  always @(posedge clk) begin
-    for (r = 0; r < PARTS; r = r + 1) begin
-      if (!rst_n || clear)
-        fill_count[4*r+:4] <= 4'd0;
-      else if (fill_enable[r])
-        fill_count[4*r+:4] <= first_select[r] ? first_next : second_next;
+  // A partition's clock gate opens whenever a valid row register names the partition, not on
+  // the loop's decision, so its enable comes from registers and adds nothing to the loop. The
+  // count therefore keeps its exact enable as a hold select.
+  generate
+    for (r = 0; r < PARTS; r = r + 1) begin : g_count
+      wire count_clk;
+      reg [3:0] count;
+
+      hje_clock_gate u_gate_count (
+        .clk(clk),
+        .enable(!rst_n || clear || (first_valid && first_select[r]) || (second_valid && second_select[r])),
+        .test_enable(scan_en),
+        .gated_clk(count_clk)
+      );
+
+      always @(posedge count_clk) begin
+        if (!rst_n || clear)
+          count <= 4'd0;
+        else if (fill_enable[r])
+          count <= first_select[r] ? first_next : second_next;
+      end
+
+      assign fill_count[4*r+:4] = count;
     end
-  end
+  endgenerate
 
   // Halves waiting to be read
+  wire pending_clk;
   integer s;
 
-  always @(posedge clk) begin
+  hje_clock_gate u_gate_pending (
+    .clk(clk),
+    .enable(!rst_n || clear || pending_set || pending_clear),
+    .test_enable(scan_en),
+    .gated_clk(pending_clk)
+  );
+
+  always @(posedge pending_clk) begin
     for (s = 0; s < PARTS*2; s = s + 1) begin
       if (!rst_n || clear)
         pending[s] <= 1'b0;
