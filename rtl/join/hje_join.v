@@ -199,6 +199,7 @@ module hje_join (
       hje_join_bank u_bank (
         .clk(clk),
         .rst_n(unit_rst_n[6 + b]),
+        .scan_en(scan_en),
         .build(build),
         .epoch_next(epoch_next),
         .scrub_next(scrub_next),

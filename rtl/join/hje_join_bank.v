@@ -6,6 +6,7 @@
 module hje_join_bank (
   input clk,
   input rst_n,
+  input scan_en,
 
   input build,
   input [3:0] epoch_next,
@@ -97,6 +98,7 @@ module hje_join_bank (
 
   hje_sram_256x128 u_sram (
     .clk(clk),
+    .scan_en(scan_en),
     .ce_in(macro_enable),
     .we_in(macro_write),
     .addr_in(macro_address),
