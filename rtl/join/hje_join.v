@@ -141,6 +141,7 @@ module hje_join (
   hje_join_input u_input (
     .clk(clk),
     .rst_n(unit_rst_n[1]),
+    .scan_en(scan_en),
     .in_valid(in_valid),
     .in_keep(in_keep),
     .in_rows(in_rows),

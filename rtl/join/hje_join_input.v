@@ -4,6 +4,7 @@ module hje_join_input #(
 ) (
   input clk,
   input rst_n,
+  input scan_en,
 
   input in_valid,
   input [3:0] in_keep,
@@ -20,9 +21,9 @@ module hje_join_input #(
   input head_take
 );
 
-  reg [3:0] buffer_keep [0:DEPTH-1];
-  reg [255:0] buffer_rows [0:DEPTH-1];
-  reg buffer_last [0:DEPTH-1];
+  wire [3:0] buffer_keep [0:DEPTH-1];
+  wire [255:0] buffer_rows [0:DEPTH-1];
+  wire buffer_last [0:DEPTH-1];
   reg [DEPTH-1:0] read_select;
   reg [DEPTH-1:0] key_select;
   reg [DEPTH-1:0] write_select;
@@ -51,16 +52,33 @@ module hje_join_input #(
 
   // The entries are the boundary register, so the credits cover all of them.
   // We write the free entry under the write pointer in every cycle, whether
-  // a half arrives or not, so that in_valid only moves the pointer.
-  always @(posedge clk) begin
-    for (i = 0; i < DEPTH; i = i + 1) begin
-      if (write_select[i] && !full) begin
-        buffer_keep[i] <= in_keep;
-        buffer_rows[i] <= in_rows;
-        buffer_last[i] <= in_last;
+  // a half arrives or not, so that in_valid only moves the pointer. Only that
+  // entry's clock runs, and in_valid, which arrives late, stays off the gates.
+  generate
+    for (k = 0; k < DEPTH; k = k + 1) begin : gen_entry
+      wire entry_clk;
+      reg [3:0] keep;
+      reg [255:0] rows;
+      reg last;
+
+      hje_clock_gate u_gate_entry (
+        .clk(clk),
+        .enable(write_select[k] & !full),
+        .test_enable(scan_en),
+        .gated_clk(entry_clk)
+      );
+
+      always @(posedge entry_clk) begin
+        keep <= in_keep;
+        rows <= in_rows;
+        last <= in_last;
       end
+
+      assign buffer_keep[k] = keep;
+      assign buffer_rows[k] = rows;
+      assign buffer_last[k] = last;
     end
-  end
+  endgenerate
 
   // Pointers
   // Both counts are ready before in_valid arrives, which only picks one.
