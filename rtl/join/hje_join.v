@@ -56,6 +56,10 @@ module hje_join (
   wire [11:0] head_bank;
   wire [31:0] head_address;
 
+  // Issue window
+  wire load_enable;
+  wire half_offered;
+
   // Issue lanes
   wire [3:0] lane_valid;
   wire [31:0] lane_bank;
@@ -157,11 +161,14 @@ module hje_join (
   );
 
   // Rows wait during a scrub, which may start one cycle after job_start
+  assign load_enable = !scrub_active & !start & reorder_space;
+  assign half_offered = load_enable & head_valid;
+
   hje_join_window u_window (
     .clk(clk),
     .rst_n(unit_rst_n[2]),
     .build(build),
-    .load_enable(!scrub_active & !start & reorder_space),
+    .load_enable(load_enable),
     .source_valid(head_valid),
     .source_keep(head_keep),
     .source_rows(head_rows),
@@ -244,8 +251,10 @@ module hje_join (
   hje_join_reorder u_reorder (
     .clk(clk),
     .rst_n(unit_rst_n[3]),
+    .scan_en(scan_en),
     .build(build),
     .allocate(head_take),
+    .allocate_offer(half_offered),
     .allocate_keep(head_keep),
     .allocate_payload({head_rows[255:224], head_rows[191:160], head_rows[127:96], head_rows[63:32]}),
     .allocate_last(head_last),

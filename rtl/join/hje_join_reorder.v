@@ -6,10 +6,12 @@
 module hje_join_reorder (
   input clk,
   input rst_n,
+  input scan_en,
 
   input build,
 
   input allocate,
+  input allocate_offer,
   input [3:0] allocate_keep,
   input [127:0] allocate_payload,
   input allocate_last,
@@ -40,14 +42,14 @@ module hje_join_reorder (
 
   // Entry i is row i%4 of half i/4 for the allocation, and the response of
   // lane i%4 for the bank's answer
-  reg [31:0] payload [0:4 * HALVES - 1];
-  reg [1:0] position [0:4 * HALVES - 1];
-  reg [55:0] detail [0:4 * HALVES - 1];
-  reg [1:0] match [0:4 * HALVES - 1];
-  reg [4 * HALVES - 1:0] spill;
+  wire [31:0] payload [0:4 * HALVES - 1];
+  wire [1:0] position [0:4 * HALVES - 1];
+  wire [55:0] detail [0:4 * HALVES - 1];
+  wire [1:0] match [0:4 * HALVES - 1];
+  wire [4 * HALVES - 1:0] spill;
   reg [4 * HALVES - 1:0] done;
   reg [4 * HALVES - 1:0] present;
-  reg [HALVES - 1:0] half_last;
+  wire [HALVES - 1:0] half_last;
 
   reg allocate_write;
   reg [2:0] allocate_half;
@@ -70,6 +72,8 @@ module hje_join_reorder (
   wire [4 * HALVES - 1:0] spill_next;
   wire [2 * 4 * HALVES - 1:0] position_next;
   wire [HALVES - 1:0] head_select_next;
+  wire allocation_clk;
+  wire [HALVES - 1:0] payload_clk;
 
   // Flags of the oldest half, read ahead so that retiring starts from registers
   reg [3:0] head_present;
@@ -100,6 +104,7 @@ module hje_join_reorder (
   wire [223:0] lane_detail;
 
   genvar i;
+  genvar j;
   genvar l;
   genvar r;
 
@@ -124,7 +129,17 @@ module hje_join_reorder (
     end
   end
 
-  always @(posedge clk) begin
+  // The allocation register is read only under allocate_write. A half that
+  // the window takes has been offered, so the offer opens the gate, which
+  // keeps the window's issue logic off the gate's enable.
+  hje_clock_gate u_gate_allocation (
+    .clk(clk),
+    .enable(allocate_offer),
+    .test_enable(scan_en),
+    .gated_clk(allocation_clk)
+  );
+
+  always @(posedge allocation_clk) begin
     allocate_half <= tail;
     allocate_present <= allocate_keep;
     allocate_data <= allocate_payload;
@@ -132,11 +147,36 @@ module hje_join_reorder (
   end
 
   // Allocation and responses
+  // Payloads and last flags are written by half, answers by entry, each
+  // behind a gate that opens only for that write.
   generate
+    for (j = 0; j < HALVES; j = j + 1) begin : gen_half
+      reg last;
+
+      hje_clock_gate u_gate_payload (
+        .clk(clk),
+        .enable(allocate_write & (allocate_half == j)),
+        .test_enable(scan_en),
+        .gated_clk(payload_clk[j])
+      );
+
+      always @(posedge payload_clk[j]) begin
+        last <= allocate_end;
+      end
+
+      assign half_last[j] = last;
+    end
+
     for (i = 0; i < 4 * HALVES; i = i + 1) begin : gen_entry
       localparam integer HALF = i / 4;
       wire allocate_here;
       wire respond_here;
+      wire answer_clk;
+      reg [31:0] entry_payload;
+      reg [55:0] entry_detail;
+      reg [1:0] entry_match;
+      reg entry_spill;
+      reg [1:0] entry_position;
 
       assign allocate_here = allocate_write & (allocate_half == HALF[2:0]);
       assign respond_here = response_half[8 * (i % 4) + HALF];
@@ -157,32 +197,32 @@ module hje_join_reorder (
         end
       end
 
-      always @(posedge clk) begin
-        if (allocate_here) begin
-          payload[i] <= allocate_data[32 * (i % 4) + 31:32 * (i % 4)];
-        end
+      always @(posedge payload_clk[HALF]) begin
+        entry_payload <= allocate_data[32 * (i % 4) + 31:32 * (i % 4)];
       end
+
+      hje_clock_gate u_gate_answer (
+        .clk(clk),
+        .enable(respond_here),
+        .test_enable(scan_en),
+        .gated_clk(answer_clk)
+      );
 
       // Both row IDs of a probe, or the key of a build
-      always @(posedge clk) begin
-        if (respond_here) begin
-          detail[i] <= {response_row_id_1[28 * (i % 4) + 27:28 * (i % 4)], response_row_id_0[28 * (i % 4) + 27:28 * (i % 4)]};
-        end
+      always @(posedge answer_clk) begin
+        entry_detail <= {response_row_id_1[28 * (i % 4) + 27:28 * (i % 4)], response_row_id_0[28 * (i % 4) + 27:28 * (i % 4)]};
+        entry_match <= response_match[2 * (i % 4) + 1:2 * (i % 4)];
+        entry_spill <= response_spill[i % 4];
+        entry_position <= response_position[2 * (i % 4) + 1:2 * (i % 4)];
       end
 
-      always @(posedge clk) begin
-        match[i] <= match_next[2 * i + 1:2 * i];
-        spill[i] <= spill_next[i];
-        position[i] <= position_next[2 * i + 1:2 * i];
-      end
+      assign payload[i] = entry_payload;
+      assign detail[i] = entry_detail;
+      assign match[i] = entry_match;
+      assign spill[i] = entry_spill;
+      assign position[i] = entry_position;
     end
   endgenerate
-
-  always @(posedge clk) begin
-    if (allocate_write) begin
-      half_last[allocate_half] <= allocate_end;
-    end
-  end
 
   // Retire from the oldest half
   assign head_valid = !((head == written) & (head_lap == written_lap));
