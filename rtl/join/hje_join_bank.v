@@ -52,6 +52,10 @@ module hje_join_bank (
   reg [7:0] write_address;
   reg [127:0] write_word;
 
+  wire read_clk;
+  wire write_clk;
+  wire response_clk;
+
   wire macro_enable;
   wire macro_write;
   wire [7:0] macro_address;
@@ -117,8 +121,17 @@ module hje_join_bank (
     end
   end
 
-  // Pipeline data is loaded every cycle and qualified by its valid bit
-  always @(posedge clk) begin
+  // Pipeline data
+  // Each stage's data loads only with its valid bit, and everything that
+  // reads it is qualified by that bit, so the held value is never used.
+  hje_clock_gate u_gate_read (
+    .clk(clk),
+    .enable(request_valid),
+    .test_enable(scan_en),
+    .gated_clk(read_clk)
+  );
+
+  always @(posedge read_clk) begin
     read_address <= request_address;
     read_key <= request_key;
     read_row_id <= request_row_id;
@@ -156,7 +169,16 @@ module hje_join_bank (
     end
   end
 
-  always @(posedge clk) begin
+  // The scrub writes the key and row ID fields of this register too, but
+  // under epoch 0, so what they hold is never read as an entry.
+  hje_clock_gate u_gate_write (
+    .clk(clk),
+    .enable(read_valid & build),
+    .test_enable(scan_en),
+    .gated_clk(write_clk)
+  );
+
+  always @(posedge write_clk) begin
     write_address <= read_address;
     write_word <= new_word;
   end
@@ -175,7 +197,15 @@ module hje_join_bank (
     end
   end
 
-  always @(posedge clk) begin
+  // The crossbar takes the data only under route and notice
+  hje_clock_gate u_gate_response (
+    .clk(clk),
+    .enable(read_valid),
+    .test_enable(scan_en),
+    .gated_clk(response_clk)
+  );
+
+  always @(posedge response_clk) begin
     response_half <= 8'd1 << read_tag;
     response_position <= read_position;
     response_match <= build ? 2'b00 : {match_1, match_0};
