@@ -167,6 +167,7 @@ module hje_join (
   hje_join_window u_window (
     .clk(clk),
     .rst_n(unit_rst_n[2]),
+    .scan_en(scan_en),
     .build(build),
     .load_enable(load_enable),
     .source_valid(head_valid),

@@ -9,6 +9,7 @@
 module hje_join_window (
   input clk,
   input rst_n,
+  input scan_en,
 
   input build,
   input load_enable,
@@ -58,6 +59,9 @@ module hje_join_window (
   wire [2:0] slot_load;
   wire direct;
   wire [3:0] direct_issue;
+  wire offer;
+  wire slot_clk;
+  wire lane_clk;
 
   genvar i;
   genvar j;
@@ -168,7 +172,8 @@ module hje_join_window (
   // lanes, so its rows go straight to the lane registers under the window's
   // own rules: only the first row of the half for a bank, and none to a bank
   // with a write-back due. Rows that can't go are kept in the slot.
-  assign direct = load_enable & source_valid & !(|row_valid);
+  assign offer = load_enable & source_valid;
+  assign direct = offer & !(|row_valid);
 
   generate
     for (k = 0; k < 4; k = k + 1) begin : gen_direct
@@ -188,7 +193,15 @@ module hje_join_window (
 
   // Lane registers
   // The window has no valid row while a half issues directly, so its own
-  // selection is all zero then.
+  // selection is all zero then. Lane data is qualified by its valid bit, and
+  // it holds while the window is empty and no half is offered.
+  hje_clock_gate u_gate_lanes (
+    .clk(clk),
+    .enable((|row_valid) | offer),
+    .test_enable(scan_en),
+    .gated_clk(lane_clk)
+  );
+
   generate
     for (k = 0; k < 4; k = k + 1) begin : gen_lane
       localparam [1:0] LANE = k;
@@ -215,8 +228,7 @@ module hje_join_window (
         end
       end
 
-      // Lane data is qualified by its valid bit
-      always @(posedge clk) begin
+      always @(posedge lane_clk) begin
         lane_tag[3 * k + 2:3 * k] <= term[12][80:78] | direct_term[80:78];
         lane_position[2 * k + 1:2 * k] <= term[12][77:76] | direct_term[77:76];
         lane_bank[8 * k + 7:8 * k] <= term[12][75:68] | direct_term[75:68];
@@ -291,6 +303,15 @@ module hje_join_window (
   endgenerate
 
   // Slot state
+  // Every slot load needs an offered half, which gates the slot data. The
+  // load itself comes late from the issue logic and stays a hold multiplexer.
+  hje_clock_gate u_gate_slots (
+    .clk(clk),
+    .enable(offer),
+    .test_enable(scan_en),
+    .gated_clk(slot_clk)
+  );
+
   generate
     for (s = 0; s < 3; s = s + 1) begin : gen_slot
       always @(posedge clk) begin
@@ -306,7 +327,7 @@ module hje_join_window (
         end
       end
 
-      always @(posedge clk) begin
+      always @(posedge slot_clk) begin
         if (slot_load[s]) begin
           slot_tag[s] <= source_tag;
         end
@@ -317,7 +338,7 @@ module hje_join_window (
   // Hash register
   generate
     for (i = 0; i < 12; i = i + 1) begin : gen_store
-      always @(posedge clk) begin
+      always @(posedge slot_clk) begin
         if (slot_load[i / 4]) begin
           row_key[i] <= source_rows[64 * (i % 4) + 31:64 * (i % 4)];
           row_id[i] <= source_rows[64 * (i % 4) + 59:64 * (i % 4) + 32];
