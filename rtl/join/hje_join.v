@@ -302,6 +302,8 @@ module hje_join (
   hje_join_spill u_spill (
     .clk(clk),
     .rst_n(unit_rst_n[5]),
+    .scan_en(scan_en),
+    .build(build),
     .spill_take(spill_take),
     .spill_take_row(spill_take_row),
     .spill_ready(spill_ready),

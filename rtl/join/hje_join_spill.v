@@ -2,6 +2,9 @@
 module hje_join_spill (
   input clk,
   input rst_n,
+  input scan_en,
+
+  input build,
 
   input spill_take,
   input [63:0] spill_take_row,
@@ -16,6 +19,7 @@ module hje_join_spill (
   reg [2:0] credits;
   reg credit_left;
   wire [2:0] credits_next;
+  wire row_clk;
 
   // The ready flag is registered to keep the credit count off the retire path
   assign spill_ready = credit_left;
@@ -35,7 +39,15 @@ module hje_join_spill (
     end
   end
 
-  always @(posedge clk) begin
+  // Only a build spills, and the take itself comes too late for the gate
+  hje_clock_gate u_gate_row (
+    .clk(clk),
+    .enable(build),
+    .test_enable(scan_en),
+    .gated_clk(row_clk)
+  );
+
+  always @(posedge row_clk) begin
     if (spill_take) begin
       spill_row <= spill_take_row;
     end
