@@ -63,9 +63,9 @@ diff -ruN a/rtl/join/hje_join.v b/rtl/join/hje_join.v
  
    input in_valid,
    input [3:0] in_keep,
-@@ -200,6 +203,7 @@
-         .clk(clk),
+@@ -210,6 +213,7 @@
          .rst_n(unit_rst_n[6 + b]),
+         .scan_en(scan_en),
          .build(build),
 +        .null_key_drop(job_null_key_drop),
          .epoch_next(epoch_next),
@@ -74,7 +74,7 @@ diff -ruN a/rtl/join/hje_join.v b/rtl/join/hje_join.v
 diff -ruN a/rtl/join/hje_join_bank.v b/rtl/join/hje_join_bank.v
 --- a/rtl/join/hje_join_bank.v
 +++ b/rtl/join/hje_join_bank.v
-@@ -2,12 +2,15 @@
+@@ -2,13 +2,16 @@
  // epoch with both entries of the bucket. A build puts its entry into the first
  // entry that is not live and writes the bucket back one cycle after the read
  // data returns, holding the bank's port for that cycle. A build's response
@@ -85,13 +85,14 @@ diff -ruN a/rtl/join/hje_join_bank.v b/rtl/join/hje_join_bank.v
  module hje_join_bank (
    input clk,
    input rst_n,
+   input scan_en,
  
    input build,
 +  input null_key_drop,
    input [3:0] epoch_next,
    input scrub_next,
    input [7:0] scrub_address_next,
-@@ -63,6 +66,7 @@
+@@ -68,6 +71,7 @@
    wire match_0;
    wire match_1;
    wire full;
@@ -99,7 +100,7 @@ diff -ruN a/rtl/join/hje_join_bank.v b/rtl/join/hje_join_bank.v
    wire [63:0] new_entry;
    wire [127:0] new_word;
  
-@@ -111,7 +115,7 @@
+@@ -117,7 +121,7 @@
        forward <= 4'd0;
      end else begin
        read_valid <= request_valid;
@@ -108,7 +109,7 @@ diff -ruN a/rtl/join/hje_join_bank.v b/rtl/join/hje_join_bank.v
      end
    end
  
-@@ -128,7 +132,8 @@
+@@ -143,7 +147,8 @@
    // A build that reads the bucket of the build just before it gets the old
    // word from the macro, because that write lands at the next edge. We take
    // the bucket from the write-back register instead, through four copies of
@@ -118,7 +119,7 @@ diff -ruN a/rtl/join/hje_join_bank.v b/rtl/join/hje_join_bank.v
    generate
      for (q = 0; q < 4; q = q + 1) begin : gen_forward
        assign bucket[32 * q + 31:32 * q] = forward[q] ? write_word[32 * q + 31:32 * q] : macro_read_data[32 * q + 31:32 * q];
-@@ -136,10 +141,12 @@
+@@ -151,10 +156,12 @@
    endgenerate
  
    // Compare and insert
@@ -133,7 +134,7 @@ diff -ruN a/rtl/join/hje_join_bank.v b/rtl/join/hje_join_bank.v
    assign full = live_0 & live_1;
    assign new_entry = {epoch, read_row_id, read_key};
    assign new_word[63:0] = live_0 ? bucket[63:0] : new_entry;
-@@ -150,7 +157,7 @@
+@@ -165,7 +172,7 @@
      if (!rst_n) begin
        write_valid <= 1'b0;
      end else begin
@@ -142,7 +143,7 @@ diff -ruN a/rtl/join/hje_join_bank.v b/rtl/join/hje_join_bank.v
      end
    end
  
-@@ -177,7 +184,7 @@
+@@ -209,7 +216,7 @@
      response_half <= 8'd1 << read_tag;
      response_position <= read_position;
      response_match <= build ? 2'b00 : {match_1, match_0};
