@@ -56,6 +56,10 @@ module hje_join (
   wire [11:0] head_bank;
   wire [31:0] head_address;
 
+  // Issue window
+  wire load_enable;
+  wire half_offered;
+
   // Issue lanes
   wire [3:0] lane_valid;
   wire [31:0] lane_bank;
@@ -141,6 +145,7 @@ module hje_join (
   hje_join_input u_input (
     .clk(clk),
     .rst_n(unit_rst_n[1]),
+    .scan_en(scan_en),
     .in_valid(in_valid),
     .in_keep(in_keep),
     .in_rows(in_rows),
@@ -156,11 +161,15 @@ module hje_join (
   );
 
   // Rows wait during a scrub, which may start one cycle after job_start
+  assign load_enable = !scrub_active & !start & reorder_space;
+  assign half_offered = load_enable & head_valid;
+
   hje_join_window u_window (
     .clk(clk),
     .rst_n(unit_rst_n[2]),
+    .scan_en(scan_en),
     .build(build),
-    .load_enable(!scrub_active & !start & reorder_space),
+    .load_enable(load_enable),
     .source_valid(head_valid),
     .source_keep(head_keep),
     .source_rows(head_rows),
@@ -199,6 +208,7 @@ module hje_join (
       hje_join_bank u_bank (
         .clk(clk),
         .rst_n(unit_rst_n[6 + b]),
+        .scan_en(scan_en),
         .build(build),
         .epoch_next(epoch_next),
         .scrub_next(scrub_next),
@@ -242,8 +252,10 @@ module hje_join (
   hje_join_reorder u_reorder (
     .clk(clk),
     .rst_n(unit_rst_n[3]),
+    .scan_en(scan_en),
     .build(build),
     .allocate(head_take),
+    .allocate_offer(half_offered),
     .allocate_keep(head_keep),
     .allocate_payload({head_rows[255:224], head_rows[191:160], head_rows[127:96], head_rows[63:32]}),
     .allocate_last(head_last),
@@ -290,6 +302,8 @@ module hje_join (
   hje_join_spill u_spill (
     .clk(clk),
     .rst_n(unit_rst_n[5]),
+    .scan_en(scan_en),
+    .build(build),
     .spill_take(spill_take),
     .spill_take_row(spill_take_row),
     .spill_ready(spill_ready),
