@@ -1,8 +1,9 @@
 # hje_join floorplan: four mirrored bank pairs in two rows, crossbars north and between the rows
 
 proc floorplan_outline {} {
-  global die_height core_margins core_utilization
-  return [outline_from_utilization $die_height $core_margins $core_utilization]
+  global die_height core_margins core_utilization frozen_die_width
+  outline_from_utilization $die_height $core_margins $core_utilization
+  return [outline_from_width $frozen_die_width $die_height $core_margins]
 }
 
 proc join_banks {} {

@@ -1,8 +1,9 @@
 # hje_lane floorplan: register files in the south, pins on the north edge
 
 proc floorplan_outline {} {
-  global die_height core_margins core_utilization
-  return [outline_from_utilization $die_height $core_margins $core_utilization]
+  global die_height core_margins core_utilization frozen_die_width
+  outline_from_utilization $die_height $core_margins $core_utilization
+  return [outline_from_width $frozen_die_width $die_height $core_margins]
 }
 
 proc lane_macros {} {

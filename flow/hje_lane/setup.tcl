@@ -6,7 +6,11 @@ set partitions {}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* SDFL* DHL* DLL* ICG*}
 
 # Floorplan
+# The outline was derived at RTL freeze from that netlist at the starting utilization, and is
+# frozen since: the top's floorplan and the partitions' pins are built around it. The flow still
+# prints the width that the starting utilization would give the current netlist.
 set core_utilization 46.0
+set frozen_die_width 53.622
 set die_height $partition_die_height
 set core_margins $partition_core_margins
 set macro_halo {1.08 0.54}

@@ -69,6 +69,15 @@ proc outline_from_utilization {die_height margins utilization} {
             [list $left $bottom [expr {$left + $core_width}] [expr {$bottom + $core_height}]]]
 }
 
+# Outline of a frozen die width: the core takes the width between the side margins
+proc outline_from_width {die_width die_height margins} {
+  global row_height
+  lassign $margins left bottom right top
+  set core_height [snap_down [expr {$die_height - $bottom - $top}] $row_height]
+  return [list [list 0 0 $die_width $die_height] \
+            [list $left $bottom [expr {$die_width - $right}] [expr {$bottom + $core_height}]]]
+}
+
 # Netlist
 read_views
 read_verilog $netlist
