@@ -398,6 +398,7 @@ module hje_top (
 
   hje_sram_256x34 u_tails (
     .clk(clk),
+    .scan_en(scan_en),
     .ce_in(tail_ce),
     .we_in(tail_we),
     .addr_in(tail_address),
@@ -407,6 +408,7 @@ module hje_top (
 
   hje_sram_256x32 u_heads (
     .clk(clk),
+    .scan_en(scan_en),
     .ce_in(head_ce),
     .we_in(head_we),
     .addr_in(head_address),
