@@ -9,6 +9,7 @@
 module hje_page_writer (
   input clk,
   input rst_n,
+  input scan_en,
 
   input [3:0] lane_out_valid,
   input [2047:0] lane_out_data,
@@ -117,31 +118,32 @@ module hje_page_writer (
   // second entry by the time it reaches stage 2, so the data merge reads only
   // the second entries.
   //
-  // The boundary register loads whenever it holds no beat that must stay,
-  // rather than on the lane's valid. With two credits the lane never sends
-  // while both entries are full, so no beat is lost, and the register's 555
-  // load enables come from local flops instead of the partition pin.
-  localparam OPEN_COPIES = 9;
+  // Each entry is clocked through nine gates, one for each 64-bit slice and
+  // one for the header, so a gate stays next to its slice. The boundary
+  // register's gates open on the lane's valid, which therefore drives nine
+  // gate enables rather than 555 load enables. With two credits the lane
+  // never sends while both entries are full, so no beat is lost.
+  localparam SLICES = 9;
   wire [3:0] lane_request;
   wire [3:0] lane_pending;
   wire [4*HEADER-1:0] lane_issue_header;
   wire [2047:0] lane_head_data;
 
   genvar lane;
+  genvar slice;
   generate
     for (lane = 0; lane < 4; lane = lane + 1) begin : g_entry
-      reg [511:0] arrival_data;
       reg [HEADER-1:0] arrival_header;
       reg arrival_new;
       reg arrival_kept;
       reg arrival_kept_waiting;
-      reg [511:0] entry_data;
+      wire [511:0] entry_data;
       reg [HEADER-1:0] entry_header;
       reg entry_full;
       reg entry_waiting;
       reg credit;
-      reg [OPEN_COPIES-1:0] arrival_open;
-      integer slice;
+      wire [SLICES-1:0] arrival_clk;
+      wire [SLICES-1:0] entry_clk;
 
       wire [HEADER-1:0] header_in = {lane_out_last[lane], lane_out_mask[8*lane+7:8*lane],
                                      lane_out_seq[28*lane+27:28*lane], lane_out_part[6*lane+5:6*lane]};
@@ -152,28 +154,47 @@ module hje_page_writer (
       wire issue = s0_issue & grant[lane];
       wire issue_entry = issue & entry_waiting;
       wire issue_arrival = issue & !entry_waiting;
-      wire arrival_full_next = lane_out_valid[lane] | (arrival_full & !move);
       wire entry_full_next = move | (entry_full & !release_entry);
 
-      // Boundary register
-      // Eight copies of the open flag take 64 data bits each, the ninth the header.
-      always @(posedge clk) begin
-        for (slice = 0; slice < 8; slice = slice + 1) begin
-          if (arrival_open[slice]) begin
-            arrival_data[64*slice +: 64] <= lane_out_data[512*lane+64*slice +: 64];
-          end
-        end
-        if (arrival_open[8]) begin
-          arrival_header <= header_in;
-        end
+      // Entry clocks
+      for (slice = 0; slice < SLICES; slice = slice + 1) begin : g_slice
+        hje_clock_gate u_gate_arrival (
+          .clk(clk),
+          .enable(lane_out_valid[lane]),
+          .test_enable(scan_en),
+          .gated_clk(arrival_clk[slice])
+        );
+
+        hje_clock_gate u_gate_entry (
+          .clk(clk),
+          .enable(move),
+          .test_enable(scan_en),
+          .gated_clk(entry_clk[slice])
+        );
       end
 
-      // Second entry
-      always @(posedge clk) begin
-        if (move) begin
-          entry_data <= arrival_data;
-          entry_header <= arrival_header;
+      // Boundary register and second entry
+      for (slice = 0; slice < 8; slice = slice + 1) begin : g_data
+        reg [63:0] arrival_data;
+        reg [63:0] entry_slice;
+
+        always @(posedge arrival_clk[slice]) begin
+          arrival_data <= lane_out_data[512*lane+64*slice +: 64];
         end
+
+        always @(posedge entry_clk[slice]) begin
+          entry_slice <= arrival_data;
+        end
+
+        assign entry_data[64*slice +: 64] = entry_slice;
+      end
+
+      always @(posedge arrival_clk[8]) begin
+        arrival_header <= header_in;
+      end
+
+      always @(posedge entry_clk[8]) begin
+        entry_header <= arrival_header;
       end
 
       // The waiting flags are registers, so the arbiter and the header select
@@ -186,13 +207,11 @@ module hje_page_writer (
           entry_full <= 1'b0;
           entry_waiting <= 1'b0;
           credit <= 1'b0;
-          arrival_open <= {OPEN_COPIES{1'b1}};
         end else begin
           arrival_new <= lane_out_valid[lane];
           arrival_kept <= arrival_full & !move;
           arrival_kept_waiting <= arrival_full & !move & arrival_waiting & !issue_arrival;
           entry_full <= entry_full_next;
-          arrival_open <= {OPEN_COPIES{!(arrival_full_next & entry_full_next)}};
           if (move) begin
             entry_waiting <= arrival_waiting & !issue_arrival;
           end else begin
@@ -202,14 +221,12 @@ module hje_page_writer (
         end
       end
 
-      // Open flag checks
+      // Credit check
       // Sampled on the falling edge, where every term is a flop output. At the
       // first rising edge rst_n itself is a flop that no reset has reached yet.
       always @(negedge clk) begin
         if (rst_n) begin
-          open_on_valid: assert (!lane_out_valid[lane] | (&arrival_open));
-          open_copies_equal: assert ((&arrival_open) | !(|arrival_open));
-          open_definition: assert (arrival_open[0] == !(arrival_full & entry_full));
+          valid_with_room: assert (!lane_out_valid[lane] | !(arrival_full & entry_full));
         end
       end
 
@@ -319,7 +336,20 @@ module hje_page_writer (
       s1_mask <= s0_header[41:34];
       s1_last <= s0_header[42];
     end
-    s1_tail_hold <= s1_tail_page;
+  end
+
+  // The tail page changes only in the cycle after its read
+  wire tail_hold_clk;
+
+  hje_clock_gate u_gate_tail_hold (
+    .clk(clk),
+    .enable(s1_fresh),
+    .test_enable(scan_en),
+    .gated_clk(tail_hold_clk)
+  );
+
+  always @(posedge tail_hold_clk) begin
+    s1_tail_hold <= tail_read_data[27:0];
   end
 
   // Stage 2, page and pushes
@@ -381,34 +411,78 @@ module hje_page_writer (
     end
   end
 
-  always @(posedge clk) begin
-    if (s1_move) begin
-      s2_chain <= s1_chain;
-      s2_digit_sum <= s1_digit_sum;
-      s2_seq_zero <= (s1_seq == 28'd0);
-      s2_mask <= s1_mask;
-      s2_last <= s1_last;
-      s2_tail_page <= s1_tail_page;
-      s2_stream <= s1_stream;
-    end
-    if (push_link) begin
-      s2_new_page <= page_next;
-    end
+  wire stage2_clk;
+  wire new_page_clk;
+
+  hje_clock_gate u_gate_stage2 (
+    .clk(clk),
+    .enable(s1_move),
+    .test_enable(scan_en),
+    .gated_clk(stage2_clk)
+  );
+
+  hje_clock_gate u_gate_new_page (
+    .clk(clk),
+    .enable(push_link),
+    .test_enable(scan_en),
+    .gated_clk(new_page_clk)
+  );
+
+  always @(posedge stage2_clk) begin
+    s2_chain <= s1_chain;
+    s2_digit_sum <= s1_digit_sum;
+    s2_seq_zero <= (s1_seq == 28'd0);
+    s2_mask <= s1_mask;
+    s2_last <= s1_last;
+    s2_tail_page <= s1_tail_page;
+    s2_stream <= s1_stream;
+  end
+
+  always @(posedge new_page_clk) begin
+    s2_new_page <= page_next;
   end
 
   // Page range
   wire allocate_fire = allocate & go;
   wire [27:0] page_next_d = page_next_load ? page_value : (allocate_fire ? page_next + 28'd1 : page_next);
   wire [27:0] page_limit_d = page_limit_load ? page_value : page_limit;
+  wire page_next_clk;
+  wire page_limit_clk;
+
+  hje_clock_gate u_gate_page_next (
+    .clk(clk),
+    .enable(!rst_n | page_next_load | allocate_fire),
+    .test_enable(scan_en),
+    .gated_clk(page_next_clk)
+  );
+
+  hje_clock_gate u_gate_page_limit (
+    .clk(clk),
+    .enable(!rst_n | page_limit_load),
+    .test_enable(scan_en),
+    .gated_clk(page_limit_clk)
+  );
+
+  always @(posedge page_next_clk) begin
+    if (!rst_n) begin
+      page_next <= 28'd0;
+    end else begin
+      page_next <= page_next_d;
+    end
+  end
+
+  always @(posedge page_limit_clk) begin
+    if (!rst_n) begin
+      page_limit <= 28'd0;
+    end else begin
+      page_limit <= page_value;
+    end
+  end
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      page_next <= 28'd0;
-      page_limit <= 28'd0;
       page_available <= 1'b0;
     end else begin
-      page_next <= page_next_d;
-      page_limit <= page_limit_d;
       page_available <= (page_next_d != page_limit_d);
     end
   end
@@ -424,32 +498,62 @@ module hje_page_writer (
     end
   end
 
-  always @(posedge clk) begin
-    if (s2_complete) begin
-      fwd1_chain <= s2_chain;
-      fwd1_page <= page_final;
-      fwd2_chain <= fwd1_chain;
-      fwd2_page <= fwd1_page;
-    end
+  wire forward_clk;
+
+  hje_clock_gate u_gate_forward (
+    .clk(clk),
+    .enable(s2_complete),
+    .test_enable(scan_en),
+    .gated_clk(forward_clk)
+  );
+
+  always @(posedge forward_clk) begin
+    fwd1_chain <= s2_chain;
+    fwd1_page <= page_final;
+    fwd2_chain <= fwd1_chain;
+    fwd2_page <= fwd1_page;
   end
 
   // Stage 3, head and tail writes
   wire [5:0] count_last = s2_mask_any ? s2_slot + 6'd1 : (s2_slot_zero ? 6'd63 : s2_slot);
+  wire tail_write = s2_complete & (need_page | (s2_last & !s2_seq_zero));
+  wire head_write = s2_complete & need_page & s2_seq_zero;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       s3_tail_we <= 1'b0;
       s3_head_we <= 1'b0;
     end else begin
-      s3_tail_we <= s2_complete & (need_page | (s2_last & !s2_seq_zero));
-      s3_head_we <= s2_complete & need_page & s2_seq_zero;
+      s3_tail_we <= tail_write;
+      s3_head_we <= head_write;
     end
   end
 
-  // Only read when their write enables are set, so no hold
-  always @(posedge clk) begin
+  // Address and data load only for a write, since nothing reads them without
+  // their write enable
+  wire tail_write_clk;
+  wire head_write_clk;
+
+  hje_clock_gate u_gate_tail_write (
+    .clk(clk),
+    .enable(tail_write),
+    .test_enable(scan_en),
+    .gated_clk(tail_write_clk)
+  );
+
+  hje_clock_gate u_gate_head_write (
+    .clk(clk),
+    .enable(head_write),
+    .test_enable(scan_en),
+    .gated_clk(head_write_clk)
+  );
+
+  always @(posedge tail_write_clk) begin
     s3_tail_address <= s2_chain;
     s3_tail_data <= need_page ? {6'd1, page_final} : {count_last, page_final};
+  end
+
+  always @(posedge head_write_clk) begin
     s3_head_address <= s2_chain;
     s3_head_data <= {job_tag, page_final};
   end

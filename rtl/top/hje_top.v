@@ -351,6 +351,7 @@ module hje_top (
   hje_page_writer u_page_writer (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .lane_out_valid(lane_out_valid),
     .lane_out_data(lane_out_data),
     .lane_out_mask(lane_out_mask),
