@@ -8,6 +8,7 @@ module hje_result_buffer (
   input clk,
   input rst_n,
   input early_rst_n,
+  input scan_en,
 
   input res_valid,
   input [255:0] res_data,
@@ -30,11 +31,17 @@ module hje_result_buffer (
   reg [260:0] arrival;
   reg arrival_new;
   reg arrival_kept;
+  wire arrival_clk;
 
-  always @(posedge clk) begin
-    if (res_valid) begin
-      arrival <= {res_last, res_keep, res_data};
-    end
+  hje_clock_gate u_gate_arrival (
+    .clk(clk),
+    .enable(res_valid),
+    .test_enable(scan_en),
+    .gated_clk(arrival_clk)
+  );
+
+  always @(posedge arrival_clk) begin
+    arrival <= {res_last, res_keep, res_data};
   end
 
   // Queue
@@ -57,17 +64,41 @@ module hje_result_buffer (
   // when it goes straight to the pins, so that the slot enables do not wait
   // for res_tready. The slot only counts as used when the beat stays.
   wire queue_write = arrival_full & queue_room;
+  wire queue0_clk;
+  wire queue1_clk;
+  wire queue2_clk;
 
-  always @(posedge clk) begin
-    if (queue_write & write_select[0]) begin
-      queue0 <= arrival;
-    end
-    if (queue_write & write_select[1]) begin
-      queue1 <= arrival;
-    end
-    if (queue_write & write_select[2]) begin
-      queue2 <= arrival;
-    end
+  hje_clock_gate u_gate_queue0 (
+    .clk(clk),
+    .enable(queue_write & write_select[0]),
+    .test_enable(scan_en),
+    .gated_clk(queue0_clk)
+  );
+
+  hje_clock_gate u_gate_queue1 (
+    .clk(clk),
+    .enable(queue_write & write_select[1]),
+    .test_enable(scan_en),
+    .gated_clk(queue1_clk)
+  );
+
+  hje_clock_gate u_gate_queue2 (
+    .clk(clk),
+    .enable(queue_write & write_select[2]),
+    .test_enable(scan_en),
+    .gated_clk(queue2_clk)
+  );
+
+  always @(posedge queue0_clk) begin
+    queue0 <= arrival;
+  end
+
+  always @(posedge queue1_clk) begin
+    queue1 <= arrival;
+  end
+
+  always @(posedge queue2_clk) begin
+    queue2 <= arrival;
   end
 
   // Pin register

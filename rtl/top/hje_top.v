@@ -459,6 +459,7 @@ module hje_top (
     .clk(clk),
     .rst_n(core_rst_n),
     .early_rst_n(early_rst_n),
+    .scan_en(scan_en),
     .res_valid(join_res_valid),
     .res_data(join_res_data),
     .res_keep(join_res_keep),
