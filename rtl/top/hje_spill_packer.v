@@ -6,6 +6,7 @@
 module hje_spill_packer (
   input clk,
   input rst_n,
+  input scan_en,
 
   input build_start,
   input build_end,
@@ -15,7 +16,7 @@ module hje_spill_packer (
   output reg spill_credit,
 
   output reg entry_valid,
-  output reg [511:0] entry_data,
+  output [511:0] entry_data,
   output [7:0] entry_mask,
   output reg [27:0] entry_seq,
   output reg entry_last,
@@ -32,12 +33,20 @@ module hje_spill_packer (
   reg end_pending;
 
   // Boundary registers
-  // The row register loads every cycle and is read only when the valid
-  // register is set.
+  // The row register is read only when the valid register is set, so its
+  // gate opens on the join unit's valid alone.
   reg row_new;
   reg [63:0] row_in;
+  wire row_clk;
 
-  always @(posedge clk) begin
+  hje_clock_gate u_gate_row (
+    .clk(clk),
+    .enable(spill_valid),
+    .test_enable(scan_en),
+    .gated_clk(row_clk)
+  );
+
+  always @(posedge row_clk) begin
     row_in <= spill_row;
   end
 
@@ -57,16 +66,65 @@ module hje_spill_packer (
 
   assign entry_mask = entry_last ? fill_mask : 8'hff;
 
-  // Rows into the beat
-  integer slot;
+  // Row count and beat sequence
+  // Both clear at reset and at the start of a build.
+  wire count_clk;
+  wire sequence_clk;
 
-  always @(posedge clk) begin
-    for (slot = 0; slot < 8; slot = slot + 1) begin
-      if (row_new & (fill[2:0] == slot[2:0])) begin
-        entry_data[64*slot +: 64] <= row_in;
-      end
+  hje_clock_gate u_gate_count (
+    .clk(clk),
+    .enable(!rst_n | build_start | row_new),
+    .test_enable(scan_en),
+    .gated_clk(count_clk)
+  );
+
+  hje_clock_gate u_gate_sequence (
+    .clk(clk),
+    .enable(!rst_n | build_start | entry_release),
+    .test_enable(scan_en),
+    .gated_clk(sequence_clk)
+  );
+
+  always @(posedge count_clk) begin
+    if (!rst_n | build_start) begin
+      spill_count <= 32'd0;
+    end else begin
+      spill_count <= spill_count + 32'd1;
     end
   end
+
+  always @(posedge sequence_clk) begin
+    if (!rst_n | build_start) begin
+      entry_seq <= 28'd0;
+      seq_low_full <= 1'b0;
+    end else begin
+      entry_seq <= {seq_high_next, seq_low_next};
+      seq_low_full <= (seq_low_next == 14'h3fff);
+    end
+  end
+
+  // Rows into the beat
+  genvar slot;
+
+  generate
+    for (slot = 0; slot < 8; slot = slot + 1) begin : g_slot
+      reg [63:0] row;
+      wire slot_clk;
+
+      hje_clock_gate u_gate_slot (
+        .clk(clk),
+        .enable(row_new & (fill[2:0] == slot)),
+        .test_enable(scan_en),
+        .gated_clk(slot_clk)
+      );
+
+      always @(posedge slot_clk) begin
+        row <= row_in;
+      end
+
+      assign entry_data[64*slot +: 64] = row;
+    end
+  endgenerate
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -77,9 +135,6 @@ module hje_spill_packer (
       end_pending <= 1'b0;
       entry_valid <= 1'b0;
       entry_last <= 1'b0;
-      entry_seq <= 28'd0;
-      seq_low_full <= 1'b0;
-      spill_count <= 32'd0;
       done <= 1'b0;
     end else begin
       row_new <= spill_valid;
@@ -88,16 +143,10 @@ module hje_spill_packer (
       fill <= fill_next;
 
       if (build_start) begin
-        entry_seq <= 28'd0;
-        seq_low_full <= 1'b0;
         entry_last <= 1'b0;
-        spill_count <= 32'd0;
         done <= 1'b0;
         end_pending <= 1'b0;
       end else begin
-        if (row_new) begin
-          spill_count <= spill_count + 32'd1;
-        end
         if (row_new & (fill == 4'd7)) begin
           entry_valid <= 1'b1;
         end
@@ -116,8 +165,6 @@ module hje_spill_packer (
         if (entry_release) begin
           entry_valid <= 1'b0;
           entry_last <= 1'b0;
-          entry_seq <= {seq_high_next, seq_low_next};
-          seq_low_full <= (seq_low_next == 14'h3fff);
           if (entry_last) begin
             done <= 1'b1;
           end

@@ -303,6 +303,7 @@ module hje_top (
   hje_spill_packer u_spill_packer (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .build_start(join_job_start & job_build),
     .build_end(join_done_in & job_build),
     .spill_valid(join_spill_valid),
