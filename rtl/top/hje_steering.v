@@ -9,6 +9,7 @@ module hje_steering (
   input clk,
   input rst_n,
   input early_rst_n,
+  input scan_en,
 
   input [511:0] rows_tdata,
   input [63:0] rows_tkeep,
@@ -22,8 +23,8 @@ module hje_steering (
   output reg rows_done,
 
   output reg [3:0] lane_in_valid,
-  output reg [7:0] lane_in_keep,
-  output reg [511:0] lane_in_rows,
+  output [7:0] lane_in_keep,
+  output [511:0] lane_in_rows,
   output reg [3:0] lane_in_last,
   input [3:0] lane_in_credit,
 
@@ -49,22 +50,33 @@ module hje_steering (
   // Pin register
   // Rows 0 to 3 are read only in the cycle after a beat is taken, so they
   // load every cycle. Rows 4 to 7 and tlast hold for the join unit's second
-  // half.
-  integer row;
+  // half, behind a gate that opens with rows_tready.
+  reg [255:0] rows_lower;
+  reg [255:0] rows_upper;
+  reg [3:0] keep_lower;
+  reg [3:0] keep_upper;
+  wire upper_clk;
+
+  hje_clock_gate u_gate_upper (
+    .clk(clk),
+    .enable(rows_load),
+    .test_enable(scan_en),
+    .gated_clk(upper_clk)
+  );
 
   always @(posedge clk) begin
-    lane_in_rows[255:0] <= rows_tdata[255:0];
-    for (row = 0; row < 4; row = row + 1) begin
-      lane_in_keep[row] <= rows_tkeep[8*row];
-    end
-    if (rows_load) begin
-      lane_in_rows[511:256] <= rows_tdata[511:256];
-      lane_in_last <= {4{rows_tlast}};
-      for (row = 4; row < 8; row = row + 1) begin
-        lane_in_keep[row] <= rows_tkeep[8*row];
-      end
-    end
+    rows_lower <= rows_tdata[255:0];
+    keep_lower <= {rows_tkeep[24], rows_tkeep[16], rows_tkeep[8], rows_tkeep[0]};
   end
+
+  always @(posedge upper_clk) begin
+    rows_upper <= rows_tdata[511:256];
+    keep_upper <= {rows_tkeep[56], rows_tkeep[48], rows_tkeep[40], rows_tkeep[32]};
+    lane_in_last <= {4{rows_tlast}};
+  end
+
+  assign lane_in_rows = {rows_upper, rows_lower};
+  assign lane_in_keep = {keep_upper, keep_lower};
 
   // Join half beats
   // We load rows 0 to 3 from the pins in every cycle but the one after a beat

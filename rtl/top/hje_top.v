@@ -139,6 +139,7 @@ module hje_top (
     .clk(clk),
     .rst_n(core_rst_n),
     .early_rst_n(early_rst_n),
+    .scan_en(scan_en),
     .rows_tdata(rows_tdata),
     .rows_tkeep(rows_tkeep),
     .rows_tlast(rows_tlast),
