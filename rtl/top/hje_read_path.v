@@ -5,6 +5,7 @@
 module hje_read_path (
   input clk,
   input rst_n,
+  input scan_en,
 
   input access_start,
   input access_write,
@@ -28,7 +29,7 @@ module hje_read_path (
   output reg [5:0] tail_slot
 );
 
-  reg [127:0] hist_capture;
+  wire [127:0] hist_capture;
   reg [7:0] address;
   reg [2:0] hist_wait;
   reg hist_active;
@@ -42,29 +43,89 @@ module hje_read_path (
   wire [1:0] lane = address[7:6];
 
   // Histogram boundary registers
-  always @(posedge clk) begin
-    hist_capture <= hist_data;
-  end
+  // A lane's word is taken only while a read of that lane waits for it.
+  genvar k;
 
-  always @(posedge clk) begin
-    if (access_start & mapped) begin
-      address <= access_address[7:0];
+  generate
+    for (k = 0; k < 4; k = k + 1) begin : g_lane
+      reg [31:0] capture;
+      wire capture_clk;
+
+      hje_clock_gate u_gate_histogram (
+        .clk(clk),
+        .enable(hist_active & (lane == k)),
+        .test_enable(scan_en),
+        .gated_clk(capture_clk)
+      );
+
+      always @(posedge capture_clk) begin
+        capture <= hist_data[32*k +: 32];
+      end
+
+      assign hist_capture[32*k +: 32] = capture;
     end
+  endgenerate
+
+  // Access address
+  wire address_clk;
+
+  hje_clock_gate u_gate_address (
+    .clk(clk),
+    .enable(access_start & mapped),
+    .test_enable(scan_en),
+    .gated_clk(address_clk)
+  );
+
+  always @(posedge address_clk) begin
+    address <= access_address[7:0];
   end
 
   // One address register per lane, written by constant selects
   wire hist_access = access_start & mapped & (access_address[9:8] == 2'b00);
+  wire hist_address_clk;
 
-  always @(posedge clk) begin
+  hje_clock_gate u_gate_histogram_address (
+    .clk(clk),
+    .enable(!rst_n | hist_access),
+    .test_enable(scan_en),
+    .gated_clk(hist_address_clk)
+  );
+
+  always @(posedge hist_address_clk) begin
     if (!rst_n) begin
       hist_address <= 24'd0;
-    end else if (hist_access) begin
+    end else begin
       case (access_address[7:6])
         2'd0: hist_address[5:0] <= access_address[5:0];
         2'd1: hist_address[11:6] <= access_address[5:0];
         2'd2: hist_address[17:12] <= access_address[5:0];
         default: hist_address[23:18] <= access_address[5:0];
       endcase
+    end
+  end
+
+  // Answer data
+  // Held through reset, as it is read only with done.
+  wire write_answer = access_start & mapped & access_write;
+  wire hist_answer = hist_active & (hist_wait == 3'd4);
+  wire answer_clk;
+
+  hje_clock_gate u_gate_answer (
+    .clk(clk),
+    .enable(rst_n & (write_answer | hist_answer | head_read | tail_read)),
+    .test_enable(scan_en),
+    .gated_clk(answer_clk)
+  );
+
+  always @(posedge answer_clk) begin
+    if (tail_read) begin
+      read_data <= {4'd0, tail_read_data[27:0]};
+    end else if (head_read) begin
+      read_data <= head_read_data;
+    end else if (hist_answer) begin
+      read_data <= hist_capture[32*lane +: 32];
+    end else begin
+      read_data <= 32'd0;
     end
   end
 
@@ -88,7 +149,6 @@ module hje_read_path (
         if (access_write) begin
           done <= 1'b1;
           error <= 1'b1;
-          read_data <= 32'd0;
         end else if (access_address[9:8] == 2'b00) begin
           hist_active <= 1'b1;
           hist_wait <= 3'd0;
@@ -105,7 +165,6 @@ module hje_read_path (
           hist_active <= 1'b0;
           done <= 1'b1;
           error <= 1'b0;
-          read_data <= hist_capture[32*lane +: 32];
         end
       end
 
@@ -119,12 +178,10 @@ module hje_read_path (
       if (head_read) begin
         done <= 1'b1;
         error <= 1'b0;
-        read_data <= head_read_data;
       end
       if (tail_read) begin
         done <= 1'b1;
         error <= 1'b0;
-        read_data <= {4'd0, tail_read_data[27:0]};
         tail_slot <= tail_read_data[33:28];
       end
     end

@@ -577,6 +577,7 @@ module hje_top (
   hje_read_path u_read_path (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .access_start(access_start),
     .access_write(access_write),
     .access_address(access_address),
