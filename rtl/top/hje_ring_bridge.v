@@ -7,6 +7,7 @@
 module hje_ring_bridge (
   input clk,
   input rst_n,
+  input scan_en,
 
   input request_toggle,
   input request_write,
@@ -47,6 +48,9 @@ module hje_ring_bridge (
   // The ring side may still reset the toggle after our reset ends
   wire following = !rst_n | reset_held_sync;
   wire edge_seen = (request_sync != request_seen);
+  wire take = !following & edge_seen & !active;
+  wire answer = !following & active & access_done;
+  wire refuse = following & (acknowledge_toggle != request_sync);
 
   always @(posedge clk) begin
     if (following) begin
@@ -54,24 +58,51 @@ module hje_ring_bridge (
       acknowledge_toggle <= request_sync;
       active <= 1'b0;
       access_start <= 1'b0;
-      if (acknowledge_toggle != request_sync) begin
-        answer_error <= 1'b1;
-        answer_data <= 32'd0;
-      end
     end else begin
       access_start <= edge_seen & !active;
       if (edge_seen & !active) begin
         request_seen <= request_sync;
         active <= 1'b1;
-        access_write <= request_write;
-        access_address <= request_address;
-        access_data <= request_data;
       end else if (active & access_done) begin
         active <= 1'b0;
         acknowledge_toggle <= request_seen;
-        answer_error <= access_error;
-        answer_data <= access_read_data;
       end
+    end
+  end
+
+  // Request fields, loaded on a new request edge
+  wire access_clk;
+
+  hje_clock_gate u_gate_access (
+    .clk(clk),
+    .enable(take),
+    .test_enable(scan_en),
+    .gated_clk(access_clk)
+  );
+
+  always @(posedge access_clk) begin
+    access_write <= request_write;
+    access_address <= request_address;
+    access_data <= request_data;
+  end
+
+  // Answer, held while the acknowledge toggle crosses
+  wire answer_clk;
+
+  hje_clock_gate u_gate_answer (
+    .clk(clk),
+    .enable(answer | refuse),
+    .test_enable(scan_en),
+    .gated_clk(answer_clk)
+  );
+
+  always @(posedge answer_clk) begin
+    if (following) begin
+      answer_error <= 1'b1;
+      answer_data <= 32'd0;
+    end else begin
+      answer_error <= access_error;
+      answer_data <= access_read_data;
     end
   end
 

@@ -518,6 +518,7 @@ module hje_top (
   hje_ring_bridge u_ring_bridge (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .request_toggle(request_toggle),
     .request_write(request_write),
     .request_address(request_address),
