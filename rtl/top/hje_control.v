@@ -7,6 +7,7 @@
 module hje_control (
   input clk,
   input rst_n,
+  input scan_en,
 
   input access_start,
   input access_write,
@@ -89,7 +90,6 @@ module hje_control (
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      command <= 8'd0;
       busy <= 1'b0;
       job_done <= 1'b0;
       cmd_refused <= 1'b0;
@@ -101,10 +101,6 @@ module hje_control (
       job_start <= 1'b0;
       lane_job_start <= 1'b0;
       join_job_start <= 1'b0;
-      job_pass <= 2'd0;
-      job_build <= 1'b0;
-      job_join <= 1'b0;
-      job_tag <= 4'd0;
       write_id <= 4'd0;
     end else begin
       job_start <= start_now | start_after_clear;
@@ -112,13 +108,8 @@ module hje_control (
       join_job_start <= (start_now & (command_kind != 2'd0)) | (start_after_clear & job_join);
 
       if (command_accept) begin
-        command <= access_data[7:0];
         busy <= 1'b1;
         job_done <= 1'b0;
-        job_pass <= access_data[3:2];
-        job_build <= (command_kind == 2'd1);
-        job_join <= (command_kind != 2'd0);
-        job_tag <= access_data[7:4];
         rows_finished <= 1'b0;
         flush_seen <= 4'd0;
         join_finished <= 1'b0;
@@ -178,7 +169,6 @@ module hje_control (
     if (!rst_n) begin
       head_clear <= 1'b1;
       head_clear_address <= 8'd0;
-      tags_used <= 15'd0;
       start_waiting <= 1'b0;
     end else begin
       if (command_accept & tag_reused) begin
@@ -190,14 +180,6 @@ module hje_control (
       end
       if (head_clear) begin
         head_clear_address <= head_clear_address + 8'd1;
-      end
-
-      if (command_accept & command_heads) begin
-        if (tag_reused) begin
-          tags_used <= tag_select[15:1];
-        end else begin
-          tags_used <= tags_used | tag_select[15:1];
-        end
       end
     end
   end
@@ -211,6 +193,46 @@ module hje_control (
       page_next_load <= is_write & (register == 3'd2) & !busy;
       page_limit_load <= is_write & (register == 3'd3);
     end
+  end
+
+  // Registers written by a ring access
+  // These change only at reset or in an access of the register space, so
+  // one gate serves them all. The flags that other units set, the head clear
+  // and write_id stay on the ungated clock. A register added here must keep
+  // its hold select, because the gate opens for every access.
+  wire access_clk;
+
+  hje_clock_gate u_gate_access (
+    .clk(clk),
+    .enable(!rst_n | (access_start & register_space)),
+    .test_enable(scan_en),
+    .gated_clk(access_clk)
+  );
+
+  always @(posedge access_clk) begin
+    if (!rst_n) begin
+      command <= 8'd0;
+      job_pass <= 2'd0;
+      job_build <= 1'b0;
+      job_join <= 1'b0;
+      job_tag <= 4'd0;
+      tags_used <= 15'd0;
+    end else begin
+      if (command_accept) begin
+        command <= access_data[7:0];
+        job_pass <= access_data[3:2];
+        job_build <= (command_kind == 2'd1);
+        job_join <= (command_kind != 2'd0);
+        job_tag <= access_data[7:4];
+      end
+      if (command_accept & command_heads) begin
+        if (tag_reused) begin
+          tags_used <= tag_select[15:1];
+        end else begin
+          tags_used <= tags_used | tag_select[15:1];
+        end
+      end
+    end
     page_value <= access_data[27:0];
   end
 
@@ -218,63 +240,67 @@ module hje_control (
   always @(posedge clk) begin
     if (!rst_n) begin
       done <= 1'b0;
+    end else begin
+      done <= access_start & register_space;
+    end
+  end
+
+  always @(posedge access_clk) begin
+    if (!rst_n) begin
       error <= 1'b0;
       read_data <= 32'd0;
     end else begin
-      done <= access_start & register_space;
-      if (access_start & register_space) begin
-        read_data <= access_write ? access_data : 32'd0;
-        error <= 1'b0;
-        case (register)
-          3'd0: begin
-            if (access_write) begin
-              error <= !command_accept;
-            end else begin
-              read_data <= {24'd0, command};
-            end
+      read_data <= access_write ? access_data : 32'd0;
+      error <= 1'b0;
+      case (register)
+        3'd0: begin
+          if (access_write) begin
+            error <= !command_accept;
+          end else begin
+            read_data <= {24'd0, command};
           end
-          3'd1: begin
-            if (!access_write) begin
-              read_data <= status;
-            end
+        end
+        3'd1: begin
+          if (!access_write) begin
+            read_data <= status;
           end
-          3'd2: begin
-            if (access_write) begin
-              error <= busy;
-            end else begin
-              read_data <= {4'd0, page_next};
-            end
+        end
+        3'd2: begin
+          if (access_write) begin
+            error <= busy;
+          end else begin
+            read_data <= {4'd0, page_next};
           end
-          3'd3: begin
-            if (!access_write) begin
-              read_data <= {4'd0, page_limit};
-            end
+        end
+        3'd3: begin
+          if (!access_write) begin
+            read_data <= {4'd0, page_limit};
           end
-          3'd4: begin
-            if (access_write) begin
-              error <= busy;
-            end else begin
-              read_data <= {28'd0, write_id};
-            end
+        end
+        3'd4: begin
+          if (access_write) begin
+            error <= busy;
+          end else begin
+            read_data <= {28'd0, write_id};
           end
-          3'd5: begin
-            error <= access_write;
-            if (!access_write) begin
-              read_data <= spill_count;
-            end
+        end
+        3'd5: begin
+          error <= access_write;
+          if (!access_write) begin
+            read_data <= spill_count;
           end
-          3'd6: begin
-            error <= access_write;
-            if (!access_write) begin
-              read_data <= {26'd0, tail_slot};
-            end
+        end
+        3'd6: begin
+          error <= access_write;
+          if (!access_write) begin
+            read_data <= {26'd0, tail_slot};
           end
-          default: begin
-            error <= 1'b1;
-            read_data <= 32'd0;
-          end
-        endcase
-      end
+        end
+        default: begin
+          error <= 1'b1;
+          read_data <= 32'd0;
+        end
+      endcase
     end
   end
 

@@ -539,6 +539,7 @@ module hje_top (
   hje_control u_control (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .access_start(access_start),
     .access_write(access_write),
     .access_address(access_address),
