@@ -154,7 +154,7 @@ diff -ruN a/rtl/join/hje_join_bank.v b/rtl/join/hje_join_bank.v
 diff -ruN a/rtl/top/hje_control.v b/rtl/top/hje_control.v
 --- a/rtl/top/hje_control.v
 +++ b/rtl/top/hje_control.v
-@@ -23,6 +23,7 @@
+@@ -24,6 +24,7 @@
    output reg job_join,
    output reg [3:0] job_tag,
    output reg [3:0] write_id,
@@ -162,7 +162,7 @@ diff -ruN a/rtl/top/hje_control.v b/rtl/top/hje_control.v
    output reg job_start,
    output reg head_clear,
    output reg [7:0] head_clear_address,
-@@ -61,6 +62,7 @@
+@@ -62,6 +63,7 @@
  
    wire register_space = (access_address[9:8] == 2'b11);
    wire [2:0] register = (access_address[7:3] == 5'd0) ? access_address[2:0] : 3'd7;
@@ -170,15 +170,15 @@ diff -ruN a/rtl/top/hje_control.v b/rtl/top/hje_control.v
    wire is_write = access_start & register_space & access_write;
    wire [1:0] command_kind = access_data[1:0];
    wire [3:0] command_tag = access_data[7:4];
-@@ -106,6 +108,7 @@
-       job_join <= 1'b0;
-       job_tag <= 4'd0;
+@@ -102,6 +104,7 @@
+       lane_job_start <= 1'b0;
+       join_job_start <= 1'b0;
        write_id <= 4'd0;
 +      null_key_drop <= 1'b0;
      end else begin
        job_start <= start_now | start_after_clear;
        lane_job_start <= (start_now & (command_kind == 2'd0)) | (start_after_clear & !job_join);
-@@ -165,6 +168,12 @@
+@@ -156,6 +159,12 @@
        if (is_write & (register == 3'd4) & !busy) begin
          write_id <= access_data[3:0];
        end
@@ -191,25 +191,25 @@ diff -ruN a/rtl/top/hje_control.v b/rtl/top/hje_control.v
      end
    end
  
-@@ -270,8 +279,16 @@
-             end
+@@ -297,8 +306,16 @@
            end
-           default: begin
--            error <= 1'b1;
--            read_data <= 32'd0;
-+            if (options_register) begin
-+              if (access_write) begin
-+                error <= busy;
-+              end else begin
-+                read_data <= {31'd0, null_key_drop};
-+              end
+         end
+         default: begin
+-          error <= 1'b1;
+-          read_data <= 32'd0;
++          if (options_register) begin
++            if (access_write) begin
++              error <= busy;
 +            end else begin
-+              error <= 1'b1;
-+              read_data <= 32'd0;
++              read_data <= {31'd0, null_key_drop};
 +            end
-           end
-         endcase
-       end
++          end else begin
++            error <= 1'b1;
++            read_data <= 32'd0;
++          end
+         end
+       endcase
+     end
 diff -ruN a/rtl/top/hje_top.v b/rtl/top/hje_top.v
 --- a/rtl/top/hje_top.v
 +++ b/rtl/top/hje_top.v
