@@ -116,12 +116,21 @@ module hje_result_buffer (
     end
   endgenerate
 
-  always @(posedge clk) begin
-    if (out_free) begin
-      res_tdata <= out_next[255:0];
-      keep_out <= out_next[259:256];
-      res_tlast <= out_next[260] & out_any;
-    end
+  // res_tready reaches the pin register through its gate alone, rather than
+  // through 261 hold selects
+  wire pins_clk;
+
+  hje_clock_gate u_gate_pins (
+    .clk(clk),
+    .enable(out_free),
+    .test_enable(scan_en),
+    .gated_clk(pins_clk)
+  );
+
+  always @(posedge pins_clk) begin
+    res_tdata <= out_next[255:0];
+    keep_out <= out_next[259:256];
+    res_tlast <= out_next[260] & out_any;
   end
 
   always @(posedge clk) begin

@@ -67,7 +67,6 @@ module hje_spill_packer (
   assign entry_mask = entry_last ? fill_mask : 8'hff;
 
   // Row count and beat sequence
-  // Both clear at reset and at the start of a build.
   wire count_clk;
   wire sequence_clk;
 
