@@ -139,6 +139,7 @@ module hje_top (
     .clk(clk),
     .rst_n(core_rst_n),
     .early_rst_n(early_rst_n),
+    .scan_en(scan_en),
     .rows_tdata(rows_tdata),
     .rows_tkeep(rows_tkeep),
     .rows_tlast(rows_tlast),
@@ -303,6 +304,7 @@ module hje_top (
   hje_spill_packer u_spill_packer (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .build_start(join_job_start & job_build),
     .build_end(join_done_in & job_build),
     .spill_valid(join_spill_valid),
@@ -351,6 +353,7 @@ module hje_top (
   hje_page_writer u_page_writer (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .lane_out_valid(lane_out_valid),
     .lane_out_data(lane_out_data),
     .lane_out_mask(lane_out_mask),
@@ -398,6 +401,7 @@ module hje_top (
 
   hje_sram_256x34 u_tails (
     .clk(clk),
+    .scan_en(scan_en),
     .ce_in(tail_ce),
     .we_in(tail_we),
     .addr_in(tail_address),
@@ -407,6 +411,7 @@ module hje_top (
 
   hje_sram_256x32 u_heads (
     .clk(clk),
+    .scan_en(scan_en),
     .ce_in(head_ce),
     .we_in(head_we),
     .addr_in(head_address),
@@ -456,6 +461,7 @@ module hje_top (
     .clk(clk),
     .rst_n(core_rst_n),
     .early_rst_n(early_rst_n),
+    .scan_en(scan_en),
     .res_valid(join_res_valid),
     .res_data(join_res_data),
     .res_keep(join_res_keep),
@@ -512,6 +518,7 @@ module hje_top (
   hje_ring_bridge u_ring_bridge (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .request_toggle(request_toggle),
     .request_write(request_write),
     .request_address(request_address),
@@ -532,6 +539,7 @@ module hje_top (
   hje_control u_control (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .access_start(access_start),
     .access_write(access_write),
     .access_address(access_address),
@@ -571,6 +579,7 @@ module hje_top (
   hje_read_path u_read_path (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .access_start(access_start),
     .access_write(access_write),
     .access_address(access_address),
