@@ -1,13 +1,13 @@
 // Reset sequencing of the clk domain. The synchronized reset is stretched to
 // at least 16 cycles, and the core is in reset from its first cycle to the end
 // of the stretch. The write port drains from the first cycle of reset until it
-// owes nothing or a bound runs out, and only then takes its own reset. The ring
-// sees the domain in reset until both are over.
+// owes nothing, and only then takes its own reset. A reset held for 32 cycles
+// ends the drain there, so a power-up reset leaves the port reset and known.
+// The ring sees the domain in reset until the core and the drain are both done.
 module hje_reset_control (
   input clk,
   input rst_n,
   input port_drained,
-  input job_start,
   output reg core_rst_n,
   output early_rst_n,
   output port_rst_n,
@@ -18,9 +18,8 @@ module hje_reset_control (
 
   wire sync_rst_n;
   reg [4:0] stretch_count;
-  reg [10:0] drain_timer;
+  reg [31:0] reset_held;
   reg port_in_reset;
-  reg job_seen;
 
   hje_reset_sync u_rst_sync (
     .clk(clk),
@@ -48,34 +47,19 @@ module hje_reset_control (
     core_rst_n <= sync_rst_n & stretch_done;
   end
 
-  // Drain bound
-  // The timer depends on the synchronized reset alone, so its count is known
-  // even where the port's state is not, as at power-up.
-  wire [10:0] timer_next = drain_timer + 11'd1;
-  wire bound_reached = (timer_next == 11'h7ff);
-
+  // Long reset
+  // We shift the reset into a 32-stage register rather than count its cycles.
+  // From an unknown power-up state a counter stays unknown while its inputs
+  // hold still, but each stage here becomes known one cycle after the one
+  // before it, so the port's reset below is known after 32 cycles of reset.
   always @(posedge clk) begin
-    if (!sync_rst_n) begin
-      drain_timer <= 11'd0;
-    end else if (drain_timer != 11'h7ff) begin
-      drain_timer <= timer_next;
-    end
+    reset_held <= {reset_held[30:0], !sync_rst_n};
   end
 
-  always @(posedge clk) begin
-    if (!core_rst_n) begin
-      job_seen <= 1'b0;
-    end else if (job_start) begin
-      job_seen <= 1'b1;
-    end
-  end
+  wire long_reset = &reset_held;
 
   // Port drain and reset
-  // At the bound we reset the port whether or not it is still draining,
-  // unless a job has started since the reset. An idle port loses nothing by
-  // it, and a power-up state that no reset has reached becomes known there.
-  wire bound_reset = bound_reached & (port_drain | !job_seen);
-  wire drain_end = (port_drain & port_drained) | bound_reset;
+  wire drain_end = (port_drain & port_drained) | long_reset;
 
   always @(posedge clk) begin
     port_drain <= (!sync_rst_n & !port_in_reset) | (port_drain & !drain_end);

@@ -63,7 +63,6 @@ module hje_top (
     .clk(clk),
     .rst_n(rst_n),
     .port_drained(port_drained),
-    .job_start(job_start),
     .core_rst_n(core_rst_n),
     .early_rst_n(early_rst_n),
     .port_rst_n(port_rst_n),

@@ -3,7 +3,8 @@
 // the AW output register only after the beat's W has been presented, so W is
 // never later than AW. In a clk reset the port drains: it takes no push,
 // presents no new W, finishes the addresses owed to W beats already presented,
-// waits for every response, and only then takes its own reset.
+// waits for every response, and only then takes its own reset. A reset held
+// long enough resets the port even while it drains.
 module hje_write_port (
   input clk,
   input port_rst_n,
@@ -187,8 +188,8 @@ module hje_write_port (
   reg [7:0] aw_outstanding;
   reg aw_accepted;
 
-  // We keep wr_bready high whenever the core is out of reset, even in a port
-  // reset at the drain bound, so it never depends on a power-up port state.
+  // We keep wr_bready high whenever the core is out of reset, also in the
+  // cycle of port reset that ends a drain outlasting the reset's stretch.
   // Responses taken in the drain belong to an abandoned job and set no error.
   always @(posedge clk) begin
     if (!port_rst_n) begin
