@@ -149,18 +149,28 @@ test-scan-shift-b: $(CHECKS_CELLS)
 	$(call checks_expect_failure,scan_shift_growth,$(call scan_shift_run_b,hje_lane,$(CHECKS_WORK)/test-scan_shift_growth/after.v,\
 	  $(CHECKS_WORK)/test-scan_shift_growth/before.v))
 
-# Unknown control outputs after reset, in the simulator from an unknown start with the kit's cell models
+# Unknown control outputs after reset, in the simulator from an unknown start with the kit's cell models.
+# Both resets are held low for the power-up reset that the integration notes require (section Resets),
+# and every control output is judged from the first clk cycle after rst_n rises.
+CHECKS_POWER_UP_RESET ?= 40
 xcheck_run = python3 scripts/xcheck.py --level $(1) $(addprefix --netlist ,$(2)) \
   $(addprefix --macro-model ,$(CHECKS_MACRO_MODELS)) --kit-models $(FLOW_HOME)/platforms/asap7/verilog/stdcell \
-  --simulator "$(SIM_CMD)" --work $(or $(3),$(CHECKS_WORK)/xcheck_$(1))
+  --simulator "$(SIM_CMD)" --work $(or $(3),$(CHECKS_WORK)/xcheck_$(1)) --reset-cycles $(or $(4),$(CHECKS_POWER_UP_RESET))
 
 .PHONY: xcheck test-xcheck $(addprefix xcheck-,$(CHECKS_LEVELS))
 xcheck: $(addprefix xcheck-,$(CHECKS_LEVELS))
 $(addprefix xcheck-,$(CHECKS_LEVELS)): xcheck-%:
 	$(call xcheck_run,$*,$(checks_netlists_$*))
 
+# The drain case holds a valid that resets only after rst_n rises, which must fail, and one that resets
+# inside a reset of four cycles or more, which must pass at the stated length and fail after two cycles.
 test-xcheck:
 	$(call checks_expect_failure,xcheck,$(call xcheck_run,hje_lane,tests/cases/xcheck/hje_lane.v))
+	$(call checks_expect_failure,xcheck_drain,$(call xcheck_run,hje_top,tests/cases/xcheck_drain/hje_top.v,$(CHECKS_WORK)/test-xcheck_drain/work))
+	@grep -q "^PASS unknown/wr_wvalid:" $(CHECKS_WORK)/test-xcheck_drain/run.log || \
+	  { echo "$@: wr_wvalid, reset inside the power-up reset, did not pass"; exit 1; }
+	$(call checks_expect_failure,xcheck_short_reset,$(call xcheck_run,hje_top,tests/cases/xcheck_drain/hje_top.v,\
+	  $(CHECKS_WORK)/test-xcheck_short_reset/work,2))
 
 # Flat timing across the levels, one mode and corner a session: setup at SS, hold at FF
 CHECKS_MODES := func shift

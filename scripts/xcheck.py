@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Four-state run of a level's final netlist from an unknown start: no control output may stay unknown after reset."""
+"""Four-state run of a level's final netlist from an unknown start: no control output may be unknown after a power-up reset."""
 
 import argparse
 import glob
@@ -13,17 +13,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import netlist  # noqa: E402
 
 CONTROL = re.compile(r"(ready|valid|last|credit|done)$")
-RESET_CYCLES = 40
 CHECK_CYCLES = 2400
-
-
-# Cycle after rst_n rises from which an output is judged
-def settle_cycles(level, name):
-    # The top's write port takes its reset only once it has drained, which from an unknown start ends
-    # at its 2,047-cycle bound after the 16-cycle stretch, so we judge its outputs from cycle 2,100.
-    if level == "hje_top" and name.startswith("wr_"):
-        return 2100
-    return 0
 KIT_GROUPS = ("AO", "INVBUF", "OA", "SIMPLE", "SEQ")
 
 failures = 0
@@ -69,7 +59,7 @@ def kit_models(model_dir, work):
     return copies
 
 
-def testbench(top, ports, controls):
+def testbench(top, ports, controls, reset_cycles):
     lines = ["`timescale 1ns/10ps", "module xcheck_tb;", "  reg clk = 1'b0;", "  reg ring_clk = 1'b0;",
              "  reg reset_n = 1'b0;", "  integer cycle;"]
     for name in controls:
@@ -96,7 +86,7 @@ def testbench(top, ports, controls):
     for name in controls:
         lines.append(f"    unknown_{name} = -1;")
         lines.append(f"    known_{name} = -1;")
-    lines.append(f"    repeat ({RESET_CYCLES}) @(posedge ring_clk);")
+    lines.append(f"    repeat ({reset_cycles}) @(posedge clk);")
     lines.append("    @(negedge clk) reset_n = 1'b1;")
     lines.append(f"    for (cycle = 0; cycle < {CHECK_CYCLES}; cycle = cycle + 1) begin")
     lines.append("      @(negedge clk);")
@@ -121,8 +111,13 @@ def main():
     parser.add_argument("--kit-models", required=True, help="folder of the kit's cell models")
     parser.add_argument("--simulator", required=True, help="the simulator's command, which takes -f FILE and --top")
     parser.add_argument("--work", required=True)
+    parser.add_argument("--reset-cycles", type=int, required=True,
+                        help="clk cycles for which both resets are held low at power-up")
     args = parser.parse_args()
 
+    if args.reset_cycles < 1:
+        result(False, "inputs", f"a power-up reset of {args.reset_cycles} cycles")
+        return 1
     for path in args.netlist + args.macro_model:
         if not os.path.exists(path):
             result(False, "inputs", f"{path} is missing")
@@ -147,7 +142,7 @@ def main():
 
     bench = os.path.join(args.work, "xcheck_tb.v")
     with open(bench, "w") as handle:
-        handle.write(testbench(args.level, flat.top.ports, controls))
+        handle.write(testbench(args.level, flat.top.ports, controls, args.reset_cycles))
     file_list = os.path.join(args.work, "xcheck.f")
     with open(file_list, "w") as handle:
         handle.write("\n".join([bench] + models + [stubs] + args.macro_model + args.netlist) + "\n")
@@ -171,9 +166,8 @@ def main():
         value, known, unknown = found[name]
         text = f"known from cycle {known}" if known >= 0 else "never known"
         text += f", last unknown at cycle {unknown}" if unknown >= 0 else ", never unknown"
-        settle = settle_cycles(args.level, name)
-        result(unknown < settle, f"unknown/{name}",
-               f"{text} of {CHECK_CYCLES} after rst_n rises (judged from {settle}), last value {value}")
+        result(unknown < 0, f"unknown/{name}",
+               f"{text} of {CHECK_CYCLES} after rst_n rises from {args.reset_cycles} cycles low, last value {value}")
     print(f"xcheck {args.level}: {failures} failures")
     return 1 if failures else 0
 
