@@ -9,6 +9,7 @@ The table lists every finding, the change it caused, and the testbench run or la
 Testbench runs are named by their plusargs.
 Rows R14 to R23 are later changes to the architecture and the floorplan, described after the plan's findings.
 Rows R30 to R32 are fixes after the RTL freeze, each read by a reviewer who got only the requirements and the change.
+Row R33 is a change for release 1.1, made because the four-state reset check had judged the write port's outputs only from cycle 2,100 after reset. No reviewer has read it yet.
 Rows R24 to R29 come from a second reading of the plan and the requirements after the first layouts. Each case got a directed testbench run on the design as it stood, and the design was changed only where that run or the reading showed a fault.
 
 .. list-table::
@@ -180,14 +181,20 @@ Rows R24 to R29 come from a second reading of the plan and the requirements afte
      - medium
      - Each cone goes to the nearest 2.16 x 1.08 um bin above its pin with room under a 50% density cap (commit 04def0a). The reviewer accepted it with conditions: keep the bins to the strip or show that the channels still route, name the one cone left unplaced and give it a fallback, post-route timing in both modes with flat timing on the boundary paths, the cause of the boundary hold buffers, and a clean rebuild with the grid change and no route or DRC fault.
      - r13 (two builds with the same routed DEF and 0 router violations) and the top's whole run (r14). On r18's routed top (DEF sha256 47da6515) the bins are not kept to the strip: 235 of the 2,685 cones have cells in the channels (520 cells, 218 of them flops), all within 27 um of the partitions' north edge. The channels still route. Cells other than fill cover 1.9% to 7.1% of each channel, the busiest part (the upper 20 um of the channel between lanes 1 and 2) carries routed wire on 57% of its M5 tracks and at most 39% of the others, the global route ends with no overflow, its tightest area lies in the strip above lane 1's pins, and the detailed route has 0 violations. That build spread all 2,685 cones, so no cone is left unplaced there. The farthest, ``g_entry[1].arrival_data[12]`` at lane 1's pins, went 39.96 um from its pin against a reach of 40 um. A cone that finds no bin within its reach is now named in the placement log by its partition pin and register, and takes the nearest bin with room at any distance once every other cone has its bin (commit 7981ac8). The committed top still spreads 2,685 of 2,685 cones within the reach, and its placed DEF is the same file as before (sha256 3a070908). A scratch run with the reach cut to 4 um named 2,177 cones and placed them up to 42.12 um from their pins, and one at 30 um named 264, the farthest at 48.60 um
+   * - R33
+     - At power-up the write port's registers hold random values, and its drain ran on them until its bound, 2,047 cycles after the synchronized reset was released. In the four-state reset check of release 1.0's routed top, ``wr_awvalid`` and ``wr_wvalid`` were unknown until cycle 2,048 after ``rst_n`` rose, and ``wr_bready`` until cycle 18. The port could present an address or a W beat with arbitrary contents while the rest of the engine was out of reset, and drop it without a handshake. The check judged the write port's outputs only from cycle 2,100, and the integration notes asked the router to ignore the engine for 2,051 cycles.
+     - high
+     - A reset held long enough ends the drain while ``rst_n`` is still low. A 32-stage shift register of the synchronized reset replaces the bound's timer, because a counter that starts unknown never becomes known while the reset holds its inputs still. A pulse of up to 28 cycles drains as before, now with no time bound, and a reset of 30 cycles or more resets the port at the 33rd edge after ``rst_n`` falls. Power-up needs ``rst_n`` low for at least 40 cycles, and a reset of the domain alone may last at most 28, both rules of the integration notes (commit aab33ba). The check holds both resets low for 40 ``clk`` cycles and judges every control output from the first cycle after ``rst_n`` rises (commit fc0f65c).
+     - The four-state reset check of the synthesized top with release 1.0's routed partitions, in which every control output is known from cycle 0 and which passes from 33 cycles of reset and fails at 32. The same check fails release 1.0's routed top, and its new bad case, a valid reset two cycles after ``rst_n`` rises, fails where the old check passed it. test=reset_write (the chip reset with 100 writes forgotten by the router), test=reset_ring_command and test=tags from random starts, where the port no longer presents a write after ``rst_n`` rises (release 1.0 presented one until edge 2,049). With the shift register's output tied to 0 in a scratch copy, those three runs fail on a write presented after ``rst_n`` rose. Not yet run on a routed top, by the mutant and gate-level runs, or with a long reset of the domain alone while the router answers
 
 The later changes got the same kind of check as the plan's findings, a concrete failing case with its figures and a run that covers the fix, without a separate review.
 The fan-out came from the first synthesis, the credits and R20 from the testbench's workload and probe rate runs, R16, R17 and R21 from the global route of a placed design, R19 and R22 from the floorplans and the router, and R23 from the sign-off command's checks.
 The join unit's floorplan was redesigned within the requirements as the risk left by R11 foresaw, and its utilization was not lowered.
 
-Three points stay open.
+Four points stay open.
 R21 is covered only by a global route, because the top has not yet been detail-routed.
 R23 has not yet been covered by a whole sign-off run of either partition.
+R33 has not been read by a reviewer, and its check has run on the synthesized top, not on a routed one.
 The join unit still does not reach the 3.9 rows per cycle that R8 promised. Its issue window holds three half beats (12 rows), and it takes 3.73 to 3.77 rows per cycle with ideal credits in the unit testbench (commits 82ca09a and e46079a) and 3,820 rows per thousand cycles at the top (commit 1324612), which meets the testbench's 3,500.
 
 The other runs of the testbench (test=backpressure, test=range) cover the interface's rules for held ports and page range exhaustion, which no finding concerned.

@@ -178,16 +178,20 @@ Both clocks must run during a reset, because the flops reset synchronously.
 Inside the block each reset's wire from its pin to its synchronizer is bounded by 909 ps, with no hold check.
 
 The ``clk`` domain stays in reset for at least 16 ``clk`` cycles however short ``rst_n`` is.
-Its write port drains beside it, completing writes already begun, and takes its own reset only when it owes nothing more, at the latest 2,051 ``clk`` cycles after ``rst_n`` rises.
+Its write port drains beside it, completing writes already begun, and takes its own reset only when it owes nothing more.
 The rest of the domain leaves reset when the 16 cycles end, and does not wait for the drain.
-The NoC router must keep answering writes while the drain lasts.
+The NoC router must keep answering writes while the drain lasts, because the drain of a short reset has no time bound.
+A reset of the ``clk`` domain alone must therefore be a pulse on ``rst_n`` of at most 28 ``clk`` cycles.
+A reset of 30 cycles or more ends the drain 33 cycles after ``rst_n`` falls, whether or not writes are still owed, and is meant for power-up and for resets that the router shares.
+If the router stops answering during a short reset, the domain stays in its drain until a reset of 30 cycles or more ends it.
 The ring node answers every request with an error until the domain has left reset and the drain has ended, so the host can poll STATUS over the ring to see when the engine is ready.
 The partitions get a registered copy of the top's reset and register it once more, so they enter and leave reset two cycles after the top's logic, and the join unit then empties its table for 256 cycles, which build and probe rows wait for without help from the chip.
 
-At power-up both resets should be held until both clocks are stable.
-The write port's registers then hold arbitrary values, and its drain can present an address or a W beat with arbitrary contents.
-The NoC router must therefore be reset with the engine at power-up, and must take no address or W beat and send no response until 2,051 ``clk`` cycles after ``rst_n`` rises.
-From then on the write channel is idle until the first job.
+At power-up both resets must be held until both clocks are stable, and ``rst_n`` for at least 40 ``clk`` cycles with ``clk`` running.
+The write port's registers start with arbitrary values, and while ``rst_n`` is low its drain can present an address or a W beat with arbitrary contents.
+The NoC router must therefore be reset with the engine, and must take no address or W beat and send no response while ``rst_n`` is low.
+The port has taken its reset by the time ``rst_n`` rises, so from the first cycle after that every control output is known and the write channel is idle until the first job.
+A reset of the whole chip in mid-traffic follows the same rule, and the writes that the port still owes are lost on both sides.
 The full behaviour at the ports, the first cycle after each reset included, is given in *Autonoe-HJE interface*, section Resets.
 
 
@@ -389,9 +393,9 @@ What the chip provides
 ======================
 
 - ``clk`` at 1.1 GHz and ``ring_clk`` at 200 MHz, and both at 100 MHz in shift mode, balanced to the block's port registers as described under Clocks.
-- ``rst_n`` and ``ring_rst_n``, with both clocks running while either is low.
+- ``rst_n`` and ``ring_rst_n``, with both clocks running while either is low. ``rst_n`` is held low for at least 40 ``clk`` cycles at power-up and in every reset that the router shares, and for at most 28 cycles in a reset of the ``clk`` domain alone.
 - A write channel that answers every write within 200 cycles of its address and accepts up to 255 outstanding writes, and that keeps answering during a ``clk`` reset.
-- A NoC router that is reset with the engine at power-up and takes no address or W beat and sends no response until 2,051 ``clk`` cycles after ``rst_n`` rises.
+- A NoC router that is reset with the engine at power-up and takes no address or W beat and sends no response while ``rst_n`` is low.
 - Memory for the page range, 4 KB per page, that the host programs into PAGE_NEXT and PAGE_LIMIT before each job (PAGE_LIMIT never below PAGE_NEXT).
 - A host on the ring that addresses the engine by its position (hops) and reads the results of a job from the heads, tails, histogram and SPILL_COUNT.
 - ``scan_en`` tied to 0 outside test, and ``scan_in`` driven by the chip's scan network or tied to 0.

@@ -741,9 +741,10 @@ Reset of the ``clk`` domain (``rst_n`` low)
    ``wr_bready`` stays 1 until every accepted address has its response.
    Writes whose W beat had not been presented when the reset began are dropped, and their data never reaches memory.
    Error responses taken during the drain belong to the abandoned job and do not set STATUS.write_error.
-   The drain ends as soon as the port owes nothing more.
-   It ends at the latest 2,051 ``clk`` cycles after ``rst_n`` rises, even if responses are still missing, so that a power-up with a random port state, whose responses never come, still leaves reset.
-   A response that arrives after that bound is not expected by the engine, so the write channel must answer well within it.
+   The drain ends as soon as the port owes nothing more, and it has no time bound while ``rst_n`` is a short pulse.
+   If ``rst_n`` stays low for 30 ``clk`` cycles or more, the drain also ends at the 33rd rising edge of ``clk`` after ``rst_n`` falls, even if W beats, addresses or responses are still owed, and ``wr_awvalid`` and ``wr_wvalid`` are 0 from the 34th edge.
+   A pulse of 28 cycles or fewer never ends the drain this way, and one of 29 cycles may or may not, as the reset synchronizer resolves the rise of ``rst_n``.
+   A response that arrives after a drain ended this way is not expected by the engine.
    After the drain ``wr_awvalid`` and ``wr_wvalid`` are 0, and ``wr_bready`` is 0 until the 16-cycle minimum below has passed.
    The domain stays in reset for at least 16 ``clk`` cycles, however short the pulse on ``rst_n``.
    A job in progress is abandoned, every register returns to 0 (busy and done included), and the table is emptied again, so the first build after the reset uses epoch 1 and a probe before it finds nothing.
@@ -753,10 +754,12 @@ Reset of the ``clk`` domain (``rst_n`` low)
    A command is refused until the heads have been cleared, which has happened by the time join_ready is 1, and after that it starts a job normally.
 
 Power-up
-   At power-up the write port's registers hold arbitrary values, and its drain treats them as writes in progress.
-   It can therefore present an address or a W beat with arbitrary contents and wait for responses that never come, until the bound above ends the drain and ``wr_awvalid`` and ``wr_wvalid`` fall without a handshake.
-   The router must be reset with the engine at power-up, and must take no address or W beat and send no response until 2,051 ``clk`` cycles after ``rst_n`` rises.
-   From then on the write channel is idle until the first job.
+   ``rst_n`` must be held low for at least 40 ``clk`` cycles with ``clk`` running.
+   At first the write port's registers hold arbitrary values, and its drain treats them as writes in progress, so while ``rst_n`` is low it can present an address or a W beat with arbitrary contents.
+   The drain ends 33 cycles into the reset as above, and ``wr_awvalid`` and ``wr_wvalid`` may fall without a handshake.
+   The router must be reset with the engine and must take no address or W beat and send no response while ``rst_n`` is low.
+   From the first rising edge of ``clk`` after ``rst_n`` rises every control output is known, ``wr_awvalid`` and ``wr_wvalid`` are 0, and the write channel is idle until the first job.
+   A reset that the router shares in mid-traffic, such as a reset of the whole chip, follows the same rule, and the writes that the port still owes are abandoned on both sides.
 
 Reset of the ``ring_clk`` domain (``ring_rst_n`` low)
    ``ring_out_valid`` is 0, and every packet in the node or arriving at it is dropped, until the node has left reset.

@@ -542,11 +542,14 @@ Reset of the ``clk`` domain alone
    An address owed in the drain keeps its ``wr_awid``, although WRITE_ID itself is reset from the drain's first cycle (commit 356aab8).
    Without the drain, stale responses would upset the outstanding count after reset, and a data beat would pair with an address accepted before the reset.
    Error responses taken in the drain belong to the abandoned job, so they set no status bit.
-   The drain has a time bound of 2,047 cycles after the synchronized reset is released, so that a power-up with a random port state, whose responses never come, still leaves reset.
-   The bound's timer is cleared by the synchronized reset alone, and the rest of the domain leaves reset without waiting for the drain.
-   Both therefore stay known in a four-state simulation from power-up, where the port's state and the time its drain ends are unknown.
-   At the bound the port takes its reset even when its drain ended earlier, unless a job has started since the reset.
-   The port is idle then and loses nothing, and it is the cycle in which a power-up port state that no reset has reached becomes known.
+   The rest of the domain leaves reset without waiting for the drain, and a short reset drains, during and after the pulse, for as long as the port owes anything.
+   A long reset ends the drain while ``rst_n`` is still low.
+   The reset control shifts the synchronized reset into a 32-stage register, and once every stage shows the reset the port takes its reset, drained or not.
+   The synchronized reset stays low two cycles longer than ``rst_n``, so a pulse of 28 cycles or fewer never does this, and a reset of 30 cycles or more resets the port at the 33rd edge after ``rst_n`` falls.
+   This is how the domain leaves power-up, where the port's registers hold random values and its drain would wait for responses that never come, and the integration notes require ``rst_n`` low for at least 40 cycles there.
+   We measure the reset with a shift register rather than a counter because of the four-state simulation from power-up.
+   While ``rst_n`` is held low the inputs do not change, and a register that starts unknown then never counts, but each stage of the shift register becomes known one cycle after the one before it.
+   After 32 cycles every stage, and so the port's reset, is known, and every register that decides a control output of the port is known when ``rst_n`` rises (the four-state reset check of the synthesized top at commit aab33ba passes from 33 cycles of reset).
    The registers and the histogram counters return to 0, and the join unit scrubs its table before it accepts rows again.
    The head macro is cleared to 0 in the 256 cycles after the domain leaves reset, and commands are refused until then, so no head from before the reset or from power-up looks current (commit 443dc8d).
    The join unit's scrub starts a cycle later and is as long, so ``join_ready`` rises after the clear.
