@@ -507,14 +507,113 @@ Clocks and modes
 There are two modes, named func and shift in every constraint file and configuration.
 In shift mode ``scan_en`` is held at 1 and every clock runs at 100 MHz (10 ns).
 Timing is signed off at the SS corner (0.63 V, 100 C), TT and FF, with 27 ps of setup uncertainty and 8 ps of hold uncertainty on every clock.
-There are no clock gates in this revision.
+Release 1.0 has no clock gate. Release 1.1 gates the memory clocks and the clocks of registers that hold under an enable (Clock gates, below).
 
 The only crossings between the two clocks are the ring node's request and acknowledge toggles and the reset status of the ``clk`` domain, each through a two-flop synchronizer, plus the held request and answer data, which are stable whenever the toggle that guards them is sampled.
 
 Each level has its own ``clk`` tree.
 The partitions are built to a common insertion delay, and the top's tree delivers the partitions' clock pins early by that delay, so that the registers on both sides of every boundary see the same mean clock arrival.
 The first clock tree of each partition gives the insertion delay, and the lanes and the join unit are then built to one common value.
-The SRAM clock pins hang on the register tree rather than on a separate tree.
+In release 1.0 the SRAM clock pins hang on the register tree rather than on a separate tree.
+In release 1.1 each SRAM clock pin is driven by its own clock gate, and the gate hangs on the register tree instead.
+
+
+Clock gates
+===========
+
+Release 1.0 draws 373.2 mW at TT in the sign-off power check (r23), and most of it is clocked memories.
+The 128x64 register file's Liberty charges 1.345 pJ on each edge of ``rclk`` and of ``wclk`` whether or not the port is used, which is about 5.9 mW a memory at 1.1 GHz, so the lanes' 32 register files took 193 mW.
+In a partition pass each register file is written and read in only a fraction of the cycles, and the join unit's banks are idle.
+Release 1.1 therefore clocks every memory port, and every group of registers that holds under an enable, through a clock gate.
+The function at the ports is that of release 1.0 in every cycle.
+
+Every gate is an instance of the wrapper ``hje_clock_gate``, which holds one of the kit's integrated clock gates (``ICGx1_ASAP7_75t_R`` in the RTL, instance ``u_cell``).
+The gate latches its enable while ``clk`` is low and passes the next high phase when the latched enable is 1.
+Its enable is therefore timed like the D input of a flop, and every enable in the design is computed from registers through a few gates.
+Its test enable is the level's ``scan_en``, so in shift mode every gate is open and every flop behind a gate shifts.
+A gate that drives a group of registers is named ``u_gate_<group>``, and a generate block name makes it unique where a group repeats (``u_input.g_slot[3].u_gate_slot``).
+The names and the groups are the same in every synthesis of both revisions, because the layout's clock stage and revision B's change stage find the gates by name.
+
+Memory gates
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Gates in its wrapper
+     - Enable
+   * - register file of a lane, 128x64, two ports (8 a lane)
+     - ``u_write_gate`` on ``wclk``, ``u_read_gate`` on ``rclk``
+     - ``wen_in``, decoded from the write stage's registers one cycle after the fill-count loop decides, and ``ren_in``, the page read's request register
+   * - join unit bank, 256x128, single port (8)
+     - ``u_gate`` on ``clk``
+     - ``ce_in`` of the bank slice
+   * - head and tail memories of the top, single port
+     - ``u_gate`` on ``clk``
+     - ``ce_in`` (head clear, head and tail writes of the page writer, ring reads)
+
+The gated macro sees an edge only in a cycle in which it is accessed, which is the cycle in which its own enable pin was 1 in release 1.0.
+
+Register groups
+---------------
+
+A group's registers are clocked by their gate's output, and the enable is taken out of their D logic, so the hold multiplexers go.
+Where a group has a synchronous reset, its gate opens while ``rst_n`` is low, so a reset still reaches it.
+Registers that load every cycle stay on ``clk``, unless their readers are qualified by a valid bit, in which case the register may load only with that valid bit: its held value is then never used.
+The table gives the groups, the flops behind gates and the saving each was expected to give, from the flops' clock-pin energy in the kit's TT Liberty at 1.1 GHz and the share of cycles in which each enable is high in the testbench's run that the level's power check simulates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups (gates)
+     - Flops gated
+     - Expected saving
+   * - ``hje_lane``
+     - input FIFO row slots (32), histogram counters (32) and touched flags, fill counts (32) and pending halves, the page read's queue and its head and back output buffers
+     - 4,524 of 5,648
+     - about 6.1 mW a lane
+   * - ``hje_join``
+     - input buffer entries (8), reorder buffer answers (32) and payloads (8), each bank slice's read stage, write-back word and response (3 x 8), the issue window's slots and lane data, the allocation register and the spill row
+     - 8,757 of 9,501
+     - about 10.1 mW, and 21.4 mW for the bank gates
+   * - ``hje_top``
+     - page writer boundary and second entries (36 each) and pipeline stages, result buffer queues, arrival and pin register, spill packer slots, steering, read path, ring bridge, and the control registers
+     - 7,330 of 9,578
+     - about 4.7 mW, and 5.7 mW for the head and tail gates
+
+The fill counts of the lane start and end the fill-count loop, so their gate opens whenever a valid row register names the partition, straight from registers, and the exact load stays a hold multiplexer, as the loop's own decision comes too late in the cycle for an enable.
+The page writer's nine copies of each lane's open flag (R30) are gone with its gated entries, whose loads no longer fan out to 2,220 hold multiplexers, and the assertion ``valid_with_room`` checks the credit rule in their place.
+The control registers are split in two.
+Those written only by register accesses share ``u_control.u_gate_access``, which opens at reset and in every access of the register space, and the status flags, job sequence, head clear and ``write_id`` stay on ``clk``.
+Revision B's ``null_key_drop`` joins that ungated group beside ``write_id``, as a plain register with a hold multiplexer, so it needs no gate of its own and the frozen clock tree of revision A serves it.
+
+Gates in the clock tree
+-----------------------
+
+The tree is built through the gates.
+Each memory gate is placed beside its macro's clock pin, and its output drives that pin alone, with no buffer.
+Its clock input hangs on the net that feeds the nearest register leaf whose buffer has no gate above it, so that the gate takes the place of that leaf buffer's delay.
+The gate is sized so that the memory pin arrives at most 15 ps behind that leaf's registers, early at FF, with a slew under 60 ps at TT.
+The 15 ps come from the lane's worst hold at the memory inputs in release 1.0 (+25.7 ps at FF) less the 10 ps hold margin of repair, so a memory pin that late needs no hold cells that release 1.0 did not.
+ICGx5 is the smallest gate that keeps the slew of a register file's 25 fF clock pin under 60 ps.
+A register group's gate is a leaf of the tree like a register, and the tree builder gives its output net a tree of its own.
+A gate with few registers, which the builder may leave unbuffered, gets one buffer.
+
+Scan
+----
+
+In shift mode ``scan_en`` is 1 at every gate's test enable, so every gate is open whatever its enable computes from the shifting flops.
+The sign-off configurations hold ``scan_en`` at 0 only to compare the final netlist with the RTL in the functional mode.
+The project's scan shift simulation takes its cell models from Liberty, which leaves out the gate's function, so it adds a written model of the kit's clock gate.
+
+Power
+-----
+
+The goals of release 1.1 are at most 30 mW a lane, 35 mW for the join unit, 20 mW for the clock, register and logic power of the top's own cells, and 183 mW for the whole block, all at TT in the sign-off power check.
+A lane's floor is its memories' adders (8.0 mW) and about 1.0 mW of leakage, plus what its memories' and registers' clocks draw when gated to their access rates.
+No gating removes a memory's adder (1.0, 2.2 and 0.8 mW).
 
 
 Resets
@@ -796,7 +895,7 @@ Static IR drop may be 3% of the supply on each rail.
 The drops of the levels add, so the limit is shared out as 1.5% inside each partition and 1.5% in the top.
 The drop analysis takes 1.0 mW per fakeregfile_128x64, 2.2 mW per fakeram_256x128 and 0.8 mW per top macro.
 The macros then draw 8 mW in each lane, 8 x 2.2 = 17.6 mW in the join unit and 1.6 mW in the top, 4 x 8 + 17.6 + 1.6 = 51.2 mW in all.
-The standard-cell power comes from the workload run's activity.
+The standard-cell power comes from the activity of the level's first testbench run (see Drop budget).
 
 The top's grid is sized from the densest partition.
 The drop is judged at the typical corner, 0.7 V, so the top's share is 10.5 mV on each rail.
@@ -875,7 +974,8 @@ Drop budget
 -----------
 
 The 3% and its two shares of 1.5% are taken with the power of the typical corner.
-That is the kit's TT libraries at 0.7 V and 25 C, the clock at 1.1 GHz, the activity of the testbench's workload run and the memory powers above, which is how every level's sign-off run reports its power.
+That is the kit's TT libraries at 0.7 V and 25 C, the clock at 1.1 GHz, the activity of the first of the level's testbench runs and the memory powers above, which is how every level's sign-off run reports its power.
+That run is the workload run (a partition pass) at the top and in the lane, and the latency run in the join unit, whose runs have no workload run.
 The slow corner, at which timing is signed off at 0.63 V, is not used for the drop.
 A share of 1.5% is then 10.5 mV on each rail and the sum 21 mV.
 
