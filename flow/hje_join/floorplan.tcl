@@ -56,10 +56,6 @@ proc floorplan_macros {} {
   puts [format "flow: bank channels %.2f um" $channel]
 }
 
-# Keep-outs around the macros are cut from the rows by the tap step (macro_halo).
-proc floorplan_keepouts {} {
-}
-
 # Every port on the north edge, with a free place above the west channel's compare logic
 proc floorplan_pins {} {
   global pin_edge pin_layers west_channel reserved_pin_width

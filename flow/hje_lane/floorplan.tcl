@@ -80,10 +80,6 @@ proc floorplan_macros {} {
   puts [format "flow: macro channel %.2f um" [expr {$right - $left - 2 * $width}]]
 }
 
-# Keep-outs around the macros are cut from the rows by the tap step (macro_halo).
-proc floorplan_keepouts {} {
-}
-
 # Every port on the north edge, where the top's wires come down
 proc floorplan_pins {} {
   global pin_edge pin_layers

@@ -85,10 +85,6 @@ proc sram_inst {master_name} {
   error "no instance of $master_name"
 }
 
-# Keep-outs around the partitions and memories are cut from the rows by the tap step (macro_halo).
-proc floorplan_keepouts {} {
-}
-
 proc bus_bits {name low high} {
   set bits {}
   for {set i $low} {$i <= $high} {incr i} {

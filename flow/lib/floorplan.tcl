@@ -81,15 +81,16 @@ initialize_floorplan -die_area $die_area -core_area $core_area -site $site_name
 source $platform_dir/openRoad/make_tracks.tcl
 puts "flow: die {$die_area} core {$core_area}"
 
-# Macros, keep-outs and pins
+# Macros and pins
 floorplan_macros
-floorplan_keepouts
 if {[llength [info procs floorplan_regions]]} {
   floorplan_regions
 }
 floorplan_pins
 
 # Taps
+# The tap step also cuts the rows around macros and partitions (macro_halo), so the levels
+# need no keep-out step of their own.
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x [lindex $macro_halo 0] -halo_width_y [lindex $macro_halo 1]
 
