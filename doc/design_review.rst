@@ -124,7 +124,7 @@ Rows R24 to R29 come from a second reading of the plan and the requirements afte
      - In the 45.36 um strip the head and tail memories stood 2.16 um above lane 0's pins. The top's boundary registers and wires packed that gap to 157% of what detailed routing can fill, the top's global route was 165.5 ps short (TNS -884 ps), and its detailed route was stopped at 457,907 violations (r04).
      - high
      - The strip is 55.08 um, so the memories stand 10.8 um above lane 0's pins, in a 403.38 x 268.92 um die with channels of 11.2 to 11.7 um. After global placement the registers that capture partition outputs move to 2.43 um above their pins (commit 8b2266b).
-     - global route of the placed hje_top at commit 8b2266b (-0.7 ps, TNS -0.7 ps, no overflow, no spot over 121%, from the commit message). No run record holds it yet, and the top has not been detail-routed.
+     - global route of the placed hje_top at commit 8b2266b (-0.7 ps, TNS -0.7 ps, no overflow, no spot over 121%, from the commit message), then the top's detailed route and whole sign-off runs from r14 on (routing check passes, 0 router violations; r23 for release 1.0).
    * - R22
      - The lane's eight register files stood in two rows of four, so the lower row's data to the north had to pass the upper row in two 11 um channels, and detailed routing left 1,770 violations there (r04). Macro pins a track off the M4 grid left 5 to 24 more.
      - high
@@ -185,9 +185,8 @@ The later changes got the same kind of check as the plan's findings, a concrete 
 The fan-out came from the first synthesis, the credits and R20 from the testbench's workload and probe rate runs, R16, R17 and R21 from the global route of a placed design, R19 and R22 from the floorplans and the router, and R23 from the sign-off command's checks.
 The join unit's floorplan was redesigned within the requirements as the risk left by R11 foresaw, and its utilization was not lowered.
 
-Three points stay open.
-R21 is covered only by a global route, because the top has not yet been detail-routed.
-R23 has not yet been covered by a whole sign-off run of either partition.
+R21 and R23 are now covered by whole runs. The top has been detail-routed and has passed the sign-off command's routing check with no router violation in every whole run since r14, and both partitions have passed their whole runs, the electrical check included, since r10 (release 1.0's figures are from r23).
+One point stays open.
 The join unit still does not reach the 3.9 rows per cycle that R8 promised. Its issue window holds three half beats (12 rows), and it takes 3.73 to 3.77 rows per cycle with ideal credits in the unit testbench (commits 82ca09a and e46079a) and 3,820 rows per thousand cycles at the top (commit 1324612), which meets the testbench's 3,500.
 
 The other runs of the testbench (test=backpressure, test=range) cover the interface's rules for held ports and page range exhaustion, which no finding concerned.
