@@ -5,7 +5,7 @@ Autonoe-HJE release notes
 Release 1.0
 ===========
 
-Release 1.0 is commit 0a07255, tagged ``v1.0``.
+Release 1.0 is commit 0a07255. The repository carries no tag, so the commit names the release.
 It holds the two revisions of the hardened block ``hje_top`` with its four ``hje_lane`` partitions and its ``hje_join`` partition, the scripts that build every level of both revisions from the RTL to GDS, and the targets that gather and check their hand-off views.
 Its figures come from run r23 (*Runs*, r23), one ``make release`` on a clean checkout of commit c16f113 with an empty build folder; ``make release`` is ``make signoff`` with every sign-off run at the release bars (``--release``).
 The commits between c16f113 and the release change no input of a layout.
@@ -84,4 +84,13 @@ Rebuilding
 ==========
 
 ``make release`` on a clean checkout rebuilds every level of both revisions and signs each off, with the project's own checks; it took 3 h 34 min in r23 on 15 cores.
+From a clean clone, release 1.0 is rebuilt by
+
+.. code-block:: sh
+
+   git clone REPOSITORY autonoe-hje && cd autonoe-hje && git checkout 0a07255
+   mkdir -p /var/cache/autonoe-hje && ln -s /var/cache/autonoe-hje build
+   make release
+
+where ``build`` may be any folder with about 30 GB free.
 ``make handoff`` and ``make handoff HANDOFF_REVISION=rev_b`` then gather the views.

@@ -14,8 +14,15 @@ changes made on A's routed layouts (the lane's page-half write and the join unit
 
 ## Release 1.0
 
-Release 1.0 is commit 0a07255, tagged `v1.0`; [doc/release_notes.rst](doc/release_notes.rst) says what it holds
-and what is open. Its figures come from run r23 ([runs/r23_make_release.rst](runs/r23_make_release.rst)):
+Release 1.0 is commit 0a07255 (the repository carries no tag; the commit names the release).
+[doc/release_notes.rst](doc/release_notes.rst) says what it holds, what is open and what has
+changed since. It rebuilds from a clean clone with
+
+    git clone REPOSITORY autonoe-hje && cd autonoe-hje && git checkout 0a07255
+    mkdir -p /var/cache/autonoe-hje && ln -s /var/cache/autonoe-hje build   # about 30 GB of outputs
+    make release
+
+Its figures come from run r23 ([runs/r23_make_release.rst](runs/r23_make_release.rst)):
 one `make release` (that is `make signoff` with every sign-off run at `--release`) on a clean
 checkout of commit c16f113, with an empty build folder. The commits from c16f113 to the release
 change no input of a layout; of the sign-off runs' inputs they change only runs/signoff.csv
