@@ -140,6 +140,119 @@ Figures
 The bench figures are 7,099 partition rows per thousand cycles in A and 7,103 in B (limit 7,000),
 and a probe latency of 12 cycles (limit 12) in both.
 
+Worst setup paths
+-----------------
+
+Each sign-off run keeps the five worst setup paths of each path group with the clock expanded
+(``build/signoff/LEVEL/timing/func/SS/setup.rpt``). At SS in the functional mode the worst path
+of every level starts at an input port, and its slack equals the level's figure above, so we did
+not run the timer again. A port's input delay counts from the clock arrival at a reference
+register (the mean arrival, taken at the late derate), and that arrival is given here as the
+clock at the start. Both arrivals count from their own clock edge. Depth counts the cells from
+the port to the register. Registers are named without their synthesis suffix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Start
+     - End
+     - Slack (ps)
+     - Depth
+     - Clock arrival, start / end (ps)
+     - Skew (ps)
+     - Limit
+   * - hje_lane
+     - ``hist_addr[4]``
+     - ``u_histogram.address_select[11]``
+     - +2.8
+     - 7, of them 3 hold buffers
+     - 481.7 / 414.0
+     - -67.7
+     - port budget (341 ps inside) and hold buffers (87 ps)
+   * - hje_join
+     - ``in_rows[180]``
+     - ``u_input.buffer_rows[0][180]``
+     - +33.6
+     - 5, of them 3 hold buffers
+     - 495.0 / 421.5
+     - -73.5
+     - port budget (341 ps inside) and hold buffers (121 ps)
+   * - hje_top
+     - ``rows_tdata[49]``
+     - ``u_steering.join_in_rows[49]``
+     - +32.4
+     - 3
+     - 773.2 / 675.4
+     - -97.8
+     - about 215 um of wire from the pin (518 ps inside)
+   * - hje_lane-b
+     - ``hist_addr[0]``
+     - ``u_histogram.address_select[28]``
+     - +1.0
+     - 8, of them 4 hold buffers
+     - 481.4 / 414.2
+     - -67.2
+     - as in A, with a buffer from the change stage
+   * - hje_join-b
+     - ``job_null_key_drop``
+     - ``gen_bank[6].u_bank.forward[3]``
+     - +2.1
+     - 8, of them 6 repeaters
+     - 495.9 / 425.3
+     - -70.6
+     - the new input's wire and fan-out to the eight banks
+   * - hje_top-b
+     - ``rows_tdata[49]``
+     - ``u_steering.join_in_rows[49]``
+     - +32.4
+     - 3
+     - 773.3 / 675.4
+     - -97.9
+     - as in A
+
+Most of the skew is derate. The launch arrival carries the 5% late derate and the capture arrival
+the 5% early one over the whole tree, and the reports give no reconvergence credit for the shared
+trunk (0.0 ps). That accounts for 45 to 46 ps of each partition's skew and 72 ps of the top's.
+Without the derates the capture registers sit 22 to 28 ps ahead of the reference register.
+
+The lane's worst path is the histogram read address. ``hist_addr[4]`` passes an OR3, an INVx1
+with a fanout of 16 and an AND3 into a select register 18 um from its pin, so wire plays no part.
+The hold buffers are there because the minimum input delay is 0 ps, and this endpoint keeps
++38.4 ps of hold slack at FF. In B the change stage's timing repair put a buffer
+(``rebuffer5202``, 32 ps) on the decode of ``hist_addr[0]``, a path that already carried four
+hold buffers, and that path became the worst at +1.0 ps. In A the worst path into
+``address_select[28]`` has +14.5 ps.
+
+The join unit's worst path is a row bit into the input buffer. Three hold buffers take 121 ps of
+the 216 ps from the port to the register, and the endpoint keeps +34.2 ps of hold slack at FF.
+
+The top's worst path is a row bit from the router. ``rows_tdata[49]`` enters at x = 31.6 um on
+the north edge, and the steering register that hands it to the join unit is placed 165 um east
+and 49 um south of the pin. The BUFx2 input buffer drives 18.4 fF at a slew of 150 ps, a repeater
+and an AO32 take 128 and 114 ps, and the path uses 342 ps of the 518 ps that the row budget
+leaves. The second release run of hje_top-b reads the same path at the same slack.
+
+Revision B's new join-unit input, ``job_null_key_drop``, runs 49 um from its pin on the north
+edge to its first buffer, then about 130 um through the repeater chain to the banks in the middle
+of the unit and the two gates that the change added (``eco_125``, ``eco_129``). It has the job
+controls' budget of 541 ps outside. The change stage's own report reads this path at +10.7 ps.
+
+A faster clock costs the partitions' port paths half of the change, because their budget splits
+what is left after the 200 ps wire between the two sides. Lane A's port paths therefore allow a
+period at most 5.6 ps shorter, and lane B's 1.9 ps. Register paths lose the whole change, and the
+worst of them come next: the lane's +32.6 ps (B +32.2 ps) from ``u_write.second_slot[2]`` to
+``u_histogram.read_data[17]``, the join unit's +37.0 ps (B +27.2 ps) from
+``u_reorder.head_spill[0]`` to ``u_packer.credit_left`` and the top's +51.0 ps from
+``u_spill_packer.row_new`` to ``u_spill_packer.held[1]`` (B +43.8 ps, from
+``u_ring_bridge.access_address[4]`` to ``u_control.read_data[0]``). These come from each run's
+endpoint list (``sta.tsv`` beside the report). In the partitions the hold buffers on the port
+paths are the first place to find setup time, within the hold slack at FF given above. The top's
+row budget is fixed at 364 ps, so its port paths lose the whole change, and a longer clock
+insertion delay (0.7 ns at SS) widens the derate share of their skew. An area change should not
+move the top's steering registers farther from the row pins, nor load the lane's histogram decode
+further (its INVx1 drives 16 loads at a slew of 108 ps).
+
 Own checks
 ----------
 
