@@ -1,5 +1,5 @@
 diff --git a/rtl/lane/hje_lane_fill.v b/rtl/lane/hje_lane_fill.v
-index b262567..95ff56c 100644
+index 6cab087..66952f3 100644
 --- a/rtl/lane/hje_lane_fill.v
 +++ b/rtl/lane/hje_lane_fill.v
 @@ -1,8 +1,9 @@
@@ -59,6 +59,38 @@ index b262567..95ff56c 100644
    wire second_same_ready = second_same & ~second_fill_stall;
    wire macro_conflict = second_lookup[2:0] == first_lookup[2:0];
    wire second_other_ready = ~second_same & ~second_lookup[4] & ~macro_conflict;
+@@ -157,6 +165,7 @@ module hje_lane_fill #(
+   reg [2:0] check_rows;
+   reg [3:0] check_first_count;
+   reg check_first_waiting;
++  reg check_first_other_waiting;
+   reg [3:0] check_second_count;
+   reg check_second_waiting;
+   integer c;
+@@ -176,12 +185,14 @@ module hje_lane_fill #(
+   always @(*) begin
+     check_first_count = 4'd0;
+     check_first_waiting = 1'b0;
++    check_first_other_waiting = 1'b0;
+     check_second_count = 4'd0;
+     check_second_waiting = 1'b0;
+     for (c = 0; c < PARTS; c = c + 1) begin
+       if (first_part_q == c[5:0]) begin
+         check_first_count = fill_count[4*c+:4];
+         check_first_waiting = pending[2*c+fill_count[4*c+3]];
++        check_first_other_waiting = pending[2*c+!fill_count[4*c+3]];
+       end
+       if (second_part_q == c[5:0]) begin
+         check_second_count = fill_count[4*c+:4];
+@@ -191,7 +202,7 @@ module hje_lane_fill #(
+   end
+ 
+   wire check_same = first_part_q == second_part_q;
+-  wire check_same_ready = check_first_count[2:0] != 3'd7;
++  wire check_same_ready = check_first_count[2:0] != 3'd7 | ~check_first_other_waiting;
+   wire check_other_ready = ~check_second_waiting & (check_second_count[2:0] != check_first_count[2:0]);
+   wire check_pair_due = check_rows >= 3'd2 & queue_room & ~check_first_waiting &
+                         (check_same ? check_same_ready : check_other_ready);
 diff --git a/tb/hje_tb.sv b/tb/hje_tb.sv
 index eddf8d2..3b2a587 100644
 --- a/tb/hje_tb.sv
