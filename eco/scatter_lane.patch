@@ -92,10 +92,10 @@ index 6cab087..66952f3 100644
    wire check_pair_due = check_rows >= 3'd2 & queue_room & ~check_first_waiting &
                          (check_same ? check_same_ready : check_other_ready);
 diff --git a/tb/hje_tb.sv b/tb/hje_tb.sv
-index eddf8d2..3b2a587 100644
+index ad25a56..1bdf22f 100644
 --- a/tb/hje_tb.sv
 +++ b/tb/hje_tb.sv
-@@ -1613,6 +1613,8 @@ module hje_tb;
+@@ -1727,6 +1727,8 @@ module hje_tb;
      finish_partition(1);
    endtask
  
@@ -104,7 +104,7 @@ index eddf8d2..3b2a587 100644
    // Probe beats whose eight rows hit eight banks, one beat at a time: rows of unique keys, rows
    // that each find two live entries (sixteen results, four result beats), and a beat of one match
    // with the next beat a thousand cycles later; then a probe whose matches end long before tlast
-@@ -3014,6 +3016,7 @@ module hje_tb;
+@@ -3267,10 +3269,14 @@ module hje_tb;
      power_up();
      case (test_name)
        "workload": test_workload();
@@ -112,12 +112,20 @@ index eddf8d2..3b2a587 100644
        "latency": test_latency();
        "spill": test_spill();
        "probe_rate": test_probe_rate();
+-      "multipass": test_multipass();
++      "multipass": begin
++        test_multipass();
++        test_scatter_lane_every_lane();
++      end
+       "backpressure": test_backpressure();
+       "range": test_range();
+       "epoch": test_epoch();
 diff --git a/tb/hje_tb_scatter_lane.svh b/tb/hje_tb_scatter_lane.svh
 new file mode 100644
-index 0000000..290c972
+index 0000000..0abd22b
 --- /dev/null
 +++ b/tb/hje_tb_scatter_lane.svh
-@@ -0,0 +1,149 @@
+@@ -0,0 +1,174 @@
 +  // Scatter lane run: a cycle's first row fills its page half and the second row goes to the
 +  // same partition. Revision A stalls the second row. Revision B writes it to slot 0 of the
 +  // other half when that half has been read out and stalls it otherwise. The run is told which
@@ -132,8 +140,8 @@ index 0000000..290c972
 +    return partition_row(key_for_hash({27'($urandom), 5'(part)}));
 +  endfunction
 +
-+  // Lane 0 gets rows 0 and 1 of every beat, and the other lanes get none
-+  function automatic beat_list_t lane0_beats(input row_list_t rows);
++  // Lane j gets rows 2j and 2j+1 of every beat, and the other lanes get none
++  function automatic beat_list_t lane_beats(input row_list_t rows, input int lane);
 +    beat_list_t beats;
 +    logic [63:0] beat_rows [8];
 +    logic [7:0] present;
@@ -142,20 +150,19 @@ index 0000000..290c972
 +      /*verilator unroll_disable*/
 +      for (int i = 0; i < 8; i++)
 +        beat_rows[i] = random_row();
-+      beat_rows[0] = rows[n];
-+      present = 8'b0000_0001;
++      beat_rows[2 * lane] = rows[n];
++      present = 8'b0000_0001 << (2 * lane);
 +      if (n + 1 < rows.size()) begin
-+        beat_rows[1] = rows[n + 1];
-+        present = 8'b0000_0011;
++        beat_rows[2 * lane + 1] = rows[n + 1];
++        present = 8'b0000_0011 << (2 * lane);
 +      end
 +      beats.push_back(make_beat(beat_rows, present, n + 2 >= rows.size()));
 +    end
 +    return beats;
 +  endfunction
 +
-+  task automatic test_scatter_lane();
-+    string revision;
-+    bit scatter;
++  // Half read out in time, in one lane
++  task automatic scatter_pairs(input int lane, input bit scatter);
 +    int parts [$];
 +    int p;
 +    int w;
@@ -167,16 +174,6 @@ index 0000000..290c972
 +    int settle_beat;
 +    int window;
 +    int expected;
-+    int taken;
-+    int beats_before;
-+
-+    revision = "";
-+    void'($value$plusargs("revision=%s", revision));
-+    if (revision != "a" && revision != "b") begin
-+      fail($sformatf("scatter_lane needs +revision=a or +revision=b, got '%s'", revision));
-+      return;
-+    end
-+    scatter = revision == "b";
 +
 +    /*verilator unroll_disable*/
 +    for (int q = 0; q < PARTS; q++)
@@ -187,7 +184,6 @@ index 0000000..290c972
 +    x = parts[2];
 +    z = parts[3];
 +
-+    // Half read out in time
 +    // The lane's rows, in order, are cut below into the pairs that revision B takes, one pair a
 +    // cycle. A prefix of P P W P P P P P leaves partition P at slot 7 on an even row, and every
 +    // period of ten rows then starts with the pair (P slot 7, P). Partitions X and Z get one row
@@ -214,7 +210,7 @@ index 0000000..290c972
 +          rows.push_back(lane_row_for(p));
 +      end
 +    end
-+    beats = lane0_beats(rows);
++    beats = lane_beats(rows, lane);
 +    first_beat = accept_cycle.size();
 +    run_partition(0, beats, -1, 0);
 +    wait_rows_sent();
@@ -223,12 +219,41 @@ index 0000000..290c972
 +    settle_beat = first_beat + 4 + 5 * SCATTER_SETTLE;
 +    window = accept_cycle[first_beat + 4 + 5 * SCATTER_PERIODS - 1] - accept_cycle[settle_beat];
 +    expected = (SCATTER_PERIODS - SCATTER_SETTLE) * (scatter ? 5 : 6) - 1;
-+    $display("scatter lane, halves read out: %0d beats of lane 0 rows took %0d cycles (revision %s: %0d expected)",
-+             5 * (SCATTER_PERIODS - SCATTER_SETTLE), window + 1, revision, expected + 1);
++    $display("scatter lane, halves read out: %0d beats of lane %0d rows took %0d cycles (revision %s: %0d expected)",
++             5 * (SCATTER_PERIODS - SCATTER_SETTLE), lane, window + 1, scatter ? "b" : "a", expected + 1);
 +    if (window < expected - 2 || window > expected + 2)
-+      fail($sformatf("scatter lane: %0d cycles for %0d periods, revision %s takes %0d", window + 1,
-+                     SCATTER_PERIODS - SCATTER_SETTLE, revision, expected + 1));
++      fail($sformatf("scatter lane %0d: %0d cycles for %0d periods, revision %s takes %0d", lane, window + 1,
++                     SCATTER_PERIODS - SCATTER_SETTLE, scatter ? "b" : "a", expected + 1));
 +    finish_partition(0);
++
++  endtask
++
++  task automatic test_scatter_lane();
++    string revision;
++    bit scatter;
++    int parts [$];
++    int p;
++    int w;
++    row_list_t rows;
++    beat_list_t beats;
++    int taken;
++    int beats_before;
++
++    revision = "";
++    void'($value$plusargs("revision=%s", revision));
++    if (revision != "a" && revision != "b") begin
++      fail($sformatf("scatter_lane needs +revision=a or +revision=b, got '%s'", revision));
++      return;
++    end
++    scatter = revision == "b";
++    scatter_pairs(0, scatter);
++
++    /*verilator unroll_disable*/
++    for (int q = 0; q < PARTS; q++)
++      parts.push_back(q);
++    parts.shuffle();
++    p = parts[0];
++    w = parts[1];
 +
 +    // Half not yet read out
 +    // With the write channel held, the read path fills and a filled half of P stays unread. Rows
@@ -251,7 +276,7 @@ index 0000000..290c972
 +      /*verilator unroll_disable*/
 +      for (int n = 0; n < 8 * SCATTER_HALVES - 2; n++)
 +        rows.push_back(lane_row_for(p));
-+      beats = lane0_beats(rows);
++      beats = lane_beats(rows, 0);
 +      awready_hold_low = 1;
 +      wready_hold_low = 1;
 +      beats_before = beats_accepted;
@@ -266,4 +291,12 @@ index 0000000..290c972
 +      wready_hold_low = 0;
 +      finish_partition(0);
 +    end
++  endtask
++
++  // Revision B's multipass run sends the paired stream of the scatter lane run through every lane
++  // in turn, so that the fill loop of each lane is timed and not only that of lane 0.
++  task automatic test_scatter_lane_every_lane();
++    /*verilator unroll_disable*/
++    for (int lane = 0; lane < 4; lane++)
++      scatter_pairs(lane, 1);
 +  endtask
