@@ -143,7 +143,7 @@ handoff_inputs = $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(handoff_source)
 
 # Revision B's constraints of a level: revision A's, followed by the level's own revision B file
 # where it has one (the join unit's new input)
-$(FLOW_BUILD)/rev_b/constraints/%.sdc: constraints/%.sdc $(FLOW_BUILD)/rev_b/patched
+$(FLOW_BUILD)/rev_b/constraints/%.sdc: constraints/%.sdc
 	@mkdir -p $(dir $@)
 	cat $< $(wildcard constraints/$(subst .,_b.,$*).sdc) > $@
 

@@ -23,9 +23,17 @@ $(REV_B).patches: eco-force
 	@printf '%s\n' $(ECO_PATCHES) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# The copy is built beside the old one and takes its place only when every patch applied.
+# Sources of the copy, by content
+$(REV_B).sources.sha256: eco-force
+	@mkdir -p $(dir $@)
+	@$(call flow_stamp_write,$@,$(ECO_PATCHES) $(REV_B_SOURCES) eco/eco.mk,the patched copy)
+
+# The copy is built beside the old one and reaches it only when every patch applied.
 # Fuzz is 0, so a hunk whose context has moved fails rather than landing in the wrong place.
-$(REV_B)/patched: $(REV_B).patches $(ECO_PATCHES) $(REV_B_SOURCES) eco/eco.mk
+# Only the files whose content changed are written into the copy, and the rest of the folder
+# stays. Replacing the whole folder removed the stamps that other jobs of a parallel make had
+# written meanwhile, so the change stages reran at the next make.
+$(REV_B)/patched: $(REV_B).patches $(REV_B).sources.sha256
 	@if [ -n "$(ECO_UNLISTED)" ]; then echo "rev-b: $(ECO_UNLISTED) not in ECO_ORDER"; exit 1; fi
 	rm -rf $(REV_B).new
 	mkdir -p $(REV_B).new
@@ -36,5 +44,7 @@ $(REV_B)/patched: $(REV_B).patches $(ECO_PATCHES) $(REV_B_SOURCES) eco/eco.mk
 	    || { echo "rev-b: $$patch does not apply to revision A"; exit 1; }; \
 	done
 	printf '%s\n' $(ECO_PATCHES) > $(REV_B).new/patched
-	rm -rf $(REV_B)
-	mv $(REV_B).new $(REV_B)
+	@mkdir -p $(REV_B)
+	for folder in $(REV_B_FOLDERS); do rsync -rc --delete $(REV_B).new/$$folder/ $(REV_B)/$$folder/ || exit 1; done
+	cp $(REV_B).new/patched $@
+	rm -rf $(REV_B).new

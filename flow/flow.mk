@@ -46,11 +46,18 @@ flow-force:
 
 # A stage reruns when the content of its inputs changes, not their dates: each stage keeps
 # the hashes of its inputs and rewrites them only when they differ.
+# A stamp written for the first time takes the date of its newest input. A stamp that was lost,
+# or is new to a build, then reruns its stage only where an input is newer than the outputs.
+# Arguments: the stamp, its inputs (shell words) and the stage's name for the message.
+flow_stamp_write = new=$(1).$$$$; sha256sum $(2) > $$new || { rm -f $$new; echo "flow: an input of $(3) is missing"; exit 1; }; \
+  if cmp -s $$new $(1); then rm $$new; \
+  elif [ -f $(1) ]; then mv $$new $(1); \
+  else mv $$new $(1) && touch -r "$$(ls -td $(2) | head -1)" $(1); fi
+
 define flow_stamp
 $(FLOW_BUILD)/$(1)/.$(2).sha256: flow-force
 	@mkdir -p $(FLOW_BUILD)/$(1)/logs
-	@new=$$@.$$$$$$$$; sha256sum $(3) > $$$$new || { rm -f $$$$new; echo "flow: an input of $(1) $(2) is missing"; exit 1; }; \
-	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
+	@$$(call flow_stamp_write,$$@,$(3),$(1) $(2))
 endef
 
 flow_run = FLOW_LEVEL=$(1) FLOW_BUILD=$(FLOW_BUILD)/$(1) FLOW_THREADS=$(FLOW_THREADS) \
@@ -190,8 +197,7 @@ endef
 # take both: from A's alone, its timing model had no check at the new input, so the top left the
 # path into it untimed.
 flow_view_sdc_rev_b/hje_join := $(FLOW_BUILD)/rev_b/hje_join/views.func.sdc
-# After the patched copy, whose making replaces the whole rev_b folder
-$(flow_view_sdc_rev_b/hje_join): constraints/hje_join.func.sdc constraints/hje_join_b.func.sdc $(FLOW_BUILD)/rev_b/patched
+$(flow_view_sdc_rev_b/hje_join): constraints/hje_join.func.sdc constraints/hje_join_b.func.sdc
 	@mkdir -p $(dir $@)
 	cat $(filter %.sdc,$^) > $@
 $(FLOW_BUILD)/rev_b/hje_join/.views.sha256: $(flow_view_sdc_rev_b/hje_join)
@@ -281,27 +287,39 @@ eco_run = FLOW_LEVEL=$(1) FLOW_BUILD=$(REV_B)/$(1) FLOW_THREADS=$(ECO_THREADS) \
   $(PNR_CMD) flow/lib/$(2).tcl > $(REV_B)/$(1)/logs/$(or $(3),$(2)).log 2>&1 \
   || { tail -20 $(REV_B)/$(1)/logs/$(or $(3),$(2)).log; exit 1; }
 
-# Stage inputs whose content, not date, reruns the stage
+# Stage inputs whose content, not date, reruns the stage. The databases, edits and views that
+# the stage reads have a stamp of their own, so that the scripts' stamp reads as before.
 eco_stage_inputs = $($(1)_SDC) $(wildcard constraints/$(1)_b.func.sdc) $(FLOW_COMMON) flow/lib/eco.tcl flow/lib/scan.tcl \
   flow/$(1)/eco.tcl flow/$(1)/clock.tcl $(call flow_level_files,$(1))
+eco_stage_data = $(eco_start_$(1)) $(REV_B)/$(1)/eco_edits.tcl $($(1)_b_VIEWS)
+eco_edits_inputs = $(FLOW_BUILD)/$(1)/6_final.v $(FLOW_BUILD)/$(1)/6_final.def $(REV_B)/$(1)/synth.v scripts/eco_patch.py \
+  $(filter $(REV_B)/%,$(eco_macro_libs_$(1)))
 
 define eco_level
 # Synthesis of the patched RTL, with the file list taken from the patched copy
-$(REV_B)/$(1)/synth.f: $(REV_B)/patched
+$(REV_B)/$(1)/synth.f: flow-force | $(REV_B)/patched
 	@mkdir -p $(REV_B)/$(1)/logs
 	@ls $(foreach folder,$(eco_rtl_folders_$(1)),$(REV_B)/rtl/$(folder)/*.v) | sort > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
+# The stamp reads the sources from the file list when it is written, since the copy may not exist
+# yet when make reads this file.
+$(REV_B)/$(1)/.synth.sha256: flow-force $(REV_B)/$(1)/synth.f
+	@$$(call flow_stamp_write,$$@,$(REV_B)/$(1)/synth.f $$$$(cat $(REV_B)/$(1)/synth.f) \
+	  constraints/$(1).func.sdc $(wildcard constraints/$(1)_b.func.sdc) tools/synth.tcl,$(1) synthesis)
+
 # A level's revision B constraints, where it has them, are read after A's, so that a new input is
 # timed with its own budget.
-$(REV_B)/$(1)/synth.v: $(REV_B)/$(1)/synth.f $(REV_B)/patched constraints/$(1).func.sdc $(wildcard constraints/$(1)_b.func.sdc) tools/synth.tcl
-	SYNTH_EXTRA_SDC="$(wildcard constraints/$(1)_b.func.sdc)" $(SYNTH_CMD) $(1) $(REV_B)/$(1) $$< $(TOOLS_THREADS) > $(REV_B)/$(1)/logs/synth.log 2>&1 \
-	  || { tail -20 $(REV_B)/$(1)/logs/synth.log; exit 1; }
+$(REV_B)/$(1)/synth.v: $(REV_B)/$(1)/.synth.sha256
+	SYNTH_EXTRA_SDC="$(wildcard constraints/$(1)_b.func.sdc)" $(SYNTH_CMD) $(1) $(REV_B)/$(1) $(REV_B)/$(1)/synth.f $(TOOLS_THREADS) \
+	  > $(REV_B)/$(1)/logs/synth.log 2>&1 || { tail -20 $(REV_B)/$(1)/logs/synth.log; exit 1; }
 	@cat $(REV_B)/$(1)/synth_summary.txt
 
 # Edits: new cells and nets, reconnected pins and dead gates, as stage commands
-$(REV_B)/$(1)/eco_edits.tcl: $(FLOW_BUILD)/$(1)/6_final.v $(FLOW_BUILD)/$(1)/6_final.def \
-  $(REV_B)/$(1)/synth.v scripts/eco_patch.py $(filter $(REV_B)/%,$(eco_macro_libs_$(1)))
+$(REV_B)/$(1)/.edits.sha256: flow-force $(call eco_edits_inputs,$(1))
+	@$$(call flow_stamp_write,$$@,$(call eco_edits_inputs,$(1)),$(1) eco edits)
+
+$(REV_B)/$(1)/eco_edits.tcl: $(REV_B)/$(1)/.edits.sha256
 	$(PYTHON_EXE) scripts/eco_patch.py --level $(1) --old $(FLOW_BUILD)/$(1)/6_final.v \
 	  --def $(FLOW_BUILD)/$(1)/6_final.def --new $(REV_B)/$(1)/synth.v \
 	  --liberty $(FLOW_KIT)/lib/NLDM $(eco_macro_libs_$(1)) $(eco_patch_options_$(1)) --out $$@ \
@@ -310,11 +328,13 @@ $(REV_B)/$(1)/eco_edits.tcl: $(FLOW_BUILD)/$(1)/6_final.v $(FLOW_BUILD)/$(1)/6_f
 
 $(REV_B)/$(1)/.eco.sha256: flow-force
 	@mkdir -p $(REV_B)/$(1)/logs
-	@new=$$@.$$$$$$$$; sha256sum $(call eco_stage_inputs,$(1)) > $$$$new || { rm -f $$$$new; echo "flow: an input of $(1) eco is missing"; exit 1; }; \
-	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
+	@$$(call flow_stamp_write,$$@,$(call eco_stage_inputs,$(1)),$(1) eco)
+
+$(REV_B)/$(1)/.eco_data.sha256: flow-force $(call eco_stage_data,$(1))
+	@$$(call flow_stamp_write,$$@,$(call eco_stage_data,$(1)),$(1) eco)
 
 $(REV_B)/$(1)/6_final.odb $(REV_B)/$(1)/6_final.def $(REV_B)/$(1)/6_final.v $(REV_B)/$(1)/6_final.spef &: \
-  $(eco_start_$(1)) $(REV_B)/$(1)/eco_edits.tcl $(REV_B)/$(1)/.eco.sha256 $($(1)_b_VIEWS)
+  $(REV_B)/$(1)/.eco.sha256 $(REV_B)/$(1)/.eco_data.sha256
 	$$(call flow_need_router)
 	$$(call eco_run,$(1),eco)
 
