@@ -36,8 +36,12 @@ $(TOOLS_BUILD)/$(1)/synth.f: tools-force
 	@printf '%s\n' $$(SYNTH_RTL_$(1)) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
-$(TOOLS_BUILD)/$(1)/synth.v: $(TOOLS_BUILD)/$(1)/synth.f $$(SYNTH_RTL_$(1)) constraints/$(1).func.sdc tools/synth.tcl
-	$(SYNTH_CMD) $(1) $(TOOLS_BUILD)/$(1) $$< $(TOOLS_THREADS) > $(TOOLS_BUILD)/$(1)/logs/synth.log 2>&1 \
+# Synthesis reruns when the content of its sources changes (stamp writer of the flow include)
+$(TOOLS_BUILD)/$(1)/.synth.sha256: tools-force $(TOOLS_BUILD)/$(1)/synth.f
+	@$$(call flow_stamp_write,$$@,$(TOOLS_BUILD)/$(1)/synth.f $$(SYNTH_RTL_$(1)) constraints/$(1).func.sdc tools/synth.tcl,$(1) synthesis)
+
+$(TOOLS_BUILD)/$(1)/synth.v: $(TOOLS_BUILD)/$(1)/.synth.sha256
+	$(SYNTH_CMD) $(1) $(TOOLS_BUILD)/$(1) $(TOOLS_BUILD)/$(1)/synth.f $(TOOLS_THREADS) > $(TOOLS_BUILD)/$(1)/logs/synth.log 2>&1 \
 	  || { tail -20 $(TOOLS_BUILD)/$(1)/logs/synth.log; exit 1; }
 	@cat $(TOOLS_BUILD)/$(1)/synth_summary.txt
 
