@@ -53,19 +53,19 @@ hje_lane-b,timed_endpoints,25060
 hje_lane-b,wire_length_um,278119
 hje_top,bench_partition_rows_per_kcycle,7099
 hje_top,bench_probe_latency,12
-hje_top,cell_area_um2,6473.3
+hje_top,cell_area_um2,6444.37
 hje_top,core_area_um2,106022
 hje_top,die_area_um2,108477
 hje_top,excepted_endpoints,336
 hje_top,exceptions,14
-hje_top,hold_slack_ns,0.006896
+hje_top,hold_slack_ns,0.010369
 hje_top,max_delays_ns,0.909
 hje_top,period_ns,0.909
-hje_top,power_mw,373.27
-hje_top,setup_slack_ns,0.028949
+hje_top,power_mw,373.238
+hje_top,setup_slack_ns,0.0324
 hje_top,synth_cells,30978
 hje_top,timed_endpoints,42306
-hje_top,wire_length_um,756334
+hje_top,wire_length_um,759701
 hje_top-b,bench_partition_rows_per_kcycle,7103
 hje_top-b,bench_probe_latency,12
 hje_top-b,cell_area_um2,6447.25
