@@ -273,6 +273,16 @@ router's violation count, area the core area in um2. A dash means the stage did 
      - -
      - 0
      - 10,952, 24,954, 106,022
+   * - r24
+     - all six levels, both revisions
+     - 12a3897, 4c39931
+     - rebuilt to GDS from a clean clone after release 1.0's corrections: every final DEF and GDS as in r23; sign-off record renewed from r23's layouts
+     - as r23
+     - 0
+     - as r23
+     - -
+     - 0
+     - as r23
 
 Records
 -------
@@ -300,6 +310,7 @@ Records
 * r21_make_signoff.rst: make signoff of revision A from a clean checkout; the partitions pass, the top is open on the command's drop only.
 * r22_revision_b_signoff.rst: revision B's change stages in one folder and each level's whole run; both partitions pass.
 * r23_make_release.rst: make release of both revisions from a clean checkout, the release verdicts, and the own checks and equivalence proofs of both revisions.
+* r24_release_corrections.rst: release 1.0's layouts rebuilt unchanged after its corrections, why revision B's change stages had rerun, and the record renewed.
 
 RTL freeze
 ----------
