@@ -68,7 +68,7 @@ Every one passed, in both revisions:
 - the top's own drop analysis, 0.93% ``VDD`` and 1.29% ``VSS``, and the sums of top and partition per rail, at most 1.29% (limit 3%);
 - the SLVT share, at most 9.0% (limit 32%);
 - scan shift through every chain of every level, the top's chain 20 one flop longer in B (41,704 scan flops);
-- the reset X-check, every control output known after reset;
+- the reset X-check, every control output known after reset but the write port's ``wr_awvalid`` and ``wr_wvalid``, which it judges only from cycle 2,100 (see Open in 1.0);
 - in A, utilization and channels; in B, the equivalence tool on each level's final netlist against the patched RTL (EQUIVALENT at all three).
 
 Open in 1.0
@@ -77,8 +77,29 @@ Open in 1.0
 - The top's static drop by the sign-off command, above; both tops are not signed off while it stands.
 - Revision B's setup margins are thin: the lane +1.0 ps and the join unit +2.1 ps at SS (revision A: +2.8 and +33.6 ps).
   The join unit's change stage reads its new input's path about 8.6 ps better than sign-off does, since the boundary driver setting of revision A's constraints does not name the new port.
+- After a power-up reset the write port drains from an unknown state for up to 2,047 cycles after ``rst_n`` rises, and in that window it can present an address or a W beat with arbitrary contents, and drop ``wr_awvalid`` or ``wr_wvalid`` without a handshake, while the rest of the engine is out of reset.
+  The four-state reset check allows for it by judging those two outputs only from cycle 2,100, and the integration notes ask the NoC router to take nothing from the engine for 2,051 cycles after ``rst_n`` rises.
+  The requirement that no control output is unknown after reset is therefore not met by release 1.0.
+  Release 1.1 changes the reset control to meet it: a reset held for 32 cycles of the synchronized reset ends the drain while ``rst_n`` is still low, so a power-up reset of at least 40 cycles leaves every control output known when ``rst_n`` rises, and a reset of the ``clk`` domain alone of at most 28 cycles still drains as in release 1.0.
+- Two mutants of revision A survive the sign-off command's mutant runs although each changes a property that the specification states: top 5 (a lane's flush sends a last beat for a partition that got no rows) and lane 11 (the fill loop holds back a second row that needs another macro).
+  Since commit 9947ba6 each property is an assertion in the lane that fails on its mutant in the bench, but the command simulates its mutants without assertions, so both still count as survivors (*Autonoe-HJE verification plan*, Mutants).
 - The memories have typical-only models, so every power, drop and memory timing figure that rests on them is an estimate (*Autonoe-HJE specification*, Memories).
 - The SDC files source the sign-off tool's procedure (*Autonoe-HJE integration notes*, Hand-off views).
+
+Changes since 0a07255
+=====================
+
+These commits correct what the release's documents and records said, and change no layout: a rebuild of every level of both revisions from a clean clone gave the release's final DEFs and GDS files (r24, *Runs*).
+
+- The release is named by its commit, with the commands that rebuild it. No tag is claimed, since a clone of the repository carries none.
+- hje_top-b's mutant 7 (in the page-half change, ``first_select[q] & other_waiting[q]`` stuck at 1, which brings back revision A's stall in lane 3) is named in *Autonoe-HJE verification plan* and killed by revision B's multipass run, which now times the paired stream through every lane (commit 4233187). hje_top-b then catches 28 of 30 mutants (93.3%, one set aside) and 19 of 20 in control logic.
+- The timing-only survivors top 5 and lane 11 break properties that the specification states. Each is now an assertion in the lane, seen to fail on its mutant (commit 9947ba6). The sign-off command simulates mutants without assertions, so both still count as survivors.
+- Each level's worst setup path at SS, for both revisions, is in the r23 record (start, end, depth, clock arrivals and what limits it).
+- The design review's closing paragraph says that R21 and R23 are covered by the whole runs.
+- The floorplan scripts lost three empty keep-out procedures.
+- Revision B's change stages reran without a changed input, because the patched copy's rule replaced the whole revision B folder and deleted stamps that a parallel make had just written. The copy now writes only changed files, and every stage of revision B reruns on the content of its inputs (r24 shows two runs, the second doing nothing).
+- runs/signoff.csv holds each level's figures from the release layouts (renewed in r24). The top's row had kept r14's.
+- The write port's unknown outputs after a power-up reset are listed under Open in 1.0, with the reset X-check's allowance that had hidden them.
 
 Rebuilding
 ==========

@@ -48,7 +48,7 @@ revision A is frozen at commit 443dc8d, with one later change for the top's boun
 
 | Target (specification) | Limit | Revision A | Revision B | Run |
 |---|---|---|---|---|
-| Clock, slow corner (SS, 0.63 V, 100 C) | 909 ps | setup: lane +2.8 ps, join unit +33.6 ps, top +32.4 ps; flat across the levels +24.2 ps | lane +1.0 ps, join unit +2.1 ps, top +32.4 ps; flat +23.7 ps | r23 |
+| Clock, slow corner (SS, 0.63 V, 100 C) | 909 ps | setup: lane +2.8 ps, join unit +33.6 ps, top +32.4 ps; flat across the levels +24.2 ps | lane +1.0 ps, join unit +2.1 ps, top +32.4 ps; flat +23.7 ps | r23; each level's worst path in [runs/r23_make_release.rst](runs/r23_make_release.rst), Worst setup paths |
 | Hold, every corner | 0 ps or more | lane +15.5 ps, join unit +9.9 ps, top +10.4 ps (FF); flat +9.9 ps | lane +15.5 ps, join unit +9.9 ps, top +10.4 ps; flat +9.9 ps | r23 |
 | Partition pass, uniform keys | 7,000 rows per kcycle | 7,099 | 7,103 | r23 (bench) |
 | Probe latency without contention, up to sixteen results a beat | 12 cycles | 12 (10 with unique keys) | 12 | r23 (bench) |
@@ -64,7 +64,7 @@ revision A is frozen at commit 443dc8d, with one later change for the top's boun
 | IR drop summed over the levels | 3% per rail | lane and top 1.29% VDD, 1.21% VSS; join unit and top 0.88%, 0.92% | lane and top 1.29% VDD, 1.22% VSS; join unit and top 0.88%, 0.91% | r23 (IR split script) |
 | SLVT share | 32% of cells | lane 1.3%, join unit 8.8%, top 1.5% of placed cells | lane 1.6%, join unit 9.0%, top 1.5% | r23 |
 | Power at TT, workload | estimate | 373.24 mW (all levels) | 373.29 mW | r23 |
-| Mutants caught, all / control | 85% / 70% | lane 96.7% / 100%, join unit 100% / 100%, top 93.3% / 95.0% | lane 96.7% / 100%, join unit 100% / 100%, top 90.0% / 95.0% | r23 |
+| Mutants caught, all / control | 85% / 70% | lane 96.7% / 100%, join unit 100% / 100%, top 93.3% / 95.0% | lane 96.7% / 100%, join unit 100% / 100%, top 90.0% / 95.0% in r23, 93.3% / 95.0% with revision B's test of commit 4233187 | r23; the mutant check alone at 4233187's sources |
 | Cells added or moved by a change | 400 per partition | - | lane 146 / 3, join unit 211 / 1, top 31 / 0 | r23 |
 | Cells (estimates) | lane 20,000, join 20,000, top 11,000 | synthesis: lane 23,181, join 36,636, top 30,978; placed: 27,629, 46,039 and 41,798 | placed: 27,758, 46,249 and 41,821 | r23 |
 
@@ -103,6 +103,23 @@ Open (the first stands in signoff/pending with its figure):
   revision A's boundary driver setting does not name the new port.
 * Figures that rest on the memories' typical-only models (power, drop, timing through a
   memory) are estimates.
+* After a power-up reset, release 1.0's write port can present an address or a W beat with
+  unknown contents for up to 2,047 cycles after `rst_n` rises. The reset X-check judges
+  `wr_awvalid` and `wr_wvalid` only from cycle 2,100, and the integration notes ask the NoC
+  router to take nothing for 2,051 cycles. The requirement that no control output is unknown
+  after reset is not met; the next release changes the reset control (release notes, Open in 1.0).
+* Two mutants of revision A, top 5 and lane 11, each break a property that the specification
+  states, and each now fails an assertion in the lane in the bench. The sign-off command runs its
+  mutants without assertions, so both still count as survivors (*Autonoe-HJE verification plan*,
+  Mutants).
+
+Since release 1.0 (commits after 0a07255, no layout input changed: every level of both
+revisions rebuilt to the same final DEFs, and the sign-off record renewed from the release
+layouts): the release named by its commit, not a tag; revision B's test that kills hje_top-b's
+mutant 7; the lane's assertions for top 5 and lane 11; each level's worst setup path in the
+release record; the design review's closing paragraph; the floorplan's empty keep-out
+procedures gone; revision B's change stages no longer rerunning without a changed input. The
+release notes list them with their runs.
 
 ## Building and testing
 
