@@ -157,6 +157,49 @@ proc snake_order {flops column_width} {
   return $ordered
 }
 
+# The clock gate that drives a flop's clock pin, or "" for a flop on the free clock. Stitching
+# runs before the tree is built, so a gate drives its flops straight.
+proc flop_clock_gate {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return ""
+}
+
+# Snake order that keeps each gate's flops together. Two neighbours behind different gates part
+# on the clock tree near its root, where the timer's early and late derates on the rest of both
+# paths cost a scan hop about 20 ps of hold at FF, and on the first gated join unit 4,500 hops
+# took hold cells (200 in release 1.0). The free flops and each gate's flops are ordered as before,
+# and the groups follow the snake order of their centres.
+proc gate_snake_order {flops column_width} {
+  set groups [dict create]
+  foreach inst $flops {
+    dict lappend groups [flop_clock_gate $inst] $inst
+  }
+  set keyed {}
+  dict for {gate members} $groups {
+    set x 0.0
+    set y 0.0
+    foreach inst $members {
+      lassign [inst_center $inst] cx cy
+      set x [expr {$x + $cx}]
+      set y [expr {$y + $cy}]
+    }
+    set x [expr {$x / [llength $members]}]
+    set y [expr {$y / [llength $members]}]
+    set column [expr {int(floor($x / $column_width))}]
+    lappend keyed [list $column [expr {($column % 2) ? -$y : $y}] [snake_order $members $column_width]]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+    lappend ordered {*}[lindex $item 2]
+  }
+  return $ordered
+}
+
 # Cut an ordered list into pieces of equal count
 proc split_evenly {items count} {
   set total [llength $items]
@@ -228,7 +271,7 @@ proc stitch_scan_chains {chains column_width} {
       error "no scan flops on clock $clock for chains $indexes"
     }
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    set ordered [snake_order [dict get $by_clock $clock] [expr {$column_width * $dbu}]]
+    set ordered [gate_snake_order [dict get $by_clock $clock] [expr {$column_width * $dbu}]]
     foreach index $indexes order [split_evenly $ordered [llength $indexes]] {
       # A synchronizer's first stage never ends a chain: the last flop that may end it moves
       # to the end. Synchronizers often stand side by side, so several may close the order.
