@@ -13,3 +13,12 @@ set clock_root_buffer BUFx12f_ASAP7_75t_R
 set clock_wire_layer M5
 set clock_sink_cluster_size 20
 set clock_sink_cluster_diameter 30
+
+# Memory gates
+# Each bank is written from its slice's write registers behind the slice's write gate, which reach
+# their clock pins 10 to 25 ps ahead of the register leaves around the bank at FF, so each gate is
+# measured against those writers and starts on the net of their gate. Release 1.0 clocked the
+# banks 1 to 5 ps after their writers and took 1,311 hold cells at the bank inputs, so we allow no
+# lateness.
+set memory_gate_reference writers
+set memory_gate_margin 0.0

@@ -15,3 +15,11 @@ set clock_wire_layer M5
 # against 60 on its BUFx16f.
 set clock_sink_cluster_size 12
 set clock_sink_cluster_diameter 30
+
+# Memory gates
+# The register files are written from a bus that all eight share, on the leaves around them, so
+# each gate is measured against its own leaf's registers. Release 1.0's worst hold at the register
+# file inputs was +25.7 ps at FF with the pins on their leaves, and repair holds 10 ps, so a pin
+# 15 ps behind its leaf needs no hold cells that 1.0 did not.
+set memory_gate_reference leaf
+set memory_gate_margin 15.0

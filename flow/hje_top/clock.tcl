@@ -14,6 +14,11 @@ set clock_wire_layer M5
 set clock_sink_cluster_size 20
 set clock_sink_cluster_diameter 30
 
+# Memory gates
+# Measured against the register leaf they hang on, as in the lane.
+set memory_gate_reference leaf
+set memory_gate_margin 15.0
+
 # Memory leaves
 # Each memory clock pin moves from the register leaf that the tree stage hung it on to a buffer of
 # its own, fed from that leaf's parent net. The leaf that took both memories' pins (25 fF each)

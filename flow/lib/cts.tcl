@@ -189,36 +189,100 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Memory gates sized
-# A memory pin arrives one gate after the leaf that feeds the gate, and that lateness comes off the
-# hold slack at every memory input, while setup out of the memories (323 ps at SS in release 1.0)
-# can spare it. In release 1.0 the lane's worst hold at its memory inputs was +25.7 ps at FF with
-# the pins on their leaves, and repair holds 10 ps (hold_margin), so a pin at most 15 ps behind
-# its leaf's registers, early at the fast corner, needs no hold cells that 1.0 did not. An early
-# pin costs only hold out of the memory, whose clock-to-output is over 100 ps at FF.
+# A memory pin arrives one gate after the net that feeds the gate, and its lateness against the
+# registers that launch into the memory comes off the hold slack at every memory input, while
+# setup out of the memories can spare it. Each level's clock file sets the lateness allowed, early
+# at FF (memory_gate_margin), and what it is measured against (memory_gate_reference):
+#   leaf     the registers of the leaf that the gate hangs on, or of the leaves under a net it
+#            climbed to, which stand in for the writers where those share the memory's leaves
+#   writers  the registers that launch into the memory's data inputs; the gate then starts on
+#            the last ungated net above most of them, so that the memory shares their clock path
+#            as far as it can and the timer credits the shared part back as reconvergence
 # Even the largest gate takes about 22 ps into a pin of 25 fF at FF, so a gate that no master
-# brings within the margin on its leaf moves one level up, to the net that feeds the leaf's
-# buffer, where it stands in for that buffer's delay. Hung on the leaves, the gates took 395 hold
-# cells at the memory inputs at this stage, against 43 in release 1.0.
-set memory_gate_margin 15.0
+# brings within the margin climbs the tree one buffer at a time, up to memory_gate_climb buffers,
+# where it stands in for those buffers' delay. An early pin costs only hold out of the memory,
+# whose clock-to-output is over 100 ps at FF.
+set memory_gate_climb 4
 
 # The gate also sets the clock slew at its pin, which sign-off holds to 60 ps at TT. Into a
 # register file's 25 fF pin the kit's tables give ICGx3 77 ps, ICGx4 59 ps and ICGx5 50 ps, so the
 # masters tried, in order of area, start at ICGx5.
 set memory_gate_masters {ICGx5_ASAP7_75t_R ICGx5p33DC_ASAP7_75t_R ICGx6p67DC_ASAP7_75t_R ICGx8DC_ASAP7_75t_R}
 
-proc memory_pin_lateness {gate pin} {
-  lassign [leaf_arrivals [[$gate findITerm CLK] getNet]] count late early
+# Clock pins of the registers that launch into a memory's data inputs
+proc memory_writers {pin} {
+  set inputs [lmap iterm [memory_data_inputs [$pin getInst]] {sta_pin $iterm}]
+  set writers {}
+  foreach start [get_fanin -to $inputs -startpoints_only] {
+    if {[get_property $start is_register_clock] && [get_property $start arrival_min_rise] < 1e6} {
+      lappend writers [sta::sta_to_db_pin $start]
+    }
+  }
+  if {![llength $writers]} {
+    error "no register launches into [[$pin getInst] getName]"
+  }
+  return $writers
+}
+
+# The last net above a register's clock pin that no gate drives: the net of its gate's clock
+# input, or its own leaf
+proc ungated_branch {net} {
+  while {[behind_clock_gate $net]} {
+    set driver [net_driver_inst $net]
+    if {[is_clock_gate $driver]} {
+      return [[$driver findITerm CLK] getNet]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
+}
+
+proc writers_branch {writers} {
+  set counts [dict create]
+  foreach iterm $writers {
+    dict incr counts [ungated_branch [$iterm getNet]]
+  }
+  set best ""
+  dict for {net count} $counts {
+    if {$best eq "" || $count > [dict get $counts $best]} {
+      set best $net
+    }
+  }
+  return $best
+}
+
+proc memory_pin_lateness {gate pin writers} {
+  global memory_gate_reference
+  if {$memory_gate_reference eq "writers"} {
+    set sum 0.0
+    foreach iterm $writers {
+      set sum [expr {$sum + [get_property [sta_pin $iterm] arrival_min_rise]}]
+    }
+    set early [expr {$sum / [llength $writers]}]
+  } else {
+    lassign [leaf_arrivals [[$gate findITerm CLK] getNet]] count late early
+  }
   return [expr {[get_property [sta_pin $pin] arrival_min_rise] - $early}]
 }
 
 proc size_memory_gate {gate pin} {
-  global memory_gate_margin memory_gate_masters
+  global memory_gate_margin memory_gate_masters memory_gate_reference memory_gate_climb
   set clock_input [$gate findITerm CLK]
-  set leaf [$clock_input getNet]
-  set places [list $leaf]
-  set leaf_driver [net_driver_inst $leaf]
-  if {$leaf_driver ne "" && [$leaf_driver findITerm A] ne "NULL"} {
-    lappend places [[$leaf_driver findITerm A] getNet]
+  set writers {}
+  if {$memory_gate_reference eq "writers"} {
+    set writers [memory_writers $pin]
+    set net [writers_branch $writers]
+  } else {
+    set net [$clock_input getNet]
+  }
+  set places [list $net]
+  for {set level 0} {$level < $memory_gate_climb} {incr level} {
+    set driver [net_driver_inst $net]
+    if {$driver eq "" || [is_clock_gate $driver] || [$driver findITerm A] eq "NULL"} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+    lappend places $net
   }
   set chosen ""
   set nearest ""
@@ -229,7 +293,7 @@ proc size_memory_gate {gate pin} {
     }
     foreach master_name $memory_gate_masters {
       $gate swapMaster [[ord::get_db] findMaster $master_name]
-      set lateness [memory_pin_lateness $gate $pin]
+      set lateness [memory_pin_lateness $gate $pin $writers]
       if {$nearest eq "" || abs($lateness) < abs([lindex $nearest 2])} {
         set nearest [list $net $master_name $lateness]
       }
@@ -244,8 +308,8 @@ proc size_memory_gate {gate pin} {
   }
   if {$chosen eq ""} {
     set chosen $nearest
-    puts [format "flow: %s stays %.1f ps behind its leaf, beyond the %.1f ps margin" \
-            [$gate getName] [lindex $chosen 2] $memory_gate_margin]
+    puts [format "flow: %s stays %.1f ps behind its %s, beyond the %.1f ps margin" \
+            [$gate getName] [lindex $chosen 2] $memory_gate_reference $memory_gate_margin]
   }
   lassign $chosen net master_name lateness
   if {[$clock_input getNet] ne $net} {
@@ -253,17 +317,23 @@ proc size_memory_gate {gate pin} {
     $clock_input connect $net
   }
   $gate swapMaster [[ord::get_db] findMaster $master_name]
-  puts [format "flow: %s is %s on %s (%s), %s/%s %.1f ps behind its leaf early at FF" [$gate getName] $master_name \
-          [$net getName] [expr {$net eq $leaf ? "the leaf" : "the leaf's feed"}] \
-          [[$pin getInst] getName] [[$pin getMTerm] getName] $lateness]
+  set line [format "%s is %s on %s, %d buffers above its first place, %s/%s %+.1f ps against its %s early at FF" \
+              [$gate getName] $master_name [$net getName] [lsearch -exact $places $net] \
+              [[$pin getInst] getName] [[$pin getMTerm] getName] $lateness $memory_gate_reference]
+  puts "flow: $line"
+  return $line
 }
 
+set memory_gate_lines {}
 foreach pair $memory_gates {
   lassign $pair gate pin
-  size_memory_gate $gate $pin
+  lappend memory_gate_lines [size_memory_gate $gate $pin]
 }
 if {[llength $memory_gates]} {
   estimate_parasitics -placement
+  set channel [open $build_dir/reports/4_cts.memory_gates.rpt w]
+  puts $channel [join $memory_gate_lines "\n"]
+  close $channel
 }
 
 # A partition's tree is lengthened at its root to the insertion delay common to all partitions,
