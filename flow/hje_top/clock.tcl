@@ -15,9 +15,11 @@ set clock_sink_cluster_size 20
 set clock_sink_cluster_diameter 30
 
 # Memory gates
-# Measured against the register leaf they hang on, as in the lane.
-set memory_gate_reference leaf
-set memory_gate_margin 15.0
+# Release 1.0 clocked the head and tail memories within 1 ps of the registers that write them,
+# early at FF, and held +13.5 ps at their inputs, so each gate is measured against its writers
+# and allowed no lateness.
+set memory_gate_reference writers
+set memory_gate_margin 0.0
 
 # Memory leaves
 # Each memory clock pin moves from the register leaf that the tree stage hung it on to a buffer of
