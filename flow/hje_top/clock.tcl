@@ -14,6 +14,13 @@ set clock_wire_layer M5
 set clock_sink_cluster_size 20
 set clock_sink_cluster_diameter 30
 
+# Memory gates
+# Release 1.0 clocked the head and tail memories within 1 ps of the registers that write them,
+# early at FF, and held +13.5 ps at their inputs, so each gate is measured against its writers
+# and allowed no lateness.
+set memory_gate_reference writers
+set memory_gate_margin 0.0
+
 # Memory leaves
 # Each memory clock pin moves from the register leaf that the tree stage hung it on to a buffer of
 # its own, fed from that leaf's parent net. The leaf that took both memories' pins (25 fF each)
