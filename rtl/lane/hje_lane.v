@@ -258,4 +258,35 @@ module hje_lane #(
     .flush_done(flush_done)
   );
 
+  // Last beat check
+  // Simulation only, because synthesis keeps every register it reads. We mark each partition
+  // as the loop writes its rows, apart from the histogram's own marks that the flush walks, and
+  // every beat marked last must belong to a marked partition.
+`ifndef SYNTHESIS
+  reg check_armed;
+  reg [PARTS-1:0] check_rows_seen;
+  integer c;
+
+  initial check_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_n || job_clear) begin
+      check_armed <= check_armed | !reset_n;
+      check_rows_seen <= {PARTS{1'b0}};
+    end else begin
+      for (c = 0; c < PARTS; c = c + 1) begin
+        if ((first_write && first_part == c[5:0]) || (second_write && second_part == c[5:0]))
+          check_rows_seen[c] <= 1'b1;
+      end
+    end
+  end
+
+  // Sampled on the falling edge, as the page writer's checks are, so that every term is settled.
+  always @(negedge clk) begin
+    if (reset_n && check_armed) begin
+      last_beat_has_rows: assert (!(out_valid && out_last) || check_rows_seen[out_part]);
+    end
+  end
+`endif
+
 endmodule

@@ -174,4 +174,60 @@ module hje_lane_fill #(
     end
   end
 
+  // Pairing check
+  // Simulation only, because synthesis keeps every register it reads. We count the rows that
+  // the FIFO offered a cycle ago less those taken then, which are the rows the loop holds now,
+  // and look up both rows' counts by partition number rather than through the selects.
+`ifndef SYNTHESIS
+  reg check_armed;
+  reg [2:0] check_rows;
+  reg [3:0] check_first_count;
+  reg check_first_waiting;
+  reg [3:0] check_second_count;
+  reg check_second_waiting;
+  integer c;
+
+  initial check_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      check_armed <= 1'b1;
+      check_rows <= 3'd0;
+    end else begin
+      check_rows <= (candidate_valid[3] ? 3'd4 : candidate_valid[2] ? 3'd3 : candidate_valid[1] ? 3'd2 :
+                     candidate_valid[0] ? 3'd1 : 3'd0) - {1'b0, consume_count};
+    end
+  end
+
+  always @(*) begin
+    check_first_count = 4'd0;
+    check_first_waiting = 1'b0;
+    check_second_count = 4'd0;
+    check_second_waiting = 1'b0;
+    for (c = 0; c < PARTS; c = c + 1) begin
+      if (first_part_q == c[5:0]) begin
+        check_first_count = fill_count[4*c+:4];
+        check_first_waiting = pending[2*c+fill_count[4*c+3]];
+      end
+      if (second_part_q == c[5:0]) begin
+        check_second_count = fill_count[4*c+:4];
+        check_second_waiting = pending[2*c+fill_count[4*c+3]];
+      end
+    end
+  end
+
+  wire check_same = first_part_q == second_part_q;
+  wire check_same_ready = check_first_count[2:0] != 3'd7;
+  wire check_other_ready = ~check_second_waiting & (check_second_count[2:0] != check_first_count[2:0]);
+  wire check_pair_due = check_rows >= 3'd2 & queue_room & ~check_first_waiting &
+                        (check_same ? check_same_ready : check_other_ready);
+
+  // Sampled on the falling edge, as the page writer's checks are, so that every term is settled.
+  always @(negedge clk) begin
+    if (rst_n && check_armed) begin
+      pair_taken: assert (!check_pair_due || consume_count == 2'd2);
+    end
+  end
+`endif
+
 endmodule
