@@ -27,7 +27,7 @@ Every run checks the port protocols, the memory contents of every chain against 
    * - test=probe_rate
      - Probe rate on uniform keys and result order.
    * - test=multipass
-     - A three-pass partitioning, a partition holding a whole page, a pass of one row and one of none, and a pass in which one partition of every lane counts 65,560 rows, past bit 16 of its counter.
+     - A three-pass partitioning, a partition holding a whole page, a pass of one row and one of none, and a pass in which one partition of every lane counts 65,560 rows, past bit 16 of its counter. In revision B it then sends the paired row stream of the scatter_lane run (specification, *Page-half change in the lane*) through each lane in turn, and requires 400 cycles, within two, for 400 beats in each.
    * - test=backpressure
      - Long stalls on the write and result ports, and commands refused while busy.
    * - test=range
@@ -107,11 +107,66 @@ Each was seen to fail alone in a scratch copy that breaks its property: the lane
 These fail six, seven and seven of the twelve runs, each run on that property's assertion, first in test=workload at 2,284 ns, 2,248 ns and 2,248 ns.
 The assertions add no cell, and the synthesized top is the same netlist as without them.
 
+Lane assertions
+===============
+
+Two survivors of the first mutant draws change only the lane's timing, which the ports leave free (top 5 and lane 11 in the table below).
+Since commit ddf4377 the lane checks the two stated properties that they break with immediate assertions of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Assertion
+     - Module
+     - Property
+   * - ``last_beat_has_rows``
+     - ``hje_lane``
+     - Every beat that leaves the lane with ``out_last`` set belongs to a partition that got rows in the job (specification, *Scatter lane*).
+   * - ``pair_taken``
+     - ``hje_lane_fill``
+     - The loop takes two rows when it holds two, the half queue has room, the first row's half is not waiting, and either the rows go to different partitions with different slots and the second row's half is not waiting, or they go to one partition and the first does not fill its half (specification, *Lane throughput*). Revision B's patch adds the case in which the first row fills its half and the other half of that partition has been read out.
+
+Neither reads the logic that its mutant changes.
+The lane marks a partition when the fill loop writes a row to it and clears the marks at reset and at job start, apart from the histogram's ``touched`` bits that the flush walks.
+The fill check counts the rows that the loop holds from the FIFO's candidates of the cycle before, less the rows taken then, and looks up both rows' fill counts and waiting bits by partition number rather than through the one-hot selects.
+Both are sampled on the falling edge of ``clk`` while the lane is out of reset, as the page writer's checks are, and only once the lane has seen a reset, so that the runs from a random start judge no state that a reset has not reached.
+
+Their state is simulation only and stands with the assertions under ```ifndef SYNTHESIS``, because the synthesis script keeps every register that the text holds, and synthesis defines that macro.
+With the RTL of commit 29e5d6d, which is that of 54ba906, ``make synth-hje_lane synth-hje_top`` gives netlists that are byte for byte those of release 1.0, and ``make synth-hje_lane-b synth-hje_top-b`` gives revision B's netlists byte for byte as they are at commit 84cbc32 (compared with ``cmp``).
+The sign-off command's design check accepts the guard only around assertions: with the assertion taken out of the block it reports the guard as code that one tool reads and another does not.
+
+Each assertion was seen to fail on its mutant, applied by hand in a scratch copy and run with ``signoff run CONFIG -j 4 --only design,bench``.
+For top 5 and top-b 7 the scratch copy confined the change to the mutant's own lane by its instance name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Mutant
+     - Bench
+     - Runs that fail, each first on the assertion named
+   * - top 5
+     - hje_top
+     - ``last_beat_has_rows`` in ``u_lane1``: multipass at 26,531 ns, range at 27,937 ns, tags at 2,998 ns. The other nine runs pass.
+   * - lane 11
+     - hje_lane
+     - ``pair_taken``: workload at 2,346 ns (``u_lane0``), multipass at 2,199 ns (``u_lane0``), backpressure at 2,202 ns (``u_lane1``), range at 2,206 ns (``u_lane2``), so all four runs.
+   * - top-b 7
+     - hje_top-b
+     - ``pair_taken`` in ``u_lane3``: workload at 2,964 ns, multipass at 2,310 ns, reset_write at 33,360 ns, ring at 28,877 ns. The other eight runs pass.
+
+Without the mutants every run passes with the sources of commit 29e5d6d: hje_lane 4 of 4, hje_top 12 of 12, hje_lane-b 5 of 5 and hje_top-b 12 of 12.
+
+The assertions do not count against the sign-off command's mutants, however.
+Its mutant runs simulate the RTL as Yosys reads it, without assertions, so a mutant that changes no port still survives there (see Mutants).
+They still catch these faults in the bench's own runs on the RTL, as the table shows, and they state the two properties where the next change to the lane will meet them.
+
 Mutants
 =======
 
 The sign-off command draws 30 mutants over all modules and 20 more in control logic at each level, and the bench must catch them.
-The first draws left the survivors below, at commit c7e469f.
+The first draws left the survivors below, at commit c7e469f, and the release 1.0 run of hje_top-b left one more (top-b 7).
 Each was either given a test that kills it or shown to leave every port unchanged, or to change only the cycle timing that the interface leaves free.
 
 .. list-table::
@@ -138,31 +193,67 @@ Each was either given a test that kills it or shown to leave every port unchange
      - None possible at the ports. The module's own proof cannot see the queue's state from the flush.
    * - top 5: lane 1 treats partition 20 as always holding rows at the end of a job (``hje_lane_flush.v:40``)
      - When that partition got no rows, the flush sends one more last beat with no rows and sequence 0, which the page writer drops without a write, head or tail. Only the timing of lane 1's last beats and the order in which chains take pages change, and the interface leaves both free.
-     - Not killed. No check at the ports can tell it without a cycle count that the interface does not give.
+     - Not killed by the sign-off command. No check at the ports can tell it without a cycle count that the interface does not give. The assertion ``last_beat_has_rows`` catches it in the bench's runs on the RTL (see Lane assertions), but the command's mutant runs leave assertions out.
    * - lane 11: the second row of the fill loop taken as valid only when the FIFO holds four rows (``hje_lane_fill.v:130``)
      - A second row is never made valid wrongly, only held back one cycle when fewer than four rows are queued. The queue then grows until pairs are taken again, so contents, order and the sustained rate stay the same, and only the latency of a few rows changes.
-     - Not killed, for the same reason.
+     - Not killed by the sign-off command, for the same reasons. The assertion ``pair_taken`` catches it in all four of the lane's runs on the RTL.
+   * - top-b 7: ``first_select[q] & other_waiting[q]`` stuck at 1 in lane 3's fill loop, revision B (``hje_lane_fill.v:67`` of the patched copy)
+     - The other half of the first row's partition always reads as not yet read out, so lane 3 stalls the second row whenever the first fills its half and both go to one partition, exactly as revision A does. Rows, beats, sequence numbers, last beats and histograms stay the same, and lane 3 loses about one cycle in 256 on uniform keys. The scatter_lane run measures this wait, but only in lane 0 and only at the lane's level, and the twelve runs of the top cannot see one cycle of one lane.
+     - Killed by revision B's multipass run, which since commit 29e5d6d sends the paired stream of the scatter_lane run through each lane in turn. With the mutant applied by hand, and the assertion taken out as the command's mutant runs take it out, lane 3 took 480 cycles where 400 are required, and the run failed at 178,790 ns. The other eleven runs passed. Revision B's ``pair_taken`` also catches it in the bench's runs on the RTL.
 
 .. list-table:: Mutant figures (caught of drawn)
    :header-rows: 1
 
    * - Level
-     - Before (c7e469f)
-     - After
+     - c7e469f
+     - bbc845e
+     - Release 1.0
+     - 29e5d6d
    * - hje_top, all
      - 26 of 30
      - 28 of 30
+     - 28 of 30
+     - 28 of 30
    * - hje_top, control
+     - 19 of 20
+     - 19 of 20
      - 19 of 20
      - 19 of 20
    * - hje_lane, all
      - 29 of 30
      - 29 of 30
+     - 29 of 30
+     - 29 of 30
    * - hje_lane, control
      - 19 of 20
      - 20 of 20
+     - 20 of 20
+     - 20 of 20
+   * - hje_top-b, all
+     -
+     -
+     - 27 of 30
+     - 28 of 30
+   * - hje_top-b, control
+     -
+     -
+     - 19 of 20
+     - 19 of 20
+   * - hje_lane-b, all
+     -
+     -
+     - 29 of 30
+     - 29 of 30
+   * - hje_lane-b, control
+     -
+     -
+     - 20 of 20
+     - 20 of 20
 
-The before figures come from ``signoff run --only mutants`` at commit c7e469f, and the after figures from the same command at commit bbc845e.
-The remaining survivors are the equivalent and timing-only mutants above.
+Each column comes from ``signoff run signoff/LEVEL.toml --only mutants`` at its commit, and the release column from the sign-off runs of release 1.0.
+The last column was run with ``-j 4`` after ``make rev-b``, one level at a time, and drew the same mutants as the release at every level.
+Its only change is top-b 7, now caught by test=multipass at 178,790 ns, as in the hand run above.
+The remaining survivors are the equivalent and timing-only mutants above, in both revisions: 5, 21 and 97 (numbered 96 in the release draw) at the top, and 11 in the lane.
 At bbc845e the bench, with its coverage, passes at all three levels under the sign-off command: 100% of lines and branches at the top and in the join unit, and 99.6% of lines and 99.2% of branches in the lane, where only that default is missed.
-The twelve runs take 15.0 s of simulation together.
+At 29e5d6d the coverage check gives 99.7% of lines and 99.3% of branches in the lane, with the same default missed, and 100% of both at the top.
+The twelve runs take 15.0 s of simulation together, and revision B's multipass run takes 0.4 s more for the four paired streams.
