@@ -96,6 +96,37 @@ module hje_lane_histogram #(
     end
   end
 
+  // Marks check
+  // Simulation only, because synthesis keeps every register it reads. We keep marks of our own
+  // from the row inputs, so a partition's first row that fails to open the gate shows here in
+  // its cycle, even where a later row marks the partition before the flush reads the flags.
+`ifndef SYNTHESIS
+  reg check_armed;
+  reg [PARTS-1:0] check_marks;
+  integer c;
+
+  initial check_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n || clear) begin
+      check_armed <= check_armed | !rst_n;
+      check_marks <= {PARTS{1'b0}};
+    end else begin
+      for (c = 0; c < PARTS; c = c + 1) begin
+        if ((first_valid && first_part == c[5:0]) || (second_valid && second_part == c[5:0]))
+          check_marks[c] <= 1'b1;
+      end
+    end
+  end
+
+  // Sampled on the falling edge, as the lane's other checks are, so that every term is settled.
+  always @(negedge clk) begin
+    if (rst_n && check_armed) begin
+      rows_marked: assert (touched == check_marks);
+    end
+  end
+`endif
+
   // Read port
   // We read the counts as they will be after this edge, so a step still in the write stage is
   // already in the value.

@@ -125,6 +125,37 @@ module hje_spill_packer (
     end
   endgenerate
 
+  // Held beat check
+  // Simulation only, because synthesis keeps every register it reads. A beat that waits for
+  // the page writer must keep its rows, mask, sequence and last flag until it is released.
+`ifndef SYNTHESIS
+  reg check_armed;
+  reg check_waiting;
+  reg [511:0] check_data;
+  reg [7:0] check_mask;
+  reg [27:0] check_seq;
+  reg check_last;
+
+  initial check_armed = 1'b0;
+
+  always @(posedge clk) begin
+    check_armed <= check_armed | !rst_n;
+    check_waiting <= rst_n & entry_valid & !entry_release & !build_start;
+    check_data <= entry_data;
+    check_mask <= entry_mask;
+    check_seq <= entry_seq;
+    check_last <= entry_last;
+  end
+
+  // Sampled on the falling edge, as the page writer's checks are, so that every term is settled.
+  always @(negedge clk) begin
+    if (rst_n && check_armed && check_waiting) begin
+      beat_held: assert (entry_valid && entry_data == check_data && entry_mask == check_mask &&
+                         entry_seq == check_seq && entry_last == check_last);
+    end
+  end
+`endif
+
   always @(posedge clk) begin
     if (!rst_n) begin
       row_new <= 1'b0;
