@@ -27,7 +27,7 @@ Every run checks the port protocols, the memory contents of every chain against 
    * - test=probe_rate
      - Probe rate on uniform keys and result order.
    * - test=multipass
-     - A three-pass partitioning, a partition holding a whole page, a pass of one row and one of none, and a pass in which one partition of every lane counts 65,560 rows, past bit 16 of its counter. In revision B it then sends the paired row stream of the scatter_lane run (specification, *Page-half change in the lane*) through each lane in turn, and requires 400 cycles, within two, for 400 beats in each.
+     - A three-pass partitioning, a partition holding a whole page, a pass of one row and one of none, and a pass in which one partition of every lane counts 65,560 rows, past bit 16 of its counter. In release 1.0's revision B it then sends the paired row stream of the scatter_lane run (specification, *Page-half change in the lane*) through each lane in turn, and requires 400 cycles, within two, for 400 beats in each. Release 1.1's revision B patch does not yet carry that addition (see Mutants).
    * - test=backpressure
      - Long stalls on the write and result ports, and commands refused while busy.
    * - test=range
@@ -68,7 +68,7 @@ With that commit reverted in a scratch copy the run fails on this check, and wit
 Page writer boundary register
 =============================
 
-Since commit 71a39dc each lane's boundary register in the page writer loads whenever it is open, and it closes only in the cycles in which both of the lane's entries are full.
+In release 1.0, since commit 71a39dc, each lane's boundary register in the page writer loads whenever it is open, and it closes only in the cycles in which both of the lane's entries are full.
 Nine registered copies of the open flag drive it, eight for 64 data bits each and one for the header.
 A lane whose two credits are spent keeps its next beat on ``out_data`` without a valid, so a register that failed to close would take that beat over the one that waits in it.
 The bench sees this at the ports: the waiting beat's rows are lost and the next beat is written twice or in the wrong place, and every chain is compared row by row, with its strobes, links and tail, against the model.
@@ -100,12 +100,28 @@ The flag stuck open at every lane, which is the register with no hold, is caught
 Each of the nine copies stuck open in each lane alone, 36 mutants, is caught by the same six runs, a data copy by a wrong row of its slice and the header copy by a misplaced beat.
 No test had to be added for them.
 
-Since commit 136b69b the three properties are immediate assertions in the page writer itself, one set for each lane, so every run of the bench checks them.
+Since commit 136b69b release 1.0 has the three properties as immediate assertions in the page writer itself, one set for each lane, so every run of the bench checks them.
 They are sampled on the falling edge of ``clk`` while the writer is out of reset, because at the first rising edge the writer's reset input is itself a flop that no reset has reached.
 All twelve runs pass with them.
 Each was seen to fail alone in a scratch copy that breaks its property: the lane's credit count started at 3, the header copy stuck open, and every copy stuck open.
 These fail six, seven and seven of the twelve runs, each run on that property's assertion, first in test=workload at 2,284 ns, 2,248 ns and 2,248 ns.
 The assertions add no cell, and the synthesized top is the same netlist as without them.
+
+Release 1.1
+-----------
+
+Release 1.1 removes the open flag and its nine copies.
+Each lane's boundary register is clocked through nine gates, one for each 64-bit slice and one for the header, and their enable is the lane's valid, so the register loads exactly the beats that the lane sends.
+The second entry has nine gates of its own, which open when the beat moves on.
+A beat that waits in the boundary register can therefore only be lost to a beat that the lane sends while both of its entries are full, and the lane's two credits rule that out.
+That credit rule is the one property of release 1.0 that still applies, since the other two were about the copies.
+It stays as the assertion ``valid_with_room`` in each lane's entry: the lane's valid is never high while both entries are full.
+It is sampled as before, on the falling edge of ``clk`` while the writer is out of reset.
+
+``valid_with_room`` was seen to fail in a scratch copy of commit 687a81d whose lanes start their credit count at 3 (the copies and the bench build are described under Release 1.1 assertions).
+Six of the twelve runs fail, as in release 1.0, each first on this assertion: workload at 2,284 ns (lane 2), multipass at 2,300 ns (lane 2), backpressure at 2,324 ns (lane 3), range at 2,327 ns (lane 0), reset_write at 2,284 ns (lane 2) and ring at 4,279 ns (lane 2).
+The other six pass, and so do all twelve without the change.
+The case counts of the table above were not repeated for release 1.1.
 
 Lane assertions
 ===============
@@ -125,7 +141,7 @@ Since commit ddf4377 the lane checks the two stated properties that they break w
      - Every beat that leaves the lane with ``out_last`` set belongs to a partition that got rows in the job (specification, *Scatter lane*).
    * - ``pair_taken``
      - ``hje_lane_fill``
-     - The loop takes two rows when it holds two, the half queue has room, the first row's half is not waiting, and either the rows go to different partitions with different slots and the second row's half is not waiting, or they go to one partition and the first does not fill its half (specification, *Lane throughput*). Revision B's patch adds the case in which the first row fills its half and the other half of that partition has been read out.
+     - The loop takes two rows when it holds two, the half queue has room, the first row's half is not waiting, and either the rows go to different partitions with different slots and the second row's half is not waiting, or they go to one partition and the first does not fill its half (specification, *Lane throughput*). Release 1.0's revision B patch adds the case in which the first row fills its half and the other half of that partition has been read out. Release 1.1's patch does not, so its revision B checks revision A's rule, which revision B's pairs also meet.
 
 Neither reads the logic that its mutant changes.
 The lane marks a partition when the fill loop writes a row to it and clears the marks at reset and at job start, apart from the histogram's ``touched`` bits that the flush walks.
@@ -162,12 +178,81 @@ The assertions do not count against the sign-off command's mutants, however.
 Its mutant runs simulate the RTL as Yosys reads it, without assertions, so a mutant that changes no port still survives there (see Mutants).
 They still catch these faults in the bench's own runs on the RTL, as the table shows, and they state the two properties where the next change to the lane will meet them.
 
+Release 1.1 carries both assertions unchanged (commit 73de9eb).
+Its lane mutant 13 is release 1.0's lane 11 at the same line, and both fail again on the release 1.1 sources (see Release 1.1 assertions).
+
+Release 1.1 assertions
+======================
+
+The clock gates of release 1.1 left two kinds of survivor that change no port in the bench's runs.
+The gate of the histogram's ``touched`` flags can miss a partition's first row (lane 14, 102 and 107 in the table below), and the gate of slot 7 of the spill packer's beat can be inverted (top 93).
+Since commit 687a81d two more immediate assertions, in the style of the lane's, state the properties that these break.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Assertion
+     - Module
+     - Property
+   * - ``rows_marked``
+     - ``hje_lane_histogram``
+     - In every cycle the ``touched`` flags are exactly the partitions that have had a row written in the job. The flush sends a last beat for each flag that is set, and every partition that received rows in the job must send one (specification, *Scatter lane*).
+   * - ``beat_held``
+     - ``hje_spill_packer``
+     - A spill beat keeps its rows, mask, sequence number and last flag from the cycle its valid rises until the page writer releases it, since a full beat waits for the writer (specification, *Boundary credits*).
+
+``rows_marked`` keeps marks of its own from the histogram's row inputs, cleared at reset and at job start, and compares them with the flags, so it reads neither the gate's enable nor the terms that form it.
+A first row that fails to open the gate shows in its own cycle, even where a later row marks the partition before the flush walks the flags.
+``beat_held`` takes the beat's outputs at each rising edge and compares them at the falling edge while the beat waits, without reading any gate.
+Both arm only once their module has seen a reset and are sampled on the falling edge while it is out of reset, like the lane's.
+
+Their state stands with the assertions under ```ifndef SYNTHESIS``.
+``make synth-hje_lane synth-hje_top`` at commit 687a81d gives netlists that are byte for byte those of commit 8622e64, which has none of the four lane and spill packer checks (compared with ``cmp``).
+Revision B's netlists were not compared.
+
+Each assertion of the lane and the spill packer was seen to fail on its release 1.1 mutant in a scratch copy of commit 687a81d, which is not committed.
+Each fault sits behind a plusarg, and the copy is built with the sign-off command's Verilator command line for the top's bench and run with the plusargs of the twelve runs.
+The lane's faults act in all four lanes, as the lane's own mutant runs apply them, each on the one term that the draw names (partition 20 for lane 14, partition 11 for lane 102, the sum after partition 24 for lane 107).
+Top 5 acts only in ``u_lane1`` and top 93 only in slot 7 of the packer, as drawn.
+The lane's mutants were run with the lane's four runs, the others with all twelve.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - Mutant
+     - Assertion
+     - Runs that fail, each first on the assertion named
+   * - lane 14
+     - ``rows_marked``
+     - workload at 2,201 ns (``u_lane2``), multipass at 2,202 ns (``u_lane2``), backpressure at 2,204 ns (``u_lane0``), range at 2,212 ns (``u_lane1``), so all four runs.
+   * - lane 102
+     - ``rows_marked``
+     - workload at 2,244 ns (``u_lane2``), multipass at 2,210 ns (``u_lane0``), range at 2,214 ns (``u_lane2``). backpressure passes.
+   * - lane 107
+     - ``rows_marked``
+     - workload at 2,208 ns (``u_lane0``), multipass at 2,206 ns (``u_lane2``), backpressure at 2,209 ns (``u_lane2``), range at 2,213 ns (``u_lane1``), so all four runs.
+   * - lane 13
+     - ``pair_taken``
+     - workload at 2,346 ns (``u_lane0``), multipass at 2,199 ns (``u_lane0``), backpressure at 2,202 ns (``u_lane1``), range at 2,206 ns (``u_lane2``), the same as release 1.0's lane 11.
+   * - top 5
+     - ``last_beat_has_rows``
+     - In ``u_lane1``: multipass at 26,531 ns, range at 27,937 ns, tags at 2,998 ns. The other nine runs pass.
+   * - top 93
+     - ``beat_held``
+     - spill at 2,230 ns, probe_rate at 2,430 ns, backpressure at 26,906 ns. The other nine runs pass.
+
+Without the faults all twelve runs pass in the same build, with every assertion in place.
+As before, none of these raises the sign-off command's mutant figures, whose runs leave assertions out.
+
 Mutants
 =======
 
 The sign-off command draws 30 mutants over all modules and 20 more in control logic at each level, and the bench must catch them.
 The first draws left the survivors below, at commit c7e469f, and the release 1.0 run of hje_top-b left one more (top-b 7).
 Each was either given a test that kills it or shown to leave every port unchanged, or to change only the cycle timing that the interface leaves free.
+The first table is the record of release 1.0, with release 1.1's effect added where it changed, and the second holds the survivors of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -178,7 +263,7 @@ Each was either given a test that kills it or shown to leave every port unchange
      - Answer
    * - top 1: bit 5 of the write port's outstanding-address count inverted (``hje_write_port.v:226``)
      - The count feeds only the drain's end. It toggles by 32 every cycle, so it reads 0 at the wrong times.
-     - Killed by test=reset_write, which now holds 32 responses owed for about 140 cycles during a drain. The drain runs on to its bound and the ring is served late.
+     - Killed by test=reset_write, which now holds 32 responses owed for about 140 cycles during a drain. The drain runs on to its bound and the ring is served late. In release 1.1 (``hje_write_port.v:227``, top 1 again) the drain has no time bound (design review row R33), so the false 0 ends it while responses are still owed and the port takes its reset. test=reset_write (from its random start, seed 1) then fails at 2,994 ns, because the ring's first write after the reset was served while the bench still counted responses owed. The next job then never ends (113,264 ns), which fits the late responses being counted against it.
    * - top 7: bit 16 of lane 2's partition 26 dropped from the histogram read (``hje_lane_histogram.v:70``)
      - Wrong HIST value once that counter passes 65,535.
      - Killed by test=multipass, whose last pass sends 65,560 rows to partition 26 of lane 2 (and to one partition of every other lane).
@@ -201,7 +286,51 @@ Each was either given a test that kills it or shown to leave every port unchange
      - The other half of the first row's partition always reads as not yet read out, so lane 3 stalls the second row whenever the first fills its half and both go to one partition, exactly as revision A does. Rows, beats, sequence numbers, last beats and histograms stay the same, and lane 3 loses about one cycle in 256 on uniform keys. The scatter_lane run measures this wait, but only in lane 0 and only at the lane's level, and the twelve runs of the top cannot see one cycle of one lane.
      - Killed by revision B's multipass run, which since commit 29e5d6d sends the paired stream of the scatter_lane run through each lane in turn. With the mutant applied by hand, and the assertion taken out as the command's mutant runs take it out, lane 3 took 480 cycles where 400 are required, and the run failed at 178,790 ns. The other eleven runs passed. Revision B's ``pair_taken`` also catches it in the bench's runs on the RTL.
 
-.. list-table:: Mutant figures (caught of drawn)
+In release 1.1 the draws of commit 8622e64 left the survivors below.
+A number names the mutant in the draw of its level, and top-b and lane-b are revision B's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Mutant
+     - Effect
+     - Answer
+   * - lane 13 and lane-b 13: ``second_go`` stuck at 1 as the select of ``second_valid_next`` (``hje_lane_fill.v:156``)
+     - Release 1.0's lane 11, at the same line. The second row register is valid only when the FIFO holds four rows, so a second row waits a cycle, and only timing changes.
+     - Not killed by the sign-off command. ``pair_taken`` catches it in all four of the lane's runs (see Release 1.1 assertions).
+   * - lane 14 and lane-b 14: ``first_valid`` stuck at 0 in the ``first_new`` term of partition 20 (``hje_lane_histogram.v:78``)
+     - The touched flags' gate no longer opens for partition 20's first row when it comes as the first row of a cycle whose second row is not new, so the flag stays 0 until a later row opens the gate. A partition whose rows all come that way is never marked, and the flush then sends no last beat for it, so its last half and its tail are never written. This is a real fault, but on uniform keys every partition gets later rows that mark it, so no port shows it in the bench's runs.
+     - Not killed by the sign-off command. ``rows_marked`` catches it in all four of the lane's runs. No run of the locked bench has a partition whose rows all arrive this way.
+   * - lane 102 and lane-b 102 (control): ``second_valid && second_part == n`` inverted in the ``second_new`` term of partition 11 (line 79)
+     - The same fault for partition 11's first row when it comes as the second row of a cycle whose first row is not new. The gate opens in many more cycles otherwise, which only costs power.
+     - Not killed by the sign-off command. ``rows_marked`` catches it in three of the lane's four runs.
+   * - lane 107 (control): the sum of the ``second_new`` terms inverted after partition 24 (line 79)
+     - The same fault for partitions 0 to 24 when their first row comes as a second row of a cycle whose first row is not new.
+     - Not killed at revision A's lane, and ``rows_marked`` catches it in all four runs. Revision B's scatter_lane run reaches it at the ports: lane-b 107 is caught there (chain 20 tail slot 1, expected 15, at 3,829 ns), which shows the fault is real.
+   * - top 93 and top-b 93 (control): the enable of ``u_spill_packer.g_slot[7].u_gate_slot`` inverted (``hje_spill_packer.v:115``)
+     - Slot 7 loads in every cycle except the one that should load it. In a full beat it holds the seventh row for the first cycle of the valid and the eighth from the next, and the page writer reads the beat's data in its stage 2, later than that. In a last beat slot 7 is never a row, and it holds the last spilled row instead of an old one. A scratch copy traced the write channel with and without the mutant in the spill, probe_rate and backpressure runs: ``wr_wvalid``, ``wr_wstrb`` and every byte with strobe 1 are the same, and ``wr_wdata`` differs only in cycles with ``wr_wvalid`` low (76, 30 and 7 cycles) and in bytes 56 to 63 of a beat whose strobe for them is 0 (2, 1 and 1 beats).
+     - Not killed by the sign-off command. The interface defines a row beat's bytes only for rows whose strobe is 0xFF (*Autonoe-HJE interface*, section Write channels, Memory layout), and no write data is transferred while ``wr_wvalid`` is low. ``beat_held`` catches the mutant in three of the twelve runs on the RTL.
+   * - top 97 (control): ``row_count == 2'd2`` stuck at 1 in the second row's enable of lane 2's FIFO slot 13 (``hje_lane_input_fifo.v:79``)
+     - The same kind of fault as release 1.0's lane 90: slot 13 takes the entry's second row whenever the write pointer is at 12, even with no entry. It loses a row only when lane 2 holds 31 rows with its oldest in slot 13 and does not take it. In a scratch copy the range run's stalls held lane 2 at 31 rows with its oldest row in slots 0 to 7 only, and lane 3 in slots 8 to 15, so slot 13 is reached in lane 3 alone.
+     - Not killed in revision A. This is a weakness of the locked bench: each FIFO slot meets the full-FIFO case in one lane only. The property it breaks (no row lost) is checked at the ports already, and an assertion of it would fire only in the same state. In revision B the reset_write run from its random start reaches it and top-b 97 is caught (histogram 140 reads 15, expected 16, at 83,559 ns).
+   * - top 100 and top-b 100 (control): ``flush_active`` stuck at 0 in lane 1's normal issue (``hje_lane_page_read.v:87``)
+     - Release 1.0's top 97 (96 in the release draw). Equivalent, for the reason given above.
+     - None possible at the ports.
+   * - top 21 and top-b 21: bit 4 of the radix select's default inverted in lane 2 (``hje_lane_hash.v:74``)
+     - Release 1.0's top 21. Equivalent.
+     - None possible at the ports. The lane's coverage still misses only that default.
+   * - top 5 and top-b 5: lane 1 treats partition 20 as touched at the end of a job (``hje_lane_flush.v:40``)
+     - Release 1.0's top 5. Only timing and page order change.
+     - Not killed by the sign-off command. ``last_beat_has_rows`` catches it in three runs on the RTL.
+   * - top-b 7: ``first_select[q] & other_waiting[q]`` stuck at 1 in lane 3's fill loop (``hje_lane_fill.v:68`` of the patched copy)
+     - Release 1.0's top-b 7: lane 3 waits as revision A does when the first row fills its half.
+     - Not killed in release 1.1. Revision B's patch was regenerated from the gated lane without the two changes that answered it in release 1.0, the multipass addition of commit 4233187 and ``pair_taken``'s revision B case of commit fad423a. Both still have to be carried into release 1.1's patch.
+   * - join 20 and join-b 20: bit 108 of bank 0's write-back word stuck at 0 (``hje_join_bank.v:181``)
+     - Bit 108 is bit 12 of the row ID of a bucket's second entry. A probe that matches the second entry of a bank 0 bucket returns a row ID with bit 12 cleared, a wrong result at the ports whenever the build row's ID has that bit set. The bench numbers build rows serially, and a scratch copy counted no second entry of bank 0 with that bit in the join unit's four runs (latency, spill, probe_rate, epoch). test=backpressure has 13 such entries and 28 probes that match them.
+     - Not killed at the join unit's level. Run by hand on the level's own mutant build, test=backpressure fails on it at 27,391 ns (result 5 is 1000011df65faf46, expected 1000111df65faf46) and passes without it. Adding test=backpressure to the join unit's runs (``scripts/gen_designs.py``) would kill it in both revisions, which release 1.1 has not yet done.
+
+.. list-table:: Mutant figures of release 1.0 (caught of drawn)
    :header-rows: 1
 
    * - Level
@@ -257,3 +386,73 @@ The remaining survivors are the equivalent and timing-only mutants above, in bot
 At bbc845e the bench, with its coverage, passes at all three levels under the sign-off command: 100% of lines and branches at the top and in the join unit, and 99.6% of lines and 99.2% of branches in the lane, where only that default is missed.
 At 29e5d6d the coverage check gives 99.7% of lines and 99.3% of branches in the lane, with the same default missed, and 100% of both at the top.
 The twelve runs take 15.0 s of simulation together, and revision B's multipass run takes 0.4 s more for the four paired streams.
+
+Release 1.1 figures
+-------------------
+
+The figures below come from commit 8622e64, after ``make designs rev-b``, with ``signoff run signoff/CONFIG.toml -j N --only design,bench,coverage,mutants --out build/signoff/CONFIG.fn``, one configuration at a time (N = 4 for hje_lane and hje_top, 3 for the others).
+Every check passed its bar in all six runs.
+The mutant runs leave assertions out, so the four assertions of the lane and the spill packer added since then do not change them.
+
+.. list-table:: Release 1.1 function figures (commit 8622e64)
+   :header-rows: 1
+   :widths: 14 10 16 12 12 16 20
+
+   * - Configuration
+     - Runs passed
+     - Lines, branches
+     - Mutants, all
+     - Mutants, control
+     - Survivors
+     - Bench figures
+   * - hje_lane
+     - 4 of 4
+     - 99.6%, 99.2%
+     - 28 of 30
+     - 18 of 20
+     - 13, 14; 102, 107
+     - 7,099 rows per 1,000 cycles, 14.7 s
+   * - hje_join
+     - 4 of 4
+     - 100%, 100%
+     - 29 of 30
+     - 20 of 20
+     - 20
+     - probe latency 12, 1.9 s
+   * - hje_top
+     - 12 of 12
+     - 100%, 100%
+     - 28 of 30
+     - 17 of 20
+     - 5, 21; 93, 97, 100
+     - 7,099 rows per 1,000 cycles, probe latency 12, 27.9 s
+   * - hje_lane-b
+     - 5 of 5
+     - 99.6%, 99.2%
+     - 28 of 30
+     - 19 of 20
+     - 13, 14; 102
+     - 7,103 rows per 1,000 cycles, 17.3 s
+   * - hje_join-b
+     - 5 of 5
+     - 100%, 100%
+     - 29 of 30
+     - 20 of 20
+     - 20
+     - probe latency 12, 2.7 s
+   * - hje_top-b
+     - 12 of 12
+     - 99.5%, 99.3%
+     - 27 of 30
+     - 18 of 20
+     - 5, 7, 21; 93, 100
+     - 7,103 rows per 1,000 cycles, probe latency 12, 34.8 s
+
+Survivors of the control draw follow the semicolon.
+The seconds are the simulation time of the level's runs together (the sign-off command's ``rtl_simulation_s``), 27.9 s for the top's twelve runs against 15.0 s in release 1.0.
+The top's mutant draw set aside one more mutant without proof in each revision (an inverted address bit of the tail macro, which only reorders its words) and drew another.
+The lane still misses only the hash's default (``hje_lane_hash.v:75``).
+Revision B's top misses the options register's write (``hje_control.v:165``, ``:309`` and ``:310``), because the null-key run that writes it stands at the join unit's level.
+
+At commit 687a81d, ``signoff run signoff/hje_top.toml -j 4 --only design,bench`` passes with every assertion in place: all twelve runs pass, and the design check finds no system task and no code that one tool reads and another does not, outside assertions.
+The figures are those above (7,099 rows per 1,000 cycles, probe latency 12).
