@@ -456,3 +456,8 @@ Revision B's top misses the options register's write (``hje_control.v:165``, ``:
 
 At commit 687a81d, ``signoff run signoff/hje_top.toml -j 4 --only design,bench`` passes with every assertion in place: all twelve runs pass, and the design check finds no system task and no code that one tool reads and another does not, outside assertions.
 The figures are those above (7,099 rows per 1,000 cycles, probe latency 12).
+
+The synthesized netlists of commit 687a81d were also run with ``signoff run signoff/LEVEL.toml -j 4 --only size,gatesim`` for the lane and the join unit.
+Size passes (20,669 and 29,307 cells), and every run passes on the synthesized netlist from three random starts and from all ones (16 of 16 at each level).
+The gate-level check still fails at both levels, because its final-netlist part needs the layout's ``6_final.def``, which was not built for release 1.1 in this tree.
+The top's and revision B's gate-level runs were not made.
