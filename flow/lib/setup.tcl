@@ -212,7 +212,8 @@ proc supply_connections {} {
 # the constant for one design repair and then set it again as every level's functional
 # constraints do. At the top a trial of that lost 50 ps of setup at the tree stage and 30 ps of
 # hold at global route, for reasons not yet traced, so there we only give every buffer and
-# inverter of the enable's tree at least four times the unit drive.
+# inverter of the enable's tree at least eight times the unit drive (four served until the clock
+# gates' test enables joined the loads).
 proc repair_held_nets {} {
   global partitions
   set held [get_ports -quiet scan_en]
@@ -221,7 +222,7 @@ proc repair_held_nets {} {
     return
   }
   if {[llength $partitions]} {
-    strengthen_tree scan_en 4
+    strengthen_tree scan_en 8
     return
   }
   unset_case_analysis $held
