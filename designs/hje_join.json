@@ -37,7 +37,8 @@
       "+test=latency",
       "+test=spill",
       "+test=probe_rate",
-      "+test=epoch"
+      "+test=epoch",
+      "+test=backpressure"
     ],
     "files": [
       "rtl/common/hje_reset_sync.v",

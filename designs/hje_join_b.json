@@ -40,6 +40,7 @@
       "+test=spill",
       "+test=probe_rate",
       "+test=epoch",
+      "+test=backpressure",
       "+test=null_key"
     ],
     "files": [

@@ -13,7 +13,8 @@ BENCH_RUNS = {
     "hje_top": ["workload", "latency", "spill", "probe_rate", "multipass", "backpressure",
                 "range", "epoch", "reset_write", "reset_ring_command", "ring", "tags"],
     "hje_lane": ["workload", "multipass", "backpressure", "range"],
-    "hje_join": ["latency", "spill", "probe_rate", "epoch"],
+    # The join unit's own runs never hold a bank entry's second slot; backpressure does (13 entries)
+    "hje_join": ["latency", "spill", "probe_rate", "epoch", "backpressure"],
 }
 
 # Runs that start from a random state of every flop and memory, as the netlist runs do, so that the
