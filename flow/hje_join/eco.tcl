@@ -70,7 +70,7 @@ proc join_banks {} {
 # 230 ps at SS. Its buffers are laid on estimated wires before the route, so that the route
 # takes them in one pass; revision A's cells are held meanwhile.
 proc eco_level_placed {} {
-  global setup_margin eco_new_cells
+  global setup_margin eco_new_cells null_key_port flow_root
   set block [ord::get_db_block]
   set before {}
   foreach inst [$block getInsts] {
@@ -83,10 +83,16 @@ proc eco_level_placed {} {
       lappend held $inst
     }
   }
-  # Estimated wires read 20 to 30 ps faster here than the global route does, hence the margin.
+  # Estimated wires read 20 to 30 ps faster here than the global route does, so the new input is
+  # taken 30 ps later for this repair. That allowance must not go on every endpoint: about 1,100
+  # endpoints of revision A's gated unit read within 42 ps of it on estimated wires, and a repair
+  # aimed at all of them put 237 buffers on revision A's nets and still missed the input's paths.
   estimate_parasitics -placement
+  uplevel #0 [list source $flow_root/constraints/hje_join_b.func.sdc]
+  set_input_delay {*}[at_mean_arrival clk] -max [expr {$::null_key_boundary + 30}] [get_ports $null_key_port]
   repair_design
-  repair_timing -setup -setup_margin [expr {$setup_margin + 30}] -skip_pin_swap -skip_gate_cloning
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning
+  read_sdc $flow_root/constraints/hje_join_b.func.sdc
   foreach inst $held {
     $inst setDoNotTouch 0
   }
