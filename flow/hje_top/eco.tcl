@@ -1,8 +1,9 @@
 # hje_top ECO: the null-key drop enable in the control registers, to the join unit's new input
 
 # A new register joins the clock leaf and the scan chain of the nearest register of its own
-# block. It takes the scan input of that register's successor in the chain and passes its own
-# output on to it, so the chain grows by one and keeps its order by location.
+# block that no clock gate drives. It takes the scan input of that register's successor in the
+# chain and passes its own output on to it, so the chain grows by one and keeps its order by
+# location.
 proc eco_level_edits {} {
   global eco_new_cells
   set block [ord::get_db_block]
@@ -29,7 +30,7 @@ proc eco_level_edits {} {
     set neighbours {}
     foreach other [$block getInsts] {
       if {[string match "$unit.*" [$other getName]] && ![dict exists $eco_new_cells [$other getName]]
-          && [string match SDFH* [[$other getMaster] getName]]} {
+          && [string match SDFH* [[$other getMaster] getName]] && [clock_gate_above $other] eq ""} {
         lassign [inst_center $other] other_x other_y
         lappend neighbours [list [expr {abs($other_x - $x) + abs($other_y - $y)}] $other]
       }
@@ -75,4 +76,31 @@ proc eco_level_edits {} {
       error "eco: no register of $unit with a scan successor for $name"
     }
   }
+}
+
+# The clock gate above a register's clock pin, through the tree's buffers, or "" for a leaf of
+# the free clock. In the control registers the gated and the free ones stand side by side, and a
+# register with no enable of its own must not take a leaf behind u_control.u_gate_access.
+proc clock_gate_above {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
 }
