@@ -12,7 +12,7 @@ gds = "build/rev_b/hje_lane/6_final.gds"
 [frozen]
 start = "build/hje_lane/6_final.def"
 keep = ["clock_tree", "placement", "pins", "outline"]
-except = ["spare_*", "_25914_", "_30937_", "_40300_", "rebuffer1678", "rebuffer1680", "remap3648", "remap3649", "remap3650", "remap3681", "remap4632"]
+except = ["spare_*", "_23384_"]
 reason = "the spares that the change takes into use, which the repair may size, with their tie cells, and the gates that the change leaves without loads, as the ECO stage's edits list them"
 
 [[goal]]
