@@ -86,7 +86,8 @@ proc eco_level_placed {} {
   # Estimated wires read 20 to 30 ps faster here than the global route does, so the new input is
   # taken 30 ps later for this repair. That allowance must not go on every endpoint: about 1,100
   # endpoints of revision A's gated unit read within 42 ps of it on estimated wires, and a repair
-  # aimed at all of them put 237 buffers on revision A's nets and still missed the input's paths.
+  # aimed at all of them added 273 cells, some on revision A's own paths such as the result
+  # outputs, which the route of the change could not close.
   estimate_parasitics -placement
   uplevel #0 [list source $flow_root/constraints/hje_join_b.func.sdc]
   set_input_delay {*}[at_mean_arrival clk] -max [expr {$::null_key_boundary + 30}] [get_ports $null_key_port]
