@@ -55,6 +55,12 @@ synth-$(1): $(TOOLS_BUILD)/$(1)/synth.v
 equiv-$(1): $(TOOLS_BUILD)/$(1)/synth.v
 	$(EQUIV_CMD) $(1) $$(or $$(EQUIV_NETLIST),$(TOOLS_BUILD)/$(1)/synth.v) \
 	  $$(or $$(EQUIV_DIR),$(TOOLS_BUILD)/$(1)/equiv) $(TOOLS_BUILD)/$(1)/synth.f $(TOOLS_THREADS)
+
+# Equivalence of the level's final netlist with its RTL, a step of the whole build; its work
+# folder is build/LEVEL/equiv_final
+.PHONY: equiv-final-$(1)
+equiv-final-$(1): $(TOOLS_BUILD)/$(1)/synth.v $(TOOLS_BUILD)/$(1)/6_final.v
+	$(EQUIV_CMD) $(1) $(TOOLS_BUILD)/$(1)/6_final.v $(TOOLS_BUILD)/$(1)/equiv_final $(TOOLS_BUILD)/$(1)/synth.f $(TOOLS_THREADS)
 endef
 
 $(foreach level,$(TOOLS_LEVELS),$(eval $(call tools_synth,$(level))))
