@@ -73,7 +73,8 @@ equiv-placed-hje_lane: build/hje_lane/3_place.v
 # Whole sign-off, outside CI
 # Every level of revision A is rebuilt to GDS from this checkout (the two partitions side by
 # side). Two streams then run side by side. Revision A: its two partitions are signed off side by
-# side, then its top, since the top's run reads theirs, then the project's own checks. Revision B:
+# side, then its top, since the top's run reads theirs, then the equivalence tool proves each
+# level's final netlist equal to the RTL, then the project's own checks. Revision B:
 # the change stages run on A's routed databases (eco-layouts), the equivalence tool proves each
 # level's final netlist equal to the patched RTL, and its two partitions are signed off side by
 # side. Revision B's top is signed off once its partitions' runs and A's top run have ended, so
@@ -93,6 +94,7 @@ signoff:
 	$(MAKE) -k signoff-partitions-b > $(SIGNOFF_LOGS)/revision_b_partitions.log 2>&1 & partitions_b=$$!; \
 	$(MAKE) -j 2 -k signoff-hje_lane signoff-hje_join || status=1; \
 	$(MAKE) signoff-hje_top || status=1; \
+	$(MAKE) -k $(addprefix equiv-final-,$(LEVELS)) || status=1; \
 	$(MAKE) -k checks > $(SIGNOFF_LOGS)/checks.log 2>&1 & checks=$$!; \
 	wait $$partitions_b || status=1; \
 	cat $(SIGNOFF_LOGS)/revision_b_partitions.log; \
