@@ -10,6 +10,7 @@ Testbench runs are named by their plusargs.
 Rows R14 to R23 are later changes to the architecture and the floorplan, described after the plan's findings.
 Rows R30 to R32 are fixes after the RTL freeze, each read by a reviewer who got only the requirements and the change.
 Row R33 is a change for release 1.1, made because the four-state reset check had judged the write port's outputs only from cycle 2,100 after reset. No reviewer has read it yet.
+Rows G1 to G5 are the findings of a reading of release 1.1's clock gating plan, made with the requirements, the plan, the specification and the repository before the design work; the plan carried each fix before any RTL changed, and the last column names the run that covers it in release 1.1.
 Rows R24 to R29 come from a second reading of the plan and the requirements after the first layouts. Each case got a directed testbench run on the design as it stood, and the design was changed only where that run or the reading showed a fault.
 
 .. list-table::
@@ -186,14 +187,40 @@ Rows R24 to R29 come from a second reading of the plan and the requirements afte
      - high
      - A reset held long enough ends the drain while ``rst_n`` is still low. A 32-stage shift register of the synchronized reset replaces the bound's timer, because a counter that starts unknown never becomes known while the reset holds its inputs still. A pulse of up to 28 cycles drains as before, now with no time bound, and a reset of 30 cycles or more resets the port at the 33rd edge after ``rst_n`` falls. Power-up needs ``rst_n`` low for at least 40 cycles, and a reset of the domain alone may last at most 28, both rules of the integration notes (commit aab33ba). The check holds both resets low for 40 ``clk`` cycles and judges every control output from the first cycle after ``rst_n`` rises (commit fc0f65c).
      - The four-state reset check of the synthesized top with release 1.0's routed partitions, in which every control output is known from cycle 0 and which passes from 33 cycles of reset and fails at 32. The same check fails release 1.0's routed top, and its new bad case, a valid reset two cycles after ``rst_n`` rises, fails where the old check passed it. test=reset_write (the chip reset with 100 writes forgotten by the router), test=reset_ring_command and test=tags from random starts, where the port no longer presents a write after ``rst_n`` rises (release 1.0 presented one until edge 2,049). With the shift register's output tied to 0 in a scratch copy, those three runs fail on a write presented after ``rst_n`` rose. Not yet run on a routed top, by the mutant and gate-level runs, or with a long reset of the domain alone while the router answers
+   * - G1
+     - The clock stage took every memory clock pin off its net and hung it on the nearest register leaf, so a gated memory clock would have been ungated again (the lane staying near 69 mW) or hung behind another group's gate (rows lost). Hung on its gate instead, the pin arrives one gate later: ICGx1 into the register file's 25 fF adds about 73 ps at FF against the lane's +15.5 ps hold.
+     - high
+     - Memory clock pins stay on their gates' outputs. Each memory gate is placed beside its macro, its clock input hangs where release 1.0 hung the macro pins, only buffer drivers are swapped, and the gate is sized so that the macro pin arrives within a stated margin of its reference: 15 ps behind its register leaf in the lane, no later than the registers that write the memory in the join unit and the top (*Autonoe-HJE specification*, Gates in the clock tree; commits 17778f6, 95b5f39 and c840d54).
+     - r26 (*Runs*, r26): every memory clock pin on its gate's output; hold passes at every memory input in each partition's whole run and in the top's (worst at FF by the flow: lane 30.5 ps, join unit 16.4 ps, top 18.0 ps); hold cells at the memory inputs 228, 406 and 3 against release 1.0's 68, 1,362 and 8, counted the same way on both releases' final netlists; clock slew and port register skew pass at every level. The own clock-level check read the boundaries -23.2 to +33.5 ps apart over SS, TT and FF (limit 45.5 ps), and the gates' enable paths are timed by the command's slack check at SS with the same uncertainty.
+   * - G2
+     - Revision B's new register joins the nearest control register's leaf. If that leaf is gated, a ring write of the options register leaves the gate closed and ``null_key_drop`` never sets; if synthesis gives the register a gate of its own, the frozen clock tree changes.
+     - high
+     - Revision A keeps the options register's neighbours ``write_id``, the status flags, the job sequence and the head clear on the ungated clock, and revision B keeps ``null_key_drop`` on a hold multiplexer with no gate (commits 6a32f45 and eb668df). The top's change stage hangs the new register on the nearest control register that no gate drives (commit c149ac5): the five nearest sat behind ``u_control.u_gate_access``.
+     - Not yet covered in release 1.1: revision B's top was not signed off in r26, so neither the null-key directed test on its final netlist nor its frozen check has run. r26's change stage hung ``null_key_drop`` on ``clknet_leaf_167_clk``, a leaf of the free clock.
+   * - G3
+     - Holding the gates' test enables at ``scan_en`` = 0 in shift would make each gate follow an enable computed from shifting flops, so chains skip or repeat bits. The scan shift simulation's cell models come from Liberty, where the kit's gate has no output function, so flops behind a gate would never see an edge.
+     - high
+     - In shift mode ``scan_en`` and every gate's test enable are 1; the hold of ``scan_en`` at 0 in the sign-off configurations serves functional equivalence only. The shift simulation models the kit's clock gate itself (commit 67bf60a).
+     - The scan shift check's test case, with chains behind a gate held open by ``scan_en`` and behind one whose test enable is tied low, fails on the second (``make test-checks``, in CI). Scan shift through every chain of every level of revision A on r26's layouts, with the gate model: 0 failures. Revision B's scan shift on release 1.1 has not run.
+   * - G4
+     - Gating the memory ports alone met the first goals (lane 32.4 mW against 35, top 201.6 against 220), and the total goal of 220 mW lay above the sum of the level goals (202.8 mW), so it could never bind. Some registers named for gating load every cycle with no enable (the join unit's bank pipelines and input entry, the lane's page gather).
+     - medium
+     - Goals from the Liberty floor plus a register share: lane 30 mW, join unit 35 mW, the top's own cells 20 mW and the whole block 183 mW (commit 2e83cc2). Register gating takes only registers that hold under an enable, or whose readers are qualified by a valid bit, each group with its expected saving (*Autonoe-HJE specification*, Register groups).
+     - The power check of each level in r26: lane 15.76 mW, join unit 28.22 mW, the top's own cells 11.70 mW and the whole block 105.04 mW (goals 30, 35, 20 and 183 mW); revision B's lane 15.77 mW and join unit 28.23 mW.
+   * - G5
+     - The change generator read only combinational functions and flip-flop next states from Liberty, so a clock gate was a black box matched by instance name; gates renamed or regrouped by revision B's synthesis would stop it, and it never rewires a clock pin.
+     - medium
+     - Every gate is an instance of the wrapper with a fixed instance name, so names and groups are the same in every synthesis of both revisions; the generator reads the gate from Liberty, matches it by name, compares its enable, test enable and clock inputs, and stops with its own message on a gate added, removed or renamed (commit 804ec15).
+     - r26: revision B's change stages generated their edits on the gated revision A at all three levels with every gate matched by name, and the equivalence tool proved each final netlist equal to the patched RTL. The join unit's change then missed setup at sign-off (*Runs*, r26).
 
 The later changes got the same kind of check as the plan's findings, a concrete failing case with its figures and a run that covers the fix, without a separate review.
 The fan-out came from the first synthesis, the credits and R20 from the testbench's workload and probe rate runs, R16, R17 and R21 from the global route of a placed design, R19 and R22 from the floorplans and the router, and R23 from the sign-off command's checks.
 The join unit's floorplan was redesigned within the requirements as the risk left by R11 foresaw, and its utilization was not lowered.
 
 R21 and R23 are now covered by whole runs. The top has been detail-routed and has passed the sign-off command's routing check with no router violation in every whole run since r14, and both partitions have passed their whole runs, the electrical check included, since r10 (release 1.0's figures are from r23).
-Two points stay open.
-R33 has had no separate reading, and its check has run on the synthesized top, not yet on a routed one.
+Three points stay open.
+R33 has had no separate reading; its check has now run on release 1.1's routed top (r26), with every control output known from the first cycle after ``rst_n`` rises.
+G2 is not yet covered, since revision B's top has not been signed off on release 1.1 (r26).
 The join unit still does not reach the 3.9 rows per cycle that R8 promised. Its issue window holds three half beats (12 rows), and it takes 3.73 to 3.77 rows per cycle with ideal credits in the unit testbench (commits 82ca09a and e46079a) and 3,820 rows per thousand cycles at the top (commit 1324612), which meets the testbench's 3,500.
 
 The other runs of the testbench (test=backpressure, test=range) cover the interface's rules for held ports and page range exhaustion, which no finding concerned.
