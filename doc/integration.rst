@@ -138,7 +138,9 @@ Clocks
      - the chip's ring clock, asynchronous to ``clk``
 
 Setup uncertainty is 27 ps and hold uncertainty 8 ps on both clocks.
-The block has no clock gate, no generated clock and no clock output.
+The block has no generated clock and no clock output.
+Release 1.0 has no clock gate. Release 1.1 clocks every memory port, and every group of registers that holds under an enable, through one of the kit's integrated clock gates inside the block: 117 in each lane, 84 in the join unit and 109 in the top's own logic, 661 in all.
+Their test enable is ``scan_en`` (Scan, below). The chip sees none of them: ``clk`` enters as in release 1.0, and each level's Liberty views carry the gated trees' delays in their arcs.
 
 Delivery inside the block
 -------------------------
@@ -261,6 +263,7 @@ The drop analysis takes the following macro powers, which are the specification'
      - 0.8 mW
 
 Each level's sign-off run reports its power at the typical corner with the activity of the testbench's workload: 69.4 mW for a lane and 64.3 mW for the join unit (r10), and 373.2 mW for the whole block, 31.5 mW of it in the top's own cells and memories (r16).
+In release 1.1, with its clock gates, the same checks read 15.8 mW a lane, 28.2 mW for the join unit and 105.0 mW for the whole block, 13.8 mW of it in the top's own cells and memories (r26).
 All are estimates, because the memories have typical views only.
 
 
@@ -344,6 +347,8 @@ Scan
 The block has 25 scan chains with a common ``scan_en``.
 In shift mode ``scan_en`` is 1 and both clocks run at 100 MHz.
 In functional mode ``scan_en`` must be 0.
+In release 1.1 ``scan_en`` is also the test enable of every clock gate, so in shift mode every gate is open whatever its enable computes, and every flop behind a gate shifts.
+``scan_en`` must therefore be steady before the first shift edge, as for any scan enable.
 
 .. list-table::
    :header-rows: 1

@@ -594,9 +594,32 @@ Gates in the clock tree
 
 The tree is built through the gates.
 Each memory gate is placed beside its macro's clock pin, and its output drives that pin alone, with no buffer.
-Its clock input hangs on the net that feeds the nearest register leaf whose buffer has no gate above it, so that the gate takes the place of that leaf buffer's delay.
-The gate is sized so that the memory pin arrives at most 15 ps behind that leaf's registers, early at FF, with a slew under 60 ps at TT.
-The 15 ps come from the lane's worst hold at the memory inputs in release 1.0 (+25.7 ps at FF) less the 10 ps hold margin of repair, so a memory pin that late needs no hold cells that release 1.0 did not.
+Its clock input hangs where release 1.0 hung the macro's clock pin, and the gate is sized so that the macro pin arrives within a margin of a reference, early at FF, with a slew under 60 ps at TT.
+The reference and the margin are set per level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Gate's clock input
+     - Reference
+     - Margin
+   * - ``hje_lane``
+     - the net that feeds the nearest register leaf whose buffer has no gate above it, or that leaf's feed where no gate master brings the pin within the margin
+     - that leaf's registers
+     - at most 15 ps behind them
+   * - ``hje_join``
+     - the last net with no gate above it over most of the registers that launch into the bank's inputs, so that the bank shares their clock path as far as it can; where no master meets the margin, up to four buffers higher
+     - those registers
+     - no later than they are
+   * - ``hje_top``
+     - as in the join unit
+     - the registers that launch into the head and tail memories
+     - no later than they are
+
+The lane's 15 ps come from its worst hold at the memory inputs in release 1.0 (+25.7 ps at FF) less the 10 ps hold margin of repair, so a memory pin that late needs no hold cells that release 1.0 did not.
+The join unit's banks take their inputs from registers that are themselves behind gates, so a bank pin measured against a plain leaf arrived after its launching registers, and the tree stage added 3,197 hold cells at the bank inputs; measured against the launching registers it added 760 (1,311 in release 1.0 at the same stage).
+Release 1.0 clocked the top's head and tail memories within 1 ps of the registers that write them, and release 1.1 keeps that.
 ICGx5 is the smallest gate that keeps the slew of a register file's 25 fF clock pin under 60 ps.
 A register group's gate is a leaf of the tree like a register, and the tree builder gives its output net a tree of its own.
 A gate with few registers, which the builder may leave unbuffered, gets one buffer.
@@ -614,6 +637,7 @@ Power
 The goals of release 1.1 are at most 30 mW a lane, 35 mW for the join unit, 20 mW for the clock, register and logic power of the top's own cells, and 183 mW for the whole block, all at TT in the sign-off power check.
 A lane's floor is its memories' adders (8.0 mW) and about 1.0 mW of leakage, plus what its memories' and registers' clocks draw when gated to their access rates.
 No gating removes a memory's adder (1.0, 2.2 and 0.8 mW).
+In the first build of release 1.1 (r26) the sign-off power check read 15.76 mW a lane, 28.22 mW for the join unit, 11.70 mW for the top's own cells and 105.04 mW for the whole block, against 69.36, 64.33, 23.70 and 373.24 mW in release 1.0 (r23).
 
 
 Resets
