@@ -283,6 +283,16 @@ router's violation count, area the core area in um2. A dash means the stage did 
      - -
      - 0
      - as r23
+   * - r26
+     - all six levels, both revisions (release 1.1, clock gates)
+     - 4fce1a5
+     - make signoff from a clean clone, the top's run repeated alone: A lane and join unit FAIL (record only), top FAIL (record, levels; ir OPEN); B lane FAIL (record only), join unit FAIL (setup, slew, equiv, record), top not run; 105.04 mW in all
+     - +8.8, +12.9, +19.8; B +10.1, -145.1
+     - 0; B join unit -1,001 ps over 48 endpoints
+     - +10.8, +10.0, +11.7; B +10.9, +10.0
+     - -
+     - 0
+     - 10,952, 24,954, 106,022
 
 Records
 -------
@@ -311,6 +321,7 @@ Records
 * r22_revision_b_signoff.rst: revision B's change stages in one folder and each level's whole run; both partitions pass.
 * r23_make_release.rst: make release of both revisions from a clean checkout, the release verdicts, and the own checks and equivalence proofs of both revisions.
 * r24_release_corrections.rst: release 1.0's layouts rebuilt unchanged after its corrections, why revision B's change stages had rerun, and the record renewed.
+* r26_release_1_1_gated.rst: release 1.1's gated design from a clean clone: power per level against release 1.0, the gated trees, the hold cells at the memory inputs, revision B's join unit change that does not close, and the record renewed.
 
 RTL freeze
 ----------
