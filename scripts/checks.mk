@@ -60,9 +60,10 @@ test-top-ir:
 	$(call checks_expect_failure,top_ir,$(call top_ir_case_run,top_bad))
 
 # IR drop: each level's share and the sum per rail. The top's share comes from the own analysis
-# above while the sign-off check's figure at the top is pending.
+# above while the sign-off check's figure at the top is pending, so it waits for that analysis
+# (under make -j it had read a missing figure and failed).
 .PHONY: ir-split test-ir-split
-ir-split:
+ir-split: top-ir
 	python3 scripts/ir_split.py --report '$(CHECKS_SIGNOFF)/{level}/report.json' --top-drop $(CHECKS_TOP_DROP)
 
 test-ir-split:
@@ -245,7 +246,7 @@ top-ir-b:
 	  $(call top_ir_partition_b,hje_lane) $(call top_ir_partition_b,hje_join) --top-lef $(filter $(FLOW_KIT_LEF)/%,$(hje_top_MACRO_LEFS)),\
 	  $(dir $(CHECKS_TOP_DROP_B)))
 
-ir-split-b:
+ir-split-b: top-ir-b
 	python3 scripts/ir_split.py --report '$(CHECKS_SIGNOFF)/{level}-b/report.json' --top-drop $(CHECKS_TOP_DROP_B)
 
 slvt-share-b: $(addprefix slvt-share-b-,$(CHECKS_LEVELS))
