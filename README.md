@@ -40,7 +40,51 @@ each of its supply pins. Our own analysis of the top's drop stands in and passes
 | hje_join | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks (211 added, 1 moved) |
 | hje_top | SIGNOFF FAIL: 29 passed, ir failed (the pending row) | SIGNOFF FAIL: 30 passed, ir failed (the pending row), in a second release run after its stale power record was renewed; r23's first run failed ir and record |
 
-## Targets and measured results
+## Release 1.1, in preparation
+
+Release 1.1 is release 1.0's function with clock gates designed in: every memory port and every
+group of registers that holds under an enable is clocked through one of the kit's integrated
+clock gates (661 in all), and the write port's reset control leaves every control output known
+after a power-up reset (design review row R33). *Autonoe-HJE specification*, Clock gates, gives
+the plan; [doc/release_notes.rst](doc/release_notes.rst), Release 1.1, what is in and what is
+open. It is not released: no `make signoff` of one commit has yet given every level its verdict.
+
+**Where it stands (r26, [runs/r26_release_1_1_gated.rst](runs/r26_release_1_1_gated.rst)).**
+Commit 4fce1a5 was built from a clean clone and signed off by `make signoff`, with the top's run
+repeated alone after the kernel stopped it for want of memory. Every power goal is met, and
+revision A passes every check of the sign-off command but two: the record, which still held
+release 1.0's figures (it now holds r26's for every level whose layout stands, see below), and
+at the top the levels check, which fails because the partitions' runs failed on that record; the
+top's drop stays OPEN on its 'tool:' row (2.57% VDD, 1.55% VSS, from 10.15% and 6.81%). Revision
+B's lane passes all but the record. Revision B's join unit does not close: its change stage's
+route round lays revision A's wires round a crowded place, and its run fails setup (-145.1 ps at
+SS), slew and equiv (one register's next state left undecided). Revision B's top was not signed
+off. Of the own checks, utilization fails: on the outlines frozen at release 1.0's widths the
+gated partitions start at 42.4% against the specification's 46% and 48%; the others pass.
+
+What is left for release 1.1: a change stage for revision B's join unit that keeps revision A's
+wires, revision B's top after it, the record of those two levels, a decision on the starting
+utilization of the frozen outlines, then one clean `make signoff` of the release commit.
+
+| Level | Power, release 1.0 (r23) | Power, release 1.1 (r26) | Goal | Release 1.1 verdict (r26) |
+|---|---|---|---|---|
+| hje_lane (each of four) | 69.36 mW | 15.76 mW | 30 mW | FAIL: record only (28 passed) |
+| hje_join | 64.33 mW | 28.22 mW | 35 mW | FAIL: record only (28 passed) |
+| hje_top, own cells (clock, registers, logic) | 23.70 mW | 11.70 mW | 20 mW | - |
+| hje_top, every level | 373.24 mW | 105.04 mW | 183 mW | FAIL: record and levels; ir OPEN (27 passed) |
+| hje_lane-b | 69.37 mW | 15.77 mW | 30 mW | FAIL: record only (29 passed) |
+| hje_join-b | 64.36 mW | 28.23 mW | 35 mW | FAIL: slack, electrical, equiv, record |
+| hje_top-b | 373.29 mW | not run | 183 mW | not run |
+
+![hje_top of release 1.1 after routing (r26), the same floorplan with the gated netlists](runs/img/hje_top_release_1_1.png)
+
+Since release 1.0, `make signoff` also proves each of revision A's final netlists equal to the RTL with the
+equivalence tool, and the hold cells at the memory inputs are counted from each final netlist
+(`scripts/memory_hold_cells.py`), so that both releases compare.
+
+The figures below this section are release 1.0's.
+
+## Targets and measured results (release 1.0)
 
 Figures are from r23 unless the run column says otherwise; A and B are the two revisions. The RTL of
 revision A is frozen at commit 443dc8d, with one later change for the top's boundary timing
@@ -68,7 +112,7 @@ revision A is frozen at commit 443dc8d, with one later change for the top's boun
 | Cells added or moved by a change | 400 per partition | - | lane 146 / 3, join unit 211 / 1, top 31 / 0 | r23 |
 | Cells (estimates) | lane 20,000, join 20,000, top 11,000 | synthesis: lane 23,181, join 36,636, top 30,978; placed: 27,629, 46,039 and 41,798 | placed: 27,758, 46,249 and 41,821 | r23 |
 
-## What is closed and what is open
+## What is closed and what is open (release 1.0)
 
 Closed in release 1.0:
 
