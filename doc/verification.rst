@@ -461,3 +461,8 @@ The synthesized netlists of commit 687a81d were also run with ``signoff run sign
 Size passes (20,669 and 29,307 cells), and every run passes on the synthesized netlist from three random starts and from all ones (16 of 16 at each level).
 The gate-level check still fails at both levels, because its final-netlist part needs the layout's ``6_final.def``, which was not built for release 1.1 in this tree.
 The top's and revision B's gate-level runs were not made.
+
+In r26 (*Runs*, r26, commit 4fce1a5 built from a clean clone) the whole runs of five configurations repeated these checks on the final layouts.
+Mutants caught, all and control: hje_lane 28 and 18 (of 30 and 20), hje_join 30 and 20 (test=backpressure added to its list by commit 32d0ff9), hje_top 28 and 17, hje_lane-b 29 and 19, hje_join-b 30 and 20.
+The gate-level check, final netlists included, passed in all five, and the bench figures were those above.
+hje_top-b was not run in r26.
