@@ -297,6 +297,6 @@ Record
 runs/signoff.csv held release 1.0's figures, so every level's record check failed. It was
 renewed from r26's layouts by runs of the sign-off command with ``--only
 bench,size,placement,routing,power,slack,constrained,exceptions --record``, each with a folder of
-its own, for the levels whose layouts stand: @@RECORDED@@. Revision B's join unit and top keep
+its own, for the levels whose layouts stand: hje_lane, hje_join, hje_top and hje_lane-b. Revision B's join unit and top keep
 release 1.0's rows until their layouts are made again. No whole run has yet read the renewed
 record.

@@ -1,17 +1,17 @@
 name,figure,value
 hje_join,bench_probe_latency,12
-hje_join,cell_area_um2,7342.44
+hje_join,cell_area_um2,6657.18
 hje_join,core_area_um2,24954
 hje_join,die_area_um2,25570.5
 hje_join,excepted_endpoints,0
 hje_join,exceptions,2
-hje_join,hold_slack_ns,0.009898
+hje_join,hold_slack_ns,0.009964
 hje_join,period_ns,0.909
-hje_join,power_mw,64.3288
-hje_join,setup_slack_ns,0.033598
-hje_join,synth_cells,36636
-hje_join,timed_endpoints,40880
-hje_join,wire_length_um,436831
+hje_join,power_mw,28.2155
+hje_join,setup_slack_ns,0.012931
+hje_join,synth_cells,29307
+hje_join,timed_endpoints,41048
+hje_join,wire_length_um,442175
 hje_join-b,bench_probe_latency,12
 hje_join-b,cell_area_um2,7363.77
 hje_join-b,core_area_um2,24954
@@ -26,46 +26,46 @@ hje_join-b,synth_cells,36730
 hje_join-b,timed_endpoints,40880
 hje_join-b,wire_length_um,441640
 hje_lane,bench_partition_rows_per_kcycle,7099
-hje_lane,cell_area_um2,4306.7
+hje_lane,cell_area_um2,4096.27
 hje_lane,core_area_um2,10951.9
 hje_lane,die_area_um2,11350.7
 hje_lane,excepted_endpoints,0
 hje_lane,exceptions,2
-hje_lane,hold_slack_ns,0.015515
+hje_lane,hold_slack_ns,0.0108
 hje_lane,period_ns,0.909
-hje_lane,power_mw,69.3597
-hje_lane,setup_slack_ns,0.002789
-hje_lane,synth_cells,23181
-hje_lane,timed_endpoints,25060
-hje_lane,wire_length_um,277169
+hje_lane,power_mw,15.7649
+hje_lane,setup_slack_ns,0.008793
+hje_lane,synth_cells,20669
+hje_lane,timed_endpoints,25230
+hje_lane,wire_length_um,285748
 hje_lane-b,bench_partition_rows_per_kcycle,7103
-hje_lane-b,cell_area_um2,4322.15
+hje_lane-b,cell_area_um2,4100.84
 hje_lane-b,core_area_um2,10951.9
 hje_lane-b,die_area_um2,11350.7
 hje_lane-b,excepted_endpoints,0
 hje_lane-b,exceptions,2
-hje_lane-b,hold_slack_ns,0.015515
+hje_lane-b,hold_slack_ns,0.010879
 hje_lane-b,period_ns,0.909
-hje_lane-b,power_mw,69.3666
-hje_lane-b,setup_slack_ns,0.000953
-hje_lane-b,synth_cells,23138
-hje_lane-b,timed_endpoints,25060
-hje_lane-b,wire_length_um,278119
+hje_lane-b,power_mw,15.7661
+hje_lane-b,setup_slack_ns,0.010072
+hje_lane-b,synth_cells,20715
+hje_lane-b,timed_endpoints,25230
+hje_lane-b,wire_length_um,286140
 hje_top,bench_partition_rows_per_kcycle,7099
 hje_top,bench_probe_latency,12
-hje_top,cell_area_um2,6444.37
+hje_top,cell_area_um2,6377.9
 hje_top,core_area_um2,106022
 hje_top,die_area_um2,108477
 hje_top,excepted_endpoints,336
 hje_top,exceptions,14
-hje_top,hold_slack_ns,0.010369
+hje_top,hold_slack_ns,0.011674
 hje_top,max_delays_ns,0.909
 hje_top,period_ns,0.909
-hje_top,power_mw,373.238
-hje_top,setup_slack_ns,0.0324
-hje_top,synth_cells,30978
-hje_top,timed_endpoints,42306
-hje_top,wire_length_um,759701
+hje_top,power_mw,105.041
+hje_top,setup_slack_ns,0.019782
+hje_top,synth_cells,21678
+hje_top,timed_endpoints,42460
+hje_top,wire_length_um,589148
 hje_top-b,bench_partition_rows_per_kcycle,7103
 hje_top-b,bench_probe_latency,12
 hje_top-b,cell_area_um2,6447.25

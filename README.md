@@ -51,7 +51,7 @@ open. It is not released: no `make signoff` of one commit has yet given every le
 
 **Where it stands (r26, [runs/r26_release_1_1_gated.rst](runs/r26_release_1_1_gated.rst)).**
 Commit 4fce1a5 was built from a clean clone and signed off by `make signoff`, with the top's run
-repeated alone after the kernel stopped it for want of memory. Every power goal is met, and
+repeated after the kernel stopped it for want of memory. Every power goal that was measured is met, and
 revision A passes every check of the sign-off command but two: the record, which still held
 release 1.0's figures (it now holds r26's for every level whose layout stands, see below), and
 at the top the levels check, which fails because the partitions' runs failed on that record; the
