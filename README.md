@@ -53,7 +53,7 @@ open. It is not released: no `make signoff` of one commit has yet given every le
 Commit 4fce1a5 was built from a clean clone and signed off by `make signoff`, with the top's run
 repeated after the kernel stopped it for want of memory. Every power goal that was measured is met, and
 revision A passes every check of the sign-off command but two: the record, which still held
-release 1.0's figures (it now holds r26's for every level whose layout stands, see below), and
+release 1.0's figures (it now holds r26's figures for every level but revision B's join unit and top), and
 at the top the levels check, which fails because the partitions' runs failed on that record; the
 top's drop stays OPEN on its 'tool:' row (2.57% VDD, 1.55% VSS, from 10.15% and 6.81%). Revision
 B's lane passes all but the record. Revision B's join unit does not close: its change stage's
