@@ -269,14 +269,22 @@ test-flat-timing-b:
 
 # Revision B's change generator on a small netlist with a clock gate: a changed enable must be
 # patched at the gate's enable pin, and a gate added, removed or renamed, or a gate's clock
-# changed, must stop it with its own message.
+# changed, must stop it with its own message. The placement of the small netlist's cells is
+# written at test time, since no layout file is kept in the repository.
+eco_patch_def = $(CHECKS_WORK)/test-eco_patch/old.def
+eco_patch_def_lines = 'VERSION 5.8 ;' 'DESIGN hje_lane ;' 'UNITS DISTANCE MICRONS 1000 ;' 'DIEAREA ( 0 0 ) ( 20000 20000 ) ;' \
+  'COMPONENTS 6 ;' '    - r0 DFFHQNx1_ASAP7_75t_R + PLACED ( 1000 1080 ) N ;' '    - r1 DFFHQNx1_ASAP7_75t_R + PLACED ( 1000 2160 ) N ;' \
+  '    - enable_gate NOR2x1_ASAP7_75t_R + PLACED ( 3000 1080 ) N ;' '    - u_gate.u_cell ICGx1_ASAP7_75t_R + PLACED ( 5000 1080 ) N ;' \
+  '    - r2 DFFHQNx1_ASAP7_75t_R + PLACED ( 7000 1080 ) N ;' '    - out INVx1_ASAP7_75t_R + PLACED ( 9000 1080 ) N ;' \
+  'END COMPONENTS' 'END DESIGN'
 eco_patch_case = python3 scripts/eco_patch.py --level hje_lane --old tests/cases/eco_patch/old.v \
-  --def tests/cases/eco_patch/old.def --new tests/cases/eco_patch/$(1).v --liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM \
+  --def $(eco_patch_def) --new tests/cases/eco_patch/$(1).v --liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM \
   --out $(CHECKS_WORK)/test-eco_patch/$(1).tcl > $(CHECKS_WORK)/test-eco_patch/$(1).log 2>&1
 
 .PHONY: test-eco-patch
 test-eco-patch:
 	@mkdir -p $(CHECKS_WORK)/test-eco_patch
+	@printf '%s\n' $(eco_patch_def_lines) > $(eco_patch_def)
 	@$(call eco_patch_case,new_enable) || { cat $(CHECKS_WORK)/test-eco_patch/new_enable.log; echo "$@: the enable change failed"; exit 1; }
 	@grep -q "^eco_connect {u_gate.u_cell} ENA " $(CHECKS_WORK)/test-eco_patch/new_enable.tcl \
 	  || { echo "$@: the enable change left the gate's enable pin alone"; exit 1; }
