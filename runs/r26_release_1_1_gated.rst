@@ -64,9 +64,11 @@ control: lane 93.3% / 90.0%, join unit 100% / 100%, top 93.3% / 85.0%. Partition
 per kcycle and probe latency 12 cycles. Clock slew at TT: lane 28.8 ps, join unit 27.9 ps, top
 30.9 ps. Drop by the sign-off command: lane 0.25%, join unit 0.20%.
 
-The project's own checks on these layouts (run by `make -k checks` and, in parallel, by its
-targets one by one after the top's second run; the ir split once more afterwards, since in the
-parallel run it started before the top's drop analysis had written its figures):
+The project's own checks on these layouts: flat timing by `make -k checks` while the top's
+second run was in its later checks, on the layout and parasitics that run had already written;
+the rest by their targets under `make -k -j 3`, and the ir split once more afterwards, since in
+that run it started before the top's drop analysis had written its figures (commit 8363940 makes
+it wait):
 
 * flat timing across the levels: setup +5.1 ps at SS (func), +704.6 ps (shift); hold +10.0 ps at
   FF in both modes (release 1.0: +24.2 and +9.9 ps);
