@@ -301,4 +301,5 @@ renewed from r26's layouts by runs of the sign-off command with ``--only
 bench,size,placement,routing,power,slack,constrained,exceptions --record``, each with a folder of
 its own, for the levels whose layouts stand: hje_lane, hje_join, hje_top and hje_lane-b. Revision B's join unit and top keep
 release 1.0's rows until their layouts are made again. No whole run has yet read the renewed
-record.
+record; a run of the lane with the same checks and the record check, without ``--record``, passes
+the record check (14 of 14 items) on r26's lane.
