@@ -123,7 +123,7 @@ What it changes
 Figures so far (r26)
 --------------------
 
-*Runs*, r26, on commit 4fce1a5 built from a clean clone (the top's run repeated alone after the kernel stopped it for want of memory):
+*Runs*, r26, on commit 4fce1a5 built from a clean clone (the top's run repeated on the same build, beside revision B's partition runs, after the kernel stopped it for want of memory):
 
 .. list-table::
    :header-rows: 1

@@ -594,7 +594,7 @@ Gates in the clock tree
 
 The tree is built through the gates.
 Each memory gate is placed beside its macro's clock pin, and its output drives that pin alone, with no buffer.
-Its clock input hangs where release 1.0 hung the macro's clock pin, and the gate is sized so that the macro pin arrives within a margin of a reference, early at FF, with a slew under 60 ps at TT.
+Its clock input hangs on the tree near where release 1.0 hung the macro's clock pin, at the net the table gives, and the gate is sized so that the macro pin arrives within a margin of a reference, early at FF, with a slew under 60 ps at TT.
 The reference and the margin are set per level:
 
 .. list-table::
@@ -617,7 +617,7 @@ The reference and the margin are set per level:
      - the registers that launch into the head and tail memories
      - no later than they are
 
-The lane's 15 ps come from its worst hold at the memory inputs in release 1.0 (+25.7 ps at FF) less the 10 ps hold margin of repair, so a memory pin that late needs no hold cells that release 1.0 did not.
+The lane's 15 ps come from its worst hold at the memory inputs in release 1.0 (+25.7 ps at FF) less the 10 ps hold margin of repair, so a memory pin that late was meant to need no hold cells that release 1.0 did not. In r26 it did not hold: the lane's memory inputs carry 228 hold cells against release 1.0's 68, and one memory pin stood 0.7 ps beyond the margin after routing (*Runs*, r26).
 The join unit's banks take their inputs from registers that are themselves behind gates, so a bank pin measured against a plain leaf arrived after its launching registers, and the tree stage added 3,197 hold cells at the bank inputs; measured against the launching registers it added 760 (1,311 in release 1.0 at the same stage).
 Release 1.0 clocked the top's head and tail memories within 1 ps of the registers that write them, and release 1.1 keeps that.
 ICGx5 is the smallest gate that keeps the slew of a register file's 25 fF clock pin under 60 ps.
