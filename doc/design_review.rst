@@ -191,7 +191,7 @@ Rows R24 to R29 come from a second reading of the plan and the requirements afte
      - The clock stage took every memory clock pin off its net and hung it on the nearest register leaf, so a gated memory clock would have been ungated again (the lane staying near 69 mW) or hung behind another group's gate (rows lost). Hung on its gate instead, the pin arrives one gate later: ICGx1 into the register file's 25 fF adds about 73 ps at FF against the lane's +15.5 ps hold.
      - high
      - Memory clock pins stay on their gates' outputs. Each memory gate is placed beside its macro, its clock input hangs where release 1.0 hung the macro pins, only buffer drivers are swapped, and the gate is sized so that the macro pin arrives within a stated margin of its reference: 15 ps behind its register leaf in the lane, no later than the registers that write the memory in the join unit and the top (*Autonoe-HJE specification*, Gates in the clock tree; commits 17778f6, 95b5f39 and c840d54).
-     - r26 (*Runs*, r26): every memory clock pin on its gate's output; hold passes at every memory input in each partition's whole run and in the top's (worst at FF by the flow: lane 30.5 ps, join unit 16.4 ps, top 18.0 ps); hold cells at the memory inputs 228, 406 and 3 against release 1.0's 68, 1,362 and 8, counted the same way on both releases' final netlists; clock slew and port register skew pass at every level. The own clock-level check read the boundaries -23.2 to +33.5 ps apart over SS, TT and FF (limit 45.5 ps), and the gates' enable paths are timed by the command's slack check at SS with the same uncertainty.
+     - r26 (*Runs*, r26): every memory clock pin on its gate's output; hold passes at every memory input in each partition's whole run and in the top's (worst at FF by the flow: lane 30.5 ps, join unit 16.4 ps, top 18.0 ps); hold cells at the memory inputs 228, 406 and 3 against release 1.0's 68, 1,362 and 8, counted the same way on both releases' final netlists; clock slew and port register skew pass at every level that was signed off. The own clock-level check read the boundaries -23.2 to +33.5 ps apart over SS, TT and FF (limit 45.5 ps), and the gates' enable paths are timed by the command's slack check at SS with the same uncertainty.
    * - G2
      - Revision B's new register joins the nearest control register's leaf. If that leaf is gated, a ring write of the options register leaves the gate closed and ``null_key_drop`` never sets; if synthesis gives the register a gate of its own, the frozen clock tree changes.
      - high
