@@ -11,7 +11,7 @@ module hje_reset_control (
   output reg core_rst_n,
   output early_rst_n,
   output port_rst_n,
-  output reg port_drain,
+  output port_stop,
   output reg [4:0] partition_rst_n,
   output reg clk_in_reset
 );
@@ -20,6 +20,7 @@ module hje_reset_control (
   reg [4:0] stretch_count;
   reg [31:0] reset_held;
   reg port_in_reset;
+  reg port_drain;
 
   hje_reset_sync u_rst_sync (
     .clk(clk),
@@ -67,6 +68,11 @@ module hje_reset_control (
   end
 
   assign port_rst_n = !port_in_reset;
+
+  // The drain register is set one edge into the reset, so the port's load
+  // decisions take the synchronizer's output as well and start nothing at
+  // the reset's first edge.
+  assign port_stop = port_drain | !sync_rst_n;
 
   // Partition reset and ring-side view
   always @(posedge clk) begin

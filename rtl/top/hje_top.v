@@ -56,7 +56,7 @@ module hje_top (
   wire clk_in_reset;
   wire port_idle;
   wire port_drained;
-  wire port_drain;
+  wire port_stop;
   wire job_start;
 
   hje_reset_control u_reset (
@@ -66,7 +66,7 @@ module hje_top (
     .core_rst_n(core_rst_n),
     .early_rst_n(early_rst_n),
     .port_rst_n(port_rst_n),
-    .port_drain(port_drain),
+    .port_stop(port_stop),
     .partition_rst_n(partition_rst_n),
     .clk_in_reset(clk_in_reset)
   );
@@ -425,7 +425,7 @@ module hje_top (
     .clk(clk),
     .port_rst_n(port_rst_n),
     .core_rst_n(core_rst_n),
-    .drain(port_drain),
+    .drain(port_stop),
     .push(push),
     .push_address(push_address),
     .push_data(push_data),
