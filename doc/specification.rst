@@ -194,6 +194,7 @@ While no result credit is free, the results stay there and later results join th
 
 A build row that finds both entries live leaves the join unit as a spill row.
 The top's spill packer gathers spill rows into beats of eight and sends them to the page writer as chain 0.
+A full beat moves into the packer's entry register, which the page writer reads, so the next beat fills while it waits.
 
 The table is scrubbed (the epoch fields of all entries written with 0) when the join unit leaves reset and when the epoch wraps from 15 to 1.
 A scrub writes all eight banks in parallel for 256 cycles, and the join unit signals ``ready`` when it has finished.
@@ -465,9 +466,9 @@ An entry with fewer than two rows returns its unused slots at edge t + 2, so its
      - 0.8
    * - join to top, spills (``JOIN_SPILL_CREDITS``)
      - one row
-     - 4
-     - the spill packer's beat of eight rows
-     - 4
+     - 5
+     - the spill packer's beat of eight rows and its entry register of eight
+     - 5
      - 1
      - 1
 
@@ -485,7 +486,19 @@ A beat that needs a new page costs the page writer one more cycle for the link b
 The results port sustains 0.8 beats per cycle with four credits, so a probe whose rows give more than about 3.2 results per cycle is paced by the results port.
 A result credit returns when a beat moves from the boundary register or the queue into the pin register, so the boundary register did not lengthen the round trip (commit 6b024f2).
 Because results wait in the result register while no credit is free, every beat that leaves a blocked output carries as many results as have gathered, up to four.
-The spill packer returns a spill credit only while the rows of its beat not yet filled cover every credit outstanding, so a full beat that waits for the page writer holds the join unit's spills back.
+The spill round trip has a fifth stage on the join unit's side, its ready register, which keeps the credit count off the retire path:
+
+#. edge t, the join unit's valid register is set,
+#. edge t + 1, the spill packer's boundary register holds the row,
+#. edge t + 2, the packer's credit register is set,
+#. edge t + 3, the join unit's credit input register captures the pulse,
+#. edge t + 4, the join unit's ready register is set from the returned credit,
+#. edge t + 5, the next row is taken and the valid register is set again.
+
+The spill packer returns a credit only while the free rows of its beat and its entry cover every credit outstanding.
+The eighth row of a beat goes straight into the entry when the entry is free, and the page writer releases an entry two cycles after it is loaded when no other stream and no link beat comes first.
+At most ten rows are then stored while the entry waits, which leaves room for the five credits, so spills flow at one row per cycle.
+A beat that finds the entry still full waits in its own slots, and the packer returns no credit while the rows stored and the credits outstanding fill all sixteen rows.
 
 
 Clocks and modes

@@ -28,7 +28,7 @@ module hje_join_spill (
   always @(posedge clk) begin
     if (!rst_n) begin
       credit_return <= 1'b0;
-      credits <= 3'd4;
+      credits <= 3'd5;
       credit_left <= 1'b1;
       spill_valid <= 1'b0;
     end else begin

@@ -1,7 +1,8 @@
 // Spill packer. Spilled build rows arrive one at a time from the join unit,
-// pass the boundary register and are written into an eight-row beat of chain 0. A full beat waits for
-// the page writer, so we hold back the join unit's credits whenever the free
-// rows of the beat would not cover them. At the end of a build that spilled,
+// pass the boundary register and fill an eight-row beat of chain 0. A full
+// beat moves into the entry register that the page writer reads, so the next
+// beat fills while it waits. Credits go back only while the rows not yet
+// stored cover every credit outstanding. At the end of a build that spilled,
 // one beat with last set follows, holding the rows left over or none.
 module hje_spill_packer (
   input clk,
@@ -26,9 +27,11 @@ module hje_spill_packer (
   output reg done
 );
 
-  localparam CREDITS = 3'd4;
+  localparam CREDITS = 3'd5;
 
-  reg [3:0] fill;
+  reg [2:0] fill;
+  reg beat_full;
+  reg [2:0] entry_fill;
   reg [2:0] held;
   reg end_pending;
 
@@ -50,13 +53,28 @@ module hje_spill_packer (
     row_in <= spill_row;
   end
 
-  wire [3:0] fill_next = entry_release ? 4'd0 : fill + {3'd0, row_new};
+  // Beat and entry moves
+  // The eighth row goes straight into the entry when the entry is free, and
+  // otherwise into the last slot, and the whole beat moves once it is.
+  wire entry_free = !entry_valid | entry_release;
+  wire beat_done = row_new & (fill == 3'd7);
+  wire finish = end_pending & !entry_valid & !beat_full;
+  wire last_load = finish & (spill_count != 32'd0);
+  wire direct_load = beat_done & entry_free;
+  wire held_load = beat_full & entry_free;
+  wire entry_load = direct_load | held_load | last_load;
+
+  wire [2:0] fill_next = last_load ? 3'd0 : fill + {2'd0, row_new};
+  wire beat_full_next = (beat_done & !entry_free) | (beat_full & !entry_free);
+  wire entry_valid_next = entry_load | (entry_valid & !entry_release);
+
+  // Credits
+  wire [4:0] stored_next = {entry_valid_next & beat_full_next, entry_valid_next ^ beat_full_next, fill_next};
+  wire [4:0] free_next = 5'd16 - stored_next;
   wire [2:0] held_next = held + {2'd0, row_new};
-  wire [3:0] free_next = 4'd8 - fill_next;
-  wire [3:0] outstanding = {1'b0, CREDITS - held_next};
+  wire [4:0] outstanding = {2'd0, CREDITS - held_next};
   wire give = (held_next != 3'd0) & (free_next > outstanding);
-  wire finish = end_pending & !entry_valid;
-  wire [7:0] fill_mask = (8'd1 << fill[2:0]) - 8'd1;
+  wire [7:0] last_mask = (8'd1 << entry_fill) - 8'd1;
 
   // Sequence increment in two halves with a registered carry, so no carry
   // runs through all 28 bits
@@ -64,7 +82,7 @@ module hje_spill_packer (
   wire [13:0] seq_low_next = entry_seq[13:0] + 14'd1;
   wire [13:0] seq_high_next = seq_low_full ? entry_seq[27:14] + 14'd1 : entry_seq[27:14];
 
-  assign entry_mask = entry_last ? fill_mask : 8'hff;
+  assign entry_mask = entry_last ? last_mask : 8'hff;
 
   // Row count and beat sequence
   wire count_clk;
@@ -102,17 +120,27 @@ module hje_spill_packer (
     end
   end
 
-  // Rows into the beat
+  // Rows into the beat, and the beat into the entry
+  wire entry_clk;
+
+  hje_clock_gate u_gate_entry (
+    .clk(clk),
+    .enable(entry_load),
+    .test_enable(scan_en),
+    .gated_clk(entry_clk)
+  );
+
   genvar slot;
 
   generate
     for (slot = 0; slot < 8; slot = slot + 1) begin : g_slot
       reg [63:0] row;
+      reg [63:0] entry_row;
       wire slot_clk;
 
       hje_clock_gate u_gate_slot (
         .clk(clk),
-        .enable(row_new & (fill[2:0] == slot)),
+        .enable(row_new & (fill == slot)),
         .test_enable(scan_en),
         .gated_clk(slot_clk)
       );
@@ -121,7 +149,17 @@ module hje_spill_packer (
         row <= row_in;
       end
 
-      assign entry_data[64*slot +: 64] = row;
+      if (slot == 7) begin : g_direct
+        always @(posedge entry_clk) begin
+          entry_row <= direct_load ? row_in : row;
+        end
+      end else begin : g_moved
+        always @(posedge entry_clk) begin
+          entry_row <= row;
+        end
+      end
+
+      assign entry_data[64*slot +: 64] = entry_row;
     end
   endgenerate
 
@@ -160,25 +198,32 @@ module hje_spill_packer (
     if (!rst_n) begin
       row_new <= 1'b0;
       spill_credit <= 1'b0;
-      fill <= 4'd0;
+      fill <= 3'd0;
+      beat_full <= 1'b0;
       held <= 3'd0;
       end_pending <= 1'b0;
       entry_valid <= 1'b0;
       entry_last <= 1'b0;
+      entry_fill <= 3'd0;
       done <= 1'b0;
     end else begin
       row_new <= spill_valid;
       spill_credit <= give;
       held <= held_next - {2'd0, give};
       fill <= fill_next;
+      beat_full <= beat_full_next;
 
       if (build_start) begin
         entry_last <= 1'b0;
         done <= 1'b0;
         end_pending <= 1'b0;
       end else begin
-        if (row_new & (fill == 4'd7)) begin
-          entry_valid <= 1'b1;
+        entry_valid <= entry_valid_next;
+        if (entry_release) begin
+          entry_last <= 1'b0;
+          if (entry_last) begin
+            done <= 1'b1;
+          end
         end
         if (build_end) begin
           end_pending <= 1'b1;
@@ -186,16 +231,9 @@ module hje_spill_packer (
         if (finish) begin
           end_pending <= 1'b0;
           if (spill_count != 32'd0) begin
-            entry_valid <= 1'b1;
             entry_last <= 1'b1;
+            entry_fill <= fill;
           end else begin
-            done <= 1'b1;
-          end
-        end
-        if (entry_release) begin
-          entry_valid <= 1'b0;
-          entry_last <= 1'b0;
-          if (entry_last) begin
             done <= 1'b1;
           end
         end
