@@ -175,7 +175,8 @@ Resets
 ======
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous and active low, and each is synchronized inside the block.
-Each may be asserted alone, at any time, and there is no required order between them.
+Each may be asserted alone, and there is no required order between them.
+``ring_rst_n`` may be asserted at any time, and ``rst_n`` within the limits on its pulses below.
 Both clocks must run during a reset, because the flops reset synchronously.
 Inside the block each reset's wire from its pin to its synchronizer is bounded by 909 ps, with no hold check.
 
@@ -184,6 +185,8 @@ Its write port drains beside it, completing writes already begun, and takes its 
 The rest of the domain leaves reset when the 16 cycles end, and does not wait for the drain.
 The NoC router must keep answering writes while the drain lasts, because the drain of a short reset has no time bound.
 A reset of the ``clk`` domain alone must therefore be a pulse on ``rst_n`` of at most 28 ``clk`` cycles.
+Between two such resets ``rst_n`` must stay high for at least 4 ``clk`` cycles.
+Pulses closer together count as one reset, the gap included, because the reset synchronizer does not pass a shorter rise to the register that times the drain, and together they can end the drain as a long reset does (*Autonoe-HJE interface*, Resets).
 A reset of 30 cycles or more ends the drain 33 cycles after ``rst_n`` falls, whether or not writes are still owed, and is meant for power-up and for resets that the router shares.
 If the router stops answering during a short reset, the domain stays in its drain until a reset of 30 cycles or more ends it.
 The ring node answers every request with an error until the domain has left reset and the drain has ended, so the host can poll STATUS over the ring to see when the engine is ready.
@@ -398,7 +401,7 @@ What the chip provides
 ======================
 
 - ``clk`` at 1.1 GHz and ``ring_clk`` at 200 MHz, and both at 100 MHz in shift mode, balanced to the block's port registers as described under Clocks.
-- ``rst_n`` and ``ring_rst_n``, with both clocks running while either is low. ``rst_n`` is held low for at least 40 ``clk`` cycles at power-up and in every reset that the router shares, and for at most 28 cycles in a reset of the ``clk`` domain alone.
+- ``rst_n`` and ``ring_rst_n``, with both clocks running while either is low. ``rst_n`` is held low for at least 40 ``clk`` cycles at power-up and in every reset that the router shares, and for at most 28 cycles in a reset of the ``clk`` domain alone, with ``rst_n`` high for at least 4 cycles between two such resets.
 - A write channel that answers every write within 200 cycles of its address and accepts up to 255 outstanding writes, and that keeps answering during a ``clk`` reset.
 - A NoC router that is reset with the engine at power-up and takes no address or W beat and sends no response while ``rst_n`` is low.
 - Memory for the page range, 4 KB per page, that the host programs into PAGE_NEXT and PAGE_LIMIT before each job (PAGE_LIMIT never below PAGE_NEXT).

@@ -262,7 +262,7 @@ The engine then sets busy to 0 and done to 1, and done stays 1 until the next ac
 
    * - Kind (CMD bits 1:0)
      - Job
-     - At the start
+     - When it runs, after any clear of the heads
      - Output
    * - 0
      - partition pass CMD.pass
@@ -311,7 +311,7 @@ A partition pass writes the rows of lane j (rows 2j and 2j + 1 of every beat) th
 Since q is below 32, a pass uses chains 0 to 31, 64 to 95, 128 to 159 and 192 to 223, and it never writes the heads and tails of the other chain numbers.
 The rows of a chain are in input order.
 Each lane's histogram counter ``{j, q}`` counts the rows of that chain, so the host can compute every chain's length and the total size of every partition (the sum over the four lanes).
-The counters are cleared at the start of every partition pass, and builds and probes leave them unchanged.
+The counters are cleared when every partition pass runs (see Jobs), and builds and probes leave them unchanged.
 
 
 Build and probe
@@ -332,7 +332,9 @@ A partition pass leaves the table unchanged.
 
 Internally the table is emptied by a 4-bit epoch rather than by writing it.
 The epoch advances at the start of every build (1 to 15, then 15 back to 1), and when it wraps, and also when the ``clk`` domain leaves reset, all buckets are rewritten in 256 cycles.
-STATUS.join_ready is 0 meanwhile, and the rows port takes no build or probe rows.
+STATUS.join_ready is 0 meanwhile.
+At an epoch wrap the rows port can take the build's first beat in the first cycles after the command, before join_ready falls.
+Rows that the port took before the rewrite began wait for it and are inserted after it, and the port takes no further build or probe rows until the rewrite has ended.
 
 Spill chain
 -----------
@@ -384,7 +386,7 @@ The number of writes whose address has been accepted and whose response has not 
 Each response counts for one write, whatever its ``wr_bid``.
 A response with ``wr_bresp`` other than OKAY sets STATUS.write_error, and the job continues.
 
-The order of the writes is free, except that the W beats follow the order of the addresses.
+The order of the writes is free, except that the W beats follow the order of the addresses and that the first writes to the pages of a job appear on the address channel in increasing page order.
 Within a job no byte of memory is written twice.
 
 Memory layout
@@ -527,7 +529,8 @@ Answers (kind 2 or 3)
    An answer that passes through a node is forwarded with hops incremented by 1, saturating at 7, so an answer reaches the host with hops equal to the number of nodes between its source and the host.
    A read answer carries the register's value, and a write acknowledge carries the written data.
 
-A node serves one request at a time, from the cycle it takes it until its answer has left.
+A node serves one request at a time, from the cycle it takes it until it puts its answer into a slot.
+A request for the node in the slot right after the one that carries its answer is served.
 A request for the node that arrives while the node serves an earlier one, or while the ``clk`` domain is in reset (including the write port's drain), is answered at once in its own slot, with the answer's kind, hops = 0, error = 1 and the same addr.
 
 An answer has error = 1 when the address is not mapped, when a write is refused (a refused command, a write of PAGE_NEXT or WRITE_ID during a job, a write to a read-only register), or in the cases of the previous paragraph.
@@ -734,7 +737,9 @@ Resets
 No port accepts a transfer while the logic behind it is in reset.
 
 Reset of the ``clk`` domain (``rst_n`` low)
-   ``rows_tready`` and ``res_tvalid`` are 0 from the first cycle of the reset.
+   ``rows_tready`` and ``res_tvalid`` are registers that are cleared at the first rising edge of ``clk`` after ``rst_n`` falls, so that edge still samples the values they had, and they are 0 from the second edge.
+   A results beat presented with ``res_tvalid`` = 1 can therefore still leave at the first edge, and one that the aggregator does not take there is withdrawn.
+   A rows beat taken at the first edge belongs to the abandoned job, and its rows are lost with it.
    The write port drains first.
    It presents no new W beat.
    A W beat that it presented before the reset stays presented until it is taken, and the address of every W beat presented before the reset is presented too if it has not been already.
@@ -742,11 +747,17 @@ Reset of the ``clk`` domain (``rst_n`` low)
    Writes whose W beat had not been presented when the reset began are dropped, and their data never reaches memory.
    Error responses taken during the drain belong to the abandoned job and do not set STATUS.write_error.
    The drain ends as soon as the port owes nothing more, and it has no time bound while ``rst_n`` is a short pulse.
-   If ``rst_n`` stays low for 30 ``clk`` cycles or more, the drain also ends at the 33rd rising edge of ``clk`` after ``rst_n`` falls, even if W beats, addresses or responses are still owed, and ``wr_awvalid`` and ``wr_wvalid`` are 0 from the 34th edge.
+   If ``rst_n`` stays low for 30 ``clk`` cycles or more, the drain also ends at the 33rd rising edge of ``clk`` after ``rst_n`` falls, even if W beats, addresses or responses are still owed.
+   ``wr_awvalid``, ``wr_wvalid`` and ``wr_bready`` are then cleared at the 34th edge, so an address, W beat or response presented there can still be taken, and they are first sampled 0 at the 35th.
    A pulse of 28 cycles or fewer never ends the drain this way, and one of 29 cycles may or may not, as the reset synchronizer resolves the rise of ``rst_n``.
+   Between two resets of the ``clk`` domain alone, ``rst_n`` must stay high for at least 4 ``clk`` cycles, because pulses closer together count as one reset, the gap included.
+   The 4 cycles are the synchronizer's two stages, one edge at which the 32-stage register that times a long reset samples the synchronized rise, and one more edge for the synchronizer's resolution.
+   For example, ``rst_n`` low for 10 cycles, high for 1 and low for 28 is one reset of about 40 cycles, which ends the drain at the 33rd edge after the first fall while writes are still owed.
    A response that arrives after a drain ended this way is not expected by the engine.
-   After the drain ``wr_awvalid`` and ``wr_wvalid`` are 0, and ``wr_bready`` is 0 until the 16-cycle minimum below has passed.
-   The domain stays in reset for at least 16 ``clk`` cycles, however short the pulse on ``rst_n``.
+   After the drain ``wr_awvalid`` and ``wr_wvalid`` are 0.
+   A drain that ends because the port owes nothing more keeps ``wr_bready`` at 1 for three cycles after the edge that takes the last owed response (after ``rst_n`` falls, if nothing is owed), and ``wr_bready`` is then 0 until the domain leaves reset, unless it has left already.
+   The domain leaves reset 16 cycles after the synchronized rise of ``rst_n``, whatever the pulse's length, and that rise comes at the second rising edge of ``clk`` after ``rst_n`` rises, or the third as the synchronizer resolves.
+   After a power-up reset, for example, ``wr_bready`` is set at the 20th rising edge after ``rst_n`` rises and is first sampled 1 at the 21st, or one edge later.
    A job in progress is abandoned, every register returns to 0 (busy and done included), and the table is emptied again, so the first build after the reset uses epoch 1 and a probe before it finds nothing.
    The heads are cleared to 0 in the 256 cycles after the domain leaves reset, and the tails keep their contents.
    Ring requests are answered with error = 1 until the domain has left reset and the drain has ended, and the first request after that is served normally.

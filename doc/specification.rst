@@ -657,7 +657,7 @@ No transfer crosses a boundary in these cycles, because a job needs a command fr
 No port accepts a transfer while the logic behind it is in reset.
 
 Reset of the ``clk`` domain alone
-   The synchronized reset is stretched to at least 16 ``clk`` cycles.
+   The synchronized reset is stretched for 16 ``clk`` cycles after its rise, whatever the length of the pulse on ``rst_n``.
    16 x 0.909 ns = 14.5 ns is 2.9 ``ring_clk`` periods, so the ring side always sees the reset, however short the pulse on ``rst_n``.
    The whole domain except the write port resets at once, and it leaves reset when the stretch ends.
    ``rows_tready`` and ``res_tvalid`` clear on the reset synchronizer's output, so both are 0 from the first cycle of reset.
