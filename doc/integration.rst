@@ -180,7 +180,7 @@ Each may be asserted alone, and there is no required order between them.
 Both clocks must run during a reset, because the flops reset synchronously.
 Inside the block each reset's wire from its pin to its synchronizer is bounded by 909 ps, with no hold check.
 
-The ``clk`` domain stays in reset for at least 16 ``clk`` cycles however short ``rst_n`` is.
+The ``clk`` domain leaves reset 16 cycles after the synchronized rise of ``rst_n``, however short the pulse (*Autonoe-HJE interface*, Resets).
 Its write port drains beside it, completing writes already begun, and takes its own reset only when it owes nothing more.
 The rest of the domain leaves reset when the 16 cycles end, and does not wait for the drain.
 The NoC router must keep answering writes while the drain lasts, because the drain of a short reset has no time bound.

@@ -673,7 +673,8 @@ Reset of the ``clk`` domain alone
    The synchronized reset is stretched for 16 ``clk`` cycles after its rise, whatever the length of the pulse on ``rst_n``.
    16 x 0.909 ns = 14.5 ns is 2.9 ``ring_clk`` periods, so the ring side always sees the reset, however short the pulse on ``rst_n``.
    The whole domain except the write port resets at once, and it leaves reset when the stretch ends.
-   ``rows_tready`` and ``res_tvalid`` clear on the reset synchronizer's output, so both are 0 from the first cycle of reset.
+   ``rows_tready`` and ``res_tvalid`` are registers cleared from the reset synchronizer's output at the first rising edge of ``clk`` after ``rst_n`` falls, so both are 0 from the second edge.
+   The write port's load decisions take the same output beside its drain register, so it starts no new W beat at that first edge.
    The write port first drains. It takes no new write, presents no new W beat, finishes the writes whose W beat it has already presented, keeps ``wr_bready`` at 1 until every accepted address has its response, and only then takes the reset.
    An address owed in the drain keeps its ``wr_awid``, although WRITE_ID itself is reset from the drain's first cycle (commit 356aab8).
    Without the drain, stale responses would upset the outstanding count after reset, and a data beat would pair with an address accepted before the reset.

@@ -56,7 +56,7 @@ The node's synchronizer clears its view at the second edge and the returned copy
 A ring reset in that window can return the request toggle to 0 as late as the second edge, and the clk side, still following the toggle, sends the acknowledge back in time for the fourth.
 A request that the node samples from the fourth edge on is therefore served.
 The simulator resolves every synchronizer in two edges, so this bound is exact in simulation and has no margin for a third.
-After a reset whose drain outlasts the 16-cycle minimum ``wr_bready`` does not fall, and the check starts at the first request that the node takes.
+After a reset whose drain outlasts the domain's 16 cycles of reset ``wr_bready`` does not fall, and the check starts at the first request that the node takes.
 
 The ring run sweeps the end of a clk reset with ring resets.
 Nine trials hold ``ring_rst_n`` low for three ``ring_clk`` cycles, starting 0 to 8 clk cycles after ``wr_bready`` rises.
