@@ -10,8 +10,15 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Scan shift
-# We hold scan_en at 1, so every register shifts and the clock runs at the tester's 100 MHz.
-set_case_analysis 1 [get_ports scan_en]
+# Every register shifts at the tester's 100 MHz. A netlist from synthesis has no scan flops yet.
+set scan_flops [get_cells -hierarchical -filter {ref_name =~ SDF*} *]
+set scan_enables [get_pins -of_objects $scan_flops -filter {name == SE}]
+if {[llength $scan_enables]} {
+    # We hold scan_en at 1 at the scan flops' enable pins only. The timer passes no edge through
+    # the kit's clock gate while its test enable is held at 1, but passes the clock through a gate
+    # whose test enable is free, as through an open gate.
+    set_case_analysis 1 $scan_enables
+}
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
@@ -75,7 +82,8 @@ set_input_delay {*}$outside -max $boundary $inputs
 set_input_delay {*}$outside -min 0 $inputs
 
 # Scan chains
-set inputs [get_ports scan_in*]
+# scan_en reaches the clock gates' free test enables, so it is timed like the scan inputs.
+set inputs [get_ports {scan_en scan_in*}]
 set_input_delay {*}$outside -max $boundary $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set outputs [get_ports scan_out*]

@@ -17,8 +17,16 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Scan shift
-# We hold scan_en at 1, so every register shifts and both clocks run at the tester's 100 MHz.
-set_case_analysis 1 [get_ports scan_en]
+# Both clocks run at the tester's 100 MHz, and every register shifts. A netlist from synthesis
+# has no scan flops yet.
+set scan_flops [get_cells -hierarchical -filter {ref_name =~ SDF*} *]
+set scan_enables [get_pins -of_objects $scan_flops -filter {name == SE}]
+if {[llength $scan_enables]} {
+    # We hold scan_en at 1 at the scan flops' enable pins only. The timer passes no edge through
+    # the kit's clock gate while its test enable is held at 1, but passes the clock through a gate
+    # whose test enable is free, as through an open gate.
+    set_case_analysis 1 $scan_enables
+}
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
@@ -79,8 +87,9 @@ set_output_delay {*}$ring_outside -min 0 $outputs
 
 # Scan chains
 # The tester takes 30% of the period outside the block.
-# Chains 0 to 23 run on clk, chain 24 on ring_clk.
-set inputs [get_ports {scan_in[*]}]
+# Chains 0 to 23 run on clk, chain 24 on ring_clk. scan_en reaches the clock gates' free test
+# enables, all of them on clk, so it is timed like the scan inputs of clk.
+set inputs [get_ports {scan_en scan_in[*]}]
 set outputs [get_ports {scan_out[*]}]
 set ring_inputs [get_ports {scan_in[24]}]
 set ring_outputs [get_ports {scan_out[24]}]
