@@ -9,11 +9,12 @@ CHECKS_TCL ?= openroad -exit -no_init
 CHECKS_STA ?= sta -exit -no_init
 
 .PHONY: checks
-checks: flat-timing clock-levels top-ir ir-split utilization $(addprefix slvt-share-,hje_lane hje_join hje_top) scan-shift xcheck
+checks: flat-timing clock-levels top-ir ir-split utilization $(addprefix slvt-share-,hje_lane hje_join hje_top) scan-shift xcheck \
+  shift-clocks
 
 .PHONY: test-checks
 test-checks: test-flat-timing test-flat-timing-b test-clock-levels test-top-ir test-ir-split test-utilization test-scan-shift test-scan-shift-b \
-  test-scan-shift-gate test-xcheck test-eco-patch
+  test-scan-shift-gate test-xcheck test-eco-patch test-shift-clocks
 
 # A bad input must fail, with every failure it was made to cause: $(1) is the test's name,
 # $(2) the command. The log stays in the work folder.
@@ -120,6 +121,29 @@ test-scan-shift-gate: $(CHECKS_CELLS)
 	@grep "^PASS shift/1:" $(CHECKS_WORK)/test-scan_shift_gate/run.log \
 	  || { echo "$@: the chain behind a gate held open by scan_en did not shift"; exit 1; }
 
+# Clock edges in shift mode at every register and memory clock pin of a level, in the timer with
+# the level's shift constraints
+shift_clocks_run = CHECK_LEVEL=$(1) CHECK_NETLISTS="$(2)" CHECK_SDC="$(3)" $(CHECKS_STA) scripts/shift_clocks.tcl
+
+.PHONY: shift-clocks test-shift-clocks $(addprefix shift-clocks-,$(CHECKS_LEVELS))
+shift-clocks: $(addprefix shift-clocks-,$(CHECKS_LEVELS))
+$(addprefix shift-clocks-,$(CHECKS_LEVELS)): shift-clocks-%:
+	@mkdir -p $(CHECKS_WORK)/shift_clocks
+	set -o pipefail; $(call shift_clocks_run,$*,$(checks_netlists_$*),constraints/$*.shift.sdc) 2>&1 \
+	  | tee $(CHECKS_WORK)/shift_clocks/$*.log | grep -E "^(PASS|FAIL)|failures|rror"
+
+# With scan_en held at the port, the gated flop and both clocks of the register file must go
+# without an edge. Held at the scan flops' enable pins alone, every clock pin must have one.
+shift_clocks_case = $(call shift_clocks_run,hje_lane,tests/cases/shift_clocks/hje_lane.v,tests/cases/shift_clocks/$(1).shift.sdc)
+test-shift-clocks:
+	$(call checks_expect_failure,shift_clocks,$(call shift_clocks_case,bad))
+	@grep -q "^FAIL clocked/hje_lane: 3 of 4 " $(CHECKS_WORK)/test-shift_clocks/run.log \
+	  || { echo "$@: the bad case did not leave exactly the three clock pins behind the gate without an edge"; exit 1; }
+	@$(call shift_clocks_case,hje_lane) > $(CHECKS_WORK)/test-shift_clocks/good.log 2>&1 \
+	  || { cat $(CHECKS_WORK)/test-shift_clocks/good.log; echo "$@: the check failed the good case"; exit 1; }
+	@grep "^PASS clocked/hje_lane:" $(CHECKS_WORK)/test-shift_clocks/good.log \
+	  || { cat $(CHECKS_WORK)/test-shift_clocks/good.log; echo "$@: the good case gave no pass"; exit 1; }
+
 # Revision B: every chain flushed on the change stage's netlists, and traced against revision A's,
 # so that the chain which took the new register shows one flop more
 CHECKS_REV_B ?= $(CHECKS_BUILD)/rev_b
@@ -224,10 +248,10 @@ top_ir_partition_b = --partition $(1) $(CHECKS_REV_B)/$(1)/$(1).lef $(CHECKS_REV
   $(CHECKS_SIGNOFF)/$(1)-b/report.json $(CHECKS_SIGNOFF)/$(1)-b/power/instances.tsv signoff/$(1).limits.toml \
   $(foreach lef,$($(1)_MACRO_LEFS),--partition-lef $(1)=$(lef))
 
-.PHONY: checks-b flat-timing-b clock-levels-b top-ir-b ir-split-b slvt-share-b xcheck-b \
+.PHONY: checks-b flat-timing-b clock-levels-b top-ir-b ir-split-b slvt-share-b xcheck-b shift-clocks-b \
   $(addprefix flat-timing-b-,$(CHECKS_FLAT)) $(addprefix clock-levels-b-,SS TT FF) \
-  $(addprefix slvt-share-b-,$(CHECKS_LEVELS)) $(addprefix xcheck-b-,$(CHECKS_LEVELS))
-checks-b: flat-timing-b clock-levels-b top-ir-b ir-split-b slvt-share-b scan-shift-b xcheck-b
+  $(addprefix slvt-share-b-,$(CHECKS_LEVELS)) $(addprefix xcheck-b-,$(CHECKS_LEVELS)) $(addprefix shift-clocks-b-,$(CHECKS_LEVELS))
+checks-b: flat-timing-b clock-levels-b top-ir-b ir-split-b slvt-share-b scan-shift-b xcheck-b shift-clocks-b
 
 flat-timing-b: $(addprefix flat-timing-b-,$(CHECKS_FLAT))
 $(addprefix flat-timing-b-,$(CHECKS_FLAT)): flat-timing-b-%:
@@ -256,6 +280,13 @@ $(addprefix slvt-share-b-,$(CHECKS_LEVELS)): slvt-share-b-%:
 xcheck-b: $(addprefix xcheck-b-,$(CHECKS_LEVELS))
 $(addprefix xcheck-b-,$(CHECKS_LEVELS)): xcheck-b-%:
 	$(call xcheck_run,$*,$(checks_netlists_b_$*),$(CHECKS_WORK_B)/xcheck_$*)
+
+# Revision B's join unit reads its own shift constraints after revision A's.
+shift-clocks-b: $(addprefix shift-clocks-b-,$(CHECKS_LEVELS))
+$(addprefix shift-clocks-b-,$(CHECKS_LEVELS)): shift-clocks-b-%:
+	@mkdir -p $(CHECKS_WORK_B)/shift_clocks
+	set -o pipefail; $(call shift_clocks_run,$*,$(checks_netlists_b_$*),constraints/$*.shift.sdc $(wildcard constraints/$*_b.shift.sdc)) 2>&1 \
+	  | tee $(CHECKS_WORK_B)/shift_clocks/$*.log | grep -E "^(PASS|FAIL)|failures|rror"
 
 # The B flat timing reads the LEVEL-b runs: the bad case of the flat timing check, with every
 # level's folder renamed LEVEL-b, must fail with the same failures.
