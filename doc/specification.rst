@@ -628,6 +628,10 @@ Scan
 ----
 
 In shift mode ``scan_en`` is 1 at every gate's test enable, so every gate is open whatever its enable computes from the shifting flops.
+The timer passes no clock edge through the kit's gate while case analysis holds its test enable at 1, so holding ``scan_en`` at the port would leave every register and memory behind a gate untimed in shift mode.
+The shift constraints therefore hold ``scan_en`` at 1 only at the scan flops' enable pins and leave the gates' test enables free, where the timer lets each gate pass the clock as an open gate does, and ``scan_en`` is timed into them like a scan input.
+A synthesized netlist has no scan flops, and there the constraints hold nothing.
+The project's shift clock check fails if any register or memory clock pin of a level has no clock edge under these constraints (*Autonoe-HJE verification plan*, Shift-mode clocks).
 The sign-off configurations hold ``scan_en`` at 0 only to compare the final netlist with the RTL in the functional mode.
 The project's scan shift simulation takes its cell models from Liberty, which leaves out the gate's function, so it adds a written model of the kit's clock gate.
 

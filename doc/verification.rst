@@ -466,3 +466,38 @@ In r26 (*Runs*, r26, commit 4fce1a5 built from a clean clone) the whole runs of 
 Mutants caught, all and control: hje_lane 28 and 18 (of 30 and 20), hje_join 30 and 20 (test=backpressure added to its list by commit 32d0ff9), hje_top 28 and 17, hje_lane-b 29 and 19, hje_join-b 30 and 20.
 The gate-level check, final netlists included, passed in all five, and the bench figures were those above.
 hje_top-b was not run in r26.
+
+Shift-mode clocks
+=================
+
+The shift clock check (``scripts/shift_clocks.tcl``) reads a level's netlist with the kit's slow Liberty and the memories' views, reads the level's shift constraints, and counts the register and memory clock pins that no rising clock edge reaches.
+A memory's write clock is not a register clock to the timer, so every clock pin of a memory's Liberty is counted as well.
+The check fails if any pin goes without an edge, and also if a file is missing, a cell has no Liberty view, or a name in the constraints matches nothing in the netlist.
+``make shift-clocks`` runs it on each level's final netlist, the top's with its partitions' netlists, and ``make shift-clocks-b`` on revision B's. ``make checks`` and ``make checks-b`` include them.
+Its test case (``tests/cases/shift_clocks``, run by ``make test-shift-clocks`` within ``make test-checks``) is one clock gate in front of a scan flop and a register file.
+With ``scan_en`` held at the port, the flop's clock and both of the register file's have no edge and the check fails, and with the shift constraints as the levels state them it passes.
+
+The table gives the check's counts on netlists built from commit f3c3b1e, with ``scan_en`` held at the port and with the shift constraints, which hold it at the scan flops' enable pins only.
+With it held at the port, the lane's pins without an edge are its 4,524 gated flops and the 16 clock pins of its register files, the join unit's its 8,757 gated flops and 8 bank clocks, and the top's own 7,330 gated flops and 2 memory clocks, as the specification's table of gated flops has them.
+The placed netlists carry the stitched scan flops. The synthesized top was read once with the synthesized partitions and once with the placed ones, with the same counts.
+No final netlist has been judged by the check yet.
+
+.. list-table:: Clock pins without a rising edge in shift mode
+   :header-rows: 1
+
+   * - Netlist
+     - Clock pins
+     - ``scan_en`` held at the port
+     - Held at the scan flops' enable pins
+   * - ``hje_lane``, synthesized and placed
+     - 5,664
+     - 4,540
+     - 0
+   * - ``hje_join``, synthesized and placed
+     - 9,509
+     - 8,765
+     - 0
+   * - ``hje_top`` with its partitions
+     - 41,765
+     - 34,257
+     - 0
