@@ -211,9 +211,10 @@ proc supply_connections {} {
 # the tree stage the top's scan_en tree reached 0.38 ns at SS against 0.32. In a partition we lift
 # the constant for one design repair and then set it again as every level's functional
 # constraints do. At the top a trial of that lost 50 ps of setup at the tree stage and 30 ps of
-# hold at global route, for reasons not yet traced, so there we only give every buffer and
-# inverter of the enable's tree at least eight times the unit drive (four served until the clock
-# gates' test enables joined the loads).
+# hold at global route, so there we give every buffer and inverter of the enable's tree at least
+# eight times the unit drive (four served until the clock gates' test enables joined the loads),
+# and repair the tree's own nets alone, with every other net held, so that no leaf keeps a load
+# far from the rest.
 proc repair_held_nets {} {
   global partitions
   set held [get_ports -quiet scan_en]
@@ -222,7 +223,20 @@ proc repair_held_nets {} {
     return
   }
   if {[llength $partitions]} {
-    strengthen_tree scan_en 8
+    set tree [strengthen_tree scan_en 8]
+    set others {}
+    foreach net [[ord::get_db_block] getNets] {
+      if {![dict exists $tree [$net getName]] && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend others $net
+      }
+    }
+    unset_case_analysis $held
+    repair_design
+    set_case_analysis 0 $held
+    foreach net $others {
+      $net setDoNotTouch 0
+    }
     return
   }
   unset_case_analysis $held
@@ -230,13 +244,16 @@ proc repair_held_nets {} {
   set_case_analysis 0 $held
 }
 
+# Raises the buffers and inverters of a port's tree to a least drive, and returns the tree's nets
 proc strengthen_tree {port_name least} {
   set block [ord::get_db_block]
   set nets [list [[$block findBTerm $port_name] getNet]]
+  set tree {}
   set swapped 0
   while {[llength $nets]} {
     set next {}
     foreach net $nets {
+      dict set tree [$net getName] 1
       foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} {
           continue
@@ -260,6 +277,7 @@ proc strengthen_tree {port_name least} {
     set nets $next
   }
   puts "flow: $swapped cells of the $port_name tree raised to x$least"
+  return $tree
 }
 
 # Tighter setup aims for chosen registers, for placement and repair only
