@@ -38,7 +38,8 @@
       "+test=spill",
       "+test=probe_rate",
       "+test=epoch",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=spill_rate"
     ],
     "files": [
       "rtl/common/hje_reset_sync.v",

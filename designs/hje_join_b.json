@@ -41,6 +41,7 @@
       "+test=probe_rate",
       "+test=epoch",
       "+test=backpressure",
+      "+test=spill_rate",
       "+test=null_key"
     ],
     "files": [

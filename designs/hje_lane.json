@@ -34,7 +34,8 @@
       "+test=workload",
       "+test=multipass",
       "+test=backpressure",
-      "+test=range"
+      "+test=range",
+      "+test=reset_drain_edge +verilator+rand+reset+2 +verilator+seed+1"
     ],
     "files": [
       "rtl/common/hje_reset_sync.v",

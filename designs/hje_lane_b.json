@@ -37,6 +37,7 @@
       "+test=multipass",
       "+test=backpressure",
       "+test=range",
+      "+test=reset_drain_edge +verilator+rand+reset+2 +verilator+seed+1",
       "+test=scatter_lane +revision=b"
     ],
     "files": [

@@ -42,6 +42,10 @@ Every run checks the port protocols, the memory contents of every chain against 
      - Register access rules, forwarding at every hop count, a busy node, ring resets alone and in mid-access, and ring resets swept across the end of a clk reset.
    * - test=tags
      - Job tags, head clears after resets and on tag reuse, from a random start.
+   * - test=reset_drain_edge
+     - Twelve clk resets that fall between clock edges while a partition pass streams, at the start or the end of a gap in the W beats, with the write channel always ready, from a random start. The write port is judged from the first edge after the fall. The lane's sign-off runs it.
+   * - test=spill_rate
+     - A build that fills 64 buckets, eight in each bank, and then sends 6,400 rows that all spill, four banks in every half beat, printing ``FIGURE spill_rows_per_cycle`` (at least 0.95). The join unit's sign-off runs it.
 
 Ring node assertion
 ===================

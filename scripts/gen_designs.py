@@ -12,15 +12,17 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 BENCH_RUNS = {
     "hje_top": ["workload", "latency", "spill", "probe_rate", "multipass", "backpressure",
                 "range", "epoch", "reset_write", "reset_ring_command", "ring", "tags"],
-    "hje_lane": ["workload", "multipass", "backpressure", "range"],
+    # The top holds the sign-off command's twelve runs, so later top-level runs stand at the
+    # partition they exercise
+    "hje_lane": ["workload", "multipass", "backpressure", "range", "reset_drain_edge"],
     # The join unit's own runs never hold a bank entry's second slot; backpressure does (13 entries)
-    "hje_join": ["latency", "spill", "probe_rate", "epoch", "backpressure"],
+    "hje_join": ["latency", "spill", "probe_rate", "epoch", "backpressure", "spill_rate"],
 }
 
 # Runs that start from a random state of every flop and memory, as the netlist runs do, so that the
 # write port's power-up drain meets a state that no reset reaches; the seed is one that leaves the
 # port draining with addresses or data presented
-RANDOM_START = {"reset_write": 1, "reset_ring_command": 6, "tags": 3}
+RANDOM_START = {"reset_write": 1, "reset_ring_command": 6, "tags": 3, "reset_drain_edge": 1}
 
 # Revision B is revision A's tree patched in build/rev_b by make rev-b; its design files name
 # that copy. Its bench takes revision A's runs and the directed runs of each change present.

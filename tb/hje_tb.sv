@@ -2028,6 +2028,88 @@ module hje_tb;
       fail($sformatf("probe took %0d rows per thousand cycles, below 3500", rate));
   endtask
 
+  // Build that fills both entries of eight buckets in every bank and then sends 6,400 rows to
+  // those buckets, so that every later row spills; the four rows of every half beat go to four
+  // different banks, and the write channel answers one cycle after each address
+  task automatic test_spill_rate();
+      logic [63:0] build [$];
+    beat_t beats [$];
+    int full [8][8];
+    int used [int];
+    int banks [$];
+    int bank;
+    int b;
+    int base;
+    int first;
+    int last;
+    real rate;
+    b_latency_min = 1;
+    b_latency_max = 1;
+
+    // Buckets {word, bank}
+    /*verilator unroll_disable*/
+    for (bank = 0; bank < 8; bank++)
+      for (int i = 0; i < 8; i++) begin
+        do b = 8 * $urandom_range(BUCKETS / 8 - 1) + bank; while (used.exists(b));
+        used[b] = 1;
+        full[bank][i] = b;
+      end
+
+    // Fill, banks 0 to 3 in the first half beat and 4 to 7 in the second
+    /*verilator unroll_disable*/
+    for (int entry = 0; entry < 2; entry++)
+      for (int i = 0; i < 8; i++)
+        for (int half = 0; half < 2; half++) begin
+          banks = '{0, 1, 2, 3};
+          banks.shuffle();
+          /*verilator unroll_disable*/
+          foreach (banks[k])
+            build.push_back(build_row_for(key_in_bucket(full[4 * half + banks[k]][i])));
+        end
+
+    // Spills, four of the eight banks in each half beat
+    /*verilator unroll_disable*/
+    for (int n = 0; n < 1600; n++) begin
+      banks = '{0, 1, 2, 3, 4, 5, 6, 7};
+      banks.shuffle();
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k++)
+        build.push_back(build_row_for(key_in_bucket(full[banks[k]][$urandom_range(7)])));
+    end
+
+    // Every half beat meets four banks, by the model's hash
+    /*verilator unroll_disable*/
+    for (int h = 0; h < build.size() / 4; h++) begin
+      logic [7:0] seen;
+      logic [10:0] row_bucket;
+      seen = 0;
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k++) begin
+        row_bucket = bucket(build[4 * h + k][31:0]);
+        seen[row_bucket[2:0]] = 1;
+      end
+      if ($countones(seen) != 4)
+        fail($sformatf("bench half beat %0d meets banks %b", h, seen));
+    end
+    beats = pack_rows(build);
+    base = accept_cycle.size();
+    run_build(beats);
+    if (spill_rows.size() != 6400)
+      fail($sformatf("bench built %0d spills, meant 6400", spill_rows.size()));
+    if (accept_cycle.size() != base + 816) begin
+      fail($sformatf("%0d beats of the build accepted, 816 sent", accept_cycle.size() - base));
+      return;
+    end
+
+    // Rows after the first spilling beat over the cycles to the last
+    first = accept_cycle[base + 16];
+    last = accept_cycle[base + 815];
+    rate = real'(799 * 8) / real'(last - first);
+    $display("FIGURE spill_rows_per_cycle %0.3f", rate);
+    if (rate < 0.95)
+      fail($sformatf("build in which every row spills took %0.3f rows per cycle from its first spilling beat to its last, below 0.95", rate));
+  endtask
+
   // Pass 0 then pass 1 of one partition, every chain a multiple of eight rows
   localparam int LONG_COUNT_PARTS [4] = '{10, 18, 26, 2};
 
@@ -2682,6 +2764,147 @@ module hje_tb;
     finish_partition(1);
   endtask
 
+  // Write port from the first edge after a clk reset that falls between edges: only a W beat
+  // presented when rst_n fell may still be presented and taken, and only the addresses of W beats
+  // presented by then may be accepted
+  bit fall_watch = 0;
+  int fall_edge = 0;
+  bit fall_w_presented = 0;
+  logic [511:0] fall_wdata;
+  logic [63:0] fall_wstrb;
+  int fall_aw_count = 0;
+  int fall_w_count = 0;
+  int fall_job_writes = 0;
+  int fall_aw_taken = 0;
+  int fall_w_taken = 0;
+  int fall_violations = 0;
+
+  task automatic fall_violation(input string message);
+    fall_violations++;
+    fail(message);
+  endtask
+
+  always @(posedge clk) begin
+    if (fall_watch) begin
+      fall_edge++;
+      if (wr_wvalid === 1'b1 && !(fall_w_presented && fall_w_taken == 0 && wr_wdata === fall_wdata && wr_wstrb === fall_wstrb))
+        fall_violation($sformatf("W beat with strobe %h presented at edge %0d after rst_n fell, not presented when it fell", wr_wstrb, fall_edge));
+      if (wr_awvalid === 1'b1 && wr_awready && fall_aw_count + fall_aw_taken >= fall_w_count + int'(fall_w_presented))
+        fall_violation($sformatf("address %h accepted at edge %0d after rst_n fell, its W beat not presented when it fell", wr_awaddr, fall_edge));
+      if (wr_wvalid === 1'b1 && wr_wready)
+        fall_w_taken++;
+      if (wr_awvalid === 1'b1 && wr_awready)
+        fall_aw_taken++;
+    end
+  end
+
+  // Called between edges; the next edge is the first to see the reset
+  task automatic clk_reset_between_edges();
+    fall_w_presented = wr_wvalid === 1'b1;
+    fall_wdata = wr_wdata;
+    fall_wstrb = wr_wstrb;
+    fall_aw_count = aw_count;
+    fall_w_count = w_count;
+    fall_job_writes = job_writes.size();
+    fall_aw_taken = 0;
+    fall_w_taken = 0;
+    fall_edge = 0;
+    fall_watch = 1;
+    rst_n = 0;
+    in_clk_reset = 1;
+    reset_fall_cycle = cycle;
+    drain_pending = reset_acted;
+    rows_allowed = 0;
+    rows_queue.delete();
+  endtask
+
+  // Writes paired in the slave beyond those whose W beat was presented at the fall
+  task automatic check_fall_writes(input int reset);
+      int allowed;
+    int paired;
+    int index;
+    allowed = fall_w_count + int'(fall_w_presented);
+    paired = aw_count < w_count ? aw_count : w_count;
+    /*verilator unroll_disable*/
+    for (int n = allowed; n < paired; n++) begin
+      index = fall_job_writes + n - (fall_aw_count < fall_w_count ? fall_aw_count : fall_w_count);
+      if (index >= 0 && index < job_writes.size())
+        fall_violation($sformatf("reset %0d: write at %h reached memory, its W beat presented after rst_n fell", reset, {job_writes[index], 6'd0}));
+      else
+        fall_violation($sformatf("reset %0d: write %0d reached memory, its W beat presented after rst_n fell", reset, n));
+    end
+  endtask
+
+  // Resets that fall between edges while a pass streams, at the start or the end of a gap in the W
+  // beats, with the write channel always ready and 20 cycles of response latency
+  task automatic test_reset_drain_edge();
+      beat_t beats [$];
+    int base;
+    int target;
+    int waited;
+    int low;
+    int owed;
+    int violations_before;
+    bit previous;
+    bit presenting;
+    b_latency_min = 20;
+    b_latency_max = 20;
+    /*verilator unroll_disable*/
+    for (int reset = 0; reset < 12; reset++) begin
+      beats.delete();
+      /*verilator unroll_disable*/
+      for (int i = 0; i < 500; i++)
+        beats.push_back(uniform_partition_beat(i == 499));
+      run_partition(reset % 3, beats, -1, 0);
+      base = beats_accepted;
+      target = $urandom_range(400, 150);
+      waited = 0;
+      while (beats_accepted < base + target && waited < 5000) begin
+        @(posedge clk);
+        waited++;
+      end
+
+      // Even resets fall in a cycle without a W beat that follows one with a beat, odd resets in a
+      // cycle with a W beat that follows one without
+      presenting = reset % 2 == 1;
+      previous = presenting;
+      waited = 0;
+      @(negedge clk);
+      while (!((wr_wvalid === 1'b1) == presenting && previous != presenting) && waited < 400) begin
+        previous = wr_wvalid === 1'b1;
+        @(negedge clk);
+        waited++;
+      end
+      if ((wr_wvalid === 1'b1) != presenting || previous == presenting)
+        fail($sformatf("reset %0d: no cycle %s a W beat after one %s in %0d cycles", reset, presenting ? "with" : "without", presenting ? "without" : "with", waited));
+      owed = aw_count - b_count;
+      violations_before = fall_violations;
+      low = $urandom_range(20, 2);
+      clk_reset_between_edges();
+      repeat (low)
+        @(negedge clk);
+      rst_n = 1;
+      release_time = $realtime;
+      heads_reset();
+      join_reset();
+      wait_engine_ready();
+      fall_watch = 0;
+      check_fall_writes(reset);
+      $display("reset %0d: rst_n low for %0d cycles from cycle %0d with %0d writes outstanding and %s W beat presented, %0d W beats and %0d addresses taken until the next job, %0d violations", reset, low, reset_fall_cycle, owed, presenting ? "a" : "no", fall_w_taken, fall_aw_taken, fall_violations - violations_before);
+      check_abandoned_writes($sformatf("reset %0d between edges", reset));
+      known_valid = '{default: 1'b0};
+    end
+
+    // A whole pass after the last reset
+    beats.delete();
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 200; i++)
+      beats.push_back(uniform_partition_beat(i == 199));
+    run_partition(1, beats, -1, 0);
+    finish_partition(1);
+    $display("%0d resets between edges, %0d violations of the drain", 12, fall_violations);
+  endtask
+
   // Clk reset pulses of 1 and 4 cycles at offsets across a ring command write
   task automatic test_reset_ring_command();
       logic [63:0] rows [8];
@@ -3278,6 +3501,8 @@ module hje_tb;
       "reset_ring_command": test_reset_ring_command();
       "ring": test_ring();
       "tags": test_tags();
+      "reset_drain_edge": test_reset_drain_edge();
+      "spill_rate": test_spill_rate();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (20)
