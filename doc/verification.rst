@@ -4,7 +4,7 @@ Autonoe-HJE verification plan
 
 The engine is verified by one self-checking testbench (``tb/hje_tb.sv``) around ``hje_top``, written from *Autonoe-HJE interface* with a reference model (``model/hje_model_pkg.sv``).
 It drives the ports only and never looks inside the design, so the same runs judge the RTL, the synthesized netlist and the final netlist.
-The sign-off command runs it in Verilator at every level: the top runs all twelve runs, and each partition runs the subset that exercises it while it stands in the top (``scripts/gen_designs.py`` lists them).
+The sign-off command runs it in Verilator at every level, with at most twelve runs a level: the top runs the twelve first runs of the table below, each partition runs the subset of them that exercises it while it stands in the top, and the two last runs stand at the partition they exercise, since the top's list is full (``scripts/gen_designs.py`` lists them).
 
 Runs
 ====
