@@ -139,7 +139,7 @@ Clocks
 
 Setup uncertainty is 27 ps and hold uncertainty 8 ps on both clocks.
 The block has no generated clock and no clock output.
-Release 1.0 has no clock gate. Release 1.1 clocks every memory port, and every group of registers that holds under an enable, through one of the kit's integrated clock gates inside the block: 117 in each lane, 84 in the join unit and 109 in the top's own logic, 661 in all.
+Release 1.0 has no clock gate. Release 1.1 clocks every memory port, and every group of registers that holds under an enable, through one of the kit's integrated clock gates inside the block: 117 in each lane, 84 in the join unit and 110 in the top's own logic, 662 in all.
 Their test enable is ``scan_en`` (Scan, below). The chip sees none of them: ``clk`` enters as in release 1.0, and each level's Liberty views carry the gated trees' delays in their arcs.
 
 Delivery inside the block

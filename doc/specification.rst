@@ -592,8 +592,8 @@ The table gives the groups, the flops behind gates and the saving each was expec
      - 8,757 of 9,501
      - about 10.1 mW, and 21.4 mW for the bank gates
    * - ``hje_top``
-     - page writer boundary and second entries (36 each) and pipeline stages, result buffer queues, arrival and pin register, spill packer slots, steering, read path, ring bridge, and the control registers
-     - 7,330 of 9,578
+     - page writer boundary and second entries (36 each) and pipeline stages, result buffer queues, arrival and pin register, spill packer slots and entry, steering, read path, ring bridge, and the control registers
+     - 7,842 of 10,113
      - about 4.7 mW, and 5.7 mW for the head and tail gates
 
 The fill counts of the lane start and end the fill-count loop, so their gate opens whenever a valid row register names the partition, straight from registers, and the exact load stays a hold multiplexer, as the loop's own decision comes too late in the cycle for an enable.

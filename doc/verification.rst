@@ -481,27 +481,26 @@ The check fails if any pin goes without an edge, and also if a file is missing, 
 Its test case (``tests/cases/shift_clocks``, run by ``make test-shift-clocks`` within ``make test-checks``) is one clock gate in front of a scan flop and a register file.
 With ``scan_en`` held at the port, the flop's clock and both of the register file's have no edge and the check fails, and with the shift constraints as the levels state them it passes.
 
-The table gives the check's counts on netlists built from commit f3c3b1e, with ``scan_en`` held at the port and with the shift constraints, which hold it at the scan flops' enable pins only.
-With it held at the port, the lane's pins without an edge are its 4,524 gated flops and the 16 clock pins of its register files, the join unit's its 8,757 gated flops and 8 bank clocks, and the top's own 7,330 gated flops and 2 memory clocks, as the specification's table of gated flops has them.
-The placed netlists carry the stitched scan flops. The synthesized top was read once with the synthesized partitions and once with the placed ones, with the same counts.
-No final netlist has been judged by the check yet.
+The table gives the check's counts on the final netlists of run r27, with ``scan_en`` held at the port and with the shift constraints, which hold it at the scan flops' enable pins only.
+With it held at the port, the lane's pins without an edge are its 4,524 gated flops and the 16 clock pins of its register files, the join unit's its 8,757 gated flops and 8 bank clocks, and the top's own 7,842 gated flops and 2 memory clocks, as the specification's table of gated flops has them.
+Before the final netlists, the synthesized and placed netlists of commit f3c3b1e gave the same counts for the partitions.
 
-.. list-table:: Clock pins without a rising edge in shift mode
+.. list-table:: Clock pins without a rising edge in shift mode (final netlists, r27)
    :header-rows: 1
 
    * - Netlist
      - Clock pins
      - ``scan_en`` held at the port
      - Held at the scan flops' enable pins
-   * - ``hje_lane``, synthesized and placed
+   * - ``hje_lane``
      - 5,664
      - 4,540
      - 0
-   * - ``hje_join``, synthesized and placed
+   * - ``hje_join``
      - 9,509
      - 8,765
      - 0
    * - ``hje_top`` with its partitions
-     - 41,765
-     - 34,257
+     - 42,280
+     - 34,769
      - 0
