@@ -281,10 +281,30 @@ place_spare_cells $spare_cells $spare_near $spare_grid
 # into gates.
 buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_R
 
+# buffer_ports passes over inputs that the constraints hold constant, and the functional
+# constraints hold scan_en at 0, while in shift mode it runs free to the clock gates. It gets its
+# buffer here, at the port, and the buffer's output net takes every load.
+set block [ord::get_db_block]
+set scan_enable [$block findBTerm scan_en]
+if {$scan_enable ne "NULL"} {
+  set net [$scan_enable getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] port_buffer_scan_en]
+  set feed_net [odb::dbNet_create $block port_feed_scan_en]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $feed_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $feed_net
+  set box [$scan_enable getBBox]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  set_dont_touch [get_cells port_buffer_scan_en]
+}
+
 # A buffer of its own for each output port whose driver also feeds logic inside, or is a
 # partition's pin: sign-off found the lane's scan_out[0] and scan_out[1] on the last flop of a
 # chain that also drives its function, and the top's scan_out[9] on lane 2's pin alone.
-set block [ord::get_db_block]
 set port_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 set partition_port_buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
 set port_buffers {}
