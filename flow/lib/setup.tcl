@@ -262,8 +262,9 @@ proc strengthen_tree {port_name least} {
         if {![regexp {^(BUF|INV)x(p?[0-9]+)[a-z]*_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> kind size flavor]} {
           continue
         }
-        # Fractional drives (INVxp67, INVxp33) are weaker than x1
-        if {[string index $size 0] eq "p" || $size < $least} {
+        # Fractional drives (INVxp67, INVxp33) are weaker than x1. The port's own buffer is kept
+        # as the place stage made it.
+        if {![$inst isDoNotTouch] && ([string index $size 0] eq "p" || $size < $least)} {
           $inst swapMaster [[ord::get_db] findMaster ${kind}x${least}_ASAP7_75t_$flavor]
           incr swapped
         }
