@@ -26,18 +26,18 @@ hje_join-b,synth_cells,36730
 hje_join-b,timed_endpoints,40880
 hje_join-b,wire_length_um,441640
 hje_lane,bench_partition_rows_per_kcycle,7099
-hje_lane,cell_area_um2,4096.27
+hje_lane,cell_area_um2,4091.18
 hje_lane,core_area_um2,10951.9
 hje_lane,die_area_um2,11350.7
 hje_lane,excepted_endpoints,0
 hje_lane,exceptions,2
-hje_lane,hold_slack_ns,0.0108
+hje_lane,hold_slack_ns,0.006136
 hje_lane,period_ns,0.909
-hje_lane,power_mw,15.7649
-hje_lane,setup_slack_ns,0.008793
+hje_lane,power_mw,15.7731
+hje_lane,setup_slack_ns,0.006415
 hje_lane,synth_cells,20669
-hje_lane,timed_endpoints,25230
-hje_lane,wire_length_um,285748
+hje_lane,timed_endpoints,25347
+hje_lane,wire_length_um,287597
 hje_lane-b,bench_partition_rows_per_kcycle,7103
 hje_lane-b,cell_area_um2,4100.84
 hje_lane-b,core_area_um2,10951.9

@@ -222,13 +222,24 @@ module hje_page_writer (
       end
 
       // Credit check
-      // Sampled on the falling edge, where every term is a flop output. At the
-      // first rising edge rst_n itself is a flop that no reset has reached yet.
+      // Sampled on the falling edge, where every term is a flop output, and
+      // armed by the first reset, since rst_n is itself a flop that can start
+      // at 1 before any reset reaches it.
+`ifndef SYNTHESIS
+      reg check_armed;
+
+      initial check_armed = 1'b0;
+
+      always @(posedge clk) begin
+        check_armed <= check_armed | !rst_n;
+      end
+
       always @(negedge clk) begin
-        if (rst_n) begin
+        if (rst_n && check_armed) begin
           valid_with_room: assert (!lane_out_valid[lane] | !(arrival_full & entry_full));
         end
       end
+`endif
 
       assign lane_out_credit[lane] = credit;
       assign lane_request[lane] = entry_waiting | arrival_waiting;
