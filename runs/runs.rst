@@ -293,6 +293,16 @@ router's violation count, area the core area in um2. A dash means the stage did 
      - -
      - 0
      - 10,952, 24,954, 106,022
+   * - r27
+     - all six levels, both revisions (three mends of release 1.1)
+     - 4a8746a
+     - layouts by make on a working build, then the steps of make signoff by hand with --record: A lane and join unit PASS, top OPEN (ir, the 'tool:' row); B lane PASS, join unit FAIL (setup, slew), top FAIL (slack and levels from the join unit; ir OPEN); 105.10 mW in all
+     - +6.4, +4.7, +15.7; B +6.1, -41.6
+     - 0; B join unit -352.8 ps over 31 endpoints
+     - +6.1, +4.8, +12.0; B +6.2, +5.1
+     - -
+     - 0
+     - 10,952, 24,954, 106,022
 
 Records
 -------
@@ -322,6 +332,7 @@ Records
 * r23_make_release.rst: make release of both revisions from a clean checkout, the release verdicts, and the own checks and equivalence proofs of both revisions.
 * r24_release_corrections.rst: release 1.0's layouts rebuilt unchanged after its corrections, why revision B's change stages had rerun, and the record renewed.
 * r26_release_1_1_gated.rst: release 1.1's gated design from a clean clone: power per level against release 1.0, the gated trees, the hold cells at the memory inputs, revision B's join unit change that does not close, and the record renewed.
+* r27_reset_spill_shift.rst: the write port's first reset edge, the spill path's rate and the shift constraints' clock gates mended, every level laid out and signed off again; revision B's join unit still misses.
 
 RTL freeze
 ----------
