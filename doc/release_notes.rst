@@ -105,81 +105,86 @@ Release 1.1, in preparation
 ===========================
 
 Release 1.1 is release 1.0's function with clock gating designed in, made because release 1.0 drew 373.2 mW at TT on the workload, most of it in clocked memories (r23).
-It is not released yet: no single ``make signoff`` of one commit has given every level its verdict.
-*Runs*, r26, records the first build and sign-off of the gated design from a clean clone.
+It is not released yet: not every level of both revisions passes.
+*Runs*, r26, records the first build and sign-off of the gated design from a clean clone, and r27 the layouts and sign-off of every level after the three mends below.
 
 What it changes
 ---------------
 
-- Every memory port is clocked through a clock gate enabled by that port's access in the cycle, and every group of registers that holds under an enable through a gate of its own: 117 gates in each lane, 84 in the join unit and 109 in the top, 661 in all, each an instance of the wrapper ``hje_clock_gate`` with a fixed name (*Autonoe-HJE specification*, Clock gates).
+- Every memory port is clocked through a clock gate enabled by that port's access in the cycle, and every group of registers that holds under an enable through a gate of its own: 117 gates in each lane, 84 in the join unit and 110 in the top, 662 in all, each an instance of the wrapper ``hje_clock_gate`` with a fixed name (*Autonoe-HJE specification*, Clock gates).
   Each gate's test enable is ``scan_en``, so in shift mode every gate is open.
 - The clock stage keeps each memory clock pin on its gate's output, places the gate beside its macro, and sizes it so that the pin arrives within a stated margin of its reference (lane: 15 ps behind its register leaf; join unit and top: no later than the registers that write the memory).
 - The scan shift simulation models the kit's clock gate, and its test case fails with one gate's test enable tied low.
 - The change generator of revision B reads the clock gates from Liberty, matches them by name and compares their enable, test enable and clock inputs; revision B's new register joins a leaf that no gate drives.
 - The write port's reset: a reset held for 32 cycles of the synchronized reset ends the drain while ``rst_n`` is still low, so a power-up reset of at least 40 ``clk`` cycles leaves every control output known from the first cycle after ``rst_n`` rises (design review R33), and the four-state check judges every control output from that cycle.
+- The write port starts no W beat at the first edge of a ``clk`` reset: its load decisions take the reset synchronizer's output beside its drain register (run ``reset_drain_edge``).
+- The spill path sustains one row per cycle: the spill packer moves a full beat into an entry register that the page writer reads, so the next beat fills meanwhile, and the join unit starts with five spill credits for the five-cycle round trip (run ``spill_rate``, 1.007 rows per cycle against 0.50 before).
+- The shift constraints hold ``scan_en`` at 1 at the scan flops' enable pins alone, so the timer passes the clock through every gate in shift mode and every register and memory is timed there. The own check ``make shift-clocks`` fails on any clock pin without an edge.
+- The flow gives ``scan_en`` a buffer at each level's pin, and the top's tree stage repairs the slew of the ``scan_en`` tree's own nets.
+- The page writer's credit check waits for the first reset, like the lane's and the spill packer's checks, so that it holds in runs that start with every flop at 1.
+- *Autonoe-HJE interface* and *Autonoe-HJE integration notes* state the edges of a ``clk`` reset at every port, the drain's end, the least time between two ``clk`` resets (4 cycles), the rows taken before an epoch's rewrite, when a job clears its counters, the ring slot after a node's answer and the order of the first writes to the pages.
 - The partition outlines stay at release 1.0's widths, and the partitions' utilization on them is listed as open by the floorplan check (the gated netlists are smaller).
 - Power goals at every level of both revisions: at most 30 mW a lane, 35 mW for the join unit, 20 mW for the top's own cells' clock, register and logic power, and 183 mW for the whole block.
 
-Figures so far (r26)
+Figures so far (r27)
 --------------------
 
-*Runs*, r26, on commit 4fce1a5 built from a clean clone (the top's run repeated on the same build, beside revision B's partition runs, after the kernel stopped it for want of memory):
+*Runs*, r27, on the layouts of commit 4a8746a, built by ``make`` in the working checkout and signed off by the steps of ``make signoff`` run by hand in its order, each with ``--record``:
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Power, 1.0 (r23)
-     - Power, 1.1 (r26)
+     - Power, 1.1 (r27)
      - Goal
-     - Sign-off verdict (r26)
+     - Sign-off verdict (r27)
    * - hje_lane
      - 69.36 mW
-     - 15.76 mW
+     - 15.77 mW
      - 30 mW
-     - FAIL on the record only, which held release 1.0's figures
+     - PASS, 28 checks
    * - hje_join
      - 64.33 mW
-     - 28.22 mW
+     - 28.02 mW
      - 35 mW
-     - FAIL on the record only
+     - PASS, 28 checks
    * - hje_top
      - 373.24 mW (own cells 23.70)
-     - 105.04 mW (own cells 11.70)
+     - 105.10 mW (own cells 11.92)
      - 183 mW (own cells 20)
-     - FAIL on the record and on levels, which reads the partitions' verdicts; ir OPEN on its 'tool:' row
+     - OPEN, 28 checks passed; ir open on its 'tool:' row
    * - hje_lane-b
      - 69.37 mW
      - 15.77 mW
      - 30 mW
-     - FAIL on the record only
+     - PASS, 29 checks
    * - hje_join-b
      - 64.36 mW
-     - 28.23 mW
+     - 28.04 mW
      - 35 mW
-     - FAIL: setup -145.1 ps at SS, slew, equiv (one next state undecided), record
+     - FAIL: setup -41.6 ps at SS, slew (26 pins over); 27 passed
    * - hje_top-b
      - 373.29 mW
-     - not run
+     - 105.12 mW (own cells 11.92)
      - 183 mW
-     - not run
+     - FAIL: slack (the join unit view's minimum period, -55.2 ps) and levels; ir OPEN; 27 passed
 
-Revision A's timing in its whole runs, SS setup and FF hold: lane +8.8 and +10.8 ps, join unit +12.9 and +10.0 ps, top +19.8 and +11.7 ps; flat across the levels +5.1 and +10.0 ps.
-Clock levels at the boundaries -23.2 to +33.5 ps (limit 45.5), clock slew at most 30.9 ps at TT.
-The top's drop by the command 2.57% ``VDD`` and 1.55% ``VSS`` (10.15% and 6.81% in release 1.0), by the project's own analysis 0.78% and 0.85%.
-Hold cells at the memory inputs: lane 228, join unit 406, top 3 (release 1.0: 68, 1,362 and 8).
+Revision A's timing in its whole runs, SS setup and FF hold over both modes: lane +6.4 and +6.1 ps, join unit +4.7 and +4.8 ps, top +15.7 and +12.0 ps.
+Shift mode now times the gated registers too: its setup at SS reads +3,334.5 ps (lane), +3,385.3 ps (join unit) and +669.3 ps (top), and its hold at FF is the functional mode's.
+Own checks on revision A: clock levels at the boundaries -9.2 to +30.3 ps (limit 45.5), the top's drop by our own analysis 0.63% ``VDD`` and 0.74% ``VSS``, SLVT share at most 12.3%, scan shift, the reset X-check and the shift clock check pass at every level; flat timing fails by 3.4 ps at SS (listed) and utilization fails (listed).
 Every final netlist of revision A was proved equal to its RTL by the equivalence tool, and every one of revision B to the patched RTL.
 
 Open in 1.1
 -----------
 
-- Revision B's join unit: its change stage's route round, which lays again the wires of the nets in router violations and of their neighbours, takes some of revision A's nets round a crowded place, and the run fails setup (-145.1 ps at SS), slew (35 pins over at SS) and equiv (one register's next state undecided, not a difference). A trial with up to three passes of repair and route did not converge and was not committed (*Runs*, r26).
-- Revision B's top was not signed off, since its views change with the join unit's layout. Design review G2 (the null-key test on B's final top and the frozen check) is not yet covered.
-- The record: runs/signoff.csv holds r26's figures for revision A's three levels and revision B's lane; revision B's join unit and top wait for their layouts.
-- Starting utilization: on the partition outlines frozen at release 1.0's widths, the gated netlists start at 42.37% (lane) and 42.44% (join unit), against the specification's 46% and 48%, so the project's utilization check fails. The outlines are frozen by the same requirements, and the design is not padded; the item waits for a decision on which of the two gives way.
-- The top's hold buffers rose from 4,352 to 14,492, most of them at the page writer's gated entry registers, which sit one gate later than the free registers that the top's tree balances against the partitions (*Runs*, r26). Their power is within the top's own 11.70 mW.
-- The lane's memory inputs carry 228 hold cells against 68 in release 1.0, since its memory pins arrive up to 17 ps after their register leaves.
-- No ``make signoff`` of one commit has yet given every level its verdict.
+- Revision B's join unit misses setup by 41.6 ps at SS and slew on 26 pins (signoff/pending). Its change stage's route rounds lay some of revision A's nets round crowded places, and the change's own endpoints read the new input ``job_null_key_drop`` against the boundary budget from the mean clock arrival, while their registers are clocked 60 to 100 ps before that mean. Flat across the levels that input's worst path has +103.2 ps. A boundary register on the new input, as every other partition input has, is the likely remedy, and it changes revision B's RTL.
+- Revision B's top fails on the join unit's minimum period that its view carries (-55.2 ps at ``u_join/clk``), besides the drop row.
+- Flat timing across the levels reads -3.4 ps at SS on one rows input of the top, whose budget the flat netlist counts from a later reference register than the top's own run does (signoff/pending).
+- Starting utilization: on the partition outlines frozen at release 1.0's widths, the gated netlists start at 42.37% (lane) and 42.53% (join unit) against the specification's 46% and 48%, so the project's utilization check fails. The outlines are frozen by the same requirements, and the design is not padded; the item waits for a decision on which of the two gives way.
+- The top's hold buffers, most of them at the page writer's gated entry registers, which sit one gate later than the free registers that the top's tree balances against the partitions (*Runs*, r26). Their power is within the top's own cells' figure.
+- The lane's memory inputs carry more hold cells than in release 1.0, since its memory pins arrive up to 17 ps after their register leaves (*Runs*, r26).
+- No ``make signoff`` of one commit from a clean clone has yet given every level its verdict; r27 ran its steps by hand on a working build.
 - Everything listed under Open in 1.0 that this release does not change: the top's drop by the command, the memories' typical-only models, the SDC files' procedure, and the assertion-only survivors top 5 and lane 11.
 
 Rebuilding

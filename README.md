@@ -44,43 +44,59 @@ each of its supply pins. Our own analysis of the top's drop stands in and passes
 
 Release 1.1 is release 1.0's function with clock gates designed in: every memory port and every
 group of registers that holds under an enable is clocked through one of the kit's integrated
-clock gates (661 in all), and the write port's reset control leaves every control output known
+clock gates (662 in all), and the write port's reset control leaves every control output known
 after a power-up reset (design review row R33). *Autonoe-HJE specification*, Clock gates, gives
 the plan; [doc/release_notes.rst](doc/release_notes.rst), Release 1.1, what is in and what is
-open. It is not released: no `make signoff` of one commit has yet given every level its verdict.
+open. It is not released: not every level of both revisions passes.
 
-**Where it stands (r26, [runs/r26_release_1_1_gated.rst](runs/r26_release_1_1_gated.rst)).**
-Commit 4fce1a5 was built from a clean clone and signed off by `make signoff`, with the top's run
-repeated after the kernel stopped it for want of memory. Every power goal that was measured is met, and
-revision A passes every check of the sign-off command but two: the record, which still held
-release 1.0's figures (it now holds r26's figures for every level but revision B's join unit and top), and
-at the top the levels check, which fails because the partitions' runs failed on that record; the
-top's drop stays OPEN on its 'tool:' row (2.57% VDD, 1.55% VSS, from 10.15% and 6.81%). Revision
-B's lane passes all but the record. Revision B's join unit does not close: its change stage's
-route round lays revision A's wires round a crowded place, and its run fails setup (-145.1 ps at
-SS), slew and equiv (one register's next state left undecided). Revision B's top was not signed
-off. Of the own checks, utilization fails: on the outlines frozen at release 1.0's widths the
-gated partitions start at 42.4% against the specification's 46% and 48%; the others pass.
+Three faults found after r26 are mended in both revisions, each with a run of the testbench or a
+check of our own that fails without the mend and passes with it:
 
-What is left for release 1.1: a change stage for revision B's join unit that keeps revision A's
-wires, revision B's top after it, the record of those two levels, a decision on the starting
-utilization of the frozen outlines, then one clean `make signoff` of the release commit.
+* The write port loaded a pushed beat into its W register at the first rising edge of a `clk`
+  reset and presented it at the second, so a write of the abandoned job reached memory. Its load
+  decisions now take the reset synchronizer's output beside its drain register, as the rows and
+  results ports do (run `reset_drain_edge`, in the lane's bench list).
+* A build whose rows spill ran at 0.50 rows per cycle. The spill packer now fills a second beat
+  while a full one waits in an entry register for the page writer, and the join unit starts with
+  five spill credits for the five-cycle round trip; run `spill_rate` gives 1.007 rows per cycle
+  (the join unit's bench list, 0.95 required).
+* The shift constraints held `scan_en` at 1 at the port, and the timer passes no clock edge
+  through the kit's clock gate whose test enable is held at 1, so every register and memory
+  behind a gate went untimed in shift mode (34,769 of the 42,280 clock pins of the top with its
+  partitions). They now hold it at the scan flops' enable pins alone, and `make shift-clocks`
+  finds every clock pin of every level with its edge.
 
-| Level | Power, release 1.0 (r23) | Power, release 1.1 (r26) | Goal | Release 1.1 verdict (r26) |
+**Where it stands (r27, [runs/r27_reset_spill_shift.rst](runs/r27_reset_spill_shift.rst)).**
+The layouts of commit 4a8746a were built by `make` on a working build and signed off by the
+steps of `make signoff`, run by hand in its order with `--record` (not one call from a clean
+clone). Revision A's lane and join unit get SIGNOFF PASS, and its top is OPEN on its 'tool:' drop
+row alone (28 checks passed; 2.55% VDD and 1.55% VSS by the command, 0.63% and 0.74% by our own
+analysis). Revision B's lane passes. Revision B's join unit fails setup (-41.6 ps at SS) and slew
+(26 pins): its change stage's route rounds take some of revision A's nets round crowded places,
+and the change's new input meets its boundary budget at registers clocked 78 ps before the
+budget's reference, although flat across the levels that input has +103.2 ps. Revision B's top fails only on what it takes from that join unit (the view's minimum period, -55.2 ps, and the levels check), beside the drop row. Of the
+own checks, flat timing misses by 3.4 ps on one rows input of the top (the flat netlist takes a
+later reference register for the input budget than the top's own run) and utilization fails as
+in r26 (42.37% and 42.53% at the start on the frozen outlines against 46% and 48%); the others
+pass. signoff/pending lists every miss with its figure. What is left for release 1.1: a boundary
+register on revision B's new join input (an RTL change of revision B), the utilization decision,
+the flat input budget's reference, and one clean `make signoff` of the release commit.
+
+| Level | Power, release 1.0 (r23) | Power, release 1.1 (r27) | Goal | Verdict (r27) |
 |---|---|---|---|---|
-| hje_lane (each of four) | 69.36 mW | 15.76 mW | 30 mW | FAIL: record only (28 passed) |
-| hje_join | 64.33 mW | 28.22 mW | 35 mW | FAIL: record only (28 passed) |
-| hje_top, own cells (clock, registers, logic) | 23.70 mW | 11.70 mW | 20 mW | - |
-| hje_top, every level | 373.24 mW | 105.04 mW | 183 mW | FAIL: record and levels; ir OPEN (27 passed) |
-| hje_lane-b | 69.37 mW | 15.77 mW | 30 mW | FAIL: record only (29 passed) |
-| hje_join-b | 64.36 mW | 28.23 mW | 35 mW | FAIL: slack, electrical, equiv, record |
-| hje_top-b | 373.29 mW | not run | 183 mW | not run |
+| hje_lane (each of four) | 69.36 mW | 15.77 mW | 30 mW | PASS (28 checks) |
+| hje_join | 64.33 mW | 28.02 mW | 35 mW | PASS (28 checks) |
+| hje_top, own cells (clock, registers, logic) | 23.70 mW | 11.92 mW | 20 mW | - |
+| hje_top, every level | 373.24 mW | 105.10 mW | 183 mW | OPEN: ir, the 'tool:' row (28 passed) |
+| hje_lane-b | 69.37 mW | 15.77 mW | 30 mW | PASS (29 checks) |
+| hje_join-b | 64.36 mW | 28.04 mW | 35 mW | FAIL: slack, electrical (27 passed) |
+| hje_top-b | 373.29 mW | 105.12 mW | 183 mW | FAIL: slack (the join unit view's minimum period) and levels; ir OPEN (27 passed) |
 
-![hje_top of release 1.1 after routing (r26), the same floorplan with the gated netlists](runs/img/hje_top_release_1_1.png)
+![hje_top of release 1.1 after routing (r27)](runs/img/hje_top_r27.png)
 
-Since release 1.0, `make signoff` also proves each of revision A's final netlists equal to the RTL with the
-equivalence tool, and the hold cells at the memory inputs are counted from each final netlist
-(`scripts/memory_hold_cells.py`), so that both releases compare.
+Since release 1.0, `make signoff` also proves each of revision A's final netlists equal to the RTL
+with the equivalence tool, counts the hold cells at the memory inputs
+(`scripts/memory_hold_cells.py`) and checks the clock edges of shift mode (`make shift-clocks`).
 
 The figures below this section are release 1.0's.
 
