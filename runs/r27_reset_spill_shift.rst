@@ -196,7 +196,7 @@ alone and then its other targets side by side) and of revision B (``make checks-
 * the four-state reset check: every control output known from the first cycle after ``rst_n``
   rises, at every level;
 * shift clocks: every register and memory clock pin with an edge at every level (above);
-* utilization: **failed** as in r26, 42.37% (lane) and 42.53% (join unit) at the start against
+* utilization: **failed**, as it did in r26: 42.37% (lane) and 42.53% (join unit) at the start against
   46% and 48%, on the frozen outlines; listed in signoff/pending.
 
 Revision B's own checks (``make checks-b``, its targets side by side after its flat timing):

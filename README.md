@@ -76,8 +76,8 @@ analysis). Revision B's lane passes. Revision B's join unit fails setup (-41.6 p
 and the change's new input meets its boundary budget at registers clocked 78 ps before the
 budget's reference, although flat across the levels that input has +103.2 ps. Revision B's top fails only on what it takes from that join unit (the view's minimum period, -55.2 ps, and the levels check), beside the drop row. Of the
 own checks, flat timing misses by 3.4 ps on one rows input of the top (the flat netlist takes a
-later reference register for the input budget than the top's own run) and utilization fails as
-in r26 (42.37% and 42.53% at the start on the frozen outlines against 46% and 48%); the others
+later reference register for the input budget than the top's own run) and utilization fails, as
+it did in r26 (r27: 42.37% and 42.53% at the start on the frozen outlines against 46% and 48%); the others
 pass. signoff/pending lists every miss with its figure. What is left for release 1.1: a boundary
 register on revision B's new join input (an RTL change of revision B), the utilization decision,
 the flat input budget's reference, and one clean `make signoff` of the release commit.
