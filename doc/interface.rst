@@ -740,8 +740,12 @@ Reset of the ``clk`` domain (``rst_n`` low)
    ``rows_tready`` and ``res_tvalid`` are registers that are cleared at the first rising edge of ``clk`` after ``rst_n`` falls, so that edge still samples the values they had, and they are 0 from the second edge.
    A results beat presented with ``res_tvalid`` = 1 can therefore still leave at the first edge, and one that the aggregator does not take there is withdrawn.
    A rows beat taken at the first edge belongs to the abandoned job, and its rows are lost with it.
+   ``rows_tready`` has an internal copy that decides whether the engine reads the beat, and when ``rst_n`` falls shortly before a rising edge the two registers can see it at different edges. A beat taken at the second edge is then dropped, or a beat not taken is read and dropped inside; either way only rows of the abandoned job are affected, and the aggregator sees a normal handshake.
    The write port drains first.
-   It presents no new W beat.
+   It presents no new W beat from the first rising edge of ``clk`` after ``rst_n`` falls.
+   One register, the W valid register, decides at that edge whether a beat is loaded, and every other decision of the port follows from it or from the drain, which starts at the second edge.
+   When ``rst_n`` falls shortly before a rising edge, that register may take the edge as the last one before the reset and present a beat loaded there. That beat then counts as presented before the reset: its address is presented by the drain, and its data goes to the abandoned job's pages.
+   Whatever the moment of the fall, every W beat presented gets its address, and no address is presented without its W beat.
    A W beat that it presented before the reset stays presented until it is taken, and the address of every W beat presented before the reset is presented too if it has not been already.
    ``wr_bready`` stays 1 until every accepted address has its response.
    Writes whose W beat had not been presented when the reset began are dropped, and their data never reaches memory.
@@ -777,8 +781,9 @@ Reset of the ``ring_clk`` domain (``ring_rst_n`` low)
    The node's reset ends at the second or third rising edge of ``ring_clk`` after ``ring_rst_n`` rises, as its synchronizer resolves, and a packet sampled at that edge is handled normally.
    The ``clk`` domain and any job in it continue.
    A register access that the ``clk`` side has already started completes, but its answer is dropped.
+   When ``ring_rst_n`` falls shortly before a rising edge of ``ring_clk``, a request sampled at that edge either starts its access, which completes with its answer dropped, or starts none. One register of the node decides which, and the access carries that request's own address, kind and data.
    A request for the node in the first cycles after the reset ends is served normally, unless that earlier access has not yet completed, in which case it gets the busy answer (error = 1).
-   A ``ring_clk`` reset never starts or repeats a register access.
+   A ``ring_clk`` reset never starts or repeats a register access, other than that request's own at the first edge.
 
 
 Revision B

@@ -678,7 +678,8 @@ Reset of the ``clk`` domain alone
    16 x 0.909 ns = 14.5 ns is 2.9 ``ring_clk`` periods, so the ring side always sees the reset, however short the pulse on ``rst_n``.
    The whole domain except the write port resets at once, and it leaves reset when the stretch ends.
    ``rows_tready`` and ``res_tvalid`` are registers cleared from the reset synchronizer's output at the first rising edge of ``clk`` after ``rst_n`` falls, so both are 0 from the second edge.
-   The write port's load decisions take the same output beside its drain register, so it starts no new W beat at that first edge.
+   Of the write port's registers, only the W valid register takes the same output, beside the drain register, so the port loads no W beat at that first edge.
+   Every other decision of the port takes the drain register, which is set at the second edge, or follows from the W valid register's output: the count of W beats presented, which releases their addresses, reads whether a beat was loaded from that register and a copy of whether it was free.
    The write port first drains. It takes no new write, presents no new W beat, finishes the writes whose W beat it has already presented, keeps ``wr_bready`` at 1 until every accepted address has its response, and only then takes the reset.
    An address owed in the drain keeps its ``wr_awid``, although WRITE_ID itself is reset from the drain's first cycle (commit 356aab8).
    Without the drain, stale responses would upset the outstanding count after reset, and a data beat would pair with an address accepted before the reset.
@@ -696,6 +697,27 @@ Reset of the ``clk`` domain alone
    The join unit's scrub starts a cycle later and is as long, so ``join_ready`` rises after the clear.
    The tail macro is not cleared.
    The ring node keeps running and answers every request with an error until the domain has left reset and the write port's drain has ended, so no command can start a job during the drain.
+
+The synchronizers' outputs fall asynchronously with their reset inputs, so a register that takes one as data can see a fall shortly before a clock edge at that edge or at the next, independently of any other register that takes it.
+The design keeps such registers to those whose own view of the first edge is safe, and ``make reset-fanout`` traces each synchronizer's output through the top's netlist and fails on any other register that it reaches, or on a listed register that it does not reach:
+
+.. list-table:: Registers that take a reset synchronizer's output as data
+   :header-rows: 1
+
+   * - Registers
+     - Why either view of the first edge is safe
+   * - Write port: the W valid register
+     - It alone decides whether a W beat is loaded at the first edge, and the rest of the port follows from it or from the drain register.
+   * - Steering: ``rows_tready`` and its internal copy
+     - If they disagree, a beat taken at the second edge is dropped, or one not taken is read and dropped inside. The steering's registers are reset at the third edge at the latest and the partitions after them, so those rows go no further than the abandoned job, and the write port presents no W beat for them.
+   * - Result buffer: ``res_tvalid``
+     - The only register of the results port that takes it; the queue pops the beat either way, so the beat is presented at the first edge or dropped with the abandoned job.
+   * - Reset control: the stretch counter, the core reset, the first stage of the 32-stage register, the drain register and the port's reset register
+     - Each times its own interval from its own view, so a later view moves the end of the stretch, of a long reset's drain or of the port's reset by one edge. The stated figures count from the edge at which each register sees the reset.
+   * - Ring node: the request toggle
+     - It alone decides whether a request sampled at the first edge starts an access. The request's address, kind and data load whenever a request for the node finds it free, outside the reset, and the ``clk`` side reads them only after the toggle changes.
+   * - Ring node: ``ring_out_valid``, the waiting flag and the answer flag
+     - Each is cleared again at the next edge, which samples the reset too, so none outlasts it.
 
 Reset of the ``ring_clk`` domain alone
    The ring node drops every packet it holds and sends nothing while in reset.

@@ -11,6 +11,7 @@ module hje_reset_control (
   output reg core_rst_n,
   output early_rst_n,
   output port_rst_n,
+  output reg port_drain,
   output port_stop,
   output reg [4:0] partition_rst_n,
   output reg clk_in_reset
@@ -20,7 +21,6 @@ module hje_reset_control (
   reg [4:0] stretch_count;
   reg [31:0] reset_held;
   reg port_in_reset;
-  reg port_drain;
 
   hje_reset_sync u_rst_sync (
     .clk(clk),
@@ -69,9 +69,10 @@ module hje_reset_control (
 
   assign port_rst_n = !port_in_reset;
 
-  // The drain register is set one edge into the reset, so the port's load
-  // decisions take the synchronizer's output as well and start nothing at
-  // the reset's first edge.
+  // The drain register is set one edge into the reset. The port's W valid
+  // register alone also takes the synchronizer's output, through port_stop,
+  // so that no W beat is loaded at the reset's first edge; every other
+  // decision of the port takes the drain register.
   assign port_stop = port_drain | !sync_rst_n;
 
   // Partition reset and ring-side view

@@ -89,7 +89,37 @@ module hje_ring_node (
   wire handshake_open = (request_toggle != acknowledge_sync);
   wire busy = waiting | answer_ready | handshake_open;
   wire refuse = for_us & (busy | clk_side_reset);
-  wire take = for_us & !busy & !clk_side_reset;
+  wire free_request = for_us & !busy & !clk_side_reset;
+  wire take = free_request & rst_n;
+  wire answer_back = waiting & !handshake_open;
+
+  // The synchronizer's output falls asynchronously with ring_rst_n, so of the
+  // registers that decide whether a request starts an access, only the
+  // request toggle takes it. The fields load on the request alone: while no
+  // handshake is open the clk side does not read them, and the toggle says
+  // whether they are used. The state registers that take the reset beside the
+  // toggle are cleared again at the next edge, which samples the reset too.
+  // The address and kind are cleared while the clk domain is in reset, when
+  // no request is taken.
+  always @(posedge ring_clk) begin
+    if (clk_reset_sync) begin
+      request_write <= 1'b0;
+      request_address <= 10'd0;
+    end else if (free_request) begin
+      request_write <= kind[0];
+      request_address <= address;
+    end
+    if (free_request) begin
+      request_data <= data;
+      answer_kind <= kind[0];
+      answer_address <= address;
+    end
+    if (answer_back) begin
+      answer_error_held <= answer_error;
+      answer_data_held <= answer_data;
+    end
+  end
+
   wire insert = !in_valid & answer_ready;
   wire [2:0] hops_up = (hops == 3'd7) ? 3'd7 : hops + 3'd1;
 
@@ -100,25 +130,16 @@ module hje_ring_node (
       answer_ready <= 1'b0;
       if (clk_reset_sync) begin
         request_toggle <= 1'b0;
-        request_write <= 1'b0;
-        request_address <= 10'd0;
       end
     end else begin
       ring_out_valid <= (in_valid & !take) | insert;
 
       if (take) begin
         request_toggle <= !request_toggle;
-        request_write <= kind[0];
-        request_address <= address;
-        request_data <= data;
-        answer_kind <= kind[0];
-        answer_address <= address;
         waiting <= 1'b1;
-      end else if (waiting & !handshake_open) begin
+      end else if (answer_back) begin
         waiting <= 1'b0;
         answer_ready <= 1'b1;
-        answer_error_held <= answer_error;
-        answer_data_held <= answer_data;
       end else if (insert) begin
         answer_ready <= 1'b0;
       end

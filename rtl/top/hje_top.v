@@ -56,6 +56,7 @@ module hje_top (
   wire clk_in_reset;
   wire port_idle;
   wire port_drained;
+  wire port_drain;
   wire port_stop;
   wire job_start;
 
@@ -66,6 +67,7 @@ module hje_top (
     .core_rst_n(core_rst_n),
     .early_rst_n(early_rst_n),
     .port_rst_n(port_rst_n),
+    .port_drain(port_drain),
     .port_stop(port_stop),
     .partition_rst_n(partition_rst_n),
     .clk_in_reset(clk_in_reset)
@@ -425,7 +427,8 @@ module hje_top (
     .clk(clk),
     .port_rst_n(port_rst_n),
     .core_rst_n(core_rst_n),
-    .drain(port_stop),
+    .drain(port_drain),
+    .stop(port_stop),
     .push(push),
     .push_address(push_address),
     .push_data(push_data),

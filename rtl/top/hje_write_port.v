@@ -5,11 +5,19 @@
 // presents no new W, finishes the addresses owed to W beats already presented,
 // waits for every response, and only then takes its own reset. A reset held
 // long enough resets the port even while it drains.
+//
+// The drain input is a register, set at the second edge of a reset. At the
+// first edge only the W valid register takes the reset, through the stop
+// input, which falls asynchronously with rst_n: it alone decides whether a W
+// beat is loaded there, and every other register of the port follows from its
+// output or from the drain register, so a fall of rst_n at any moment leaves
+// no W beat without its address and no address without its W beat.
 module hje_write_port (
   input clk,
   input port_rst_n,
   input core_rst_n,
   input drain,
+  input stop,
 
   input push,
   input [33:0] push_address,
@@ -56,8 +64,7 @@ module hje_write_port (
   reg [7:0] out_mask;
 
   wire w_free = !wr_wvalid | wr_wready;
-  wire w_new = (skid_valid | push) & !drain;
-  wire w_load = w_free & w_new;
+  wire w_new = (skid_valid | push) & !stop;
 
   always @(posedge clk) begin
     if (push) begin
@@ -105,7 +112,12 @@ module hje_write_port (
   reg [2:0] queue_read;
   reg [2:0] w_presented;
   reg [2:0] aw_presented;
-  reg w_loaded;
+  reg w_free_held;
+
+  // A W beat was loaded at the last edge if the W register was free there and
+  // holds a beat now. We read that from wr_wvalid itself, so the count of W
+  // beats presented never disagrees with the beats on the channel.
+  wire w_loaded = wr_wvalid & w_free_held;
 
   wire [2:0] queue_count = queue_write - queue_read;
   wire [33:0] queue_head = address_queue[queue_read[1:0]];
@@ -145,7 +157,7 @@ module hje_write_port (
       queue_write <= 3'd0;
       queue_read <= 3'd0;
       w_presented <= 3'd0;
-      w_loaded <= 1'b0;
+      w_free_held <= 1'b0;
       aw_presented <= 3'd0;
       wr_awvalid <= 1'b0;
       aw_skid_valid <= 1'b0;
@@ -158,7 +170,7 @@ module hje_write_port (
         queue_read <= queue_read + 3'd1;
         aw_presented <= aw_presented + 3'd1;
       end
-      w_loaded <= w_load;
+      w_free_held <= w_free;
       if (w_loaded) begin
         w_presented <= w_presented + 3'd1;
       end
@@ -233,7 +245,7 @@ module hje_write_port (
 
   // A write whose W was never presented is dropped by the drain, so its
   // address may stay in the queue until the port's reset.
-  assign drained = (aw_outstanding == 8'd0) & !aw_accepted & !w_loaded & !wr_wvalid & !wr_awvalid & !aw_skid_valid
+  assign drained = (aw_outstanding == 8'd0) & !aw_accepted & !wr_wvalid & !wr_awvalid & !aw_skid_valid
                  & (aw_presented == w_presented);
 
 endmodule
