@@ -200,7 +200,7 @@ ci: check-designs
 	$(MAKE) -j $(CI_JOBS) -O ci-all
 	@echo "ci: every step passed"
 
-ci-all: $(addprefix ci-function-,$(LEVELS)) ci-flow ci-checks early
+ci-all: $(addprefix ci-function-,$(LEVELS)) ci-flow ci-checks early reset-fanout-synth
 
 # The project's own sign-off checks, each on its bad inputs
 ci-checks: test-checks

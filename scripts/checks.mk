@@ -10,11 +10,11 @@ CHECKS_STA ?= sta -exit -no_init
 
 .PHONY: checks
 checks: flat-timing clock-levels top-ir ir-split utilization $(addprefix slvt-share-,hje_lane hje_join hje_top) scan-shift xcheck \
-  shift-clocks
+  shift-clocks reset-fanout
 
 .PHONY: test-checks
 test-checks: test-flat-timing test-flat-timing-b test-clock-levels test-top-ir test-ir-split test-utilization test-scan-shift test-scan-shift-b \
-  test-scan-shift-gate test-xcheck test-eco-patch test-shift-clocks
+  test-scan-shift-gate test-xcheck test-eco-patch test-shift-clocks test-reset-fanout
 
 # A bad input must fail, with every failure it was made to cause: $(1) is the test's name,
 # $(2) the command. The log stays in the work folder.
@@ -144,6 +144,28 @@ test-shift-clocks:
 	@grep "^PASS clocked/hje_lane:" $(CHECKS_WORK)/test-shift_clocks/good.log \
 	  || { cat $(CHECKS_WORK)/test-shift_clocks/good.log; echo "$@: the good case gave no pass"; exit 1; }
 
+# Registers that take a reset synchronizer's output as data: exactly the listed ones, in the top's
+# netlist alone (the partitions are black boxes to it, and reaching one fails)
+reset_fanout_run = CHECK_NETLISTS="$(1)" CHECK_TOP=hje_top $(CHECKS_STA) scripts/reset_fanout.tcl
+reset_fanout_check = @mkdir -p $(dir $(2)); set -o pipefail; $(call reset_fanout_run,$(1)) 2>&1 | tee $(2) | grep -E "^(PASS|FAIL)|failures|rror"
+
+.PHONY: reset-fanout reset-fanout-synth test-reset-fanout
+reset-fanout:
+	$(call reset_fanout_check,$(CHECKS_NETLIST_hje_top),$(CHECKS_WORK)/reset_fanout/hje_top.log)
+
+reset-fanout-synth: $(CHECKS_BUILD)/hje_top/synth.v
+	$(call reset_fanout_check,$<,$(CHECKS_WORK)/reset_fanout/synth.log)
+
+# The bad case reaches two more registers of the write port and not its W valid register, and a
+# request field of the ring node; the good case reaches the listed registers alone.
+test-reset-fanout:
+	python3 tests/cases/reset_fanout/cases.py --out $(CHECKS_WORK)/cases/reset_fanout
+	$(call checks_expect_failure,reset_fanout,$(call reset_fanout_run,$(CHECKS_WORK)/cases/reset_fanout/bad.v))
+	@$(call reset_fanout_run,$(CHECKS_WORK)/cases/reset_fanout/good.v) > $(CHECKS_WORK)/test-reset_fanout/good.log 2>&1 \
+	  || { cat $(CHECKS_WORK)/test-reset_fanout/good.log; echo "$@: the check failed the good case"; exit 1; }
+	@grep -q "^PASS u_reset.u_rst_sync.stage2/others:" $(CHECKS_WORK)/test-reset_fanout/good.log \
+	  || { cat $(CHECKS_WORK)/test-reset_fanout/good.log; echo "$@: the good case gave no pass"; exit 1; }
+
 # Revision B: every chain flushed on the change stage's netlists, and traced against revision A's,
 # so that the chain which took the new register shows one flop more
 CHECKS_REV_B ?= $(CHECKS_BUILD)/rev_b
@@ -251,7 +273,7 @@ top_ir_partition_b = --partition $(1) $(CHECKS_REV_B)/$(1)/$(1).lef $(CHECKS_REV
 .PHONY: checks-b flat-timing-b clock-levels-b top-ir-b ir-split-b slvt-share-b xcheck-b shift-clocks-b \
   $(addprefix flat-timing-b-,$(CHECKS_FLAT)) $(addprefix clock-levels-b-,SS TT FF) \
   $(addprefix slvt-share-b-,$(CHECKS_LEVELS)) $(addprefix xcheck-b-,$(CHECKS_LEVELS)) $(addprefix shift-clocks-b-,$(CHECKS_LEVELS))
-checks-b: flat-timing-b clock-levels-b top-ir-b ir-split-b slvt-share-b scan-shift-b xcheck-b shift-clocks-b
+checks-b: flat-timing-b clock-levels-b top-ir-b ir-split-b slvt-share-b scan-shift-b xcheck-b shift-clocks-b reset-fanout-b
 
 flat-timing-b: $(addprefix flat-timing-b-,$(CHECKS_FLAT))
 $(addprefix flat-timing-b-,$(CHECKS_FLAT)): flat-timing-b-%:
@@ -287,6 +309,10 @@ $(addprefix shift-clocks-b-,$(CHECKS_LEVELS)): shift-clocks-b-%:
 	@mkdir -p $(CHECKS_WORK_B)/shift_clocks
 	set -o pipefail; $(call shift_clocks_run,$*,$(checks_netlists_b_$*),constraints/$*.shift.sdc $(wildcard constraints/$*_b.shift.sdc)) 2>&1 \
 	  | tee $(CHECKS_WORK_B)/shift_clocks/$*.log | grep -E "^(PASS|FAIL)|failures|rror"
+
+.PHONY: reset-fanout-b
+reset-fanout-b:
+	$(call reset_fanout_check,$(call checks_netlist_b,hje_top),$(CHECKS_WORK_B)/reset_fanout/hje_top.log)
 
 # The B flat timing reads the LEVEL-b runs: the bad case of the flat timing check, with every
 # level's folder renamed LEVEL-b, must fail with the same failures.
