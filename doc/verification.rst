@@ -504,3 +504,19 @@ Before the final netlists, the synthesized and placed netlists of commit f3c3b1e
      - 42,280
      - 34,769
      - 0
+
+Reset synchronizer fan-out
+==========================
+
+Each reset synchronizer's output falls asynchronously with its reset input, so a register that takes it as data can see a fall shortly before a clock edge at that edge or at the next, independently of every other register that takes it.
+No simulation with zero delays shows two registers taking different views of one edge, so this is checked on the netlist.
+The check (``scripts/reset_fanout.tcl``) reads the top's netlist with the kit's slow Liberty and traces the output of each synchronizer, the ``clk`` domain's in the reset control and the ``ring_clk`` domain's in the ring node, through every combinational cell to the pins of registers, clock gates, memories, hardened blocks and output ports.
+It passes only if the registers reached are exactly those listed in *Autonoe-HJE specification*, Resets, each with its reason: it fails on any other register, clock gate, memory, block or port reached, on a listed register that is not reached (the write port's W valid register and the ring node's request toggle carry the first-edge behaviour), on a missing file and on a netlist that does not link.
+``make reset-fanout`` runs it on the top's final netlist (in ``make checks``), ``make reset-fanout-b`` on revision B's (in ``make checks-b``), and ``make reset-fanout-synth`` on the synthesized top (in CI).
+Its test (``tests/cases/reset_fanout``, run by ``make test-reset-fanout`` within ``make test-checks``) writes two small netlists: one that reaches exactly the listed registers, which must pass, and one in which the ``clk`` synchronizer reaches two more registers of the write port and not its W valid register and the ring synchronizer reaches a request field, which must fail with those three failures.
+
+On the synthesized top of commit 2cf34a2, before the reset mend, the check fails: the ``clk`` synchronizer reaches six registers of the write port (``wr_wvalid``, ``w_loaded``, ``skid_valid``, ``push_ready``, ``wr_awid`` and ``error_response``), and the ring synchronizer reaches the ring node's request fields and answer holds beside its toggle.
+On the synthesized top of commit 5bd5ce7 it passes.
+
+What the check does not show: the reasons in the list are argued in the specification and were not checked by a run; the steering's and reset control's cases rest on that argument alone.
+A register that takes the fall inside its setup and hold window can also go metastable for a time, like a synchronizer's first stage; the time left for it to resolve before its output is used within the cycle was not analysed.

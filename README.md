@@ -49,13 +49,20 @@ after a power-up reset (design review row R33). *Autonoe-HJE specification*, Clo
 the plan; [doc/release_notes.rst](doc/release_notes.rst), Release 1.1, what is in and what is
 open. It is not released: not every level of both revisions passes.
 
-Three faults found after r26 are mended in both revisions, each with a run of the testbench or a
+Four faults found after r26 are mended in both revisions, each with a run of the testbench or a
 check of our own that fails without the mend and passes with it:
 
-* The write port loaded a pushed beat into its W register at the first rising edge of a `clk`
-  reset and presented it at the second, so a write of the abandoned job reached memory. Its load
-  decisions now take the reset synchronizer's output beside its drain register, as the rows and
-  results ports do (run `reset_drain_edge`, in the lane's bench list).
+* A `clk` reset stops the write port at its first rising edge. The port's W valid register alone
+  takes the reset synchronizer's output, beside the drain register that is set at the second
+  edge, so no W beat is loaded at the first edge, and every other decision of the port follows
+  from that register or from the drain register whatever the moment at which `rst_n` falls: every
+  W beat presented gets its address and no address goes out without its W beat (run
+  `reset_drain_edge`, in the lane's bench list, and the own check `make reset-fanout`).
+* A `ring_clk` reset decides with one register, the ring node's request toggle, whether a request
+  sampled at its first edge starts an access; the request's fields load outside the reset, so an
+  access carries its own request's address, kind and data. `make reset-fanout` lists every
+  register that takes a reset synchronizer's output as data, each with its reason
+  (*Autonoe-HJE specification*, Resets), and fails on any other.
 * A build whose rows spill ran at 0.50 rows per cycle. The spill packer now fills a second beat
   while a full one waits in an entry register for the page writer, and the join unit starts with
   five spill credits for the five-cycle round trip; run `spill_rate` gives 1.007 rows per cycle
