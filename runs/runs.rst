@@ -333,6 +333,7 @@ Records
 * r24_release_corrections.rst: release 1.0's layouts rebuilt unchanged after its corrections, why revision B's change stages had rerun, and the record renewed.
 * r26_release_1_1_gated.rst: release 1.1's gated design from a clean clone: power per level against release 1.0, the gated trees, the hold cells at the memory inputs, revision B's join unit change that does not close, and the record renewed.
 * r27_reset_spill_shift.rst: the write port's first reset edge, the spill path's rate and the shift constraints' clock gates mended, every level laid out and signed off again; revision B's join unit still misses.
+* r28_reset_first_edge.rst: one register takes each reset synchronizer's fall at the first edge (write port, ring node), the new own check reset-fanout, both tops laid out again and every level signed off.
 
 RTL freeze
 ----------

@@ -55,33 +55,33 @@ hje_lane-b,timed_endpoints,25347
 hje_lane-b,wire_length_um,287994
 hje_top,bench_partition_rows_per_kcycle,7099
 hje_top,bench_probe_latency,12
-hje_top,cell_area_um2,6574.94
+hje_top,cell_area_um2,6434.71
 hje_top,core_area_um2,106022
 hje_top,die_area_um2,108477
 hje_top,excepted_endpoints,336
 hje_top,exceptions,14
-hje_top,hold_slack_ns,0.012031
+hje_top,hold_slack_ns,0.011442
 hje_top,max_delays_ns,0.909
-hje_top,own_cells_power_mw,11.9179
+hje_top,own_cells_power_mw,11.4474
 hje_top,period_ns,0.909
-hje_top,power_mw,105.099
-hje_top,setup_slack_ns,0.015657
-hje_top,synth_cells,22636
+hje_top,power_mw,104.628
+hje_top,setup_slack_ns,0.024071
+hje_top,synth_cells,22875
 hje_top,timed_endpoints,44632
-hje_top,wire_length_um,580996
+hje_top,wire_length_um,593431
 hje_top-b,bench_partition_rows_per_kcycle,7103
 hje_top-b,bench_probe_latency,12
-hje_top-b,cell_area_um2,6577.01
+hje_top-b,cell_area_um2,6437.58
 hje_top-b,core_area_um2,106022
 hje_top-b,die_area_um2,108477
 hje_top-b,excepted_endpoints,336
 hje_top-b,exceptions,14
-hje_top-b,hold_slack_ns,0.012212
+hje_top-b,hold_slack_ns,0.011442
 hje_top-b,max_delays_ns,0.909
-hje_top-b,own_cells_power_mw,11.9177
+hje_top-b,own_cells_power_mw,11.4458
 hje_top-b,period_ns,0.909
-hje_top-b,power_mw,105.121
-hje_top-b,setup_slack_ns,0.010408
-hje_top-b,synth_cells,22623
+hje_top-b,power_mw,104.649
+hje_top-b,setup_slack_ns,0.028614
+hje_top-b,synth_cells,22963
 hje_top-b,timed_endpoints,44638
-hje_top-b,wire_length_um,582679
+hje_top-b,wire_length_um,594841

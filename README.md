@@ -73,6 +73,16 @@ check of our own that fails without the mend and passes with it:
   partitions). They now hold it at the scan flops' enable pins alone, and `make shift-clocks`
   finds every clock pin of every level with its edge.
 
+**Where it stands (r28, [runs/r28_reset_first_edge.rst](runs/r28_reset_first_edge.rst)).**
+The layouts of commit 0905c24 (both tops new, the four partitions byte for byte r27's) were built
+by `make` and signed off by the steps of `make signoff` run by hand with `--record`, not one call
+from a clean clone. hje_lane PASS (28), hje_join PASS (28), hje_top OPEN on the 'tool:' drop row
+alone (28 passed; +24.1 ps setup, +11.4 ps hold, 104.63 mW), hje_lane-b PASS (29), hje_join-b
+OPEN on its listed setup (-41.6 ps) and slew rows, hje_top-b OPEN on the rows it takes from that
+join unit and the drop row. Own checks: all pass on revision A but utilization (listed); flat
+timing now passes (+4.7 ps), so its row is gone from signoff/pending; `make reset-fanout` passes
+on both tops. The r27 paragraph below is kept for its causes; its figures are superseded.
+
 **Where it stands (r27, [runs/r27_reset_spill_shift.rst](runs/r27_reset_spill_shift.rst)).**
 The layouts of commit 4a8746a were built by `make` on a working build and signed off by the
 steps of `make signoff`, run by hand in its order with `--record` (not one call from a clean
@@ -94,7 +104,7 @@ the flat input budget's reference, and one clean `make signoff` of the release c
 | hje_lane (each of four) | 69.36 mW | 15.77 mW | 30 mW | PASS (28 checks) |
 | hje_join | 64.33 mW | 28.02 mW | 35 mW | PASS (28 checks) |
 | hje_top, own cells (clock, registers, logic) | 23.70 mW | 11.92 mW | 20 mW | - |
-| hje_top, every level | 373.24 mW | 105.10 mW | 183 mW | OPEN: ir, the 'tool:' row (28 passed) |
+| hje_top, every level | 373.24 mW | 105.10 mW (r28: 104.63 mW) | 183 mW | OPEN: ir, the 'tool:' row (28 passed) |
 | hje_lane-b | 69.37 mW | 15.77 mW | 30 mW | PASS (29 checks) |
 | hje_join-b | 64.36 mW | 28.04 mW | 35 mW | FAIL: slack, electrical (27 passed) |
 | hje_top-b | 373.29 mW | 105.12 mW | 183 mW | FAIL: slack (the join unit view's minimum period) and levels; ir OPEN (27 passed) |
