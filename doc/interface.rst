@@ -740,7 +740,7 @@ Reset of the ``clk`` domain (``rst_n`` low)
    ``rows_tready`` and ``res_tvalid`` are registers that are cleared at the first rising edge of ``clk`` after ``rst_n`` falls, so that edge still samples the values they had, and they are 0 from the second edge.
    A results beat presented with ``res_tvalid`` = 1 can therefore still leave at the first edge, and one that the aggregator does not take there is withdrawn.
    A rows beat taken at the first edge belongs to the abandoned job, and its rows are lost with it.
-   ``rows_tready`` has an internal copy that decides whether the engine reads the beat, and when ``rst_n`` falls shortly before a rising edge the two registers can see it at different edges. A beat taken at the second edge is then dropped, or a beat not taken is read and dropped inside; either way only rows of the abandoned job are affected, and the aggregator sees a normal handshake.
+   ``rows_tready`` has an internal copy that decides whether the engine reads the beat, and when ``rst_n`` falls shortly before a rising edge the two registers can see it at different edges. A beat taken at the second edge is then dropped, or a beat not taken is read and dropped inside; either way only rows of the abandoned job are affected, and the sender of the rows sees a normal handshake.
    The write port drains first.
    It presents no new W beat from the first rising edge of ``clk`` after ``rst_n`` falls.
    One register, the W valid register, decides at that edge whether a beat is loaded, and every other decision of the port follows from it or from the drain, which starts at the second edge.

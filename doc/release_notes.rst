@@ -117,7 +117,7 @@ What it changes
 - The scan shift simulation models the kit's clock gate, and its test case fails with one gate's test enable tied low.
 - The change generator of revision B reads the clock gates from Liberty, matches them by name and compares their enable, test enable and clock inputs; revision B's new register joins a leaf that no gate drives.
 - The write port's reset: a reset held for 32 cycles of the synchronized reset ends the drain while ``rst_n`` is still low, so a power-up reset of at least 40 ``clk`` cycles leaves every control output known from the first cycle after ``rst_n`` rises (design review R33), and the four-state check judges every control output from that cycle.
-- The write port starts no W beat at the first edge of a ``clk`` reset: its W valid register alone takes the reset synchronizer's output, beside the drain register set at the second edge, and every other decision of the port follows from one of the two, so whatever the moment at which ``rst_n`` falls every W beat presented gets its address and no address goes out without its W beat (run ``reset_drain_edge``).
+- The write port starts no W beat at the first edge of a ``clk`` reset: its W valid register alone takes the reset synchronizer's output, beside the drain register, set at the first edge and taken by the port's decisions from the second, and every other decision of the port follows from one of the two, so whatever the moment at which ``rst_n`` falls every W beat presented gets its address and no address goes out without its W beat (run ``reset_drain_edge``).
 - The ring node decides with its request toggle alone whether a request sampled at the first edge of a ``ring_clk`` reset starts an access, and the request's fields load outside the reset, so an access always carries its own request's address, kind and data.
 - The own check ``make reset-fanout`` traces each reset synchronizer's output through the top's netlist and fails on any register that takes it as data other than those that *Autonoe-HJE specification*, Resets, lists with their reasons.
 - The spill path sustains one row per cycle: the spill packer moves a full beat into an entry register that the page writer reads, so the next beat fills meanwhile, and the join unit starts with five spill credits for the five-cycle round trip (run ``spill_rate``, 1.007 rows per cycle against 0.50 before).

@@ -679,7 +679,8 @@ Reset of the ``clk`` domain alone
    The whole domain except the write port resets at once, and it leaves reset when the stretch ends.
    ``rows_tready`` and ``res_tvalid`` are registers cleared from the reset synchronizer's output at the first rising edge of ``clk`` after ``rst_n`` falls, so both are 0 from the second edge.
    Of the write port's registers, only the W valid register takes the same output, beside the drain register, so the port loads no W beat at that first edge.
-   Every other decision of the port takes the drain register, which is set at the second edge, or follows from the W valid register's output: the count of W beats presented, which releases their addresses, reads whether a beat was loaded from that register and a copy of whether it was free.
+   The drain register is set at the same first edge, and taken by the port's decisions from the second.
+   Every other decision of the port takes it or follows from the W valid register's output: the count of W beats presented, which releases their addresses, reads whether a beat was loaded from that register and a copy of whether it was free.
    The write port first drains. It takes no new write, presents no new W beat, finishes the writes whose W beat it has already presented, keeps ``wr_bready`` at 1 until every accepted address has its response, and only then takes the reset.
    An address owed in the drain keeps its ``wr_awid``, although WRITE_ID itself is reset from the drain's first cycle (commit 356aab8).
    Without the drain, stale responses would upset the outstanding count after reset, and a data beat would pair with an address accepted before the reset.

@@ -6,12 +6,13 @@
 // waits for every response, and only then takes its own reset. A reset held
 // long enough resets the port even while it drains.
 //
-// The drain input is a register, set at the second edge of a reset. At the
-// first edge only the W valid register takes the reset, through the stop
-// input, which falls asynchronously with rst_n: it alone decides whether a W
-// beat is loaded there, and every other register of the port follows from its
-// output or from the drain register, so a fall of rst_n at any moment leaves
-// no W beat without its address and no address without its W beat.
+// The drain input is a register, set at the first edge of a reset and taken by
+// the port's decisions from the second. At the first edge only the W valid
+// register takes the reset, through the stop input, which falls asynchronously
+// with rst_n: it alone decides whether a W beat is loaded there, and every
+// other register of the port follows from its output or from the drain
+// register, so a fall of rst_n at any moment leaves no W beat without its
+// address and no address without its W beat.
 module hje_write_port (
   input clk,
   input port_rst_n,

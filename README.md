@@ -53,9 +53,10 @@ Four faults found after r26 are mended in both revisions, each with a run of the
 check of our own that fails without the mend and passes with it:
 
 * A `clk` reset stops the write port at its first rising edge. The port's W valid register alone
-  takes the reset synchronizer's output, beside the drain register that is set at the second
-  edge, so no W beat is loaded at the first edge, and every other decision of the port follows
-  from that register or from the drain register whatever the moment at which `rst_n` falls: every
+  takes the reset synchronizer's output, beside the drain register, which is set at the first
+  edge and taken by the port's decisions from the second, so no W beat is loaded at the first
+  edge, and every other decision of the port follows from that register or from the drain
+  register whatever the moment at which `rst_n` falls: every
   W beat presented gets its address and no address goes out without its W beat (run
   `reset_drain_edge`, in the lane's bench list, and the own check `make reset-fanout`).
 * A `ring_clk` reset decides with one register, the ring node's request toggle, whether a request
@@ -83,6 +84,18 @@ join unit and the drop row. Own checks: all pass on revision A but utilization (
 timing now passes (+4.7 ps), so its row is gone from signoff/pending; `make reset-fanout` passes
 on both tops. The r27 paragraph below is kept for its causes; its figures are superseded.
 
+| Level | Power, release 1.0 (r23) | Power, release 1.1 (r28) | Goal | Verdict (r28) |
+|---|---|---|---|---|
+| hje_lane (each of four) | 69.36 mW | 15.77 mW | 30 mW | PASS (28 checks) |
+| hje_join | 64.33 mW | 28.02 mW | 35 mW | PASS (28 checks) |
+| hje_top, own cells (clock, registers, logic) | 23.70 mW | 11.45 mW | 20 mW | - |
+| hje_top, every level | 373.24 mW | 104.63 mW | 183 mW | OPEN: ir, the 'tool:' row (28 passed) |
+| hje_lane-b | 69.37 mW | 15.77 mW | 30 mW | PASS (29 checks) |
+| hje_join-b | 64.36 mW | 28.04 mW | 35 mW | OPEN: slack, electrical, both listed (27 passed) |
+| hje_top-b | 373.29 mW | 104.65 mW | 183 mW | OPEN: slack (the join unit view's minimum period), levels and ir, all listed (27 passed) |
+
+![hje_top of release 1.1 after routing (r28)](runs/img/hje_top_r28.png)
+
 **Where it stands (r27, [runs/r27_reset_spill_shift.rst](runs/r27_reset_spill_shift.rst)).**
 The layouts of commit 4a8746a were built by `make` on a working build and signed off by the
 steps of `make signoff`, run by hand in its order with `--record` (not one call from a clean
@@ -98,18 +111,6 @@ it did in r26 (r27: 42.37% and 42.53% at the start on the frozen outlines agains
 pass. signoff/pending lists every miss with its figure. What is left for release 1.1: a boundary
 register on revision B's new join input (an RTL change of revision B), the utilization decision,
 the flat input budget's reference, and one clean `make signoff` of the release commit.
-
-| Level | Power, release 1.0 (r23) | Power, release 1.1 (r27) | Goal | Verdict (r27) |
-|---|---|---|---|---|
-| hje_lane (each of four) | 69.36 mW | 15.77 mW | 30 mW | PASS (28 checks) |
-| hje_join | 64.33 mW | 28.02 mW | 35 mW | PASS (28 checks) |
-| hje_top, own cells (clock, registers, logic) | 23.70 mW | 11.92 mW | 20 mW | - |
-| hje_top, every level | 373.24 mW | 105.10 mW (r28: 104.63 mW) | 183 mW | OPEN: ir, the 'tool:' row (28 passed) |
-| hje_lane-b | 69.37 mW | 15.77 mW | 30 mW | PASS (29 checks) |
-| hje_join-b | 64.36 mW | 28.04 mW | 35 mW | FAIL: slack, electrical (27 passed) |
-| hje_top-b | 373.29 mW | 105.12 mW | 183 mW | FAIL: slack (the join unit view's minimum period) and levels; ir OPEN (27 passed) |
-
-![hje_top of release 1.1 after routing (r27)](runs/img/hje_top_r27.png)
 
 Since release 1.0, `make signoff` also proves each of revision A's final netlists equal to the RTL
 with the equivalence tool, counts the hold cells at the memory inputs
