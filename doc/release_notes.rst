@@ -106,7 +106,7 @@ Release 1.1, in preparation
 
 Release 1.1 is release 1.0's function with clock gating designed in, made because release 1.0 drew 373.2 mW at TT on the workload, most of it in clocked memories (r23).
 It is not released yet: not every level of both revisions passes.
-*Runs*, r26, records the first build and sign-off of the gated design from a clean clone, and r27 the layouts and sign-off of every level after the three mends below.
+*Runs*, r26, records the first build and sign-off of the gated design from a clean clone, r27 the layouts and sign-off of every level after the three mends below, r28 those after the reset mend, and r29 one ``make signoff`` of them from a clean clone.
 
 What it changes
 ---------------
@@ -128,65 +128,64 @@ What it changes
 - The partition outlines stay at release 1.0's widths, and the partitions' utilization on them is listed as open by the floorplan check (the gated netlists are smaller).
 - Power goals at every level of both revisions: at most 30 mW a lane, 35 mW for the join unit, 20 mW for the top's own cells' clock, register and logic power, and 183 mW for the whole block.
 
-Figures so far (r27)
+Figures so far (r29)
 --------------------
 
-*Runs*, r27, on the layouts of commit 4a8746a, built by ``make`` in the working checkout and signed off by the steps of ``make signoff`` run by hand in its order, each with ``--record``:
+*Runs*, r29, one ``make signoff`` on a clean clone of commit 534351e with an empty build folder.
+Every final DEF is byte for byte that of r28, whose layouts came from commit 0905c24.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Power, 1.0 (r23)
-     - Power, 1.1 (r27)
+     - Power, 1.1 (r29)
      - Goal
-     - Sign-off verdict (r27)
+     - Sign-off verdict (r29)
    * - hje_lane
      - 69.36 mW
      - 15.77 mW
      - 30 mW
-     - PASS, 28 checks
+     - PASS, 29 checks
    * - hje_join
      - 64.33 mW
      - 28.02 mW
      - 35 mW
-     - PASS, 28 checks
+     - PASS, 29 checks
    * - hje_top
      - 373.24 mW (own cells 23.70)
-     - 105.10 mW (own cells 11.92)
+     - 104.63 mW (own cells 11.45)
      - 183 mW (own cells 20)
-     - OPEN, 28 checks passed; ir open on its 'tool:' row
+     - OPEN, 29 checks passed; ir open on its 'tool:' row
    * - hje_lane-b
      - 69.37 mW
      - 15.77 mW
      - 30 mW
-     - PASS, 29 checks
+     - PASS, 30 checks
    * - hje_join-b
      - 64.36 mW
      - 28.04 mW
      - 35 mW
-     - FAIL: setup -41.6 ps at SS, slew (26 pins over); 27 passed
+     - OPEN on its listed rows: setup -41.6 ps at SS, slew (26 pins over); 28 passed
    * - hje_top-b
      - 373.29 mW
-     - 105.12 mW (own cells 11.92)
+     - 104.65 mW (r28; r29's power check passed on the same layout)
      - 183 mW
-     - FAIL: slack (the join unit view's minimum period, -55.2 ps) and levels; ir OPEN; 27 passed
+     - no verdict at this landing: its run was still in its last check; slack OPEN on the listed row (the join unit view's minimum period, -55.2 ps), ir OPEN on the 'tool:' row (2.55% VDD, 1.55% VSS), and every other check reported by then passed
 
-Revision A's timing in its whole runs, SS setup and FF hold over both modes: lane +6.4 and +6.1 ps, join unit +4.7 and +4.8 ps, top +15.7 and +12.0 ps.
-Shift mode now times the gated registers too: its setup at SS reads +3,334.5 ps (lane), +3,385.3 ps (join unit) and +669.3 ps (top), and its hold at FF is the functional mode's.
-Own checks on revision A: clock levels at the boundaries -9.2 to +30.3 ps (limit 45.5), the top's drop by our own analysis 0.63% ``VDD`` and 0.74% ``VSS``, SLVT share at most 12.3%, scan shift, the reset X-check and the shift clock check pass at every level; flat timing fails by 3.4 ps at SS (listed) and utilization fails (listed).
-Every final netlist of revision A was proved equal to its RTL by the equivalence tool, and every one of revision B to the patched RTL.
+Revision A's timing in its whole runs, SS setup and FF hold over both modes: lane +6.4 and +6.1 ps, join unit +4.7 and +4.8 ps, top +24.1 and +11.4 ps.
+Shift mode times the gated registers too: its setup at SS reads +3,334.5 ps (lane), +3,385.3 ps (join unit) and +624.0 ps (top), and its hold at FF is the functional mode's.
+Own checks on revision A, in the same call: flat timing +4.7 ps setup at SS and +6.1 ps hold at FF, clock levels at the boundaries pass, the top's drop by our own analysis 0.49% ``VDD`` and 0.67% ``VSS``, SLVT share at most 12.3%, scan shift, the reset X-check, the shift clock check and the reset fan-out check pass; utilization fails (listed). Revision B's own checks had not run when these notes were written.
+Every final netlist of both revisions was proved equal to its RTL by the equivalence tool.
 
 Open in 1.1
 -----------
 
-- Revision B's join unit misses setup by 41.6 ps at SS and slew on 26 pins (signoff/pending). Its change stage's route rounds lay some of revision A's nets round crowded places, and the change's own endpoints read the new input ``job_null_key_drop`` against the boundary budget from the mean clock arrival, while their registers are clocked 60 to 100 ps before that mean. Flat across the levels that input's worst path has +103.2 ps. A boundary register on the new input, as every other partition input has, is the likely remedy, and it changes revision B's RTL.
-- Revision B's top fails on the join unit's minimum period that its view carries (-55.2 ps at ``u_join/clk``), besides the drop row.
-- Flat timing across the levels reads -3.4 ps at SS on one rows input of the top, whose budget the flat netlist counts from a later reference register than the top's own run does (signoff/pending).
+- Revision B's join unit misses setup by 41.6 ps at SS and slew on 26 pins (signoff/pending). Its change stage's route rounds lay some of revision A's nets round crowded places, and the change's own endpoints read the new input ``job_null_key_drop`` against the boundary budget from the mean clock arrival, while their registers are clocked 60 to 100 ps before that mean. Flat across the levels that input's worst path has +103.2 ps. A boundary register on the new input would take the change's endpoints off the budget, but the plan keeps that input as the one boundary signal without a register on the join side, and it would not mend revision A's own paths. A closing repair that also sizes revision A's cells after the route was tried in r29 and stopped: each new route of the unit left violations that the route rounds spread. The route rounds have to change first.
+- Revision B's top is open on the join unit's minimum period that its view carries (-55.2 ps at ``u_join/clk``) and on the levels check, which reads that join unit's run, besides the drop row.
 - Starting utilization: on the partition outlines frozen at release 1.0's widths, the gated netlists start at 42.37% (lane) and 42.53% (join unit) against the specification's 46% and 48%, so the project's utilization check fails. The outlines are frozen by the same requirements, and the design is not padded; the item waits for a decision on which of the two gives way.
 - The top's hold buffers, most of them at the page writer's gated entry registers, which sit one gate later than the free registers that the top's tree balances against the partitions (*Runs*, r26). Their power is within the top's own cells' figure.
 - The lane's memory inputs carry more hold cells than in release 1.0, since its memory pins arrive up to 17 ps after their register leaves (*Runs*, r26).
-- No ``make signoff`` of one commit from a clean clone has yet given every level its verdict; r27 ran its steps by hand on a working build.
 - Everything listed under Open in 1.0 that this release does not change: the top's drop by the command, the memories' typical-only models, the SDC files' procedure, and the assertion-only survivors top 5 and lane 11.
 
 Rebuilding

@@ -303,6 +303,26 @@ router's violation count, area the core area in um2. A dash means the stage did 
      - -
      - 0
      - 10,952, 24,954, 106,022
+   * - r28
+     - all six levels, both revisions (the reset mend)
+     - 0905c24
+     - layouts by make on a new machine (both tops new), then the steps of make signoff by hand with --record: A lane and join unit PASS, top OPEN (ir, the 'tool:' row); B lane PASS, join unit OPEN (setup, slew, listed), top OPEN (slack, levels, ir, listed); 104.63 mW in all
+     - +6.4, +4.7, +24.1; B +6.1, -41.6
+     - 0; B join unit -352.8 ps over 31 endpoints
+     - +6.1, +4.8, +11.4; B +6.2, +5.1
+     - -
+     - 0
+     - 10,952, 24,954, 106,022
+   * - r29
+     - all six levels, both revisions
+     - 534351e
+     - one make signoff from a clean clone, every final DEF as in r28: A lane and join unit PASS, top OPEN (ir, the 'tool:' row); B lane PASS, join unit OPEN (setup, slew, listed), top no verdict at the landing (slack and ir open, both listed); 104.63 mW in all
+     - as r28
+     - as r28
+     - as r28
+     - -
+     - 0
+     - as r28
 
 Records
 -------
@@ -334,6 +354,7 @@ Records
 * r26_release_1_1_gated.rst: release 1.1's gated design from a clean clone: power per level against release 1.0, the gated trees, the hold cells at the memory inputs, revision B's join unit change that does not close, and the record renewed.
 * r27_reset_spill_shift.rst: the write port's first reset edge, the spill path's rate and the shift constraints' clock gates mended, every level laid out and signed off again; revision B's join unit still misses.
 * r28_reset_first_edge.rst: one register takes each reset synchronizer's fall at the first edge (write port, ring node), the new own check reset-fanout, both tops laid out again and every level signed off.
+* r29_make_signoff.rst: one make signoff of release 1.1 from a clean clone, every layout as in r28; a closing repair of revision B's join unit tried and stopped on the route's shorts.
 
 RTL freeze
 ----------

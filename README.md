@@ -74,6 +74,29 @@ check of our own that fails without the mend and passes with it:
   partitions). They now hold it at the scan flops' enable pins alone, and `make shift-clocks`
   finds every clock pin of every level with its edge.
 
+**Where it stands (r29, [runs/r29_make_signoff.rst](runs/r29_make_signoff.rst)).** One
+`make signoff` on a clean clone of commit 534351e, with an empty build folder, rebuilt every level
+of both revisions to r28's final DEFs, byte for byte, and signed each off: hje_lane PASS (29),
+hje_join PASS (29), hje_top OPEN on the 'tool:' drop row alone (29 passed; the command reads
+2.55% VDD and 1.55% VSS, as in r28), hje_lane-b PASS (30), hje_join-b OPEN on its listed setup
+(-41.6 ps) and slew rows, and hje_top-b had no verdict yet when this was written (its run was in its last check, with the listed slack and drop rows open and every other check reported so far passed). Own checks of revision A (`make checks`, in the same call): all pass but utilization (listed), as in r28; revision B's (`make checks-b`) had not run when this was written. The equivalence tool proved all six final
+netlists. A closing repair of revision B's join unit that may also size revision A's cells was
+tried beside the run and failed: each new route of that unit left violations, which the change
+stage's route rounds spread (35 nets, then 68), and it stopped on 33 shorts. Release 1.1 is not
+signed off: revision B's join unit and top, and the tops' drop by the command, stay open.
+
+| Level | Power, release 1.0 (r23) | Power, release 1.1 (r29) | Goal | Verdict (r29) |
+|---|---|---|---|---|
+| hje_lane (each of four) | 69.36 mW | 15.77 mW | 30 mW | PASS (29 checks) |
+| hje_join | 64.33 mW | 28.02 mW | 35 mW | PASS (29 checks) |
+| hje_top, own cells (clock, registers, logic) | 23.70 mW | 11.45 mW | 20 mW | - |
+| hje_top, every level | 373.24 mW | 104.63 mW | 183 mW | OPEN: ir, the 'tool:' row (29 passed) |
+| hje_lane-b | 69.37 mW | 15.77 mW | 30 mW | PASS (30 checks) |
+| hje_join-b | 64.36 mW | 28.04 mW | 35 mW | OPEN: slack, electrical, both listed (28 passed) |
+| hje_top-b | 373.29 mW | 104.65 mW (r28; r29's power check passed on the same layout) | 183 mW | no verdict at this landing: its run was still in its last check; slack OPEN on the listed row (the join unit view's minimum period, -55.2 ps), ir OPEN on the 'tool:' row (2.55% VDD, 1.55% VSS), and every other check reported by then passed |
+
+![hje_top of release 1.1 after routing (r28's layout, rebuilt unchanged in r29)](runs/img/hje_top_r28.png)
+
 **Where it stands (r28, [runs/r28_reset_first_edge.rst](runs/r28_reset_first_edge.rst)).**
 The layouts of commit 0905c24 (both tops new, the four partitions byte for byte r27's) were built
 by `make` and signed off by the steps of `make signoff` run by hand with `--record`, not one call
@@ -83,18 +106,6 @@ OPEN on its listed setup (-41.6 ps) and slew rows, hje_top-b OPEN on the rows it
 join unit and the drop row. Own checks: all pass on revision A but utilization (listed); flat
 timing now passes (+4.7 ps), so its row is gone from signoff/pending; `make reset-fanout` passes
 on both tops. The r27 paragraph below is kept for its causes; its figures are superseded.
-
-| Level | Power, release 1.0 (r23) | Power, release 1.1 (r28) | Goal | Verdict (r28) |
-|---|---|---|---|---|
-| hje_lane (each of four) | 69.36 mW | 15.77 mW | 30 mW | PASS (28 checks) |
-| hje_join | 64.33 mW | 28.02 mW | 35 mW | PASS (28 checks) |
-| hje_top, own cells (clock, registers, logic) | 23.70 mW | 11.45 mW | 20 mW | - |
-| hje_top, every level | 373.24 mW | 104.63 mW | 183 mW | OPEN: ir, the 'tool:' row (28 passed) |
-| hje_lane-b | 69.37 mW | 15.77 mW | 30 mW | PASS (29 checks) |
-| hje_join-b | 64.36 mW | 28.04 mW | 35 mW | OPEN: slack, electrical, both listed (27 passed) |
-| hje_top-b | 373.29 mW | 104.65 mW | 183 mW | OPEN: slack (the join unit view's minimum period), levels and ir, all listed (27 passed) |
-
-![hje_top of release 1.1 after routing (r28)](runs/img/hje_top_r28.png)
 
 **Where it stands (r27, [runs/r27_reset_spill_shift.rst](runs/r27_reset_spill_shift.rst)).**
 The layouts of commit 4a8746a were built by `make` on a working build and signed off by the
