@@ -21,7 +21,7 @@ Every run checks the port protocols, the memory contents of every chain against 
    * - test=workload
      - Partition pass on uniform keys at the full input rate with 100 cycles of write response latency, printing ``FIGURE partition_rows_per_kcycle``.
    * - test=latency
-     - Probe beats with unique, one-match and two-match keys, printing ``FIGURE probe_latency``.
+     - Probe beats with unique, one-match and two-match keys, printing ``FIGURE probe_latency``. Then, after those probes, a probe whose rows all miss, with ``res_tready`` held at 0: 200 cycles after its last rows beat the empty ``res_tlast`` beat must wait on the results port while STATUS reads busy and not done, since a job ends only when every result has left (*Autonoe-HJE interface*, Jobs).
    * - test=spill
      - Builds that spill 13, 16 and 24 rows, bank-alternating half beats, and probes of every key.
    * - test=probe_rate
@@ -457,6 +457,15 @@ The seconds are the simulation time of the level's runs together (the sign-off c
 The top's mutant draw set aside one more mutant without proof in each revision (an inverted address bit of the tail macro, which only reorders its words) and drew another.
 The lane still misses only the hash's default (``hje_lane_hash.v:75``).
 Revision B's top misses the options register's write (``hje_control.v:165``, ``:309`` and ``:310``), because the null-key run that writes it stands at the join unit's level.
+
+A draw of commit 91e8891 left a top mutant that no run saw: the clear of ``join_finished`` at an accepted command removed (``hje_control.v:115``).
+The flag then stays 1 from the previous job, so a probe ends as soon as its rows are processed and the results path is empty, before the join unit's empty ``res_tlast`` beat has left, against *Autonoe-HJE interface*, Jobs.
+In a scratch run of test=latency with the mutant, that window lasted about nine cycles, shorter than a STATUS read over the ring, so no run could see it.
+test=latency now ends with a probe whose rows all miss and holds ``res_tready`` at 0, so the tlast beat waits on the port and STATUS must read busy and not done (see the list of runs above).
+With the mutant applied by hand to a scratch copy, ``signoff run signoff/hje_top.toml -j 4 --only lock,design,bench`` fails test=latency at 4,119.0 ns (STATUS reads 00000042: done set, busy clear) and passes the other eleven runs; without it all twelve pass.
+The draw of the commit that adds that probe (``make mutants-hje_top``, ``-j 4``, on the same sources) differs from the earlier ones, since the bench is one of its inputs: it caught 27 of 30 and 18 of 20, with survivors 5, 21 and 30; 96 and 99.
+Survivors 5, 21, 96 and 99 are release 1.1's top 5, 21, 97 and 100 above.
+Survivor 30 is new and is not answered yet: bit 1 of the reset value of the spill credit count stuck at 1 (``hje_join_spill.v:29``), which starts the join unit with seven spill credits where five cover the round trip.
 
 At commit 687a81d, ``signoff run signoff/hje_top.toml -j 4 --only design,bench`` passes with every assertion in place: all twelve runs pass, and the design check finds no system task and no code that one tool reads and another does not, outside assertions.
 The figures are those above (7,099 rows per 1,000 cycles, probe latency 12).

@@ -1743,6 +1743,7 @@ module hje_tb;
     int single_beat;
     int base;
     int match_count;
+    logic [31:0] status;
     /*verilator unroll_disable*/
     for (int g = 0; g < 8; g++)
       for (int bank = 0; bank < 8; bank++) begin
@@ -1855,6 +1856,35 @@ module hje_tb;
     match_count = expected_results.size();
     wait_job_done();
     $display("probe with matches in beats 1 to 10 and tlast in beat 50: %0d results, tlast beat %0d edges after beat 50", match_count, res_tlast_cycle - last_accept_cycle);
+
+    // A probe whose rows all miss, after another probe, with res_tready held at 0: its one result
+    // beat is the empty tlast beat, and the job has not ended while that beat waits on the port
+    beats.delete();
+    /*verilator unroll_disable*/
+    for (int n = 0; n < 4; n++) begin
+      /*verilator unroll_disable*/
+      for (int i = 0; i < 8; i++)
+        probe[i] = {$urandom, key_for_hash({8'd250, 3'(i), 21'($urandom)})};
+      beats.push_back(make_beat(probe, 8'hFF, n == 3));
+    end
+    expected_results.delete();
+    result_beat.delete();
+    beat_last_result.delete();
+    job_tag = 0;
+    job_writes.delete();
+    res_hold_low = 1;
+    job_command(JOB_PROBE, 0);
+    queue_probe(beats);
+    wait_rows_sent();
+    repeat (200)
+      @(posedge clk);
+    if (res_tvalid !== 1'b1 || res_tlast !== 1'b1)
+      fail("no tlast beat waiting 200 cycles after the last rows beat of a probe with no matches");
+    ring_read(ADDR_STATUS, status);
+    if (!status[STATUS_BUSY] || status[STATUS_DONE])
+      fail($sformatf("status %h while the probe's tlast beat waits on the results port", status));
+    res_hold_low = 0;
+    wait_job_done();
   endtask
 
   // Builds that spill 13, 16 and 24 rows, then probes of every key
