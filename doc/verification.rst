@@ -466,6 +466,8 @@ With the mutant applied by hand to a scratch copy, ``signoff run signoff/hje_top
 The draw of the commit that adds that probe (``make mutants-hje_top``, ``-j 4``, on the same sources) differs from the earlier ones, since the bench is one of its inputs: it caught 27 of 30 and 18 of 20, with survivors 5, 21 and 30; 96 and 99.
 Survivors 5, 21, 96 and 99 are release 1.1's top 5, 21, 97 and 100 above.
 Survivor 30 is new and is not answered yet: bit 1 of the reset value of the spill credit count stuck at 1 (``hje_join_spill.v:29``), which starts the join unit with seven spill credits where five cover the round trip.
+At the join unit's level the same commit's draw (the mutant check of ``make ci``) catches 30 of 30 and 19 of 20, and its survivor, control 102, is also in the spill credits and not answered yet: the test ``credits_next != 3'd0`` stuck at 1 (``hje_join_spill.v:37``), so the join unit never withholds a spill row for want of a credit.
+The lane's draw there catches 28 of 30 and 18 of 20, with release 1.1's survivors 13, 14; 102, 107.
 
 At commit 687a81d, ``signoff run signoff/hje_top.toml -j 4 --only design,bench`` passes with every assertion in place: all twelve runs pass, and the design check finds no system task and no code that one tool reads and another does not, outside assertions.
 The figures are those above (7,099 rows per 1,000 cycles, probe latency 12).

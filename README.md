@@ -100,9 +100,10 @@ signed off: revision B's join unit and top, and the tops' drop by the command, s
 Since r29 (the testbench only; no RTL or layout input changed): test=latency ends with a probe
 whose rows all miss while the results port is held, and fails if the job ends before its
 `res_tlast` beat has left. It catches a top mutant that no run saw, the clear of the control's
-join flag removed. The top's mutant draw at that commit catches 27 of 30 and 18 of 20 and
-leaves one survivor not yet answered, the join unit's spill credit count reset to seven
-(*Autonoe-HJE verification plan*, Release 1.1 figures).
+join flag removed. The mutant draws at that commit catch 27 of 30 and 18 of 20 at the top and
+30 of 30 and 19 of 20 in the join unit, and each leaves a new survivor in the join unit's spill
+credits not yet answered: the count's reset value at the top, the test for a credit left in the
+join unit (*Autonoe-HJE verification plan*, Release 1.1 figures).
 
 **Where it stands (r28, [runs/r28_reset_first_edge.rst](runs/r28_reset_first_edge.rst)).**
 The layouts of commit 0905c24 (both tops new, the four partitions byte for byte r27's) were built
