@@ -463,7 +463,7 @@ The flag then stays 1 from the previous job, so a probe ends as soon as its rows
 In a scratch run of test=latency with the mutant, that window lasted about nine cycles, shorter than a STATUS read over the ring, so no run could see it.
 test=latency now ends with a probe whose rows all miss and holds ``res_tready`` at 0, so the tlast beat waits on the port and STATUS must read busy and not done (see the list of runs above).
 With the mutant applied by hand to a scratch copy, ``signoff run signoff/hje_top.toml -j 4 --only lock,design,bench`` fails test=latency at 4,119.0 ns (STATUS reads 00000042: done set, busy clear) and passes the other eleven runs; without it all twelve pass.
-The draw of the commit that adds that probe (``make mutants-hje_top``, ``-j 4``, on the same sources) differs from the earlier ones, since the bench is one of its inputs: it caught 27 of 30 and 18 of 20, with survivors 5, 21 and 30; 96 and 99.
+The draw of the commit that adds that probe (``make mutants-hje_top``, ``-j 4``, on the same sources) differs from the earlier ones: it caught 27 of 30 and 18 of 20, with survivors 5, 21 and 30; 96 and 99.
 Survivors 5, 21, 96 and 99 are release 1.1's top 5, 21, 97 and 100 above.
 Survivor 30 is new and is not answered yet: bit 1 of the reset value of the spill credit count stuck at 1 (``hje_join_spill.v:29``), which starts the join unit with seven spill credits where five cover the round trip.
 At the join unit's level the same commit's draw (the mutant check of ``make ci``) catches 30 of 30 and 19 of 20, and its survivor, control 102, is also in the spill credits and not answered yet: the test ``credits_next != 3'd0`` stuck at 1 (``hje_join_spill.v:37``), so the join unit never withholds a spill row for want of a credit.
