@@ -1505,14 +1505,16 @@ module hje_tb;
     judge_race_reads(pages_used);
   endtask
 
-  task automatic run_build(input beat_t beats [$]);
+  // A build's command with PAGE_LIMIT set limit_pages past PAGE_NEXT, or 8 pages past those its
+  // spills need when limit_pages is negative
+  task automatic start_build(input beat_t beats [$], input int limit_pages);
       logic [31:0] status;
     int clears;
     build_start();
     /*verilator unroll_disable*/
     foreach (beats[i])
       build_beat(beats[i].data, beats[i].keep);
-    job_setup(chain_pages(spill_rows.size()), chain_pages(spill_rows.size()) + 8);
+    job_setup(chain_pages(spill_rows.size()), limit_pages < 0 ? chain_pages(spill_rows.size()) + 8 : limit_pages);
     /*verilator unroll_disable*/
     foreach (beats[i])
       rows_queue.push_back(beats[i]);
@@ -1523,6 +1525,10 @@ module hje_tb;
     // A build that clears the heads first starts its epoch, and any scrub, only after the clear
     if (status[STATUS_JOIN_READY] === epoch_wrapped && clears == head_clears)
       fail($sformatf("join_ready %b just after the command of a build at epoch %0d", status[STATUS_JOIN_READY], epoch));
+  endtask
+
+  task automatic run_build(input beat_t beats [$]);
+    start_build(beats, -1);
     wait_job_done();
     check_build();
   endtask
@@ -1887,7 +1893,8 @@ module hje_tb;
     wait_job_done();
   endtask
 
-  // Builds that spill 13, 16 and 24 rows, then probes of every key
+  // Builds that spill 13, 16 and 24 rows, then probes of every key; builds whose spills outrun the
+  // page writer; builds with no spills
   task automatic test_spill();
       int spills [3] = '{13, 16, 24};
     int used [int];
@@ -1975,6 +1982,8 @@ module hje_tb;
     end
 
     build_alternate_banks();
+    spill_slow_writes();
+    spill_page_waits();
 
     // A build with no spills leaves chain 0 alone and clears SPILL_COUNT
     build.delete();
@@ -1995,6 +2004,100 @@ module hje_tb;
     beats = pack_rows(build);
     run_build(beats);
     run_probe(beats);
+  endtask
+
+  // Rows of a build, one in ten on a random key and the rest on the given buckets, shuffled
+  function automatic row_list_t crowded_build(input int rows, input int_list_t buckets);
+    row_list_t build;
+    /*verilator unroll_disable*/
+    for (int n = 0; n < rows; n++)
+      if ($urandom_range(9) == 0)
+        build.push_back(build_row_for($urandom));
+      else
+        build.push_back(build_row_for(key_in_bucket(buckets[$urandom_range(buckets.size() - 1)])));
+    return shuffled(build);
+  endfunction
+
+  // A build whose spills outrun the write channel: 900 rows, nine in ten of them on one bucket, while
+  // AW is ready in nine cycles in ten, W in one in ten, and each response comes 0 to 250 cycles
+  // after its write. The spill packer's two beats fill and the join unit must hold its spill rows
+  // once its credits are out; check_build finds every spilled row once in chain 0, eight to a beat,
+  // and SPILL_COUNT.
+  task automatic spill_slow_writes();
+      int_list_t buckets;
+    beat_t beats [$];
+    int awready_before;
+    int wready_before;
+    int b_min_before;
+    int b_max_before;
+    awready_before = awready_percent;
+    wready_before = wready_percent;
+    b_min_before = b_latency_min;
+    b_max_before = b_latency_max;
+    buckets.push_back($urandom_range(BUCKETS - 1));
+    beats = pack_rows(crowded_build(900, buckets));
+    awready_percent = 90;
+    wready_percent = 10;
+    b_latency_min = 0;
+    b_latency_max = 250;
+    run_build(beats);
+    $display("build with a slow write channel: %0d spills, %0d beats of chain 0", spill_rows.size(), row_beats(spill_rows.size()));
+    if (spill_rows.size() < 600)
+      fail($sformatf("bench built %0d spills with a slow write channel, meant at least 600", spill_rows.size()));
+    awready_percent = awready_before;
+    wready_percent = wready_before;
+    b_latency_min = b_min_before;
+    b_latency_max = b_max_before;
+  endtask
+
+  // Builds of 100 to 900 rows, nine in ten of them on four buckets, that start with no page left
+  // (PAGE_LIMIT equal to PAGE_NEXT): chain 0 waits for a page while the rows spill, and each time
+  // the host reads range_wait it raises PAGE_LIMIT by one page.
+  task automatic spill_page_waits();
+      int_list_t buckets;
+    beat_t beats [$];
+    logic [31:0] status;
+    int limit;
+    int waits;
+    int polls;
+    int b;
+    /*verilator unroll_disable*/
+    for (int t = 0; t < 2; t++) begin
+      buckets.delete();
+      /*verilator unroll_disable*/
+      while (buckets.size() < 4) begin
+        b = $urandom_range(BUCKETS - 1);
+        if (!(b inside {buckets}))
+          buckets.push_back(b);
+      end
+      beats.delete();
+      beats = pack_rows(crowded_build($urandom_range(900, 100), buckets));
+      start_build(beats, 0);
+      limit = job_page_start;
+      waits = 0;
+      polls = 0;
+      do begin
+        repeat ($urandom_range(200, 20))
+          @(posedge clk);
+        ring_read(ADDR_STATUS, status);
+        if (status[STATUS_RANGE_WAIT]) begin
+          if (!status[STATUS_RANGE_EXHAUSTED] || !status[STATUS_BUSY])
+            fail($sformatf("status %h while a build waits for a page", status));
+          limit++;
+          page_limit_now = limit;
+          ring_write(ADDR_PAGE_LIMIT, limit);
+          waits++;
+        end
+        polls++;
+      end while (status[STATUS_BUSY] && polls < 400);
+      wait_job_done();
+      check_build();
+      $display("build with no page left: %0d spills over %0d pages, %0d raises of PAGE_LIMIT", spill_rows.size(), chain_pages(spill_rows.size()), waits);
+      if (waits < chain_pages(spill_rows.size()))
+        fail($sformatf("a build of %0d spills over %0d pages waited for a page %0d times", spill_rows.size(), chain_pages(spill_rows.size()), waits));
+      ring_write(ADDR_STATUS, 32'h0000_0012);
+      ring_expect(ADDR_STATUS, 0, 32'h0000_0012, "range_exhausted and done after clearing");
+    end
   endtask
 
   // Build whose half beats alternate between banks 0 to 3 and banks 4 to 7 at the full input rate,
