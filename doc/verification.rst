@@ -23,7 +23,7 @@ Every run checks the port protocols, the memory contents of every chain against 
    * - test=latency
      - Probe beats with unique, one-match and two-match keys, printing ``FIGURE probe_latency``. Then, after those probes, a probe whose rows all miss, with ``res_tready`` held at 0: 200 cycles after its last rows beat the empty ``res_tlast`` beat must wait on the results port while STATUS reads busy and not done, since a job ends only when every result has left (*Autonoe-HJE interface*, Jobs).
    * - test=spill
-     - Builds that spill 13, 16 and 24 rows, bank-alternating half beats, and probes of every key.
+     - Builds that spill 13, 16 and 24 rows, bank-alternating half beats, and probes of every key. Then builds whose spills outrun the page writer, so the spill packer's two beats fill and the join unit must hold its spill rows once its five credits are out: one of 900 rows, nine in ten on one bucket, while AW is ready in nine cycles in ten, W in one in ten, and each response comes 0 to 250 cycles after its write; and two of 100 to 900 rows, nine in ten on four buckets, that start with PAGE_LIMIT equal to PAGE_NEXT, the host raising PAGE_LIMIT by one page at each read of ``range_wait``. Each must write every spilled row once into chain 0, eight to a beat, with SPILL_COUNT counting them (*Autonoe-HJE interface*, Spill chain).
    * - test=probe_rate
      - Probe rate on uniform keys and result order.
    * - test=multipass
@@ -458,16 +458,13 @@ The top's mutant draw set aside one more mutant without proof in each revision (
 The lane still misses only the hash's default (``hje_lane_hash.v:75``).
 Revision B's top misses the options register's write (``hje_control.v:165``, ``:309`` and ``:310``), because the null-key run that writes it stands at the join unit's level.
 
-A draw of commit 91e8891 left a top mutant that no run saw: the clear of ``join_finished`` at an accepted command removed (``hje_control.v:115``).
-The flag then stays 1 from the previous job, so a probe ends as soon as its rows are processed and the results path is empty, before the join unit's empty ``res_tlast`` beat has left, against *Autonoe-HJE interface*, Jobs.
-In a scratch run of test=latency with the mutant, that window lasted about nine cycles, shorter than a STATUS read over the ring, so no run could see it.
-test=latency now ends with a probe whose rows all miss and holds ``res_tready`` at 0, so the tlast beat waits on the port and STATUS must read busy and not done (see the list of runs above).
-With the mutant applied by hand to a scratch copy, ``signoff run signoff/hje_top.toml -j 4 --only lock,design,bench`` fails test=latency at 4,119.0 ns (STATUS reads 00000042: done set, busy clear) and passes the other eleven runs; without it all twelve pass.
-The draw of the commit that adds that probe (``make mutants-hje_top``, ``-j 4``, on the same sources) differs from the earlier ones: it caught 27 of 30 and 18 of 20, with survivors 5, 21 and 30; 96 and 99.
-Survivors 5, 21, 96 and 99 are release 1.1's top 5, 21, 97 and 100 above.
-Survivor 30 is new and is not answered yet: bit 1 of the reset value of the spill credit count stuck at 1 (``hje_join_spill.v:29``), which starts the join unit with seven spill credits where five cover the round trip.
-At the join unit's level the same commit's draw (the mutant check of ``make ci``) catches 30 of 30 and 19 of 20, and its survivor, control 102, is also in the spill credits and not answered yet: the test ``credits_next != 3'd0`` stuck at 1 (``hje_join_spill.v:37``), so the join unit never withholds a spill row for want of a credit.
-The lane's draw there catches 28 of 30 and 18 of 20, with release 1.1's survivors 13, 14; 102, 107.
+The draws of commit 69ae9a0 (``make mutants-LEVEL``, ``-j 4``) differ from those above, since the bench's sources are an input to the draw.
+The top catches 28 of 30 and 18 of 20, with survivors 5, 21; 96, 99, which are release 1.1's top 5, 21, 97 and 100 above.
+The join unit catches 30 of 30 and 20 of 20, and the lane 28 of 30 and 18 of 20, with release 1.1's survivors 13, 14; 102, 107.
+Three survivors of later draws are answered by runs, each seen to fail with its mutant in a scratch copy (*Runs*, r30):
+
+* the clear of ``join_finished`` at an accepted command removed (``hje_control.v:115``): test=latency's probe whose tlast beat waits on the held results port;
+* the spill credit count's reset value with bit 1 stuck at 1 (``hje_join_spill.v:29``, seven credits where five are meant), and the credit-left test ``credits_next != 3'd0`` stuck at 1 (``hje_join_spill.v:37``): test=spill's builds whose spills outrun the page writer, which lose rows with either fault; both are caught by test=spill in the draws of commit 69ae9a0 (top 30, join unit control 102).
 
 At commit 687a81d, ``signoff run signoff/hje_top.toml -j 4 --only design,bench`` passes with every assertion in place: all twelve runs pass, and the design check finds no system task and no code that one tool reads and another does not, outside assertions.
 The figures are those above (7,099 rows per 1,000 cycles, probe latency 12).

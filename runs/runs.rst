@@ -355,6 +355,7 @@ Records
 * r27_reset_spill_shift.rst: the write port's first reset edge, the spill path's rate and the shift constraints' clock gates mended, every level laid out and signed off again; revision B's join unit still misses.
 * r28_reset_first_edge.rst: one register takes each reset synchronizer's fall at the first edge (write port, ring node), the new own check reset-fanout, both tops laid out again and every level signed off.
 * r29_make_signoff.rst: one make signoff of release 1.1 from a clean clone, every layout as in r28; a closing repair of revision B's join unit tried and stopped on the route's shorts.
+* r30_bench_mutants.rst: testbench runs only; test=latency's held tlast probe and test=spill's builds held back by the page writer, each failing with its mutant, and the mutant draws of the three levels.
 
 RTL freeze
 ----------

@@ -97,13 +97,14 @@ signed off: revision B's join unit and top, and the tops' drop by the command, s
 
 ![hje_top of release 1.1 after routing (r28's layout, rebuilt unchanged in r29)](runs/img/hje_top_r28.png)
 
-Since r29 (the testbench only; no RTL or layout input changed): test=latency ends with a probe
-whose rows all miss while the results port is held, and fails if the job ends before its
-`res_tlast` beat has left. It catches a top mutant that no run saw, the clear of the control's
-join flag removed. The mutant draws at that commit catch 27 of 30 and 18 of 20 at the top and
-30 of 30 and 19 of 20 in the join unit, and each leaves a new survivor in the join unit's spill
-credits not yet answered: the count's reset value at the top, the test for a credit left in the
-join unit (*Autonoe-HJE verification plan*, Release 1.1 figures).
+Since r29 (the testbench only; no RTL or layout input changed, [runs/r30_bench_mutants.rst](runs/r30_bench_mutants.rst)):
+test=latency ends with a probe whose rows all miss while the results port is held, and test=spill
+ends with builds whose spills outrun the page writer (a slow W channel, and no page left at the
+start). Each catches mutants that no run saw: the clear of the control's join flag, and two
+faults of the join unit's spill credits. The mutant draws at commit 69ae9a0 catch 28 of 30 and
+18 of 20 at the top, 30 of 30 and 20 of 20 in the join unit, and 28 of 30 and 18 of 20 in the
+lane; every survivor is one of release 1.1's (*Autonoe-HJE verification plan*, Release 1.1
+figures).
 
 **Where it stands (r28, [runs/r28_reset_first_edge.rst](runs/r28_reset_first_edge.rst)).**
 The layouts of commit 0905c24 (both tops new, the four partitions byte for byte r27's) were built
