@@ -49,7 +49,8 @@ Two of those survivors are in the join unit's spill credits (``rtl/join/hje_join
 
 Either fault only matters once the spill packer's two beats are full, that is when the page
 writer stops taking spill beats while the build still spills. No run held the writer back for
-long during a spilling build: test=backpressure's stalled build spills few rows, and test=range
+long during a spilling build: test=backpressure's build under write back pressure has random
+keys, so by its construction few of its rows spill (the count was not measured), and test=range
 stalls only partition passes.
 
 Commit 69ae9a0 adds to test=spill, which both the top and the join unit run, three builds whose
@@ -122,5 +123,6 @@ Lines from the reports::
 What was not run
 ----------------
 
-Coverage, the gate-level runs and revision B's benches were not rerun on the new bench. No
-layout or sign-off run was made.
+Coverage on the new bench ran only inside ``make ci`` (the CI run of the commit that adds this
+record), where it passed at all three levels. The gate-level runs and revision B's benches were
+not rerun on the new bench. No layout or sign-off run was made.
